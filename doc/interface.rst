@@ -1,0 +1,481 @@
+.. ===========================================================================
+.. interface.rst : ports, formats, registers and rules of the firewall
+.. ===========================================================================
+
+=========================================
+Ambertide-CFW interface specification
+=========================================
+
+1. Overview
+===========
+
+Ambertide-CFW is the coherent-link firewall between one die-to-die adapter
+(west) and the coherent fabric (east). Inbound beats travel from ``fdi_rx`` to
+``fab_tx`` and are checked. Outbound beats travel from ``fab_rx`` to
+``fdi_tx``, their snoops are recorded, and error completions are merged into
+their free header slots. This document states everything that can be seen at
+the ports and registers. It is the reference for the testbench and the
+reference model.
+
+All signals except the register port belong to ``clk_core`` (1.000 ns). The
+register port belongs to ``clk_reg`` (5.000 ns), which is asynchronous to
+``clk_core``. Every input is sampled and every output is driven at the rising
+edge of its clock.
+
+2. Ports
+========
+
+The top module is ``cfw``, with the parameters ``TRACKER_TAGS`` (256) and
+``SCAN_CHAINS`` (16). Its ports are listed below. ``N`` is ``SCAN_CHAINS``.
+
+======================  =====  =====  ========  ==========================================
+Port                    Dir    Width  Clock     Use
+======================  =====  =====  ========  ==========================================
+``clk_core``            in     1      --        core clock, 1.000 ns
+``rst_core_n``          in     1      --        core reset, asynchronous assert, active low
+``clk_reg``             in     1      --        register clock, 5.000 ns
+``rst_reg_n``           in     1      --        register reset, asynchronous assert, active low
+``fdi_rx_valid``        in     1      core      inbound beat from the adapter
+``fdi_rx_data``         in     512    core      inbound beat
+``fdi_rx_ready``        out    1      core      the block accepts inbound beats
+``fdi_tx_valid``        out    1      core      outbound beat to the adapter
+``fdi_tx_data``         out    512    core      outbound beat
+``fab_tx_valid``        out    1      core      inbound beat to the fabric
+``fab_tx_data``         out    512    core      inbound beat
+``fab_rx_valid``        in     1      core      outbound beat from the fabric
+``fab_rx_data``         in     512    core      outbound beat
+``fab_rx_credit``       out    1      core      one outbound beat credit returned
+``reg_req``             in     1      reg       four-phase request
+``reg_write``           in     1      reg       1 for a write, 0 for a read
+``reg_addr``            in     16     reg       byte address
+``reg_wdata``           in     32     reg       write data
+``reg_ack``             out    1      reg       four-phase acknowledge
+``reg_rdata``           out    32     reg       read data, valid while ``reg_ack`` is high
+``reg_irq``             out    1      reg       violation interrupt, level
+``scan_en``             in     1      --        scan shift enable
+``test_mode``           in     1      --        test mode, 0 in functional operation
+``scan_in``             in     N      --        scan chain inputs
+``scan_out``            out    N      --        scan chain outputs
+======================  =====  =====  ========  ==========================================
+
+In functional operation ``scan_en`` and ``test_mode`` are 0 and ``scan_out``
+carries no meaning.
+
+3. Beats and headers
+====================
+
+3.1 Beat
+--------
+
+A beat is 512 bits in four 128-bit slots. Slot k occupies bits 128k+127 to
+128k. A beat is either a header beat, which carries up to four headers, or a
+data beat, which carries the 64 bytes of one message. A slot whose opcode is
+0 is a null header. An all-zero beat is an empty header beat.
+
+3.2 Framing
+-----------
+
+Every header with a non-zero opcode and its data-present bit set is followed by
+exactly one data beat, in slot order, before the next header beat. Beats with
+``valid`` low are idle and do not advance the framing. The first valid beat
+after ``fdi_rx_ready`` rises, and the first valid beat on ``fab_rx`` after core
+reset, is a header beat. The block tracks the framing of both streams from the
+data-present bits alone, so a header with an unknown opcode or a wrong
+data-present bit does not lose framing.
+
+3.3 Header fields
+-----------------
+
+The header fields are listed below. Bits not named are reserved. Reserved bits
+are passed unchanged.
+
+=========  ======  ===========================================================
+Bits       Name    Meaning
+=========  ======  ===========================================================
+3:0        opcode  message type, section 3.4
+4          dp      data present: one data beat follows
+5          discard the message is removed and must be treated as consumed
+15:8       src     source agent ID
+23:16      dst     target agent ID (snoops, responses, completions)
+33:24      tag     transaction tag
+37:34      state   snoop: mask of allowed response states (bit n allows code n);
+                   response or completion: state code in bits 35:34
+127:64     addr    byte address (64 bits); the line address is bits 127:70
+=========  ======  ===========================================================
+
+The state codes are I (0, invalid), S (1, shared), E (2, exclusive) and
+M (3, modified). A clean invalid response is a snoop response with state
+code I.
+
+The region of an address is address bits 37 to 28 (header bits 101:92), so
+1,024 regions of 256 MiB cover 256 GiB. An address at or above 256 GiB
+(any of header bits 127:102 set) is out of range.
+
+3.4 Opcodes
+-----------
+
+The opcode table below gives each opcode's class and whether it carries data.
+A header whose data-present bit disagrees with the table is malformed, as is
+every reserved opcode.
+
+======  ==============  ================  ============  =====================
+Code    Name            Class             Data beat     Permission bit
+======  ==============  ================  ============  =====================
+0x0     NULL            null              never         --
+0x1     RD_SHARED       request           no            read
+0x2     RD_UNIQUE       request           no            write
+0x3     WR_LINE         request           yes           write
+0x4     WB_DIRTY        writeback         yes           writeback
+0x5     EVICT_CLEAN     writeback         no            writeback
+0x6     SNP_SHARED      snoop             no            snoop
+0x7     SNP_INV         snoop             no            snoop
+0x8     SNP_RESP        snoop response    optional      --
+0x9     COMP            completion        no            --
+0xA     COMP_DATA       completion        yes           --
+0xB     COMP_ERR        completion        no            --
+0xC     CREDIT          credit return     no            --
+0xD-F   reserved        malformed         as dp says    --
+======  ==============  ================  ============  =====================
+
+A null slot is forwarded as 128 zero bits, whatever its other bits hold, and
+announces no data beat.
+
+4. Policy tables
+================
+
+4.1 Home-range table
+--------------------
+
+The home-range table has 1,024 entries of 16 bits, four to a 64-bit row. Region
+r is in row r div 4, bits 16(r mod 4)+15 to 16(r mod 4).
+
+=====  ==========  ===========================================
+Bits   Name        Meaning
+=====  ==========  ===========================================
+0      valid       the region may be used
+2:1    home        home die of the region (0 to 3)
+7:3    class       region class (0 to 31)
+15:8   spare       ignored
+=====  ==========  ===========================================
+
+4.2 Agent permission table
+--------------------------
+
+The agent permission table has one 128-bit row per source agent (256 rows).
+Class c uses bits 4c+3 to 4c of the row: bit 0 read, bit 1 write, bit 2
+writeback, bit 3 snoop.
+
+4.3 Snoop tracker
+-----------------
+
+The tracker holds ``TRACKER_TAGS`` outstanding outbound snoop tags (256 in this
+build). Each outstanding tag has the line address and the allowed-state mask of
+its snoop. Tag t lives in bank t mod B, where B = max(2, ceil(TRACKER_TAGS /
+128)); with 256 tags the banks are split by tag parity.
+
+5. Inbound checks
+=================
+
+5.1 Checks by class
+-------------------
+
+Each header of an inbound header beat is checked on its own. The link's
+configuration (``LINK`` register) gives the source range ``SRC_LO`` to
+``SRC_HI`` inclusive, the local die ``LOCAL_DIE`` and the peer die
+``PEER_DIE``. The table lookups use the region of the header's address and the
+row of its ``src``.
+
+=================  ============================================================
+Class              Checks, in the order in which they name the cause
+=================  ============================================================
+request            src in range; address below 256 GiB; region valid; region
+                   home equal to ``LOCAL_DIE``; permission bit of the opcode
+writeback          as for a request
+snoop              src in range; address below 256 GiB; region valid; region
+                   home equal to ``PEER_DIE``; snoop bit
+snoop response     the tag is outstanding (section 5.3); then src in range,
+                   line address equal to the tracker entry's, state code
+                   allowed by the entry's mask
+completion, credit src in range
+malformed          none: always a violation
+=================  ============================================================
+
+5.2 Actions
+-----------
+
+The action on each outcome is given below. A removed message is never turned
+into a null slot: its header keeps its opcode and data-present bit and gets the
+discard bit, and its data beat follows with all 512 bits zero. Every header
+beat therefore announces exactly the data beats that follow it, and the beat
+count at the east edge equals that at the west edge.
+
+====================================  ===============================================
+Outcome                               Action
+====================================  ===============================================
+any header that passes                forwarded unchanged, data beat unchanged
+request or writeback denied           discard bit set, data beat zeroed, error
+                                      completion queued, violation logged
+snoop denied                          discard bit set, clean invalid response queued,
+                                      violation logged
+snoop response, tag outstanding,      state field (bits 37:34) set to 0 (clean
+check failed                          invalid), opcode, dp, tag and other fields
+                                      kept, discard bit clear, data beat zeroed,
+                                      tag cleared, violation logged
+snoop response, tag outstanding,      forwarded unchanged, tag cleared
+checks passed
+snoop response, tag not outstanding   discard bit set, data beat zeroed, logged
+completion or credit denied           discard bit set, data beat zeroed, logged
+malformed                             discard bit set, data beat (if dp) zeroed,
+                                      logged
+====================================  ===============================================
+
+The fabric acts on a clean invalid response and drops any data beat that it
+announces. It treats a header with the discard bit as consumed: it acts on
+nothing, drops its data beat and returns its message credit in-band.
+
+5.3 Outstanding tags
+--------------------
+
+A tag is outstanding from the cycle after an outbound snoop records it until an
+inbound response clears it. Within one inbound beat, the first response to an
+outstanding tag in slot order answers the snoop and clears the tag, whether it
+passes or is rewritten to clean invalid. A later response to the same tag, in
+the same beat or in any later beat, finds the tag not outstanding. A tag at or
+above ``TRACKER_TAGS`` is never outstanding.
+
+An inbound response is also treated as not outstanding when its tag was
+recorded by an outbound snoop in either of the two cycles before its verdict
+(the cycles in which its tracker entry was read). The entry then read may
+belong to the tag's previous snoop, so the response is discarded and logged
+and the new snoop stays outstanding. No legal response can fall in this
+window, because its snoop has not yet left the block.
+
+When an outbound snoop records a tag in the same cycle in which an inbound
+response clears it, the record wins and the tag stays outstanding with the new
+entry.
+
+5.4 Timing of a policy change
+-----------------------------
+
+A write of ``TABLE_CMD`` commits one row to the home or permission table. All
+four slots of one beat are always checked against the same version of a row.
+Every header that is sampled on ``fdi_rx`` after ``reg_ack`` rises for the
+``TABLE_CMD`` write is checked against the new row. Every header sampled before
+``reg_req`` rises for it is checked against the old row. A header in between
+sees either version. The commit never changes the verdict on a header of
+another row.
+
+6. Outbound path
+================
+
+6.1 Beats and snoops
+--------------------
+
+Outbound beats pass from ``fab_rx`` to ``fdi_tx`` unchanged, in order, four
+cycles later, whatever they hold. A header of opcode SNP_SHARED or SNP_INV
+records its tag, line address and allowed-state mask in the tracker. An
+outbound beat may carry at most two snoops, at most one per tracker bank, and a
+tag below ``TRACKER_TAGS``. Of a beat that breaks this rule, the first snoop of
+each bank is recorded, and each other snoop (and every snoop with a tag at or
+above ``TRACKER_TAGS``) is logged as a fabric contract error and not recorded.
+The beat itself is still forwarded unchanged.
+
+6.2 Error completions and clean invalid responses
+-------------------------------------------------
+
+Each denied inbound request or writeback queues an error completion, and each
+denied inbound snoop queues a clean invalid response. The queue holds 16
+entries. The block writes queued headers, oldest first, into the null slots of
+outbound header beats (lowest slot first) and into idle outbound cycles, which
+then carry a header beat of up to four headers. It never writes into a data
+beat, nor into an idle cycle while the outbound stream owes a data beat. A
+queued header leaves on ``fdi_tx`` four cycles after the beat or idle cycle it
+was written into was (or would have been) sampled on ``fab_rx``.
+
+=============  ============================================================
+Header         Fields
+=============  ============================================================
+COMP_ERR       opcode 0xB, dp 0, discard 0, src ``CPL_SRC``, dst the request's
+               src, tag the request's tag, state 0, address 0, reserved 0
+SNP_RESP (I)   opcode 0x8, dp 0, discard 0, src the snoop's dst, dst the
+               snoop's src, tag the snoop's tag, state 0, address the snoop's
+               address with bits 5:0 zero, reserved 0
+=============  ============================================================
+
+When a denial finds the queue full, the message is still removed and logged,
+its completion is lost, and ``CPL_LOST`` counts it.
+
+6.3 Beat credits
+----------------
+
+The fabric sends on ``fab_rx`` only while it holds a beat credit. It resets its
+count to zero with ``rst_core_n``. After core reset the block returns six
+initial credits, one per cycle. A credit returned in cycle n may be spent on a
+beat in cycle n+1. The fabric starts a header beat only when it holds credits
+for that beat and every data beat that it announces, and sends those data beats
+in the following cycles without gaps.
+
+Credits are owed by the block and returned one per cycle on
+``fab_rx_credit`` while any are owed. After core reset, six initial credits
+are owed. The credit of a beat becomes owed at the edge at which the beat is
+sampled, so at full rate it is returned in the next cycle. While the
+completion queue holds at least one entry (just before that edge), the block
+withholds the credit of the first beat sampled and of every third beat after
+it. Withheld credits become owed one at a time, at edges at which no beat is
+sampled. With a saturated fabric, each withheld credit therefore opens one idle
+outbound cycle, which carries up to four queued headers, and the fabric keeps
+three of every four cycles. One denial per cycle is then answered in full.
+
+7. Registers
+============
+
+7.1 Register port
+-----------------
+
+The register port uses a four-phase handshake in the ``clk_reg`` domain. The
+requester drives ``reg_write``, ``reg_addr`` and ``reg_wdata`` and raises
+``reg_req``, and holds them until ``reg_ack`` rises. The block raises
+``reg_ack`` when the access is complete, with ``reg_rdata`` valid for a read
+(0 for a write). The requester then lowers ``reg_req``, and the block lowers
+``reg_ack`` and ``reg_rdata``. A new request may start once ``reg_ack`` is low.
+``reg_addr`` bits 1:0 are ignored. A read of an unmapped address returns 0 and
+a write to it has no effect.
+
+7.2 Register map
+----------------
+
+All registers lie in the core domain and are reset by core reset. The register
+map is given below.
+
+=======  ===============  ====  ====================================================
+Offset   Name             Type  Contents
+=======  ===============  ====  ====================================================
+0x000    ID               RO    0x4346_5701
+0x008    LINK             RW    7:0 SRC_LO, 15:8 SRC_HI, 17:16 LOCAL_DIE,
+                                19:18 PEER_DIE, 31:24 CPL_SRC; reset 0
+0x00C    STATUS           RO    0 INIT_DONE, 1 HOME_BUSY, 2 PERM_BUSY,
+                                3 CMD_REFUSED (sticky, cleared by a write of 1
+                                to bit 3 of STATUS)
+0x010    IRQ_STATUS       W1C   one bit per cause, section 7.3
+0x014    IRQ_ENABLE       RW    one bit per cause; reset 0
+0x020    TABLE_DATA0      RW    row bits 31:0
+0x024    TABLE_DATA1      RW    row bits 63:32
+0x028    TABLE_DATA2      RW    row bits 95:64 (permission table only)
+0x02C    TABLE_DATA3      RW    row bits 127:96 (permission table only)
+0x030    TABLE_CMD        WO    7:0 ROW, 8 TABLE (0 home, 1 permission);
+                                a write commits TABLE_DATA to that row
+0x040    LOG_STATUS       RO    7:0 WRITE_PTR (next row written), 8 WRAPPED
+0x044    LOG_INDEX        RW    7:0 row; a write reads that log row
+0x048    LOG_DATA_LO      RO    bits 31:0 of the row read by LOG_INDEX
+0x04C    LOG_DATA_HI      RO    bits 63:32 of the row read by LOG_INDEX
+0x080    COUNT[c]         RC    violations of cause c, at 0x080 + 4c; 32 bits,
+                                saturating; a write clears it
+0x0C0    LOG_DROP[c]      RC    log entries of cause c lost to a full log
+                                queue, at 0x0C0 + 4c; 16 bits, saturating; a
+                                write clears it
+=======  ===============  ====  ====================================================
+
+A ``TABLE_CMD`` write is refused, and sets ``CMD_REFUSED``, while the chosen
+table's commit is still busy or before ``INIT_DONE``. Software reads
+``STATUS`` before each commit. The tables cannot be read back.
+
+7.3 Violation causes
+--------------------
+
+Each violation has one cause, the first check that fails in the order of
+section 5.1. The cause codes are listed below. ``CPL_LOST`` counts and
+interrupts but is not logged.
+
+=====  ===============  ==========================================================
+Code   Name             Meaning
+=====  ===============  ==========================================================
+1      SRC_RANGE        src outside ``SRC_LO`` to ``SRC_HI``
+2      ADDR_RANGE       address at or above 256 GiB
+3      REGION_INVALID   the region's valid bit is clear
+4      HOME_MISMATCH    the region is homed on the wrong die
+5      PERM_DENIED      the permission bit is clear
+6      RESP_UNEXPECTED  snoop response to a tag that is not outstanding
+7      RESP_ILLEGAL     snoop response with a wrong address or state
+8      MALFORMED        reserved opcode, or data-present bit against the table
+9      FABRIC_SNOOP     outbound snoop not recorded (section 6.1)
+10     CPL_LOST         error completion or clean invalid response lost
+=====  ===============  ==========================================================
+
+``IRQ_STATUS`` bit c is set by each event of cause c. ``reg_irq`` is high while
+any bit of ``IRQ_STATUS`` and ``IRQ_ENABLE`` are both set, a few ``clk_reg``
+cycles after the event or the register write.
+
+7.4 Violation log
+-----------------
+
+The log is a ring of 256 rows of 64 bits. Violations enter an 8-entry log queue
+in the order inbound slot 0 to 3, then outbound; the queue writes one row per
+cycle at ``WRITE_PTR`` and advances it. An entry that finds the queue full is
+dropped and counted in ``LOG_DROP`` of its cause. A register read of the log
+takes priority over a queue write. The row format is given below.
+
+=======  ==========  ================================================
+Bits     Field       Meaning
+=======  ==========  ================================================
+3:0      cause       cause code
+5:4      slot        slot of the header
+6        outbound    0 inbound, 1 outbound
+11:8     opcode      the header's opcode
+19:12    src         the header's src
+29:20    tag         the header's tag
+63:30    line        address bits 39:6
+=======  ==========  ================================================
+
+8. Table commits
+================
+
+Each of the two tables has one commit register in flip-flops. A ``TABLE_CMD``
+write loads the row number and data into it, and from the next cycle every
+slot's lookup of that row takes the commit register instead of the macro. The
+four macro copies are then written one by one, each in its own first cycle in
+which its slot does not read the table, or reads the same row. The commit
+register stays in use until two cycles after the last copy is written, and
+``HOME_BUSY`` or ``PERM_BUSY`` reads 1 until then. A commit never takes a cycle
+from a lookup, so no header is ever denied because of it. Under a stream that
+reads a slot's table in every cycle with other rows, the commit stays busy and
+further commits to that table are refused.
+
+9. Resets
+=========
+
+9.1 Core reset
+--------------
+
+``rst_core_n`` asserts asynchronously and releases through a synchroniser. From
+the first ``clk_core`` edge after it asserts until the block is ready,
+``fdi_rx_ready``, ``fdi_tx_valid``, ``fab_tx_valid`` and ``fab_rx_credit`` are
+low, ``fdi_rx_valid`` and ``fab_rx_valid`` are ignored, and beats in the
+pipelines are lost. All registers, counters, queues, the log pointer and the
+tracker's outstanding tags are cleared. Register accesses wait without
+acknowledge until core reset has ended.
+
+After release, the block writes deny values (all zeros) into every row of all
+four copies of both tables, which takes 256 cycles. ``STATUS.INIT_DONE`` then
+reads 1 and ``fdi_rx_ready`` rises and stays high until the next core reset.
+Software must load the tables and ``LINK`` again after every core reset. The
+six initial beat credits are returned in the first six cycles after release.
+
+9.2 Register reset
+------------------
+
+``rst_reg_n`` asserts asynchronously and releases through its own
+synchroniser. It clears only the register port: ``reg_ack``, ``reg_rdata`` and
+``reg_irq`` are low during it. The core keeps forwarding traffic and keeps its
+registers. A register access in flight is abandoned: a write may or may not
+have taken effect. After release, the first request is served once the core
+side has seen the abandoned request end.
+
+10. Latency and rate
+====================
+
+An inbound beat sampled on ``fdi_rx`` at edge n appears on ``fab_tx`` at edge
+n+7. An outbound beat sampled on ``fab_rx`` at edge n appears on ``fdi_tx`` at
+edge n+4. Both hold whatever the verdict. Both paths take one beat in every
+cycle (512 Gb/s each way at 1.000 ns) and check four headers per cycle. While
+``fab_tx_valid`` or ``fdi_tx_valid`` is low, the data output holds its last
+beat (after the first beat since core reset).
