@@ -218,9 +218,10 @@ request or writeback denied           discard bit set, data beat zeroed, error
 snoop denied                          discard bit set, clean invalid response queued,
                                       violation logged
 snoop response, tag outstanding,      state field (bits 37:34) set to 0 (clean
-check failed                          invalid), opcode, dp, tag and other fields
-                                      kept, discard bit clear, data beat zeroed,
-                                      tag cleared, violation logged
+check failed                          invalid), address set to the tracked line
+                                      (bits 5:0 zero), opcode, dp, tag and other
+                                      fields kept, discard bit clear, data beat
+                                      zeroed, tag cleared, violation logged
 snoop response, tag outstanding,      forwarded unchanged, tag cleared
 checks passed
 snoop response, tag not outstanding   discard bit set, data beat zeroed, logged
@@ -243,12 +244,12 @@ passes or is rewritten to clean invalid. A later response to the same tag, in
 the same beat or in any later beat, finds the tag not outstanding. A tag at or
 above ``TRACKER_TAGS`` is never outstanding.
 
-An inbound response is also treated as not outstanding when its tag was
-recorded by an outbound snoop in either of the two cycles before its verdict
-(the cycles in which its tracker entry was read). The entry then read may
-belong to the tag's previous snoop, so the response is discarded and logged
-and the new snoop stays outstanding. No legal response can fall in this
-window, because its snoop has not yet left the block.
+An inbound response sampled on ``fdi_rx`` at edge n is also treated as not
+outstanding when an outbound snoop of its tag is sampled on ``fab_rx`` at edge
+n or n+1. The tracker entry read for the response may then belong to the tag's
+previous snoop, so the response is discarded and logged as RESP_UNEXPECTED and
+the new snoop stays outstanding. No legal response can fall in this window,
+because its snoop has not yet left the block.
 
 When an outbound snoop records a tag in the same cycle in which an inbound
 response clears it, the record wins and the tag stays outstanding with the new
@@ -278,7 +279,8 @@ outbound beat may carry at most two snoops, at most one per tracker bank, and a
 tag below ``TRACKER_TAGS``. Of a beat that breaks this rule, the first snoop of
 each bank is recorded, and each other snoop (and every snoop with a tag at or
 above ``TRACKER_TAGS``) is logged as a fabric contract error and not recorded.
-The beat itself is still forwarded unchanged.
+The beat itself is still forwarded unchanged. A snoop that is not recorded
+has no answer that the block will pass, so the fabric must not wait for one.
 
 6.2 Error completions and clean invalid responses
 -------------------------------------------------
@@ -295,7 +297,8 @@ was written into was (or would have been) sampled on ``fab_rx``.
 =============  ============================================================
 Header         Fields
 =============  ============================================================
-COMP_ERR       opcode 0xB, dp 0, discard 0, src ``CPL_SRC``, dst the request's
+COMP_ERR       opcode 0xB, dp 0, discard 0, src ``CPL_SRC`` (as it stands
+               at the verdict), dst the request's
                src, tag the request's tag, state 0, address 0, reserved 0
 SNP_RESP (I)   opcode 0x8, dp 0, discard 0, src the snoop's dst, dst the
                snoop's src, tag the snoop's tag, state 0, address the snoop's
