@@ -1,0 +1,233 @@
+.. ===========================================================================
+.. design_review.rst : review findings, fixes and covering runs
+.. ===========================================================================
+
+===============================
+Ambertide-CFW design review
+===============================
+
+1. Findings
+===========
+
+The architecture plan was reviewed before design work, with only the
+requirements and the plan to hand, by working concrete cases through it. The
+findings R1 to R10 and C1 to C6 came from that review. Each finding, its
+severity, its fix and the run that covers it are listed below.
+Testbench runs are named by their ``+test`` argument (tb/), and Murphi models
+by their target in model/. The Murphi results are those of ``make model``
+(*Snoop path models*, sections 3.2 and 4.2). When this table was written the
+testbench runs existed but had not yet been run on the complete RTL, so
+whether each one passes is shown by the CI record, not by this table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 26
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - One beat carries a denied write in slot 0 and a permitted writeback in
+       slot 1. The denied header was nulled, so the fabric took the zeroed
+       beat as the writeback's data and parsed the real data as headers.
+     - serious
+     - A removed message keeps its opcode and data-present bit, gets the
+       discard bit, and its data beat follows zeroed. The fabric drops it and
+       returns the message credit.
+     - testbench ``review1`` (denied, permitted and rewritten data carriers in
+       every slot order), ``random`` (seeds 1 and 2)
+   * - R2
+     - Four table-reading headers in every beat keep the single-port table
+       macros busy, so a commit never lands and the register port stops
+       acknowledging.
+     - serious
+     - A commit register per table overrides its row in every slot from the
+       cycle after the write, and the register port acknowledges at once. The
+       copies are written in free cycles (see C3).
+     - testbench ``review2`` (commits in mid-stream of full header beats, new
+       policy from the acknowledge in every slot, prompt acknowledge)
+   * - R3
+     - The same legal response in slots 0 and 2 of one beat both passed. A
+       response rewritten for a bad state left its tag outstanding. A
+       response to a tag never outstanding was forwarded.
+     - serious
+     - The first response to an outstanding tag in slot order clears it,
+       whether passed or rewritten, and later ones find it not outstanding. A
+       response to a tag not outstanding is discarded and logged.
+     - testbench ``review1`` (all three sequences), Murphi
+       ``pipeline-2bank`` and ``pipeline-3bank``
+   * - R4
+     - Four denials per beat against a fabric filling every outbound beat
+       fill the 16-entry queue in four cycles before any idle beat opens.
+     - serious
+     - Credits are withheld, one beat in three, from the first queued entry,
+       and each withheld credit opens an idle beat of four completions. One
+       denial per cycle is answered in full, and above that rate losses are
+       counted. Reasoning shows one residual loss is possible at the start of
+       a sustained denial stream against header-only traffic, while the
+       fabric's four spare credits drain (*Ambertide-CFW block plan*, section
+       2.3).
+     - testbench ``review3`` (one denial per cycle against a saturated
+       fabric with no loss allowed, and a flood with the losses counted)
+   * - R5
+     - Beats that the peer's firewall creates for completions consumed
+       fabric beat credits that the remote never spent, and a later legal
+       beat was dropped.
+     - serious
+     - Inbound beats take no credits, since every receiver takes a beat in
+       every cycle. The inbound credit port and its policing are removed.
+     - testbench ``review2`` (beats created in idle outbound cycles)
+   * - R6
+     - With no ready signal, beats sent while the core reset was still
+       synchronised were lost, and the framer restarted on a data beat. The
+       fabric's credit count was tied to no reset.
+     - serious
+     - ``fdi_rx_ready`` is low in core reset until the block is ready, and the
+       adapter starts on a header beat. The fabric's credit count resets with
+       ``rst_core_n``, and the block returns its initial credits.
+     - testbench ``reset_core`` and ``reset_reg`` (each reset alone in
+       mid-traffic, an access in the first cycle after release)
+   * - R7
+     - With 384 tags the 8-bit tag and 256 valid bits do not fit, three banks
+       cannot split by parity, and two snoops could meet at one bank's write
+       port.
+     - moderate
+     - A 10-bit tag, ``TRACKER_TAGS`` valid bits, B = max(2,
+       ceil(``TRACKER_TAGS`` / 128)) banks with bank = tag mod B, and at most
+       one snoop per bank per beat from the fabric.
+     - Murphi ``pipeline-2bank`` and ``pipeline-3bank``, and ``make
+       bench-tags`` (runs ``tags`` and ``review4`` at 192 and 384 tags,
+       outside sign-off)
+   * - R8
+     - Four denials in one beat logged only slot 0, while the log's write port
+       stayed idle afterwards.
+     - moderate
+     - An 8-entry log queue drains one entry per cycle, and only its overflow
+       is dropped and counted per cause.
+     - testbench ``review1`` (four violations in one beat read back from the
+       log)
+   * - R9
+     - A response from source 0x05 on a link whose range is 0x40 to 0x7F
+       matched an outstanding tag and passed unlogged.
+     - moderate
+     - Snoop responses take the source-range check, and a failure makes the
+       response illegal.
+     - testbench ``review1``
+   * - R10
+     - At about 63 mW in 0.035 mm2, one feed point per 40 um bump gives about
+       4.1% static drop against the 3% limit (estimate).
+     - serious
+     - Each bump is modelled as source points over its 20 um pad, and the M8
+       and M9 straps are widened to 1.6 um, one of each rail every 20 um, so
+       that every bump lies over a wide strap of its own rail.
+     - sign-off static drop check in ``make signoff``, not yet run. The bump
+       feed points are not yet in the sign-off configuration.
+   * - C1
+     - Completions and credit headers had no class, no check and no framing
+       rule, so a remote die could send them from any source, with or
+       without data.
+     - serious
+     - Completions and credit returns are classes with a source-range check.
+       Legal ones pass unchanged, and a violation is discarded and logged. The
+       opcode table fixes the data-present bit of each opcode, and a header
+       that disagrees is malformed.
+     - testbench ``review1`` (completions and credits, legal and out of range,
+       with framing kept), ``random``
+   * - C2
+     - A withheld credit could open an idle outbound cycle between a header
+       beat and its data beat, and queued completions written there would
+       split the message.
+     - serious
+     - The fabric holds credits for a header beat and all its data beats
+       before starting it and sends them without gaps, and the block never
+       writes an idle cycle while a data beat is owed. Six initial credits
+       keep full rate.
+     - testbench ``review3`` (data-heavy fabric stream with denials, no merge
+       into a data beat and no beat created while one is owed)
+   * - C3
+     - The forced table write after 1,024 cycles denied the one legal header
+       that needed the read, and a denied dirty writeback loses its line.
+     - serious
+     - No forced write. The commit register serves its row until every copy
+       has had a free cycle, a second commit to a busy table is refused
+       (``STATUS.CMD_REFUSED``), and no header is ever denied by a commit.
+     - testbench ``review2`` (busy commit under a stream of other rows,
+       refused second commit), ``tables``
+   * - C4
+     - A snoop response with data rewritten to clean invalid had no encoding
+       that the fabric would act on, so its zeroed data beat could be taken
+       as line data.
+     - serious
+     - The rewritten response keeps its opcode, data-present bit and tag, gets
+       state I with the discard bit clear, and its data beat is zeroed. The
+       fabric acts on a clean invalid response and drops the data beat it
+       announces. The erratum's clean eviction will use the same encoding.
+     - testbench ``review1`` (rewritten data carriers in every slot order),
+       Murphi ``protocol-legal``. Murphi ``protocol-faulty-2tag`` and
+       ``protocol-faulty-3tag`` fail, because the rewrite keeps the response's
+       own address (section 3)
+   * - C5
+     - After a core reset traffic was admitted against tables that were
+       undefined, or whose four copies differed after a reset in mid-commit.
+     - serious
+     - After every core reset the block writes zeros (deny) into every row of
+       all table copies, in 256 cycles, before ``fdi_rx_ready`` rises.
+       Software reloads the tables and ``LINK``.
+     - testbench ``reset_core`` and ``tables`` (traffic before loading, tables
+       cleared by core reset)
+   * - C6
+     - A stale response to a tag reused within two cycles of its new record
+       was checked against the old entry, so it could pass and clear the new
+       snoop.
+     - serious
+     - A response whose tag was recorded in either of the two cycles before
+       its verdict is treated as not outstanding, and the new snoop stays
+       outstanding.
+     - testbench ``review4`` (stale responses from 6 cycles before to 8 after
+       the new snoop), Murphi ``pipeline-2bank`` and ``pipeline-3bank``, and
+       ``pipeline-no-window`` and ``pipeline-short-window`` (target
+       ``no-stale``), which fail as expected with a window shorter than two
+       cycles
+
+2. Changes to the plan
+======================
+
+The review changed the plan in these ways. A removed message now keeps its
+place and length in the stream, so framing holds at every edge (R1). Table
+updates go through commit registers and never take a lookup cycle (R2, C3).
+The tracker answers each snoop once, in slot order, and ignores responses read
+against a stale entry (R3, C6). Inbound beat credits were dropped, and the
+outbound credit loop got six initial credits and withholding from the first
+queued entry in place of eight (R4, R5, C2). Core reset gained a ready output,
+a table clear and a reset of the fabric's credit count (R6, C5). The tag grew
+to 10 bits with a bank count that follows ``TRACKER_TAGS`` (R7). A log queue was
+added (R8). Snoop responses, completions and credit returns gained their checks
+and the opcode table its data-present rule (R9, C1). The rewritten snoop
+response got an encoding that the fabric acts on (C4). The power feed is
+modelled as spread points under widened straps (R10).
+
+3. Open findings
+================
+
+The weaknesses below were found after the review, by the models or by
+reasoning, and are not yet resolved.
+
+* A snoop response rewritten to clean invalid keeps its own address. A faulty
+  remote can then close the home's snoop of line A with an answer naming line
+  B. The Murphi runs ``protocol-faulty-2tag`` and ``protocol-faulty-3tag``
+  fail on this, and pass when the rewrite takes the line of the tracker entry
+  (*Snoop path models*, sections 7.3 and 8.1). The specification must either
+  take that line or state that the fabric matches a response by its tag alone.
+* At the start of a sustained stream of one denial per cycle against a
+  saturated fabric sending header beats only, the fabric's four spare credits
+  drain before the first idle cycle opens, and the queue reaches its 16
+  entries just then. One completion can be lost in this case (*Ambertide-CFW
+  block plan*, section 2.3). The testbench run ``review3`` is the nearest
+  check, with a saturated fabric that sends mostly header beats, and it
+  allows no loss.
+* While a slot reads a table in every cycle with other rows, a commit to that
+  table stays busy and further commits are refused, so a second policy change
+  to the same table waits for a gap in the traffic. The first change is in
+  force from the cycle after its write.

@@ -1,0 +1,660 @@
+.. ===========================================================================
+.. plan.rst : specification, floorplan and clocking of the firewall
+.. ===========================================================================
+
+==========================
+Ambertide-CFW block plan
+==========================
+
+1. Design
+=========
+
+1.1 Function and place in the die
+---------------------------------
+
+Ambertide-CFW is the coherent-link firewall between one die-to-die adapter and
+the coherent fabric of a compute die in a four-die server processor. Each
+compute die carries three firewalls, one per link, and all three are instances
+of this one block. The adapter's flit-aware interface (UCIe FDI) enters on the
+west edge, the fabric on the east edge and the register port on the north edge.
+
+Inbound beats (adapter to fabric) are checked header by header against a
+home-range table, an agent permission table and a snoop tracker, and a message
+that fails is removed in place. Outbound beats (fabric to adapter) pass through
+unchanged, their snoops are recorded in the tracker, and queued error
+completions are written into their free header slots. Everything that can be
+seen at the ports and registers is defined in the *Ambertide-CFW interface
+specification*. This plan gives the structure behind it, the reasons for its
+rules, the floorplan and the clocking.
+
+The policy model follows *Design Flow for Active Interposer-Based 2.5D ICs and
+Study of RISC-V Architecture with Secure NoC*, section II-D. A policy there
+names the transactions allowed for an address range and a core, is checked on
+every beat of a burst, and a rejected transaction raises an interrupt and gets
+an error response. Here the address range is a 256 MiB region, the core is a
+source agent, and a data beat inherits the verdict of its header.
+
+1.2 Main figures
+----------------
+
+The main figures of the block are listed below.
+
+=========================  ==================================================
+Item                       Value
+=========================  ==================================================
+Process                    ASAP7
+Core clock                 1.000 ns (1.0 GHz)
+Register clock             5.000 ns (200 MHz), asynchronous to the core
+Beat                       512 bits, four 128-bit slots
+Rate                       one beat per cycle each way, four headers per cycle
+Inbound latency            7 cycles, whatever the verdict
+Outbound latency           4 cycles, whatever the beat holds
+Standard cells             about 48,000 planned
+SRAM macros                17
+Tracked snoop tags         256 (``TRACKER_TAGS``), 192 to 384 accepted
+Scan chains                16
+=========================  ==================================================
+
+The core clock comes from the link rate. Thirty-two lanes at 16 GT/s carry
+512 Gb/s, and at 512 bits a beat this is one beat per nanosecond. The inbound
+and outbound latencies are fixed because the fabric's credit loop is sized for
+them, so no verdict may add or remove a cycle.
+
+2. Pipelines
+============
+
+2.1 Ranks
+---------
+
+Every rank is one cycle and the pipelines never stall. A beat sampled on
+``fdi_rx`` at edge n is held in rank Ik after edge n+k-1 and is seen on
+``fab_tx`` at edge n+7. A beat sampled on ``fab_rx`` at edge n is held in rank
+Ok after edge n+k-1 and is seen on ``fdi_tx`` at edge n+4. The work of each
+rank is listed below, as the logic in front of the rank's register.
+
+====  ==========  =====================================================================
+Rank  Band        Logic in front of the rank's register
+====  ==========  =====================================================================
+I1    west port   none (west port flops and the ``fdi_rx_ready`` flop)
+I2    decoder     framing, slot decode, source-range and address checks, and the
+                  table and tracker row addresses, which the macros capture
+I3    decoder     macro read data registered per slot, with the commit register
+                  selected in place of the macro row
+I4    decoder     class select, home, permission, line and state compares, tracker
+                  valid bits and cause order into the verdict flops, log record,
+                  queue push and tracker clear
+I5    decoder     512 rewrite muxes (discard bit, clean invalid state, zeroed data)
+I6    east        crossing of the macro field
+I7    east port   none (east port flops)
+O1    east port   none (east port flops), with the credit flop fed from the port
+O2    east        snoop detect, bank rule, tracker writes captured by the banks,
+                  valid bits set, free slot map
+O3    east        queued headers merged into free slots and idle cycles
+O4    west port   crossing of the macro field into the west port flops
+====  ==========  =====================================================================
+
+The home, permission and tracker macros register their row address at the I2
+edge and give their data before the I3 edge, so a table lookup costs exactly
+the two ranks I2 and I3. Because the verdict is registered at I4 and the
+rewrite at I5, the step from each verdict flop to its muxes is one cycle for
+every message.
+
+2.2 Bypasses and ordering rules
+-------------------------------
+
+The pipelines contain the following bypasses and priority rules, and no others.
+The Murphi model of the tracker pipeline contains the first four. Its fabric
+never reuses an open tag, so the third is never exercised there.
+
+* The tracker's valid bits are read and cleared between the I3 and I4 edges, so
+  a response in the next beat sees every earlier clear.
+* Among responses to one tag in one beat, the first in slot order answers the
+  snoop and the others find the tag not outstanding.
+* When a record (O2) and a clear (I4) of one tag fall on one edge, the record
+  wins.
+* A tracker bank read at the I2 edge returns the entry held before any write at
+  that edge. A tag recorded at the I2 or I3 edge of a response is therefore
+  read with its old entry while its valid bit already shows the new snoop. Such
+  a response is treated as not outstanding, and the new snoop stays
+  outstanding. At the ports this is a response sampled on ``fdi_rx`` at edge n
+  and a snoop of its tag sampled on ``fab_rx`` at edge n or n+1. No legal
+  response can fall in this window, because its snoop is recorded at O2, two
+  ranks before it leaves on ``fdi_tx``, and its response still needs the I1
+  and I2 edges after it returns.
+* From the cycle after a ``TABLE_CMD`` write, every slot's lookup of the
+  committed row takes the commit register at I3 in place of the macro. The
+  override lasts until two cycles after the last copy is written, because a
+  read captured at the edge of the write returns the old row.
+* The framer's data beat verdict queue hands each data-carrying header's
+  verdict to its data beat, in slot order.
+
+2.3 Beat credits
+----------------
+
+The credit of an outbound beat becomes owed at the edge at which the beat is
+sampled, the credit flop returns it in the next cycle, and the fabric may spend
+it on the beat after that. The loop is two cycles long, so at full rate the
+credit of exactly one beat is in flight whenever the fabric chooses its next
+beat. The fabric starts a header beat only when it holds credits for it and for
+every data beat it announces, which with four data-carrying headers is five.
+Five usable credits and one in flight make the six initial credits of the
+interface specification (section 6.3). With six, back-to-back groups of a
+header beat and four data beats run at full rate. With five, each such group
+would wait one cycle and the rate would fall to five sixths.
+
+While the completion queue holds an entry, the block withholds the credit of
+the first beat sampled and of every third beat after it, so one credit in three
+beats is withheld. Once the fabric has no spare credit, each withheld credit
+leaves it one short and it sends nothing for one cycle. At that idle edge the
+withheld credit becomes owed and is returned. A saturated fabric therefore
+settles into three beats and one idle cycle in every four. The idle cycle
+carries a header beat of four queued headers, which is one completion per
+cycle, so one denial per cycle is answered in full and the fabric keeps three
+quarters of its rate. Above that rate the queue fills and the losses are
+counted (``CPL_LOST``).
+
+The *Ambertide-CFW architecture plan* (section 5) started withholding at eight
+queued entries. The start was moved to the first entry because the fabric's
+spare credits must drain before the first idle cycle can open. With header
+beats only, the fabric needs two credits for full rate and holds four spare. The first four withheld
+credits only take these away, so the first idle cycle follows the fifth
+withheld credit, at the thirteenth beat, 15 cycles after the first entry. At
+one denial per cycle the queue grows by one entry in each of these cycles.
+Counted from eight entries it would be full about seven cycles before the first
+idle cycle. Counted from the first entry it reaches its 16 entries just as the
+first idle cycle opens, so in this worst case one completion can still be lost
+before that cycle's headers leave the queue. From then on the queue stays
+level, because each idle cycle takes four. With header and data groups in the
+stream the fabric has no spare credit, the first idle cycle follows within a
+few beats, and the queue stays far from full.
+
+An idle cycle is never written while the outbound stream owes a data beat, and
+the fabric sends a header beat's data beats without gaps. A withheld credit
+therefore never puts queued headers between a header and its data.
+
+2.4 Checks, rewrites and commits
+--------------------------------
+
+Every opcode has a class, and every class has a check. Completions and credit
+returns go on to the fabric, which acts on them, so they take the source-range
+check like every other header, pass unchanged when legal, and are discarded and
+logged otherwise. The opcode table of the interface specification (section
+3.4) fixes the data-present bit of each opcode, and a header that disagrees is
+malformed. The framer follows the data-present bits alone, so a malformed
+header cannot lose the framing.
+
+A removed message keeps its place in the stream. Its header keeps its opcode
+and data-present bit and gets the discard bit, and its data beat follows with
+all bits zero. Each header beat therefore announces exactly the data beats that
+follow it, and the beat counts at the two edges are equal.
+
+A snoop response that fails its checks must still answer the home's snoop, or
+the home waits indefinitely. It is rewritten to clean invalid and keeps its
+opcode, data-present bit and tag, with the discard bit clear. Its data beat is
+zeroed, and the fabric, which acts on a clean invalid response, drops the data
+beat that such a response announces, so the zeroed data never reaches memory.
+The erratum's clean eviction will use the same encoding. Which address the
+rewritten response carries is still open (section 8.1).
+
+A table commit never takes a lookup cycle. Forcing a write into a busy macro
+would deny the one header that needed the read, and a denied dirty writeback
+loses the only copy of its line. The commit register serves the committed row
+in all four slots from the cycle after the write. Each macro copy is written in
+its own first cycle in which its slot leaves the macro free or reads the same
+row, and a second commit to a table whose commit is still busy is refused
+(``STATUS.CMD_REFUSED``). Under a stream that reads a slot's table in every
+cycle with other rows, a second commit to that table therefore waits for a gap,
+while the first is in force at once.
+
+3. Units
+========
+
+3.1 Modules
+-----------
+
+Each unit is one module in one file. The modules and their roles are listed
+below.
+
+=======================  ===========================================================
+Module                   Role
+=======================  ===========================================================
+``cfw``                  top, port flops, reset synchronisers, unit wiring
+``cfw_pkg``              beat layout, opcodes, causes, rewrite codes, shared types
+``cfw_framer``           header or data beat tracking, data beat verdict queue
+``cfw_slot_decode``      per slot opcode class, fields, checks, table and tracker rows
+``cfw_home_table``       per slot copy of the home-range table, commit and clear writes
+``cfw_perm_table``       per slot copy of the permission table, commit and clear writes
+``cfw_snoop_tracker``    valid bits, banks, record and check
+``cfw_verdict``          per slot verdict, cause, rewrite code copies
+``cfw_rewrite``          512-bit rewrite rank
+``cfw_outbound``         outbound ranks, snoop record, free slots, credit return
+``cfw_error_queue``      16-entry completion queue
+``cfw_violation_log``    log queue, log writer, counters, interrupt causes
+``cfw_regs``             core-side registers, commit registers, table clear
+``cfw_reg_bridge``       register port and its clock-domain crossing
+``cfw_sram_256x64``      home-range and log macro wrapper
+``cfw_sram_256x128``     permission macro wrapper
+``cfw_rf_128x64``        tracker bank wrapper
+``cfw_clock_gate``       clock gate cell wrapper
+``cfw_sync``             two-flop synchroniser
+``cfw_reset_sync``       reset synchroniser
+=======================  ===========================================================
+
+The registers, the violation causes and the log row are given in the interface
+specification (section 7).
+
+3.2 Macros
+----------
+
+The macros, their sizes and their power at full rate are listed below. The
+power figures are the specification's, since the macros have no power model.
+
+=================  ======================  =====  ============  ========  =========  =======
+Use                Macro                   Count  Size (um)     Area      Power      Total
+                                                                (um2)     (mW each)  (mW)
+=================  ======================  =====  ============  ========  =========  =======
+home range         ``fakeram_256x64``      4      16.72 x 42.0  2,809     1.8        7.2
+violation log      ``fakeram_256x64``      1      16.72 x 42.0  702       1.8        1.8
+permission         ``fakeram_256x128``     4      16.72 x 84.0  5,618     3.0        12.0
+snoop tracker      ``fakeregfile_128x64``  8      8.36 x 33.6   2,247     1.5        12.0
+total                                      17                   11,376               33.0
+=================  ======================  =====  ============  ========  =========  =======
+
+The macro area is 5 x 16.72 x 42.0 + 4 x 16.72 x 84.0 + 8 x 8.36 x 33.6 =
+3,511 + 5,618 + 2,247 = 11,376 um2. The tracker has B = max(2,
+ceil(``TRACKER_TAGS`` / 128)) banks per slot, so the accepted range of 192 to
+384 tags gives 8 to 12 tracker macros.
+
+4. Clocks, resets and modes
+===========================
+
+4.1 Clocks
+----------
+
+The block has two clocks, listed below. Both are inputs on their own ports and
+neither is generated inside the block.
+
+============  ===========  ===========  ====================================
+Clock         ``func``     ``shift``    Source
+============  ===========  ===========  ====================================
+``clk_core``  1.000 ns     10.000 ns    the die's core clock, shared with
+                                        the adapter and the fabric
+``clk_reg``   5.000 ns     10.000 ns    the die's register network,
+                                        asynchronous to ``clk_core``
+============  ===========  ===========  ====================================
+
+The data flops of the ranks I2 to I7 and O2 to O4, the entries of the
+completion and log queues and the log read register are clocked through clock
+gates (``cfw_clock_gate``), enabled by the valid bit of the rank before them or
+by a write. Each gate takes ``scan_en`` on its test pin, so every gated flop
+shifts. The port ranks I1 and O1, the valid bits and the control flops are not
+gated.
+
+4.2 Resets
+----------
+
+``rst_core_n`` and ``rst_reg_n`` assert asynchronously and release through
+their own reset synchronisers (``cfw_reset_sync``, two flops). The scan flops of
+ASAP7 have no asynchronous reset, so functional flops reset synchronously from
+the synchronised reset, and the first clock edge after assertion clears them.
+In test mode a synchroniser output follows its port, so the tester controls
+reset. The synchronisers need an asynchronous reset, which the scan flops lack,
+so they stay off the scan chains.
+
+What each reset does at the ports is given in the interface specification
+(section 9). After core reset the block clears every row of all four copies of
+both tables to zeros, one row per cycle in all eight macros at once, which
+takes 256 cycles. ``fdi_rx_ready`` therefore rises about 260 cycles after
+release (two synchroniser edges, 256 clear cycles and the ready flop). The
+clear is there because after a reset the macros hold unknown or stale rows, and
+a reset in the middle of a commit can leave the four copies of a row unequal.
+A zero row denies everything, so no header is admitted until software has
+loaded the tables and ``LINK`` again. The six initial credits do not wait for
+the clear.
+
+4.3 Modes and scan
+------------------
+
+The block has two modes, ``func`` and ``shift``. In ``shift`` both clock ports
+carry 100 MHz, ``scan_en`` and ``test_mode`` are high, and the 16 chains shift
+from ``scan_in`` to ``scan_out``. Chains 0 to 14 are on ``clk_core`` and chain
+15 is on ``clk_reg``, so no chain mixes clock domains. After a first global
+placement the ``clk_core`` flops are shared evenly among the fifteen chains in
+vertical strips from west to east, and each chain runs up one half of its strip
+and down the other, so that both its ends lie near its ports on the south
+edge. A two-flop synchroniser's stages stay next to each other on a chain. The
+pipeline ranks alone hold
+11 x 513 = 5,643 flops, so the ``clk_core`` chains are several hundred flops
+long. Their exact length comes from the first synthesis (see runs/). The
+macros are not on the chains.
+
+4.4 Register-port crossing
+--------------------------
+
+The register port is a qualified crossing. The register side registers the
+request, address and data in ``clk_reg`` and holds them in its own flops from
+the start of an access until the core has taken them. The request is a level
+that crosses into ``clk_core`` through a two-flop synchroniser (``cfw_sync``),
+and the core samples the held words only after the synchronised request, when
+they have long been stable. The core's idle level crosses back through another
+two-flop synchroniser, and the read data is held in the core until the
+acknowledge. ``reg_irq`` is a level and crosses through a two-flop
+synchroniser. No other signal crosses between the clocks. In the constraints
+every crossing path is bounded to one core period (1.000 ns) and has no hold
+check, with this qualification as the written reason.
+
+A register reset alone clears only the ``clk_reg`` side. The core side sees the
+synchronised request fall and ends the access without an acknowledge, which is
+why a write in flight may or may not take effect. The register side then
+serves no new request until it has seen the core idle again.
+
+5. Timing budgets
+=================
+
+5.1 Corners and margins
+-----------------------
+
+Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF (0.77 V, 0 C),
+with extracted parasitics. Every path carries a 5% early and late derate on
+cells and nets. The macros have a typical view only, so they carry a 10% derate
+in place of the 5%, and every figure that rests on them is an estimate. The
+clock uncertainty is 30 ps for setup and 10 ps for hold.
+
+5.2 Port budgets
+----------------
+
+The port budgets are derived below. The outside delays are the specification's,
+and a budget is counted from the mean clock arrival at the port registers.
+
+=========  ===========  ==========  ============  ===========  ==========  ==========
+Ports      Clock        Period      Outside       Inside       Less 30 ps  Less 5%
+=========  ===========  ==========  ============  ===========  ==========  ==========
+``fdi_*``  clk_core     1.000 ns    0.650 ns      0.350 ns     0.320 ns    0.305 ns
+``fab_*``  clk_core     1.000 ns    0.450 ns      0.550 ns     0.520 ns    0.495 ns
+``reg_*``  clk_reg      5.000 ns    2.000 ns      3.000 ns     2.970 ns    2.829 ns
+=========  ===========  ==========  ============  ===========  ==========  ==========
+
+The register port's outside delay is 40% of its period, which leaves 60%, or
+3.000 ns, inside. The last column divides the remaining time by 1.05 for the
+late derate. The west ports are the tight ones. The adapter finishes CRC and
+retry in the cycle in which it drives the boundary, so only 305 ps of nominal
+delay remain for the port buffer, the wire and the flop's setup (or its
+clock-to-output). Every ``fdi_*`` port therefore meets its port flop through a
+buffer and at most one gate, and the I1 and O4 flops lie within 15 um of their
+pins. A port flop clocked away from the mean arrival loses the difference from
+its budget, so the west and east port flops are balanced to the mean by the
+clock tree. The outside minimum delay is zero, so each input must also reach
+its flop no earlier than the clock plus the hold time and 10 ps.
+
+5.3 Paths through the macros
+----------------------------
+
+The macro figures below are the typical view's. A read takes 0.218 ns from the
+clock and the address setup is 0.050 ns. With the 10% derate these become
+0.240 ns and 0.055 ns.
+
+=========  ========================================================  =========
+Cycle      Work                                                      Time left
+=========  ========================================================  =========
+I1 to I2   I1 flops to the macro address and enable pins through     0.915 ns
+           the slot decoders (1.000 - 0.030 - 0.055)
+I2 to I3   macro read, then the wire to the I3 flops beside the      0.730 ns
+           decoder band (1.000 - 0.030 - 0.240)
+I3 to I4   class select, compares, valid bits and cause order        0.970 ns
+           (1.000 - 0.030), or 0.924 ns nominal after the derate
+=========  ========================================================  =========
+
+The I2 to I3 cycle holds only the read and a short wire, which is why the read
+data is registered before any logic uses it. The I3 to I4 cycle then has the
+whole period for the selects and compares. The field of a region is chosen from
+the home row by two address bits, its 5-bit class chooses four bits from the
+128-bit permission row, and the opcode chooses one of them. In parallel, the
+58-bit line compare, the state mask bit and the valid bit of the tag are
+formed. The cause order of the interface specification (section 5.1) then
+gives the rewrite code.
+
+5.4 Verdict fan-out
+-------------------
+
+The step from the verdict flops (I4) to the rewrite muxes (I5) is fixed at one
+cycle. A data beat's verdict steers all 512 muxes, and a header's code steers
+its slot's 128. One flop cannot drive 512 loads over the 264 um height of the
+block within a cycle at a usable slew, so each slot's rewrite code is held in
+eight copies in the RTL, each steering 16 bits of its slot (4 x 8 = 32 copies
+for the 512 muxes). The copies are kept apart through synthesis, and each is
+placed beside its group of muxes.
+
+6. Floorplan
+============
+
+6.1 Outline
+-----------
+
+The core is sized for a starting utilisation of 53% (cells and macros over the
+core) in a rectangle twice as tall as wide. The cell area below is the estimate
+of the *Ambertide-CFW architecture plan* (section 9). The final figure comes
+from the first synthesis, and the outline from the first placement (see
+runs/).
+
+==========================  ===========================================
+Quantity                    Derivation
+==========================  ===========================================
+Macro area                  11,376 um2 (section 3.2)
+Cell area                   about 7,000 um2
+Core area                   (7,000 + 11,376) / 0.53 = 34,672 um2
+Core width                  sqrt(34,672 / 2) = 131.7, so 132 um
+Core height                 2 x 132 = 264 um
+==========================  ===========================================
+
+The west and east edges are the long ones, so the 1,027 pins of each beat
+interface have 264 um of edge.
+
+6.2 Bands
+---------
+
+The beat flows west to east in four horizontal lanes, slot 0 at the south end,
+so that each slot's pins, decoder, table copies and rewrite muxes lie in its own
+quarter of the height (66 um). From west to east the block has four bands.
+
+1. The west port band holds the I1 and O4 flops and the ready flop, within
+   15 um of their pins (placement holds them to a 12 um band). Its 1,027 scan
+   flops of 1.35 x 0.27 um take 374 um2, under 3 um of the band's width at
+   53%, which leaves room for the port buffers and the clock tree.
+2. The decoder band holds the framer, the slot decoders, the I2 to I5 ranks,
+   the verdict logic and the tracker's valid bits.
+3. The macro field holds the 16 table and tracker macros, each slot's macros
+   as near its own quarter as their heights allow.
+4. The east band holds five ranks of the 513-bit beat between the macro field
+   and the east pins: the crossing rank I6, the outbound ranks O2 and O3, and
+   the east port flops I7 and O1 with the credit flop.
+
+The log macro and the register block lie at the north end, beside the register
+pins. Clock, reset and scan pins are on the south edge.
+
+6.3 Macro field
+---------------
+
+Full-height columns would take three wide columns (the permission macros in
+two, the home macros in one) and two narrow ones (the tracker banks), with
+10 um channels between them. That is 3 x 16.72 + 2 x 8.36 + 4 x 10 = 106.9 um
+of the 132 um width and leaves 25 um for the port, decoder and east bands,
+which is too little. Packed at full height, the 16 macros need only
+(11,376 - 702) / 264 = 40.4 um of width, so columns must be shared between
+macro types.
+
+The field therefore has four columns, from west to east. The two wide columns
+hold the table copies and alternate an 84 um permission copy with a 42 um home
+copy of the next slot (permission, home, permission, home from the south in
+the western column, and home, permission, home, permission in the eastern).
+Each column is then 2 x 84 + 2 x 42 = 252 um tall, within the 264 um height,
+and every copy lies within a few um of its slot's lane. The two narrow columns
+east of them hold the tracker banks, even tags in one and odd tags in the
+other, with each slot's bank in its own lane. The macros take 2 x 16.72 +
+2 x 8.36 = 50.2 um of the width, which leaves about 80 um for the channels and
+the three other bands. The floorplan also holds to these constraints.
+
+* Macros are placed R0 or MY, never rotated. All macro pins lie on M4 along the
+  west edge of the macro, so R0 faces them toward the decoder band.
+* Each macro has a keep-out, wider on its pin side so that the router can reach
+  the M4 pins from M5.
+* Beside each pin edge there is room for the hold buffers that the macro inputs
+  need, and the channels carry the repeaters of the crossing and the power
+  straps.
+
+The macro positions and the channel widths are the first placement's (see
+runs/).
+
+6.4 Pins
+--------
+
+The pins are shared among the edges as listed below. The north edge carries the
+register port with its clock and reset, and the south edge the core clock,
+reset and scan ports.
+
+=====  ================================================================  =====  ======  ==========
+Edge   Ports                                                             Pins   Length  Mean pitch
+=====  ================================================================  =====  ======  ==========
+West   ``fdi_rx_valid``, ``fdi_rx_data[511:0]``, ``fdi_rx_ready``,       1,027  264 um  0.257 um
+       ``fdi_tx_valid``, ``fdi_tx_data[511:0]``
+East   ``fab_tx_valid``, ``fab_tx_data[511:0]``, ``fab_rx_valid``,       1,027  264 um  0.257 um
+       ``fab_rx_data[511:0]``, ``fab_rx_credit``
+North  ``reg_*`` (84 pins), ``clk_reg``, ``rst_reg_n``                   86     132 um  1.53 um
+South  ``clk_core``, ``rst_core_n``, ``scan_en``, ``test_mode``,         36     132 um  3.67 um
+       ``scan_in[15:0]``, ``scan_out[15:0]``
+=====  ================================================================  =====  ======  ==========
+
+The pins of the west and east edges lie on M4, whose tracks are 0.048 um
+apart, so a mean pitch of 0.257 um uses about one track in five. The pins of
+the north and south edges lie on M5. The bits of each slot lie in that slot's
+quarter of the edge, inbound and outbound bits alternating, and the valid and
+ready pins, which every slot uses, sit at the middle of the edge. The flow
+writes the west pin order as a file for the adapter, and the integration notes
+refer to it.
+
+6.5 Routing layers
+------------------
+
+Signal routing stays on M1 to M7 (the router uses M2 to M7, and M1 only
+inside the cells), and M8 and M9 carry power. The macros block M1 to M4, so
+over the macro field only M5 to M7 are free and the only free horizontal layer
+is M6. The crossings I5 to I6 and O3 to O4 carry 2 x 513 =
+1,026 nets, and M6 has 264 / 0.064 = 4,125 tracks across the field, so the
+crossings take about a quarter of them. Their repeaters stand in the channels.
+
+6.6 Room for the late change
+----------------------------
+
+The erratum will change the verdict of a permitted writeback into a class
+without write permission. It lands in the I3 to I4 logic and the queue push of
+each slot, beside the permission macros, as an ECO that may touch at most 3% of
+the standard cells (3% x 48,000 = 1,440 instances). At the mean cell area of
+7,000 / 48,000 = 0.146 um2 that is at most 210 um2 of cells, or about 400 um2
+of placement area at 53%. The decoder band is therefore held at the block's
+starting density, never packed tighter, so that about 100 um2 of free sites lie
+beside each slot's verdict cells after the frozen design is routed.
+
+7. Power
+========
+
+7.1 Estimate
+------------
+
+The power estimate at full rate is given below. The SRAM figure is derived
+from the specification's figures per macro (section 3.2). The others are the
+estimates of the *Ambertide-CFW architecture plan* (section 11), which the
+sign-off power check on the workload run replaces (see runs/).
+
+=====================  ============  =============================
+Part                   Power         Source
+=====================  ============  =============================
+SRAM macros            33.0 mW       5 x 1.8 + 4 x 3.0 + 8 x 1.5
+Clock tree and flops   about 18 mW   estimate
+Logic                  about 12 mW   estimate
+Total                  about 63 mW
+=====================  ============  =============================
+
+Over the 132 x 264 um core (0.0348 mm2) this is about 1.8 W/mm2. At the
+typical supply of 0.70 V the block draws about 90 mA, and the 3% static drop
+allowed per rail is 21 mV.
+
+7.2 Grid and feed
+-----------------
+
+The grid has rails on M1 and M2 along the cell rows, straps on M5 and M6, and a
+mesh on M8 and M9. It is fed from micro-bumps on M9 at the 40 um pitch of
+*Chiplet/Interposer Co-Design for Power Delivery Network Optimization in
+Heterogeneous 2.5-D ICs* (section III, table I), alternating between VDD and
+VSS. A 40 um grid over the core gives about 3 x 6 = 18 bump sites, nine per
+rail, so each VDD bump carries about 10 mA.
+
+Each bump is modelled as several source points spread over its 20 um diameter
+(*Design Flow for Active Interposer-Based 2.5D ICs and Study of RISC-V
+Architecture with Secure NoC*, section II-B, table II), in the way that work
+describes bump positions as sources in its power-rail analysis (section IV-D).
+The design review (finding R10) estimated about 4.1% of drop with one point per
+bump, because all of a bump's current then enters one strap at one point. The
+M8 and M9 straps are therefore widened to 1.6 um (the kit allows 2.0 um), with
+one strap of each rail every 20 um, so that every 20 um bump pad lies over a
+wide strap of its own rail and the current spreads before it reaches the M5
+and M6 straps. The sign-off drop check takes the source points of each bump
+from the block's sign-off configuration, which does not list them yet.
+
+The static drop must stay within 3% per rail, counted from the bump points. The
+drop ahead of the bumps belongs to the die, since the drops of the levels add
+(*Chiplet/Interposer Co-Design for Power Delivery Network Optimization in
+Heterogeneous 2.5-D ICs*, sections V-C and V-D). The measured drop comes from
+the sign-off drop check (see runs/).
+
+8. Verification
+===============
+
+8.1 Models and testbench
+------------------------
+
+The interface specification came before the RTL. The snoop protocol through
+the firewall and the tracker pipeline are model-checked in Murphi (model/),
+the second cycle by cycle with all its tables and only the bypasses of
+section 2.2. What each model leaves out and its counterexamples, written as
+testbench sequences, are listed beside it. The models run with ``make model``
+outside CI. The protocol model fails against the rewritten snoop response as
+specified, because the rewrite keeps the response's own address and so can
+close the home's snoop of one line with an answer naming another (*Snoop path
+models*, section 8.1). This finding is open until the specification settles
+the address of a rewritten response.
+
+The self-checking testbench is written from the interface specification, not
+from the RTL, and has a different author from the RTL. It checks every output
+in every cycle against a reference model written from the same specification,
+which accepts each outcome that the specification leaves free. One of its
+runs is a sustained workload that measures the inbound and outbound rates and
+the headers checked per cycle, and gives the activity for the power check. The
+runs are listed in tb/.
+
+8.2 Where each check runs
+-------------------------
+
+The checks and where each one runs are listed below. CI runs on every landing
+and aims at 20 minutes. The full sign-off (``make signoff``) rebuilds the block
+from a clean checkout to GDS, the ECO included, and runs outside CI.
+
+==============================================  ===================  =============
+Check                                           CI                   Full sign-off
+==============================================  ===================  =============
+Locked limits, design description, testbench    yes                  yes
+Mutants                                         from the first       yes
+                                                passing testbench
+Coverage                                        from RTL freeze      yes
+Flow to global placement, with its own checks   yes                  yes
+Equivalence of that netlist with the RTL        yes                  yes
+Early constraint and tap check                  yes                  yes
+Floorplan and scan targets script               yes                  yes
+Routing, timing, power, static drop             no                   yes
+DRC and LVS                                     no                   yes
+Scan shift simulation through every chain       no                   yes
+Four-state reset simulation                     no                   yes
+Murphi models                                   no                   no
+==============================================  ===================  =============
+
+The Murphi models run only with ``make model``. The design review and the test
+or run that covers each of its findings are in the *Ambertide-CFW design
+review*.
