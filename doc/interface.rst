@@ -25,7 +25,7 @@ edge of its clock.
 2. Ports
 ========
 
-The top module is ``cfw``, with the parameters ``TRACKER_TAGS`` (256) and
+The top module is ``cfw``, with the parameters ``TRACKER_TAGS`` (384) and
 ``SCAN_CHAINS`` (16). Its ports are listed below. ``N`` is ``SCAN_CHAINS``.
 
 ======================  =====  =====  ========  ==========================================
@@ -168,10 +168,11 @@ writeback, bit 3 snoop.
 4.3 Snoop tracker
 -----------------
 
-The tracker holds ``TRACKER_TAGS`` outstanding outbound snoop tags (256 in this
-build). Each outstanding tag has the line address and the allowed-state mask of
-its snoop. Tag t lives in bank t mod B, where B = max(2, ceil(TRACKER_TAGS /
-128)); with 256 tags the banks are split by tag parity.
+The tracker holds ``TRACKER_TAGS`` outstanding outbound snoop tags, 384 in
+this build. Each outstanding tag has the line address and the allowed-state
+mask of its snoop. Tag t lives in bank t mod B, where B = max(2,
+ceil(TRACKER_TAGS / 128)). With 384 tags each slot has three banks, and with
+256 or fewer the banks are split by tag parity.
 
 5. Inbound checks
 =================

@@ -125,4 +125,48 @@ package cfw_pkg;
     return banks;
   endfunction
 
+  // ==========================================================================
+  // Tracker bank row
+  // ==========================================================================
+
+  typedef struct packed {
+    logic [1:0]           reserved;
+    logic [3:0]           allowed;
+    logic [LINE_BITS-1:0] line;
+  } tracker_entry_t;
+
+  // ==========================================================================
+  // Table entry fields
+  // ==========================================================================
+
+  localparam int HOME_VALID_BIT = 0;
+  localparam int HOME_DIE_LSB   = 1;
+  localparam int HOME_CLASS_LSB = 3;
+
+  localparam int PERM_READ      = 0;
+  localparam int PERM_WRITE     = 1;
+  localparam int PERM_WRITEBACK = 2;
+  localparam int PERM_SNOOP     = 3;
+
+  // ==========================================================================
+  // Inbound slot decode, carried from I2 to I3
+  // ==========================================================================
+
+  typedef struct packed {
+    logic       null_slot;
+    logic       table_check;
+    logic       snoop;
+    logic       response;
+    logic       completion;
+    logic       malformed;
+    logic [3:0] perm_select;
+    logic       src_ok;
+    logic       addr_ok;
+    logic [1:0] required_home;
+    logic [1:0] entry_select;
+  } slot_decode_t;
+
+  // Rewrite code copies per slot, each steering 16 bits
+  localparam int REWRITE_COPIES = 8;
+
 endpackage
