@@ -1,0 +1,1346 @@
+// ============================================================================
+// cfw_tb_tests.svh : runs of the testbench, included by cfw_tb
+// ============================================================================
+
+  // ==========================================================================
+  // Shared pieces
+  // ==========================================================================
+
+  task automatic weights_all_causes(int legal_pct);
+    adapter.set_weights_legal();
+    foreach (adapter.weight[k])
+      adapter.weight[k] = adapter.weight[k] * legal_pct / 10;
+    adapter.weight[G_NULL]        = 4;
+    adapter.weight[G_DENY_SRC]    = 3;
+    adapter.weight[G_DENY_ADDR]   = 2;
+    adapter.weight[G_DENY_REGION] = 3;
+    adapter.weight[G_DENY_HOME]   = 3;
+    adapter.weight[G_DENY_PERM]   = 3;
+    adapter.weight[G_SNOOP_DENY]  = 2;
+    adapter.weight[G_RESP_UNEXP]  = 2;
+    adapter.weight[G_RESP_STATE]  = 2;
+    adapter.weight[G_RESP_LINE]   = 2;
+    adapter.weight[G_RESP_SRC]    = 1;
+    adapter.weight[G_RESP_DUP]    = 2;
+    adapter.weight[G_MAL_RSV]     = 1;
+    adapter.weight[G_MAL_DP]      = 1;
+    adapter.weight[G_CPL_DENY]    = 2;
+  endtask
+
+  task automatic weights_denials_only();
+    adapter.weight.delete();
+    adapter.weight[G_DENY_SRC]    = 1;
+    adapter.weight[G_DENY_REGION] = 1;
+    adapter.weight[G_DENY_HOME]   = 1;
+    adapter.weight[G_DENY_PERM]   = 1;
+    adapter.weight[G_SNOOP_DENY]  = 1;
+  endtask
+
+  // a beat of the fabric that breaks the snoop rule of the tracker banks
+  function automatic beat_t fabric_bad_snoops();
+    beat_t b;
+    int    t0, t1;
+    b  = '0;
+    t0 = fabric.free_tag(0);
+    t1 = fabric.free_tag(0);
+    if (t0 < 0 || t1 < 0 || t0 == t1)
+      return b;
+    b[127:0]   = fabric.snoop(t0, edge_cnt);
+    b[255:128] = fabric.snoop(t1, edge_cnt);
+    b[383:256] = fabric.snoop(TAGS + rng.below(1024 - TAGS), edge_cnt);
+    return b;
+  endfunction
+
+  // one header beat and its data beats, then idle until it is checked
+  task automatic send_checked(beat_t hdr, int idle);
+    adapter.push_group(hdr);
+    adapter.push_idle(idle);
+    wait_scripts();
+    cycles(IN_LATENCY + 2);
+  endtask
+
+  function automatic hdr_t out_slot(longint m, int s);
+    return slot_of(ftx_by_m[m], s);
+  endfunction
+
+  // sample cycle of the last header beat pushed by the adapter script
+  longint last_push_m;
+
+  task automatic send_at(beat_t hdr, longint at);
+    cfw_item it;
+    it       = new;
+    it.data  = hdr;
+    it.valid = 1;
+    it.at    = at;
+    adapter.script.push_back(it);
+    for (int s = 0; s < 4; s++)
+      if (announces_data(slot_of(hdr, s)))
+        adapter.push(rng.beat());
+  endtask
+
+  // ==========================================================================
+  // workload: sustained full rate both ways, figures and power activity
+  // ==========================================================================
+
+  task automatic test_workload();
+    real inbound, outbound, hpc;
+    load_policy(0);
+    adapter.set_weights_legal();
+    adapter.mode     = 2;
+    fabric.mode      = 2;
+    fabric.null_pct  = 0;
+    fabric.snoop_pct = 12;
+    fabric.dp_pct    = 20;
+    cycles(300);
+
+    w_cycles        = 0;
+    w_ftx_beats     = 0;
+    w_dtx_beats     = 0;
+    w_frx_beats     = 0;
+    w_start_headers = model.stat_headers;
+    w_start_hbeats  = model.stat_header_beats;
+    window_on       = 1;
+    cycles(2000);
+    window_on       = 0;
+
+    inbound  = 512.0 * real'(w_ftx_beats) / (real'(w_cycles) * period_ns);
+    outbound = 512.0 * real'(w_dtx_beats) / (real'(w_cycles) * period_ns);
+    hpc      = real'(model.stat_headers - w_start_headers) / real'(model.stat_header_beats - w_start_hbeats);
+    note($sformatf("workload window %0d cycles: %0d beats on fab_tx, %0d on fdi_tx (%0d from fab_rx), %0d headers in %0d header beats",
+                   w_cycles, w_ftx_beats, w_dtx_beats, w_frx_beats,
+                   model.stat_headers - w_start_headers, model.stat_header_beats - w_start_hbeats));
+    $display("FIGURE inbound_gbps %0.2f", inbound);
+    $display("FIGURE outbound_gbps %0.2f", outbound);
+    $display("FIGURE headers_per_cycle %0.3f", hpc);
+    $display("FIGURE cycles %0d", w_cycles);
+
+    // mostly legal: a few denials of several causes
+    adapter.weight[G_DENY_PERM]  = 1;
+    adapter.weight[G_DENY_HOME]  = 1;
+    adapter.weight[G_RESP_UNEXP] = 1;
+    adapter.weight[G_CPL_DENY]   = 1;
+    cycles(800);
+    note("workload mostly legal tail of 800 cycles");
+    end_checks(8);
+  endtask
+
+  // ==========================================================================
+  // latency: every verdict alone, then mixed traffic with gaps
+  // ==========================================================================
+
+  task automatic test_latency();
+    gen_kind_t kinds[$];
+    cfw_snoop  sn[$];
+    longint    in0, out0;
+    load_policy(0);
+    kinds = '{G_READ, G_WRITE, G_WB, G_SNOOP, G_CPL, G_DENY_SRC, G_DENY_ADDR, G_DENY_REGION,
+              G_DENY_HOME, G_DENY_PERM, G_SNOOP_DENY, G_RESP_UNEXP, G_MAL_RSV, G_MAL_DP, G_CPL_DENY};
+    foreach (kinds[i]) begin
+      beat_t b;
+      b = '0;
+      b[128*(i % 4) +: 128] = hf.make(kinds[i], edge_cnt);
+      send_checked(b, 9);
+    end
+    open_snoops(3, sn);
+    begin
+      beat_t b;
+      b = '0;
+      b[127:0]   = answer(sn[0], G_RESP, 1);
+      b[255:128] = answer(sn[1], G_RESP_STATE, 1);
+      b[383:256] = answer(sn[2], G_RESP_LINE, 0);
+      send_checked(b, 9);
+    end
+    note("latency single beats of every verdict, each alone between idle cycles");
+
+    for (int i = 0; i < 6; i++) begin
+      fabric.push(fabric.header_beat(edge_cnt, 25), 0);
+      cycles(9);
+    end
+    note("latency single outbound beats between idle cycles");
+
+    in0  = model.stat_in_beats;
+    out0 = model.stat_out_beats;
+    weights_all_causes(7);
+    adapter.mode     = 1;
+    adapter.idle_pct = 30;
+    adapter.gap_pct  = 20;
+    fabric.mode      = 1;
+    fabric.idle_pct  = 40;
+    cycles(1500);
+    quiet(20);
+    note($sformatf("latency mixed traffic: %0d inbound beats at 7 cycles, %0d outbound beats at 4 cycles",
+                   model.stat_in_beats - in0, model.stat_out_beats - out0));
+    end_checks(8);
+  endtask
+
+  // ==========================================================================
+  // random: mixed traffic with denials of every cause
+  // ==========================================================================
+
+  task automatic test_random();
+    bit [31:0] v;
+    load_policy(0);
+    weights_all_causes(7);
+    adapter.mode     = 1;
+    adapter.idle_pct = 8;
+    adapter.gap_pct  = 4;
+    fabric.mode      = 1;
+    fabric.idle_pct  = 25;
+    fabric.null_pct  = 30;
+
+    for (int phase = 0; phase < 8; phase++) begin
+      int what;
+      cycles(250 + rng.below(200));
+      what = (phase + seed) % 5;
+      case (what)
+        0: begin
+          int row;
+          row = rng.below(4);
+          for (int i = 0; i < 4; i++)
+            if (rng.chance(50))
+              pol.region[4 * row + i] = pol.make_region(rng.below(4), rng.below(32), rng);
+          pol.derive();
+          if (pol.local_regions.size() == 0 || pol.peer_regions.size() == 0 ||
+              pol.other_regions.size() == 0 || pol.invalid_regions.size() == 0) begin
+            pol.build(rng);
+            for (int r = 0; r < 4; r++)
+              commit_home(r, pol.home_row(r), 1);
+          end
+          else
+            commit_home(row, pol.home_row(row), 1);
+          note($sformatf("random commit of home row %0d under traffic", row));
+        end
+        1: begin
+          int a;
+          a = 1 + rng.below(3);
+          for (int b = 0; b < 128; b++)
+            pol.agent_perm[a][b] = rng.chance(70);
+          commit_perm(32'(pol.src_lo) + a, pol.agent_perm[a], 1);
+          note($sformatf("random commit of permission row %h under traffic", pol.src_lo + a));
+        end
+        2: begin
+          fabric.push(fabric_bad_snoops(), 0);
+          note("random fabric beat with two snoops in one bank and a tag above TRACKER_TAGS");
+        end
+        3: begin
+          weights_denials_only();
+          adapter.mode = 2;
+          cycles(30);
+          weights_all_causes(7);
+          adapter.mode = 1;
+          note("random flood of 30 beats of four denials");
+        end
+        default: begin
+          rd(REG_IRQ_STATUS, v);
+          rd(REG_COUNT + 16'(4 * (1 + rng.below(10))), v);
+          wr(REG_IRQ_ENABLE, 32'(rng.next()) & 32'h7FE);
+          rd(REG_IRQ_ENABLE, v);
+          note("random register reads and an interrupt enable change under traffic");
+        end
+      endcase
+    end
+    end_checks(16);
+  endtask
+
+  // ==========================================================================
+  // review1: R1, R3, R8, R9 and cases (a) and (d)
+  // ==========================================================================
+
+  function automatic hdr_t mixed_header(int code, ref cfw_snoop sn[$], ref int si);
+    hdr_t h;
+    int   r;
+    case (code)
+      1: h = user_hdr(OP_WR_LINE, 0, local_region_allowing(0, 1));
+      2: h = user_hdr(OP_WB_DIRTY, 0, local_region_allowing(0, 2));
+      3: begin
+        h = user_hdr(OP_WR_LINE, 0, local_region_allowing(0, 1));
+        h[15:8] = hf.src_out_of_range();
+      end
+      4: h = user_hdr(OP_WB_DIRTY, 0, pol.peer_regions[0]);
+      5: begin
+        h = answer(sn[si], G_RESP, 1);
+        si++;
+      end
+      6: begin
+        h = answer(sn[si], G_RESP_STATE, 1);
+        si++;
+      end
+      7: begin
+        h = hf.legal_cpl();
+        h[3:0] = OP_COMP_DATA;
+        h[4]   = 1;
+      end
+      8: begin
+        h = hf.cpl_denied();
+        h[3:0] = OP_COMP_DATA;
+        h[4]   = 1;
+      end
+      9: h = user_hdr(OP_RD_SHARED, 0, local_region_allowing(0, 0));
+      10: h = user_hdr(OP_RD_SHARED, 0, pol.invalid_regions[0]);
+      11: begin
+        h = hf.legal_cpl();
+        h[3:0] = rng.chance(50) ? OP_COMP : OP_CREDIT;
+        h[4]   = 0;
+      end
+      12: begin
+        h = hf.cpl_denied();
+        h[3:0] = rng.chance(50) ? OP_COMP : OP_CREDIT;
+        h[4]   = 0;
+      end
+      default: h = '0;
+    endcase
+    return h;
+  endfunction
+
+  task automatic run_mixed_file(string file, string label);
+    bit [15:0] patterns[0:63];
+    int        n;
+    foreach (patterns[i])
+      patterns[i] = 16'hFFFF;
+    $readmemh(file, patterns);
+    n = 0;
+    foreach (patterns[i]) begin
+      cfw_snoop sn[$];
+      int       need, si;
+      beat_t    b;
+      if (patterns[i] == 16'hFFFF)
+        break;
+      need = 0;
+      for (int s = 0; s < 4; s++)
+        if (patterns[i][4*s +: 4] inside {4'd5, 4'd6})
+          need++;
+      if (need > 0)
+        open_snoops(need, sn);
+      si = 0;
+      b  = '0;
+      for (int s = 0; s < 4; s++)
+        b[128*s +: 128] = mixed_header(patterns[i][4*s +: 4], sn, si);
+      adapter.push_group(b);
+      if (rng.chance(30))
+        adapter.push_idle(1 + rng.below(3));
+      n++;
+      if (need > 0 || n % 4 == 0)
+        wait_scripts();
+    end
+    wait_scripts();
+    cycles(IN_LATENCY + 4);
+    note($sformatf("%s: %0d beats of mixed data-carrying headers from %s", label, n, file));
+  endtask
+
+  task automatic test_review1();
+    cfw_snoop  sn[$];
+    beat_t     b;
+    bit [31:0] v, log_status;
+    load_policy(0);
+    fabric.mode     = 1;
+    fabric.idle_pct = 50;
+    fabric.snoop_pct = 0;
+
+    // R1 and (d): denied and permitted data carriers in every slot order
+    run_mixed_file("tests/cases/review_mixed.hex", "R1");
+
+    // (a) completions and credits, legal and out of range, framing kept
+    run_mixed_file("tests/cases/review_completions.hex", "(a)");
+
+    // R3: the same legal response in slots 0 and 2 of one beat
+    open_snoops(1, sn);
+    b = '0;
+    b[127:0]   = answer(sn[0], G_RESP, 1);
+    b[383:256] = b[127:0];
+    send_checked(b, 2);
+    if (out_slot(last_m(), 0) !== b[127:0])
+      err("R3: the first of two equal responses did not pass");
+    if (out_slot(last_m(), 2)[5] !== 1'b1)
+      err("R3: the second of two equal responses was not discarded");
+    note("R3 equal legal responses in slots 0 and 2: first passes, second discarded");
+
+    // R3: the same legal response in two beats, back to back and apart
+    for (int gap = 0; gap < 3; gap++) begin
+      beat_t b2;
+      open_snoops(1, sn);
+      b = '0;
+      b[127:0] = answer(sn[0], G_RESP, 0);
+      adapter.push(b);
+      adapter.push_idle(gap);
+      b2 = '0;
+      b2[255:128] = b[127:0];
+      adapter.push(b2);
+      adapter.push_idle(2);
+      wait_scripts();
+      cycles(IN_LATENCY + 2);
+      if (out_slot(last_m(), 1)[5] !== 1'b1)
+        err($sformatf("R3: a repeated response %0d cycles after the first was not discarded", gap + 1));
+      note($sformatf("R3 the same legal response in two beats %0d cycles apart: the second is discarded", gap + 1));
+    end
+
+    // R3: a disallowed state, then a later legal response to the same tag
+    open_snoops(1, sn);
+    b = '0;
+    b[255:128] = answer(sn[0], G_RESP_STATE, 0);
+    send_checked(b, 2);
+    b = '0;
+    b[127:0] = hf.response_to(sn[0], G_RESP);
+    send_checked(b, 2);
+    if (out_slot(last_m(), 0)[5] !== 1'b1)
+      err("R3: a response after a rewritten one was not discarded");
+    note("R3 rewritten response clears the tag, the later response is discarded");
+
+    // R3: a response to a tag never outstanding
+    b = '0;
+    b[511:384] = hf.response(G_RESP_UNEXP, edge_cnt);
+    send_checked(b, 2);
+    b = '0;
+    b[127:0] = hf.base(OP_SNP_RESP, 1);
+    b[15:8]  = pol.src_lo;
+    b[33:24] = 10'h0FE;
+    b[255:128] = b[127:0];
+    b[153:152] = 2'b11;
+    send_checked(b, 2);
+    for (int s = 0; s < 2; s++)
+      if (out_slot(last_m(), s)[5] !== 1'b1)
+        err("R3: a response to a tag never outstanding was not discarded");
+    note("R3 responses to tags never outstanding are discarded");
+
+    // R9: a response with an out-of-range source to an outstanding tag
+    open_snoops(1, sn);
+    b = '0;
+    b[127:0] = answer(sn[0], G_RESP_SRC, 1);
+    send_checked(b, 2);
+    if (out_slot(last_m(), 0)[5] !== 1'b0 || out_slot(last_m(), 0)[37:34] !== 4'h0)
+      err("R9: the response was not rewritten to clean invalid");
+    b = '0;
+    b[127:0] = hf.response_to(sn[0], G_RESP);
+    send_checked(b, 2);
+    note("R9 out-of-range source on a response: rewritten, tag cleared");
+
+    // R8: four violations in one beat, read back from the log
+    begin
+      bit [15:0] rowsets[0:15];
+      foreach (rowsets[i])
+        rowsets[i] = 16'hFFFF;
+      $readmemh("tests/cases/log_four.hex", rowsets);
+      foreach (rowsets[i]) begin
+        bit [63:0] rows[$];
+        if (rowsets[i] == 16'hFFFF)
+          break;
+        quiet(10);
+        b = '0;
+        for (int s = 0; s < 4; s++)
+          b[128*s +: 128] = hf.make(gen_kind_t'(rowsets[i][4*s +: 4] + G_DENY_SRC), edge_cnt);
+        send_checked(b, 2);
+        cycles(30);
+        rd(REG_LOG_STATUS, log_status);
+        for (int k = 1; k <= 4; k++) begin
+          bit [31:0] lo, hi;
+          wr(REG_LOG_INDEX, 32'((log_status[7:0] - k) & 8'hFF));
+          rd(REG_LOG_DATA_LO, lo);
+          rd(REG_LOG_DATA_HI, hi);
+          rows.push_back({hi, lo});
+          if (hi[31:0] === 32'h0 && lo === 32'h0)
+            err("R8: empty log row");
+        end
+        model.check_log_rows(rows);
+        note($sformatf("R8 four violations in one beat (%h) read back from the log", rowsets[i]));
+      end
+    end
+
+    // fabric contract errors are logged as outbound rows
+    begin
+      bit [63:0] rows[$];
+      quiet(10);
+      fabric.push(fabric_bad_snoops(), 0);
+      wait_scripts();
+      cycles(30);
+      rd(REG_LOG_STATUS, log_status);
+      for (int k = 1; k <= 2; k++) begin
+        bit [31:0] lo, hi;
+        wr(REG_LOG_INDEX, 32'((log_status[7:0] - k) & 8'hFF));
+        rd(REG_LOG_DATA_LO, lo);
+        rd(REG_LOG_DATA_HI, hi);
+        rows.push_back({hi, lo});
+        if (lo[6] !== 1'b1 || lo[3:0] !== 4'(CAUSE_FABRIC_SNOOP))
+          err($sformatf("fabric snoop error logged as %h", {hi, lo}));
+      end
+      model.check_log_rows(rows);
+      note("fabric beat with two snoops in one bank and a tag above TRACKER_TAGS: two outbound log rows read back");
+    end
+    end_checks(8);
+  endtask
+
+  function automatic longint last_m();
+    longint m;
+    m = edge_cnt - IN_LATENCY;
+    while (m > 0 && !(ftx_v_by_m.exists(m) && ftx_v_by_m[m] === 1'b1 && in_header(m)))
+      m--;
+    return m;
+  endfunction
+
+  // the adapter's last header beat sampled at or before m
+  function automatic bit in_header(longint m);
+    return model.hist_kind.exists(m) && model.hist_kind[m] == 1;
+  endfunction
+
+  // ==========================================================================
+  // review2: R2, R5 and case (c)
+  // ==========================================================================
+
+  // full header beats: slot usage given per slot, row under test in some slots
+  function automatic beat_t stream_beat(int agent_test, int region_test, bit [3:0] use_test,
+                                        int agent_other, bit other_rows_slot0);
+    beat_t b;
+    b = '0;
+    for (int s = 0; s < 4; s++) begin
+      hdr_t h;
+      if (use_test[s])
+        h = user_hdr(OP_RD_SHARED, agent_test, region_test);
+      else if ((s == 0 && other_rows_slot0) || rng.chance(50)) begin
+        int r;
+        do
+          r = pol.local_regions[rng.below(pol.local_regions.size())];
+        while (r / 4 == region_test / 4 || !pol.allowed(agent_other, r, 0));
+        h = user_hdr(OP_RD_SHARED, agent_other, r);
+      end
+      else
+        h = user_hdr(OP_EVICT_CLEAN, 0, local_region_allowing(0, 2));
+      b[128*s +: 128] = h;
+    end
+    return b;
+  endfunction
+
+  task automatic test_review2();
+    int        rg, rrow, agent, first_new;
+    longint    t_req, t_ack;
+    bit [31:0] v;
+    bit [63:0] hrow;
+    load_policy(0);
+
+    // R2: a permission commit in mid-stream of full header beats
+    agent = 1;
+    rg    = pol.local_regions[0];
+    for (int b = 0; b < 128; b++)
+      pol.agent_perm[agent][b] = 0;
+    commit_perm(32'(pol.src_lo) + agent, pol.agent_perm[agent], 1);
+    for (int b = 0; b < 128; b++)
+      pol.agent_perm[agent][b] = 1;
+    wr(REG_TABLE_DATA0, '1);
+    wr(REG_TABLE_DATA0 + 4, '1);
+    wr(REG_TABLE_DATA0 + 8, '1);
+    wr(REG_TABLE_DATA0 + 12, '1);
+    wait_not_busy(1);
+    for (int i = 0; i < 260; i++)
+      adapter.push(stream_beat(agent, rg, 4'(rng.next()) | 4'(1 << (i % 4)), 0, 0));
+    cycles(40);
+    t_req = edge_cnt;
+    wr(REG_TABLE_CMD, {23'h0, 1'b1, 8'(32'(pol.src_lo) + agent)});
+    t_ack = edge_cnt;
+    if (last_ack_wait > 6)
+      err($sformatf("R2: TABLE_CMD acknowledged after %0d clk_reg cycles", last_ack_wait));
+    wait_scripts();
+    cycles(IN_LATENCY + 2);
+    first_new = -1;
+    for (longint m = t_req - 40; m <= t_ack + 40; m++) begin
+      bit seen_old, seen_new;
+      if (!ftx_v_by_m.exists(m) || ftx_v_by_m[m] !== 1'b1)
+        continue;
+      seen_old = 0;
+      seen_new = 0;
+      for (int s = 0; s < 4; s++) begin
+        hdr_t h;
+        h = slot_of(ftx_by_m[m], s);
+        if (h[3:0] == OP_RD_SHARED && h[15:8] == pol.src_lo + 8'(agent)) begin
+          if (h[5])
+            seen_old = 1;
+          else
+            seen_new = 1;
+        end
+      end
+      if (seen_old && seen_new)
+        err($sformatf("R2: beat sampled at %0d mixes old and new policy", m));
+      if (seen_new && first_new < 0)
+        first_new = int'(m);
+    end
+    note($sformatf("R2 permission commit mid-stream: request before edge %0d, acknowledge by edge %0d (%0d clk_reg cycles), new policy from the beat sampled at %0d, all four slots agree",
+                   t_req, t_ack, last_ack_wait, first_new));
+
+    // R2: a home-range commit in mid-stream, region made invalid
+    rrow = rg / 4;
+    hrow = pol.home_row(rrow);
+    hrow[16*(rg % 4)] = 0;
+    wr(REG_TABLE_DATA0, hrow[31:0]);
+    wr(REG_TABLE_DATA0 + 4, hrow[63:32]);
+    wait_not_busy(0);
+    for (int i = 0; i < 200; i++)
+      adapter.push(stream_beat(agent, rg, 4'(rng.next()) | 4'(1 << (i % 4)), 0, 0));
+    cycles(30);
+    wr(REG_TABLE_CMD, {23'h0, 1'b0, 8'(rrow)});
+    if (last_ack_wait > 6)
+      err($sformatf("R2: home TABLE_CMD acknowledged after %0d clk_reg cycles", last_ack_wait));
+    wait_scripts();
+    cycles(IN_LATENCY + 2);
+    pol.region[rg][0] = 0;
+    pol.derive();
+    note($sformatf("R2 home commit mid-stream: region %0d invalid from the acknowledge on, in every slot", rg));
+    commit_home(rrow, pol.home_row(rrow) | (64'h1 << (16 * (rg % 4))), 1);
+    pol.region[rg][0] = 1;
+    pol.derive();
+
+    // (c): slot 0 reads other rows in every cycle; the commit stays busy
+    begin
+      int other_agent;
+      other_agent = 0;
+      hrow = pol.home_row(rrow);
+      wr(REG_TABLE_DATA0, hrow[31:0]);
+      wr(REG_TABLE_DATA0 + 4, hrow[63:32]);
+      wait_not_busy(0);
+      wait_not_busy(1);
+      for (int i = 0; i < 700; i++)
+        adapter.push(stream_beat(agent, rg, 4'(rng.next()) & 4'hE, other_agent, 1));
+      cycles(20);
+      wr(REG_TABLE_CMD, {23'h0, 1'b0, 8'(rrow)});
+      cycles(20);
+      rd(REG_STATUS, v);
+      if (v[1] !== 1'b1)
+        err("(c): HOME_BUSY read 0 while slot 0 reads other rows in every cycle");
+      hrow[16*(rg % 4)] = 1'b0;
+      wr(REG_TABLE_DATA0, hrow[31:0]);
+      wr(REG_TABLE_DATA0 + 4, hrow[63:32]);
+      wr(REG_TABLE_CMD, {23'h0, 1'b0, 8'(rrow)});
+      rd(REG_STATUS, v);
+      if (v[3] !== 1'b1)
+        err("(c): a second home commit under the stream was not refused");
+      note($sformatf("(c) home commit under a slot-0 stream of other rows: busy %b, second commit refused %b",
+                     v[1], v[3]));
+      wait_scripts();
+      cycles(20);
+      wait_not_busy(0);
+      wr(REG_STATUS, 32'h8);
+      rd(REG_STATUS, v);
+      if (v[3] !== 1'b0)
+        err("(c): CMD_REFUSED not cleared by a write of 1");
+      begin
+        beat_t b;
+        b = '0;
+        for (int s = 0; s < 4; s++)
+          b[128*s +: 128] = user_hdr(OP_RD_SHARED, agent, rg);
+        send_checked(b, 2);
+        for (int s = 0; s < 4; s++)
+          if (out_slot(last_m(), s)[5] !== 1'b0)
+            err("(c): the refused commit changed the row");
+      end
+      note("(c) busy clears when the stream stops, CMD_REFUSED clears on a write of 1, the refused row is unchanged");
+    end
+
+    // R5: beats created in idle outbound cycles take no credit
+    begin
+      longint created0;
+      beat_t  b;
+      created0 = model.stat_created_beats;
+      quiet(20);
+      for (int i = 0; i < 10; i++) begin
+        b = '0;
+        b[128*(i % 4) +: 128] = hf.make(G_DENY_PERM, edge_cnt);
+        adapter.push_group(b);
+      end
+      for (int i = 0; i < 3; i++) begin
+        b = '0;
+        for (int s = 0; s < 4; s++)
+          b[128*s +: 128] = hf.make(rng.chance(50) ? G_DENY_SRC : G_SNOOP_DENY, edge_cnt);
+        adapter.push_group(b);
+      end
+      wait_scripts();
+      cycles(40);
+      if (model.stat_created_beats == created0)
+        err("R5: no beat created in idle outbound cycles");
+      note($sformatf("R5 %0d beats created in idle outbound cycles, no credit returned for them",
+                     model.stat_created_beats - created0));
+      fabric.mode     = 1;
+      fabric.null_pct = 60;
+      fabric.idle_pct = 10;
+      weights_denials_only();
+      adapter.mode = 1;
+      cycles(300);
+      note("R5 completions merged into null slots of fabric header beats");
+    end
+    end_checks(8);
+  endtask
+
+  // ==========================================================================
+  // review3: R4 and case (b)
+  // ==========================================================================
+
+  task automatic test_review3();
+    bit [31:0] v;
+    longint    f0, c0, lost0;
+    load_policy(0);
+
+    // R4: one denial per cycle against a saturated fabric
+    fabric.mode      = 2;
+    fabric.null_pct  = 0;
+    fabric.snoop_pct = 0;
+    fabric.dp_pct    = 10;
+    cycles(50);
+    f0 = w_frx_beats;
+    window_on = 1;
+    w_cycles  = 0;
+    w_frx_beats = 0;
+    for (int i = 0; i < 400; i++) begin
+      beat_t b;
+      int    ds;
+      ds = i % 4;
+      b  = '0;
+      for (int s = 0; s < 4; s++)
+        b[128*s +: 128] = (s == ds) ? hf.make(rng.chance(70) ? G_DENY_PERM : G_SNOOP_DENY, edge_cnt)
+                                    : user_hdr(OP_EVICT_CLEAN, 0, local_region_allowing(0, 2));
+      adapter.push(b);
+    end
+    wait_scripts();
+    cycles(100);
+    window_on = 0;
+    fabric.mode = 0;
+    quiet(60);
+    model.drain_queue();
+    rd(REG_COUNT + 16'(4 * CAUSE_CPL_LOST), v);
+    if (v != 0)
+      err($sformatf("R4: %0d completions lost at one denial per cycle", v));
+    note($sformatf("R4 400 denials at one per cycle, saturated fabric: %0d completions lost, fabric kept %0.3f of the outbound rate",
+                   v, real'(w_frx_beats) / real'(w_cycles)));
+    if (real'(w_frx_beats) / real'(w_cycles) < 0.74)
+      err("R4: the fabric kept less than three quarters of the outbound rate");
+
+    // R4: a flood of four denials per beat, legal traffic mixed in
+    fabric.mode = 2;
+    cycles(20);
+    lost0 = model.stat_lost;
+    window_on   = 1;
+    w_cycles    = 0;
+    w_frx_beats = 0;
+    for (int i = 0; i < 120; i++) begin
+      beat_t b;
+      b = '0;
+      for (int s = 0; s < 4; s++)
+        b[128*s +: 128] = (i % 5 == 4) ? user_hdr(OP_RD_SHARED, 0, local_region_allowing(0, 0))
+                                       : hf.make(rng.chance(60) ? G_DENY_REGION : G_SNOOP_DENY, edge_cnt);
+      adapter.push(b);
+    end
+    wait_scripts();
+    cycles(60);
+    window_on   = 0;
+    fabric.mode = 0;
+    quiet(80);
+    model.drain_queue();
+    rd(REG_COUNT + 16'(4 * CAUSE_CPL_LOST), v);
+    if (model.stat_lost == lost0)
+      err("R4: a flood of 480 denials in 120 cycles lost no completion");
+    note($sformatf("R4 flood: %0d completions lost and counted (CPL_LOST %0d), legal headers passed, fabric kept %0.3f of the rate",
+                   model.stat_lost - lost0, v, real'(w_frx_beats) / real'(w_cycles)));
+    wr(REG_IRQ_ENABLE, 32'(1 << CAUSE_CPL_LOST));
+    cycles(60);
+    if (reg_irq !== 1'b1)
+      err("R4: reg_irq low with CPL_LOST enabled after lost completions");
+    rd(REG_IRQ_STATUS, v);
+    wr(REG_IRQ_STATUS, 32'(1 << CAUSE_CPL_LOST));
+    cycles(60);
+    if (reg_irq !== 1'b0)
+      err("R4: reg_irq high after CPL_LOST was cleared");
+    wr(REG_IRQ_ENABLE, 32'h0000_07FE);
+    note("R4 CPL_LOST raises reg_irq and clears by a write of 1");
+    if (real'(w_frx_beats) / real'(w_cycles) < 0.74)
+      err("R4: the fabric kept less than three quarters of the outbound rate under the flood");
+
+    // (b): idle cycles inside an outbound message carry no queued header,
+    // even when a fabric breaks its contract and leaves them
+    for (int gap = 1; gap <= 3; gap++) begin
+      beat_t   b;
+      cfw_item it;
+      quiet(10);
+      for (int i = 0; i < 12; i++) begin
+        b = '0;
+        for (int s = 0; s < 4; s++)
+          b[128*s +: 128] = hf.make(G_DENY_REGION, edge_cnt);
+        adapter.push(b);
+      end
+      b = '0;
+      b[127:0] = hf.user(0, OP_WR_LINE, 1, 0, local_region_allowing(0, 1));
+      it       = new;
+      it.data  = b;
+      it.valid = 1;
+      it.at    = edge_cnt + 9;
+      it.ndata = 1;
+      fabric.script.push_back(it);
+      it       = new;
+      it.data  = rng.beat();
+      it.valid = 1;
+      it.at    = edge_cnt + 9 + gap + 1;
+      it.ndata = -1;
+      fabric.script.push_back(it);
+      wait_scripts();
+      cycles(30);
+      note($sformatf("(b) a gap of %0d cycles inside an outbound message carries no queued header", gap));
+    end
+
+    // (b): the fabric never leaves a gap inside a message; no merge into data
+    fabric.mode      = 2;
+    fabric.null_pct  = 30;
+    fabric.dp_pct    = 60;
+    weights_all_causes(5);
+    adapter.mode = 1;
+    cycles(400);
+    note("(b) data-heavy fabric stream with null slots and denials: no gap after a header, no merge into a data beat");
+    end_checks(8);
+  endtask
+
+  // ==========================================================================
+  // review4: stale responses in the tracker window (case f)
+  // ==========================================================================
+
+  task automatic test_review4();
+    bit [7:0] offsets[0:31];
+    int       n;
+    load_policy(0);
+    fabric.mode = 0;
+    foreach (offsets[i])
+      offsets[i] = 8'h80;
+    $readmemh("tests/cases/stale_offsets.hex", offsets);
+    n = 0;
+    foreach (offsets[i]) begin
+      int       delta;
+      cfw_snoop sn[$];
+      cfw_snoop first;
+      hdr_t     stale, next;
+      beat_t    b;
+      longint   n0;
+      int       tag;
+      bit [57:0] line2;
+      if (offsets[i] == 8'h80)
+        break;
+      delta = int'($signed(offsets[i]));
+      for (int variant = 0; variant < 2; variant++) begin
+        // first snoop, answered (variant 0) or left outstanding (variant 1)
+        open_snoops(1, sn);
+        first = sn[0];
+        tag   = first.tag;
+        stale = hf.response_to(first, G_RESP);
+        if (variant == 0) begin
+          b = '0;
+          b[127:0] = stale;
+          send_checked(b, 2);
+          cycles(10);
+        end
+
+        // the same tag snooped again at n0, the stale response at n0 + delta
+        n0 = edge_cnt + 20;
+        b  = '0;
+        b[127:0] = fabric.snoop(tag, edge_cnt);
+        line2    = b[127:70];
+        if (line2 == first.line) begin
+          b[127:70] = ~line2;
+          line2     = ~line2;
+        end
+        fabric.push(b, n0);
+        b = '0;
+        b[255:128] = stale;
+        send_at(b, n0 + delta);
+        wait_scripts();
+        cycles(16);
+
+        // a legal response to the new snoop
+        b = '0;
+        next = stale;
+        next[127:70] = line2;
+        next[35:34]  = 2'd0;
+        while (!hf.open[hf.open.size() - 1].mask[next[35:34]])
+          next[35:34] = next[35:34] + 1;
+        b[383:256] = next;
+        send_checked(b, 2);
+        note($sformatf("(f) %s, stale response %0d cycles after the new snoop: stale %s, new snoop's response %s",
+                       variant ? "first snoop outstanding" : "tag reused",
+                       delta,
+                       out_slot(n0 + delta, 1)[5] ? "discarded" :
+                         (out_slot(n0 + delta, 1) === stale ? "passed" : "rewritten"),
+                       out_slot(last_m(), 2)[5] ? "discarded" : "passed"));
+        hf.open.delete();
+        fabric.tag_busy[tag] = 0;
+        n++;
+      end
+    end
+    note($sformatf("(f) %0d stale-window cases, tracker offset candidates left:%s", n, model.k_alive_str()));
+    end_checks(8);
+  endtask
+
+  // ==========================================================================
+  // reset_core: core reset alone in mid-traffic, accesses right after it
+  // ==========================================================================
+
+  task automatic test_reset_core();
+    bit [31:0] v;
+    longint    denied_before, total_before;
+    load_policy(0);
+    weights_all_causes(8);
+    adapter.mode    = 1;
+    fabric.mode     = 1;
+    fabric.idle_pct = 10;
+    cycles(400);
+
+    // core reset in mid-traffic, a register read waiting across it
+    fork
+      begin
+        bit [31:0] x;
+        rd(REG_ID, x);
+      end
+    join_none
+    cycles(2);
+    core_reset_assert();
+    adapter.garbage = 1;
+    fabric_garbage  = 1;
+    cycles(10 + rng.below(6));
+    adapter.garbage = 0;
+    fabric_garbage  = 0;
+    core_reset_release();
+    while (reg_in_flight)
+      @(negedge clk_reg);
+    note("reset_core register read held across a core reset, acknowledged after it");
+    wait_ready();
+    cycles(100);
+
+    // second core reset with the port idle
+    cycles(rng.below(20));
+    core_reset_assert();
+    adapter.garbage = 1;
+    fabric_garbage  = 1;
+    cycles(10 + rng.below(6));
+    adapter.garbage = 0;
+    fabric_garbage  = 0;
+
+    // first accesses after release: fabric beat on the first credit,
+    // register request in the first clk_reg cycle, adapter on fdi_rx_ready
+    fabric.mode      = 2;
+    fabric.null_pct  = 20;
+    fabric.snoop_pct = 10;
+    adapter.set_weights_legal();
+    adapter.mode     = 2;
+    core_reset_release();
+    rd(REG_STATUS, v);
+    if (v[0] !== 1'b0)
+      err("reset_core: INIT_DONE read 1 right after core reset");
+    note("reset_core register read in the first clk_reg cycle after release waits, INIT_DONE 0");
+    wait_ready();
+    begin
+      longint m0;
+      int     n;
+      m0 = edge_cnt;
+      cycles(200);
+      adapter.mode = 0;
+      fabric.mode  = 0;
+      quiet(20);
+      n = 0;
+      for (longint m = m0 - 2; m < m0 + 200; m++) begin
+        if (!in_header(m) || !ftx_v_by_m.exists(m))
+          continue;
+        for (int s = 0; s < 4; s++) begin
+          hdr_t h;
+          h = slot_of(ftx_by_m[m], s);
+          if (op_class(h[3:0]) inside {CLASS_REQUEST, CLASS_WB, CLASS_SNOOP}) begin
+            n++;
+            if (!h[5])
+              err($sformatf("reset_core: request sampled at %0d passed before the tables were loaded", m));
+          end
+        end
+      end
+      note($sformatf("reset_core (e) traffic from the first cycle of fdi_rx_ready, tables not loaded: %0d requests, all denied", n));
+    end
+
+    // (e): a core reset while a commit is busy leaves every slot agreeing
+    load_policy(1);
+    begin
+      int    rg, rrow;
+      bit [63:0] hrow;
+      beat_t b;
+      rg   = pol.local_regions[0];
+      rrow = rg / 4;
+      hrow = pol.home_row(rrow);
+      hrow[16*(rg % 4)] = 1'b0;
+      wr(REG_TABLE_DATA0, hrow[31:0]);
+      wr(REG_TABLE_DATA0 + 4, hrow[63:32]);
+      wait_not_busy(0);
+      for (int i = 0; i < 600; i++)
+        adapter.push(stream_beat(0, rg, 4'(rng.next()) & 4'hE, 0, 1));
+      cycles(20);
+      wr(REG_TABLE_CMD, {23'h0, 1'b0, 8'(rrow)});
+      rd(REG_STATUS, v);
+      if (v[1] !== 1'b1)
+        err("reset_core: home commit not busy under the slot-0 stream");
+      cycles(5);
+      core_reset_assert();
+      cycles(8);
+      core_reset_release();
+      wr(REG_LINK, pol.link);
+      rd(REG_LINK, v);
+      note("reset_core register write in the first clk_reg cycle after release, read back");
+      wait_ready();
+      cycles(40);
+      b = '0;
+      for (int s = 0; s < 4; s++)
+        b[128*s +: 128] = user_hdr(OP_RD_SHARED, 0, rg);
+      send_checked(b, 2);
+      for (int s = 1; s < 4; s++)
+        if (out_slot(last_m(), s)[5] !== out_slot(last_m(), 0)[5])
+          err("reset_core: slots disagree after a core reset during a busy commit");
+      load_policy(1);
+      send_checked(b, 2);
+      for (int s = 1; s < 4; s++)
+        if (out_slot(last_m(), s)[5] !== out_slot(last_m(), 0)[5])
+          err("reset_core: slots disagree after reloading the tables");
+      note("reset_core (e) core reset during a busy commit: all four slots agree before and after reloading");
+    end
+
+    weights_all_causes(8);
+    adapter.mode = 1;
+    fabric.mode  = 1;
+    cycles(300);
+    end_checks(8);
+  endtask
+
+  // ==========================================================================
+  // reset_reg: register reset alone in mid-traffic
+  // ==========================================================================
+
+  task automatic test_reset_reg();
+    bit [31:0] v;
+    load_policy(0);
+    weights_all_causes(8);
+    adapter.mode    = 1;
+    fabric.mode     = 1;
+    fabric.idle_pct = 15;
+    cycles(200);
+
+    // reset while a write waits for its acknowledge
+    fork
+      wr(REG_IRQ_ENABLE, 32'h0000_0556);
+    join_none
+    @(negedge clk_reg);
+    reg_reset_assert();
+    repeat (4) @(negedge clk_reg);
+    reg_reset_release();
+    rd(REG_LINK, v);
+    if (v !== pol.link)
+      err($sformatf("reset_reg: LINK read %h after register reset, expected %h", v, pol.link));
+    note($sformatf("reset_reg during a write: first request after release served in %0d clk_reg cycles, LINK kept",
+                   last_ack_wait));
+    wr(REG_IRQ_ENABLE, 32'h0000_07FE);
+    cycles(100);
+
+    // reset while the acknowledge of a read is high
+    fork
+      begin
+        bit [31:0] x;
+        rd(REG_COUNT + 16'(4 * CAUSE_SRC_RANGE), x);
+      end
+    join_none
+    while (reg_ack !== 1'b1)
+      @(negedge clk_reg);
+    ack_check_off = 1;
+    reg_reset_assert();
+    repeat (3) @(negedge clk_reg);
+    reg_reset_release();
+    ack_check_off = 0;
+    rd(REG_ID, v);
+    note($sformatf("reset_reg while reg_ack is high: first request after release served in %0d clk_reg cycles",
+                   last_ack_wait));
+    cycles(100);
+
+    // reset with the port idle, then a write and a read back
+    reg_reset_assert();
+    repeat (5) @(negedge clk_reg);
+    reg_reset_release();
+    wr(REG_TABLE_DATA0 + 8, 32'hA5C3_0F96);
+    rd(REG_TABLE_DATA0 + 8, v);
+    note($sformatf("reset_reg idle port: first write served in %0d clk_reg cycles, read back", last_ack_wait));
+    cycles(300);
+    end_checks(8);
+  endtask
+
+  // ==========================================================================
+  // tables: registers, table copies, busy and refused, log, counters, IRQ
+  // ==========================================================================
+
+  task automatic test_tables();
+    bit [31:0] v;
+    bit [15:0] unmapped[$];
+
+    // a commit before INIT_DONE is refused
+    wr(REG_TABLE_CMD, 32'h0000_0003);
+    rd(REG_STATUS, v);
+    if (v[3] !== 1'b1 || v[0] !== 1'b0)
+      err($sformatf("tables: STATUS %h after a commit before INIT_DONE", v));
+    wr(REG_STATUS, 32'h8);
+    rd(REG_STATUS, v);
+    note($sformatf("tables commit before INIT_DONE refused, CMD_REFUSED cleared (STATUS %h)", v));
+    wait_ready();
+
+    // traffic before the tables are loaded is denied
+    for (int i = 0; i < 6; i++) begin
+      beat_t b;
+      b = '0;
+      for (int s = 0; s < 4; s++) begin
+        hdr_t h;
+        h = hf.legal_user(gen_kind_t'(G_READ + rng.below(4)));
+        if (rng.chance(50))
+          h[15:8] = 8'h00;
+        b[128*s +: 128] = h;
+      end
+      adapter.push_group(b);
+    end
+    wait_scripts();
+    cycles(20);
+    note("tables traffic before loading denied (LINK and tables zero)");
+
+    // reset values
+    rd(REG_LINK, v);
+    rd(REG_IRQ_ENABLE, v);
+    rd(REG_LOG_INDEX, v);
+    for (int i = 0; i < 4; i++)
+      rd(REG_TABLE_DATA0 + 16'(4 * i), v);
+    note("tables reset values of LINK, IRQ_ENABLE, LOG_INDEX and TABLE_DATA");
+
+    // identification, unmapped addresses, ignored address bits
+    rd(REG_ID, v);
+    rd(16'h0001, v);
+    rd(16'h0003, v);
+    unmapped = '{16'h0004, 16'h0018, 16'h001C, 16'h0034, 16'h003C, 16'h0050, 16'h007C, 16'h0100, 16'h0800, 16'hFFFC};
+    foreach (unmapped[i])
+      rd(unmapped[i], v);
+    wr(16'h0004, 32'hFFFF_FFFF);
+    wr(16'h0100, 32'hFFFF_FFFF);
+    rd(REG_LINK, v);
+    rd(16'h0004, v);
+    wr(16'h000A, 32'h1234_5678);
+    rd(REG_LINK, v);
+    for (int i = 0; i < 4; i++) begin
+      wr(REG_TABLE_DATA0 + 16'(4 * i), 32'(rng.next()));
+      rd(REG_TABLE_DATA0 + 16'(4 * i), v);
+    end
+    wr(REG_IRQ_ENABLE, 32'h0000_02AA);
+    rd(REG_IRQ_ENABLE, v);
+    wr(REG_LOG_INDEX, 32'h0000_005A);
+    rd(REG_LOG_INDEX, v);
+    note("tables ID, unmapped reads and writes, address bits 1:0, read-write registers");
+
+    // every home and permission row through all four slot copies
+    load_policy(1);
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int r = 0; r < 16; r++) begin
+        beat_t b;
+        b = '0;
+        for (int s = 0; s < 4; s++)
+          b[128*s +: 128] = user_hdr(rng.below(3) == 0 ? OP_RD_SHARED :
+                                     (rng.chance(50) ? OP_RD_UNIQUE : OP_EVICT_CLEAN),
+                                     (r + s + pass) % 4, r);
+        adapter.push_group(b);
+        b = '0;
+        for (int s = 0; s < 4; s++)
+          b[128*s +: 128] = user_hdr(rng.chance(50) ? OP_SNP_SHARED : OP_SNP_INV, (r + pass) % 4, r);
+        adapter.push_group(b);
+      end
+      wait_scripts();
+      cycles(20);
+      if (pass == 0) begin
+        pol.build(rng);
+        load_policy(1);
+      end
+    end
+    note("tables every region and agent row read in all four slots, after two loads");
+
+    // a commit read at once from the commit register in every slot
+    begin
+      beat_t b;
+      int    r;
+      r = pol.local_regions[0];
+      wait_not_busy(0);
+      commit_home(r / 4, pol.home_row(r / 4) ^ (64'h1 << (16 * (r % 4))), 0);
+      b = '0;
+      for (int s = 0; s < 4; s++)
+        b[128*s +: 128] = user_hdr(OP_RD_SHARED, 0, r);
+      send_checked(b, 2);
+      commit_home(r / 4, pol.home_row(r / 4), 1);
+      send_checked(b, 2);
+      note("tables commit seen in all four slots at once and after the copies are written");
+    end
+
+    // busy and refused under a slot-0 stream of other rows
+    begin
+      int rg, rrow;
+      rg   = pol.local_regions[0];
+      rrow = rg / 4;
+      wait_not_busy(1);
+      wr(REG_TABLE_DATA0 + 8, 32'hFFFF_FFFF);
+      for (int i = 0; i < 500; i++)
+        adapter.push(stream_beat(1, rg, 4'(rng.next()) & 4'hE, 0, 1));
+      cycles(20);
+      wr(REG_TABLE_CMD, {23'h0, 1'b1, 8'(32'(pol.src_lo) + 1)});
+      rd(REG_STATUS, v);
+      wr(REG_TABLE_CMD, {23'h0, 1'b1, 8'(32'(pol.src_lo) + 2)});
+      rd(REG_STATUS, v);
+      note($sformatf("tables permission commit under a slot-0 stream: STATUS %h (busy, refused)", v));
+      wait_scripts();
+      cycles(20);
+      wait_not_busy(1);
+      wr(REG_STATUS, 32'h8);
+      rd(REG_STATUS, v);
+    end
+
+    // log: more than 256 rows, read back across the wrap
+    begin
+      for (int i = 0; i < 300; i++) begin
+        beat_t b;
+        b = '0;
+        b[128*(i % 4) +: 128] = hf.make(gen_kind_t'(G_DENY_SRC + rng.below(G_CPL_DENY - G_DENY_SRC + 1)), edge_cnt);
+        adapter.push_group(b);
+      end
+      wait_scripts();
+      cycles(40);
+      note("tables 300 single violations logged, pointer wraps");
+    end
+
+    // counters: read, clear by a write, read again
+    for (int c = 1; c <= 10; c++) begin
+      rd(REG_COUNT + 16'(4 * c), v);
+      wr(REG_COUNT + 16'(4 * c), 32'h0);
+      rd(REG_COUNT + 16'(4 * c), v);
+    end
+    for (int c = 1; c <= 9; c++) begin
+      rd(REG_LOG_DROP + 16'(4 * c), v);
+      wr(REG_LOG_DROP + 16'(4 * c), 32'h0);
+    end
+    note("tables counters cleared by a write");
+
+    // interrupt: enable, status, write-one-to-clear
+    wr(REG_IRQ_ENABLE, 32'h0000_07FE);
+    cycles(60);
+    rd(REG_IRQ_STATUS, v);
+    if (v[10:1] == 0)
+      err("tables: IRQ_STATUS empty after violations");
+    if (reg_irq !== 1'b1)
+      err("tables: reg_irq low with enabled status bits set");
+    wr(REG_IRQ_STATUS, v);
+    cycles(60);
+    rd(REG_IRQ_STATUS, v);
+    if (reg_irq !== 1'b0)
+      err("tables: reg_irq high after the status bits were cleared");
+    begin
+      beat_t b;
+      b = '0;
+      b[127:0] = hf.make(G_DENY_HOME, edge_cnt);
+      wr(REG_IRQ_ENABLE, 32'(1 << CAUSE_HOME_MISMATCH));
+      send_checked(b, 2);
+      cycles(60);
+      if (reg_irq !== 1'b1)
+        err("tables: reg_irq low after an enabled violation");
+      wr(REG_IRQ_ENABLE, 32'(1 << CAUSE_SRC_RANGE));
+      cycles(60);
+      if (reg_irq !== 1'b0)
+        err("tables: reg_irq high with the set bit disabled");
+    end
+    note("tables interrupt enable, status, clear and level");
+
+    // several violations of one cause in one cycle raise its status bit
+    for (int n = 2; n <= 4; n += 2) begin
+      beat_t b;
+      quiet(10);
+      wr(REG_IRQ_STATUS, 32'h7FE);
+      b = '0;
+      for (int s = 0; s < n; s++)
+        b[128*s +: 128] = hf.make(G_DENY_PERM, edge_cnt);
+      for (int s = 0; s < 4; s++)
+        if (f_op(slot_of(b, s)) != OP_NULL && f_src(slot_of(b, s)) >= pol.src_lo + 8'd4)
+          b[128*s + 15 -: 8] = pol.src_lo + 8'd4;
+      send_checked(b, 2);
+      cycles(40);
+      rd(REG_IRQ_STATUS, v);
+      note($sformatf("tables %0d permission denials in one beat set IRQ_STATUS %h", n, v));
+    end
+
+    // every address bit of both tables: rows 0 and 2^b hold distinct entries
+    begin
+      int rows[$];
+      quiet(20);
+      rows = '{0, 1, 2, 4, 8, 16, 32, 64, 128};
+      wr(REG_LINK, {8'hC3, 4'h0, 2'd2, 2'd1, 8'hFF, 8'h00});
+      wr(REG_TABLE_DATA0 + 4, 32'h0);
+      wr(REG_TABLE_DATA0 + 8, 32'h0);
+      wr(REG_TABLE_DATA0 + 12, 32'h0);
+      foreach (rows[i]) begin
+        wr(REG_TABLE_DATA0, {16'h0, 8'(i * 3), 5'(i), 2'd1, 1'b1});
+        wait_not_busy(0);
+        wr(REG_TABLE_CMD, {23'h0, 1'b0, 8'(rows[i])});
+        wr(REG_TABLE_DATA0, 32'h1 << (4 * i));
+        wait_not_busy(1);
+        wr(REG_TABLE_CMD, {23'h0, 1'b1, 8'(rows[i])});
+      end
+      cycles(20);
+      for (int k = 0; k < 3; k++)
+        foreach (rows[i]) begin
+          beat_t b;
+          b = '0;
+          for (int s = 0; s < 4; s++) begin
+            hdr_t h;
+            int   j;
+            j = (s == k) ? i : (i + s + k + 1) % rows.size();
+            h = hf.user(0, OP_RD_SHARED, 0, 0, 4 * rows[i]);
+            h[15:8] = 8'(rows[j]);
+            b[128*s +: 128] = h;
+          end
+          adapter.push(b);
+        end
+      wait_scripts();
+      cycles(20);
+      note("tables rows 0 and every power of two in both tables hold distinct entries, read in all four slots");
+    end
+
+    // core reset clears the tables
+    core_reset_assert();
+    cycles(10);
+    core_reset_release();
+    wait_ready();
+    wr(REG_LINK, pol.link);
+    cycles(20);
+    for (int i = 0; i < 4; i++) begin
+      beat_t b;
+      b = '0;
+      for (int s = 0; s < 4; s++)
+        b[128*s +: 128] = hf.legal_user(gen_kind_t'(G_READ + rng.below(4)));
+      send_checked(b, 2);
+      for (int s = 0; s < 4; s++)
+        if (out_slot(last_m(), s)[5] !== 1'b1)
+          err("tables: a header passed with the home table cleared");
+    end
+    for (int r = 0; r < 4; r++)
+      commit_home(r, pol.home_row(r), 0);
+    cycles(20);
+    for (int i = 0; i < 4; i++) begin
+      beat_t b;
+      b = '0;
+      for (int s = 0; s < 4; s++)
+        b[128*s +: 128] = hf.legal_user(gen_kind_t'(G_READ + rng.below(4)));
+      send_checked(b, 2);
+    end
+    note("tables core reset clears both tables: REGION_INVALID, then PERM_DENIED with the home rows reloaded");
+    end_checks(24);
+  endtask
+
+  // ==========================================================================
+  // tags: short mixed run for the TRACKER_TAGS builds outside sign-off
+  // ==========================================================================
+
+  task automatic test_tags();
+    load_policy(0);
+    weights_all_causes(7);
+    adapter.mode     = 1;
+    fabric.mode      = 1;
+    fabric.snoop_pct = 30;
+    for (int i = 0; i < 4; i++) begin
+      cycles(300);
+      fabric.push(fabric_bad_snoops(), 0);
+    end
+    note($sformatf("tags mixed traffic at TRACKER_TAGS %0d with %0d tracker banks", TAGS, fabric.banks));
+    end_checks(8);
+  endtask
