@@ -1,0 +1,107 @@
+# ============================================================================
+# sim.mk : testbench builds and runs in Verilator and Poppy
+# ============================================================================
+
+SIM_BUILD    ?= build/sim
+SIM_THREADS  ?= 4
+VERILATOR    ?= verilator
+POPPY        ?= poppy
+PERIOD_NS    ?= 1
+
+# $error stops Verilator at the first mismatch; raise the limit to see more
+SIM_ERRLIMIT ?= 1
+
+# ----------------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------------
+
+RTL_FILES    = $(shell grep -v '^//' rtl/files.f)
+MODEL_FILES  = $(shell grep -v '^//' sim/macros.f) sim/cells/ICGx1_ASAP7_75t_R.v
+TB_FILES     = tb/cfw_ref_model.sv tb/cfw_stim.sv tb/cfw_tb.sv
+TB_DEPS      = $(TB_FILES) tb/cfw_tb_tests.svh $(wildcard tests/cases/*.hex)
+
+VL_FLAGS     = --binary --timing -Wno-fatal -Wno-lint -Wno-style \
+               --top-module cfw_tb +incdir+tb -j $(SIM_THREADS) \
+               --output-split 20000 --output-split-cfuncs 2000
+
+# ----------------------------------------------------------------------------
+# Runs: the plusargs of each, as sign-off runs them
+# ----------------------------------------------------------------------------
+
+BENCH_RUNS   = workload latency random1 random2 review1 review2 review3 review4 \
+               reset_core reset_reg tables
+
+ARGS_workload   = +test=workload
+ARGS_latency    = +test=latency
+ARGS_random1    = +test=random +seed=1
+ARGS_random2    = +test=random +seed=2
+ARGS_review1    = +test=review1
+ARGS_review2    = +test=review2
+ARGS_review3    = +test=review3
+ARGS_review4    = +test=review4
+ARGS_reset_core = +test=reset_core
+ARGS_reset_reg  = +test=reset_reg
+ARGS_tables     = +test=tables
+
+# ----------------------------------------------------------------------------
+# Verilator
+# ----------------------------------------------------------------------------
+
+$(SIM_BUILD)/vl/Vcfw_tb: $(TB_DEPS) $(RTL_FILES) $(MODEL_FILES)
+	@mkdir -p $(SIM_BUILD)/vl
+	$(VERILATOR) $(VL_FLAGS) --Mdir $(SIM_BUILD)/vl $(MODEL_FILES) $(RTL_FILES) $(TB_FILES) \
+	  > $(SIM_BUILD)/vl/build.log 2>&1 || (tail -40 $(SIM_BUILD)/vl/build.log; exit 1)
+
+bench-%: $(SIM_BUILD)/vl/Vcfw_tb
+	@mkdir -p $(SIM_BUILD)/runs
+	@/usr/bin/time -f "bench-$* wall %e s" $(SIM_BUILD)/vl/Vcfw_tb $(ARGS_$*) \
+	  +verilator+error+limit+$(SIM_ERRLIMIT) +period_ns=$(PERIOD_NS) \
+	  > $(SIM_BUILD)/runs/$*.log 2>&1; \
+	  status=$$?; grep "^BENCH [0-9]\|wall\|^FIGURE" $(SIM_BUILD)/runs/$*.log; \
+	  grep -v "^- \|wall" $(SIM_BUILD)/runs/$*.log | tail -1 | grep -q "^BENCH PASS" || exit 1
+
+bench: $(SIM_BUILD)/vl/Vcfw_tb
+	@fail=0; for r in $(BENCH_RUNS); do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) bench-$$r || fail=1; \
+	done; exit $$fail
+
+# ----------------------------------------------------------------------------
+# Poppy, four states: no control output unknown after reset
+# ----------------------------------------------------------------------------
+
+POPPY_TEST   ?= reset_reg
+
+$(SIM_BUILD)/poppy/files.f: $(TB_DEPS) $(RTL_FILES) $(MODEL_FILES)
+	@mkdir -p $(SIM_BUILD)/poppy
+	@echo "+incdir+tb" > $@
+	@for f in $(MODEL_FILES) $(RTL_FILES) $(TB_FILES); do echo $$f >> $@; done
+
+bench-poppy: $(SIM_BUILD)/poppy/files.f
+	@/usr/bin/time -f "bench-poppy wall %e s" $(POPPY) sim -f $(SIM_BUILD)/poppy/files.f --top cfw_tb \
+	  --seed 1 --threads $(SIM_THREADS) +test=$(POPPY_TEST) +period_ns=$(PERIOD_NS) \
+	  > $(SIM_BUILD)/poppy/run.log 2>&1; \
+	  status=$$?; grep "^BENCH [0-9PF]\|wall" $(SIM_BUILD)/poppy/run.log; \
+	  test $$status -eq 0 && grep -q "^BENCH PASS" $(SIM_BUILD)/poppy/run.log && \
+	  ! grep -q "^BENCH FAIL\|^ERROR" $(SIM_BUILD)/poppy/run.log
+
+# ----------------------------------------------------------------------------
+# Other tracker sizes, outside sign-off, through a wrapper top
+# ----------------------------------------------------------------------------
+
+TAGS_SIZES   = 192 256
+
+$(SIM_BUILD)/tags%/Vcfw_tb: $(TB_DEPS) tb/cfw_tags_wrap.sv $(RTL_FILES) $(MODEL_FILES)
+	@mkdir -p $(SIM_BUILD)/tags$*
+	$(VERILATOR) $(VL_FLAGS) --Mdir $(SIM_BUILD)/tags$* +define+CFW_TB_TAGS=$* \
+	  +define+CFW_TB_WRAPPER=cfw_tags_wrap $(MODEL_FILES) $(RTL_FILES) tb/cfw_tags_wrap.sv $(TB_FILES) \
+	  > $(SIM_BUILD)/tags$*/build.log 2>&1 || (tail -40 $(SIM_BUILD)/tags$*/build.log; exit 1)
+
+bench-tags: $(foreach n,$(TAGS_SIZES),$(SIM_BUILD)/tags$(n)/Vcfw_tb)
+	@fail=0; for n in $(TAGS_SIZES); do for t in tags review4; do \
+	  /usr/bin/time -f "bench-tags $$n $$t wall %e s" $(SIM_BUILD)/tags$$n/Vcfw_tb +test=$$t \
+	    +verilator+error+limit+$(SIM_ERRLIMIT) +period_ns=$(PERIOD_NS) > $(SIM_BUILD)/tags$$n/$$t.log 2>&1; \
+	  grep "^BENCH [0-9]\|wall" $(SIM_BUILD)/tags$$n/$$t.log; \
+	  grep -v "^- \|wall" $(SIM_BUILD)/tags$$n/$$t.log | tail -1 | grep -q "^BENCH PASS" || fail=1; \
+	done; done; exit $$fail
+
+.PHONY: bench bench-poppy bench-tags
