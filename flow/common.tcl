@@ -1,0 +1,238 @@
+# ==============================================================================
+# common.tcl : procedures shared by the layout stages
+# ==============================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+
+set results_dir $::env(FLOW_RESULTS)
+set reports_dir $results_dir/reports
+file mkdir $reports_dir
+
+# ==============================================================================
+# Kit and design
+# ==============================================================================
+
+proc read_libraries {} {
+    global slow_libs
+    foreach lib $slow_libs {
+        read_liberty $lib
+    }
+}
+
+proc read_kit {} {
+    global tech_lef cell_lefs macro_masters platform_dir
+    read_lef $tech_lef
+    foreach lef $cell_lefs {
+        read_lef $lef
+    }
+    foreach macro $macro_masters {
+        read_lef $platform_dir/lef/$macro.lef
+    }
+    read_libraries
+}
+
+proc read_stage {stage} {
+    global results_dir dont_use_cells
+    read_libraries
+    read_db $results_dir/$stage.odb
+    set_dont_use $dont_use_cells
+}
+
+proc set_wire_values {} {
+    global platform_dir
+    source $platform_dir/setRC.tcl
+
+    # The platform gives the mesh layers no resistance, which stops the
+    # grid analysis; these are the extraction rules' values.
+    set_layer_rc -layer M8 -resistance 8.4e-3
+    set_layer_rc -layer M9 -resistance 8.9e-3
+}
+
+# ==============================================================================
+# Constraints
+# ==============================================================================
+
+# Every name or pattern of an object query in the constraints must find
+# something: one that matches nothing stops the stage instead of leaving a
+# constraint out.
+proc read_constraints {sdc_file} {
+    set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+    foreach query $queries {
+        rename ::$query ::strict_$query
+        proc ::$query {args} [string map [list QUERY $query] {
+            set found [::strict_QUERY {*}$args]
+            set patterns [lindex $args end]
+            set options [lrange $args 0 end-1]
+            if {[llength $args] == 0 || [string match -* $patterns] || [lindex $options end] in {-filter -of_objects}} {
+                set patterns {}
+            }
+            if {"-quiet" in $args || "-of_objects" in $args} {
+                set patterns {}
+            }
+            foreach pattern $patterns {
+                if {[llength [::strict_QUERY {*}$options $pattern]] == 0} {
+                    error "constraint query 'QUERY $pattern' matches nothing"
+                }
+            }
+            if {[llength $found] == 0 && "-quiet" ni $args} {
+                error "constraint query 'QUERY $args' matches nothing"
+            }
+            return $found
+        }]
+    }
+    set failed [catch {read_sdc $sdc_file} message]
+    foreach query $queries {
+        rename ::$query {}
+        rename ::strict_$query ::$query
+    }
+    if {$failed} {
+        error "reading $sdc_file: $message"
+    }
+}
+
+# Unconstrained endpoints, unclocked registers and ports without a delay stop
+# the stage, but for the asynchronous inputs, which have a bound instead of a
+# delay. Each kind is listed in the report.
+proc check_constraints {report_name} {
+    global reports_dir asynchronous_inputs
+    set report $reports_dir/$report_name
+    check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay \
+        -no_output_delay -multiple_clock -loops -generated_clocks > $report
+    set faults {}
+    set heading ""
+    set items {}
+    set channel [open $report]
+    foreach line [concat [split [read $channel] "\n"] {"Warning: end"}] {
+        if {[string match "Warning:*" $line]} {
+            if {$heading ne ""} {
+                if {[string match "*missing set_input_delay*" $heading]} {
+                    set items [lmap item $items { if {$item in $asynchronous_inputs} continue; set item }]
+                }
+                if {[llength $items]} {
+                    lappend faults "$heading [lrange $items 0 4]"
+                }
+            }
+            set heading $line
+            set items {}
+        } elseif {[string trim $line] ne ""} {
+            lappend items [string trim $line]
+        }
+    }
+    close $channel
+    if {[llength $faults]} {
+        error "constraint check failed ($report):\n[join $faults \n]"
+    }
+    puts "constraint check: clean"
+}
+
+# ==============================================================================
+# Legality
+# ==============================================================================
+
+proc block_instances {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+# A macro must lie inside the core, on the site grid, unrotated, and apart
+# from every other macro.
+proc check_macros {} {
+    global site_width row_height
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set core [$block getCoreArea]
+    set site_dbu [expr {round($site_width * $dbu)}]
+    set row_dbu [expr {round($row_height * $dbu)}]
+    set faults {}
+    set boxes {}
+    foreach inst [block_instances] {
+        set name [$inst getName]
+        set box [$inst getBBox]
+        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+            lappend faults "$name is not fixed ([$inst getPlacementStatus])"
+        }
+        if {[$inst getOrient] ni {R0 MY}} {
+            lappend faults "$name is turned ([$inst getOrient])"
+        }
+        if {$x0 < [$core xMin] || $y0 < [$core yMin] || $x1 > [$core xMax] || $y1 > [$core yMax]} {
+            lappend faults "$name lies outside the core"
+        }
+        if {($x0 - [$core xMin]) % $site_dbu || ($y0 - [$core yMin]) % $row_dbu} {
+            lappend faults "$name is off the site grid at ([expr {$x0 / double($dbu)}], [expr {$y0 / double($dbu)}])"
+        }
+        foreach {other ox0 oy0 ox1 oy1} $boxes {
+            if {$x0 < $ox1 && $ox0 < $x1 && $y0 < $oy1 && $oy0 < $y1} {
+                lappend faults "$name overlaps $other"
+            }
+        }
+        lappend boxes $name $x0 $y0 $x1 $y1
+    }
+    if {[llength $faults]} {
+        error "illegal macro placement:\n[join $faults \n]"
+    }
+    puts "macro check: [llength [block_instances]] macros legal"
+}
+
+# Every supply pin of every instance must be on a supply net.
+proc check_supply_pins {} {
+    set faults {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach mterm [[$inst getMaster] getMTerms] {
+            if {[$mterm getSigType] ni {POWER GROUND}} continue
+            set iterm [$inst findITerm [$mterm getName]]
+            set net [$iterm getNet]
+            if {$net eq "NULL" || $net eq "" || [$net getSigType] ne [$mterm getSigType]} {
+                lappend faults "[$inst getName]/[$mterm getName]"
+            }
+        }
+    }
+    if {[llength $faults]} {
+        error "[llength $faults] supply pins are not connected, first: [lrange $faults 0 9]"
+    }
+    foreach net {VDD VSS} {
+        check_power_grid -net $net -error_file $::reports_dir/grid_$net.rpt
+    }
+    puts "supply check: every supply pin connected"
+}
+
+# ==============================================================================
+# Port flops
+# ==============================================================================
+
+# The scan flop behind a port, through port buffers and inverters, or "".
+proc port_flop {bterm} {
+    set net [$bterm getNet]
+    for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
+        set next "NULL"
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match SDF* $master] && [[$iterm getMTerm] getName] in {D QN}} {
+                return $inst
+            }
+            if {[regexp {^(BUF|INV|CKINV|HB)} $master] && $next eq "NULL"} {
+                set other [expr {[$iterm isInputSignal] ? "Y" : "A"}]
+                set next [[$inst findITerm $other] getNet]
+            }
+        }
+        set net $next
+    }
+    return ""
+}
+
+# ==============================================================================
+# Results
+# ==============================================================================
+
+proc save_stage {stage} {
+    global results_dir
+    write_db $results_dir/$stage.odb
+    write_def $results_dir/$stage.def
+    write_verilog -remove_cells {TAPCELL*} $results_dir/$stage.v
+}

@@ -1,0 +1,301 @@
+# ==============================================================================
+# scan.tcl : scan flop swap and chain stitching by location
+# ==============================================================================
+
+# ==============================================================================
+# Swap
+# ==============================================================================
+
+# DFFHQNxN and DFFLQNxN have the scan twins SDFHxN and SDFLxN of the same Vt,
+# with the same QN output. Flops without a twin (asynchronous reset) stay
+# plain and off the chains.
+proc scan_twin {master_name} {
+    if {[regexp {^DFF([HL])QNx([0-9])_(ASAP7_75t_[A-Z]+)$} $master_name -> edge drive suffix]} {
+        return SDF${edge}x${drive}_$suffix
+    }
+    return ""
+}
+
+proc swap_scan_flops {} {
+    global scan_enable_port
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+    set enable [$block findNet $scan_enable_port]
+    if {$enable eq "NULL"} {
+        error "no net $scan_enable_port to drive the scan enables"
+    }
+    set swapped 0
+    set kept {}
+    foreach inst [$block getInsts] {
+        set master_name [[$inst getMaster] getName]
+        if {![string match DFF* $master_name]} continue
+        set twin [scan_twin $master_name]
+        if {$twin eq ""} {
+            lappend kept "[$inst getName] ($master_name)"
+            continue
+        }
+        set name [$inst getName]
+        set nets {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL"} {
+                dict set nets [[$iterm getMTerm] getName] $net
+            }
+        }
+        odb::dbInst_destroy $inst
+        set scan [odb::dbInst_create $block [$db findMaster $twin] $name]
+        dict for {pin net} $nets {
+            [$scan findITerm $pin] connect $net
+        }
+        [$scan findITerm SE] connect $enable
+        incr swapped
+    }
+    puts "scan swap: $swapped flops swapped, [llength $kept] kept without a twin"
+    foreach entry $kept {
+        puts "  kept off the chains: $entry"
+    }
+    return $swapped
+}
+
+# ==============================================================================
+# Clock domains
+# ==============================================================================
+
+# Follows a clock pin back through buffers, inverters and clock gates to its
+# port, and returns the port name.
+proc clock_source {iterm} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            return ""
+        }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [$bterm getName]
+            }
+        }
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver $candidate
+                break
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set master_name [[$inst getMaster] getName]
+        if {[string match ICG* $master_name]} {
+            set iterm [$inst findITerm CLK]
+        } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master_name]} {
+            set iterm [$inst findITerm A]
+        } else {
+            return ""
+        }
+    }
+    return ""
+}
+
+# Returns the scan flops in the fan-in of an input pin, up to a few gates back.
+# Flops without a twin (the reset synchronisers) are left out, because every
+# synchronously reset flop reads them.
+proc fanin_flops {iterm {levels 4}} {
+    set found {}
+    set frontier [list $iterm]
+    for {set level 0} {$level < $levels && [llength $frontier]} {incr level} {
+        set next {}
+        foreach pin $frontier {
+            set net [$pin getNet]
+            if {$net eq "NULL"} continue
+            foreach candidate [$net getITerms] {
+                if {![$candidate isOutputSignal]} continue
+                set inst [$candidate getInst]
+                set master_name [[$inst getMaster] getName]
+                if {[string match SDF* $master_name]} {
+                    lappend found $inst
+                } elseif {![regexp {^(DFF|ASYNC|ICG|DHL|DLL|fake)} $master_name]} {
+                    foreach input [$inst getITerms] {
+                        if {[$input isInputSignal]} {
+                            lappend next $input
+                        }
+                    }
+                }
+            }
+        }
+        set frontier $next
+    }
+    return [lsort -unique $found]
+}
+
+# ==============================================================================
+# Stitching
+# ==============================================================================
+
+proc inst_centre {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Up one half of a strip and down the other, so that both ends of the chain
+# lie near the south edge, where its ports are.
+proc order_strip {items} {
+    set by_x [lsort -integer -index 1 $items]
+    set half [expr {[llength $by_x] / 2}]
+    set rising [lsort -integer -index 2 [lrange $by_x 0 $half-1]]
+    set falling [lsort -integer -decreasing -index 2 [lrange $by_x $half end]]
+    concat $rising $falling
+}
+
+proc output_net {inst} {
+    set iterm [$inst findITerm QN]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan"]
+        $iterm connect $net
+    }
+    return $net
+}
+
+# Chains 0 to N-2 take the clk_core flops in vertical strips from west to
+# east; chain N-1 takes the clk_reg flops. A synchroniser's first stage is
+# followed by its own second stage, so no chain ends on a first stage and no
+# first stage feeds another flop.
+proc stitch_scan_chains {report_file} {
+    global scan_chains scan_port_in scan_port_out
+    set block [ord::get_db_block]
+
+    set domain_flops [dict create clk_core {} clk_reg {}]
+    set domain_of [dict create]
+    foreach inst [$block getInsts] {
+        set master_name [[$inst getMaster] getName]
+        if {![string match SDF* $master_name]} continue
+        if {[string match SDFL* $master_name]} {
+            error "falling-edge scan flop [$inst getName] needs a place of its own at the head of a chain"
+        }
+        set source [clock_source [$inst findITerm CLK]]
+        if {![dict exists $domain_flops $source]} {
+            error "scan flop [$inst getName] has clock source '$source'"
+        }
+        dict lappend domain_flops $source $inst
+        dict set domain_of [$inst getName] $source
+    }
+
+    # Synchroniser pairs: a first stage reads scan flops of the other domain
+    # only; its second stage reads the first stage only.
+    set second_of [dict create]
+    set is_second [dict create]
+    set cones [dict create]
+    dict for {domain flops} $domain_flops {
+        foreach inst $flops {
+            set sources [fanin_flops [$inst findITerm D]]
+            dict set cones [$inst getName] $sources
+            if {![llength $sources]} continue
+            set foreign 1
+            foreach source $sources {
+                if {[dict get $domain_of [$source getName]] eq $domain} {
+                    set foreign 0
+                }
+            }
+            if {$foreign} {
+                dict set second_of [$inst getName] ""
+            }
+        }
+    }
+    dict for {domain flops} $domain_flops {
+        foreach inst $flops {
+            set sources [dict get $cones [$inst getName]]
+            if {[llength $sources] != 1} continue
+            set first_name [[lindex $sources 0] getName]
+            if {[dict exists $second_of $first_name] && [dict get $second_of $first_name] eq ""} {
+                dict set second_of $first_name $inst
+                dict set is_second [$inst getName] 1
+            }
+        }
+    }
+
+    set core_chains [expr {$scan_chains - 1}]
+    set chains {}
+    set items {}
+    foreach inst [dict get $domain_flops clk_core] {
+        if {[dict exists $is_second [$inst getName]]} continue
+        lappend items [list $inst {*}[inst_centre $inst]]
+    }
+    set items [lsort -integer -index 1 $items]
+    set count [llength $items]
+    for {set chain 0} {$chain < $core_chains} {incr chain} {
+        set first [expr {$chain * $count / $core_chains}]
+        set last [expr {($chain + 1) * $count / $core_chains - 1}]
+        lappend chains [order_strip [lrange $items $first $last]]
+    }
+    set items {}
+    foreach inst [dict get $domain_flops clk_reg] {
+        if {[dict exists $is_second [$inst getName]]} continue
+        lappend items [list $inst {*}[inst_centre $inst]]
+    }
+    lappend chains [order_strip $items]
+
+    set report [open $report_file w]
+    set chain 0
+    foreach ordered $chains {
+        set flops {}
+        foreach item $ordered {
+            set inst [lindex $item 0]
+            lappend flops $inst
+            set name [$inst getName]
+            if {[dict exists $second_of $name] && [dict get $second_of $name] ne ""} {
+                lappend flops [dict get $second_of $name]
+            }
+        }
+        if {![llength $flops]} {
+            error "scan chain $chain has no flops"
+        }
+        if {[dict exists $second_of [[lindex $flops end] getName]] && [llength $flops] > 1} {
+            set flops [linsert [lrange $flops 0 end-1] end-1 [lindex $flops end]]
+        }
+        if {[dict exists $second_of [[lindex $flops end] getName]]} {
+            error "scan chain $chain would end on the synchroniser stage [[lindex $flops end] getName]"
+        }
+
+        set scan_in [$block findBTerm "$scan_port_in\[$chain\]"]
+        set scan_out [$block findBTerm "$scan_port_out\[$chain\]"]
+        set net [$scan_in getNet]
+        if {$net eq "NULL"} {
+            set net [odb::dbNet_create $block "$scan_port_in\[$chain\]"]
+            $scan_in connect $net
+        }
+        foreach inst $flops {
+            [$inst findITerm SI] connect $net
+            set net [output_net $inst]
+        }
+
+        # scan_out is tied low in the RTL: the tie cell goes and the port
+        # joins the last flop's output net.
+        set old [$scan_out getNet]
+        if {$old ne "NULL"} {
+            $scan_out disconnect
+            foreach iterm [$old getITerms] {
+                set inst [$iterm getInst]
+                if {[string match TIE* [[$inst getMaster] getName]]} {
+                    odb::dbInst_destroy $inst
+                }
+            }
+            if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
+                odb::dbNet_destroy $old
+            }
+        }
+        $scan_out connect $net
+
+        set last [lindex $flops end]
+        puts $report [format "chain %2d  %-8s %5d flops  first %s  last %s" $chain \
+            [dict get $domain_of [[lindex $flops 0] getName]] [llength $flops] \
+            [[lindex $flops 0] getName] [$last getName]]
+        foreach inst $flops {
+            puts $report "    [$inst getName]"
+        }
+        incr chain
+    }
+    close $report
+    set pairs [llength [lsearch -all -not [dict values $second_of] {}]]
+    puts "scan stitch: $chain chains, $pairs synchroniser pairs kept together, [dict size $second_of] crossing receivers kept off chain ends"
+}

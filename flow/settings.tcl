@@ -1,0 +1,152 @@
+# ==============================================================================
+# settings.tcl : layout settings of the firewall, by stage
+# ==============================================================================
+
+# ==============================================================================
+# Kit
+# ==============================================================================
+
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir      $platform_dir/lib/NLDM
+
+set tech_lef  $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [lmap vt {L R SL} { format %s/lef/asap7sc7p5t_28_%s_1x_220121a.lef $platform_dir $vt }]
+set macro_masters {fakeram_256x64 fakeram_256x128 fakeregfile_128x64}
+
+set slow_libs {}
+foreach vt {LVT RVT SLVT} {
+    foreach group {INVBUF_%s_SS_nldm_220122.lib.gz SIMPLE_%s_SS_nldm_211120.lib.gz
+                   AO_%s_SS_nldm_211120.lib.gz OA_%s_SS_nldm_211120.lib.gz
+                   SEQ_%s_SS_nldm_220123.lib} {
+        lappend slow_libs $lib_dir/asap7sc7p5t_[format $group $vt]
+    }
+}
+foreach macro $macro_masters {
+    lappend slow_libs $lib_dir/$macro.lib
+}
+
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*}
+
+set site_name  asap7sc7p5t
+set site_width 0.054
+set row_height 0.27
+
+# ==============================================================================
+# Floorplan
+# ==============================================================================
+
+set target_utilization 0.53
+set aspect_ratio       2.0
+
+# Die margins keep the die at 2:1 as well, and put the core on the M2 rail
+# pattern (a multiple of the row height from the die origin).
+set core_margin_x 1.35
+set core_margin_y 2.70
+
+set slots 4
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+# Instance name patterns of the table copies, tracker banks and log. The slot
+# is the first bracketed index in the name and the tracker bank the second.
+set macro_roles {
+    home    {fakeram_256x64     *home*}
+    perm    {fakeram_256x128    *perm*}
+    tracker {fakeregfile_128x64 *track*}
+    log     {fakeram_256x64     *log*}
+}
+
+# Columns from west to east, and the roles that fill each one in slot order.
+# The two wide columns alternate the 84 um permission copies with the 42 um
+# home copies, so that every copy stays within a few um of its slot lane.
+set macro_columns {
+    tables_west {perm home perm home}
+    tables_east {home perm home perm}
+    bank_even   {tracker:0 tracker:0 tracker:0 tracker:0}
+    bank_odd    {tracker:1 tracker:1 tracker:1 tracker:1}
+}
+
+# A core under 253 um tall cannot hold the alternating columns; it takes the
+# permission copies of even and odd slots in two columns, the home copies in a
+# third, and the tracker banks as before.
+set macro_columns_short {
+    perm_even   {perm - perm -}
+    perm_odd    {- perm - perm}
+    homes       {home home home home}
+    bank_even   {tracker:0 tracker:0 tracker:0 tracker:0}
+    bank_odd    {tracker:1 tracker:1 tracker:1 tracker:1}
+}
+
+# Keep-outs around every macro. Rows are cut back by the x and y values, and
+# the pin side keeps a wider strip free so that the router can reach the M4
+# pins from M5.
+set macro_halo_x   0.54
+set macro_halo_y   0.54
+set macro_halo_pin 1.08
+
+# Room in each pin channel for the hold buffers that the macro inputs of the
+# column will need (about five small buffers an input at every corner).
+set hold_buffers_per_input 5
+set hold_buffer_cell       BUFx2_ASAP7_75t_R
+set channel_density        0.5
+
+# East band: the I6, I7, O1, O2 and O3 ranks of the 513-bit beat sit between
+# the macro field and the east pins.
+set east_band_ranks   5
+set east_band_bits    513
+set east_band_density 0.55
+
+# ------------------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------------------
+
+set pin_layer_vertical_edge   M4
+set pin_layer_horizontal_edge M5
+set pin_depth 0.24
+
+# ------------------------------------------------------------------------------
+# Taps
+# ------------------------------------------------------------------------------
+
+set tap_cell     TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# ------------------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------------------
+
+set rail_width  0.018
+set m5_width    0.12
+set m5_spacing  0.072
+set m5_pitch    5.4
+set m6_width    0.288
+set m6_spacing  0.096
+set m6_pitch    10.8
+set mesh_width  1.6
+set mesh_pitch  20.0
+
+# ==============================================================================
+# Placement
+# ==============================================================================
+
+set min_signal_layer M2
+set max_signal_layer M7
+set min_clock_layer  M4
+set max_clock_layer  M7
+
+# The decoder band is held at the starting density, so that the late change
+# finds free sites beside the verdict logic.
+set place_density $target_utilization
+
+# The port flops stay this close to their edge, inside the 15 um of the plan.
+set port_band_width 12.0
+
+# Inputs that the constraints bound by set_max_delay alone, without a delay.
+set asynchronous_inputs {rst_core_n rst_reg_n}
+
+set scan_chains      16
+set scan_port_in     scan_in
+set scan_port_out    scan_out
+set scan_enable_port scan_en
