@@ -1,0 +1,22 @@
+.. ===========================================================================
+.. runs.rst : table of the layout runs
+.. ===========================================================================
+
+========
+Run list
+========
+
+Each run that decided something has a record in this folder. The table gives
+the stage that each run reached and its main figures. Timing is at the slow
+corner with the 5% derates and the uncertainty of the specification, and with
+ideal clocks until a clock tree is built. Area is the core area.
+
+=====  ============  ========  =========  =======  ========  ==========  ======  ===========  ==================
+Run    Commit        Tags      Stage      WNS ps   TNS ps    Hold ps     Overfl  DRC          Core um2
+=====  ============  ========  =========  =======  ========  ==========  ======  ===========  ==================
+r01    99206fe       192-384   synthesis  --       --        --          --      --           --
+r02    99206fe (a)   256       placement  +86.9    0         +2.3        0       not routed   32,070 (126.6x253.3)
+r03    99206fe       384       placement  -2.5     -3.9      +3.0        0       not routed   34,721 (132.0x264.1)
+=====  ============  ========  =========  =======  ========  ==========  ======  ===========  ==================
+
+(a) less one later change of the register bridge, see the record.

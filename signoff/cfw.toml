@@ -1,0 +1,97 @@
+# =============================================================================
+# cfw.toml : sign-off configuration of the firewall block
+# =============================================================================
+
+include = "signoff/cfw.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/synth/cfw.v"
+def   = "build/flow/6_final.def"
+gds   = "build/flow/6_final.gds"
+
+# =============================================================================
+# Modes
+# =============================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# =============================================================================
+# Ports outside the specification's budgets
+# =============================================================================
+
+# Clock, reset and test pins in the functional mode, and every port in the
+# shift mode, where the scan tester drives and samples at 40% of the period.
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 5
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 5
+
+# =============================================================================
+# Macros
+# =============================================================================
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["sim/macros/fakeram_256x64.v"]
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["sim/macros/fakeram_256x128.v"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["sim/macros/fakeregfile_128x64.v"]
+
+# =============================================================================
+# Scan
+# =============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after the first placement"
+
+# =============================================================================
+# Clock-domain crossings
+# =============================================================================
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reg_bridge.request", "u_reg_bridge.core_state*", "u_regs.irq*"]
+reason = "four-phase request and acknowledge state and the interrupt level, each through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_bridge.hold_*", "u_regs.access_rdata*"]
+reason = "address, write data and read data are held stable while the synchronised handshake that enables their capture is in flight"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_reg_n"]
+modes  = ["func"]
+reason = "each reset asserts asynchronously and releases through its own two-flop synchroniser"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_core_n", "rst_reg_n"]
+modes  = ["shift"]
+reason = "in test mode each reset port drives its domain directly so that scan controls it"
