@@ -161,13 +161,13 @@ whether each one passes is shown by the CI record, not by this table.
        as line data.
      - serious
      - The rewritten response keeps its opcode, data-present bit and tag, gets
-       state I with the discard bit clear, and its data beat is zeroed. The
+       state I and the tracked line's address with the discard bit clear, and
+       its data beat is zeroed. The
        fabric acts on a clean invalid response and drops the data beat it
        announces. The erratum's clean eviction will use the same encoding.
-     - testbench ``review1`` (rewritten data carriers in every slot order),
-       Murphi ``protocol-legal``. Murphi ``protocol-faulty-2tag`` and
-       ``protocol-faulty-3tag`` fail, because the rewrite keeps the response's
-       own address (section 3)
+     - testbench ``review1`` (rewritten data carriers in every slot order,
+       address of the tracked line), Murphi ``protocol-legal``,
+       ``protocol-faulty-2tag`` and ``protocol-faulty-3tag`` (section 3)
    * - C5
      - After a core reset traffic was admitted against tables that were
        undefined, or whose four copies differed after a reset in mid-commit.
@@ -208,18 +208,20 @@ and the opcode table its data-present rule (R9, C1). The rewritten snoop
 response got an encoding that the fabric acts on (C4). The power feed is
 modelled as spread points under widened straps (R10).
 
-3. Open findings
-================
+3. Findings after the review
+============================
 
-The weaknesses below were found after the review, by the models or by
-reasoning, and are not yet resolved.
+The protocol model found that a snoop response rewritten to clean invalid kept
+its own address, so a faulty remote could close the home's snoop of line A
+with an answer naming line B (*Snoop path models*, section 8.1). The rewrite
+now takes the line of the tracker entry (*Ambertide-CFW interface
+specification*, section 5.2). The model run ``protocol-faulty-2tag`` and
+``protocol-faulty-3tag`` pass with it, ``protocol-old-rewrite`` keeps the
+failing trace of the old rule, and the testbench run ``review1`` checks the
+rewritten address.
 
-* A snoop response rewritten to clean invalid keeps its own address. A faulty
-  remote can then close the home's snoop of line A with an answer naming line
-  B. The Murphi runs ``protocol-faulty-2tag`` and ``protocol-faulty-3tag``
-  fail on this, and pass when the rewrite takes the line of the tracker entry
-  (*Snoop path models*, sections 7.3 and 8.1). The specification must either
-  take that line or state that the fabric matches a response by its tag alone.
+The weaknesses below were found by reasoning and are not resolved.
+
 * At the start of a sustained stream of one denial per cycle against a
   saturated fabric sending header beats only, the fabric's four spare credits
   drain before the first idle cycle opens, and the queue reaches its 16

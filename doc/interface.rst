@@ -137,8 +137,9 @@ Code    Name            Class             Data beat     Permission bit
 0xD-F   reserved        malformed         as dp says    --
 ======  ==============  ================  ============  =====================
 
-A null slot is forwarded as 128 zero bits, whatever its other bits hold, and
-announces no data beat.
+A null slot announces no data beat. On the inbound path it is forwarded as
+128 zero bits, whatever its other bits hold. On the outbound path it is
+forwarded unchanged unless a queued header is written into it.
 
 4. Policy tables
 ================
@@ -372,9 +373,9 @@ Offset   Name             Type  Contents
 0x044    LOG_INDEX        RW    7:0 row; a write reads that log row
 0x048    LOG_DATA_LO      RO    bits 31:0 of the row read by LOG_INDEX
 0x04C    LOG_DATA_HI      RO    bits 63:32 of the row read by LOG_INDEX
-0x080    COUNT[c]         RC    violations of cause c, at 0x080 + 4c; 32 bits,
+0x080    COUNT[c]         RO    violations of cause c, at 0x080 + 4c; 32 bits,
                                 saturating; a write clears it
-0x0C0    LOG_DROP[c]      RC    log entries of cause c lost to a full log
+0x0C0    LOG_DROP[c]      RO    log entries of cause c lost to a full log
                                 queue, at 0x0C0 + 4c; 16 bits, saturating; a
                                 write clears it
 =======  ===============  ====  ====================================================

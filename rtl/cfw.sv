@@ -402,7 +402,6 @@ module cfw #(
     .credit          (fab_rx_credit),
     .o3_valid        (o3_valid),
     .o3_data         (o3_data),
-    .link            (link),
     .snoop_valid     (snoop_valid),
     .snoop_tag       (snoop_tag),
     .snoop_line      (snoop_line),

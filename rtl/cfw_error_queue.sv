@@ -19,9 +19,10 @@ module cfw_error_queue
 
   // Entry p lives in bank p mod 4, row p div 4, so the four oldest entries
   // and the four pushes of a cycle each fall in different banks.
-  localparam int DEPTH = 16;
-  localparam int BANKS = SLOTS;
-  localparam int ROWS  = DEPTH / BANKS;
+  localparam int DEPTH      = 16;
+  localparam int BANKS      = SLOTS;
+  localparam int ROWS       = DEPTH / BANKS;
+  localparam int POP_VALUES = 8;
 
   logic [3:0]                         head_ptr;
   logic [3:0]                         tail_ptr;
@@ -33,16 +34,19 @@ module cfw_error_queue
   logic [SLOTS-1:0][2:0]              pops_needed;
   logic [SLOTS-1:0]                   accept;
   logic [5:0]                         filled;
-  logic [7:0][4:0]                    occupancy_after;
-  logic [7:0][2:0]                    count_after;
-  logic [7:0]                         not_empty_after;
-  logic [7:0][2:0]                    lost_after;
+  logic [POP_VALUES-1:0][4:0]         occupancy_after;
+  logic [POP_VALUES-1:0][2:0]         count_after;
+  logic [POP_VALUES-1:0]              not_empty_after;
+  logic [POP_VALUES-1:0][2:0]         lost_after;
 
   cpl_entry_t [BANKS-1:0]             bank_write_data;
   logic [BANKS-1:0][ROWS-1:0]         entry_write;
   logic [BANKS-1:0][ROWS-1:0]         entry_clk;
   cpl_entry_t [BANKS-1:0][ROWS-1:0]   store;
   cpl_entry_t [BANKS-1:0]             bank_read_data;
+  logic [3:0]                         head_next;
+  logic [BANKS-1:0][ROWS-1:0]         row_select;
+  logic [SLOTS-1:0][BANKS-1:0]        bank_select;
 
   // ==========================================================================
   // Push placement
@@ -51,8 +55,6 @@ module cfw_error_queue
   // Pops are applied first, so a push into a full queue is taken when enough
   // entries leave in the same cycle. Everything here except the final
   // choice by pop is settled before pop arrives from the merge.
-  assign tail_ptr = head_ptr + occupancy[3:0];
-
   always_comb begin
     push_count = 3'd0;
     for (int slot = 0; slot < SLOTS; slot++) begin
@@ -67,9 +69,10 @@ module cfw_error_queue
 
   assign filled = 6'(occupancy) + 6'(push_count);
 
-  // One outcome for each pop count
+  // One outcome for every code of pop, including those above four that the
+  // merge never sends, so that no read runs past the table.
   always_comb begin
-    for (int popped = 0; popped < 8; popped++) begin
+    for (int popped = 0; popped < POP_VALUES; popped++) begin
       not_empty_after[popped] = filled > 6'(popped);
       if (filled > 6'(DEPTH + popped)) begin
         occupancy_after[popped] = 5'(DEPTH);
@@ -110,14 +113,14 @@ module cfw_error_queue
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
     for (genvar row = 0; row < ROWS; row++) begin : g_row
 
+      cpl_entry_t data;
+
       cfw_clock_gate u_gate (
         .clk         (clk),
         .enable      (entry_write[bank][row]),
         .test_enable (test_enable),
         .gated_clk   (entry_clk[bank][row])
       );
-
-      cpl_entry_t data;
 
       always_ff @(posedge entry_clk[bank][row]) begin
         data <= bank_write_data[bank];
@@ -132,15 +135,44 @@ module cfw_error_queue
   // Head window
   // ==========================================================================
 
-  always_comb begin
-    for (int bank = 0; bank < BANKS; bank++) begin
-      if (2'(bank) >= head_ptr[1:0])
-        bank_read_data[bank] = store[bank][head_ptr[3:2]];
-      else
-        bank_read_data[bank] = store[bank][head_ptr[3:2] + 2'd1];
+  // The row and bank selects are kept one-hot in flops, loaded from the next
+  // head pointer, so that the merge sees the head entries after two levels
+  // of selection from flops.
+  assign head_next = head_ptr + 4'(pop);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int bank = 0; bank < BANKS; bank++)
+        row_select[bank] <= ROWS'(1);
+      for (int entry = 0; entry < SLOTS; entry++)
+        bank_select[entry] <= BANKS'(1) << entry;
+    end else begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        if (2'(bank) >= head_next[1:0])
+          row_select[bank] <= ROWS'(1) << head_next[3:2];
+        else
+          row_select[bank] <= ROWS'(1) << (head_next[3:2] + 2'd1);
+      end
+      for (int entry = 0; entry < SLOTS; entry++)
+        bank_select[entry] <= BANKS'(1) << (head_next[1:0] + 2'(entry));
     end
-    for (int entry = 0; entry < SLOTS; entry++)
-      head[entry] = bank_read_data[head_ptr[1:0] + 2'(entry)];
+  end
+
+  always_comb begin
+    bank_read_data = '0;
+    head           = '0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int row = 0; row < ROWS; row++) begin
+        if (row_select[bank][row])
+          bank_read_data[bank] = bank_read_data[bank] | store[bank][row];
+      end
+    end
+    for (int entry = 0; entry < SLOTS; entry++) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        if (bank_select[entry][bank])
+          head[entry] = head[entry] | bank_read_data[bank];
+      end
+    end
   end
 
   // ==========================================================================
@@ -149,16 +181,17 @@ module cfw_error_queue
 
   // Lost pushes are reported one cycle late to keep the pop path out of the
   // cause counters.
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_ptr   <= 4'd0;
+      tail_ptr   <= 4'd0;
       occupancy  <= 5'd0;
       not_empty  <= 1'b0;
       count      <= 3'd0;
       lost_count <= 3'd0;
     end else begin
-      head_ptr   <= head_ptr + 4'(pop);
+      head_ptr   <= head_next;
+      tail_ptr   <= head_next + occupancy_after[pop][3:0];
       occupancy  <= occupancy_after[pop];
       not_empty  <= not_empty_after[pop];
       count      <= count_after[pop];

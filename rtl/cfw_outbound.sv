@@ -14,7 +14,6 @@ module cfw_outbound
   output logic                            credit,
   output logic                            o3_valid,
   output logic [BEAT_BITS-1:0]            o3_data,
-  input  link_cfg_t                       link,
   output logic [SLOTS-1:0]                snoop_valid,
   output logic [SLOTS-1:0][TAG_BITS-1:0]  snoop_tag,
   output logic [SLOTS-1:0][LINE_BITS-1:0] snoop_line,
@@ -28,6 +27,7 @@ module cfw_outbound
   output logic [2:0]                      queue_pop
 );
 
+  // Withholding takes the first beat of every three
   localparam logic [2:0] INITIAL_CREDITS = 3'd6;
   localparam logic [1:0] WITHHOLD_LAST   = 2'd2;
 
@@ -40,14 +40,18 @@ module cfw_outbound
   logic [2:0]                      data_owed;
   logic                            nothing_owed;
 
+  logic [SLOTS-1:0]                o1_free;
+  logic [SLOTS-1:0][SLOTS-1:0]     o1_free_rank;
+  logic [2:0]                      o1_free_count;
+
   logic                            o2_valid;
-  logic [SLOTS-1:0]                o2_free;
+  logic [SLOTS-1:0][SLOTS-1:0]     o2_free_rank;
+  logic [2:0]                      o2_free_count;
   logic                            o3_load;
   logic [SLOTS-1:0][SLOT_BITS-1:0] o2_slots;
   logic [SLOTS-1:0]                o2_clk;
 
-  logic [SLOTS-1:0][1:0]           free_rank;
-  logic [2:0]                      free_count;
+  logic [SLOTS-1:0]                queued;
   logic [SLOTS-1:0]                take;
   logic [SLOTS-1:0][SLOT_BITS-1:0] queued_header;
   logic [SLOTS-1:0][SLOT_BITS-1:0] merged;
@@ -104,24 +108,59 @@ module cfw_outbound
   end
 
   // ==========================================================================
+  // Free slots
+  // ==========================================================================
+
+  // Each free slot gets its rank among the free slots of the beat one-hot,
+  // a cycle ahead of the merge, so that the merge only compares it with the
+  // queue count.
+  assign o1_free = o1_valid ? (o1_null & {SLOTS{o1_header}}) : {SLOTS{nothing_owed}};
+
+  always_comb begin
+    o1_free_count = 3'd0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      o1_free_rank[slot] = o1_free[slot] ? SLOTS'(1) << o1_free_count[1:0] : '0;
+      o1_free_count      = o1_free_count + 3'(o1_free[slot]);
+    end
+  end
+
+  // ==========================================================================
   // O2 rank
   // ==========================================================================
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      o2_valid  <= 1'b0;
-      o2_free   <= '0;
-      o3_load   <= 1'b0;
-      log_valid <= '0;
+      o2_valid      <= 1'b0;
+      o2_free_count <= 3'd0;
+      o3_load       <= 1'b0;
+      log_valid     <= '0;
     end else begin
-      o2_valid  <= o1_valid;
-      o2_free   <= o1_valid ? (o1_null & {SLOTS{o1_header}}) : {SLOTS{nothing_owed}};
-      o3_load   <= o1_valid || nothing_owed;
-      log_valid <= snoop_valid & snoop_refused;
+      o2_valid      <= o1_valid;
+      o2_free_count <= o1_free_count;
+      o3_load       <= o1_valid || nothing_owed;
+      log_valid     <= snoop_valid & snoop_refused;
     end
   end
 
+  // Slot k can only have ranks 0 to k
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_rank
+
+    logic [slot:0] rank;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        rank <= '0;
+      else
+        rank <= o1_free_rank[slot][slot:0];
+    end
+
+    assign o2_free_rank[slot] = SLOTS'(rank);
+
+  end
+
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_o2
+
+    logic [SLOT_BITS-1:0] data;
 
     cfw_clock_gate u_gate (
       .clk         (clk),
@@ -129,8 +168,6 @@ module cfw_outbound
       .test_enable (test_enable),
       .gated_clk   (o2_clk[slot])
     );
-
-    logic [SLOT_BITS-1:0] data;
 
     always_ff @(posedge o2_clk[slot]) begin
       data <= o1_slots[slot];
@@ -161,42 +198,38 @@ module cfw_outbound
   // Queued headers
   always_comb begin
     for (int entry = 0; entry < SLOTS; entry++) begin
-      queued_header[entry]                        = '0;
-      queued_header[entry][DST_LSB +: 8]          = queue_head[entry].dst;
-      queued_header[entry][TAG_LSB +: TAG_BITS]   = queue_head[entry].tag;
+      queued_header[entry]                          = '0;
+      queued_header[entry][DST_LSB +: 8]            = queue_head[entry].dst;
+      queued_header[entry][TAG_LSB +: TAG_BITS]     = queue_head[entry].tag;
+      queued_header[entry][SRC_LSB +: 8]            = queue_head[entry].src;
       if (queue_head[entry].snoop_resp) begin
-        queued_header[entry][OPCODE_LSB +: 4]     = OP_SNP_RESP;
-        queued_header[entry][SRC_LSB +: 8]        = queue_head[entry].src;
+        queued_header[entry][OPCODE_LSB +: 4]       = OP_SNP_RESP;
         queued_header[entry][LINE_LSB +: LINE_BITS] = queue_head[entry].line;
       end else begin
-        queued_header[entry][OPCODE_LSB +: 4]     = OP_COMP_ERR;
-        queued_header[entry][SRC_LSB +: 8]        = link.cpl_src;
+        queued_header[entry][OPCODE_LSB +: 4]       = OP_COMP_ERR;
       end
     end
   end
 
-  // Free slot ranks
   always_comb begin
-    free_count = 3'd0;
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      free_rank[slot] = free_count[1:0];
-      take[slot]      = o2_free[slot] && 3'(free_rank[slot]) < queue_count;
-      free_count      = free_count + 3'(o2_free[slot]);
-    end
+    for (int entry = 0; entry < SLOTS; entry++)
+      queued[entry] = queue_count > 3'(entry);
   end
 
-  assign queue_pop = free_count < queue_count ? free_count : queue_count;
+  assign queue_pop = o2_free_count < queue_count ? o2_free_count : queue_count;
 
   // An idle cycle that receives an entry becomes a header beat, so its
   // untaken slots are zero rather than the stale O2 data.
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
-      if (take[slot])
-        merged[slot] = queued_header[free_rank[slot]];
-      else if (o2_valid)
+      take[slot]   = |(o2_free_rank[slot] & queued);
+      merged[slot] = '0;
+      if (!take[slot] && o2_valid)
         merged[slot] = o2_slots[slot];
-      else
-        merged[slot] = '0;
+      for (int entry = 0; entry < SLOTS; entry++) begin
+        if (o2_free_rank[slot][entry] && queued[entry])
+          merged[slot] = merged[slot] | queued_header[entry];
+      end
     end
   end
 
@@ -215,14 +248,14 @@ module cfw_outbound
   // beat while o3_valid is set and the O4 flops must load on o3_valid alone.
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_o3
 
+    logic [SLOT_BITS-1:0] data;
+
     cfw_clock_gate u_gate (
       .clk         (clk),
       .enable      (o3_load),
       .test_enable (test_enable),
       .gated_clk   (o3_clk[slot])
     );
-
-    logic [SLOT_BITS-1:0] data;
 
     always_ff @(posedge o3_clk[slot]) begin
       data <= merged[slot];

@@ -70,13 +70,14 @@ module cfw_regs
   logic [31:0]                   read_value;
 
   logic [TABLE_WORDS-1:0][31:0]  table_data;
-  logic [CAUSES-1:0]             irq_status;
-  logic [CAUSES-1:0]             irq_enable;
-  logic [CAUSES-1:0]             irq_clear;
+  logic [CAUSES-1:1]             irq_status;
+  logic [CAUSES-1:1]             irq_enable;
+  logic [CAUSES-1:1]             irq_clear;
   logic                          cmd_refused;
   logic                          log_wait;
 
   logic                          cmd_write;
+  logic                          cmd_perm;
   logic                          home_accept;
   logic                          perm_accept;
   logic                          home_clear_seen;
@@ -91,13 +92,14 @@ module cfw_regs
   assign word         = access_addr[15:2];
   assign write_strobe = access_valid && access_write;
   assign cmd_write    = write_strobe && word == ADDR_TABLE_CMD[15:2];
-  assign home_accept  = cmd_write && init_done && !access_wdata[CMD_TABLE_BIT] && !home_commit_valid;
-  assign perm_accept  = cmd_write && init_done && access_wdata[CMD_TABLE_BIT] && !perm_commit_valid;
+  assign cmd_perm     = access_wdata[CMD_TABLE_BIT];
+  assign home_accept  = cmd_write && init_done && !cmd_perm && !home_commit_valid;
+  assign perm_accept  = cmd_write && init_done && cmd_perm && !perm_commit_valid;
 
   always_comb begin
     irq_clear = '0;
     if (write_strobe && word == ADDR_IRQ_STATUS[15:2])
-      irq_clear = access_wdata[CAUSES-1:0];
+      irq_clear = access_wdata[CAUSES-1:1];
   end
 
   // ==========================================================================
@@ -114,9 +116,9 @@ module cfw_regs
       ADDR_STATUS[15:2]:
         read_value = {28'd0, cmd_refused, perm_commit_valid, home_commit_valid, init_done};
       ADDR_IRQ_STATUS[15:2]:
-        read_value = 32'(irq_status);
+        read_value = 32'({irq_status, 1'b0});
       ADDR_IRQ_ENABLE[15:2]:
-        read_value = 32'(irq_enable);
+        read_value = 32'({irq_enable, 1'b0});
       ADDR_LOG_STATUS[15:2]:
         read_value = {23'd0, log_wrapped, log_write_ptr};
       ADDR_LOG_INDEX[15:2]:
@@ -157,7 +159,7 @@ module cfw_regs
         log_wait <= 1'b1;
       else if (log_data_valid)
         log_wait <= 1'b0;
-      log_read    <= write_strobe && word == ADDR_LOG_INDEX[15:2];
+      log_read <= write_strobe && word == ADDR_LOG_INDEX[15:2];
     end
   end
 
@@ -185,7 +187,7 @@ module cfw_regs
         link.cpl_src   <= access_wdata[31:24];
       end
       if (word == ADDR_IRQ_ENABLE[15:2])
-        irq_enable <= {access_wdata[CAUSES-1:1], 1'b0};
+        irq_enable <= access_wdata[CAUSES-1:1];
       for (int index = 0; index < TABLE_WORDS; index++) begin
         if (word == ADDR_TABLE_DATA[15:2] + 14'(index))
           table_data[index] <= access_wdata;
@@ -195,30 +197,45 @@ module cfw_regs
     end
   end
 
-  // Counter clears
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      count_clear <= '0;
-      drop_clear  <= '0;
-    end else begin
-      for (int cause = 0; cause < CAUSES; cause++) begin
+  // Counter clears, none for cause 0 and no drop clear for CPL_LOST
+  assign count_clear[0]             = 1'b0;
+  assign drop_clear[0]              = 1'b0;
+  assign drop_clear[CAUSE_CPL_LOST] = 1'b0;
+
+  for (genvar cause = 1; cause < CAUSES; cause++) begin : g_clear
+
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        count_clear[cause] <= 1'b0;
+      else
         count_clear[cause] <= write_strobe && word == ADDR_COUNT[15:2] + 14'(cause);
-        drop_clear[cause]  <= write_strobe && word == ADDR_LOG_DROP[15:2] + 14'(cause);
-      end
     end
+
+    if (cause != CAUSE_CPL_LOST) begin : g_drop
+
+      always_ff @(posedge clk) begin
+        if (!rst_n)
+          drop_clear[cause] <= 1'b0;
+        else
+          drop_clear[cause] <= write_strobe && word == ADDR_LOG_DROP[15:2] + 14'(cause);
+      end
+
+    end
+
   end
 
   // ==========================================================================
   // Interrupts
   // ==========================================================================
 
-  // An event in the cycle of a clearing write keeps its bit set.
+  // Cause 0 has no bit. An event in the cycle of a clearing write keeps its
+  // bit set.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       irq_status <= '0;
       irq        <= 1'b0;
     end else begin
-      irq_status <= ((irq_status & ~irq_clear) | cause_event) & ~CAUSES'(1);
+      irq_status <= (irq_status & ~irq_clear) | cause_event[CAUSES-1:1];
       irq        <= |(irq_status & irq_enable);
     end
   end

@@ -12,8 +12,8 @@ module cfw_reset_sync (
   logic stage;
   logic release_n;
 
-  // These two flops keep their asynchronous clear, so they stay off the scan
-  // chains and the scan controller drives the reset through test_mode.
+  // The two flops keep an asynchronous clear and stay off the scan chains.
+  // In test mode the port drives the reset directly.
   always_ff @(posedge clk or negedge rst_async_n) begin
     if (!rst_async_n) begin
       stage     <= 1'b0;

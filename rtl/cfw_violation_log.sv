@@ -104,14 +104,14 @@ module cfw_violation_log
   // decoded from flops rather than taken straight from one.
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
 
+    log_row_t data;
+
     cfw_clock_gate u_gate (
       .clk         (clk),
       .enable      (entry_write[entry]),
       .test_enable (test_enable),
       .gated_clk   (entry_clk[entry])
     );
-
-    log_row_t data;
 
     always_ff @(posedge entry_clk[entry]) begin
       data <= entry_write_data[entry];
@@ -202,8 +202,10 @@ module cfw_violation_log
     cause_drops = '0;
     for (int cause = 1; cause < CAUSES; cause++) begin
       for (int source = 0; source < EVENTS; source++) begin
-        cause_hits[cause]  = cause_hits[cause] + 4'(event_seen[source] && event_cause[source] == 4'(cause));
-        cause_drops[cause] = cause_drops[cause] + 4'(event_dropped[source] && event_cause[source] == 4'(cause));
+        cause_hits[cause]  = cause_hits[cause] +
+                             4'(event_seen[source] && event_cause[source] == 4'(cause));
+        cause_drops[cause] = cause_drops[cause] +
+                             4'(event_dropped[source] && event_cause[source] == 4'(cause));
       end
     end
     cause_hits[CAUSE_CPL_LOST] = cause_hits[CAUSE_CPL_LOST] + 4'(lost_seen);
@@ -215,9 +217,12 @@ module cfw_violation_log
   end
 
   // Cause 0 is never counted, and CPL_LOST is never logged, so it never drops.
-  assign count[0]              = '0;
-  assign drop[0]               = '0;
-  assign drop[CAUSE_CPL_LOST]  = '0;
+  assign count[0]             = '0;
+  assign drop[0]              = '0;
+  assign drop[CAUSE_CPL_LOST] = '0;
+
+  // A clear loads the events held in the staging flops, so that no event is
+  // lost between the clearing write and the clear.
 
   for (genvar cause = 1; cause < CAUSES; cause++) begin : g_count
 
