@@ -11,6 +11,7 @@ module cfw_reset_sync (
 
   logic stage;
   logic release_n;
+  logic functional;
 
   // The two flops keep an asynchronous clear and stay off the scan chains.
   // In test mode the port drives the reset directly.
@@ -24,6 +25,20 @@ module cfw_reset_sync (
     end
   end
 
-  assign rst_sync_n = test_mode ? rst_async_n : release_n;
+  // Test-mode bypass in kit cells kept through synthesis. A mux left to
+  // synthesis was merged with the flops' clear into one gate that still read
+  // the raw reset with test_mode low, a path that no constant removes.
+  INVx1_ASAP7_75t_R u_select (
+    .A (test_mode),
+    .Y (functional)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (test_mode),
+    .A2 (rst_async_n),
+    .B1 (functional),
+    .B2 (release_n),
+    .Y  (rst_sync_n)
+  );
 
 endmodule

@@ -275,10 +275,15 @@ module cfw_snoop_tracker
     end
   end
 
-  // Read data of the slot's own bank
+  // Read data of the slot's own bank; the bank number never reaches BANKS,
+  // and the select is written out so that no read lies past the banks.
   always_comb begin
-    for (int slot = 0; slot < SLOTS; slot++)
-      read_entry[slot] = read_data[slot][i2_bank[slot]];
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      read_entry[slot] = '0;
+      for (int bank = 0; bank < BANKS; bank++)
+        if (i2_bank[slot] == BANK_BITS'(bank))
+          read_entry[slot] = read_data[slot][bank];
+    end
   end
 
   // ==========================================================================
