@@ -16,7 +16,7 @@ SIM_ERRLIMIT ?= 1
 # ----------------------------------------------------------------------------
 
 RTL_FILES    = $(shell grep -v '^//' rtl/files.f)
-MODEL_FILES  = $(shell grep -v '^//' sim/macros.f) sim/cells/ICGx1_ASAP7_75t_R.v
+MODEL_FILES  = $(shell grep -v '^//' sim/macros.f) $(wildcard sim/cells/*.v)
 TB_FILES     = tb/cfw_ref_model.sv tb/cfw_stim.sv tb/cfw_tb.sv
 TB_DEPS      = $(TB_FILES) tb/cfw_tb_tests.svh $(wildcard tests/cases/*.hex)
 
@@ -69,20 +69,25 @@ bench: $(SIM_BUILD)/vl/Vcfw_tb
 # Poppy, four states: no control output unknown after reset
 # ----------------------------------------------------------------------------
 
-POPPY_TEST   ?= reset_reg
+POPPY_RUNS   ?= $(BENCH_RUNS)
 
 $(SIM_BUILD)/poppy/files.f: $(TB_DEPS) $(RTL_FILES) $(MODEL_FILES)
 	@mkdir -p $(SIM_BUILD)/poppy
 	@echo "+incdir+tb" > $@
 	@for f in $(MODEL_FILES) $(RTL_FILES) $(TB_FILES); do echo $$f >> $@; done
 
+poppy-%: $(SIM_BUILD)/poppy/files.f
+	@/usr/bin/time -f "poppy-$* wall %e s" $(POPPY) sim -f $(SIM_BUILD)/poppy/files.f --top cfw_tb \
+	  --seed 1 --threads $(SIM_THREADS) $(ARGS_$*) +period_ns=$(PERIOD_NS) \
+	  > $(SIM_BUILD)/poppy/$*.log 2>&1; \
+	  status=$$?; grep "^BENCH [0-9PF]\|wall" $(SIM_BUILD)/poppy/$*.log; \
+	  test $$status -eq 0 && grep -q "^BENCH PASS" $(SIM_BUILD)/poppy/$*.log && \
+	  ! grep -q "^BENCH FAIL\|^ERROR" $(SIM_BUILD)/poppy/$*.log
+
 bench-poppy: $(SIM_BUILD)/poppy/files.f
-	@/usr/bin/time -f "bench-poppy wall %e s" $(POPPY) sim -f $(SIM_BUILD)/poppy/files.f --top cfw_tb \
-	  --seed 1 --threads $(SIM_THREADS) +test=$(POPPY_TEST) +period_ns=$(PERIOD_NS) \
-	  > $(SIM_BUILD)/poppy/run.log 2>&1; \
-	  status=$$?; grep "^BENCH [0-9PF]\|wall" $(SIM_BUILD)/poppy/run.log; \
-	  test $$status -eq 0 && grep -q "^BENCH PASS" $(SIM_BUILD)/poppy/run.log && \
-	  ! grep -q "^BENCH FAIL\|^ERROR" $(SIM_BUILD)/poppy/run.log
+	@fail=0; for r in $(POPPY_RUNS); do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) poppy-$$r || fail=1; \
+	done; exit $$fail
 
 # ----------------------------------------------------------------------------
 # Other tracker sizes, outside sign-off, through a wrapper top

@@ -62,6 +62,10 @@ read_sdc -read_dir /opt/signoff $sdc_file
 
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICGx*_ASAP7_75t_*"]
 
+# The reset synchronisers' test-mode bypass is built from kit cells so that
+# the raw reset never merges into the synchronised one.
+set_dont_touch [get_cells -hierarchical -filter "name =~ *_reset_sync.u_*"]
+
 # ==============================================================================
 # Synthesis
 # ==============================================================================
