@@ -367,6 +367,7 @@ package cfw_ref_pkg;
     int          status;    // 0 pending, 1 emerged, 2 lost, 3 never queued
     longint      e;
     bit          optional;
+    bit          never_full;
   endclass
 
   // ==========================================================================
@@ -526,6 +527,10 @@ package cfw_ref_pkg;
     bit          counters_cleared;
     cfw_log_entry log_in[$];
     cfw_log_entry log_out[$];
+    longint      log_times[$];
+    int          log_final_in;
+    int          log_final_out;
+    int          log_final_drops;
 
     // --- registers ---
     bit [31:0]   table_data[4];
@@ -643,6 +648,10 @@ package cfw_ref_pkg;
       counters_cleared = 0;
       log_in.delete();
       log_out.delete();
+      log_times.delete();
+      log_final_in    = 0;
+      log_final_out   = 0;
+      log_final_drops = 0;
       table_data_known = 4'hf;
       for (int i = 0; i < 4; i++)
         table_data[i] = '0;
@@ -1236,6 +1245,7 @@ package cfw_ref_pkg;
         log_out.push_back(le);
       else
         log_in.push_back(le);
+      insert_log_time(outbound ? t + 4 : t);
       if (verbose > 1)
         $display("MODEL cycle %0d: violation %s", cyc, le.str());
     endfunction
@@ -1260,24 +1270,38 @@ package cfw_ref_pkg;
     // Completion queue
     // ========================================================================
 
+    // The queue as the entry k may have met it in each of the cycles after
+    // its denial, counted in one pass backwards over the older entries.
+    // Entries leave in order, so the pass stops at the first that had left
+    // before the window. Older entries only ever leave the count, so an
+    // entry that could not have met a full queue keeps that answer.
     function bit cpl_possibly_full(int k);
       cfw_cpl c;
+      int     n[PUSH_MAX];
       c = cq[k];
-      for (longint tau = c.m + 1; tau <= c.m + PUSH_MAX; tau++) begin
-        int n;
-        n = 0;
-        for (int j = (k > 400 ? k - 400 : 0); j < k; j++) begin
-          if (cq[j].status >= 2)
-            continue;
-          if (cq[j].m + 1 > tau)
-            continue;
-          if (cq[j].status == 1 && cq[j].e - 1 < tau)
-            continue;
-          n++;
-        end
-        if (n >= CPL_DEPTH)
-          return 1;
+      if (c.never_full)
+        return 0;
+      foreach (n[i])
+        n[i] = 0;
+      for (int j = k - 1; j >= 0 && j >= k - 400; j--) begin
+        cfw_cpl  x;
+        longint  lo, hi;
+        x = cq[j];
+        if (x.status >= 2)
+          continue;
+        if (x.status == 1 && x.e - 1 < c.m + 1)
+          break;
+        lo = x.m + 1 > c.m + 1 ? x.m + 1 : c.m + 1;
+        hi = c.m + PUSH_MAX;
+        if (x.status == 1 && x.e - 1 < hi)
+          hi = x.e - 1;
+        for (longint tau = lo; tau <= hi; tau++)
+          n[tau - c.m - 1]++;
       end
+      foreach (n[i])
+        if (n[i] >= CPL_DEPTH)
+          return 1;
+      c.never_full = 1;
       return 0;
     endfunction
 
@@ -1347,6 +1371,8 @@ package cfw_ref_pkg;
       return 0;
     endfunction
 
+    // Entries leave in queue order, so once one had left before tau every
+    // older one had too and the search stops.
     function bit queue_surely_nonempty(longint tau);
       for (int j = cq.size() - 1; j >= 0; j--) begin
         if (cq[j].m + PUSH_MAX > tau)
@@ -1354,7 +1380,7 @@ package cfw_ref_pkg;
         if (cq[j].status >= 2)
           continue;
         if (cq[j].status == 1 && cq[j].e - 7 < tau)
-          continue;
+          break;
         if (cq[j].status == 0 && (cq[j].optional || cpl_possibly_full(j)))
           continue;
         return 1;
@@ -2013,18 +2039,33 @@ package cfw_ref_pkg;
     // Log queue drops
     // ========================================================================
 
-    // an entry may find the log queue full only in a burst above the drain rate
+    // entries arrive almost in time order, so the sorted list grows at its end
+    function void insert_log_time(longint t);
+      int i;
+      i = log_times.size();
+      while (i > 0 && log_times[i - 1] > t)
+        i--;
+      log_times.insert(i, t);
+    endfunction
+
+    // An entry may find the log queue full only in a burst above the drain
+    // rate. New entries are never older than IN_OBS cycles, so the mark of an
+    // entry 16 cycles old is final and is not worked out again.
     function void mark_log_drops();
-      longint times[$];
-      foreach (log_in[i])
-        times.push_back(log_in[i].t);
-      foreach (log_out[i])
-        times.push_back(log_out[i].t + 4);
-      times.sort();
-      foreach (log_in[i])
-        log_in[i].drop_ok = burst_at(times, log_in[i].t);
-      foreach (log_out[i])
-        log_out[i].drop_ok = burst_at(times, log_out[i].t + 4);
+      for (int i = log_final_in; i < log_in.size(); i++)
+        log_in[i].drop_ok = burst_at(log_times, log_in[i].t);
+      for (int i = log_final_out; i < log_out.size(); i++)
+        log_out[i].drop_ok = burst_at(log_times, log_out[i].t + 4);
+      while (log_final_in < log_in.size() && log_in[log_final_in].t + 16 < cyc) begin
+        if (log_in[log_final_in].drop_ok)
+          log_final_drops++;
+        log_final_in++;
+      end
+      while (log_final_out < log_out.size() && log_out[log_final_out].t + 20 < cyc) begin
+        if (log_out[log_final_out].drop_ok)
+          log_final_drops++;
+        log_final_out++;
+      end
     endfunction
 
     function bit burst_at(ref longint times[$], input longint t);
@@ -2079,10 +2120,12 @@ package cfw_ref_pkg;
 
     function bit log_drops_possible();
       mark_log_drops();
-      foreach (log_in[i])
+      if (log_final_drops > 0)
+        return 1;
+      for (int i = log_final_in; i < log_in.size(); i++)
         if (log_in[i].drop_ok)
           return 1;
-      foreach (log_out[i])
+      for (int i = log_final_out; i < log_out.size(); i++)
         if (log_out[i].drop_ok)
           return 1;
       return 0;
@@ -2210,17 +2253,21 @@ package cfw_ref_pkg;
     // counts read at a quiet end: rows written against counters and drops
     function void check_final(longint count[11], longint drop[11], bit [31:0] log_status);
       longint rows, ev, dr;
-      ev = 0;
-      dr = 0;
+      bit     exact;
+      ev    = 0;
+      dr    = 0;
+      exact = !counters_cleared;
       for (int c = 1; c <= 9; c++) begin
         ev += count[c];
         dr += drop[c];
+        if (count[c] == 64'hFFFF_FFFF || drop[c] == 64'hFFFF)
+          exact = 0;
       end
       rows = ev - dr;
-      if (!counters_cleared && dr < min_log_drops())
+      if (exact && dr < min_log_drops())
         fail($sformatf("%0d log entries dropped, but bursts above the drain rate must drop at least %0d",
                        dr, min_log_drops()));
-      if (!counters_cleared) begin
+      if (exact) begin
         if (log_status[7:0] != rows[7:0] || log_status[8] != (rows >= 256))
           fail($sformatf("LOG_STATUS %h, but counters minus drops give %0d rows", log_status[8:0], rows));
       end

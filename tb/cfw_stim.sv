@@ -509,6 +509,7 @@ package cfw_stim_pkg;
     bit          valid;
     longint      at;
     int          ndata;
+    longint      sent_at = -1;
   endclass
 
   // ==========================================================================
@@ -633,8 +634,10 @@ package cfw_stim_pkg;
         if (script[0].at > now + 1)
           return;
         v = script[0].valid;
-        if (v)
+        if (v) begin
           d = script[0].data;
+          script[0].sent_at = now + 1;
+        end
         void'(script.pop_front());
         if (v)
           sent_beats++;
@@ -783,6 +786,11 @@ package cfw_stim_pkg;
     endfunction
 
     function void push(beat_t b, longint at);
+      void'(push_item(b, at));
+    endfunction
+
+    // the header beat's item, whose sent_at gives the edge that samples it
+    function cfw_item push_item(beat_t b, longint at);
       cfw_item it;
       it       = new;
       it.data  = b;
@@ -800,6 +808,7 @@ package cfw_stim_pkg;
           dit.ndata = -1;
           script.push_back(dit);
         end
+      return it;
     endfunction
 
     function void take_credit();
@@ -817,6 +826,7 @@ package cfw_stim_pkg;
           return;
         if (script.size() > 0 && script[0].ndata < 0) begin
           d = script[0].data;
+          script[0].sent_at = now + 1;
           void'(script.pop_front());
         end
         if (credits < 1)
@@ -834,6 +844,7 @@ package cfw_stim_pkg;
           return;
         d   = script[0].data;
         owe = script[0].ndata;
+        script[0].sent_at = now + 1;
         void'(script.pop_front());
         v = 1;
         credits--;

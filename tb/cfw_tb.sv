@@ -459,6 +459,26 @@ module cfw_tb;
     prev_ack          = 0;
   endtask
 
+  // In test mode a reset port acts on its domain directly, so it is
+  // released a quarter period after a falling edge, as a tester drives it,
+  // and never on a rising edge.
+  task automatic core_reset_release_direct();
+    @(negedge clk_core);
+    #(period_ns * 0.25);
+    rst_core_n        = 1;
+    rst_core_rise_cyc = edge_cnt + 1;
+    model.core_reset_release(edge_cnt);
+  endtask
+
+  task automatic reg_reset_release_direct();
+    @(negedge clk_reg);
+    #(reg_period_ns * 0.25);
+    rst_reg_n         = 1;
+    reg_rst_active    = 0;
+    reg_rst_rise_time = $realtime;
+    prev_ack          = 0;
+  endtask
+
   task automatic cycles(int n);
     repeat (n)
       @(negedge clk_core);

@@ -67,6 +67,11 @@
   longint last_push_m;
 
   task automatic send_at(beat_t hdr, longint at);
+    void'(adapter_at(hdr, at));
+  endtask
+
+  // header beat for a given sample edge
+  function automatic cfw_item adapter_at(beat_t hdr, longint at);
     cfw_item it;
     it       = new;
     it.data  = hdr;
@@ -76,7 +81,76 @@
     for (int s = 0; s < 4; s++)
       if (announces_data(slot_of(hdr, s)))
         adapter.push(rng.beat());
+    return it;
+  endfunction
+
+  task automatic read_log_row(int index, output bit [63:0] row);
+    bit [31:0] lo, hi;
+    wr(REG_LOG_INDEX, 32'(index & 8'hFF));
+    rd(REG_LOG_DATA_LO, lo);
+    rd(REG_LOG_DATA_HI, hi);
+    row = {hi, lo};
   endtask
+
+  // the newest n rows of the log, newest first
+  task automatic read_newest_rows(int n, ref bit [63:0] rows[$]);
+    bit [31:0] log_status;
+    rows.delete();
+    rd(REG_LOG_STATUS, log_status);
+    for (int i = 1; i <= n; i++) begin
+      bit [63:0] row;
+      read_log_row(int'(log_status[7:0]) - i, row);
+      rows.push_back(row);
+    end
+  endtask
+
+  // outbound snoops from slot first on, tags at or above TRACKER_TAGS
+  function automatic beat_t unrecorded_snoops(int first, int n);
+    beat_t b;
+    b = '0;
+    for (int k = 0; k < n; k++) begin
+      hdr_t h;
+      h          = {rng.next(), rng.next()};
+      h[3:0]     = rng.chance(50) ? OP_SNP_SHARED : OP_SNP_INV;
+      h[5:4]     = 2'b00;
+      h[33:24]   = 10'(TAGS + rng.below(1024 - TAGS));
+      h[127:102] = '0;
+      b[128*((first + k) % 4) +: 128] = h;
+    end
+    return b;
+  endfunction
+
+  // header without data of cause c (1 to 8)
+  function automatic hdr_t cause_header(int c, cfw_snoop sn);
+    hdr_t h;
+    int   local_region;
+    local_region = pol.local_regions[0];
+    h = user_hdr(OP_RD_SHARED, 0, local_region);
+    case (c)
+      CAUSE_SRC_RANGE:      h[15:8] = hf.src_out_of_range();
+      CAUSE_ADDR_RANGE:     h[127:102] = 26'(1 + rng.below(1 << 20));
+      CAUSE_REGION_INVALID: h = user_hdr(OP_RD_SHARED, 0, pol.invalid_regions[0]);
+      CAUSE_HOME_MISMATCH:  h = user_hdr(OP_RD_SHARED, 0, pol.peer_regions[0]);
+      CAUSE_PERM_DENIED:    h = user_hdr(OP_RD_SHARED, 4, local_region);
+      CAUSE_RESP_UNEXPECTED: begin
+        h        = hf.base(OP_SNP_RESP, 0);
+        h[15:8]  = hf.src_in_range();
+        h[33:24] = 10'(TAGS + rng.below(1024 - TAGS));
+      end
+      CAUSE_RESP_ILLEGAL: begin
+        h     = hf.response_to(sn, G_RESP_LINE);
+        h[4]  = 0;
+        sn.answered    = 1;
+        sn.answered_at = edge_cnt;
+        sn.answer      = h;
+      end
+      default: begin
+        h       = hf.base(4'hD + 4'(rng.below(3)), 0);
+        h[15:8] = hf.src_in_range();
+      end
+    endcase
+    return h;
+  endfunction
 
   // ==========================================================================
   // workload: sustained full rate both ways, figures and power activity
@@ -373,6 +447,28 @@
       note($sformatf("R3 the same legal response in two beats %0d cycles apart: the second is discarded", gap + 1));
     end
 
+    // R3: repeats from each slot into each slot
+    for (int first = 0; first < 4; first++)
+      for (int again = 0; again < 4; again++)
+        for (int gap = 0; gap < 3; gap++) begin
+          beat_t b2;
+          open_snoops(1, sn);
+          b = '0;
+          b[128*first +: 128] = answer(sn[0], G_RESP, 0);
+          b2 = '0;
+          b2[128*again +: 128] = b[128*first +: 128];
+          adapter.push(b);
+          adapter.push_idle(gap);
+          adapter.push(b2);
+          adapter.push_idle(2);
+          wait_scripts();
+          cycles(IN_LATENCY + 2);
+          if (out_slot(last_m(), again)[5] !== 1'b1)
+            err($sformatf("R3: a response repeated from slot %0d into slot %0d %0d cycles later was not discarded",
+                          first, again, gap + 1));
+        end
+    note("R3 a legal response in each slot repeated 1, 2 and 3 cycles later in each slot: every repeat discarded");
+
     // R3: a disallowed state, then a later legal response to the same tag
     open_snoops(1, sn);
     b = '0;
@@ -661,7 +757,129 @@
       cycles(300);
       note("R5 completions merged into null slots of fabric header beats");
     end
+
+    override_tests();
     end_checks(8);
+  endtask
+
+  // ==========================================================================
+  // Commit register: row compare and every field in every slot
+  // ==========================================================================
+
+  // Rows under test and their neighbours one bit away stay clear of the
+  // rows of the policy and of the parity agent.
+  localparam bit [7:0] OVERRIDE_ROWS[2] = '{8'hA5, 8'h5A};
+  localparam bit [7:0] PARITY_AGENT     = 8'h33;
+
+  // region classes of odd parity that set and clear every class bit
+  localparam bit [4:0] ODD_CLASSES[3]   = '{5'b11111, 5'b00001, 5'b00010};
+
+  function automatic hdr_t probe(bit [7:0] src, int region, int pbit);
+    hdr_t     h;
+    bit [3:0] op;
+    case (pbit)
+      0:       op = OP_RD_SHARED;
+      1:       op = OP_RD_UNIQUE;
+      2:       op = OP_EVICT_CLEAN;
+      default: op = rng.chance(50) ? OP_SNP_SHARED : OP_SNP_INV;
+    endcase
+    h       = hf.user(0, op, 0, 0, region);
+    h[15:8] = src;
+    return h;
+  endfunction
+
+  // The holder slot reads only rows one bit away from the committed row,
+  // so the commit stays busy and its register serves every other slot for
+  // the whole stream. Those read the row itself two beats in three.
+  task automatic commit_under_stream(int table_sel, bit [7:0] row, bit [127:0] value, int holder, int beats);
+    int        count[4];
+    bit [31:0] v;
+    for (int i = 0; i < (table_sel ? 4 : 2); i++)
+      wr(REG_TABLE_DATA0 + 16'(4 * i), value[32*i +: 32]);
+    wait_not_busy(table_sel);
+    foreach (count[s])
+      count[s] = 0;
+    for (int i = 0; i < beats; i++) begin
+      beat_t b;
+      b = '0;
+      for (int s = 0; s < 4; s++) begin
+        bit [7:0] near;
+        int       combo;
+        near = row ^ (8'h1 << ((i + s) % 8));
+        if (s == holder || (i + s) % 3 == 0) begin
+          combo = (5 * i + s) % 128;
+          if (table_sel)
+            b[128*s +: 128] = probe(near, combo % 4 == 3 ? 96 + combo / 4 : 64 + combo / 4, combo % 4);
+          else
+            b[128*s +: 128] = probe(PARITY_AGENT, 4 * near + i % 4, i % 2 ? 3 : i % 3);
+        end
+        else begin
+          combo = (count[s] + 43 * s) % 128;
+          if (table_sel)
+            b[128*s +: 128] = probe(row, combo % 4 == 3 ? 96 + combo / 4 : 64 + combo / 4, combo % 4);
+          else
+            b[128*s +: 128] = probe(PARITY_AGENT, 4 * row + count[s] % 4, (count[s] / 4) % 2 ? 3 : rng.below(3));
+          count[s]++;
+        end
+      end
+      adapter.push(b);
+    end
+    cycles(10);
+    wr(REG_TABLE_CMD, {23'h0, 1'(table_sel), row});
+    rd(REG_STATUS, v);
+    if (v[1 + table_sel] !== 1'b1)
+      err($sformatf("%s commit of row %h not busy while slot %0d reads other rows in every cycle",
+                    table_sel ? "permission" : "home", row, holder));
+    wait_scripts();
+    cycles(IN_LATENCY + 2);
+  endtask
+
+  task automatic override_tests();
+    bit [127:0] parity_row;
+    quiet(10);
+
+    // source range over every row; regions 64 to 95 local and 96 to 127
+    // peer, of class region mod 32
+    wr(REG_LINK, {8'hC3, 4'h0, 2'd2, 2'd1, 8'hFF, 8'h00});
+    for (int row = 16; row < 32; row++) begin
+      bit [63:0] v;
+      for (int i = 0; i < 4; i++)
+        v[16*i +: 16] = {8'(rng.next()), 5'((4 * row + i) % 32), row < 24 ? 2'd1 : 2'd2, 1'b1};
+      commit_home(row, v, 1);
+    end
+    for (int c = 0; c < 32; c++)
+      parity_row[4*c +: 4] = {4{^5'(c)}};
+    commit_perm(PARITY_AGENT, parity_row, 1);
+
+    // permission rows: a value and its complement, so every bit changes
+    foreach (OVERRIDE_ROWS[ri]) begin
+      bit [127:0] value;
+      value = {rng.next(), rng.next()};
+      for (int holder = 0; holder < 2; holder++)
+        for (int inverse = 0; inverse < 2; inverse++)
+          commit_under_stream(1, OVERRIDE_ROWS[ri], inverse ? ~value : value, holder, 264);
+    end
+    note("commit register: permission rows A5 and 5A, both values of every bit in every slot, rows one bit away");
+
+    // Home rows: each region takes in turn a valid local, a valid peer and
+    // an invalid entry, each with every class of ODD_CLASSES. The parity
+    // agent allows exactly the odd classes, so a change of any valid, home
+    // or class bit changes a verdict.
+    foreach (OVERRIDE_ROWS[ri])
+      for (int holder = 0; holder < 2; holder++)
+        for (int k = 0; k < 9; k++) begin
+          bit [127:0] v;
+          v = '0;
+          for (int i = 0; i < 4; i++) begin
+            int role;
+            role = (i + k) % 3;
+            v[16*i +: 16] = {8'(rng.next()), ODD_CLASSES[(i + k / 3) % 3], role == 1 ? 2'd2 : 2'd1, role != 2};
+          end
+          commit_under_stream(0, OVERRIDE_ROWS[ri], v, holder, 72);
+        end
+    note("commit register: home rows A5 and 5A, valid, home and class fields in every slot, rows one bit away");
+
+    wr(REG_LINK, pol.link);
   endtask
 
   // ==========================================================================
@@ -790,6 +1008,238 @@
   endtask
 
   // ==========================================================================
+  // Tracker: stale window in every slot, neighbour tags, every tag
+  // ==========================================================================
+
+  // free tag by bank and low bit
+  function automatic int tag_in(int bank, int parity, int limit);
+    for (int tries = 0; tries < 200; tries++) begin
+      int t;
+      t = rng.below((limit + fabric.banks - 1) / fabric.banks) * fabric.banks + bank;
+      if (t < limit && t < TAGS && t % 2 == parity && !fabric.tag_busy[t])
+        return t;
+    end
+    return -1;
+  endfunction
+
+  // one snoop, sent and gone out
+  task automatic snoop_alone(int tag, int o, output cfw_snoop sn);
+    beat_t b;
+    b = '0;
+    b[128*o +: 128] = fabric.snoop(tag, edge_cnt);
+    sn = hf.open[hf.open.size() - 1];
+    fabric.push(b, 0);
+    wait_scripts();
+    cycles(OUT_LATENCY + 4);
+  endtask
+
+  // The tag is snooped again at n0, while its first snoop is still open (a
+  // breach of the fabric's contract) or after its answer, and the old
+  // response is sampled at n0 + delta.
+  task automatic stale_case(int tag, int s, int o, int delta, bit reused);
+    cfw_snoop  first, second;
+    hdr_t      stale, next;
+    beat_t     b;
+    longint    n0;
+    cfw_item   out_item, in_item;
+    bit [63:0] rows[$];
+
+    snoop_alone(tag, (o + 1) % 4, first);
+    stale = hf.response_to(first, G_RESP);
+    if (reused) begin
+      b = '0;
+      b[128*s +: 128] = stale;
+      send_checked(b, 2);
+    end
+
+    n0 = edge_cnt + 8;
+    b  = '0;
+    b[128*o +: 128] = fabric.snoop(tag, edge_cnt);
+    second = hf.open[hf.open.size() - 1];
+    if (second.line == first.line) begin
+      b[128*o + 70 +: 58] = ~first.line;
+      second.line         = ~first.line;
+    end
+    out_item = fabric.push_item(b, n0);
+    b = '0;
+    b[128*s +: 128] = stale;
+    in_item = adapter_at(b, n0 + delta);
+    wait_scripts();
+    cycles(IN_LATENCY + 4);
+    if (out_item.sent_at != n0 || in_item.sent_at != n0 + delta)
+      err($sformatf("bench: stale case sent at %0d and %0d, meant %0d and %0d",
+                    out_item.sent_at, in_item.sent_at, n0, n0 + delta));
+    if (out_slot(n0 + delta, s)[5] !== 1'b1)
+      err($sformatf("stale response to tag %0d in slot %0d, %0d cycles after its new snoop, not discarded",
+                    tag, s, delta));
+
+    next = answer(second, G_RESP, 0);
+    b = '0;
+    b[128*((s + 2) % 4) +: 128] = next;
+    send_checked(b, 2);
+    if (out_slot(last_m(), (s + 2) % 4) !== next)
+      err($sformatf("response for the new line of tag %0d did not pass after a stale response", tag));
+
+    read_newest_rows(1, rows);
+    if (rows[0][3:0] !== 4'(CAUSE_RESP_UNEXPECTED) || rows[0][5:4] !== 2'(s) || rows[0][29:20] !== 10'(tag))
+      err($sformatf("stale response to tag %0d logged as %h", tag, rows[0]));
+    model.check_log_rows(rows);
+  endtask
+
+  // A response to an outstanding tag is sampled at n0 + delta and a snoop of
+  // a neighbouring tag (one bit apart) at n0. The response must pass.
+  task automatic neighbour_case(int tag, int other, int s, int o, int delta);
+    cfw_snoop first, second;
+    hdr_t     resp, next;
+    beat_t    b;
+    longint   n0;
+    cfw_item  out_item, in_item;
+
+    snoop_alone(tag, (o + 2) % 4, first);
+    n0 = edge_cnt + 8;
+    b  = '0;
+    b[128*o +: 128] = fabric.snoop(other, edge_cnt);
+    second = hf.open[hf.open.size() - 1];
+    out_item = fabric.push_item(b, n0);
+    resp = answer(first, G_RESP, 0);
+    b = '0;
+    b[128*s +: 128] = resp;
+    in_item = adapter_at(b, n0 + delta);
+    wait_scripts();
+    cycles(IN_LATENCY + 4);
+    if (out_item.sent_at != n0 || in_item.sent_at != n0 + delta)
+      err($sformatf("bench: neighbour case sent at %0d and %0d, meant %0d and %0d",
+                    out_item.sent_at, in_item.sent_at, n0, n0 + delta));
+    if (out_slot(n0 + delta, s) !== resp)
+      err($sformatf("response to tag %0d in slot %0d did not pass beside a snoop of tag %0d", tag, s, other));
+
+    next = answer(second, G_RESP, 0);
+    b = '0;
+    b[128*((s + 1) % 4) +: 128] = next;
+    send_checked(b, 2);
+    if (out_slot(last_m(), (s + 1) % 4) !== next)
+      err($sformatf("response to tag %0d did not pass after its snoop beside tag %0d", other, tag));
+  endtask
+
+  // Every tag in every outbound slot, answered in every inbound slot, each
+  // answer then repeated and discarded. Round r puts bank b in outbound slot
+  // (b + r) mod 4 and the answer to tag t in inbound slot (t + r) mod 4.
+  task automatic tag_sweep();
+    int answered, repeated;
+    answered = 0;
+    repeated = 0;
+    for (int r = 0; r < 4; r++)
+      for (int base = 0; base < TAGS; base += 8 * fabric.banks) begin
+        cfw_snoop sn[$];
+        cfw_snoop by_slot[4][$];
+        cfw_item  items[$];
+        beat_t    beats[$];
+
+        for (int k = 0; k < 8; k++) begin
+          beat_t b;
+          b = '0;
+          for (int bank = 0; bank < fabric.banks; bank++) begin
+            int t;
+            t = base + k * fabric.banks + bank;
+            if (t >= TAGS)
+              continue;
+            b[128*((bank + r) % 4) +: 128] = fabric.snoop(t, edge_cnt);
+            sn.push_back(hf.open[hf.open.size() - 1]);
+          end
+          if (b != '0)
+            fabric.push(b, 0);
+        end
+        wait_scripts();
+        cycles(OUT_LATENCY + 4);
+
+        foreach (sn[i])
+          by_slot[(sn[i].tag + r) % 4].push_back(sn[i]);
+        while (by_slot[0].size() + by_slot[1].size() + by_slot[2].size() + by_slot[3].size() > 0) begin
+          beat_t b;
+          b = '0;
+          for (int s = 0; s < 4; s++)
+            if (by_slot[s].size() > 0)
+              b[128*s +: 128] = answer(by_slot[s].pop_front(), G_RESP, 0);
+          beats.push_back(b);
+        end
+        foreach (beats[i])
+          items.push_back(adapter_at(beats[i], 0));
+        foreach (beats[i])
+          items.push_back(adapter_at(beats[i], 0));
+        wait_scripts();
+        cycles(IN_LATENCY + 4);
+
+        foreach (items[i]) begin
+          bit again;
+          again = i >= beats.size();
+          for (int s = 0; s < 4; s++) begin
+            hdr_t h;
+            h = slot_of(items[i].data, s);
+            if (f_op(h) == OP_NULL)
+              continue;
+            if (!again && out_slot(items[i].sent_at, s) !== h)
+              err($sformatf("tag sweep: response to tag %0d in slot %0d did not pass", f_tag(h), s));
+            if (again && out_slot(items[i].sent_at, s)[5] !== 1'b1)
+              err($sformatf("tag sweep: repeated response to tag %0d in slot %0d not discarded", f_tag(h), s));
+            if (again)
+              repeated++;
+            else
+              answered++;
+          end
+        end
+        cycles(12);
+      end
+    note($sformatf("(f) every tag below %0d in every outbound slot: %0d responses passed, %0d repeats discarded",
+                   TAGS, answered, repeated));
+  endtask
+
+  task automatic tracker_cases();
+    int n;
+
+    // stale window: every slot, bank, tag parity and edge, breach and reuse
+    n = 0;
+    for (int s = 0; s < 4; s++)
+      for (int bank = 0; bank < fabric.banks; bank++)
+        for (int parity = 0; parity < 2; parity++)
+          for (int delta = -1; delta <= 0; delta++)
+            for (int reused = 0; reused < 2; reused++) begin
+              int tag;
+              tag = tag_in(bank, parity, TAGS);
+              if (tag < 0)
+                continue;
+              stale_case(tag, s, (s + bank + parity + reused) % 4, delta, reused);
+              n++;
+            end
+    note($sformatf("(f) %0d stale responses, every slot, bank, parity and edge: RESP_UNEXPECTED, new snoop kept",
+                   n));
+
+    // a snoop of a tag one bit away leaves the response outstanding
+    n = 0;
+    for (int s = 0; s < 4; s++)
+      for (int delta = -1; delta <= 0; delta++)
+        for (int bit_index = 0; bit_index < 9; bit_index++)
+          for (int level = 0; level < 2; level++) begin
+            int tag, other;
+            tag = -1;
+            for (int tries = 0; tries < 64 && tag < 0; tries++) begin
+              int t;
+              t = rng.below(TAGS);
+              if (t[bit_index] == level && !fabric.tag_busy[t] && (t ^ (1 << bit_index)) < TAGS &&
+                  !fabric.tag_busy[t ^ (1 << bit_index)])
+                tag = t;
+            end
+            if (tag < 0)
+              continue;
+            other = tag ^ (1 << bit_index);
+            neighbour_case(tag, other, s, (s + bit_index + level) % 4, delta);
+            n++;
+          end
+    note($sformatf("(f) %0d responses beside a snoop of a tag one bit away, every slot and edge: passed", n));
+
+    tag_sweep();
+  endtask
+
+  // ==========================================================================
   // review4: stale responses in the tracker window (case f)
   // ==========================================================================
 
@@ -864,6 +1314,7 @@
       end
     end
     note($sformatf("(f) %0d stale-window cases, tracker offset candidates left:%s", n, model.k_alive_str()));
+    tracker_cases();
     end_checks(8);
   endtask
 
@@ -993,11 +1444,102 @@
       note("reset_core (e) core reset during a busy commit: all four slots agree before and after reloading");
     end
 
+    test_mode_resets();
+
     weights_all_causes(8);
     adapter.mode = 1;
     fabric.mode  = 1;
     cycles(300);
     end_checks(8);
+  endtask
+
+  // ==========================================================================
+  // Test mode with scan_en low: each reset port drives its domain
+  // ==========================================================================
+
+  // test_mode changes only while both ports and both synchronisers are in
+  // reset, so the selected reset never glitches
+  task automatic test_mode_resets();
+    bit [31:0] v;
+    int        credits;
+    longint    in0, out0;
+
+    quiet(20);
+    core_reset_assert();
+    reg_reset_assert();
+    cycles(4);
+    test_mode = 1;
+    cycles(4);
+    reg_reset_release_direct();
+    core_reset_release_direct();
+    credits = 0;
+    for (int i = 0; i < 12; i++) begin
+      @(negedge clk_core);
+      if (fab_rx_credit === 1'b1)
+        credits++;
+    end
+    if (credits != INITIAL_CREDITS)
+      err($sformatf("test mode: %0d credits in the 12 cycles after core reset", credits));
+    rd(REG_ID, v);
+    if (v !== ID_VALUE)
+      err($sformatf("test mode: ID read %h", v));
+    wait_ready();
+    load_policy(1);
+    in0  = model.stat_in_beats;
+    out0 = model.stat_out_beats;
+    weights_all_causes(8);
+    adapter.mode = 1;
+    fabric.mode  = 1;
+    cycles(300);
+    rd(REG_COUNT + 16'(4 * CAUSE_SRC_RANGE), v);
+    if (model.stat_in_beats - in0 < 100 || model.stat_out_beats - out0 < 100)
+      err("test mode: too little traffic passed");
+    note($sformatf("test mode: direct release, %0d credits, ID read, ready, %0d inbound and %0d outbound beats checked",
+                   credits, model.stat_in_beats - in0, model.stat_out_beats - out0));
+
+    // a core reset in test mode acts at the next edge
+    core_reset_assert();
+    @(posedge clk_core);
+    #(period_ns * 0.1);
+    if (fdi_rx_ready !== 1'b0 || fab_tx_valid !== 1'b0 || fdi_tx_valid !== 1'b0 || fab_rx_credit !== 1'b0)
+      err("test mode: outputs active after the first edge of a core reset");
+    cycles(6);
+    core_reset_release_direct();
+    wait_ready();
+    load_policy(1);
+    adapter.mode = 1;
+    fabric.mode  = 1;
+    cycles(200);
+    note("test mode: core reset in mid-traffic, outputs low from the first edge, ready again after the clearing");
+
+    // a register reset in test mode acts at the next clk_reg edge
+    if (reg_irq !== 1'b1)
+      err("test mode: reg_irq low with violations enabled");
+    reg_reset_assert();
+    @(posedge clk_reg);
+    #(reg_period_ns * 0.1);
+    if (reg_ack !== 1'b0 || reg_irq !== 1'b0)
+      err("test mode: register port active after the first clk_reg edge of a register reset");
+    repeat (4)
+      @(negedge clk_reg);
+    reg_reset_release_direct();
+    rd(REG_LINK, v);
+    if (v !== pol.link)
+      err($sformatf("test mode: LINK read %h after a register reset, expected %h", v, pol.link));
+    note("test mode: register reset in mid-traffic, reg_irq low from the first clk_reg edge, LINK kept");
+
+    // back to functional operation under both resets
+    quiet(20);
+    core_reset_assert();
+    reg_reset_assert();
+    cycles(4);
+    test_mode = 0;
+    cycles(4);
+    reg_reset_release();
+    cycles(4);
+    core_reset_release();
+    wait_ready();
+    load_policy(1);
   endtask
 
   // ==========================================================================
@@ -1057,6 +1599,195 @@
     note($sformatf("reset_reg idle port: first write served in %0d clk_reg cycles, read back", last_ack_wait));
     cycles(300);
     end_checks(8);
+  endtask
+
+  // ==========================================================================
+  // Counters, interrupt causes and the log queue
+  // ==========================================================================
+
+  // n violations of each cause in one cycle
+  task automatic cause_rounds();
+    bit [31:0] v, status;
+    for (int n = 1; n <= 4; n++) begin
+      cfw_snoop sn[$];
+      longint   made[11];
+      quiet(10);
+      open_snoops(n, sn);
+      for (int c = 1; c <= 9; c++)
+        wr(REG_COUNT + 16'(4 * c), 32'h0);
+      wr(REG_IRQ_STATUS, 32'h0000_07FE);
+      rd(REG_IRQ_STATUS, v);
+      if (v[9:1] != 0)
+        err($sformatf("IRQ_STATUS %h after a write of ones with no violation since", v));
+      foreach (made[c])
+        made[c] = model.stat_cause[c];
+
+      for (int c = 1; c <= 8; c++) begin
+        beat_t b;
+        b = '0;
+        for (int k = 0; k < n; k++)
+          b[128*((c + k) % 4) +: 128] = cause_header(c, c == CAUSE_RESP_ILLEGAL ? sn[k] : null);
+        adapter.push_group(b);
+        adapter.push_idle(2);
+      end
+      fabric.push(unrecorded_snoops(n, n), 0);
+      wait_scripts();
+      cycles(40);
+
+      for (int c = 1; c <= 9; c++)
+        if (model.stat_cause[c] - made[c] != n)
+          err($sformatf("bench: %0d violations of %s made, %0d intended", model.stat_cause[c] - made[c],
+                        cause_name(c), n));
+      rd(REG_IRQ_STATUS, status);
+      for (int c = 1; c <= 9; c++)
+        if (status[c] !== 1'b1)
+          err($sformatf("IRQ_STATUS bit %0d (%s) clear after %0d violations of it in one cycle",
+                        c, cause_name(c), n));
+      for (int c = 1; c <= 9; c++) begin
+        rd(REG_COUNT + 16'(4 * c), v);
+        if (v != n)
+          err($sformatf("COUNT[%0d] (%s) read %0d after %0d violations in one cycle", c, cause_name(c), v, n));
+      end
+      note($sformatf("counters %0d violations of each cause 1 to 9 in one cycle: IRQ_STATUS %h, every COUNT %0d",
+                     n, status, n));
+    end
+  endtask
+
+  // Every event source in every log queue entry. Single events move the
+  // queue tail by one, so eight from one source reach all eight entries.
+  task automatic log_sweep();
+    bit [63:0] rows[$];
+    quiet(10);
+    for (int source = 0; source < 8; source++)
+      for (int k = 0; k < 8; k++) begin
+        beat_t b;
+        b = '0;
+        if (source < 4) begin
+          b[128*source +: 128] = hf.cpl_denied();
+          adapter.push_group(b);
+        end
+        else
+          fabric.push(unrecorded_snoops(source - 4, 1), 0);
+        wait_scripts();
+        cycles(2);
+      end
+    cycles(30);
+    read_newest_rows(64, rows);
+    foreach (rows[i]) begin
+      int source;
+      source = 7 - i / 8;
+      if (rows[i][6] !== (source >= 4) || rows[i][5:4] !== 2'(source % 4) ||
+          rows[i][3:0] !== 4'(source >= 4 ? CAUSE_FABRIC_SNOOP : CAUSE_SRC_RANGE))
+        err($sformatf("log row %0d from the newest %h, expected %s slot %0d", i, rows[i],
+                      source >= 4 ? "outbound" : "inbound", source % 4));
+    end
+    model.check_log_rows(rows);
+    note("log every inbound and outbound slot in each of the eight queue entries, 64 rows read back");
+  endtask
+
+  // queue drains after a LOG_INDEX write
+  task automatic log_index_drain();
+    bit [31:0] status_before, status_after, drops_before, drops_after;
+    int        rows;
+    quiet(10);
+    rd(REG_LOG_STATUS, status_before);
+    rd(REG_LOG_DROP + 16'(4 * CAUSE_SRC_RANGE), drops_before);
+    wr(REG_LOG_INDEX, 32'h0000_0011);
+    for (int i = 0; i < 24; i++) begin
+      beat_t b;
+      b = '0;
+      b[128*(i % 4) +: 128] = hf.cpl_denied();
+      adapter.push_group(b);
+      adapter.push_idle(1);
+    end
+    wait_scripts();
+    cycles(40);
+    rd(REG_LOG_DROP + 16'(4 * CAUSE_SRC_RANGE), drops_after);
+    rd(REG_LOG_STATUS, status_after);
+    rows = int'((status_after[7:0] - status_before[7:0]) & 8'hFF);
+    if (drops_after != drops_before || rows != 24)
+      err($sformatf("after a LOG_INDEX write 24 spaced violations gave %0d rows and %0d drops",
+                    rows, drops_after - drops_before));
+    note($sformatf("log 24 spaced violations after a LOG_INDEX write and no other access: %0d rows, %0d drops",
+                   rows, drops_after - drops_before));
+  endtask
+
+  // one-cause floods, rows and drops
+  task automatic drop_floods();
+    for (int c = 1; c <= 9; c++) begin
+      cfw_snoop  sn[$];
+      bit [31:0] status_before, status_after, count_before, count_after, drops_before, drops_after;
+      int        beats, rows;
+      quiet(10);
+      beats = 240;
+      if (c == CAUSE_RESP_ILLEGAL) begin
+        beats = (TAGS - 32) / 4 < 64 ? (TAGS - 32) / 4 : 64;
+        open_snoops(4 * beats, sn);
+      end
+      rd(REG_LOG_STATUS, status_before);
+      rd(REG_COUNT + 16'(4 * c), count_before);
+      rd(REG_LOG_DROP + 16'(4 * c), drops_before);
+      for (int i = 0; i < beats; i++) begin
+        if (c == CAUSE_FABRIC_SNOOP)
+          fabric.push(unrecorded_snoops(0, 4), 0);
+        else begin
+          beat_t b;
+          b = '0;
+          for (int s = 0; s < 4; s++)
+            b[128*s +: 128] = cause_header(c, c == CAUSE_RESP_ILLEGAL ? sn[4 * i + s] : null);
+          adapter.push(b);
+        end
+      end
+      wait_scripts();
+      cycles(40);
+      rd(REG_LOG_STATUS, status_after);
+      rd(REG_COUNT + 16'(4 * c), count_after);
+      rd(REG_LOG_DROP + 16'(4 * c), drops_after);
+      rows = int'((status_after[7:0] - status_before[7:0]) & 8'hFF);
+      if (count_after - count_before != 4 * beats)
+        err($sformatf("COUNT[%0d] (%s) rose by %0d in a flood of %0d", c, cause_name(c),
+                      count_after - count_before, 4 * beats));
+      if (drops_after - drops_before != (count_after - count_before) - rows)
+        err($sformatf("LOG_DROP[%0d] (%s) rose by %0d, but %0d violations left %0d rows", c, cause_name(c),
+                      drops_after - drops_before, count_after - count_before, rows));
+      note($sformatf("log flood of %0d %s violations at four a cycle: %0d rows, LOG_DROP rose by %0d",
+                     4 * beats, cause_name(c), rows, drops_after - drops_before));
+    end
+  endtask
+
+  // LOG_DROP holds at 16'hFFFF. Each beat breaks the outbound snoop rule
+  // four times and the queue writes one row a cycle, so 22,000 beats drop
+  // at least 65,992 entries.
+  task automatic drop_saturation();
+    bit [31:0] v;
+    int        n;
+    quiet(10);
+    wr(REG_LOG_DROP + 16'(4 * CAUSE_FABRIC_SNOOP), 32'h0);
+    for (int i = 0; i < 22000; i++)
+      fabric.push(unrecorded_snoops(0, 4), 0);
+    n = 0;
+    while (fabric.script.size() > 0 && n < 300) begin
+      cycles(100);
+      n++;
+    end
+    if (fabric.script.size() > 0)
+      err("bench: the fabric did not send its 22,000 beats");
+    cycles(40);
+    rd(REG_LOG_DROP + 16'(4 * CAUSE_FABRIC_SNOOP), v);
+    if (v !== 32'h0000_FFFF)
+      err($sformatf("LOG_DROP[9] read %h after at least 65,992 drops", v));
+    for (int i = 0; i < 100; i++)
+      fabric.push(unrecorded_snoops(0, 4), 0);
+    wait_scripts();
+    cycles(40);
+    rd(REG_LOG_DROP + 16'(4 * CAUSE_FABRIC_SNOOP), v);
+    if (v !== 32'h0000_FFFF)
+      err($sformatf("LOG_DROP[9] read %h after more drops at saturation", v));
+    wr(REG_LOG_DROP + 16'(4 * CAUSE_FABRIC_SNOOP), 32'h0);
+    rd(REG_LOG_DROP + 16'(4 * CAUSE_FABRIC_SNOOP), v);
+    if (v !== 32'h0)
+      err($sformatf("LOG_DROP[9] read %h after a clearing write", v));
+    note("log 22,100 beats of four unrecorded snoops: LOG_DROP[9] holds at FFFF, a write clears it");
   endtask
 
   // ==========================================================================
@@ -1258,6 +1989,13 @@
       rd(REG_IRQ_STATUS, v);
       note($sformatf("tables %0d permission denials in one beat set IRQ_STATUS %h", n, v));
     end
+
+    // counts, queue entries, drops
+    cause_rounds();
+    log_sweep();
+    log_index_drain();
+    drop_floods();
+    drop_saturation();
 
     // every address bit of both tables: rows 0 and 2^b hold distinct entries
     begin
