@@ -6,6 +6,7 @@ SHELL := /bin/bash
 
 include flow/flow.mk
 include tools/sim.mk
+include tools/checks.mk
 
 SIGNOFF      := signoff run signoff/cfw.toml
 SIGNOFF_OUT  := build/signoff
@@ -17,11 +18,11 @@ SIGNOFF_OUT  := build/signoff
 # =============================================================================
 
 # Lock, design description, testbench and mutants, from the sources alone
-function:
+function: macro-views
 	$(SIGNOFF) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
 
 # Constraints and taps on the placed design, in every mode and corner
-early: $(FLOW_DIR)/2_place.odb
+early: $(FLOW_DIR)/2_place.odb macro-views
 	$(SIGNOFF) --early $(FLOW_DIR)/2_place.def --out $(SIGNOFF_OUT)/early
 
 # Each step runs on its own, so that one failure does not hide the others
@@ -49,3 +50,36 @@ ci:
 
 model:
 	$(MAKE) -C model all no-stale
+
+# =============================================================================
+# Own sign-off scripts
+# =============================================================================
+
+VT_NETLIST ?= $(SCAN_NETLIST)
+
+.PHONY: vt-share vt-share-over
+
+vt-share:
+	python3 checks/vt_share.py $(VT_NETLIST)
+
+# The check must refuse a netlist with half its cells in SLVT
+vt-share-over:
+	@if python3 checks/vt_share.py tests/cases/vt_share_over.v; then \
+		echo "vt-share-over: the SLVT excess was not found"; exit 1; \
+	else \
+		echo "vt-share-over: the SLVT excess was refused, as it must be"; \
+	fi
+
+# =============================================================================
+# Sign-off views
+# =============================================================================
+
+MACRO_NAMES := fakeram_256x64 fakeram_256x128 fakeregfile_128x64
+
+.PHONY: macro-views
+
+macro-views: $(foreach macro,$(MACRO_NAMES),build/views/$(macro).lib)
+
+build/views/%.lib: checks/macro_views.py
+	@mkdir -p $(@D)
+	python3 checks/macro_views.py $(FLOW_HOME)/platforms/asap7/lib/NLDM/$*.lib $@

@@ -48,17 +48,32 @@ load_ff   = 5
 # Macros
 # =============================================================================
 
+# The kit's views with their placeholder power removed (checks/macro_views.py),
+# so that each macro's power is the specification's figure in [power.macro_mw].
+
 [[macro]]
 name  = "fakeram_256x64"
 model = ["sim/macros/fakeram_256x64.v"]
+lib   = { slow = "build/views/fakeram_256x64.lib", typical = "build/views/fakeram_256x64.lib", fast = "build/views/fakeram_256x64.lib" }
 
 [[macro]]
 name  = "fakeram_256x128"
 model = ["sim/macros/fakeram_256x128.v"]
+lib   = { slow = "build/views/fakeram_256x128.lib", typical = "build/views/fakeram_256x128.lib", fast = "build/views/fakeram_256x128.lib" }
 
 [[macro]]
 name  = "fakeregfile_128x64"
 model = ["sim/macros/fakeregfile_128x64.v"]
+lib   = { slow = "build/views/fakeregfile_128x64.lib", typical = "build/views/fakeregfile_128x64.lib", fast = "build/views/fakeregfile_128x64.lib" }
+
+# =============================================================================
+# Structure
+# =============================================================================
+
+[[allow]]
+what   = "unread_input"
+names  = ["reg_addr[0]", "reg_addr[1]"]
+reason = "byte address bits below the 32-bit register width, which the register map ignores"
 
 # =============================================================================
 # Scan
