@@ -12,10 +12,15 @@ file mkdir $reports_dir
 # Kit and design
 # ==============================================================================
 
-proc read_libraries {} {
-    global slow_libs
-    foreach lib $slow_libs {
-        read_liberty $lib
+# Setup is repaired at the slow corner and hold at both, so the stages from
+# the clock tree on load the fast libraries as a second corner.
+proc read_libraries {{corners slow}} {
+    global slow_libs fast_libs
+    define_corners {*}$corners
+    foreach corner $corners {
+        foreach lib [set ${corner}_libs] {
+            read_liberty -corner $corner $lib
+        }
     }
 }
 
@@ -31,9 +36,9 @@ proc read_kit {} {
     read_libraries
 }
 
-proc read_stage {stage} {
+proc read_stage {stage {corners slow}} {
     global results_dir dont_use_cells
-    read_libraries
+    read_libraries $corners
     read_db $results_dir/$stage.odb
     set_dont_use $dont_use_cells
 }
@@ -46,6 +51,24 @@ proc set_wire_values {} {
     # grid analysis; these are the extraction rules' values.
     set_layer_rc -layer M8 -resistance 8.4e-3
     set_layer_rc -layer M9 -resistance 8.9e-3
+}
+
+# ==============================================================================
+# Tool hooks
+# ==============================================================================
+
+# Steps that differ between place-and-route tools stand in the folder that
+# FLOW_HOOKS names, one file a step. Without it only the plain commands run.
+proc run_hook {name} {
+    if {![info exists ::env(FLOW_HOOKS)]} {
+        return 0
+    }
+    set hook [file join $::env(FLOW_HOOKS) $name.tcl]
+    if {![file exists $hook]} {
+        return 0
+    }
+    uplevel #0 [list source $hook]
+    return 1
 }
 
 # ==============================================================================
@@ -90,6 +113,15 @@ proc read_constraints {sdc_file} {
     }
 }
 
+proc unloaded_input {name} {
+    set bterm [[ord::get_db_block] findBTerm $name]
+    if {$bterm eq "NULL" || [$bterm getIoType] ne "INPUT"} {
+        return 0
+    }
+    set net [$bterm getNet]
+    expr {$net eq "NULL" || [llength [$net getITerms]] == 0}
+}
+
 # Unconstrained endpoints, unclocked registers and ports without a delay stop
 # the stage, but for the asynchronous inputs, which have a bound instead of a
 # delay. Each kind is listed in the report.
@@ -107,6 +139,12 @@ proc check_constraints {report_name} {
             if {$heading ne ""} {
                 if {[string match "*missing set_input_delay*" $heading]} {
                     set items [lmap item $items { if {$item in $asynchronous_inputs} continue; set item }]
+                }
+                # Once its delay has a reference pin, an input that drives
+                # nothing (the byte offset of reg_addr) is listed as an
+                # endpoint; it ends no path, so it is dropped here.
+                if {[string match "*unconstrained endpoints*" $heading]} {
+                    set items [lmap item $items { if {[unloaded_input $item]} continue; set item }]
                 }
                 if {[llength $items]} {
                     lappend faults "$heading [lrange $items 0 4]"
@@ -139,15 +177,53 @@ proc block_instances {} {
     return $found
 }
 
-# A macro must lie inside the core, on the site grid, unrotated, and apart
-# from every other macro.
+# Bottom edges at which the pins of a macro lie on the tracks of their layer,
+# as {origin step} in database units. The router reaches no pin off its track.
+proc macro_track_grid {master} {
+    set block [ord::get_db_block]
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ni {SIGNAL CLOCK}} continue
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                set tracks [[$block findTrackGrid [$box getTechLayer]] getGridY]
+                set step [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
+                set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+                return [list [expr {([lindex $tracks 0] - $centre) % $step}] $step]
+            }
+        }
+    }
+    error "macro [$master getName] has no signal pin"
+}
+
+# Signal pins of a placed macro whose centre lies off the tracks of its layer.
+proc pins_off_track {inst} {
+    set block [ord::get_db_block]
+    lassign [$inst getLocation] x y
+    set found {}
+    foreach mterm [[$inst getMaster] getMTerms] {
+        if {[$mterm getSigType] ni {SIGNAL CLOCK}} continue
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                set tracks [[$block findTrackGrid [$box getTechLayer]] getGridY]
+                set step [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
+                set centre [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
+                if {($centre - [lindex $tracks 0]) % $step} {
+                    lappend found [$mterm getName]
+                }
+            }
+        }
+    }
+    return $found
+}
+
+# A macro must lie inside the core, on the site grid in x with its pins on
+# their tracks, unrotated, and apart from every other macro.
 proc check_macros {} {
-    global site_width row_height
+    global site_width
     set block [ord::get_db_block]
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     set core [$block getCoreArea]
     set site_dbu [expr {round($site_width * $dbu)}]
-    set row_dbu [expr {round($row_height * $dbu)}]
     set faults {}
     set boxes {}
     foreach inst [block_instances] {
@@ -163,8 +239,12 @@ proc check_macros {} {
         if {$x0 < [$core xMin] || $y0 < [$core yMin] || $x1 > [$core xMax] || $y1 > [$core yMax]} {
             lappend faults "$name lies outside the core"
         }
-        if {($x0 - [$core xMin]) % $site_dbu || ($y0 - [$core yMin]) % $row_dbu} {
-            lappend faults "$name is off the site grid at ([expr {$x0 / double($dbu)}], [expr {$y0 / double($dbu)}])"
+        if {($x0 - [$core xMin]) % $site_dbu} {
+            lappend faults "$name is off the site grid at x [expr {$x0 / double($dbu)}]"
+        }
+        set off_track [pins_off_track $inst]
+        if {[llength $off_track]} {
+            lappend faults "$name has [llength $off_track] pins off their tracks, such as [lindex $off_track 0]"
         }
         foreach {other ox0 oy0 ox1 oy1} $boxes {
             if {$x0 < $ox1 && $ox0 < $x1 && $y0 < $oy1 && $oy0 < $y1} {
@@ -205,20 +285,26 @@ proc check_supply_pins {} {
 # Port flops
 # ==============================================================================
 
-# The scan flop behind a port, through port buffers and inverters, or "".
+# The scan flop behind a port, through port buffers, inverters and hold
+# delay cells, or "". An input is followed from driver to load, an output
+# from load to driver.
 proc port_flop {bterm} {
     set net [$bterm getNet]
-    for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
+    set forward [expr {[$bterm getIoType] eq "INPUT"}]
+    for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
         set next "NULL"
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
             set master [[$inst getMaster] getName]
-            if {[string match SDF* $master] && [[$iterm getMTerm] getName] in {D QN}} {
+            set pin [[$iterm getMTerm] getName]
+            if {[string match SDF* $master] && $pin eq ($forward ? "D" : "QN")} {
                 return $inst
             }
-            if {[regexp {^(BUF|INV|CKINV|HB)} $master] && $next eq "NULL"} {
-                set other [expr {[$iterm isInputSignal] ? "Y" : "A"}]
-                set next [[$inst findITerm $other] getNet]
+            if {![regexp {^(BUF|INV|CKINV|HB)} $master]} continue
+            if {$forward && $pin eq "A"} {
+                set next [[$inst findITerm Y] getNet]
+            } elseif {!$forward && $pin eq "Y"} {
+                set next [[$inst findITerm A] getNet]
             }
         }
         set net $next
@@ -230,9 +316,31 @@ proc port_flop {bterm} {
 # Results
 # ==============================================================================
 
+# The netlist leaves out taps and fillers, which have no logic.
 proc save_stage {stage} {
-    global results_dir
+    global results_dir tap_cell filler_cells
     write_db $results_dir/$stage.odb
     write_def $results_dir/$stage.def
-    write_verilog -remove_cells {TAPCELL*} $results_dir/$stage.v
+    write_verilog -remove_cells [concat $tap_cell $filler_cells] $results_dir/$stage.v
+}
+
+# Markers in a report of the router, which must exist.
+proc route_markers {file} {
+    if {![file exists $file]} {
+        error "the router wrote no marker report $file"
+    }
+    set channel [open $file]
+    set count [regexp -all {violation type:} [read $channel]]
+    close $channel
+    return $count
+}
+
+# Extraction as sign-off does it, with the kit's rules and with the via
+# resistances of the wire values, which the rules lack. It changes the
+# database, so a stage saves its results before it.
+proc extract_routed {spef} {
+    global platform_dir
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $spef
 }

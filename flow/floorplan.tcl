@@ -84,6 +84,7 @@ foreach {column roles} $macro_columns {
         break
     }
 }
+lappend arrangement {*}[tracker_column_roles $macros $tracker_columns]
 
 set macro_channels {}
 set east_to_west [lreverse [lmap {column roles} $arrangement { list $column $roles }]]
@@ -96,7 +97,7 @@ foreach entry $east_to_west {
     if {$gap < 0} {
         error "column $column needs [tcl::mathop::+ {*}$heights] um of the core's $core_height um"
     }
-    set bottoms [stack_in_column $wanted $heights $gap $core_y0 $core_y1]
+    set bottoms [stack_in_column $wanted $heights $gap $core_y0 $core_y1 [column_grid $insts]]
     foreach inst $insts bottom $bottoms {
         place_fixed $inst $x $bottom
     }
@@ -113,7 +114,8 @@ set log [dict get $macros log 0]
 set log_width [expr {[[$log getMaster] getWidth] / double($dbu)}]
 set log_height [expr {[[$log getMaster] getHeight] / double($dbu)}]
 set log_x [expr {$core_x0 + round((($field_west - $core_x0) - $log_width) / 2 / $site_width) * $site_width}]
-set log_y [expr {$core_y0 + floor(($core_height - $log_height) / $row_height) * $row_height}]
+lassign [column_grid [list $log]] grid_origin grid_step
+set log_y [expr {$grid_origin + floor(($core_y1 - $log_height - $grid_origin) / $grid_step) * $grid_step}]
 place_fixed $log $log_x $log_y
 
 check_macros
@@ -172,6 +174,19 @@ foreach inst [block_instances] {
     odb::dbBlockage_create [ord::get_db_block] \
         [expr {[$box xMin] - round($macro_halo_pin * $dbu)}] [expr {[$box yMin] - round($macro_halo_y * $dbu)}] \
         [expr {[$box xMin] - round($macro_halo_x * $dbu) - $end_cap}] [expr {[$box yMax] + round($macro_halo_y * $dbu)}]
+}
+
+# The supply stripes of the macros start 24 nm behind the ends of their M4
+# pins, so a via dropped onto a pin breaks the end-of-line rules there. M5 is
+# kept clear over each pin column, which leaves the router the M4 way in from
+# the pin side.
+set above_pins [[ord::get_db_tech] findLayer $macro_pin_cover_layer]
+foreach inst [block_instances] {
+    set box [$inst getBBox]
+    set edge [expr {[$inst getOrient] eq "MY" ? [$box xMax] : [$box xMin]}]
+    odb::dbObstruction_create [ord::get_db_block] $above_pins \
+        [expr {$edge - round($macro_pin_cover * $dbu)}] [$box yMin] \
+        [expr {$edge + round($macro_pin_cover * $dbu)}] [$box yMax]
 }
 
 # Channels take only the buffers that later steps put beside the macro pins.

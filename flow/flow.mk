@@ -1,5 +1,5 @@
 # ==============================================================================
-# flow.mk : layout targets from synthesis to global placement
+# flow.mk : layout targets from synthesis to GDS
 # ==============================================================================
 
 include tools/flow.mk
@@ -10,13 +10,15 @@ SHIFT_SDC  := constraints/shift.sdc
 SYNTH_DIR  := build/synth
 FLOW_DIR   := build/flow
 REPORT_DIR := $(FLOW_DIR)/reports
+ASAP7_DIR  := $(FLOW_HOME)/platforms/asap7
 
 RTL_SOURCES = $(RTL_LIST) $(shell grep -vE '^\s*(#|//|$$)' $(RTL_LIST) 2>/dev/null)
-FLOW_COMMON = flow/settings.tcl flow/common.tcl
+FLOW_COMMON = flow/settings.tcl flow/common.tcl $(wildcard $(FLOW_HOOKS)/*.tcl)
 
 export FLOW_HOME
 
-.PHONY: synth floorplan place place-report check-floorplan check-floorplan-bad equivalence FORCE
+.PHONY: synth floorplan place cts groute route extract eco finish gds picture place-report cts-report \
+        groute-report route-report check-floorplan check-floorplan-bad equivalence equivalence-final FORCE
 
 FORCE:
 
@@ -41,8 +43,31 @@ $(FLOW_DIR)/floorplan.sha256: $(SYNTH_DIR)/cfw.v FORCE
 $(FLOW_DIR)/place.sha256: $(FLOW_DIR)/1_floorplan.odb FORCE
 	$(call stamp,$(FLOW_DIR)/1_floorplan.odb $(FUNC_SDC) $(FLOW_COMMON) flow/scan.tcl flow/place.tcl)
 
-$(FLOW_DIR)/report.sha256: $(FLOW_DIR)/2_place.odb FORCE
-	$(call stamp,$(FLOW_DIR)/2_place.odb $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_COMMON) flow/report.tcl flow/image.tcl)
+$(FLOW_DIR)/cts.sha256: $(FLOW_DIR)/2_place.odb FORCE
+	$(call stamp,$(FLOW_DIR)/2_place.odb $(FUNC_SDC) $(FLOW_COMMON) flow/cts.tcl)
+
+$(FLOW_DIR)/groute.sha256: $(FLOW_DIR)/3_cts.odb FORCE
+	$(call stamp,$(FLOW_DIR)/3_cts.odb $(FUNC_SDC) $(FLOW_COMMON) flow/groute.tcl)
+
+$(FLOW_DIR)/route.sha256: $(FLOW_DIR)/4_groute.odb FORCE
+	$(call stamp,$(FLOW_DIR)/4_groute.odb $(FUNC_SDC) $(FLOW_COMMON) flow/route.tcl)
+
+$(FLOW_DIR)/extract.sha256: $(FLOW_DIR)/5_route.odb FORCE
+	$(call stamp,$(FLOW_DIR)/5_route.odb $(FLOW_COMMON) flow/extract.tcl)
+
+$(FLOW_DIR)/eco.sha256: $(FLOW_DIR)/5_route.spef FORCE
+	$(call stamp,$(FLOW_DIR)/5_route.odb $(FLOW_DIR)/5_route.spef $(FUNC_SDC) $(FLOW_COMMON) flow/eco.tcl)
+
+$(FLOW_DIR)/finish.sha256: $(FLOW_DIR)/5_1_eco.odb FORCE
+	$(call stamp,$(FLOW_DIR)/5_1_eco.odb $(FLOW_COMMON) flow/finish.tcl)
+
+$(FLOW_DIR)/gds.sha256: $(FLOW_DIR)/6_final.odb FORCE
+	$(call stamp,$(FLOW_DIR)/6_final.def flow/gds.py)
+
+# Reports of a stage: $(FLOW_DIR)/STAGE.report.sha256
+$(FLOW_DIR)/%.report.sha256: $(FLOW_DIR)/%.odb FORCE
+	$(call stamp,$(FLOW_DIR)/$*.odb $(wildcard $(FLOW_DIR)/$*.spef) $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_COMMON) \
+		flow/report.tcl flow/clock_report.tcl flow/image.tcl)
 
 # ==============================================================================
 # Synthesis
@@ -64,7 +89,7 @@ floorplan: $(FLOW_DIR)/1_floorplan.odb
 $(FLOW_DIR)/1_floorplan.odb: $(FLOW_DIR)/floorplan.sha256
 	FLOW_RESULTS=$(FLOW_DIR) SYNTH_NETLIST=$(SYNTH_DIR)/cfw.v SDC_FILE=$(FUNC_SDC) \
 		$(call layout,flow/floorplan.tcl,$(FLOW_DIR)/floorplan.log)
-	@grep -E '^(outline|column|macro check|scan swap|supply check)' $(FLOW_DIR)/floorplan.log
+	@grep -E '^(outline|column|macro check|scan swap|bumps|supply check)' $(FLOW_DIR)/floorplan.log
 
 place: $(FLOW_DIR)/2_place.odb
 
@@ -74,24 +99,123 @@ $(FLOW_DIR)/2_place.odb: $(FLOW_DIR)/place.sha256
 	@grep -E '^(port band|scan stitch|constraint check|macro check|supply check)' $(FLOW_DIR)/place.log
 
 # ==============================================================================
+# Clock tree
+# ==============================================================================
+
+cts: $(FLOW_DIR)/3_cts.odb
+
+$(FLOW_DIR)/3_cts.odb: $(FLOW_DIR)/cts.sha256
+	FLOW_RESULTS=$(FLOW_DIR) SDC_FILE=$(FUNC_SDC) \
+		$(call layout,flow/cts.tcl,$(FLOW_DIR)/cts.log)
+	@grep -E '^(macro clocks: [0-9]|constraint check|macro check|supply check)' $(FLOW_DIR)/cts.log
+
+# ==============================================================================
+# Routing
+# ==============================================================================
+
+groute: $(FLOW_DIR)/4_groute.odb
+
+$(FLOW_DIR)/4_groute.odb: $(FLOW_DIR)/groute.sha256
+	FLOW_RESULTS=$(FLOW_DIR) SDC_FILE=$(FUNC_SDC) \
+		$(call layout,flow/groute.tcl,$(FLOW_DIR)/groute.log)
+	@grep -E '^(global route|constraint check|macro check|supply check)' $(FLOW_DIR)/groute.log
+
+route: $(FLOW_DIR)/5_route.odb
+
+$(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/route.sha256
+	FLOW_RESULTS=$(FLOW_DIR) SDC_FILE=$(FUNC_SDC) \
+		$(call layout,flow/route.tcl,$(FLOW_DIR)/route.log)
+	@grep -E '^(route:|macro check|supply check)' $(FLOW_DIR)/route.log
+
+# ==============================================================================
+# Parasitics, repair on them and final layout
+# ==============================================================================
+
+extract: $(FLOW_DIR)/5_route.spef
+
+$(FLOW_DIR)/5_route.spef: $(FLOW_DIR)/extract.sha256
+	FLOW_RESULTS=$(FLOW_DIR) STAGE=5_route \
+		$(call layout,flow/extract.tcl,$(FLOW_DIR)/extract.log)
+
+eco: $(FLOW_DIR)/5_1_eco.odb
+
+$(FLOW_DIR)/5_1_eco.odb: $(FLOW_DIR)/eco.sha256
+	FLOW_RESULTS=$(FLOW_DIR) SDC_FILE=$(FUNC_SDC) \
+		$(call layout,flow/eco.tcl,$(FLOW_DIR)/eco.log)
+	@grep -E '^(eco:|macro check|supply check)' $(FLOW_DIR)/eco.log
+
+finish: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.png
+
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/finish.sha256
+	FLOW_RESULTS=$(FLOW_DIR) \
+		$(call layout,flow/finish.tcl,$(FLOW_DIR)/finish.log)
+	@grep -E '^(finish:|macro check|supply check)' $(FLOW_DIR)/finish.log
+
+gds: $(FLOW_DIR)/6_final.gds
+
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/gds.sha256
+	python3 flow/gds.py --def $(FLOW_DIR)/6_final.def --lyt $(ASAP7_DIR)/KLayout/asap7.lyt \
+		--lef $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
+		$(foreach vt,L R SL,--lef $(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+		$(foreach macro,fakeram_256x64 fakeram_256x128 fakeregfile_128x64,--lef $(ASAP7_DIR)/lef/$(macro).lef) \
+		$(foreach vt,L R SL,--gds $(ASAP7_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+		--allow-empty 'fakeram_*' --allow-empty 'fakeregfile_*' --out $@
+
+picture: $(FLOW_DIR)/6_final.png
+
+$(FLOW_DIR)/6_final.png: $(FLOW_DIR)/6_final.report.sha256
+	IMAGE_ROUTED=1 IMAGE_RESOLUTION=0.4 $(call picture,$(FLOW_DIR)/6_final.def,$@,$(FLOW_DIR)/picture_final.log)
+
+# ==============================================================================
 # Reports
 # ==============================================================================
 
+# $(call stage_reports,STAGE): the shift and functional reports of a stage.
+define stage_reports
+	FLOW_RESULTS=$(FLOW_DIR) STAGE=$1 SDC_FILE=$(SHIFT_SDC) MODE=shift \
+		$(call layout,flow/report.tcl,$(FLOW_DIR)/report_$1_shift.log)
+	FLOW_RESULTS=$(FLOW_DIR) STAGE=$1 SDC_FILE=$(FUNC_SDC) MODE=func \
+		$(call layout,flow/report.tcl,$(FLOW_DIR)/report_$1_func.log)
+endef
+
+# $(call show_reports,LABEL): the summaries and worst paths of a stage.
+define show_reports
+	@sed 's/^/shift  /' $(REPORT_DIR)/$1_shift_summary.rpt | grep -E 'wns|tns|scan_enable'
+	@sed 's/^/func   /' $(REPORT_DIR)/$1_func_summary.rpt
+	@head -6 $(REPORT_DIR)/$1_func_worst_paths.rpt
+	@cat $(REPORT_DIR)/$1_func_tracker_paths.rpt
+endef
+
 place-report: $(REPORT_DIR)/place_func_summary.rpt $(FLOW_DIR)/2_place.png
-	@head -4 $(REPORT_DIR)/place_shift_summary.rpt | sed 's/^/shift  /'
-	@sed 's/^/func   /' $(REPORT_DIR)/place_func_summary.rpt
-	@head -6 $(REPORT_DIR)/place_func_worst_paths.rpt
+	$(call show_reports,place)
 	@cat $(REPORT_DIR)/place_congestion_summary.rpt
 
-$(REPORT_DIR)/place_func_summary.rpt: $(FLOW_DIR)/report.sha256
-	FLOW_RESULTS=$(FLOW_DIR) SDC_FILE=$(SHIFT_SDC) MODE=shift \
-		$(call layout,flow/report.tcl,$(FLOW_DIR)/report_shift.log)
-	FLOW_RESULTS=$(FLOW_DIR) SDC_FILE=$(FUNC_SDC) MODE=func \
-		$(call layout,flow/report.tcl,$(FLOW_DIR)/report_func.log)
-	@grep -A14 'Final congestion report' $(FLOW_DIR)/report_func.log > $(REPORT_DIR)/place_congestion_summary.rpt
+$(REPORT_DIR)/place_func_summary.rpt: $(FLOW_DIR)/2_place.report.sha256
+	$(call stage_reports,2_place)
+	@grep -A14 'Final congestion report' $(FLOW_DIR)/report_2_place_func.log > $(REPORT_DIR)/place_congestion_summary.rpt
 
-$(FLOW_DIR)/2_place.png: $(FLOW_DIR)/report.sha256
+$(FLOW_DIR)/2_place.png: $(FLOW_DIR)/2_place.report.sha256
 	$(call picture,$(FLOW_DIR)/2_place.def,$@,$(FLOW_DIR)/picture.log)
+
+cts-report: $(REPORT_DIR)/cts_func_summary.rpt
+	$(call show_reports,cts)
+	@cat $(REPORT_DIR)/cts_clocks.rpt
+
+$(REPORT_DIR)/cts_func_summary.rpt: $(FLOW_DIR)/3_cts.report.sha256
+	$(call stage_reports,3_cts)
+
+groute-report: $(REPORT_DIR)/groute_func_summary.rpt
+	$(call show_reports,groute)
+
+$(REPORT_DIR)/groute_func_summary.rpt: $(FLOW_DIR)/4_groute.report.sha256
+	$(call stage_reports,4_groute)
+
+route-report: $(REPORT_DIR)/final_func_summary.rpt
+	$(call show_reports,final)
+	@cat $(REPORT_DIR)/final_clocks.rpt
+
+$(REPORT_DIR)/final_func_summary.rpt: $(FLOW_DIR)/6_final.report.sha256
+	$(call stage_reports,6_final)
 
 # ==============================================================================
 # Floorplan check
@@ -115,3 +239,6 @@ check-floorplan-bad: $(FLOW_DIR)/2_place.odb
 
 equivalence: $(FLOW_DIR)/2_place.odb
 	$(call equivalence,$(RTL_LIST),$(FLOW_DIR)/2_place.v,$(SYNTH_DIR)/stages,$(FLOW_DIR)/equivalence)
+
+equivalence-final: $(FLOW_DIR)/6_final.odb
+	$(call equivalence,$(RTL_LIST),$(FLOW_DIR)/6_final.v,$(SYNTH_DIR)/stages,$(FLOW_DIR)/equivalence_final)

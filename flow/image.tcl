@@ -13,5 +13,19 @@ foreach macro $macro_masters {
 }
 read_def $::env(IMAGE_DEF)
 
-# Supply straps and routing would hide the cells, so the layers are off.
-save_image -resolution 0.25 -display_option {Layers/* false} $::env(IMAGE_PNG)
+# A placed layout is shown without layers, whose supply straps would hide the
+# cells. A routed one shows the macros and the wires of the clock trees, since
+# the signal wires cover the whole core at this scale.
+set options {}
+if {[info exists ::env(IMAGE_ROUTED)] && $::env(IMAGE_ROUTED)} {
+    foreach nets {Power Ground Signal} {
+        lappend options -display_option [list Nets/$nets false]
+    }
+} else {
+    lappend options -display_option {Layers/* false}
+}
+set resolution 0.25
+if {[info exists ::env(IMAGE_RESOLUTION)]} {
+    set resolution $::env(IMAGE_RESOLUTION)
+}
+save_image -resolution $resolution {*}$options $::env(IMAGE_PNG)

@@ -43,37 +43,73 @@ proc macros_by_role {} {
 # Columns
 # ==============================================================================
 
+# Tracker columns with their roles in slot order. Slot s gives the first
+# column ceil(B/2) of its B banks when s is even and floor(B/2) when s is odd,
+# and the second column the rest.
+proc tracker_column_roles {macros columns} {
+    global slots
+    if {[llength $columns] != 2} {
+        error "the tracker banks need exactly two columns, not [llength $columns]"
+    }
+    set banks [expr {[dict size [dict get $macros tracker]] / $slots}]
+    set first {}
+    set second {}
+    for {set slot 0} {$slot < $slots} {incr slot} {
+        set split [expr {$slot % 2 == 0 ? ($banks + 1) / 2 : $banks / 2}]
+        set roles {}
+        for {set bank 0} {$bank < $banks} {incr bank} {
+            lappend roles tracker:$bank
+        }
+        lappend first [lrange $roles 0 $split-1]
+        lappend second [lrange $roles $split end]
+    }
+    list [lindex $columns 0] $first [lindex $columns 1] $second
+}
+
 # The instances of a column, bottom to top, with their heights and the bottoms
-# that centre each one on its slot's lane. A role of "-" leaves the slot out.
+# that centre each slot's group of macros on its lane. A slot entry is a list
+# of roles; "-" or an empty entry leaves the slot out.
 proc column_macros {macros roles lane_height core_y0} {
+    global macro_halo_y
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     set insts {}
     set heights {}
     set wanted {}
     set slot 0
-    foreach role $roles {
-        lassign [split $role :] role bank
-        if {$role ne "-"} {
+    foreach entry $roles {
+        set group {}
+        foreach role $entry {
+            if {$role eq "-"} continue
+            lassign [split $role :] role bank
             set key [expr {$bank eq "" ? $slot : "$slot:$bank"}]
             if {![dict exists $macros $role $key]} {
                 error "no $role macro for slot $key"
             }
-            set inst [dict get $macros $role $key]
-            set height [expr {[[$inst getMaster] getHeight] / double($dbu)}]
-            lappend insts $inst
-            lappend heights $height
-            lappend wanted [expr {$core_y0 + ($slot + 0.5) * $lane_height - $height / 2}]
+            lappend group [dict get $macros $role $key]
+        }
+        set group_heights [lmap inst $group { expr {[[$inst getMaster] getHeight] / double($dbu)} }]
+        if {[llength $group]} {
+            set span [expr {[tcl::mathop::+ {*}$group_heights] + 2 * $macro_halo_y * ([llength $group] - 1)}]
+            set bottom [expr {$core_y0 + ($slot + 0.5) * $lane_height - $span / 2}]
+            foreach inst $group height $group_heights {
+                lappend insts $inst
+                lappend heights $height
+                lappend wanted $bottom
+                set bottom [expr {$bottom + $height + 2 * $macro_halo_y}]
+            }
         }
         incr slot
     }
     list $insts $heights $wanted
 }
 
-# Gap between the macros of a column, negative where they do not fit. A full
-# column may close up to abutment, since all pins are on the west edge; each
-# macro may lose up to one row to the row grid.
+# Gap between the macros of a column, negative where they do not fit. The
+# spare height is shared out up to macro_gap_max, because a gap of two
+# keep-outs alone drew more horizontal routes than it could carry. A full
+# column may close up to its keep-outs, since all pins are on the west edge;
+# each macro may lose up to one row to the row grid.
 proc column_gap {heights core_height} {
-    global macro_halo_y row_height
+    global macro_halo_y row_height macro_gap_max
     set spare [expr {$core_height - [tcl::mathop::+ {*}$heights] - [llength $heights] * $row_height}]
     if {[llength $heights] < 2} {
         return [expr {$spare < 0 ? -1 : 2 * $macro_halo_y}]
@@ -81,7 +117,8 @@ proc column_gap {heights core_height} {
     if {$spare < 0} {
         return -1
     }
-    expr {min(2 * $macro_halo_y, floor($spare / ([llength $heights] - 1) / $row_height) * $row_height)}
+    set shared [expr {floor($spare / ([llength $heights] - 1) / $row_height) * $row_height}]
+    expr {min(max(2 * $macro_halo_y, $macro_gap_max), $shared)}
 }
 
 # ==============================================================================
@@ -114,22 +151,23 @@ proc channel_width {insts core_height} {
 # ==============================================================================
 
 # Places boxes of given heights as near their wanted bottoms as they can go,
-# in order, at least gap apart, inside [low, high] and on the row grid.
-proc stack_in_column {wanted heights gap low high} {
-    global row_height
+# in order, at least gap apart, inside [low, high] and on the grid
+# {origin step} that puts the pins on their tracks.
+proc stack_in_column {wanted heights gap low high grid} {
+    lassign $grid origin step
     set count [llength $wanted]
     set bottoms {}
     set floor $low
     for {set i 0} {$i < $count} {incr i} {
         set bottom [expr {max([lindex $wanted $i], $floor)}]
-        set bottom [expr {$low + ceil(($bottom - $low) / $row_height - 1e-6) * $row_height}]
+        set bottom [expr {$origin + ceil(($bottom - $origin) / $step - 1e-6) * $step}]
         lappend bottoms $bottom
         set floor [expr {$bottom + [lindex $heights $i] + $gap}]
     }
     set ceiling $high
     for {set i [expr {$count - 1}]} {$i >= 0} {incr i -1} {
         set bottom [expr {min([lindex $bottoms $i], $ceiling - [lindex $heights $i])}]
-        set bottom [expr {$low + floor(($bottom - $low) / $row_height + 1e-6) * $row_height}]
+        set bottom [expr {$origin + floor(($bottom - $origin) / $step + 1e-6) * $step}]
         lset bottoms $i $bottom
         set ceiling [expr {$bottom - $gap}]
     }
@@ -141,6 +179,16 @@ proc stack_in_column {wanted heights gap low high} {
         set top [expr {$bottom + $height + $gap}]
     }
     return $bottoms
+}
+
+# The pin grid of the column's masters in um; all must share it.
+proc column_grid {insts} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set grids [lsort -unique [lmap inst $insts { macro_track_grid [$inst getMaster] }]]
+    if {[llength $grids] != 1} {
+        error "the macros [lmap inst $insts { $inst getName }] need different pin grids: $grids"
+    }
+    lmap value [lindex $grids 0] { expr {$value / double($dbu)} }
 }
 
 proc place_fixed {inst x y} {

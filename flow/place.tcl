@@ -57,9 +57,17 @@ stitch_scan_chains $reports_dir/scan_chains.rpt
 
 global_placement -timing_driven -density $place_density
 
+# The functional constraints hold scan_en at 0, and a port under case
+# analysis gets no port buffer, which left the port driving all clock gates
+# of the die. It gets its buffer here and is freed for the repair, which then
+# builds its tree.
 estimate_parasitics -placement
 buffer_ports
-repair_design
+insert_buffer -net $scan_enable_port -buffer_cell $scan_enable_buffer \
+    -buffer_name ${scan_enable_port}_port -net_name ${scan_enable_port}_buffered
+unset_case_analysis [get_ports $scan_enable_port]
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+set_case_analysis 0 [get_ports $scan_enable_port]
 global_connect
 
 detailed_placement

@@ -1,32 +1,58 @@
 # ==============================================================================
-# report.tcl : placed timing, utilization and congestion at the slow corner
+# report.tcl : timing, area, clocks and congestion of a stage
 # ==============================================================================
 
 set flow_dir [file dirname [info script]]
 source $flow_dir/common.tcl
+source $flow_dir/clock_report.tcl
 
-set mode $::env(MODE)
+set mode  $::env(MODE)
+set stage $::env(STAGE)
+set label [dict get {2_place place 3_cts cts 4_groute groute 6_final final} $stage]
+set corners [expr {$stage eq "2_place" ? "slow" : "slow fast"}]
 
-read_stage 2_place
-read_constraints $::env(SDC_FILE)
+read_stage $stage $corners
 set_wire_values
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_clock_layer
-estimate_parasitics -placement
-check_constraints place_${mode}_check.rpt
+
+# Parasitics come before the constraints, whose port budgets count from the
+# clock arrivals.
+switch $stage {
+    2_place - 3_cts {
+        estimate_parasitics -placement
+    }
+    4_groute {
+        read_guides $results_dir/4_groute.guide
+        estimate_parasitics -global_routing
+    }
+    6_final {
+        foreach corner $corners {
+            read_spef -corner $corner $results_dir/6_final.spef
+        }
+    }
+}
+if {$stage ne "2_place"} {
+    set ::clock_tree_built 1
+}
+read_constraints $::env(SDC_FILE)
+check_constraints ${label}_${mode}_check.rpt
 
 # ==============================================================================
 # Timing
 # ==============================================================================
 
-report_checks -path_delay max -group_path_count 30 -endpoint_path_count 1 -sort_by_slack \
-    -fields {fanout capacitance slew} -digits 1 > $reports_dir/place_${mode}_setup_paths.rpt
-report_checks -path_delay min -group_path_count 10 -digits 1 > $reports_dir/place_${mode}_hold_paths.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports_dir/place_${mode}_electrical.rpt
+report_checks -path_delay max -scene slow -group_path_count 30 -endpoint_path_count 1 -sort_by_slack \
+    -fields {fanout capacitance slew} -digits 1 > $reports_dir/${label}_${mode}_setup_paths.rpt
+foreach corner $corners {
+    report_checks -path_delay min -scene $corner -group_path_count 10 -digits 1 \
+        > $reports_dir/${label}_${mode}_hold_${corner}_paths.rpt
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports_dir/${label}_${mode}_electrical.rpt
 
 # One line for each of the worst paths: slack, cells passed (the start flop
 # included), startpoint and endpoint.
-set paths [open $reports_dir/place_${mode}_setup_paths.rpt]
-set table [open $reports_dir/place_${mode}_worst_paths.rpt w]
+set paths [open $reports_dir/${label}_${mode}_setup_paths.rpt]
+set table [open $reports_dir/${label}_${mode}_worst_paths.rpt w]
 puts $table [format "%9s %6s  %-60s %s" slack_ps cells startpoint endpoint]
 foreach line [split [read $paths] "\n"] {
     if {[regexp {^Startpoint: (\S+)} $line -> start]} {
@@ -55,10 +81,53 @@ foreach {name prefix} {west fdi east fab register reg} {
     }
 }
 
-set setup_wns [worst_slack -max]
-set setup_tns [total_negative_slack -max]
-set hold_wns  [worst_slack -min]
+set setup_wns [worst_slack -max -scene slow]
+set setup_tns [total_negative_slack -max -scene slow]
 set failing   [sta::endpoint_violation_count max]
+set holds {}
+foreach corner $corners {
+    lappend holds hold_wns_${corner}_ps [worst_slack -min -scene $corner] \
+        hold_tns_${corner}_ps [total_negative_slack -min -scene $corner]
+}
+
+# ==============================================================================
+# Tracker paths
+# ==============================================================================
+
+# Worst setup slack of the tracker's paths between the port ranks, its valid
+# bits and its banks.
+proc bank_pins {pattern} {
+    get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == fakeregfile_128x64" *] -filter "name =~ $pattern"
+}
+set tracker_paths [list \
+    i1_to_valid_group  [get_cells -quiet i1_*] [get_cells -quiet u_tracker.i2_group*] \
+    i1_to_bank_read    [get_cells -quiet i1_*] [concat [bank_pins raddr_in*] [bank_pins ren_in]] \
+    o1_to_bank_write   [get_cells -quiet o1_*] [concat [bank_pins waddr_in*] [bank_pins wen_in] [bank_pins wdata_in*]] \
+    o1_to_valid_bits   [get_cells -quiet o1_*] [get_cells -quiet u_tracker.tag_valid*] \
+    bank_read_to_i3    [get_cells -quiet -filter "ref_name == fakeregfile_128x64" *] [get_cells -quiet u_tracker.i3_*]]
+set tracker_slacks {}
+if {$mode ne "func"} {
+    set tracker_paths {}
+}
+set table [open $reports_dir/${label}_${mode}_tracker_paths.rpt w]
+puts $table [format "%-20s %9s  %-50s %s" path slack_ps startpoint endpoint]
+foreach {name from to} $tracker_paths {
+    if {![llength $from] || ![llength $to]} {
+        error "tracker path $name finds no start or end"
+    }
+    set found 0
+    foreach path_end [find_timing_paths -from $from -to $to -path_delay max -scene slow -group_path_count 1] {
+        set slack [sta::time_sta_ui [$path_end slack]]
+        puts $table [format "%-20s %9.1f  %-50s %s" $name $slack [get_full_name [$path_end startpoint]] \
+            [get_full_name [$path_end endpoint]]]
+        lappend tracker_slacks ${name}_slack_ps $slack
+        incr found
+    }
+    if {!$found} {
+        error "tracker path $name has no timed path"
+    }
+}
+close $table
 
 # ==============================================================================
 # Area and cells
@@ -79,6 +148,9 @@ foreach inst [$block getInsts] {
     if {[$master isBlock]} {
         dict incr counts macros
         set macro_area [expr {$macro_area + $area}]
+        continue
+    }
+    if {$name in $filler_cells} {
         continue
     }
     if {[string match TAPCELL* $name]} {
@@ -122,38 +194,52 @@ foreach bterm [$block getBTerms] {
 # ==============================================================================
 
 # The shift mode shares the layout, so only its timing is reported.
-if {$mode eq "func"} {
+if {$mode eq "func" && $stage eq "2_place"} {
     global_route -allow_congestion -verbose -congestion_report_file $reports_dir/place_congestion.rpt
+}
+
+# ==============================================================================
+# Clocks
+# ==============================================================================
+
+set clocks {}
+if {$stage ne "2_place" && $mode eq "func"} {
+    set clocks [report_clocks $reports_dir/${label}_clocks.rpt $corners]
+}
+if {$mode eq "shift"} {
+    set clocks [report_scan_enable $scan_enable_port]
 }
 
 # ==============================================================================
 # Summary
 # ==============================================================================
 
-set summary [open $reports_dir/place_${mode}_summary.rpt w]
-puts $summary [format "%-24s %12.1f" setup_wns_ps $setup_wns]
-puts $summary [format "%-24s %12.1f" setup_tns_ps $setup_tns]
-puts $summary [format "%-24s %12d"   setup_failing_endpoints $failing]
-puts $summary [format "%-24s %12.1f" hold_wns_ps $hold_wns]
-puts $summary [format "%-24s %12.2f" core_area_um2 $core_area]
-puts $summary [format "%-24s %12.2f" cell_area_um2 $cell_area]
-puts $summary [format "%-24s %12.2f" macro_area_um2 $macro_area]
-puts $summary [format "%-24s %12.2f" utilization_pct $utilization]
-foreach {key value} $interfaces {
+set summary [open $reports_dir/${label}_${mode}_summary.rpt w]
+puts $summary [format "%-32s %12.1f" setup_wns_ps $setup_wns]
+puts $summary [format "%-32s %12.1f" setup_tns_ps $setup_tns]
+puts $summary [format "%-32s %12d"   setup_failing_endpoints $failing]
+foreach {key value} $holds {
+    puts $summary [format "%-32s %12.1f" $key $value]
+}
+puts $summary [format "%-32s %12.2f" core_area_um2 $core_area]
+puts $summary [format "%-32s %12.2f" cell_area_um2 $cell_area]
+puts $summary [format "%-32s %12.2f" macro_area_um2 $macro_area]
+puts $summary [format "%-32s %12.2f" utilization_pct $utilization]
+foreach {key value} [concat $interfaces $tracker_slacks $clocks] {
     if {$value ne ""} {
-        puts $summary [format "%-24s %12.1f" $key $value]
+        puts $summary [format "%-32s %12.1f" $key $value]
     }
 }
 dict for {key value} $counts {
-    puts $summary [format "%-24s %12d" $key $value]
+    puts $summary [format "%-32s %12d" $key $value]
 }
 dict for {edge distances} $port_distances {
     if {[llength $distances]} {
-        puts $summary [format "%-24s %12d" ${edge}_port_flops [llength $distances]]
-        puts $summary [format "%-24s %12.1f" ${edge}_port_flop_max_um [tcl::mathfunc::max {*}$distances]]
-        puts $summary [format "%-24s %12d" ${edge}_port_flops_over_15um [llength [lmap d $distances { if {$d > 15} { set d } else continue }]]]
+        puts $summary [format "%-32s %12d" ${edge}_port_flops [llength $distances]]
+        puts $summary [format "%-32s %12.1f" ${edge}_port_flop_max_um [tcl::mathfunc::max {*}$distances]]
+        puts $summary [format "%-32s %12d" ${edge}_port_flops_over_15um [llength [lmap d $distances { if {$d > 15} { set d } else continue }]]]
     }
 }
-puts $summary [format "%-24s %12.1f" slvt_share_pct [expr {100.0 * [dict get $counts SLVT] / [dict get $counts cells]}]]
+puts $summary [format "%-32s %12.1f" slvt_share_pct [expr {100.0 * [dict get $counts SLVT] / [dict get $counts cells]}]]
 close $summary
-puts [read [open $reports_dir/place_${mode}_summary.rpt]]
+puts [read [open $reports_dir/${label}_${mode}_summary.rpt]]

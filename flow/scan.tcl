@@ -138,13 +138,80 @@ proc inst_centre {inst} {
 }
 
 # Up one half of a strip and down the other, so that both ends of the chain
-# lie near the south edge, where its ports are.
+# lie near the south edge, where its ports are. An item is {inst x y} with
+# the centre of its group, if any, after it; flops of one group follow each
+# other, ordered by the group's centre.
 proc order_strip {items} {
-    set by_x [lsort -integer -index 1 $items]
+    set keyed [lmap item $items {
+        lassign $item inst x y group_x group_y
+        if {$group_x eq ""} {
+            list $inst $x $y $x $y
+        } else {
+            set item
+        }
+    }]
+    set by_x [lsort -integer -index 3 $keyed]
     set half [expr {[llength $by_x] / 2}]
-    set rising [lsort -integer -index 2 [lrange $by_x 0 $half-1]]
-    set falling [lsort -integer -decreasing -index 2 [lrange $by_x $half end]]
+    set rising [lsort -integer -index 4 [lsort -integer -index 2 [lrange $by_x 0 $half-1]]]
+    set falling [lsort -integer -decreasing -index 4 [lsort -integer -decreasing -index 2 [lrange $by_x $half end]]]
     concat $rising $falling
+}
+
+# The net behind the buffer of an input port, or the port's own net.
+proc behind_port_buffer {net} {
+    set loads [$net getITerms]
+    if {[llength $loads] == 1} {
+        set inst [[lindex $loads 0] getInst]
+        if {[string match BUF* [[$inst getMaster] getName]] && [[[lindex $loads 0] getMTerm] getName] eq "A"} {
+            set inner [[$inst findITerm Y] getNet]
+            if {$inner ne "NULL"} {
+                return $inner
+            }
+        }
+    }
+    return $net
+}
+
+# The buffer that drives an output port's net and nothing else, or "".
+proc port_buffer_of {net} {
+    if {$net eq "NULL" || [llength [$net getITerms]] != 1} {
+        return ""
+    }
+    set iterm [lindex [$net getITerms] 0]
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "Y"} {
+        return $inst
+    }
+    return ""
+}
+
+# Takes the standing chains apart: scan inputs and scan_out ports leave their
+# nets, and nets that only carried the chain go.
+proc disconnect_scan_chains {} {
+    global scan_port_out
+    set block [ord::get_db_block]
+    foreach bterm [$block getBTerms] {
+        if {![string match "$scan_port_out\\\[*" [$bterm getName]] || [$bterm getNet] eq "NULL"} continue
+        set port_buffer [port_buffer_of [$bterm getNet]]
+        if {$port_buffer ne ""} {
+            [$port_buffer findITerm A] disconnect
+        } else {
+            $bterm disconnect
+        }
+    }
+    foreach inst [$block getInsts] {
+        if {![string match SDF* [[$inst getMaster] getName]]} continue
+        set iterm [$inst findITerm SI]
+        if {[$iterm getNet] ne "NULL"} {
+            $iterm disconnect
+        }
+    }
+    foreach net [$block getNets] {
+        if {[string match *_scan [$net getName]] && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+            [lindex [$net getITerms] 0] disconnect
+            odb::dbNet_destroy $net
+        }
+    }
 }
 
 proc output_net {inst} {
@@ -160,8 +227,10 @@ proc output_net {inst} {
 # Chains 0 to N-2 take the clk_core flops in vertical strips from west to
 # east; chain N-1 takes the clk_reg flops. A synchroniser's first stage is
 # followed by its own second stage, so no chain ends on a first stage and no
-# first stage feeds another flop.
-proc stitch_scan_chains {report_file} {
+# first stage feeds another flop. Once the clock tree stands, the flops that
+# share a leaf of the tree are kept together (by_leaf 1), which leaves most
+# shift paths without clock skew.
+proc stitch_scan_chains {report_file {by_leaf 0}} {
     global scan_chains scan_port_in scan_port_out
     set block [ord::get_db_block]
 
@@ -214,12 +283,42 @@ proc stitch_scan_chains {report_file} {
         }
     }
 
+    # Leaf groups: the net on each flop's clock pin and the centre of its flops.
+    set group_of [dict create]
+    set centres [dict create]
+    if {$by_leaf} {
+        set sums [dict create]
+        foreach inst [concat {*}[dict values $domain_flops]] {
+            set leaf [[[$inst findITerm CLK] getNet] getName]
+            dict set group_of [$inst getName] $leaf
+            lassign [inst_centre $inst] x y
+            if {[dict exists $sums $leaf]} {
+                lassign [dict get $sums $leaf] sum_x sum_y count
+                dict set sums $leaf [list [expr {$sum_x + $x}] [expr {$sum_y + $y}] [incr count]]
+            } else {
+                dict set sums $leaf [list $x $y 1]
+            }
+        }
+        dict for {leaf sum} $sums {
+            lassign $sum sum_x sum_y count
+            dict set centres $leaf [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+        }
+        disconnect_scan_chains
+    }
+    proc scan_item {inst group_of centres} {
+        set item [list $inst {*}[inst_centre $inst]]
+        if {[dict exists $group_of [$inst getName]]} {
+            lappend item {*}[dict get $centres [dict get $group_of [$inst getName]]]
+        }
+        return $item
+    }
+
     set core_chains [expr {$scan_chains - 1}]
     set chains {}
     set items {}
     foreach inst [dict get $domain_flops clk_core] {
         if {[dict exists $is_second [$inst getName]]} continue
-        lappend items [list $inst {*}[inst_centre $inst]]
+        lappend items [scan_item $inst $group_of $centres]
     }
     set items [lsort -integer -index 1 $items]
     set count [llength $items]
@@ -231,7 +330,7 @@ proc stitch_scan_chains {report_file} {
     set items {}
     foreach inst [dict get $domain_flops clk_reg] {
         if {[dict exists $is_second [$inst getName]]} continue
-        lappend items [list $inst {*}[inst_centre $inst]]
+        lappend items [scan_item $inst $group_of $centres]
     }
     lappend chains [order_strip $items]
 
@@ -264,15 +363,20 @@ proc stitch_scan_chains {report_file} {
             set net [odb::dbNet_create $block "$scan_port_in\[$chain\]"]
             $scan_in connect $net
         }
+        set net [behind_port_buffer $net]
         foreach inst $flops {
             [$inst findITerm SI] connect $net
             set net [output_net $inst]
         }
 
         # scan_out is tied low in the RTL: the tie cell goes and the port
-        # joins the last flop's output net.
+        # joins the last flop's output net. A port that already has its
+        # buffer keeps it, and the buffer takes the last flop instead.
         set old [$scan_out getNet]
-        if {$old ne "NULL"} {
+        set port_buffer [port_buffer_of $old]
+        if {$port_buffer ne ""} {
+            [$port_buffer findITerm A] connect $net
+        } elseif {$old ne "NULL"} {
             $scan_out disconnect
             foreach iterm [$old getITerms] {
                 set inst [$iterm getInst]
@@ -284,7 +388,9 @@ proc stitch_scan_chains {report_file} {
                 odb::dbNet_destroy $old
             }
         }
-        $scan_out connect $net
+        if {$port_buffer eq ""} {
+            $scan_out connect $net
+        }
 
         set last [lindex $flops end]
         puts $report [format "chain %2d  %-8s %5d flops  first %s  last %s" $chain \

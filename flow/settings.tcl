@@ -21,8 +21,19 @@ foreach vt {LVT RVT SLVT} {
         lappend slow_libs $lib_dir/asap7sc7p5t_[format $group $vt]
     }
 }
+set fast_libs {}
+foreach vt {LVT RVT SLVT} {
+    foreach group {INVBUF_%s_FF_nldm_220122.lib.gz SIMPLE_%s_FF_nldm_211120.lib.gz
+                   AO_%s_FF_nldm_211120.lib.gz OA_%s_FF_nldm_211120.lib.gz
+                   SEQ_%s_FF_nldm_220123.lib} {
+        lappend fast_libs $lib_dir/asap7sc7p5t_[format $group $vt]
+    }
+}
+
+# The macros have a typical view only, which serves both corners.
 foreach macro $macro_masters {
     lappend slow_libs $lib_dir/$macro.lib
+    lappend fast_libs $lib_dir/$macro.lib
 }
 
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*}
@@ -58,33 +69,40 @@ set macro_roles {
     log     {fakeram_256x64     *log*}
 }
 
-# Columns from west to east, and the roles that fill each one in slot order.
-# The two wide columns alternate the 84 um permission copies with the 42 um
-# home copies, so that every copy stays within a few um of its slot lane.
+# Table columns from west to east, and the roles that fill each one in slot
+# order. The two wide columns alternate the 84 um permission copies with the
+# 42 um home copies, so that every copy stays within a few um of its slot lane.
 set macro_columns {
     tables_west {perm home perm home}
     tables_east {home perm home perm}
-    bank_even   {tracker:0 tracker:0 tracker:0 tracker:0}
-    bank_odd    {tracker:1 tracker:1 tracker:1 tracker:1}
 }
 
 # A core under 253 um tall cannot hold the alternating columns; it takes the
-# permission copies of even and odd slots in two columns, the home copies in a
-# third, and the tracker banks as before.
+# permission copies of even and odd slots in two columns and the home copies
+# in a third.
 set macro_columns_short {
     perm_even   {perm - perm -}
     perm_odd    {- perm - perm}
     homes       {home home home home}
-    bank_even   {tracker:0 tracker:0 tracker:0 tracker:0}
-    bank_odd    {tracker:1 tracker:1 tracker:1 tracker:1}
 }
 
+# Two narrow columns east of the tables take the tracker banks, next to the
+# east band whose O1 flops drive their write ports. Each slot's banks are
+# dealt to the two columns with the larger share alternating, so that three
+# banks a slot fill six places in each column.
+set tracker_columns {banks_west banks_east}
+
 # Keep-outs around every macro. Rows are cut back by the x and y values, and
-# the pin side keeps a wider strip free so that the router can reach the M4
-# pins from M5.
+# the pin side keeps a wider strip free for the wires into the M4 pins. The
+# macros of a column stand up to macro_gap_max apart where the height allows.
 set macro_halo_x   0.54
 set macro_halo_y   0.54
 set macro_halo_pin 1.08
+set macro_gap_max  3.78
+
+# Routing keep-out above the macro pin columns, each side of the pin edge.
+set macro_pin_cover_layer M5
+set macro_pin_cover       0.07
 
 # Room in each pin channel for the hold buffers that the macro inputs of the
 # column will need (about five small buffers an input at every corner).
@@ -124,8 +142,15 @@ set m5_pitch    5.4
 set m6_width    0.288
 set m6_spacing  0.096
 set m6_pitch    10.8
+set m7_width    0.544
 set mesh_width  1.6
 set mesh_pitch  20.0
+
+# Micro-bumps on M9, and the largest width of M8 and M9 under their pads.
+set bump_pitch      40.0
+set bump_pad        20.0
+set bump_point_step 2.0
+set mesh_max_width  2.0
 
 # ==============================================================================
 # Placement
@@ -150,3 +175,62 @@ set scan_chains      16
 set scan_port_in     scan_in
 set scan_port_out    scan_out
 set scan_enable_port scan_en
+set scan_enable_buffer BUFx4_ASAP7_75t_R
+
+# ==============================================================================
+# Clock tree
+# ==============================================================================
+
+set clock_buffers       {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer   BUFx24_ASAP7_75t_L
+set clock_wire_layer    M5
+set clock_cluster_size  32
+set clock_cluster_span  30
+
+# Port registers must lie within 30 ps of the mean arrival at every corner,
+# so the tree is held to less than that, with room for routing.
+set clock_max_skew      25
+
+# The macro clock pins are left off the tree and hung on it afterwards, each
+# through a buffer of its own.
+set macro_clock_pins    {clk wclk rclk}
+set macro_clock_buffer  BUFx8_ASAP7_75t_L
+
+# ==============================================================================
+# Timing repair
+# ==============================================================================
+
+set setup_margin 10
+set hold_margin  8
+
+# Slew and load are held 10% under their limits, because sign-off's own
+# extraction read a few % more slew on long nets than the flow's.
+set slew_margin 10
+set cap_margin  10
+
+# On extracted parasitics the repair runs when setup or hold has less than
+# its margin; the few ps of hold cover the small spread between the flow's
+# timing and sign-off's.
+set eco_setup_margin 10
+set eco_hold_margin  3
+
+# Every input of the west and east edges needs about 40 ps more than its
+# port buffer at the fast corner, because its budget counts from the mean
+# arrival without credit for the shared clock path. The delay cells, barred
+# elsewhere, serve hold repair alone.
+set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# ==============================================================================
+# Routing
+# ==============================================================================
+
+# Global routing keeps the full track capacity of every layer. With the
+# capacity cut by 5 to 30%, the gaps between the table macros overflowed by a
+# few tracks, while the detailed router closed the uncut routes at once.
+
+# Each threshold flavour fills beside its own cells, so the fillers of all
+# three are given.
+set filler_cells {}
+foreach vt {L R SL} {
+    lappend filler_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
