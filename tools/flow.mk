@@ -13,6 +13,9 @@ IMAGE_TOOL  := openroad
 
 ASAP7_LIBS  := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
+# Options and steps that only laypnr has, sourced by the layout scripts.
+export FLOW_HOOKS := tools/hooks
+
 # ==============================================================================
 # Synthesis
 # ==============================================================================
@@ -26,7 +29,9 @@ synthesize = $(PINNED) $(SYNTH_TOOL) tools/synth.tcl $1 $2 $3 > $3/synth.log 2>&
 # ==============================================================================
 
 # $(call layout,SCRIPT,LOG); the script's inputs come by the environment.
-layout = $(PINNED) $(LAYOUT_TOOL) -exit -no_init -threads $(THREADS) -log $2 $1 > /dev/null 2>&1 \
+# Wall time and peak memory of the run go to LOG's name with .time.
+layout = $(PINNED) /usr/bin/time -f '%e s wall, %M kB peak' -o $(basename $2).time \
+	$(LAYOUT_TOOL) -exit -no_init -threads $(THREADS) -log $2 $1 > /dev/null 2>&1 \
 	|| { grep -E '^(Error|\[ERROR)' -A12 $2 | head -40; false; }
 
 # $(call picture,DEF,PNG,LOG)
