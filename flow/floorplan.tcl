@@ -87,6 +87,7 @@ foreach {column roles} $macro_columns {
 lappend arrangement {*}[tracker_column_roles $macros $tracker_columns]
 
 set macro_channels {}
+set macro_spans {}
 set east_to_west [lreverse [lmap {column roles} $arrangement { list $column $roles }]]
 foreach entry $east_to_west {
     lassign $entry column roles
@@ -104,6 +105,7 @@ foreach entry $east_to_west {
     set channel [channel_width $insts $core_height]
     set x_cursor [expr {$x - $channel}]
     lappend macro_channels [list $x_cursor $x]
+    lappend macro_spans [list $x [expr {$x + $width}]]
     puts [format "column %-12s x %.3f to %.3f, channel %.3f um, %s" $column $x [expr {$x + $width}] $channel \
         [join [lmap inst $insts bottom $bottoms { format "%s at y %.2f" [$inst getName] $bottom }] {, }]]
 }

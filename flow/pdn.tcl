@@ -28,8 +28,12 @@ set y0 [expr {$die_y / 2 - ($rows - 1) * $bump_pitch / 2}]
 
 # Offsets of the first (VSS) strap from the core edge; VDD follows half a
 # pitch later.
-set mesh_offset_x [expr {fmod($x0 - $mesh_pitch / 4 - $core_margin_x + 10 * $mesh_pitch, $mesh_pitch)}]
-set mesh_offset_y [expr {fmod($y0 - $mesh_pitch / 4 - $core_margin_y + 10 * $mesh_pitch, $mesh_pitch)}]
+proc strap_offset {centre margin pitch} {
+    expr {fmod($centre - $pitch / 4 - $margin + 100 * $pitch, $pitch)}
+}
+set mesh_offset_x [strap_offset $x0 $core_margin_x $mesh_pitch]
+set mesh_offset_y [strap_offset $y0 $core_margin_y $mesh_pitch]
+set m7_offset [strap_offset $x0 $core_margin_x $m7_pitch]
 
 # ==============================================================================
 # Core grid
@@ -40,7 +44,7 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 
-add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset $m5_offset
 add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset 0.513
 
 # One pair of M5 straps runs down every macro channel, so that the rails of
@@ -52,10 +56,33 @@ foreach channel $macro_channels {
         -pitch $core_width -offset $middle -number_of_straps 1
 }
 
+# Each macro column has a pair of wide M5 straps and a pair of M7 straps down
+# its middle, which take the supply stripes of every macro in the column. A
+# tracker bank draws about 8 mA from a footprint of 8 x 34 um, which the thin
+# core straps alone carried to the mesh with over 7% of drop.
+# Each pair stands in the gap between the regular straps of its layer that
+# lies nearest to the column's middle, since a strap that touches one of
+# another net is dropped.
+proc pair_offset {middle first pitch width spacing} {
+    global core_margin_x
+    set gap [expr {$first + $pitch / 2 + round(($middle - $first - $pitch / 2) / $pitch) * $pitch}]
+    expr {$gap - ($width + $spacing) / 2 - $core_margin_x}
+}
+set m5_first [expr {$core_margin_x + $m5_offset + ($m5_width + $m5_spacing) / 2}]
+set m7_first [expr {$core_margin_x + $m7_offset}]
+foreach span $macro_spans {
+    lassign $span left right
+    set middle [expr {($left + $right) / 2}]
+    add_pdn_stripe -grid core -layer M5 -width $macro_m5_width -spacing $macro_m5_spacing -pitch $core_width \
+        -offset [pair_offset $middle $m5_first $m5_pitch $macro_m5_width $macro_m5_spacing] -number_of_straps 1
+    add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $core_width \
+        -offset [pair_offset $middle $m7_first [expr {$m7_pitch / 2}] $m7_width $m7_spacing] -number_of_straps 1
+}
+
 # M7 straps lie under the M9 straps and carry the current from the M6 straps
 # to the mesh. A stack from M5 straight to M8 would leave M6 pads as tall as
 # the M8 strap, over the largest height that M6 allows.
-add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $mesh_pitch -offset $mesh_offset_x -starts_with GROUND
+add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $m7_pitch -offset $m7_offset -starts_with GROUND
 
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -pitch $mesh_pitch -offset $mesh_offset_y -starts_with GROUND
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -pitch $mesh_pitch -offset $mesh_offset_x -starts_with GROUND
@@ -132,9 +159,9 @@ for {set column 0} {$column < $columns} {incr column} {
             foreach strap [dict get $straps $net_name $layer_name] {
                 set offset [expr {abs($strap - $across)}]
                 if {$offset >= $radius} continue
-                if {abs($offset - $mesh_pitch / 4) > 0.01} {
-                    error [format "the %s bump at (%.2f, %.2f) lies %.3f um from its %s strap, not %.1f" \
-                        $net_name $x $y $offset $layer_name [expr {$mesh_pitch / 4}]]
+                if {abs(fmod($offset, $mesh_pitch / 2) - $mesh_pitch / 4) > 0.05} {
+                    error [format "the %s bump at (%.2f, %.2f) lies %.3f um from its %s strap, off the quarter pitch" \
+                        $net_name $x $y $offset $layer_name]
                 }
                 set half [expr {sqrt($radius * $radius - $offset * $offset)}]
                 set low [expr {round(($along - $half) * $dbu)}]
@@ -142,16 +169,20 @@ for {set column 0} {$column < $columns} {incr column} {
                 set side_low [expr {round(($strap - $mesh_max_width / 2) * $dbu)}]
                 set side_high [expr {round(($strap + $mesh_max_width / 2) * $dbu)}]
                 set layer [[ord::get_db_tech] findLayer $layer_name]
+                if {$mesh_width < $mesh_max_width - 1e-6} {
+                    if {$layer_name eq "M9"} {
+                        odb::dbSBox_create $swire $layer $side_low $low $side_high $high STRIPE
+                    } else {
+                        odb::dbSBox_create $swire $layer $low $side_low $high $side_high STRIPE
+                    }
+                    incr widened
+                }
                 if {$layer_name eq "M9"} {
-                    odb::dbSBox_create $swire $layer $side_low $low $side_high $high STRIPE
                     for {set point [expr {$along - $half + $bump_point_step / 2}]} {$point < $along + $half} \
                         {set point [expr {$point + $bump_point_step}]} {
                         dict lappend sources $net_name [list M9 $strap $point]
                     }
-                } else {
-                    odb::dbSBox_create $swire $layer $low $side_low $high $side_high STRIPE
                 }
-                incr widened
                 incr found
             }
             if {!$found} {

@@ -138,13 +138,18 @@ set tap_distance 25
 set rail_width  0.018
 set m5_width    0.12
 set m5_spacing  0.072
-set m5_pitch    5.4
+set m5_pitch    2.7
+set m5_offset   0.3
 set m6_width    0.288
 set m6_spacing  0.096
 set m6_pitch    10.8
 set m7_width    0.544
-set mesh_width  1.6
-set mesh_pitch  20.0
+set m7_spacing  0.5
+set macro_m5_width   0.504
+set macro_m5_spacing 0.5
+set m7_pitch    20.0
+set mesh_width  2.0
+set mesh_pitch  [expr {20.0 / 3}]
 
 # Micro-bumps on M9, and the largest width of M8 and M9 under their pads.
 set bump_pitch      40.0
