@@ -19,14 +19,15 @@ SIGNOFF_OUT  := build/signoff
 
 # Lock, design description, testbench and mutants, from the sources alone
 function: macro-views
-	$(SIGNOFF) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/function
 
 # Constraints and taps on the placed design, in every mode and corner
 early: $(FLOW_DIR)/2_place.odb macro-views
 	$(SIGNOFF) --early $(FLOW_DIR)/2_place.def --out $(SIGNOFF_OUT)/early
 
 # Each step runs on its own, so that one failure does not hide the others
-CI_STEPS := function place place-report check-floorplan check-floorplan-bad equivalence early
+CI_STEPS := function place place-report check-floorplan check-floorplan-bad equivalence early \
+            scan-shift scan-shift-broken vt-share vt-share-over
 
 ci:
 	@mkdir -p build/ci
@@ -83,3 +84,21 @@ macro-views: $(foreach macro,$(MACRO_NAMES),build/views/$(macro).lib)
 build/views/%.lib: checks/macro_views.py
 	@mkdir -p $(@D)
 	python3 checks/macro_views.py $(FLOW_HOME)/platforms/asap7/lib/NLDM/$*.lib $@
+
+# =============================================================================
+# Full sign-off, outside CI
+# =============================================================================
+
+FINAL_NETLIST := $(FLOW_DIR)/6_final.v
+
+.PHONY: signoff own-checks
+
+# The project's own scripts on the final layout
+own-checks: finish macro-views
+	$(MAKE) --no-print-directory scan-shift scan-shift-broken SCAN_NETLIST=$(FINAL_NETLIST) CHECK_DIR=build/checks/final
+	$(MAKE) --no-print-directory vt-share vt-share-over VT_NETLIST=$(FINAL_NETLIST)
+	$(MAKE) --no-print-directory check-floorplan check-floorplan-bad bench-poppy
+
+signoff: finish macro-views
+	$(SIGNOFF) --out $(SIGNOFF_OUT)/cfw
+	$(MAKE) --no-print-directory own-checks

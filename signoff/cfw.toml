@@ -2,7 +2,7 @@
 # cfw.toml : sign-off configuration of the firewall block
 # =============================================================================
 
-include = "signoff/cfw.limits.toml"
+include = ["signoff/cfw.limits.toml", "signoff/power_sources.toml"]
 design  = "design.json"
 
 [files]
@@ -65,6 +65,15 @@ lib   = { slow = "build/views/fakeram_256x128.lib", typical = "build/views/faker
 name  = "fakeregfile_128x64"
 model = ["sim/macros/fakeregfile_128x64.v"]
 lib   = { slow = "build/views/fakeregfile_128x64.lib", typical = "build/views/fakeregfile_128x64.lib", fast = "build/views/fakeregfile_128x64.lib" }
+
+# =============================================================================
+# Generated files
+# =============================================================================
+
+# The bump feed points are written by the grid script at the floorplan
+[[rebuilt]]
+committed = "signoff/power_sources.toml"
+built     = "build/flow/bump_sources.toml"
 
 # =============================================================================
 # Structure
