@@ -18,7 +18,7 @@ FLOW_COMMON = flow/settings.tcl flow/common.tcl $(wildcard $(FLOW_HOOKS)/*.tcl)
 export FLOW_HOME
 
 .PHONY: synth floorplan place cts groute route extract eco finish gds picture place-report cts-report \
-        groute-report route-report check-floorplan check-floorplan-bad equivalence equivalence-final FORCE
+        groute-report route-report views check-floorplan check-floorplan-bad equivalence equivalence-final FORCE
 
 FORCE:
 
@@ -60,6 +60,9 @@ $(FLOW_DIR)/eco.sha256: $(FLOW_DIR)/5_route.spef FORCE
 
 $(FLOW_DIR)/finish.sha256: $(FLOW_DIR)/5_1_eco.odb FORCE
 	$(call stamp,$(FLOW_DIR)/5_1_eco.odb $(FLOW_COMMON) flow/finish.tcl)
+
+$(FLOW_DIR)/views.sha256: $(FLOW_DIR)/6_final.odb FORCE
+	$(call stamp,$(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.spef $(FUNC_SDC) $(FLOW_COMMON) flow/views.tcl)
 
 $(FLOW_DIR)/gds.sha256: $(FLOW_DIR)/6_final.odb FORCE
 	$(call stamp,$(FLOW_DIR)/6_final.def flow/gds.py)
@@ -160,6 +163,21 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/gds.sha256
 		$(foreach macro,fakeram_256x64 fakeram_256x128 fakeregfile_128x64,--lef $(ASAP7_DIR)/lef/$(macro).lef) \
 		$(foreach vt,L R SL,--gds $(ASAP7_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
 		--allow-empty 'fakeram_*' --allow-empty 'fakeregfile_*' --out $@
+
+# ==============================================================================
+# Hand-off views
+# ==============================================================================
+
+VIEWS_DIR := build/handoff
+
+views: $(VIEWS_DIR)/cfw_slow.lib $(VIEWS_DIR)/cfw_fast.lib
+
+# The slow session also writes the abstract.
+$(VIEWS_DIR)/cfw_%.lib: $(FLOW_DIR)/views.sha256
+	@mkdir -p $(VIEWS_DIR)
+	FLOW_RESULTS=$(FLOW_DIR) SDC_FILE=$(FUNC_SDC) CORNER=$* VIEWS_DIR=$(VIEWS_DIR) \
+		$(call layout,flow/views.tcl,$(VIEWS_DIR)/views_$*.log)
+	@grep -E '^views:' $(VIEWS_DIR)/views_$*.log
 
 picture: $(FLOW_DIR)/6_final.png
 
