@@ -119,11 +119,13 @@ whether each one passes is shown by the CI record, not by this table.
      - At about 63 mW in 0.035 mm2, one feed point per 40 um bump gives about
        4.1% static drop against the 3% limit (estimate).
      - serious
-     - Each bump is modelled as source points over its 20 um pad, and the M8
-       and M9 straps are widened to 1.6 um, one of each rail every 20 um, so
-       that every bump lies over a wide strap of its own rail.
-     - sign-off static drop check in ``make signoff``, not yet run. The bump
-       feed points are not yet in the sign-off configuration.
+     - Each bump is modelled as source points every 2 um along the M9
+       straps under its 20 um pad, and the M8 and M9 mesh has 2.0 um straps,
+       a pair every 6.67 um, so that three straps of each layer of the bump's
+       own rail run under every pad.
+     - sign-off static drop check in ``make signoff`` with the feed points of
+       ``signoff/power_sources.toml``: 0.83% on ``VDD``, 0.71% on ``VSS``
+       (run r05).
    * - C1
      - Completions and credit headers had no class, no check and no framing
        rule, so a remote die could send them from any source, with or

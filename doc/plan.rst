@@ -49,11 +49,21 @@ Beat                       512 bits, four 128-bit slots
 Rate                       one beat per cycle each way, four headers per cycle
 Inbound latency            7 cycles, whatever the verdict
 Outbound latency           4 cycles, whatever the beat holds
-Standard cells             about 48,000 planned
-SRAM macros                17
-Tracked snoop tags         256 (``TRACKER_TAGS``), 192 to 384 accepted
+Standard cells             about 48,000 planned; 37,530 synthesized, 53,950
+                           in the final layout without taps and fillers
+SRAM macros                21
+Tracked snoop tags         384 (``TRACKER_TAGS``), 192 to 384 accepted
 Scan chains                16
+Core                       131.76 x 263.52 um, 53.04% utilisation at start
+Die                        134.46 x 268.92 um
 =========================  ==================================================
+
+The tag count was chosen in run r01 as the size whose placed cell count,
+estimated from its synthesized count, comes nearest the planned 48,000. The
+cell counts, core and die are those of the build made from commit 00744ea,
+whose full sign-off pass is run r05: the synthesized count is the synthesis
+summary's (``build/synth/summary.rpt``), and the final count is that of the
+final DEF (``build/flow/6_final.def``).
 
 The core clock comes from the link rate. Thirty-two lanes at 16 GT/s carry
 512 Gb/s, and at 512 bits a beat this is one beat per nanosecond. The inbound
@@ -193,8 +203,8 @@ the home waits indefinitely. It is rewritten to clean invalid and keeps its
 opcode, data-present bit and tag, with the discard bit clear. Its data beat is
 zeroed, and the fabric, which acts on a clean invalid response, drops the data
 beat that such a response announces, so the zeroed data never reaches memory.
-The erratum's clean eviction will use the same encoding. Which address the
-rewritten response carries is still open (section 8.1).
+The erratum's clean eviction will use the same encoding. The rewritten
+response carries the tracked line's address (section 8.1).
 
 A table commit never takes a lookup cycle. Forcing a write into a busy macro
 would deny the one header that needed the read, and a denied dirty writeback
@@ -253,17 +263,20 @@ power figures are the specification's, since the macros have no power model.
 Use                Macro                   Count  Size (um)     Area      Power      Total
                                                                 (um2)     (mW each)  (mW)
 =================  ======================  =====  ============  ========  =========  =======
-home range         ``fakeram_256x64``      4      16.72 x 42.0  2,809     1.8        7.2
-violation log      ``fakeram_256x64``      1      16.72 x 42.0  702       1.8        1.8
-permission         ``fakeram_256x128``     4      16.72 x 84.0  5,618     3.0        12.0
-snoop tracker      ``fakeregfile_128x64``  8      8.36 x 33.6   2,247     1.5        12.0
-total                                      17                   11,376               33.0
+home range         ``fakeram_256x64``      4      16.72 x 42.0  2,809.0   1.8        7.2
+violation log      ``fakeram_256x64``      1      16.72 x 42.0  702.2     1.8        1.8
+permission         ``fakeram_256x128``     4      16.72 x 84.0  5,617.9   3.0        12.0
+snoop tracker      ``fakeregfile_128x64``  12     8.36 x 33.6   3,370.8   1.5        18.0
+total                                      21                   12,499.9             39.0
 =================  ======================  =====  ============  ========  =========  =======
 
-The macro area is 5 x 16.72 x 42.0 + 4 x 16.72 x 84.0 + 8 x 8.36 x 33.6 =
-3,511 + 5,618 + 2,247 = 11,376 um2. The tracker has B = max(2,
+The macro area is 5 x 16.72 x 42.0 + 4 x 16.72 x 84.0 + 12 x 8.36 x 33.6 =
+3,511.2 + 5,617.9 + 3,370.8 = 12,499.9 um2, the figure that the floorplan
+stage prints (``build/flow/floorplan.log``). The tracker has B = max(2,
 ceil(``TRACKER_TAGS`` / 128)) banks per slot, so the accepted range of 192 to
-384 tags gives 8 to 12 tracker macros.
+384 tags gives 8 to 12 tracker macros. At the 384 tags of this build
+(``rtl/cfw.sv``) each slot has three banks, tag t in bank t mod 3, which makes
+12 tracker macros and 21 macros in all.
 
 4. Clocks, resets and modes
 ===========================
@@ -289,6 +302,30 @@ gates (``cfw_clock_gate``), enabled by the valid bit of the rank before them or
 by a write. Each gate takes ``scan_en`` on its test pin, so every gated flop
 shifts. The port ranks I1 and O1, the valid bits and the control flops are not
 gated.
+
+The clock trees are built by ``flow/cts.tcl`` after placement, from
+``BUFx4_ASAP7_75t_L``, ``BUFx8_ASAP7_75t_L`` and ``BUFx12f_ASAP7_75t_L`` with
+a ``BUFx24_ASAP7_75t_L`` root, clusters of at most 32 sinks within 30 um,
+clock routes on M4 to M7 and a skew limit of 25 ps (``flow/settings.tcl``),
+which stays under the 30 ps within which every port flop must lie of the mean
+arrival (section 5.2). The 33 macro clock pins (``clk`` of each SRAM, ``wclk``
+and ``rclk`` of each tracker bank) are taken off the clock nets before the
+trees are built and then hung on the ``clk_core`` tree, each through a
+``BUFx8_ASAP7_75t_L`` of its own beside the macro, fed from the net above the
+nearest leaf buffer, so that each macro is clocked near the arrival of the
+registers around it. The
+scan chains are then stitched again with the flops of each leaf together
+(section 4.3), and the design is repaired behind the trees. The tree
+builder's report in ``build/flow/cts.log`` gives the figures below, on
+placement parasitics; the figures of the routed layout are in run r05.
+
+============  =======  =======  =======  ===========  =====  ==============  =========
+Clock         Sinks    Buffers  Leaf     Latency      Skew   Largest slew    Wire
+                                buffers  (ps)         (ps)   at a register
+============  =======  =======  =======  ===========  =====  ==============  =========
+``clk_core``  11,277   1,286    1,015    340.3-362.0  21.7   34.7 ps         39,890 um
+``clk_reg``   137      9        6        83.5-85.6    2.1    21.7 ps         212 um
+============  =======  =======  =======  ===========  =====  ==============  =========
 
 4.2 Resets
 ----------
@@ -325,8 +362,16 @@ and down the other, so that both its ends lie near its ports on the south
 edge. A two-flop synchroniser's stages stay next to each other on a chain. The
 pipeline ranks alone hold
 11 x 513 = 5,643 flops, so the ``clk_core`` chains are several hundred flops
-long. Their exact length comes from the first synthesis (see runs/). The
-macros are not on the chains.
+long. The macros are not on the chains.
+
+The floorplan stage swaps every flop that has a scan twin for it (11,410
+flops in this build), and the four flops of the two reset synchronisers
+(``DFFASRHQNx1_ASAP7_75t_R``, which have no twin) stay plain and off the
+chains (``build/flow/floorplan.log``). ``flow/scan.tcl`` stitches the chains
+after the first global placement and again after the clock tree, with the
+flops of each clock leaf together. The chains of this build are listed in
+``build/flow/reports/scan_chains.rpt``: chains 0 to 14 on ``clk_core`` hold
+751 to 753 flops each, and chain 15 on ``clk_reg`` holds 135.
 
 4.4 Register-port crossing
 --------------------------
@@ -418,8 +463,8 @@ gives the rewrite code.
 
 The step from the verdict flops (I4) to the rewrite muxes (I5) is fixed at one
 cycle. A data beat's verdict steers all 512 muxes, and a header's code steers
-its slot's 128. One flop cannot drive 512 loads over the 264 um height of the
-block within a cycle at a usable slew, so each slot's rewrite code is held in
+its slot's 128. One flop cannot drive 512 loads over the 263.52 um height of
+the block within a cycle at a usable slew, so each slot's rewrite code is held in
 eight copies in the RTL, each steering 16 bits of its slot (4 x 8 = 32 copies
 for the 512 muxes). The copies are kept apart through synthesis, and each is
 placed beside its group of muxes.
@@ -431,30 +476,41 @@ placed beside its group of muxes.
 -----------
 
 The core is sized for a starting utilisation of 53% (cells and macros over the
-core) in a rectangle twice as tall as wide. The cell area below is the estimate
-of the *Ambertide-CFW architecture plan* (section 9). The final figure comes
-from the first synthesis, and the outline from the first placement (see
-runs/).
+core) in a rectangle twice as tall as wide. The *Ambertide-CFW architecture
+plan* (section 9) estimated about 7,000 um2 of cells. The floorplan stage
+(``flow/floorplan.tcl``) sizes the core from the synthesized netlist instead,
+with the settings of ``flow/settings.tcl``, and rounds the width to a multiple
+of the 0.27 um row height. The derivation of this build is given below, with
+the figures that the stage prints (``build/flow/floorplan.log``, line
+``outline:``) and records (``build/flow/floorplan.json``).
 
-==========================  ===========================================
+==========================  ====================================================
 Quantity                    Derivation
-==========================  ===========================================
-Macro area                  11,376 um2 (section 3.2)
-Cell area                   about 7,000 um2
-Core area                   (7,000 + 11,376) / 0.53 = 34,672 um2
-Core width                  sqrt(34,672 / 2) = 131.7, so 132 um
-Core height                 2 x 132 = 264 um
-==========================  ===========================================
+==========================  ====================================================
+Macro area                  12,499.9 um2 (section 3.2)
+Cell area                   5,915.0 um2 of 37,530 synthesized cells
+Core area                   (5,915.0 + 12,499.9) / 0.53 = 34,745 um2
+Core width                  sqrt(34,745 / 2) = 131.80, rounded to 488 x 0.27
+                            = 131.76 um
+Core height                 2 x 131.76 = 263.52 um
+Core                        131.76 x 263.52 um = 34,721.4 um2, utilisation
+                            (5,915.0 + 12,499.9) / 34,721.4 = 53.04%
+Die                         core with 1.35 um margins east and west and 2.70 um
+                            north and south: 134.46 x 268.92 um = 36,159.0 um2
+==========================  ====================================================
 
+The die margins keep the die at 2:1 and put the core on the M2 rail pattern.
 The west and east edges are the long ones, so the 1,027 pins of each beat
-interface have 264 um of edge.
+interface have 263.52 um of edge. Placement and the clock tree raise the
+utilisation as they add cells: the detailed placement after the clock tree
+reports 59.9% of the core (``build/flow/cts.log``).
 
 6.2 Bands
 ---------
 
 The beat flows west to east in four horizontal lanes, slot 0 at the south end,
 so that each slot's pins, decoder, table copies and rewrite muxes lie in its own
-quarter of the height (66 um). From west to east the block has four bands.
+quarter of the height (65.88 um). From west to east the block has four bands.
 
 1. The west port band holds the I1 and O4 flops and the ready flop, within
    15 um of their pins (placement holds them to a 12 um band). Its 1,027 scan
@@ -462,14 +518,18 @@ quarter of the height (66 um). From west to east the block has four bands.
    53%, which leaves room for the port buffers and the clock tree.
 2. The decoder band holds the framer, the slot decoders, the I2 to I5 ranks,
    the verdict logic and the tracker's valid bits.
-3. The macro field holds the 16 table and tracker macros, each slot's macros
+3. The macro field holds the 20 table and tracker macros, each slot's macros
    as near its own quarter as their heights allow.
 4. The east band holds five ranks of the 513-bit beat between the macro field
    and the east pins: the crossing rank I6, the outbound ranks O2 and O3, and
-   the east port flops I7 and O1 with the credit flop.
+   the east port flops I7 and O1 with the credit flop. The floorplan stage
+   keeps 6.45 um of the width for it (5 x 513 scan flops at 55% density,
+   ``build/flow/floorplan.json``), so the macro field ends at x 126.62 um.
 
 The log macro and the register block lie at the north end, beside the register
-pins. Clock, reset and scan pins are on the south edge.
+pins. The log macro stands against the north edge of the core, midway across
+the band west of the macro field (x 23.652 um, y 224.208 um in this build).
+Clock, reset and scan pins are on the south edge.
 
 6.3 Macro field
 ---------------
@@ -477,69 +537,117 @@ pins. Clock, reset and scan pins are on the south edge.
 Full-height columns would take three wide columns (the permission macros in
 two, the home macros in one) and two narrow ones (the tracker banks), with
 10 um channels between them. That is 3 x 16.72 + 2 x 8.36 + 4 x 10 = 106.9 um
-of the 132 um width and leaves 25 um for the port, decoder and east bands,
-which is too little. Packed at full height, the 16 macros need only
-(11,376 - 702) / 264 = 40.4 um of width, so columns must be shared between
-macro types.
+of the 131.76 um width and leaves about 25 um for the port, decoder and east
+bands, which is too little. Packed at full height, the 20 macros need only
+(12,499.9 - 702.2) / 263.52 = 44.8 um of width, so columns must be shared
+between macro types.
 
-The field therefore has four columns, from west to east. The two wide columns
-hold the table copies and alternate an 84 um permission copy with a 42 um home
-copy of the next slot (permission, home, permission, home from the south in
-the western column, and home, permission, home, permission in the eastern).
-Each column is then 2 x 84 + 2 x 42 = 252 um tall, within the 264 um height,
-and every copy lies within a few um of its slot's lane. The two narrow columns
-east of them hold the tracker banks, even tags in one and odd tags in the
-other, with each slot's bank in its own lane. The macros take 2 x 16.72 +
-2 x 8.36 = 50.2 um of the width, which leaves about 80 um for the channels and
-the three other bands. The floorplan also holds to these constraints.
+The field therefore has four columns, from west to east (``macro_columns`` and
+``tracker_columns`` in ``flow/settings.tcl``, placed by ``flow/floorplan.tcl``
+with ``flow/macros.tcl``). The two wide columns hold the table copies and
+alternate an 84 um permission copy with a 42 um home copy of the next slot
+(permission, home, permission, home from the south in the western column, and
+home, permission, home, permission in the eastern). Each column is then
+2 x 84 + 2 x 42 = 252 um tall, within the 263.52 um height, and every copy lies
+within a few um of its slot's lane. A core under 253 um tall could not hold
+these columns, and the stage would then take the permission copies in two
+columns and the home copies in a third (``macro_columns_short``); this build
+uses the alternating columns. The two narrow columns east of them hold the
+tracker banks. Each slot's three banks are dealt to the two columns with the
+larger share alternating, two in the western and one in the eastern for slots
+0 and 2, and one and two for slots 1 and 3, so that each column holds six banks
+(6 x 33.6 = 201.6 um), and each slot's group of banks is centred on its lane
+as far as the column allows. The macros take 2 x 16.72 + 2 x 8.36 = 50.2 um of
+the width, which leaves about 82 um for the channels and the three other bands.
 
-* Macros are placed R0 or MY, never rotated. All macro pins lie on M4 along the
-  west edge of the macro, so R0 faces them toward the decoder band.
-* Each macro has a keep-out, wider on its pin side so that the router can reach
-  the M4 pins from M5.
-* Beside each pin edge there is room for the hold buffers that the macro inputs
-  need, and the channels carry the repeaters of the crossing and the power
-  straps.
+The columns of this build are listed below, as the floorplan stage prints them
+(``build/flow/floorplan.log``, lines ``column``) and as
+``build/flow/1_floorplan.def`` places them. The channel of each column lies on its west (pin) side. Each
+column's macros are named from the south.
 
-The macro positions and the channel widths are the first placement's (see
-runs/).
+================  ==================  =======  =============================================
+Column            x (um)              Channel  Macros from the south (slot, or slot:bank)
+================  ==================  =======  =============================================
+``tables_west``   65.502 to 82.222    2.808    perm 0, home 1, perm 2, home 3
+``tables_east``   85.050 to 101.770   2.808    home 0, perm 1, home 2, perm 3
+``banks_west``    105.840 to 114.200  4.050    tracker 0:0, 0:1, 1:0, 2:0, 2:1, 3:0
+``banks_east``    118.260 to 126.620  4.050    tracker 0:2, 1:1, 1:2, 2:2, 3:1, 3:2
+================  ==================  =======  =============================================
+
+The macro field therefore spans x 62.694 to 126.620 um with its channels, which
+leaves 61.34 um for the west port and decoder bands and 6.49 um for the east
+band. The floorplan also holds to these constraints.
+
+* Every macro is placed R0 (``N`` in the DEF) and never rotated, and the
+  floorplan check (``flow/check_floorplan.py``) refuses a turned macro. All
+  macro pins lie on M4 along the west edge of the macro, so R0 faces them
+  toward the decoder band.
+* Each macro has a keep-out of 0.54 um, widened to 1.08 um on its pin side so
+  that the router can reach the M4 pins, and M5 is kept clear for 0.07 um on
+  each side of the pin edge. The macros of a column stand up to 3.78 um apart
+  where the height allows.
+* The channel on each pin side holds the pin-side keep-out, the back keep-out
+  of the western neighbour and a strip for five ``BUFx2_ASAP7_75t_R`` hold
+  buffers per macro input at 50% density. The channels take only the buffers
+  that later steps place there, and they carry the repeaters of the crossing
+  and a pair of M5 power straps each (section 7.2).
 
 6.4 Pins
 --------
 
 The pins are shared among the edges as listed below. The north edge carries the
 register port with its clock and reset, and the south edge the core clock,
-reset and scan ports.
+reset and scan ports. The orders are those of ``flow/pins.tcl``, and the
+spans those of this build's final DEF (``build/flow/6_final.def``).
 
-=====  ================================================================  =====  ======  ==========
-Edge   Ports                                                             Pins   Length  Mean pitch
-=====  ================================================================  =====  ======  ==========
-West   ``fdi_rx_valid``, ``fdi_rx_data[511:0]``, ``fdi_rx_ready``,       1,027  264 um  0.257 um
+=====  ================================================================  =====  =====  ===================  ==========
+Edge   Ports                                                             Pins   Layer  Span (um)            Mean pitch
+=====  ================================================================  =====  =====  ===================  ==========
+West   ``fdi_rx_valid``, ``fdi_rx_data[511:0]``, ``fdi_rx_ready``,       1,027  M4     y 2.844 to 266.076   0.257 um
        ``fdi_tx_valid``, ``fdi_tx_data[511:0]``
-East   ``fab_tx_valid``, ``fab_tx_data[511:0]``, ``fab_rx_valid``,       1,027  264 um  0.257 um
+East   ``fab_tx_valid``, ``fab_tx_data[511:0]``, ``fab_rx_valid``,       1,027  M4     y 2.844 to 266.076   0.257 um
        ``fab_rx_data[511:0]``, ``fab_rx_credit``
-North  ``reg_*`` (84 pins), ``clk_reg``, ``rst_reg_n``                   86     132 um  1.53 um
-South  ``clk_core``, ``rst_core_n``, ``scan_en``, ``test_mode``,         36     132 um  3.67 um
+North  ``reg_*`` (84 pins), ``clk_reg``, ``rst_reg_n``                   86     M5     x 10.764 to 53.244   0.5 um
+South  ``clk_core``, ``rst_core_n``, ``scan_en``, ``test_mode``,         36     M5     x 4.956 to 129.468   see below
        ``scan_in[15:0]``, ``scan_out[15:0]``
-=====  ================================================================  =====  ======  ==========
+=====  ================================================================  =====  =====  ===================  ==========
 
-The pins of the west and east edges lie on M4, whose tracks are 0.048 um
-apart, so a mean pitch of 0.257 um uses about one track in five. The pins of
-the north and south edges lie on M5. The bits of each slot lie in that slot's
-quarter of the edge, inbound and outbound bits alternating, and the valid and
-ready pins, which every slot uses, sit at the middle of the edge. The flow
-writes the west pin order as a file for the adapter, and the integration notes
-refer to it.
+The pins of the west and east edges are spread evenly over the 263.52 um of
+the core edge, each on the nearest free M4 track. M4 tracks are 0.048 um
+apart, so a mean pitch of 0.257 um uses about one track in five. The bits of
+each slot lie in that slot's quarter of the edge, inbound and outbound bits
+alternating (``fdi_rx_data[0]``, ``fdi_tx_data[0]``, ``fdi_rx_data[1]`` and so
+on), and the valid and ready pins, which every slot uses, sit at the middle of
+the edge between slots 1 and 2 (``fdi_rx_valid``, ``fdi_rx_ready``,
+``fdi_tx_valid`` on the west edge, ``fab_tx_valid``, ``fab_rx_valid``,
+``fab_rx_credit`` on the east). The north pins stand 0.5 um apart in one group
+centred over the log macro, in the order ``reg_req``, ``reg_write``,
+``reg_addr[0:15]``, ``reg_wdata[0:15]``, ``rst_reg_n``, ``clk_reg``,
+``reg_wdata[16:31]``, ``reg_ack``, ``reg_irq``, ``reg_rdata[0:31]`` from west
+to east. The south pins form 17 groups centred 7.75 um apart (131.76 / 17)
+along the core width, with the pins of a group about 0.5 um apart: the
+``scan_in`` and ``scan_out`` pair of chain 15 at the west end, then the pairs
+of chains 0 to 6, then ``test_mode``, ``rst_core_n``, ``clk_core`` and
+``scan_en`` at the middle, then the pairs of chains 7 to 14. Every pin is
+0.24 um deep from the die edge.
+
+The floorplan stage writes the west pin order to
+``build/flow/west_pin_order.txt``, one line a pin from south to north with its
+position, port and y coordinate. The copy of this build is committed as
+``doc/west_pin_order.txt`` for the adapter, and the integration notes refer to
+it.
 
 6.5 Routing layers
 ------------------
 
-Signal routing stays on M1 to M7 (the router uses M2 to M7, and M1 only
-inside the cells), and M8 and M9 carry power. The macros block M1 to M4, so
-over the macro field only M5 to M7 are free and the only free horizontal layer
-is M6. The crossings I5 to I6 and O3 to O4 carry 2 x 513 =
-1,026 nets, and M6 has 264 / 0.064 = 4,125 tracks across the field, so the
-crossings take about a quarter of them. Their repeaters stand in the channels.
+Signal routing stays on M1 to M7 (the router uses M2 to M7, the clock M4 to
+M7, and M1 only inside the cells, as ``flow/settings.tcl`` sets), and M8 and
+M9 carry power only. M5, M6 and M7 also carry the power straps of section 7.2.
+The macros block M1 to M4, so over the macro field only M5 to M7 are free and
+the only free horizontal layer is M6. The crossings I5 to I6 and O3 to O4
+carry 2 x 513 = 1,026 nets, and M6 has 263.52 / 0.064 = 4,117 tracks across
+the field, so the crossings take about a quarter of them. Their repeaters
+stand in the channels.
 
 6.6 Room for the late change
 ----------------------------
@@ -560,50 +668,94 @@ beside each slot's verdict cells after the frozen design is routed.
 ------------
 
 The power estimate at full rate is given below. The SRAM figure is derived
-from the specification's figures per macro (section 3.2). The others are the
-estimates of the *Ambertide-CFW architecture plan* (section 11), which the
-sign-off power check on the workload run replaces (see runs/).
+from the specification's figures per macro (section 3.2), which the sign-off
+configuration also gives each macro (``signoff/cfw.limits.toml``). The others
+are the estimates of the *Ambertide-CFW architecture plan* (section 11), which
+the sign-off power check on the workload run replaces (run r05).
 
 =====================  ============  =============================
 Part                   Power         Source
 =====================  ============  =============================
-SRAM macros            33.0 mW       5 x 1.8 + 4 x 3.0 + 8 x 1.5
+SRAM macros            39.0 mW       5 x 1.8 + 4 x 3.0 + 12 x 1.5
 Clock tree and flops   about 18 mW   estimate
 Logic                  about 12 mW   estimate
-Total                  about 63 mW
+Total                  about 69 mW
 =====================  ============  =============================
 
-Over the 132 x 264 um core (0.0348 mm2) this is about 1.8 W/mm2. At the
-typical supply of 0.70 V the block draws about 90 mA, and the 3% static drop
+Over the 131.76 x 263.52 um core (0.0347 mm2) this is about 2.0 W/mm2. At the
+typical supply of 0.70 V the block draws about 99 mA, and the 3% static drop
 allowed per rail is 21 mV.
 
 7.2 Grid and feed
 -----------------
 
-The grid has rails on M1 and M2 along the cell rows, straps on M5 and M6, and a
-mesh on M8 and M9. It is fed from micro-bumps on M9 at the 40 um pitch of
+The grid is built by ``flow/pdn.tcl`` at the floorplan stage, with the
+widths and pitches of ``flow/settings.tcl``. Its layers are listed below, from
+the bottom. The straps come in pairs of one ``VSS`` and one ``VDD`` strap, and
+a pitch below is that of a pair.
+
+==========  ================================================================
+Layer       Shapes
+==========  ================================================================
+M1, M2      rails of 0.018 um along the cell rows
+M5          straps of 0.12 um, 0.072 um apart, a pair every 2.7 um; one pair
+            down the middle of every macro channel; and a pair of wide
+            straps of 0.504 um, 0.5 um apart, over the middle of each macro
+            column, which takes the supply stripes of its macros (the macros
+            connect from M4 to M5)
+M6          straps of 0.288 um, 0.096 um apart, a pair every 10.8 um
+M7          straps of 0.544 um, a pair every 20 um, under the M9 straps,
+            which carry the current from the M6 straps to the mesh; and a
+            pair of 0.544 um straps, 0.5 um apart, over the middle of each
+            macro column
+M8, M9      mesh of 2.0 um straps, the widest that the layers allow under
+            the pads (M8 horizontal, M9 vertical), a pair every 6.67 um
+            (20 / 3 um), ``VSS`` first and ``VDD`` half a pitch later
+==========  ================================================================
+
+The layers are joined by vias from M1 to M2, M2 to M5, M5 to M6, M6 to M7, M7
+to M8 and M8 to M9, the last three with cut pitches that keep the via arrays
+within the spacing rules of V6, V7 and V8. The supply pins of the block are
+the M9 straps. A pair of wide M5 straps and a pair of M7 straps stand over
+every macro column because the thin core straps alone carried the current of
+the tracker banks to the mesh with too much drop (``flow/pdn.tcl``).
+
+The grid is fed from micro-bumps on M9 at the 40 um pitch of
 *Chiplet/Interposer Co-Design for Power Delivery Network Optimization in
-Heterogeneous 2.5-D ICs* (section III, table I), alternating between VDD and
-VSS. A 40 um grid over the core gives about 3 x 6 = 18 bump sites, nine per
-rail, so each VDD bump carries about 10 mA.
+Heterogeneous 2.5-D ICs* (section III, table I), with pads of 20 um. The
+bumps form an array centred on the die and as large as the die holds whole,
+alternating between ``VDD`` and ``VSS`` like a chequerboard. On the 134.46 x
+268.92 um die this is 3 x 7 = 21 bumps, the first at (27.23, 14.46) um
+(``build/flow/floorplan.log``, line ``bumps:``), of which 11 are ``VDD`` and
+10 are ``VSS``. At the estimated 99 mA each ``VDD`` bump carries about 9 mA.
+The mesh follows the array: every pad centre lies a quarter of the mesh pitch
+(1.67 um) from a strap of its own rail in both directions, and the grid
+script stops if a bump misses this, so three M9 straps and three M8 straps of
+the bump's rail run under each pad.
 
-Each bump is modelled as several source points spread over its 20 um diameter
-(*Design Flow for Active Interposer-Based 2.5D ICs and Study of RISC-V
-Architecture with Secure NoC*, section II-B, table II), in the way that work
-describes bump positions as sources in its power-rail analysis (section IV-D).
-The design review (finding R10) estimated about 4.1% of drop with one point per
-bump, because all of a bump's current then enters one strap at one point. The
-M8 and M9 straps are therefore widened to 1.6 um (the kit allows 2.0 um), with
-one strap of each rail every 20 um, so that every 20 um bump pad lies over a
-wide strap of its own rail and the current spreads before it reaches the M5
-and M6 straps. The sign-off drop check takes the source points of each bump
-from the block's sign-off configuration, which does not list them yet.
+Each bump is modelled as several source points spread over its pad (*Design
+Flow for Active Interposer-Based 2.5D ICs and Study of RISC-V Architecture
+with Secure NoC*, section II-B, table II), in the way that work describes bump
+positions as sources in its power-rail analysis (section IV-D). The design
+review (finding R10) found that one point per bump would put the drop over its
+limit, because all of a bump's current then enters one strap at one point.
+The grid script therefore places feed points every 2 um along each piece of
+an M9 strap of the bump's rail that lies under the pad: 25 points a bump, 275
+on ``VDD`` and 250 on ``VSS`` in this build (``build/flow/floorplan.log``).
+It writes them to ``build/flow/bump_sources.toml`` as the power sources of a
+sign-off configuration, and to ``build/flow/bump_sources.txt`` as a plain
+list. The same file is committed as ``signoff/power_sources.toml``, which the
+sign-off configuration (``signoff/cfw.toml``) includes and names under
+``[[rebuilt]]`` with the built file, so the sign-off drop check takes its
+sources from the grid as built.
 
-The static drop must stay within 3% per rail, counted from the bump points. The
-drop ahead of the bumps belongs to the die, since the drops of the levels add
-(*Chiplet/Interposer Co-Design for Power Delivery Network Optimization in
-Heterogeneous 2.5-D ICs*, sections V-C and V-D). The measured drop comes from
-the sign-off drop check (see runs/).
+The static drop must stay within 3% per rail, counted from the bump points
+(``ir_drop_pct`` in ``signoff/cfw.limits.toml``). The drop ahead of the bumps
+belongs to the die, since the drops of the levels add (*Chiplet/Interposer
+Co-Design for Power Delivery Network Optimization in Heterogeneous 2.5-D ICs*,
+sections V-C and V-D). The sign-off drop check of run r05 measured 0.83%
+(5.8 mV) on ``VDD`` and 0.71% (5.0 mV) on ``VSS`` at the workload's power of
+64.1 mW, of which the macros drew 39.1 mW.
 
 8. Verification
 ===============
@@ -616,11 +768,17 @@ the firewall and the tracker pipeline are model-checked in Murphi (model/),
 the second cycle by cycle with all its tables and only the bypasses of
 section 2.2. What each model leaves out and its counterexamples, written as
 testbench sequences, are listed beside it. The models run with ``make model``
-outside CI. The protocol model fails against the rewritten snoop response as
-specified, because the rewrite keeps the response's own address and so can
-close the home's snoop of one line with an answer naming another (*Snoop path
-models*, section 8.1). This finding is open until the specification settles
-the address of a rewritten response.
+outside CI. The protocol model found that a rewritten snoop response which
+kept its own address could close the home's snoop of one line with an answer
+naming another (*Snoop path models*, section 8.1). The interface
+specification (section 5.2) has settled it: a snoop response whose tag is
+outstanding and whose checks fail keeps its opcode, data-present bit, tag and
+other fields with the discard bit clear, its state field becomes I (clean
+invalid), its address becomes the tracked line's with bits 5:0 zero, its data
+beat is zeroed and its tag is cleared (*Ambertide-CFW design review*, case
+C4). ``make model`` runs the protocol model with this rewrite, in which the
+runs with a faulty remote must pass, and the run ``protocol-old-rewrite``,
+which keeps the old rule and must fail with its trace (``model/Makefile``).
 
 The self-checking testbench is written from the interface specification, not
 from the RTL, and has a different author from the RTL. It checks every output
@@ -633,28 +791,43 @@ runs are listed in tb/.
 8.2 Where each check runs
 -------------------------
 
-The checks and where each one runs are listed below. CI runs on every landing
-and aims at 20 minutes. The full sign-off (``make signoff``) rebuilds the block
-from a clean checkout to GDS, the ECO included, and runs outside CI.
+The checks and where each one runs are listed below. CI (``make ci``) runs the
+steps of ``CI_STEPS`` in the Makefile, each on its own so that one failure
+does not hide the others, on every landing, and aims at 20 minutes. The full
+sign-off (``make signoff``) builds the block to GDS (target ``finish``, the ECO
+stage included), runs the whole sign-off command on it
+(``signoff run signoff/cfw.toml``) and then the project's own scripts on the
+final layout (target ``own-checks``), outside CI.
 
-==============================================  ===================  =============
-Check                                           CI                   Full sign-off
-==============================================  ===================  =============
-Locked limits, design description, testbench    yes                  yes
-Mutants                                         from the first       yes
-                                                passing testbench
-Coverage                                        from RTL freeze      yes
-Flow to global placement, with its own checks   yes                  yes
-Equivalence of that netlist with the RTL        yes                  yes
-Early constraint and tap check                  yes                  yes
-Floorplan and scan targets script               yes                  yes
-Routing, timing, power, static drop             no                   yes
-DRC and LVS                                     no                   yes
-Scan shift simulation through every chain       no                   yes
-Four-state reset simulation                     no                   yes
-Murphi models                                   no                   no
-==============================================  ===================  =============
+==============================================  ===========================  ===========================
+Check                                           CI (``make ci``)             Full sign-off
+                                                                             (``make signoff``)
+==============================================  ===========================  ===========================
+Sign-off command on lock, design description,   yes (``function``)           yes, in the whole sign-off
+testbench, mutants and coverage                                              command
+Flow through global placement, with its         yes (``place``,              yes, within the flow to
+reports                                         ``place-report``)            GDS
+Floorplan and scan targets check, and its       yes (``check-floorplan``,    yes (``own-checks``)
+run with one macro turned, which must fail      ``check-floorplan-bad``)
+Equivalence of the placed netlist with the      yes (``equivalence``)        the sign-off command's
+RTL                                                                          equivalence check
+Early sign-off run on the placed design         yes (``early``)              covered by the whole
+(constraints and taps)                                                       sign-off command
+Scan shift simulation through every chain,      yes, placed netlist          yes, final netlist
+and its run with one scan input tied low,       (``scan-shift``,             (``own-checks``)
+which must fail                                 ``scan-shift-broken``)
+SLVT share script, and its run on an            yes, placed netlist          yes, final netlist
+over-limit netlist, which must fail             (``vt-share``,               (``own-checks``)
+                                                ``vt-share-over``)
+Routing, timing, power, static drop             no                           yes, sign-off command
+DRC and LVS                                     no                           yes, sign-off command
+Four-state reset simulation                     no                           yes (``bench-poppy`` in
+                                                                             ``own-checks``)
+Murphi models                                   no                           no
+==============================================  ===========================  ===========================
 
-The Murphi models run only with ``make model``. The design review and the test
-or run that covers each of its findings are in the *Ambertide-CFW design
+The Murphi models run only with ``make model``. Run r04 lists the check
+classes of the whole sign-off command from its first run, and run r05 gives
+the results of this build, which passed. The design review and the
+test or run that covers each of its findings are in the *Ambertide-CFW design
 review*.

@@ -75,6 +75,11 @@ lib   = { slow = "build/views/fakeregfile_128x64.lib", typical = "build/views/fa
 committed = "signoff/power_sources.toml"
 built     = "build/flow/bump_sources.toml"
 
+# The west pin order for the adapter is written at the floorplan
+[[rebuilt]]
+committed = "doc/west_pin_order.txt"
+built     = "build/flow/west_pin_order.txt"
+
 # =============================================================================
 # Structure
 # =============================================================================
