@@ -15,8 +15,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # The micro-bumps sit on a 40 um array, centred on the die and as large as
 # the die holds whole, with the rails alternating like a chequerboard. The
 # mesh follows the array: every pad centre lies a quarter of the mesh pitch
-# (5 um) from a strap of each rail in both directions, so 17 um of its own
-# M8 and M9 straps run under each 20 um pad.
+# (1.67 um) from a strap of each rail in both directions, so three M8 and
+# three M9 straps of its own rail run under each 20 um pad.
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set die [[ord::get_db_block] getDieArea]
 set die_x [expr {[$die dx] / double($dbu)}]
@@ -57,9 +57,9 @@ foreach channel $macro_channels {
 }
 
 # Each macro column has a pair of wide M5 straps and a pair of M7 straps down
-# its middle, which take the supply stripes of every macro in the column. A
-# tracker bank draws about 8 mA from a footprint of 8 x 34 um, which the thin
-# core straps alone carried to the mesh with over 7% of drop.
+# its middle, which take the supply stripes of every macro in the column.
+# With the thin core straps alone, the current of a tracker bank (8 x 34 um)
+# reached the mesh with over 7% of drop at the kit's placeholder macro power.
 # Each pair stands in the gap between the regular straps of its layer that
 # lies nearest to the column's middle, since a strap that touches one of
 # another net is dropped.
