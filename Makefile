@@ -99,6 +99,6 @@ own-checks: finish macro-views
 	$(MAKE) --no-print-directory vt-share vt-share-over VT_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) --no-print-directory check-floorplan check-floorplan-bad bench-poppy
 
-signoff: finish macro-views
-	$(SIGNOFF) --out $(SIGNOFF_OUT)/cfw
+signoff: finish views macro-views
+	$(SIGNOFF) --record --out $(SIGNOFF_OUT)/cfw
 	$(MAKE) --no-print-directory own-checks

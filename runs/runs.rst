@@ -17,6 +17,16 @@ Run    Commit        Tags      Stage      WNS ps   TNS ps    Hold ps     Overfl 
 r01    99206fe       192-384   synthesis  --       --        --          --      --           --
 r02    99206fe (a)   256       placement  +86.9    0         +2.3        0       not routed   32,070 (126.6x253.3)
 r03    99206fe       384       placement  -2.5     -3.9      +3.0        0       not routed   34,721 (132.0x264.1)
+r04    3d794ad (b)   384       sign-off   +26.4    0         +7.0        0       fails (c)    34,721 (131.8x263.5)
+r05    00744ea       384       sign-off   +32.7    0         +6.4        0       0            34,721 (131.8x263.5)
 =====  ============  ========  =========  =======  ========  ==========  ======  ===========  ==================
 
 (a) less one later change of the register bridge, see the record.
+(b) less its last change to the outbound unit, see the record.
+(c) the GDS lacked the fill cells, see the record.
+
+From r04 on, the slack is that of the sign-off command on the routed layout
+with extracted parasitics: setup at SS and hold as the worst of all corners
+and both modes. Run r05 is the first full pass that the sign-off command
+passed (``SIGNOFF PASS``), and its figures are the first rows of
+``runs/signoff.csv``.

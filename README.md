@@ -8,38 +8,69 @@ answers denied requests with error completions merged into free outbound
 header slots. It is one flat block in ASAP7 at 1.0 GHz with 21 SRAM macros
 (384 tracked snoop tags).
 
-![Placed layout](doc/images/placed.png)
+![Routed layout](doc/images/routed.png)
 
 ## Targets and results
 
-The table gives each target of the specification against the latest measured
-figure, with the run and the commit that made it. Nothing is signed off yet:
-the block has been taken through placement only.
+The table gives each target of the specification against the measured
+figure. Every figure comes from run r05 (`runs/r05_full_signoff.rst`): the
+RTL of commit 00744ea built to GDS by `make finish views` and judged by the
+whole sign-off command, which gave `SIGNOFF PASS`. The block is flat, so the
+sign-off timing is the flat timing of the whole block.
 
-| Target | Limit | Measured | Run, commit |
+| Target | Limit | Measured | Check |
 |---|---|---|---|
-| Inbound throughput | 512 Gb/s | 512 Gb/s | bench `workload`, sign-off `bench` check, commit of this README |
-| Outbound throughput | 512 Gb/s | 512 Gb/s | same |
-| Headers checked per cycle | 4 | 4.000 | same |
+| Inbound throughput | 512 Gb/s | 512 Gb/s | sign-off `bench`, `goals` |
+| Outbound throughput | 512 Gb/s | 512 Gb/s | sign-off `bench`, `goals` |
+| Headers checked per cycle | 4 | 4.000 | sign-off `bench`, `goals` |
 | Inbound / outbound latency | 7 / 4 cycles | 7 / 4 on every beat | bench, every run |
-| Setup at SS, 0.63 V, 100 C, OCV | WNS >= 0 | placed, ideal clocks: see runs/ | r02 (256 tags), r03 pending |
-| Hold at SS and FF | >= 0 | not measured after a clock tree | open |
-| Uncertainty 30 ps setup, 10 ps hold | in the SDC | in the SDC | sign-off `sdc` check (early) |
-| West / east / register port delays | 650 / 450 ps, 40% | in the SDC | sign-off `sdc` check (early) |
-| SLVT share | <= 35% of cells | 3.5% synthesized | r01 |
-| Starting utilization, 2:1 outline | 53%, 2:1 | 53.01%, 2:1 | r02 (256 tags) |
-| Signal layers M1 to M7, power M8 and M9 | as stated | set in the flow | not yet routed |
-| Static IR drop | <= 3% per rail | not measured | open |
+| Setup, func, SS 0.63 V 100 C with 5% OCV | >= 0 | +32.7 ps | sign-off `slack` |
+| Hold, both modes, all corners | >= 0 | +6.4 ps (FF) | sign-off `slack` |
+| Port flops within the skew window | 30 ps | 14.5 ps | own clock report |
+| Static IR drop per rail | <= 3% | VDD 0.83%, VSS 0.71% | sign-off `ir` |
+| Power at the workload | estimate 69 mW | 64.1 mW | sign-off `power` |
+| SLVT share | <= 35% of cells | 3.4% | own `vt-share` |
+| Starting utilization, 2:1 outline | 53%, 2:1 | 53.04%, 2.000 | own `check-floorplan` |
+| Signal layers M1 to M7, power M8 and M9 | as stated | as stated | sign-off `routing` |
+| DRC, LVS, router markers | none | 0, pass, 0 | sign-off `drc`, `lvs`, `routing` |
+| Coverage, lines and branches | 90% | 99.8%, 99.7% | sign-off `coverage` |
+| Cells | about 48,000 | 53,950 routed (37,530 synthesized) | sign-off `size` |
+
+The frozen outline is a die of 134.46 x 268.92 um (36,159 um2) around a core
+of 131.76 x 263.52 um (34,721 um2), with 21 SRAM macros and 384 tracked snoop
+tags. The locked cell count of the sign-off limits is 96,000, twice the
+specification's figure of about 48,000; the design is held to the
+specification's figure.
 
 ## Status
 
-Closed: the interface specification and the plan, the protocol models of the
-snoop path, the RTL of every unit at full size, the self-checking testbench
-with its reference model, the constraints of both modes, and the flow through
-floorplan, scan insertion and global placement, with its floorplan check.
+RTL freeze: the RTL is frozen as of commit 00744ea (git tag `rtl-freeze`).
+A later RTL change needs a reason from a report, a review or a failing test.
 
-Open: the clock tree, routing, GDS and the full sign-off run, power and IR
-drop, the late change (erratum) as an ECO, and the hand-off views.
+Closed:
+
+- the interface specification, the plan and the design review, with the
+  second review's cases C1 to C6 in the design review;
+- the Murphi models of the snoop protocol and the tracker pipeline;
+- the RTL of every unit at full size and the self-checking testbench with its
+  reference model, mutants and coverage;
+- the constraints of both modes and the flow from synthesis through scan,
+  clock tree, routing, repair, fill and GDS, with the abstract and a timing
+  model for each corner;
+- the full sign-off of run r05 (`SIGNOFF PASS`) and the own scripts (scan
+  shift through all 16 chains, SLVT share, floorplan targets, four-state
+  bench).
+
+Open:
+
+- the late change (erratum) as an ECO;
+- the weaknesses listed at the end of the design review (a completion can be
+  lost at the start of a saturating stream of denials; a second commit waits
+  for a gap in the traffic).
+
+`signoff/pending` holds no row. The DRC check of run r05 ran its deck
+on 76 of the die's 378 windows, as the command draws them; the others were
+not checked in that run.
 
 ## Building and testing
 
@@ -47,11 +78,14 @@ The test command is
 
     make ci
 
-It runs the sign-off command on the lock, the design description, the bench
-and its mutants; the flow through global placement with its reports; the
-floorplan check on the placed design and on a deliberately broken copy; the
-equivalence of the placed netlist with the RTL; and the early sign-off run on
-the placed design. `make model` runs the Murphi models (outside CI).
+It runs the sign-off command on the lock, the design description, the bench,
+its mutants and coverage; the flow through global placement with its
+reports; the floorplan check on the placed design and on a deliberately
+broken copy; the equivalence of the placed netlist with the RTL; the early
+sign-off run on the placed design; and the scan shift and SLVT share scripts,
+each also on a bad input that must fail. `make signoff` builds the block to
+GDS and its views and runs the whole sign-off command and the own scripts
+(outside CI). `make model` runs the Murphi models (outside CI).
 
 The project needs the installed `signoff` command, which is its sign-off, and
 the EDA tools named in [tools/README.rst](tools/README.rst). `build/` holds
