@@ -79,11 +79,12 @@ module cfw_snoop_tracker
   logic [SLOTS-1:0][BANK_BITS-1:0]            lookup_bank;
   logic [SLOTS-1:0][ROW_BITS-1:0]             lookup_row;
   logic [SLOTS-1:0][BANKS-1:0]                bank_read;
-  logic [SLOTS-1:0]                           recorded_at_i2;
 
   // I2 rank
   logic [SLOTS-1:0]                           i2_lookup;
-  logic [SLOTS-1:0]                           i2_stale;
+  logic [SLOTS-1:0]                           i2_record;
+  logic [SLOTS-1:0][TAG_BITS-1:0]             i2_record_tag;
+  logic [SLOTS-1:0]                           recorded_at_i2;
   logic [SLOTS-1:0][TAG_BITS-1:0]             i2_tag;
   logic [SLOTS-1:0][BANK_BITS-1:0]            i2_bank;
   logic [SLOTS-1:0][GROUP_TAGS-1:0]           i2_group;
@@ -189,17 +190,6 @@ module cfw_snoop_tracker
     end
   end
 
-  // Records at the I2 edge. With the valid bit read before them, these only
-  // matter when the fabric records a tag that is still outstanding.
-  always_comb begin
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      recorded_at_i2[slot] = 1'b0;
-      for (int snoop = 0; snoop < SLOTS; snoop++)
-        if (record[snoop] && snoop_tag[snoop] == lookup_tag[slot])
-          recorded_at_i2[slot] = 1'b1;
-    end
-  end
-
   // ==========================================================================
   // Banks
   // ==========================================================================
@@ -225,10 +215,20 @@ module cfw_snoop_tracker
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       i2_lookup <= '0;
-      i2_stale  <= '0;
+      i2_record <= '0;
     end else begin
       i2_lookup <= lookup_valid & lookup_in_range;
-      i2_stale  <= recorded_at_i2;
+      i2_record <= record;
+    end
+  end
+
+  // The records of the I2 edge are kept and matched against the I2 tags in
+  // the next cycle, since the I1 tags and the O1 tags come from opposite
+  // edges of the block and leave no time for the match before that edge.
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (record[slot])
+        i2_record_tag[slot] <= snoop_tag[slot];
     end
   end
 
@@ -254,10 +254,13 @@ module cfw_snoop_tracker
     for (int slot = 0; slot < SLOTS; slot++) begin
       valid_read[slot]     = i2_group[slot][i2_tag[slot][GROUP_LSB-1:0]];
       cleared_at_i3[slot]  = 1'b0;
+      recorded_at_i2[slot] = 1'b0;
       recorded_at_i3[slot] = 1'b0;
       for (int other = 0; other < SLOTS; other++) begin
         if (outstanding[other] && i3_tag[other] == i2_tag[slot])
           cleared_at_i3[slot] = 1'b1;
+        if (i2_record[other] && i2_record_tag[other] == i2_tag[slot])
+          recorded_at_i2[slot] = 1'b1;
         if (record[other] && snoop_tag[other] == i2_tag[slot])
           recorded_at_i3[slot] = 1'b1;
       end
@@ -299,7 +302,7 @@ module cfw_snoop_tracker
     end else begin
       i3_lookup <= i2_lookup;
       i3_valid  <= valid_read & ~cleared_at_i3;
-      i3_stale  <= i2_stale | recorded_at_i3;
+      i3_stale  <= recorded_at_i2 | recorded_at_i3;
       i3_first  <= first_of_tag;
     end
   end
