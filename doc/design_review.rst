@@ -62,15 +62,15 @@ whether each one passes is shown by the CI record, not by this table.
      - Four denials per beat against a fabric filling every outbound beat
        fill the 16-entry queue in four cycles before any idle beat opens.
      - serious
-     - Credits are withheld, one beat in three, from the first queued entry,
-       and each withheld credit opens an idle beat of four completions. One
-       denial per cycle is answered in full, and above that rate losses are
-       counted. Reasoning shows one residual loss is possible at the start of
-       a sustained denial stream against header-only traffic, while the
-       fabric's four spare credits drain (*Ambertide-CFW block plan*, section
-       2.3).
+     - Credits are withheld from the first queued entry, every beat until
+       the fabric's four spare credits are taken and then one beat in three,
+       and each withheld credit that leaves the fabric short opens an idle
+       beat of four completions. One denial per cycle is answered in full,
+       and above that rate losses are counted (*Ambertide-CFW block plan*,
+       section 2.3).
      - testbench ``review3`` (one denial per cycle against a saturated
-       fabric with no loss allowed, and a flood with the losses counted)
+       fabric, also from an empty queue against header beats only, with no
+       loss allowed, and a flood with the losses counted)
    * - R5
      - Beats that the peer's firewall creates for completions consumed
        fabric beat credits that the remote never spent, and a later legal
@@ -222,15 +222,18 @@ specification*, section 5.2). The model run ``protocol-faulty-2tag`` and
 failing trace of the old rule, and the testbench run ``review1`` checks the
 rewritten address.
 
-The weaknesses below were found by reasoning and are not resolved.
+At the start of a sustained stream of one denial per cycle against a
+saturated fabric sending header beats only, the first rule of withholding one
+credit in three let the fabric's four spare credits drain before the first
+idle cycle opened, and the queue reached its 16 entries just then, so one
+completion could be lost. Random runs with several seeds showed such a loss
+in some of them. The block now withholds every credit until four are held
+back (*Ambertide-CFW interface specification*, section 6.3), and the
+testbench run ``review3`` holds this case from an empty queue with no loss
+allowed.
 
-* At the start of a sustained stream of one denial per cycle against a
-  saturated fabric sending header beats only, the fabric's four spare credits
-  drain before the first idle cycle opens, and the queue reaches its 16
-  entries just then. One completion can be lost in this case (*Ambertide-CFW
-  block plan*, section 2.3). The testbench run ``review3`` is the nearest
-  check, with a saturated fabric that sends mostly header beats, and it
-  allows no loss.
+The weakness below was found by reasoning and is not resolved.
+
 * While a slot reads a table in every cycle with other rows, a commit to that
   table stays busy and further commits are refused, so a second policy change
   to the same table waits for a gap in the traffic. The first change is in

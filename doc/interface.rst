@@ -89,19 +89,19 @@ data-present bit does not lose framing.
 The header fields are listed below. Bits not named are reserved. Reserved bits
 are passed unchanged.
 
-=========  ======  ===========================================================
-Bits       Name    Meaning
-=========  ======  ===========================================================
-3:0        opcode  message type, section 3.4
-4          dp      data present: one data beat follows
-5          discard the message is removed and must be treated as consumed
-15:8       src     source agent ID
-23:16      dst     target agent ID (snoops, responses, completions)
-33:24      tag     transaction tag
-37:34      state   snoop: mask of allowed response states (bit n allows code n);
-                   response or completion: state code in bits 35:34
-127:64     addr    byte address (64 bits); the line address is bits 127:70
-=========  ======  ===========================================================
+=========  =======  ===========================================================
+Bits       Name     Meaning
+=========  =======  ===========================================================
+3:0        opcode   message type, section 3.4
+4          dp       data present: one data beat follows
+5          discard  the message is removed and must be treated as consumed
+15:8       src      source agent ID
+23:16      dst      target agent ID (snoops, responses, completions)
+33:24      tag      transaction tag
+37:34      state    snoop: mask of allowed response states (bit n allows code n);
+                    response or completion: state code in bits 35:34
+127:64     addr     byte address (64 bits); the line address is bits 127:70
+=========  =======  ===========================================================
 
 The state codes are I (0, invalid), S (1, shared), E (2, exclusive) and
 M (3, modified). A clean invalid response is a snoop response with state
@@ -187,20 +187,20 @@ configuration (``LINK`` register) gives the source range ``SRC_LO`` to
 ``PEER_DIE``. The table lookups use the region of the header's address and the
 row of its ``src``.
 
-=================  ============================================================
-Class              Checks, in the order in which they name the cause
-=================  ============================================================
-request            src in range; address below 256 GiB; region valid; region
-                   home equal to ``LOCAL_DIE``; permission bit of the opcode
-writeback          as for a request
-snoop              src in range; address below 256 GiB; region valid; region
-                   home equal to ``PEER_DIE``; snoop bit
-snoop response     the tag is outstanding (section 5.3); then src in range,
-                   line address equal to the tracker entry's, state code
-                   allowed by the entry's mask
-completion, credit src in range
-malformed          none: always a violation
-=================  ============================================================
+==================  ============================================================
+Class               Checks, in the order in which they name the cause
+==================  ============================================================
+request             src in range; address below 256 GiB; region valid; region
+                    home equal to ``LOCAL_DIE``; permission bit of the opcode
+writeback           as for a request
+snoop               src in range; address below 256 GiB; region valid; region
+                    home equal to ``PEER_DIE``; snoop bit
+snoop response      the tag is outstanding (section 5.3); then src in range,
+                    line address equal to the tracker entry's, state code
+                    allowed by the entry's mask
+completion, credit  src in range
+malformed           none: always a violation
+==================  ============================================================
 
 5.2 Actions
 -----------
@@ -325,9 +325,16 @@ Credits are owed by the block and returned one per cycle on
 are owed. The credit of a beat becomes owed at the edge at which the beat is
 sampled, so at full rate it is returned in the next cycle. While the
 completion queue holds at least one entry (just before that edge), the block
-withholds the credit of the first beat sampled and of every third beat after
-it. Withheld credits become owed one at a time, at edges at which no beat is
-sampled. With a saturated fabric, each withheld credit therefore opens one idle
+withholds the credit of the first beat sampled while the queue holds entries
+and of every third beat after it. In addition, until the first edge at which
+no beat is sampled while the queue holds entries, it withholds the credit of
+every beat sampled while fewer than four credits are withheld. The count of
+beats and the start condition both begin again each time the queue empties.
+Withheld credits become owed one at a time, at edges at which no beat is
+sampled. The
+credits withheld at the start take away the spare credits of a fabric that
+sends header beats only, so its first idle cycle opens early. With a saturated
+fabric, each withheld credit that leaves the fabric short opens one idle
 outbound cycle, which carries up to four queued headers, and the fabric keeps
 three of every four cycles. One denial per cycle is then answered in full.
 

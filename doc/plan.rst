@@ -153,30 +153,39 @@ header beat and four data beats run at full rate. With five, each such group
 would wait one cycle and the rate would fall to five sixths.
 
 While the completion queue holds an entry, the block withholds the credit of
-the first beat sampled and of every third beat after it, so one credit in three
-beats is withheld. Once the fabric has no spare credit, each withheld credit
-leaves it one short and it sends nothing for one cycle. At that idle edge the
-withheld credit becomes owed and is returned. A saturated fabric therefore
-settles into three beats and one idle cycle in every four. The idle cycle
-carries a header beat of four queued headers, which is one completion per
-cycle, so one denial per cycle is answered in full and the fabric keeps three
-quarters of its rate. Above that rate the queue fills and the losses are
-counted (``CPL_LOST``).
+the first beat sampled and of every third beat after it. Until the first idle
+edge of that time it also withholds every other beat's credit while fewer than
+four are withheld. With header beats only, the fabric needs two credits for
+full rate and holds four spare, so the first four withheld credits only take
+these away. Once the fabric has no spare
+credit, each further withheld credit leaves it one short and it sends nothing
+for one cycle. At that idle edge the withheld credit becomes owed and is
+returned. A saturated fabric therefore settles into three beats and one idle
+cycle in every four. The idle cycle carries a header beat of four queued
+headers, which is one completion per cycle, so one denial per cycle is
+answered in full and the fabric keeps three quarters of its rate. Above that
+rate the queue fills and the losses are counted (``CPL_LOST``).
 
 The *Ambertide-CFW architecture plan* (section 5) started withholding at eight
-queued entries. The start was moved to the first entry because the fabric's
-spare credits must drain before the first idle cycle can open. With header
-beats only, the fabric needs two credits for full rate and holds four spare. The first four withheld
-credits only take these away, so the first idle cycle follows the fifth
-withheld credit, at the thirteenth beat, 15 cycles after the first entry. At
-one denial per cycle the queue grows by one entry in each of these cycles.
-Counted from eight entries it would be full about seven cycles before the first
-idle cycle. Counted from the first entry it reaches its 16 entries just as the
-first idle cycle opens, so in this worst case one completion can still be lost
-before that cycle's headers leave the queue. From then on the queue stays
-level, because each idle cycle takes four. With header and data groups in the
+queued entries, one beat in four. The start was moved to the first entry and
+the spare credits are taken at once because the first idle cycle can open only
+after they have drained. With one credit in three from the first entry, the
+first idle cycle followed the fifth withheld credit, at the thirteenth beat and
+15 cycles after the first entry, and at one denial per cycle the queue reached
+its 16 entries just then, so one completion could be lost at the start of such
+a stream. Taking the four spare credits in the first four beats brings the
+first idle cycle six cycles earlier, and in the testbench's worst case the
+queue then peaked at 11 of its 16 entries, against 16 and one loss with the
+first rule. After that first idle edge the
+rule falls back to one credit in three, because a fabric that mixes data beats
+into the stream has no spare credits, and withholding more of its credits only
+costs it rate. In the testbench run ``review3`` the fabric of the mixed stream
+kept 0.794 of the outbound rate with this rule, against about 0.73 when every credit
+was withheld up to four for as long as the queue held entries. With header and data groups in the
 stream the fabric has no spare credit, the first idle cycle follows within a
-few beats, and the queue stays far from full.
+few beats, and the queue stays far from full. The testbench run ``review3``
+holds the worst case, a saturated fabric with header beats only and one denial
+per cycle from an empty queue, and allows no loss.
 
 An idle cycle is never written while the outbound stream owes a data beat, and
 the fabric sends a header beat's data beats without gaps. A withheld credit

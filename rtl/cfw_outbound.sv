@@ -27,8 +27,10 @@ module cfw_outbound
   output logic [2:0]                      queue_pop
 );
 
-  // Withholding takes the first beat of every three
+  // Withholding takes every beat until the fabric's four spare credits are
+  // held back or an idle edge comes, then the first beat of every three
   localparam logic [2:0] INITIAL_CREDITS = 3'd6;
+  localparam logic [2:0] SPARE_CREDITS   = 3'd4;
   localparam logic [1:0] WITHHOLD_LAST   = 2'd2;
 
   logic [SLOTS-1:0][SLOT_BITS-1:0] o1_slots;
@@ -61,6 +63,7 @@ module cfw_outbound
   logic [2:0]                      owed;
   logic [2:0]                      withheld;
   logic [1:0]                      beat_phase;
+  logic                            idle_seen;
   logic                            withhold;
   logic                            release_one;
   logic [2:0]                      due;
@@ -273,7 +276,7 @@ module cfw_outbound
 
   // port_valid is the raw port, so a beat's credit is owed at the edge that
   // samples it into O1 and is returned in the cycle after.
-  assign withhold    = port_valid && queue_not_empty && beat_phase == 2'd0;
+  assign withhold    = port_valid && queue_not_empty && (beat_phase == 2'd0 || (!idle_seen && withheld < SPARE_CREDITS));
   assign release_one = !port_valid && withheld != 3'd0;
   assign due         = owed + 3'(port_valid && !withhold) + 3'(release_one);
 
@@ -283,6 +286,7 @@ module cfw_outbound
       owed       <= INITIAL_CREDITS;
       withheld   <= 3'd0;
       beat_phase <= 2'd0;
+      idle_seen  <= 1'b0;
     end else begin
       credit <= due != 3'd0;
       if (due != 3'd0)
@@ -294,6 +298,11 @@ module cfw_outbound
         withheld <= withheld + 3'd1;
       else if (release_one)
         withheld <= withheld - 3'd1;
+
+      if (!queue_not_empty)
+        idle_seen <= 1'b0;
+      else if (!port_valid)
+        idle_seen <= 1'b1;
 
       if (!queue_not_empty)
         beat_phase <= 2'd0;

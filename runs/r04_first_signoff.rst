@@ -24,30 +24,30 @@ macros, gate simulation, mutants, clocks, constrained, sdc and goals. The
 slack check gave +26.4 ps of setup and +7.0 ps of hold over both modes and
 all corners. The failures are listed below with their first diagnosis.
 
-=============  =============================================  ===============================================
-Check          Report                                         Diagnosis and fix
-=============  =============================================  ===============================================
-rtl            32 registers of ``u_outbound.g_o3`` differ     the layout predates the last RTL change (the
-                                                              completion's source); the next layout is made
-                                                              from the committed RTL
+=============  ==============================================  ===============================================
+Check          Report                                          Diagnosis and fix
+=============  ==============================================  ===============================================
+rtl            32 registers of ``u_outbound.g_o3`` differ      the layout predates the last RTL change (the
+                                                               completion's source); the next layout is made
+                                                               from the committed RTL
 structure      unread inputs ``reg_addr[0]``, ``reg_addr[1]``  the register map ignores them by design; listed
-                                                              under ``[[allow]]`` with the reason
-crossings      ``rst_core_n`` reaches 1,259 functional flops  synthesis merged each reset synchroniser's
-                                                              test-mode mux with the flops' clear into an
-                                                              OA222 that read the raw reset with
-                                                              ``test_mode`` low; the bypass is now built from
-                                                              kept cells (commit d0ee5b4)
-ir             VDD 15.8%, VSS 12.1% (limit 3%)                power was 155 mW, of which 131 mW in the
-                                                              macros: the kit's placeholder Liberty power
-                                                              (2.7 mW per SRAM, 5.4 mW per register file)
-                                                              came on top of the specification's macro power;
-                                                              the worst points lie at the tracker macros and
-                                                              at the south-east corner, away from the bumps
-drc, lvs       495,190 cells differ between GDS and DEF       the GDS was streamed without the filler cells
-                                                              of the final DEF; every front-end rule then
-                                                              fails around the gaps
-record         no row in ``runs/signoff.csv``                 the first recorded run follows the fixes
-=============  =============================================  ===============================================
+                                                               under ``[[allow]]`` with the reason
+crossings      ``rst_core_n`` reaches 1,259 functional flops   synthesis merged each reset synchroniser's
+                                                               test-mode mux with the flops' clear into an
+                                                               OA222 that read the raw reset with
+                                                               ``test_mode`` low; the bypass is now built from
+                                                               kept cells (commit d0ee5b4)
+ir             VDD 15.8%, VSS 12.1% (limit 3%)                 power was 155 mW, of which 131 mW in the
+                                                               macros: the kit's placeholder Liberty power
+                                                               (2.7 mW per SRAM, 5.4 mW per register file)
+                                                               came on top of the specification's macro power;
+                                                               the worst points lie at the tracker macros and
+                                                               at the south-east corner, away from the bumps
+drc, lvs       495,190 cells differ between GDS and DEF        the GDS was streamed without the filler cells
+                                                               of the final DEF; every front-end rule then
+                                                               fails around the gaps
+record         no row in ``runs/signoff.csv``                  the first recorded run follows the fixes
+=============  ==============================================  ===============================================
 
 3. What followed
 ================
