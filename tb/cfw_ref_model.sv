@@ -25,6 +25,7 @@ package cfw_ref_pkg;
   localparam int LOG_QUEUE_DEPTH = 8;
   localparam int INIT_CYCLES     = 256;
   localparam int INITIAL_CREDITS = 6;
+  localparam int SPARE_CREDITS   = 4;
 
   localparam bit [3:0] OP_NULL        = 4'h0;
   localparam bit [3:0] OP_RD_SHARED   = 4'h1;
@@ -509,9 +510,18 @@ package cfw_ref_pkg;
     bit          credit_started;
     longint      credit_first;
     int          pool;
-    longint      withhold_e[$];
-    longint      samp_e[$];
-    bit          samp_w[$];
+    bit          owed_clear;
+    longint      edge_e[$];
+    bit          edge_beat[$];
+    bit          edge_known[$];
+    bit          edge_withheld[$];
+    int          edge_held[$];
+    bit          queue_possible[longint];
+    bit          queue_sure[longint];
+    bit [5:0]    rule_states;
+    longint      last_rule_edge;
+    int          kept_first;
+    int          kept_last;
     bit          credit_late_flagged;
 
     // --- events and log ---
@@ -630,10 +640,19 @@ package cfw_ref_pkg;
       credit_started = 0;
       credit_first   = -1;
       pool           = 0;
+      owed_clear     = 0;
       credit_late_flagged = 0;
-      withhold_e.delete();
-      samp_e.delete();
-      samp_w.delete();
+      edge_e.delete();
+      edge_beat.delete();
+      edge_known.delete();
+      edge_withheld.delete();
+      edge_held.delete();
+      queue_possible.delete();
+      queue_sure.delete();
+      rule_states    = '1;
+      last_rule_edge = -1;
+      kept_first     = -1;
+      kept_last      = -1;
       ev_m.delete();
       ev_c.delete();
       ev_def.delete();
@@ -1519,14 +1538,22 @@ package cfw_ref_pkg;
         end
         return;
       end
+
+      // A credit low after a beat edge shows that nothing else was owed, so
+      // every credit counted in the pool from then on is a withheld one.
       sampled = out_acc[int'(e % 16)];
+      if (sampled && credit !== 1'b1)
+        owed_clear = 1;
+      edge_e.push_back(e);
+      edge_beat.push_back(sampled);
+      edge_known.push_back(owed_clear);
+      edge_withheld.push_back(sampled && credit !== 1'b1);
+      edge_held.push_back(owed_clear ? pool : -1);
+
       if (sampled) begin
-        samp_e.push_back(e);
-        samp_w.push_back(credit !== 1'b1);
         if (credit !== 1'b1) begin
           pool++;
           stat_withheld++;
-          withhold_e.push_back(e);
         end
       end
       else begin
@@ -1535,53 +1562,139 @@ package cfw_ref_pkg;
                          credit, e, pool, e));
         if (credit === 1'b1 && pool > 0)
           pool--;
+        if (pool == 0)
+          owed_clear = 1;
       end
     endfunction
 
-    // withholding judged once the queue entries around it are known
-    function void check_withholding(longint now);
-      while (withhold_e.size() > 0 && withhold_e[0] + 12 <= now) begin
-        longint e;
-        bit     ok;
-        e  = withhold_e.pop_front();
-        ok = 0;
-        for (longint tau = e - 5; tau <= e; tau++)
-          if (queue_possibly_nonempty(tau))
-            ok = 1;
-        if (!ok)
-          fail($sformatf("credit of the beat sampled at %0d withheld with the completion queue empty", e));
+    // The rule state is a beat phase (0 to 2) and whether an idle edge has
+    // come since the queue last held entries. State s is bit 3 * idle + phase
+    // of rule_states, which holds every state that the observed credits and
+    // the bounds on the queue allow.
+    function void step_rule(longint e, bit beat, bit known, bit withheld, int held,
+                            bit possible, bit sure);
+      bit [5:0] next;
+      bit [5:0] reach;
+      next  = '0;
+      reach = '0;
+      for (int s = 0; s < 6; s++) begin
+        int phase, idle;
+        if (!rule_states[s])
+          continue;
+        phase = s % 3;
+        idle  = s / 3;
+
+        // queue empty before the edge
+        if (!sure) begin
+          reach[0] = 1;
+          if (!(known && beat && withheld))
+            next[0] = 1;
+        end
+
+        // queue holding entries
+        if (possible || sure) begin
+          bit take;
+          int to;
+          take = beat && (phase == 0 || (idle == 0 && held < SPARE_CREDITS));
+          to   = 3 * (idle | !beat) + (beat ? (phase + 1) % 3 : phase);
+          reach[to] = 1;
+          if (!(known && beat) || take == withheld)
+            next[to] = 1;
+        end
       end
-      while (samp_e.size() >= 3 && samp_e[2] + 14 <= now) begin
-        bit sure;
-        sure = 1;
-        for (longint tau = samp_e[0] - 2; tau <= samp_e[2] + 1; tau++)
-          if (!queue_surely_nonempty(tau)) begin
-            sure = 0;
-            break;
-          end
-        if (sure && !samp_w[0] && !samp_w[1] && !samp_w[2])
-          fail($sformatf("credits of three beats (%0d, %0d, %0d) returned at once while the completion queue holds entries",
-                         samp_e[0], samp_e[1], samp_e[2]));
-        if (samp_w[0] && samp_w[1]) begin
-          bit gap;
-          gap = 0;
-          for (longint tau = samp_e[0] - 2; tau <= samp_e[1] + 1; tau++)
-            if (!queue_surely_nonempty(tau))
-              gap = 1;
-          if (!gap)
-            fail($sformatf("credits of beats %0d and %0d both withheld", samp_e[0], samp_e[1]));
+
+      if (next == '0) begin
+        if (withheld && !possible)
+          fail($sformatf("credit of the beat sampled at %0d withheld with the completion queue empty", e));
+        else if (withheld)
+          fail($sformatf("credit of the beat sampled at %0d withheld out of turn (%0d withheld before it)",
+                         e, held));
+        else
+          fail($sformatf("credit of the beat sampled at %0d returned with the completion queue holding entries, where it must be withheld (%0d withheld before it)",
+                         e, held));
+        next = reach;
+      end
+      rule_states = next;
+    endfunction
+
+    function void queue_state_at(longint tau, output bit possible, output bit sure);
+      if (!queue_possible.exists(tau)) begin
+        queue_possible[tau] = queue_possibly_nonempty(tau);
+        queue_sure[tau]     = queue_surely_nonempty(tau);
+      end
+      possible = queue_possible[tau];
+      sure     = queue_sure[tau];
+    endfunction
+
+    // A withheld credit shows that one of the entries that could be queued
+    // at its edge was there. The queue then holds entries surely until the
+    // first of them may have left.
+    function void note_kept(longint w);
+      kept_first = -1;
+      for (int j = cq.size() - 1; j >= 0; j--) begin
+        if (cq[j].m + 1 > w || cq[j].status >= 2)
+          continue;
+        if (cq[j].status == 1 && cq[j].e - 1 < w - 5)
+          break;
+        if (kept_first < 0)
+          kept_last = j;
+        kept_first = j;
+      end
+    endfunction
+
+    function bit queue_kept(longint e);
+      bit any;
+      if (kept_first < 0)
+        return 0;
+      any = 0;
+      for (int j = kept_first; j <= kept_last; j++) begin
+        if (cq[j].status >= 2)
+          continue;
+        if (cq[j].status == 1 && cq[j].e - 8 < e) begin
+          kept_first = -1;
+          return 0;
         end
-        if (samp_w[0] && samp_w[2] && !samp_w[1]) begin
-          bit gap;
-          gap = 0;
-          for (longint tau = samp_e[0] - 2; tau <= samp_e[2] + 1; tau++)
-            if (!queue_surely_nonempty(tau))
-              gap = 1;
-          if (!gap)
-            fail($sformatf("credits of beats %0d and %0d withheld one beat apart", samp_e[0], samp_e[2]));
+        any = 1;
+      end
+      return any;
+    endfunction
+
+    // withholding judged once the queue entries around each edge are known
+    function void check_withholding(longint now);
+      bit p, s;
+
+      // queue bounds, each computed once
+      queue_state_at(now - 13, p, s);
+      if (queue_possible.exists(now - 45)) begin
+        queue_possible.delete(now - 45);
+        queue_sure.delete(now - 45);
+      end
+
+      while (edge_e.size() > 0 && edge_e[0] + 14 <= now) begin
+        longint e;
+        bit     possible, sure, beat, known, withheld;
+        e        = edge_e.pop_front();
+        possible = 0;
+        sure     = 1;
+        for (longint tau = e - 5; tau <= e; tau++) begin
+          queue_state_at(tau, p, s);
+          possible |= p;
         end
-        void'(samp_e.pop_front());
-        void'(samp_w.pop_front());
+        for (longint tau = e - 2; tau <= e + 1; tau++) begin
+          queue_state_at(tau, p, s);
+          sure &= s;
+        end
+        if (!sure && queue_kept(e))
+          sure = 1;
+        if (e != last_rule_edge + 1)
+          rule_states = '1;
+        last_rule_edge = e;
+        beat     = edge_beat.pop_front();
+        known    = edge_known.pop_front();
+        withheld = edge_withheld.pop_front();
+        step_rule(e, beat, known, withheld, edge_held.pop_front(), possible, sure);
+        if (known && beat && withheld)
+          note_kept(e);
       end
     endfunction
 

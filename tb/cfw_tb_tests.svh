@@ -886,12 +886,92 @@
   // review3: R4 and case (b)
   // ==========================================================================
 
+  // fabric header beat of four headers without data and without COMP_ERR
+  function automatic beat_t headers_only();
+    bit [3:0] ops[4] = '{OP_RD_SHARED, OP_EVICT_CLEAN, OP_COMP, OP_CREDIT};
+    beat_t    b;
+    for (int s = 0; s < 4; s++) begin
+      hdr_t h;
+      h      = {rng.next(), rng.next()};
+      h[3:0] = ops[rng.below(4)];
+      h[4]   = 1'b0;
+      b[128*s +: 128] = h;
+    end
+    return b;
+  endfunction
+
+  // COMP_ERR headers seen on fdi_tx while counting is on
+  bit     cpl_counting = 0;
+  longint cpl_seen     = 0;
+
+  task automatic count_completions();
+    while (cpl_counting) begin
+      @(negedge clk_core);
+      if (fdi_tx_valid === 1'b1)
+        for (int s = 0; s < 4; s++)
+          if (fdi_tx_data[128*s +: 4] == OP_COMP_ERR)
+            cpl_seen++;
+    end
+  endtask
+
+  // R4 worst start: the fabric is saturated with header beats only, so it
+  // holds all four spare credits, and the denials start at full rate on an
+  // empty queue. Both scripts are timed from one edge, so the run does not
+  // depend on the seed.
+  task automatic worst_start(string label, int denials);
+    bit [31:0] count_start, count_end;
+    longint    start, lost0;
+    int        evict_region;
+
+    quiet(40);
+    evict_region = local_region_allowing(0, perm_bit_of(OP_EVICT_CLEAN));
+    lost0        = model.stat_lost;
+    rd(REG_COUNT + 16'(4 * CAUSE_CPL_LOST), count_start);
+    cpl_seen     = 0;
+    cpl_counting = 1;
+    fork
+      count_completions();
+    join_none
+
+    start = edge_cnt + 4;
+    for (int i = 0; i < denials + 40; i++)
+      fabric.push(headers_only(), i == 0 ? start : 0);
+    for (int i = 0; i < denials; i++) begin
+      beat_t b;
+      b = '0;
+      for (int s = 0; s < 4; s++)
+        b[128*s +: 128] = (s == i % 4) ? user_hdr(OP_RD_SHARED, 4, pol.local_regions[0])
+                                       : user_hdr(OP_EVICT_CLEAN, 0, evict_region);
+      if (i == 0)
+        send_at(b, start + 20);
+      else
+        adapter.push(b);
+    end
+    wait_scripts();
+    quiet(60);
+    model.drain_queue();
+    cpl_counting = 0;
+
+    rd(REG_COUNT + 16'(4 * CAUSE_CPL_LOST), count_end);
+    if (count_end != count_start || model.stat_lost != lost0)
+      err($sformatf("R4 worst start %s: %0d completions lost (CPL_LOST %0d to %0d) at one denial per cycle",
+                    label, model.stat_lost - lost0, count_start, count_end));
+    if (cpl_seen != denials)
+      err($sformatf("R4 worst start %s: %0d of %0d completions left on fdi_tx", label, cpl_seen, denials));
+    note($sformatf("R4 worst start %s: %0d denials at one per cycle on an empty queue against a saturated header-only fabric, %0d completions out, CPL_LOST %0d to %0d",
+                   label, denials, cpl_seen, count_start, count_end));
+  endtask
+
   task automatic test_review3();
     bit [31:0] v;
     longint    f0, c0, lost0;
     load_policy(0);
 
+    worst_start("after reset", 300);
+
     // R4: one denial per cycle against a saturated fabric
+    rd(REG_COUNT + 16'(4 * CAUSE_CPL_LOST), v);
+    c0 = v;
     fabric.mode      = 2;
     fabric.null_pct  = 0;
     fabric.snoop_pct = 0;
@@ -918,10 +998,10 @@
     quiet(60);
     model.drain_queue();
     rd(REG_COUNT + 16'(4 * CAUSE_CPL_LOST), v);
-    if (v != 0)
-      err($sformatf("R4: %0d completions lost at one denial per cycle", v));
+    if (v != c0)
+      err($sformatf("R4: %0d completions lost at one denial per cycle", v - c0));
     note($sformatf("R4 400 denials at one per cycle, saturated fabric: %0d completions lost, fabric kept %0.3f of the outbound rate",
-                   v, real'(w_frx_beats) / real'(w_cycles)));
+                   v - c0, real'(w_frx_beats) / real'(w_cycles)));
     if (real'(w_frx_beats) / real'(w_cycles) < 0.74)
       err("R4: the fabric kept less than three quarters of the outbound rate");
 
@@ -964,6 +1044,8 @@
     note("R4 CPL_LOST raises reg_irq and clears by a write of 1");
     if (real'(w_frx_beats) / real'(w_cycles) < 0.74)
       err("R4: the fabric kept less than three quarters of the outbound rate under the flood");
+
+    worst_start("after a flood", 300);
 
     // (b): idle cycles inside an outbound message carry no queued header,
     // even when a fabric breaks its contract and leaves them
