@@ -27,10 +27,11 @@ The ports, beat formats, checks, credits, registers and resets are defined in
 the *Ambertide-CFW interface specification*. The structure, the floorplan and
 the derivation of every budget are in the *Ambertide-CFW block plan*.
 
-The figures of these notes are those of the build made from commit 00744ea
-(``TRACKER_TAGS`` 384, 21 SRAM macros), read from its flow outputs under
-``build/flow``. The full sign-off pass of this build, with the measured
-timing, power and drop, is run r05 (``runs/r05_full_signoff.rst``).
+The figures of these notes are those of the build made from commit 5a2e57d,
+whose RTL is the frozen RTL of commit e49ca40 (``TRACKER_TAGS`` 384, 21 SRAM
+macros), read from its flow outputs under ``build/flow``. The full sign-off
+pass of this build, with the measured timing, power and drop, is run r06
+(``runs/r06_frozen_signoff.rst``).
 
 2. Outline and pins
 ===================
@@ -51,7 +52,7 @@ Core    131.76      263.52       34,721.4    x 1.35 to 133.11, y 2.70 to 266.22
 
 The die is ``DIEAREA`` of the final DEF (``build/flow/6_final.def``), and the
 core is that of ``build/flow/floorplan.json``. The core holds 21 SRAM macros
-and started at 53.04% utilisation (``build/flow/floorplan.log``). The outline
+and started at 53.09% utilisation (``build/flow/floorplan.log``). The outline
 is frozen with the design, so the late change does not move it.
 
 2.2 Pins by edge
@@ -127,15 +128,15 @@ Clock         ``func``     ``shift``    Source
 
 The insertion delays of the trees, as the tree builder reported them on
 placement parasitics (``build/flow/cts.log``), are given below. On the routed
-layout the mean arrival of ``clk_core`` is 345.4 ps at SS and 206.9 ps at FF,
-and that of ``clk_reg`` 80.5 ps and 48.7 ps (run r05). The die's clock
+layout the mean arrival of ``clk_core`` is 353.9 ps at SS and 215.1 ps at FF,
+and that of ``clk_reg`` 78.3 ps and 47.7 ps (run r06). The die's clock
 balancing should take the routed figures.
 
 ============  ======  ================  ==========
 Clock         Sinks   Latency (ps)      Skew (ps)
 ============  ======  ================  ==========
-``clk_core``  11,277  340.3 to 362.0    21.7
-``clk_reg``   137     83.5 to 85.6      2.1
+``clk_core``  11,318  359.2 to 377.0    17.8
+``clk_reg``   137     82.2 to 83.8      1.5
 ============  ======  ================  ==========
 
 The port budgets count from the mean clock arrival at the block's port flops.
@@ -145,6 +146,12 @@ the ``reg_*`` paths. Each of these includes the clock skew between the block's
 mean arrival and the far end. No input may change earlier than the clock edge
 at the block (a minimum delay of zero outside). The Liberty timing models of
 section 6 state the arcs at the pins for each sign-off corner.
+
+Inside the block the worst setup slack of the final layout is +51.0 ps at SS
+and the worst hold slack +4.7 ps at FF, both modes (run r06). The hold margin
+is thin for timing at the die's level, where the block's internal hold can
+read a few picoseconds worse than the block alone: a die-level timing run
+that reads the block flat should check its internal hold at FF.
 
 4. Resets
 =========
@@ -209,8 +216,8 @@ The static drop within the block is held to 3% per rail, counted from the bump
 points, at the block's estimated 69 mW (about 99 mA at 0.70 V; *Ambertide-CFW
 block plan*, section 7.1). The drop ahead of the bumps, in the die and the
 package, adds to it and must be budgeted by the integrator. At the workload's
-power of 64.1 mW the sign-off drop check measured 0.83% on ``VDD`` and 0.71% on
-``VSS`` (run r05, ``runs/r05_full_signoff.rst``).
+power of 63.5 mW the sign-off drop check measured 0.78% on ``VDD`` and 0.74% on
+``VSS`` (run r06, ``runs/r06_frozen_signoff.rst``).
 
 6. Views handed over
 ====================

@@ -49,19 +49,20 @@ Beat                       512 bits, four 128-bit slots
 Rate                       one beat per cycle each way, four headers per cycle
 Inbound latency            7 cycles, whatever the verdict
 Outbound latency           4 cycles, whatever the beat holds
-Standard cells             about 48,000 planned; 37,530 synthesized, 53,950
+Standard cells             about 48,000 planned; 37,690 synthesized, 53,581
                            in the final layout without taps and fillers
 SRAM macros                21
 Tracked snoop tags         384 (``TRACKER_TAGS``), 192 to 384 accepted
 Scan chains                16
-Core                       131.76 x 263.52 um, 53.04% utilisation at start
+Core                       131.76 x 263.52 um, 53.09% utilisation at start
 Die                        134.46 x 268.92 um
 =========================  ==================================================
 
 The tag count was chosen in run r01 as the size whose placed cell count,
 estimated from its synthesized count, comes nearest the planned 48,000. The
-cell counts, core and die are those of the build made from commit 00744ea,
-whose full sign-off pass is run r05: the synthesized count is the synthesis
+cell counts, core and die are those of the build made from commit 5a2e57d
+(the frozen RTL of commit e49ca40), whose full sign-off pass is run r06: the
+synthesized count is the synthesis
 summary's (``build/synth/summary.rpt``), and the final count is that of the
 final DEF (``build/flow/6_final.def``).
 
@@ -326,14 +327,14 @@ registers around it. The
 scan chains are then stitched again with the flops of each leaf together
 (section 4.3), and the design is repaired behind the trees. The tree
 builder's report in ``build/flow/cts.log`` gives the figures below, on
-placement parasitics; the figures of the routed layout are in run r05.
+placement parasitics; the figures of the routed layout are in run r06.
 
 ============  =======  =======  =======  ===========  =====  ==============  =========
 Clock         Sinks    Buffers  Leaf     Latency      Skew   Largest slew    Wire
                                 buffers  (ps)         (ps)   at a register
 ============  =======  =======  =======  ===========  =====  ==============  =========
-``clk_core``  11,277   1,286    1,015    340.3-362.0  21.7   34.7 ps         39,890 um
-``clk_reg``   137      9        6        83.5-85.6    2.1    21.7 ps         212 um
+``clk_core``  11,318   1,153    919      359.2-377.0  17.8   45.9 ps         38,545 um
+``clk_reg``   137      12       8        82.2-83.8    1.5    17.2 ps         214 um
 ============  =======  =======  =======  ===========  =====  ==============  =========
 
 4.2 Resets
@@ -373,14 +374,14 @@ pipeline ranks alone hold
 11 x 513 = 5,643 flops, so the ``clk_core`` chains are several hundred flops
 long. The macros are not on the chains.
 
-The floorplan stage swaps every flop that has a scan twin for it (11,410
+The floorplan stage swaps every flop that has a scan twin for it (11,451
 flops in this build), and the four flops of the two reset synchronisers
 (``DFFASRHQNx1_ASAP7_75t_R``, which have no twin) stay plain and off the
 chains (``build/flow/floorplan.log``). ``flow/scan.tcl`` stitches the chains
 after the first global placement and again after the clock tree, with the
 flops of each clock leaf together. The chains of this build are listed in
 ``build/flow/reports/scan_chains.rpt``: chains 0 to 14 on ``clk_core`` hold
-751 to 753 flops each, and chain 15 on ``clk_reg`` holds 135.
+754 or 755 flops each, and chain 15 on ``clk_reg`` holds 135.
 
 4.4 Register-port crossing
 --------------------------
@@ -497,13 +498,13 @@ the figures that the stage prints (``build/flow/floorplan.log``, line
 Quantity                    Derivation
 ==========================  ====================================================
 Macro area                  12,499.9 um2 (section 3.2)
-Cell area                   5,915.0 um2 of 37,530 synthesized cells
-Core area                   (5,915.0 + 12,499.9) / 0.53 = 34,745 um2
-Core width                  sqrt(34,745 / 2) = 131.80, rounded to 488 x 0.27
+Cell area                   5,934.9 um2 of 37,690 synthesized cells
+Core area                   (5,934.9 + 12,499.9) / 0.53 = 34,783 um2
+Core width                  sqrt(34,783 / 2) = 131.88, rounded to 488 x 0.27
                             = 131.76 um
 Core height                 2 x 131.76 = 263.52 um
 Core                        131.76 x 263.52 um = 34,721.4 um2, utilisation
-                            (5,915.0 + 12,499.9) / 34,721.4 = 53.04%
+                            (5,934.9 + 12,499.9) / 34,721.4 = 53.09%
 Die                         core with 1.35 um margins east and west and 2.70 um
                             north and south: 134.46 x 268.92 um = 36,159.0 um2
 ==========================  ====================================================
@@ -512,7 +513,7 @@ The die margins keep the die at 2:1 and put the core on the M2 rail pattern.
 The west and east edges are the long ones, so the 1,027 pins of each beat
 interface have 263.52 um of edge. Placement and the clock tree raise the
 utilisation as they add cells: the detailed placement after the clock tree
-reports 59.9% of the core (``build/flow/cts.log``).
+reports 59.8% of the core (``build/flow/cts.log``).
 
 6.2 Bands
 ---------
@@ -680,7 +681,7 @@ The power estimate at full rate is given below. The SRAM figure is derived
 from the specification's figures per macro (section 3.2), which the sign-off
 configuration also gives each macro (``signoff/cfw.limits.toml``). The others
 are the estimates of the *Ambertide-CFW architecture plan* (section 11), which
-the sign-off power check on the workload run replaces (run r05).
+the sign-off power check on the workload run replaces (run r06).
 
 =====================  ============  =============================
 Part                   Power         Source
@@ -762,9 +763,9 @@ The static drop must stay within 3% per rail, counted from the bump points
 (``ir_drop_pct`` in ``signoff/cfw.limits.toml``). The drop ahead of the bumps
 belongs to the die, since the drops of the levels add (*Chiplet/Interposer
 Co-Design for Power Delivery Network Optimization in Heterogeneous 2.5-D ICs*,
-sections V-C and V-D). The sign-off drop check of run r05 measured 0.83%
-(5.8 mV) on ``VDD`` and 0.71% (5.0 mV) on ``VSS`` at the workload's power of
-64.1 mW, of which the macros drew 39.1 mW.
+sections V-C and V-D). The sign-off drop check of run r06 measured 0.78%
+(5.4 mV) on ``VDD`` and 0.74% (5.2 mV) on ``VSS`` at the workload's power of
+63.5 mW, of which the macros drew 39.1 mW.
 
 8. Verification
 ===============
@@ -836,7 +837,7 @@ Murphi models                                   no                           no
 ==============================================  ===========================  ===========================
 
 The Murphi models run only with ``make model``. Run r04 lists the check
-classes of the whole sign-off command from its first run, and run r05 gives
+classes of the whole sign-off command from its first run, and run r06 gives
 the results of this build, which passed. The design review and the
 test or run that covers each of its findings are in the *Ambertide-CFW design
 review*.

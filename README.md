@@ -13,9 +13,10 @@ header slots. It is one flat block in ASAP7 at 1.0 GHz with 21 SRAM macros
 ## Targets and results
 
 The table gives each target of the specification against the measured
-figure. Every figure comes from run r05 (`runs/r05_full_signoff.rst`): the
-RTL of commit 00744ea built to GDS by `make finish views` and judged by the
-whole sign-off command, which gave `SIGNOFF PASS`. The block is flat, so the
+figure. Every figure comes from run r06 (`runs/r06_frozen_signoff.rst`): a
+clean checkout of commit 5a2e57d, whose RTL is the frozen RTL of commit
+e49ca40, built to GDS and its views by `make signoff` and judged by the whole
+sign-off command, which gave `SIGNOFF PASS`. The block is flat, so the
 sign-off timing is the flat timing of the whole block.
 
 | Target | Limit | Measured | Check |
@@ -24,17 +25,17 @@ sign-off timing is the flat timing of the whole block.
 | Outbound throughput | 512 Gb/s | 512 Gb/s | sign-off `bench`, `goals` |
 | Headers checked per cycle | 4 | 4.000 | sign-off `bench`, `goals` |
 | Inbound / outbound latency | 7 / 4 cycles | 7 / 4 on every beat | bench, every run |
-| Setup, func, SS 0.63 V 100 C with 5% OCV | >= 0 | +32.7 ps | sign-off `slack` |
-| Hold, both modes, all corners | >= 0 | +6.4 ps (FF) | sign-off `slack` |
-| Port flops within the skew window | 30 ps | 14.5 ps | own clock report |
-| Static IR drop per rail | <= 3% | VDD 0.83%, VSS 0.71% | sign-off `ir` |
-| Power at the workload | estimate 69 mW | 64.1 mW | sign-off `power` |
-| SLVT share | <= 35% of cells | 3.4% | own `vt-share` |
-| Starting utilization, 2:1 outline | 53%, 2:1 | 53.04%, 2.000 | own `check-floorplan` |
+| Setup, func, SS 0.63 V 100 C with 5% OCV | >= 0 | +51.0 ps | sign-off `slack` |
+| Hold, both modes, all corners | >= 0 | +4.7 ps (FF) | sign-off `slack` |
+| Port flops within the skew window | 30 ps | 22.4 ps | own clock report |
+| Static IR drop per rail | <= 3% | VDD 0.78%, VSS 0.74% | sign-off `ir` |
+| Power at the workload | estimate 69 mW | 63.5 mW | sign-off `power` |
+| SLVT share | <= 35% of cells | 3.9% | own `vt-share` |
+| Starting utilization, 2:1 outline | 53%, 2:1 | 53.09%, 2.000 | own `check-floorplan` |
 | Signal layers M1 to M7, power M8 and M9 | as stated | as stated | sign-off `routing` |
 | DRC, LVS, router markers | none | 0, pass, 0 | sign-off `drc`, `lvs`, `routing` |
 | Coverage, lines and branches | 90% | 99.8%, 99.7% | sign-off `coverage` |
-| Cells | about 48,000 | 53,950 routed (37,530 synthesized) | sign-off `size` |
+| Cells | about 48,000 | 53,581 routed (37,690 synthesized) | sign-off `size` |
 
 The frozen outline is a die of 134.46 x 268.92 um (36,159 um2) around a core
 of 131.76 x 263.52 um (34,721 um2), with 21 SRAM macros and 384 tracked snoop
@@ -44,8 +45,13 @@ specification's figure.
 
 ## Status
 
-RTL freeze: the RTL is frozen as of commit 00744ea (git tag `rtl-freeze`).
-A later RTL change needs a reason from a report, a review or a failing test.
+RTL freeze: the RTL is frozen as of commit e49ca40 (git tag `rtl-freeze`).
+Its last two changes each had a reason from a report or a failing test: the
+snoop tracker's I2-edge match moved a cycle later for the placed timing
+(-67.1 ps before, +8.9 ps after), and the outbound credit rule takes the
+fabric's spare credits at the start of a denial stream, for the `review3`
+case that lost a completion (run r06 gives both). A later RTL change needs a
+reason from a report, a review or a failing test.
 
 Closed:
 
@@ -57,20 +63,23 @@ Closed:
 - the constraints of both modes and the flow from synthesis through scan,
   clock tree, routing, repair, fill and GDS, with the abstract and a timing
   model for each corner;
-- the full sign-off of run r05 (`SIGNOFF PASS`) and the own scripts (scan
-  shift through all 16 chains, SLVT share, floorplan targets, four-state
-  bench).
+- the full sign-off of the frozen RTL, run r06 (`SIGNOFF PASS`), and the own
+  scripts (scan shift through all 16 chains, SLVT share, floorplan targets,
+  four-state bench).
 
 Open:
 
 - the late change (erratum) as an ECO;
-- the weaknesses listed at the end of the design review (a completion can be
-  lost at the start of a saturating stream of denials; a second commit waits
-  for a gap in the traffic).
+- the weakness listed at the end of the design review (a second commit to a
+  table waits for a gap in the traffic);
+- the hold margin: +4.7 ps at FF inside the block passes, but is thin for a
+  die-level timing run that reads the block flat (integration notes,
+  section 3).
 
-`signoff/pending` holds no row. The DRC check of run r05 ran its deck
-on 76 of the die's 378 windows, as the command draws them; the others were
-not checked in that run.
+`signoff/pending` holds no row. The DRC check of run r06 ran its deck
+on 76 of the die's 378 windows, as the command draws them; three further
+draws on the same layout are given in the run record, and the windows that no
+draw reached were not checked.
 
 ## Building and testing
 
