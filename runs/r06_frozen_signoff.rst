@@ -71,7 +71,7 @@ Router markers, DRC             0, 0 (76 of 378 windows,   0, 0
 Clock skew, port skew           31.0 ps, 20.0 ps           --
 (sign-off ``clocks``)
 SLVT share                      3.9% of 53,581 cells       3.4%
-Lines, branches covered         99.8%, 99.7%              99.8%, 99.7%
+Lines, branches covered         99.8%, 99.7%               99.8%, 99.7%
 ==============================  =========================  ====================
 
 The flow's own report of the final layout (``make route-report``, own script
@@ -135,8 +135,8 @@ Four-state bench            11 runs of the bench in the simulator in four
   command draws; the other windows were not checked in this run. 82,172
   markers lie in 17 rules that stock blocks also break, which the command
   does not judge. Three further draws of windows were run on the same layout
-  with ``signoff run --only drc --seed N`` for N = 2, 3 and 4; their results
-  are in section 5.
+  with ``signoff run --only drc --seed N`` for N = 2, 3 and 4; all three
+  passed, see section 5.
 * The macros have no layout and no power model. LVS and DRC take them as
   their LEF pins, and their power is the specification's figure a macro.
 * Paths through the macros are estimates, since their timing views are
@@ -150,3 +150,24 @@ Four-state bench            11 runs of the bench in the simulator in four
 * The worst hold slack, +4.7 ps at FF, is thin for timing at the die's level,
   where a block's internal hold can read a few picoseconds worse than alone
   (*Ambertide-CFW integration notes*, section 3).
+
+5. Further DRC draws
+====================
+
+The DRC check was run three more times on the layout of this run, each on its
+own draw of windows (``signoff run signoff/cfw.toml --only drc --seed N``,
+each with its own ``--out``, 4 cores each). Each draw took about 30 minutes.
+
+======  =========  ==========  =========================================
+Seed    Windows    Verdict     Markers in rules not judged
+======  =========  ==========  =========================================
+none    76 of 378  pass, 0     82,172 in 17 rules
+2       76 of 378  pass, 0     78,087 in 17 rules
+3       76 of 378  pass, 0     79,660 in 15 rules
+4       76 of 378  pass, 0     78,134 in 17 rules
+======  =========  ==========  =========================================
+
+The first row is the default draw of the full sign-off run.
+
+The draws may overlap, and how many of the 378 windows they reached together
+was not counted; the windows that no draw reached were not checked.
