@@ -205,8 +205,13 @@ set macro_clock_buffer  BUFx8_ASAP7_75t_L
 # Timing repair
 # ==============================================================================
 
+# The hold margin covers the spread between the flow's timing and
+# sign-off's at FF (about 3 ps in run r06) and leaves the block about 8 ps
+# more, since a die-level timing run that reads the block flat can read its
+# internal hold a few ps worse than the block alone. With 8 ps here and 3 ps
+# after routing, run r06 signed off with +4.7 ps at FF.
 set setup_margin 10
-set hold_margin  8
+set hold_margin  14
 
 # Slew and load are held 10% under their limits, because sign-off's own
 # extraction read a few % more slew on long nets than the flow's.
@@ -214,10 +219,10 @@ set slew_margin 10
 set cap_margin  10
 
 # On extracted parasitics the repair runs when setup or hold has less than
-# its margin; the few ps of hold cover the small spread between the flow's
-# timing and sign-off's.
+# its margin; the hold margin is that of the tree stage less the 2 ps that
+# the spread between placement and extracted parasitics may take.
 set eco_setup_margin 10
-set eco_hold_margin  3
+set eco_hold_margin  12
 
 # Every input of the west and east edges needs about 40 ps more than its
 # port buffer at the fast corner, because its budget counts from the mean
