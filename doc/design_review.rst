@@ -124,8 +124,8 @@ whether each one passes is shown by the CI record, not by this table.
        a pair every 6.67 um, so that three straps of each layer of the bump's
        own rail run under every pad.
      - sign-off static drop check in ``make signoff`` with the feed points of
-       ``signoff/power_sources.toml``: 0.78% on ``VDD``, 0.74% on ``VSS``
-       (run r06).
+       ``signoff/power_sources.toml``: 0.78% on ``VDD``, 0.72% on ``VSS``
+       (run r07).
    * - C1
      - Completions and credit headers had no class, no check and no framing
        rule, so a remote die could send them from any source, with or

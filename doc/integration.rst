@@ -27,11 +27,11 @@ The ports, beat formats, checks, credits, registers and resets are defined in
 the *Ambertide-CFW interface specification*. The structure, the floorplan and
 the derivation of every budget are in the *Ambertide-CFW block plan*.
 
-The figures of these notes are those of the build made from commit 5a2e57d,
+The figures of these notes are those of the build made from commit 5be8d37,
 whose RTL is the frozen RTL of commit e49ca40 (``TRACKER_TAGS`` 384, 21 SRAM
 macros), read from its flow outputs under ``build/flow``. The full sign-off
-pass of this build, with the measured timing, power and drop, is run r06
-(``runs/r06_frozen_signoff.rst``).
+pass of this build, with the measured timing, power and drop, is run r07
+(``runs/r07_hold_margin.rst``).
 
 2. Outline and pins
 ===================
@@ -128,8 +128,8 @@ Clock         ``func``     ``shift``    Source
 
 The insertion delays of the trees, as the tree builder reported them on
 placement parasitics (``build/flow/cts.log``), are given below. On the routed
-layout the mean arrival of ``clk_core`` is 353.9 ps at SS and 215.1 ps at FF,
-and that of ``clk_reg`` 78.3 ps and 47.7 ps (run r06). The die's clock
+layout the mean arrival of ``clk_core`` is 354.5 ps at SS and 215.1 ps at FF,
+and that of ``clk_reg`` 78.6 ps and 47.9 ps (run r07). The die's clock
 balancing should take the routed figures.
 
 ============  ======  ================  ==========
@@ -147,11 +147,12 @@ mean arrival and the far end. No input may change earlier than the clock edge
 at the block (a minimum delay of zero outside). The Liberty timing models of
 section 6 state the arcs at the pins for each sign-off corner.
 
-Inside the block the worst setup slack of the final layout is +51.0 ps at SS
-and the worst hold slack +4.7 ps at FF, both modes (run r06). The hold margin
-is thin for timing at the die's level, where the block's internal hold can
-read a few picoseconds worse than the block alone: a die-level timing run
-that reads the block flat should check its internal hold at FF.
+Inside the block the worst setup slack of the final layout is +42.6 ps at SS
+and the worst hold slack +10.6 ps at FF, both modes (run r07). The flow holds
+this hold margin on purpose, since a die-level timing run that reads the
+block flat can read the block's internal hold a few picoseconds worse than
+the block alone; such a run should still check the block's internal hold at
+FF.
 
 4. Resets
 =========
@@ -216,8 +217,8 @@ The static drop within the block is held to 3% per rail, counted from the bump
 points, at the block's estimated 69 mW (about 99 mA at 0.70 V; *Ambertide-CFW
 block plan*, section 7.1). The drop ahead of the bumps, in the die and the
 package, adds to it and must be budgeted by the integrator. At the workload's
-power of 63.5 mW the sign-off drop check measured 0.78% on ``VDD`` and 0.74% on
-``VSS`` (run r06, ``runs/r06_frozen_signoff.rst``).
+power of 63.5 mW the sign-off drop check measured 0.78% on ``VDD`` and 0.72% on
+``VSS`` (run r07, ``runs/r07_hold_margin.rst``).
 
 6. Views handed over
 ====================

@@ -49,7 +49,7 @@ Beat                       512 bits, four 128-bit slots
 Rate                       one beat per cycle each way, four headers per cycle
 Inbound latency            7 cycles, whatever the verdict
 Outbound latency           4 cycles, whatever the beat holds
-Standard cells             about 48,000 planned; 37,690 synthesized, 53,581
+Standard cells             about 48,000 planned; 37,690 synthesized, 53,876
                            in the final layout without taps and fillers
 SRAM macros                21
 Tracked snoop tags         384 (``TRACKER_TAGS``), 192 to 384 accepted
@@ -60,8 +60,8 @@ Die                        134.46 x 268.92 um
 
 The tag count was chosen in run r01 as the size whose placed cell count,
 estimated from its synthesized count, comes nearest the planned 48,000. The
-cell counts, core and die are those of the build made from commit 5a2e57d
-(the frozen RTL of commit e49ca40), whose full sign-off pass is run r06: the
+cell counts, core and die are those of the build made from commit 5be8d37
+(the frozen RTL of commit e49ca40), whose full sign-off pass is run r07: the
 synthesized count is the synthesis
 summary's (``build/synth/summary.rpt``), and the final count is that of the
 final DEF (``build/flow/6_final.def``).
@@ -327,7 +327,7 @@ registers around it. The
 scan chains are then stitched again with the flops of each leaf together
 (section 4.3), and the design is repaired behind the trees. The tree
 builder's report in ``build/flow/cts.log`` gives the figures below, on
-placement parasitics; the figures of the routed layout are in run r06.
+placement parasitics; the figures of the routed layout are in run r07.
 
 ============  =======  =======  =======  ===========  =====  ==============  =========
 Clock         Sinks    Buffers  Leaf     Latency      Skew   Largest slew    Wire
@@ -681,7 +681,7 @@ The power estimate at full rate is given below. The SRAM figure is derived
 from the specification's figures per macro (section 3.2), which the sign-off
 configuration also gives each macro (``signoff/cfw.limits.toml``). The others
 are the estimates of the *Ambertide-CFW architecture plan* (section 11), which
-the sign-off power check on the workload run replaces (run r06).
+the sign-off power check on the workload run replaces (run r07).
 
 =====================  ============  =============================
 Part                   Power         Source
@@ -763,8 +763,8 @@ The static drop must stay within 3% per rail, counted from the bump points
 (``ir_drop_pct`` in ``signoff/cfw.limits.toml``). The drop ahead of the bumps
 belongs to the die, since the drops of the levels add (*Chiplet/Interposer
 Co-Design for Power Delivery Network Optimization in Heterogeneous 2.5-D ICs*,
-sections V-C and V-D). The sign-off drop check of run r06 measured 0.78%
-(5.4 mV) on ``VDD`` and 0.74% (5.2 mV) on ``VSS`` at the workload's power of
+sections V-C and V-D). The sign-off drop check of run r07 measured 0.78%
+(5.5 mV) on ``VDD`` and 0.72% (5.1 mV) on ``VSS`` at the workload's power of
 63.5 mW, of which the macros drew 39.1 mW.
 
 8. Verification
@@ -837,7 +837,7 @@ Murphi models                                   no                           no
 ==============================================  ===========================  ===========================
 
 The Murphi models run only with ``make model``. Run r04 lists the check
-classes of the whole sign-off command from its first run, and run r06 gives
+classes of the whole sign-off command from its first run, and run r07 gives
 the results of this build, which passed. The design review and the
 test or run that covers each of its findings are in the *Ambertide-CFW design
 review*.

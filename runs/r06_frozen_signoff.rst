@@ -149,7 +149,8 @@ Four-state bench            11 runs of the bench in the simulator in four
   held to the specification's figure.
 * The worst hold slack, +4.7 ps at FF, is thin for timing at the die's level,
   where a block's internal hold can read a few picoseconds worse than alone
-  (*Ambertide-CFW integration notes*, section 3).
+  (*Ambertide-CFW integration notes*, section 3). Run r07 raised it to
+  +10.6 ps with a larger hold margin in the flow.
 
 5. Further DRC draws
 ====================

@@ -13,10 +13,11 @@ header slots. It is one flat block in ASAP7 at 1.0 GHz with 21 SRAM macros
 ## Targets and results
 
 The table gives each target of the specification against the measured
-figure. Every figure comes from run r06 (`runs/r06_frozen_signoff.rst`): a
-clean checkout of commit 5a2e57d, whose RTL is the frozen RTL of commit
+figure. Every figure comes from run r07 (`runs/r07_hold_margin.rst`): a
+clean checkout of commit 5be8d37, whose RTL is the frozen RTL of commit
 e49ca40, built to GDS and its views by `make signoff` and judged by the whole
-sign-off command, which gave `SIGNOFF PASS`. The block is flat, so the
+sign-off command, which gave `SIGNOFF PASS`. Run r06 is the same RTL with the
+flow's earlier, smaller hold margin. The block is flat, so the
 sign-off timing is the flat timing of the whole block.
 
 | Target | Limit | Measured | Check |
@@ -25,17 +26,17 @@ sign-off timing is the flat timing of the whole block.
 | Outbound throughput | 512 Gb/s | 512 Gb/s | sign-off `bench`, `goals` |
 | Headers checked per cycle | 4 | 4.000 | sign-off `bench`, `goals` |
 | Inbound / outbound latency | 7 / 4 cycles | 7 / 4 on every beat | bench, every run |
-| Setup, func, SS 0.63 V 100 C with 5% OCV | >= 0 | +51.0 ps | sign-off `slack` |
-| Hold, both modes, all corners | >= 0 | +4.7 ps (FF) | sign-off `slack` |
-| Port flops within the skew window | 30 ps | 22.4 ps | own clock report |
-| Static IR drop per rail | <= 3% | VDD 0.78%, VSS 0.74% | sign-off `ir` |
+| Setup, func, SS 0.63 V 100 C with 5% OCV | >= 0 | +42.6 ps | sign-off `slack` |
+| Hold, both modes, all corners | >= 0 | +10.6 ps (FF) | sign-off `slack` |
+| Port flops within the skew window | 30 ps | 25.1 ps | own clock report |
+| Static IR drop per rail | <= 3% | VDD 0.78%, VSS 0.72% | sign-off `ir` |
 | Power at the workload | estimate 69 mW | 63.5 mW | sign-off `power` |
-| SLVT share | <= 35% of cells | 3.9% | own `vt-share` |
+| SLVT share | <= 35% of cells | 2.2% | own `vt-share` |
 | Starting utilization, 2:1 outline | 53%, 2:1 | 53.09%, 2.000 | own `check-floorplan` |
 | Signal layers M1 to M7, power M8 and M9 | as stated | as stated | sign-off `routing` |
 | DRC, LVS, router markers | none | 0, pass, 0 | sign-off `drc`, `lvs`, `routing` |
 | Coverage, lines and branches | 90% | 99.8%, 99.7% | sign-off `coverage` |
-| Cells | about 48,000 | 53,581 routed (37,690 synthesized) | sign-off `size` |
+| Cells | about 48,000 | 53,876 routed (37,690 synthesized) | sign-off `size` |
 
 The frozen outline is a die of 134.46 x 268.92 um (36,159 um2) around a core
 of 131.76 x 263.52 um (34,721 um2), with 21 SRAM macros and 384 tracked snoop
@@ -63,20 +64,18 @@ Closed:
 - the constraints of both modes and the flow from synthesis through scan,
   clock tree, routing, repair, fill and GDS, with the abstract and a timing
   model for each corner;
-- the full sign-off of the frozen RTL, run r06 (`SIGNOFF PASS`), and the own
-  scripts (scan shift through all 16 chains, SLVT share, floorplan targets,
-  four-state bench).
+- the full sign-off of the frozen RTL, runs r06 and r07 (`SIGNOFF PASS`),
+  and the own scripts (scan shift through all 16 chains, SLVT share,
+  floorplan targets, four-state bench); r07 holds 10.6 ps of hold at FF for
+  the die-level timing run.
 
 Open:
 
 - the late change (erratum) as an ECO;
 - the weakness listed at the end of the design review (a second commit to a
-  table waits for a gap in the traffic);
-- the hold margin: +4.7 ps at FF inside the block passes, but is thin for a
-  die-level timing run that reads the block flat (integration notes,
-  section 3).
+  table waits for a gap in the traffic).
 
-`signoff/pending` holds no row. The DRC check of run r06 ran its deck
+`signoff/pending` holds no row. The DRC check of run r07 ran its deck
 on 76 of the die's 378 windows, as the command draws them; three further
 draws on the same layout are given in the run record, and the windows that no
 draw reached were not checked.
