@@ -415,6 +415,14 @@ cells and nets. The macros have a typical view only, so they carry a 10% derate
 in place of the 5%, and every figure that rests on them is an estimate. The
 clock uncertainty is 30 ps for setup and 10 ps for hold.
 
+The flow repairs hold to a margin of 14 ps after the clock tree and 12 ps
+after routing (``flow/settings.tcl``), on top of the uncertainty. About 3 ps
+of it covers the spread between the flow's timing and sign-off's at FF; the
+rest is left for a die-level timing run that reads the block flat, where its
+internal hold can read a few picoseconds worse than the block alone. Run r06,
+with margins of 8 and 3 ps, signed off at +4.7 ps of hold at FF, and run r07,
+with these margins, at +10.6 ps, for 7.4 ps of setup.
+
 5.2 Port budgets
 ----------------
 

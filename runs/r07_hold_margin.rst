@@ -2,9 +2,9 @@
 .. r07_hold_margin.rst : the frozen RTL with the larger hold margin, sign-off
 .. ===========================================================================
 
-=====================================================
+======================================================
 Run r07: larger hold margin in the flow, full sign-off
-=====================================================
+======================================================
 
 1. Run
 ======
