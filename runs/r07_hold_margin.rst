@@ -118,3 +118,23 @@ Four-state bench            11 runs of the bench in the simulator in four
   the specification's 48,000 cells; the design is held to the
   specification's figure.
 * The cost of the margin is 7.4 ps of setup at SS and 25 um2 of cells.
+
+5. Further DRC draws
+====================
+
+The DRC check was run three more times on the layout of this run, each on its
+own draw of windows (``signoff run signoff/cfw.toml --only drc --seed N``,
+each with its own ``--out``, 4 cores each).
+
+======  =========  ==========  =========================================
+Seed    Windows    Verdict     Markers in rules not judged
+======  =========  ==========  =========================================
+none    76 of 378  pass, 0     82,840 in 17 rules
+2       76 of 378  pass, 0     78,863 in 17 rules
+3       76 of 378  pass, 0     80,158 in 15 rules
+4       76 of 378  pass, 0     79,086 in 17 rules
+======  =========  ==========  =========================================
+
+The first row is the default draw of the full sign-off run. The draws may
+overlap, and how many of the 378 windows they reached together was not
+counted; the windows that no draw reached were not checked.

@@ -77,7 +77,7 @@ Open:
 
 `signoff/pending` holds no row. The DRC check of run r07 ran its deck
 on 76 of the die's 378 windows, as the command draws them; three further
-draws on the same layout are given in the run record, and the windows that no
+draws on the same layout passed (run record r07, section 5), and the windows that no
 draw reached were not checked.
 
 ## Building and testing
