@@ -84,7 +84,7 @@ poppy-%: $(SIM_BUILD)/poppy/files.f
 	  test $$status -eq 0 && grep -q "^BENCH PASS" $(SIM_BUILD)/poppy/$*.log && \
 	  ! grep -q "^BENCH FAIL\|^ERROR" $(SIM_BUILD)/poppy/$*.log
 
-bench-poppy: $(SIM_BUILD)/poppy/files.f
+bench-four-state: $(SIM_BUILD)/poppy/files.f
 	@fail=0; for r in $(POPPY_RUNS); do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) poppy-$$r || fail=1; \
 	done; exit $$fail
@@ -109,4 +109,4 @@ bench-tags: $(foreach n,$(TAGS_SIZES),$(SIM_BUILD)/tags$(n)/Vcfw_tb)
 	  grep -v "^- \|wall" $(SIM_BUILD)/tags$$n/$$t.log | tail -1 | grep -q "^BENCH PASS" || fail=1; \
 	done; done; exit $$fail
 
-.PHONY: bench bench-poppy bench-tags
+.PHONY: bench bench-four-state bench-tags
