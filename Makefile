@@ -97,7 +97,7 @@ FINAL_NETLIST := $(FLOW_DIR)/6_final.v
 own-checks: finish macro-views
 	$(MAKE) --no-print-directory scan-shift scan-shift-broken SCAN_NETLIST=$(FINAL_NETLIST) CHECK_DIR=build/checks/final
 	$(MAKE) --no-print-directory vt-share vt-share-over VT_NETLIST=$(FINAL_NETLIST)
-	$(MAKE) --no-print-directory check-floorplan check-floorplan-bad bench-poppy
+	$(MAKE) --no-print-directory check-floorplan check-floorplan-bad bench-four-state
 
 signoff: finish views macro-views
 	$(SIGNOFF) --record --out $(SIGNOFF_OUT)/cfw

@@ -839,8 +839,8 @@ over-limit netlist, which must fail             (``vt-share``,               (``
                                                 ``vt-share-over``)
 Routing, timing, power, static drop             no                           yes, sign-off command
 DRC and LVS                                     no                           yes, sign-off command
-Four-state reset simulation                     no                           yes (``bench-poppy`` in
-                                                                             ``own-checks``)
+Four-state reset simulation                     no                           yes (``bench-four-state``
+                                                                             in ``own-checks``)
 Murphi models                                   no                           no
 ==============================================  ===========================  ===========================
 
