@@ -83,3 +83,12 @@ min    = 512
 [[goal]]
 figure = "bench_headers_per_cycle"
 min    = 4
+
+# -----------------------------------------------------------------------------
+# Outline
+# -----------------------------------------------------------------------------
+
+# The frozen die: 134.46 x 268.92 um, 2:1, from 53% starting utilisation
+[[goal]]
+figure = "die_area_um2"
+max    = 36160
