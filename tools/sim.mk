@@ -18,7 +18,7 @@ SIM_ERRLIMIT ?= 1
 RTL_FILES    = $(shell grep -v '^//' rtl/files.f)
 MODEL_FILES  = $(shell grep -v '^//' sim/macros.f) $(wildcard sim/cells/*.v)
 TB_FILES     = tb/cfw_ref_model.sv tb/cfw_stim.sv tb/cfw_tb.sv
-TB_DEPS      = $(TB_FILES) tb/cfw_tb_tests.svh $(wildcard tests/cases/*.hex)
+TB_DEPS      = $(TB_FILES) tb/cfw_tb_tests.svh tb/cfw_tb_commit.svh $(wildcard tests/cases/*.hex)
 
 VL_FLAGS     = --binary --timing -Wno-fatal -Wno-lint -Wno-style \
                --top-module cfw_tb +incdir+tb -j $(SIM_THREADS) \
@@ -29,19 +29,20 @@ VL_FLAGS     = --binary --timing -Wno-fatal -Wno-lint -Wno-style \
 # ----------------------------------------------------------------------------
 
 BENCH_RUNS   = workload latency random1 random2 review1 review2 review3 review4 \
-               reset_core reset_reg tables
+               reset_core reset_reg tables commit_wait
 
-ARGS_workload   = +test=workload
-ARGS_latency    = +test=latency
-ARGS_random1    = +test=random +seed=1
-ARGS_random2    = +test=random +seed=2
-ARGS_review1    = +test=review1
-ARGS_review2    = +test=review2
-ARGS_review3    = +test=review3
-ARGS_review4    = +test=review4
-ARGS_reset_core = +test=reset_core
-ARGS_reset_reg  = +test=reset_reg
-ARGS_tables     = +test=tables
+ARGS_workload    = +test=workload
+ARGS_latency     = +test=latency
+ARGS_random1     = +test=random +seed=1
+ARGS_random2     = +test=random +seed=2
+ARGS_review1     = +test=review1
+ARGS_review2     = +test=review2
+ARGS_review3     = +test=review3
+ARGS_review4     = +test=review4
+ARGS_reset_core  = +test=reset_core
+ARGS_reset_reg   = +test=reset_reg
+ARGS_tables      = +test=tables
+ARGS_commit_wait = +test=commit_wait
 
 # ----------------------------------------------------------------------------
 # Verilator
