@@ -76,7 +76,8 @@
       "+test=review4",
       "+test=reset_core",
       "+test=reset_reg",
-      "+test=tables"
+      "+test=tables",
+      "+test=commit_wait"
     ]
   },
   "spec": "doc/interface.rst",

@@ -83,8 +83,8 @@ module cfw_tb;
   // Bench state
   // ==========================================================================
 
-  localparam string TESTS[11] = '{"workload", "latency", "random", "review1", "review2", "review3",
-                                  "review4", "reset_core", "reset_reg", "tables", "tags"};
+  localparam string TESTS[12] = '{"workload", "latency", "random", "review1", "review2", "review3",
+                                  "review4", "reset_core", "reset_reg", "tables", "tags", "commit_wait"};
   bit            go = 0;
   bit            known = 0;
 
@@ -763,6 +763,8 @@ module cfw_tb;
   initial begin wait (go); if (test_name == "reset_reg")  begin test_reset_reg();  finish_bench(); end end
   initial begin wait (go); if (test_name == "tables")     begin test_tables();     finish_bench(); end end
   initial begin wait (go); if (test_name == "tags")       begin test_tags();       finish_bench(); end end
+
+  `include "cfw_tb_commit.svh"
 
   task automatic finish_bench();
     int total;
