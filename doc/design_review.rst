@@ -9,10 +9,10 @@ Ambertide-CFW design review
 1. Findings
 ===========
 
-The architecture plan was reviewed before design work, with only the
-requirements and the plan to hand, by working concrete cases through it. The
-findings R1 to R10 and C1 to C6 came from that review. Each finding, its
-severity, its fix and the run that covers it are listed below.
+The first version of the block plan was reviewed before design work, with
+only the specification and that plan to hand, by working concrete cases
+through it. The findings R1 to R10 and C1 to C6 came from that review. Each
+finding, its severity, its fix and the run that covers it are listed below.
 Testbench runs are named by their ``+test`` argument (tb/), and Murphi models
 by their target in model/. The Murphi results are those of ``make model``
 (*Snoop path models*, sections 3.2 and 4.2). When this table was written the
@@ -156,7 +156,8 @@ whether each one passes is shown by the CI record, not by this table.
        has had a free cycle, a second commit to a busy table is refused
        (``STATUS.CMD_REFUSED``), and no header is ever denied by a commit.
      - testbench ``review2`` (busy commit under a stream of other rows,
-       refused second commit), ``tables``
+       refused second commit), ``tables``, ``commit_wait`` (the wait of a
+       second commit, section 3)
    * - C4
      - A snoop response with data rewritten to clean invalid had no encoding
        that the fabric would act on, so its zeroed data beat could be taken
@@ -232,9 +233,130 @@ back (*Ambertide-CFW interface specification*, section 6.3), and the
 testbench run ``review3`` holds this case from an empty queue with no loss
 allowed.
 
-The weakness below was found by reasoning and is not resolved.
+The weakness below was found by reasoning and is not resolved. The wait that
+it causes was measured later by the testbench run ``commit_wait`` (Verilator,
+seed 1, RTL of commit e49ca40).
 
 * While a slot reads a table in every cycle with other rows, a commit to that
   table stays busy and further commits are refused, so a second policy change
-  to the same table waits for a gap in the traffic. The first change is in
-  force from the cycle after its write.
+  to the same table waits for a gap in the traffic. The block sets no limit on
+  that wait, and a peer that keeps up such a stream holds the second change
+  back indefinitely. The first change is in force from the cycle after its
+  write. Under four requests a beat on other rows of both tables, 18 retries
+  of a second commit were refused in 5,000 cycles and none was accepted, and
+  both tables were free at the first ``STATUS`` read after the stream
+  stopped, 26 cycles after its last beat. Under the sustained workload every
+  copy was free within 2 cycles of the first commit's ``reg_ack``, and the
+  second commit was accepted 85 to 96 cycles after it, which is the time of
+  one ``STATUS`` read and one ``TABLE_CMD`` write (81 to 101 cycles on an idle
+  link). What software can rely on is stated in the *Ambertide-CFW interface
+  specification*, section 8.2.
+
+4. Review of the late change
+============================
+
+The erratum's specification (*Ambertide-CFW interface specification*,
+section 5.5 and the rules it changed) was reviewed before its RTL, with only
+the requirements and that specification to hand, by working concrete cases
+through it. The findings E1 to E12 and their fixes are listed below. E11 and
+E12 concern text of the frozen design that the cases met. The testbench run
+``erratum`` is that of the patched copy (``eco/bench.patch``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 30 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A turned WB_DIRTY left as EVICT_CLEAN with dp set, which the opcode
+       table calls malformed. A fabric that frames by opcode takes the zeroed
+       beat as the next header's data and loses framing.
+     - high
+     - The opcode table makes EVICT_CLEAN with dp set legal on ``fab_tx`` of
+       the ECO design only, as a turned writeback. The fabric drops its data
+       beat and returns the credits of a WB_DIRTY (integration notes,
+       section 7).
+     - testbench ``erratum`` (beat counts and data beats of every slot)
+   * - E2
+     - The home could answer the clean eviction with COMP as well, so the
+       agent got two completions for one tag and might reuse it in between.
+     - high
+     - The home never answers a clean eviction with dp set. COMP_ERR is the
+       only completion of the tag, and a lost one is lost as for a denial.
+     - integration notes, section 7 (fabric rule, not checked by the block)
+   * - E3
+     - An inbound WB_DIRTY with the discard bit set would be turned with the
+       bit cleared, so the fabric would act on a message that its source had
+       removed.
+     - medium
+     - The adapter never sets the discard bit (integration notes, section 7).
+       The ECO design turns such a header with the bit clear, as the frozen
+       design rewrites a failing response.
+     - none (adapter rule)
+   * - E4
+     - "An EVICT_CLEAN is never answered with an error" contradicted the
+       denial of an EVICT_CLEAN from a source out of range.
+     - medium
+     - It is never turned, and gets COMP_ERR only when denied.
+     - testbench ``erratum`` (EVICT_CLEAN without write permission, and
+       denied)
+   * - E5
+     - "Keeps the encoding of the clean invalid response" could be read as
+       state 0 and the tracked address, against the field table.
+     - medium
+     - The text keeps only dp, the cleared discard bit and the zeroed beat
+       from that rule; the table gives every field.
+     - testbench ``erratum`` (turned header checked field by field)
+   * - E6
+     - With the queue at 15 or 16 entries, pushes and pops of one cycle had
+       no stated order, so two models differed on ``CPL_LOST``.
+     - medium
+     - Pops of a cycle are applied before its pushes, which enter in slot
+       order (section 6.2).
+     - testbench ``erratum`` (queue filled to 15 and 16 entries)
+   * - E7
+     - A write of 1 to ``IRQ_STATUS`` bit 11, or a counter clear, in the
+       cycle of an event had no stated outcome.
+     - medium
+     - The event wins: the bit stays set and the count keeps that cycle's
+       events (section 7.3).
+     - none yet (listed)
+   * - E8
+     - Dirty data of an agent without write permission still reaches memory
+       in a snoop response, and a revocation loses dirty lines that leave by
+       writeback.
+     - medium
+     - Stated in section 5.5: the write bit governs writebacks only, and
+       software flushes the agent before it revokes write permission.
+     - none (software rule)
+   * - E9
+     - A driver could not tell the ECO design from the frozen one, since
+       both read the same ``ID``.
+     - low
+     - Bit 11 of ``IRQ_ENABLE`` reads back 1 only in the ECO design.
+     - testbench ``erratum`` (register reads)
+   * - E10
+     - Wording: WB_NO_WRITE was no check of section 5.1, and the credit rule
+       sentence suggested counting per denial.
+     - low
+     - Section 5.1 names the turn after the checks, and the sentence was
+       replaced by the queue order rule.
+     - none (wording)
+   * - E11
+     - Frozen text: the initial credits were said to wait for "ready" and
+       also to come in the first six cycles after release.
+     - medium
+     - Section 9.1 now says that only ``fdi_rx_ready`` waits for
+       ``INIT_DONE``; the credits come in the first six cycles.
+     - testbench ``reset_core`` (frozen run, unchanged)
+   * - E12
+     - Frozen text: no stated time at which a ``LINK`` write takes effect,
+       and no bound on ``reg_irq`` latency.
+     - medium
+     - Not fixed. The testbench loads ``LINK`` in idle periods and waits for
+       ``reg_irq`` with its own timeout.
+     - listed as open

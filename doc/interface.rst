@@ -17,6 +17,13 @@ their free header slots. This document states everything that can be seen at
 the ports and registers. It is the reference for the testbench and the
 reference model.
 
+The block exists at two levels. The frozen design passes a permitted
+writeback whatever the write permission of its class. The ECO design carries
+the erratum of section 5.5, which turns such a writeback into a clean eviction
+with an error completion when the class lacks write permission. Everything
+else is the same at both levels, and where a rule below holds for one level
+only, it says so.
+
 All signals except the register port belong to ``clk_core`` (1.000 ns). The
 register port belongs to ``clk_reg`` (5.000 ns), which is asynchronous to
 ``clk_core``. Every input is sampled and every output is driven at the rising
@@ -137,6 +144,10 @@ Code    Name            Class             Data beat     Permission bit
 0xD-F   reserved        malformed         as dp says    --
 ======  ==============  ================  ============  =====================
 
+On ``fab_tx`` of the ECO design, an EVICT_CLEAN with its data-present bit
+set is a turned writeback (section 5.5) and is legal there only. On
+``fdi_rx`` it is malformed at both levels.
+
 A null slot announces no data beat. On the inbound path it is forwarded as
 128 zero bits, whatever its other bits hold. On the outbound path it is
 forwarded unchanged unless a queued header is written into it.
@@ -192,7 +203,9 @@ Class               Checks, in the order in which they name the cause
 ==================  ============================================================
 request             src in range; address below 256 GiB; region valid; region
                     home equal to ``LOCAL_DIE``; permission bit of the opcode
-writeback           as for a request
+writeback           as for a request; in the ECO design a WB_DIRTY that passes
+                    them is then turned if its class lacks write permission
+                    (section 5.5), which is not a denial
 snoop               src in range; address below 256 GiB; region valid; region
                     home equal to ``PEER_DIE``; snoop bit
 snoop response      the tag is outstanding (section 5.3); then src in range,
@@ -214,7 +227,8 @@ count at the east edge equals that at the west edge.
 ====================================  ===============================================
 Outcome                               Action
 ====================================  ===============================================
-any header that passes                forwarded unchanged, data beat unchanged
+any header that passes, except the    forwarded unchanged, data beat unchanged
+turned WB_DIRTY below
 request or writeback denied           discard bit set, data beat zeroed, error
                                       completion queued, violation logged
 snoop denied                          discard bit set, clean invalid response queued,
@@ -226,6 +240,10 @@ check failed                          invalid), address set to the tracked line
                                       zeroed, tag cleared, violation logged
 snoop response, tag outstanding,      forwarded unchanged, tag cleared
 checks passed
+WB_DIRTY that passes, class without   frozen design: forwarded unchanged. ECO
+write permission                      design: forwarded as a clean eviction,
+                                      data beat zeroed, error completion queued,
+                                      logged as WB_NO_WRITE (section 5.5)
 snoop response, tag not outstanding   discard bit set, data beat zeroed, logged
 completion or credit denied           discard bit set, data beat zeroed, logged
 malformed                             discard bit set, data beat (if dp) zeroed,
@@ -233,7 +251,8 @@ malformed                             discard bit set, data beat (if dp) zeroed,
 ====================================  ===============================================
 
 The fabric acts on a clean invalid response and drops any data beat that it
-announces. It treats a header with the discard bit as consumed: it acts on
+announces. In the ECO design it also acts on a clean eviction with its
+data-present bit set and drops its data beat (section 5.5). It treats a header with the discard bit as consumed: it acts on
 nothing, drops its data beat and returns its message credit in-band.
 
 5.3 Outstanding tags
@@ -268,6 +287,91 @@ Every header that is sampled on ``fdi_rx`` after ``reg_ack`` rises for the
 sees either version. The commit never changes the verdict on a header of
 another row.
 
+5.5 Writebacks without write permission (ECO design)
+----------------------------------------------------
+
+In the ECO design a WB_DIRTY header that passes every check of section 5.1,
+and whose region class has the write bit clear in the source's permission
+row, is turned into a clean eviction. The write bit is read from the same
+permission row and class as the writeback bit, so both come from one version
+of the row (section 5.4). A header that fails a check of section 5.1 is denied
+as before, with the cause of the first failing check, whatever its write bit.
+An EVICT_CLEAN writes no data, so it is never turned. It gets an error
+completion only when it is denied (section 5.2).
+
+Like the clean invalid response, the clean eviction keeps its data-present
+bit, has the discard bit clear and is followed by a zeroed data beat. The
+fields are given below.
+
+=========  ======================================================
+Field      Clean eviction
+=========  ======================================================
+opcode     0x5 (EVICT_CLEAN)
+dp         1, as received
+discard    0
+others     src, dst, tag, state, address and reserved bits as
+           received
+data beat  all 512 bits zero
+=========  ======================================================
+
+The fabric acts on the clean eviction as on an EVICT_CLEAN, drops the data
+beat that it announces and returns the same message credits as for a
+WB_DIRTY. The home never answers a clean eviction whose data-present bit is
+set, so the error completion from the block is the only completion of the
+writeback's tag, and the agent may reuse the tag once it has that completion.
+When the completion is lost to a full queue, the agent gets none, as for a
+denial. The beat count at the east edge still equals that at the west edge.
+
+Each WB_DIRTY of a header beat is judged on its own, so in a header beat with
+several writebacks every one whose class lacks write permission is turned,
+and each data beat that follows is zeroed or passed by the verdict on its own
+header. Latency is unchanged (section 10).
+
+Each turned writeback is a violation of cause WB_NO_WRITE (11). It queues an
+error completion (section 6.2, COMP_ERR with the writeback's src and tag), is
+logged, counts in ``COUNT[11]`` and sets ``IRQ_STATUS`` bit 11. Its log row
+holds the opcode as received (0x4).
+
+The write bit governs only writebacks. The data of a snoop response passes by
+the checks of section 5.1 alone, whatever the write bit of its class. Dirty
+lines that an agent holds when software revokes its write permission are lost
+if they leave by writeback, so software must have the agent flush them first.
+
+A driver finds the level of the block by writing 1 to bit 11 of
+``IRQ_ENABLE`` and reading it back: it reads 1 only in the ECO design.
+
+The outcome where a turned writeback meets other events is given below.
+
+=========================================  ===========================================
+Event in the same cycle or beat            Outcome
+=========================================  ===========================================
+``TABLE_CMD`` commit of the source's        section 5.4 decides which version of the
+permission row                              row the beat sees; all four slots see the
+                                            same version, and the write and writeback
+                                            bits come from it together
+completion queue at 15 entries, two         the completions are pushed in slot order
+completions pushed in one cycle             after the pops of that cycle (section
+                                            6.2); without a pop the first takes the
+                                            free entry and the second is lost and
+                                            counts in ``CPL_LOST``
+completion queue at 16 entries              the completion is lost and counts in
+                                            ``CPL_LOST`` unless a pop of the same
+                                            cycle frees an entry; the header is still
+                                            turned, its data beat zeroed and the
+                                            event logged
+turned writeback and a snoop response       each slot acts on its own: the writeback is
+that fails its checks, in one beat          turned and answered by COMP_ERR, the
+                                            response is rewritten to clean invalid;
+                                            the log entries enter in slot order
+turned writeback and a denied request or    each slot acts on its own; both
+writeback, in one beat                      completions are queued in slot order
+core reset between a header beat and its    the beats in the pipelines are lost
+data beat                                   (section 9.1); after reset the framing
+                                            starts again at a header beat and every
+                                            table row denies, so no writeback passes
+                                            or is turned until software reloads
+=========================================  ===========================================
+
 6. Outbound path
 ================
 
@@ -288,7 +392,9 @@ has no answer that the block will pass, so the fabric must not wait for one.
 -------------------------------------------------
 
 Each denied inbound request or writeback queues an error completion, and each
-denied inbound snoop queues a clean invalid response. The queue holds 16
+denied inbound snoop queues a clean invalid response. In the ECO design each
+writeback turned into a clean eviction (section 5.5) also queues an error
+completion. The queue holds 16
 entries. The block writes queued headers, oldest first, into the null slots of
 outbound header beats (lowest slot first) and into idle outbound cycles, which
 then carry a header beat of up to four headers. It never writes into a data
@@ -308,7 +414,13 @@ SNP_RESP (I)   opcode 0x8, dp 0, discard 0, src the snoop's dst, dst the
 =============  ============================================================
 
 When a denial finds the queue full, the message is still removed and logged,
-its completion is lost, and ``CPL_LOST`` counts it.
+its completion is lost, and ``CPL_LOST`` counts it. A turned writeback that
+finds the queue full is still turned and logged, and ``CPL_LOST`` counts its
+lost completion.
+
+The pops of a cycle are applied before its pushes, and the pushes of one
+cycle enter in slot order, so a push finds room when enough entries leave in
+the same cycle.
 
 6.3 Beat credits
 ----------------
@@ -395,7 +507,9 @@ table's commit is still busy or before ``INIT_DONE``. Software reads
 --------------------
 
 Each violation has one cause, the first check that fails in the order of
-section 5.1. The cause codes are listed below. ``CPL_LOST`` counts and
+section 5.1. The cause codes are listed below. The frozen design has causes 1
+to 10, and its ``COUNT[11]``, ``LOG_DROP[11]`` and bit 11 of ``IRQ_STATUS``
+and ``IRQ_ENABLE`` read 0. The ECO design adds cause 11. ``CPL_LOST`` counts and
 interrupts but is not logged.
 
 =====  ===============  ==========================================================
@@ -411,9 +525,14 @@ Code   Name             Meaning
 8      MALFORMED        reserved opcode, or data-present bit against the table
 9      FABRIC_SNOOP     outbound snoop not recorded (section 6.1)
 10     CPL_LOST         error completion or clean invalid response lost
+11     WB_NO_WRITE      ECO design only: WB_DIRTY turned into a clean eviction,
+                        because its class lacks write permission (section 5.5)
 =====  ===============  ==========================================================
 
-``IRQ_STATUS`` bit c is set by each event of cause c. ``reg_irq`` is high while
+``IRQ_STATUS`` bit c is set by each event of cause c. An event that meets a
+write of 1 to its ``IRQ_STATUS`` bit in the same core cycle leaves the bit
+set, and a write that clears a counter in the cycle of an event of its cause
+leaves the count at that cycle's events, so no event is lost. ``reg_irq`` is high while
 any bit of ``IRQ_STATUS`` and ``IRQ_ENABLE`` are both set, a few ``clk_reg``
 cycles after the event or the register write.
 
@@ -441,6 +560,9 @@ Bits     Field       Meaning
 8. Table commits
 ================
 
+8.1 Commit register
+-------------------
+
 Each of the two tables has one commit register in flip-flops. A ``TABLE_CMD``
 write loads the row number and data into it, and from the next cycle every
 slot's lookup of that row takes the commit register instead of the macro. The
@@ -448,9 +570,59 @@ four macro copies are then written one by one, each in its own first cycle in
 which its slot does not read the table, or reads the same row. The commit
 register stays in use until two cycles after the last copy is written, and
 ``HOME_BUSY`` or ``PERM_BUSY`` reads 1 until then. A commit never takes a cycle
-from a lookup, so no header is ever denied because of it. Under a stream that
-reads a slot's table in every cycle with other rows, the commit stays busy and
-further commits to that table are refused.
+from a lookup, so no header is ever denied because of it.
+
+8.2 Further commits
+-------------------
+
+A commit is complete, and its table free for the next one, two cycles after
+the last of its four copies has had a free cycle. A slot leaves its copy free
+in every cycle in which it holds no header that reads the table, or a header
+that reads the committed row. A request, writeback or snoop header reads both
+tables, whatever its verdict, the home-range table at the row of its region
+and the permission table at the row of its source. A null slot, a malformed
+header, a snoop response, a completion or credit header, a data beat and an
+idle cycle read neither. Until the commit is complete, software sees the
+following.
+
+* ``HOME_BUSY`` or ``PERM_BUSY`` reads 1.
+* The committed row is in force in every slot (section 5.4), and a commit to
+  the other table is taken as usual.
+* A further ``TABLE_CMD`` write to the busy table is acknowledged as promptly
+  as any other, changes no row and sets ``CMD_REFUSED``, which stays set until
+  software writes 1 to bit 3 of ``STATUS``.
+
+Software reads ``STATUS`` before each commit and writes ``TABLE_CMD`` once the
+busy bit of the table reads 0. The block sets no limit on this wait. A stream
+of requests from the peer that keeps one slot reading other rows of a table in
+every cycle holds a second commit to that table back for as long as the
+stream lasts, which can be indefinitely. The first commit is in force
+meanwhile. The wait ends two cycles after every slot has had one free cycle,
+which traffic that mixes data beats, idle cycles or other headers into the
+stream gives within a few cycles.
+
+The waits measured by the testbench run ``commit_wait`` (Verilator, seed 1,
+RTL of commit e49ca40) are listed below. A wait is counted in ``clk_core``
+cycles from the ``reg_ack`` of the first commit to the ``reg_ack`` of the
+second, which was written after one ``STATUS`` read had shown the table free.
+One ``STATUS`` read and one ``TABLE_CMD`` write through the register port take
+80 to 100 ``clk_core`` cycles, which is the whole wait when the copies are
+written at once.
+
+=========================  ===================================================
+Traffic                    Second commit to the same table
+=========================  ===================================================
+idle link                  accepted 81 to 101 cycles after the first
+                           ``reg_ack`` (8 pairs)
+sustained workload, four   accepted 85 to 96 cycles after the first
+headers a beat and data    ``reg_ack`` (16 pairs). Every copy was free within
+beats                      2 cycles of that ``reg_ack``, and no ``STATUS``
+                           read found the table busy.
+four requests a beat,      not accepted within 5,000 cycles of the first
+every slot on other rows   ``reg_ack``, with 18 retries refused. Both tables
+of both tables             were free at the first ``STATUS`` read after the
+                           stream stopped, 26 cycles after its last beat.
+=========================  ===================================================
 
 9. Resets
 =========
@@ -459,7 +631,7 @@ further commits to that table are refused.
 --------------
 
 ``rst_core_n`` asserts asynchronously and releases through a synchroniser. From
-the first ``clk_core`` edge after it asserts until the block is ready,
+the first ``clk_core`` edge after it asserts until it releases,
 ``fdi_rx_ready``, ``fdi_tx_valid``, ``fab_tx_valid`` and ``fab_rx_credit`` are
 low, ``fdi_rx_valid`` and ``fab_rx_valid`` are ignored, and beats in the
 pipelines are lost. All registers, counters, queues, the log pointer and the
@@ -470,7 +642,9 @@ After release, the block writes deny values (all zeros) into every row of all
 four copies of both tables, which takes 256 cycles. ``STATUS.INIT_DONE`` then
 reads 1 and ``fdi_rx_ready`` rises and stays high until the next core reset.
 Software must load the tables and ``LINK`` again after every core reset. The
-six initial beat credits are returned in the first six cycles after release.
+six initial beat credits are returned in the first six cycles after release,
+while the tables are written, so the outbound path runs from then on and only
+``fdi_rx_ready`` waits for ``INIT_DONE``.
 
 9.2 Register reset
 ------------------

@@ -49,8 +49,9 @@ Beat                       512 bits, four 128-bit slots
 Rate                       one beat per cycle each way, four headers per cycle
 Inbound latency            7 cycles, whatever the verdict
 Outbound latency           4 cycles, whatever the beat holds
-Standard cells             about 48,000 planned; 37,690 synthesized, 53,876
-                           in the final layout without taps and fillers
+Standard cells             37,690 synthesized and 53,876 in the final layout
+                           without taps and fillers, at 384 tags (run r07);
+                           about 48,000 in the specification's estimate
 SRAM macros                21
 Tracked snoop tags         384 (``TRACKER_TAGS``), 192 to 384 accepted
 Scan chains                16
@@ -58,13 +59,68 @@ Core                       131.76 x 263.52 um, 53.09% utilisation at start
 Die                        134.46 x 268.92 um
 =========================  ==================================================
 
-The tag count was chosen in run r01 as the size whose placed cell count,
-estimated from its synthesized count, comes nearest the planned 48,000. The
-cell counts, core and die are those of the build made from commit 5be8d37
-(the frozen RTL of commit e49ca40), whose full sign-off pass is run r07: the
-synthesized count is the synthesis
-summary's (``build/synth/summary.rpt``), and the final count is that of the
-final DEF (``build/flow/6_final.def``).
+The specification puts the block at about 48,000 standard cells and names
+the tag count as what moves the size most. That figure was an estimate made
+before the RTL, with no split by unit, and the design does not reach it. Run
+r01 chose 384 tags, the top of the accepted range, as the size nearest the
+estimate, and at 384 tags the RTL synthesizes to 37,690 cells. The final
+layout of run r07 holds 53,876 cells without taps and fillers. These two
+counts are the planned size, and 48,000 stays only as the estimate it was.
+The design is neither padded nor cut to meet it. The counts, core and die are
+those of the build made from commit 5be8d37 (the frozen RTL of commit
+e49ca40), whose full sign-off pass is run r07. The synthesized count is the
+synthesis summary's (``build/synth/summary.rpt``), and the final count is that
+of the final DEF (``build/flow/6_final.def``).
+
+The synthesized cells of each unit are listed below. Registers and clock gates
+are counted by instance name in the flat netlist (``build/synth/cfw.v``),
+where the name carries the RTL hierarchy (``g_slot[0].u_verdict`` for
+example). Logic cells carry no such name, so each is counted with the units
+whose registers, macros or outputs it feeds, and split evenly where it feeds
+several (3,575 cells). Units with four instances are given as one, and
+``cfw`` holds the port ranks I1, I6, I7, O1 and O4 and here also the two reset
+synchronisers.
+
+======================  =========  ======  ======  ======  ======
+Unit                    Registers  Clock   Logic   Total   Macros
+                                   gates
+======================  =========  ======  ======  ======  ======
+``cfw``                 2,570      3       2,610   5,183   0
+``cfw_framer``          24         0       1,133   1,157   0
+``cfw_slot_decode``     576        4       602     1,182   0
+``cfw_home_table``      168        4       423     595     4
+``cfw_perm_table``      552        4       906     1,462   4
+``cfw_snoop_tracker``   848        0       6,686   7,534   12
+``cfw_verdict``         1,972      8       2,296   4,276   0
+``cfw_rewrite``         513        1       570     1,084   0
+``cfw_outbound``        1,057      8       3,057   4,122   0
+``cfw_error_queue``     1,412      16      1,091   2,519   0
+``cfw_violation_log``   1,112      9       5,120   6,241   1
+``cfw_regs``            464        0       1,393   1,857   0
+``cfw_reg_bridge``      187        0       291     478     0
+total                   11,455     57      26,178  37,690  21
+======================  =========  ======  ======  ======  ======
+
+The count falls short of the estimate in the units that hold state, because
+their storage is in macros or behind clock gates.
+
+* The snoop tracker keeps its entries in register-file macros, so a larger
+  tag count adds macros rather than cells. From 256 to 384 tags the block
+  gained four macros and 3,375 cells (run r01), where the 128 added entries of
+  64 bits in four slot copies would have taken 32,768 flops. The tracker's
+  7,534 cells are its 384 valid bits with their read and clear in every slot,
+  the bank and row arithmetic of three banks and the line compares.
+* The home-range and permission tables and the violation log keep their rows
+  in macros. The eight table copies need only their read registers and the
+  commit override, 2,057 cells in all.
+* 8,188 of the 11,455 registers are clocked through the 57 clock gates, so
+  they hold their value without a feedback multiplexer.
+
+The layout adds 16,186 cells to the synthesized 37,690, which puts the final
+count above the estimate. They are 6,431 hold buffers for the fast corner
+(section 5.1), 5,963 repair buffers and inverters, 2,162 port buffers, 1,198
+clock buffers (section 4.1) and 802 tie cells, less 370 from the repair
+steps, which removed 1,150 synthesized cells and rebuilt 780.
 
 The core clock comes from the link rate. Thirty-two lanes at 16 GT/s carry
 512 Gb/s, and at 512 bits a beat this is one beat per nanosecond. The inbound
@@ -167,26 +223,33 @@ headers, which is one completion per cycle, so one denial per cycle is
 answered in full and the fabric keeps three quarters of its rate. Above that
 rate the queue fills and the losses are counted (``CPL_LOST``).
 
-The *Ambertide-CFW architecture plan* (section 5) started withholding at eight
-queued entries, one beat in four. The start was moved to the first entry and
-the spare credits are taken at once because the first idle cycle can open only
-after they have drained. With one credit in three from the first entry, the
-first idle cycle followed the fifth withheld credit, at the thirteenth beat and
-15 cycles after the first entry, and at one denial per cycle the queue reached
-its 16 entries just then, so one completion could be lost at the start of such
-a stream. Taking the four spare credits in the first four beats brings the
-first idle cycle six cycles earlier, and in the testbench's worst case the
-queue then peaked at 11 of its 16 entries, against 16 and one loss with the
-first rule. After that first idle edge the
-rule falls back to one credit in three, because a fabric that mixes data beats
-into the stream has no spare credits, and withholding more of its credits only
-costs it rate. In the testbench run ``review3`` the fabric of the mixed stream
-kept 0.794 of the outbound rate with this rule, against about 0.73 when every credit
-was withheld up to four for as long as the queue held entries. With header and data groups in the
-stream the fabric has no spare credit, the first idle cycle follows within a
-few beats, and the queue stays far from full. The testbench run ``review3``
-holds the worst case, a saturated fabric with header beats only and one denial
-per cycle from an empty queue, and allows no loss.
+The start of the rule follows from the queue and the credit loop. At one
+denial per cycle against a saturated fabric of header beats only, the queue
+gains an entry in every cycle and loses none before the first idle cycle, so
+that cycle must open within 16 cycles of the first entry. It cannot open
+before the fifth withheld credit, because the first four only take the
+fabric's spare credits, and it comes two cycles after that credit, the length
+of the credit loop. A rule that withholds one credit in k from the first entry
+puts the fifth withheld credit at beat 4k + 1 and the first idle cycle 4k + 3
+cycles after the first entry. That is 19 cycles for one in four, past the
+16 entries, and 15 cycles for one in three, when the queue has just reached
+16 entries and one completion can be lost. Withholding every credit until four
+are held back puts the fifth at beat 7, the next beat of the one-in-three
+count, and the first idle cycle at 9 cycles, six cycles earlier. The
+testbench run ``review3`` holds this worst case from an empty queue and
+allows no loss, and in it the queue peaked at 11 of its 16 entries.
+
+The rule of commit fc8867b withheld one credit in three from the first entry
+and took no spare credits. In the worst start of ``review3`` it lost one
+completion, which is why commit e49ca40 added the spare credits (run r06).
+After the first idle edge the rule falls back to one credit in three,
+because a fabric that mixes data beats into the stream has no spare credits,
+and withholding more of its credits only costs it rate. In ``review3`` the
+fabric of the mixed stream kept 0.794 of the outbound rate with this rule,
+against 0.729 with a copy of the design that withheld every credit up to four
+for as long as the queue held entries (testbench notes, section 4.5). With
+header and data groups in the stream the first idle cycle follows within a
+few beats, and the queue stays far from full.
 
 An idle cycle is never written while the outbound stream owes a data beat, and
 the fabric sends a header beat's data beats without gaps. A withheld credit
@@ -224,7 +287,8 @@ its own first cycle in which its slot leaves the macro free or reads the same
 row, and a second commit to a table whose commit is still busy is refused
 (``STATUS.CMD_REFUSED``). Under a stream that reads a slot's table in every
 cycle with other rows, a second commit to that table therefore waits for a gap,
-while the first is in force at once.
+which a peer can withhold indefinitely, while the first is in force at once.
+The measured waits are given in the interface specification (section 8.2).
 
 3. Units
 ========
@@ -494,13 +558,12 @@ placed beside its group of muxes.
 -----------
 
 The core is sized for a starting utilisation of 53% (cells and macros over the
-core) in a rectangle twice as tall as wide. The *Ambertide-CFW architecture
-plan* (section 9) estimated about 7,000 um2 of cells. The floorplan stage
-(``flow/floorplan.tcl``) sizes the core from the synthesized netlist instead,
-with the settings of ``flow/settings.tcl``, and rounds the width to a multiple
-of the 0.27 um row height. The derivation of this build is given below, with
-the figures that the stage prints (``build/flow/floorplan.log``, line
-``outline:``) and records (``build/flow/floorplan.json``).
+core) in a rectangle twice as tall as wide. The floorplan stage
+(``flow/floorplan.tcl``) sizes it from the cell area of the synthesized
+netlist, with the settings of ``flow/settings.tcl``, and rounds the width to a
+multiple of the 0.27 um row height. The derivation of this build is given
+below, with the figures that the stage prints (``build/flow/floorplan.log``,
+line ``outline:``) and records (``build/flow/floorplan.json``).
 
 ==========================  ====================================================
 Quantity                    Derivation
@@ -673,11 +736,12 @@ stand in the channels.
 The erratum will change the verdict of a permitted writeback into a class
 without write permission. It lands in the I3 to I4 logic and the queue push of
 each slot, beside the permission macros, as an ECO that may touch at most 3% of
-the standard cells (3% x 48,000 = 1,440 instances). At the mean cell area of
-7,000 / 48,000 = 0.146 um2 that is at most 210 um2 of cells, or about 400 um2
-of placement area at 53%. The decoder band is therefore held at the block's
-starting density, never packed tighter, so that about 100 um2 of free sites lie
-beside each slot's verdict cells after the frozen design is routed.
+the standard cells (3% x 48,000 = 1,440 instances). At the synthesized mean
+cell area of 5,934.9 / 37,690 = 0.157 um2 that is at most 227 um2 of cells, or
+about 430 um2 of placement area at 53%. The decoder band is therefore held at
+the block's starting density, never packed tighter, so that about 100 um2 of
+free sites lie beside each slot's verdict cells after the frozen design is
+routed.
 
 7. Power
 ========
@@ -687,22 +751,58 @@ beside each slot's verdict cells after the frozen design is routed.
 
 The power estimate at full rate is given below. The SRAM figure is derived
 from the specification's figures per macro (section 3.2), which the sign-off
-configuration also gives each macro (``signoff/cfw.limits.toml``). The others
-are the estimates of the *Ambertide-CFW architecture plan* (section 11), which
-the sign-off power check on the workload run replaces (run r07).
+configuration also gives each macro (``signoff/cfw.limits.toml``). The other
+two parts are derived below. The sign-off power check on the workload run
+replaces the whole estimate (run r07).
 
 =====================  ============  =============================
 Part                   Power         Source
 =====================  ============  =============================
 SRAM macros            39.0 mW       5 x 1.8 + 4 x 3.0 + 12 x 1.5
-Clock tree and flops   about 18 mW   estimate
-Logic                  about 12 mW   estimate
-Total                  about 69 mW
+Clock tree and flops   about 19 mW   derived below
+Logic                  about 7 mW    derived below
+Total                  about 65 mW
 =====================  ============  =============================
 
-Over the 131.76 x 263.52 um core (0.0347 mm2) this is about 2.0 W/mm2. At the
-typical supply of 0.70 V the block draws about 99 mA, and the 3% static drop
-allowed per rail is 21 mV.
+The derivation takes the cell counts of the final layout of run r07 (11,455
+flops, 1,198 clock buffers, 57 clock gates and 41,166 other cells), the clock
+tree of section 4.1 and the energies of the typical Liberty views (TT,
+0.70 V) at 20 ps input slew. Every flop is counted as clocked in every cycle,
+because the ranks, which hold most of them, are enabled in every cycle at full
+rate. Under the workload's random beats a bit of a beat rank changes in half
+of the cycles, and the other flops are taken to change in one cycle in ten. A
+net is taken as 2 fF (two input pins and a few um of wire), which costs
+0.5 x 2 fF x (0.70 V)^2 = 0.49 fJ to charge. The clock tree and flops are
+derived below.
+
+=================  ================================================  ===========
+Item               Count and energy                                  Power
+=================  ================================================  ===========
+Flop clock pins    11,455 flops x 0.57 fJ a cycle (``SDFHx1``,       6.5 mW
+                   a rise and a fall of ``CLK``)
+Clock nets         13.5 pF x (0.70 V)^2 a cycle: 11,318 sink pins    6.6 mW
+                   at 0.48 fF, 1.45 pF of buffer inputs and
+                   38,545 um of wire at 0.172 fF/um (M5)
+Clock buffers      2.3 pJ a cycle in all: 544 ``BUFx4`` at 1.0 fJ,   2.3 mW
+                   289 ``BUFx8`` at 1.9 fJ, 300 ``BUFx12f`` at
+                   2.9 fJ and 65 ``BUFx24`` at 5.6 fJ
+Flop outputs       3,403 transitions a cycle (5,643 rank flops x     3.4 mW
+                   0.5 and 5,812 others x 0.1) x 0.99 fJ (0.50 fJ
+                   in the flop and 0.49 fJ in the net)
+Total                                                                18.8 mW
+=================  ================================================  ===========
+
+The logic is taken to be half beat data and half control that rarely changes,
+so each of the 41,166 cells makes 0.25 transitions a cycle. A transition costs
+about 0.2 fJ inside a typical cell (``AO32x1``, ``AO221x1`` or ``BUFx2`` at a
+1.44 fF load) and 0.49 fJ in its net, which gives 41,166 x 0.25 x 0.69 fJ a
+cycle, or 7.1 mW. The sign-off power check of run r07 measured 63.5 mW at the
+workload, of which 39.1 mW in the macros, 5.8 mW in the clock network,
+11.4 mW in the flops and 7.1 mW in the logic.
+
+Over the 131.76 x 263.52 um core (0.0347 mm2) the estimate is about
+1.9 W/mm2. At the typical supply of 0.70 V the block draws about 93 mA, and
+the 3% static drop allowed per rail is 21 mV.
 
 7.2 Grid and feed
 -----------------
@@ -745,7 +845,7 @@ bumps form an array centred on the die and as large as the die holds whole,
 alternating between ``VDD`` and ``VSS`` like a chequerboard. On the 134.46 x
 268.92 um die this is 3 x 7 = 21 bumps, the first at (27.23, 14.46) um
 (``build/flow/floorplan.log``, line ``bumps:``), of which 11 are ``VDD`` and
-10 are ``VSS``. At the estimated 99 mA each ``VDD`` bump carries about 9 mA.
+10 are ``VSS``. At the estimated 93 mA each ``VDD`` bump carries about 8 mA.
 The mesh follows the array: every pad centre lies a quarter of the mesh pitch
 (1.67 um) from a strap of its own rail in both directions, and the grid
 script stops if a bump misses this, so three M9 straps and three M8 straps of
