@@ -214,7 +214,7 @@ committed as ``signoff/power_sources.toml``, from which the sign-off drop check
 takes its sources.
 
 The static drop within the block is held to 3% per rail, counted from the bump
-points, at the block's estimated 69 mW (about 99 mA at 0.70 V; *Ambertide-CFW
+points, at the block's estimated 65 mW (about 93 mA at 0.70 V, *Ambertide-CFW
 block plan*, section 7.1). The drop ahead of the bumps, in the die and the
 package, adds to it and must be budgeted by the integrator. At the workload's
 power of 63.5 mW the sign-off drop check measured 0.78% on ``VDD`` and 0.72% on
@@ -223,48 +223,198 @@ power of 63.5 mW the sign-off drop check measured 0.78% on ``VDD`` and 0.72% on
 6. Views handed over
 ====================
 
-The views for the die integrator are listed below, with the make target that
-builds each (``flow/flow.mk``) and its file. The layout views come from the
-final layout (``build/flow/6_final.*``), which the ``finish`` target builds
-from the database of the ECO stage, and the pin order and feed points from
-the floorplan stage. The SDC is committed and not built.
+The views for the die integrator are written into one folder,
+``build/handoff``, by ``make handoff`` (``flow/handoff.mk``). They are taken
+from the final layout of the results folder that the make variable
+``HANDOFF_FROM`` names, by default the late change's layout in
+``build/eco/flow``. ``HANDOFF_FROM=build/flow`` gives the views of the frozen
+layout. The target only reads the results folder, so its final stage
+(``6_final.odb``, ``.spef``, ``.v`` and ``.gds``) must be built first. A view
+is written again when the content of its sources changes.
 
-==================  ===================================  ====================================================
-View                Target, file                         Contents
-==================  ===================================  ====================================================
-DEF                 ``finish``,                          the final layout: outline, pins, macros, cells with
-                    ``build/flow/6_final.def``           taps and fillers, routing and the power grid
-GDS                 ``gds`` (part of ``finish``),        the final DEF merged with the standard-cell
-                    ``build/flow/6_final.gds``           layouts (``flow/gds.py``); the three SRAM macro
-                                                         masters stay empty cells, since the flow merges no
-                                                         layout for them and allows them empty
-Netlist             ``finish``,                          the final gate-level netlist with the scan chains,
-                    ``build/flow/6_final.v``             without taps, fillers and supply connections
-SPEF                ``finish``,                          parasitics extracted from the final layout with the
-                    ``build/flow/6_final.spef``          kit's extraction rules, one process corner
-SDC                 none, committed:                     the constraints of the ``func`` and ``shift``
-                    ``constraints/func.sdc``,            modes; they source ``/opt/signoff/sdc.tcl`` of the
-                    ``constraints/shift.sdc``            sign-off installation for ``at_mean_arrival``
-West pin order      ``floorplan``,                       the adapter-side order of section 2.3, committed
-                    ``build/flow/west_pin_order.txt``    as ``doc/west_pin_order.txt``
-Bump feed points    ``floorplan``,                       the feed points of section 5, committed as
-                    ``build/flow/bump_sources.toml``     ``signoff/power_sources.toml``
-LEF                 ``views``,                           abstract of the final layout: outline, signal and
-                    ``build/handoff/cfw.lef``            supply pins, obstructions on the layers in use
-Liberty             ``views``,                           timing model of the final layout with its extracted
-                    ``build/handoff/cfw_slow.lib``,      parasitics, one file for each sign-off corner
-                    ``build/handoff/cfw_fast.lib``       (SS 0.63 V 100 C and FF 0.77 V 0 C)
-==================  ===================================  ====================================================
+6.1 Files
+---------
 
-Each timing model is written in a session that loads only its own corner,
-because a model written with both corners loaded takes the slow
+The files of the folder are listed below. CORNER stands for ``slow`` (SS
+0.63 V 100 C) or ``fast`` (FF 0.77 V 0 C), the two sign-off corners, and MODE
+for ``func`` or ``shift``.
+
+======================  ============================================  ==========================================
+File                    Made by                                       Contents
+======================  ============================================  ==========================================
+``cfw.gds``             copy of ``6_final.gds``, merged by            the final layout merged with the
+                        ``flow/gds.py``                               standard-cell layouts (6.2)
+``cfw.lef``             ``flow/views.tcl``, in the SS session         abstract of the final layout (6.2)
+``cfw_CORNER.lib``      ``flow/views.tcl``, one session a corner      timing model of the final layout (6.3)
+``cfw.v``               copy of ``6_final.v``                         gate-level netlist (6.2)
+``cfw_CORNER.spef``     copy of ``6_final.spef``                      parasitics of the final layout, the
+                                                                      same extraction for both corners (6.4)
+``MODE.sdc``            copy of ``constraints/MODE.sdc``              constraints as committed (6.5)
+``MODE_CORNER.sdc``     ``flow/resolve_sdc.tcl``, one session a       constraints with the reference pins of
+                        mode and corner                               the port budgets written in (6.5)
+``west_pin_order.txt``  copy of ``doc/west_pin_order.txt``, checked   adapter-side order of the west edge
+                        against the layout by ``flow/pin_order.tcl``  (section 2.3)
+``boundary_paths.txt``  ``flow/compare_model.py``, from the flat      timing models against flat timing of
+                        timing of ``flow/boundary_paths.tcl``         boundary paths (6.6)
+``SHA256SUMS``          ``handoff``                                   checksums of the files above
+======================  ============================================  ==========================================
+
+Working files, logs and the run time of each layout session stay in
+``build/handoff/work``. The final DEF stays in the results folder, and the
+bump feed points of section 5 are committed as ``signoff/power_sources.toml``.
+Neither is copied into the folder.
+
+The targets of ``flow/handoff.mk`` are given below. ``handoff`` runs all of
+them, and each layout session runs in the router on the cores of ``CPUS``
+with ``THREADS`` threads.
+
+=======================  =========================================================
+Target                   Effect
+=======================  =========================================================
+``handoff``              every file of the folder and the four targets below
+``handoff-compare``      writes ``boundary_paths.txt`` and fails when a model
+                         figure differs from flat timing by more than 5 ps
+``handoff-readback``     reads each timing model in OpenSTA (``sta``), which must
+                         find exactly one cell ``cfw``
+``handoff-compare-bad``  runs the comparison with each corner's flat timing
+                         against the other corner's model, which must fail
+``handoff-pins-bad``     runs the pin order check on the committed order with its
+                         first two pins swapped, which must fail
+=======================  =========================================================
+
+6.2 Layout views
+----------------
+
+The GDS holds the final layout with the standard-cell layouts merged in. The
+three SRAM macro masters stay empty cells, since the flow merges no layout
+for them, and the GDS holds no metal fill.
+
+The abstract gives the outline (134.46 x 268.92 um, a block), the 2,176
+signal pins of section 2.2 and the supply pins ``VDD`` and ``VSS`` as the M9
+straps of the mesh. Every layer in use, M1 to M9 and the threshold-voltage
+layers, is blocked over the whole outline, so the die routes no wire across
+the block. The abstract holds no antenna figures.
+
+The netlist is the final one with the scan chains, without taps, fillers and
+supply connections.
+
+6.3 Timing models
+-----------------
+
+Each timing model is written by the router in a session that loads only its
+own corner, because a model written with both corners loaded takes the slow
 clock-to-output at the fast corner and would hide hold misses at the die
-level. The models are written from a copy of the functional constraints
-without the port driving cell, since the die's own driver replaces it. The
-model leaves out the exceptions between the two clocks and from the reset
-ports (``set_max_delay`` and ``set_false_path -hold``), which are internal to
-the block. The SRAM macros have typical timing models only, so any timing
-figure of a path through a macro is an estimate carrying a 10% derate.
+level. It is written from the routed layout with its extracted parasitics and
+from a copy of the functional constraints without the port driving cell,
+since with it every input arc would carry the driver's delay, which the die
+adds again. The ``views`` target of the flow writes the same abstract and
+models for the frozen layout alone into ``build/flow/views``.
+
+A model describes the functional mode and holds the following:
+
+* a setup and a hold arc at every data input against its clock;
+* an early and a late clock-to-output arc at every output, of which a timing
+  tool takes the smaller for early and the larger for late paths;
+* the earliest and latest insertion delay of each clock tree, the minimum
+  period and the minimum pulse width at the clock pins;
+* the capacitance and limits of every pin.
+
+Its setup and hold arcs include the block's 5% derate, and its clock-to-output
+arcs do not, so that the die applies its own derate to them. The delay tables
+are indexed by the whole load of the net, in which the timing tool counts the
+output pin's own capacitance. The clock tree arcs were not compared with the
+layout. With ideal clocks OpenSTA takes the clock tree delay off the model's
+arcs (seen in one read of the SS model), so the model gives the block's
+figures only with propagated clocks.
+
+The model leaves out the following:
+
+* the shift mode, so ``scan_en`` and ``test_mode`` have no arcs, and the scan
+  ports carry the budgets of the functional mode;
+* the block's internal exceptions, which bound the crossings between
+  ``clk_core`` and ``clk_reg`` and the paths from the reset ports, and drop
+  their hold checks;
+* arcs at ``reg_addr[1:0]``, which drive nothing;
+* power figures;
+* the outline, since its area attribute is not the outline's area.
+
+Each reset port has a setup arc on its release edge in place of its bound,
+and no hold arc. Either reset may be released at any time (section 4), so the
+die need not time these arcs.
+
+The SRAM macros have typical timing models only, so any timing figure of a
+path through a macro is an estimate carrying a 10% derate.
+
+6.4 Parasitics
+--------------
+
+Both SPEF files hold the same extraction. The flow extracts the final layout
+once, with the kit's one set of extraction rules, and the file is copied once
+for each sign-off corner, so that a flow that loads one SPEF a corner finds
+its own. The wire resistance and capacitance therefore do not follow the
+corner. The files hold coupling capacitances, which a timing run without
+crosstalk analysis takes to ground.
+
+6.5 Constraints
+---------------
+
+The committed constraints source ``/opt/signoff/sdc.tcl`` of the sign-off
+installation for its clock arrival helper. Once the clock tree is built,
+``at_mean_arrival CLOCK`` returns ``-clock CLOCK -reference_pin PIN``, where
+PIN is the clock pin of the register that lies nearest the mean arrival of
+the clock's registers, so that every port budget counts from the mean clock
+arrival (section 3).
+
+An integrator without that installation loads the resolved copies instead.
+In each, the ``source`` line is replaced by ``set ::clock_tree_built 1``, which
+propagates the clocks, and every helper call by the options that the helper
+returned on the final layout at that corner, with the pin named in a
+``get_pins`` query. ``flow/resolve_sdc.tcl`` stops unless each query finds
+the pin that the helper picked. Sign-off times one corner a session, and the pin may differ
+between corners (for ``clk_core`` in the frozen layout,
+``o4_data[479]$_DFF_P_/CLK`` at SS and
+``u_violation_log.g_entry[5].data[2]$_DFF_P_/CLK`` at FF), so each copy must
+be used with its own corner's libraries and SPEF only. In a die-level run
+that reads the block flat, the pin names take the block's instance path.
+
+The targets do not read the resolved copies in a second tool. One read of
+``func_slow.sdc`` in OpenSTA, with the frozen layout's netlist, SPEF and SS
+libraries, gave the router's worst setup and hold slack at SS within 0.1 ps.
+
+6.6 Boundary paths
+------------------
+
+``handoff-compare`` sets the figure of each timing model beside the flat
+timing of the same path in the routed layout with its SPEF, read one corner a
+session. At each corner the paths are chosen by query, as the worst setup
+path from ``fdi_rx_data`` and from ``fab_rx_data`` into its first flop and
+the worst late path to ``fab_tx_data`` and to ``fdi_tx_data``, each with the
+early path of the same port. The flat session reads the constraints that the
+model was written from, with every input, the clock ports included, at a
+20 ps transition and every output at 5 fF, and the model is read at the same
+points.
+
+For an input the flat figure is the setup or hold time at the port against
+the edge at its clock port. The setup time is the data delay from the port
+plus the library setup time less the capture clock delay, and the hold time
+is the capture clock delay plus the library hold time less the data delay.
+For an output the flat figure is the arrival at the port from the clock
+edge, taken without the derate as in the model. The model figure is the
+port's arc for its edge, interpolated in the table as a timing tool does. A
+difference above 5 ps fails the target. This limit is the flow's, not the
+specification's.
+
+The largest differences for the frozen layout of section 1
+(``make handoff HANDOFF_FROM=build/flow``) are given below.
+
+=========  ===========  ===========
+Check      SS (ps)      FF (ps)
+=========  ===========  ===========
+setup      0.3          0.2
+hold       0.0          0.0
+late       0.3          0.3
+early      0.4          0.2
+=========  ===========  ===========
 
 7. What the integrator must guarantee
 =====================================
@@ -295,6 +445,9 @@ Fabric side:
   nothing in it, drops its data beat and returns its message credit in-band.
 * A clean invalid snoop response is acted on, and any data beat it announces
   is dropped.
+* In the ECO design, a clean eviction (EVICT_CLEAN) whose data-present bit
+  is set is acted on as a clean eviction, and the data beat that it announces
+  is dropped (*Ambertide-CFW interface specification*, section 5.5).
 
 Register port and software:
 
