@@ -5,10 +5,13 @@
 SHELL := /bin/bash
 
 include flow/flow.mk
+include flow/handoff.mk
 include tools/sim.mk
 include tools/checks.mk
+include eco/eco.mk
 
 SIGNOFF      := signoff run signoff/cfw.toml
+ECO_SIGNOFF  := signoff run signoff/cfw_eco.toml
 SIGNOFF_OUT  := build/signoff
 
 .PHONY: ci function early model
@@ -21,12 +24,16 @@ SIGNOFF_OUT  := build/signoff
 function: macro-views
 	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/function
 
+# The same on the copy with the erratum's patch
+function-eco: macro-views eco-src
+	$(ECO_SIGNOFF) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/function_eco
+
 # Constraints and taps on the placed design, in every mode and corner
 early: $(FLOW_DIR)/2_place.odb macro-views
 	$(SIGNOFF) --early $(FLOW_DIR)/2_place.def --out $(SIGNOFF_OUT)/early
 
 # Each step runs on its own, so that one failure does not hide the others
-CI_STEPS := function place place-report check-floorplan check-floorplan-bad equivalence early \
+CI_STEPS := function function-eco place place-report check-floorplan check-floorplan-bad equivalence early \
             scan-shift scan-shift-broken vt-share vt-share-over
 
 ci:
@@ -90,8 +97,9 @@ build/views/%.lib: checks/macro_views.py
 # =============================================================================
 
 FINAL_NETLIST := $(FLOW_DIR)/6_final.v
+ECO_NETLIST   := $(ECO_FLOW)/6_final.v
 
-.PHONY: signoff own-checks
+.PHONY: signoff own-checks eco-own-checks check-floorplan-eco check-floorplan-eco-bad release
 
 # The project's own scripts on the final layout
 own-checks: finish macro-views
@@ -99,6 +107,42 @@ own-checks: finish macro-views
 	$(MAKE) --no-print-directory vt-share vt-share-over VT_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) --no-print-directory check-floorplan check-floorplan-bad bench-four-state
 
-signoff: finish views macro-views
+# The same on the ECO layout, which must also keep the frozen layout's die,
+# macros and pins
+eco-own-checks: eco macro-views
+	$(MAKE) --no-print-directory scan-shift scan-shift-broken SCAN_NETLIST=$(ECO_NETLIST) \
+		SCAN_REPORT=$(ECO_FLOW)/reports/scan_chains.rpt CHECK_DIR=build/checks/eco
+	$(MAKE) --no-print-directory vt-share vt-share-over VT_NETLIST=$(ECO_NETLIST)
+	$(MAKE) --no-print-directory check-floorplan-eco check-floorplan-eco-bad eco-bench-four-state
+
+check-floorplan-eco: eco
+	python3 flow/check_floorplan.py $(ECO_FLOW)/6_final.def $(ECO_FLOW)/floorplan.json $(FLOW_DIR)/6_final.def
+
+# The check must refuse an ECO layout with one macro moved by one micron.
+check-floorplan-eco-bad: eco
+	python3 -c "import re,sys; t=open(sys.argv[1]).read(); \
+	u=re.sub(r'(fakeram_256x64 \+ FIXED \( )(\d+)', lambda m: m[1] + str(int(m[2]) + 1000), t, count=1); \
+	sys.exit('no macro found') if u == t else open(sys.argv[2], 'w').write(u)" \
+		$(ECO_FLOW)/6_final.def $(ECO_FLOW)/6_final_moved.def
+	@if python3 flow/check_floorplan.py $(ECO_FLOW)/6_final_moved.def $(ECO_FLOW)/floorplan.json $(FLOW_DIR)/6_final.def \
+		> $(ECO_FLOW)/check_floorplan_moved.log; then \
+		echo "check-floorplan-eco-bad: the moved macro was not found"; exit 1; \
+	else \
+		grep '^FAULT' $(ECO_FLOW)/check_floorplan_moved.log; \
+		echo "check-floorplan-eco-bad: the moved macro was refused, as it must be"; \
+	fi
+
+# Both levels from the sources: the frozen layout, then the ECO layout built
+# on it, each judged by its configuration and the own scripts, and the
+# hand-off views of the ECO layout
+signoff: finish views macro-views eco
 	$(SIGNOFF) --record --out $(SIGNOFF_OUT)/cfw
+	$(ECO_SIGNOFF) --record --out $(SIGNOFF_OUT)/cfw_eco
 	$(MAKE) --no-print-directory own-checks
+	$(MAKE) --no-print-directory eco-own-checks
+	$(MAKE) --no-print-directory handoff
+
+# The release bars on both levels, after a passing sign-off
+release: finish eco macro-views
+	$(SIGNOFF) --release --out $(SIGNOFF_OUT)/cfw_release
+	$(ECO_SIGNOFF) --release --out $(SIGNOFF_OUT)/cfw_eco_release

@@ -374,13 +374,51 @@ class Checker:
               f"{len(self.layout['wire_layers'])} layers with signal wires")
 
 
+    # --------------------------------------------------------------------------
+    # Against the frozen layout
+    # --------------------------------------------------------------------------
+
+    # A late change keeps the die, every macro's place and orientation, and
+    # every pin's place, layer and edge order of the frozen layout.
+    def check_frozen(self, frozen):
+        if frozen["die"] != self.layout["die"]:
+            self.fault(f"die {self.layout['die']} differs from the frozen {frozen['die']}")
+        frozen_macros = {inst: component for inst, component in frozen["components"].items()
+                         if self.masters.get(component["master"], {}).get("class") == "BLOCK"}
+        macros = {inst: self.layout["components"][inst] for inst in self.macros()}
+        if set(frozen_macros) != set(macros):
+            self.fault(f"macros {sorted(set(frozen_macros) ^ set(macros))[:3]} are not in both layouts")
+        moved = 0
+        for inst in sorted(set(frozen_macros) & set(macros)):
+            before, after = frozen_macros[inst], macros[inst]
+            for key in ("master", "x", "y", "orient", "status"):
+                if before.get(key) != after.get(key):
+                    self.fault(f"macro {inst} has {key} {after.get(key)}, frozen {before.get(key)}")
+                    moved += 1
+                    break
+        if set(frozen["pins"]) != set(self.layout["pins"]):
+            self.fault("the pins differ from the frozen layout's")
+        changed = 0
+        for name in sorted(set(frozen["pins"]) & set(self.layout["pins"])):
+            before, after = frozen["pins"][name], self.layout["pins"][name]
+            if {k: v for k, v in before.items() if k != "net"} != {k: v for k, v in after.items() if k != "net"}:
+                self.fault(f"pin {name} differs from the frozen layout")
+                changed += 1
+        print(f"frozen     {len(macros)} macros, {moved} moved or turned; {len(self.layout['pins'])} pins, "
+              f"{changed} changed")
+
+
 def main():
-    if len(sys.argv) != 3:
-        sys.exit("usage: check_floorplan.py PLACED.def FLOORPLAN.json")
+    if len(sys.argv) not in (3, 4):
+        sys.exit("usage: check_floorplan.py LAYOUT.def FLOORPLAN.json [FROZEN.def]")
     plan = json.load(open(sys.argv[2]))
     checker = Checker(read_def(sys.argv[1]), read_lefs(plan["lefs"]), plan)
-    for step in (checker.check_outline, checker.check_macros, checker.check_pins,
-                 checker.check_scan, checker.check_layers):
+    steps = [checker.check_outline, checker.check_macros, checker.check_pins,
+             checker.check_scan, checker.check_layers]
+    if len(sys.argv) == 4:
+        frozen = read_def(sys.argv[3])
+        steps.append(lambda: checker.check_frozen(frozen))
+    for step in steps:
         try:
             step()
         except (KeyError, ValueError, IndexError) as error:

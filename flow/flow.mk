@@ -17,7 +17,7 @@ FLOW_COMMON = flow/settings.tcl flow/common.tcl $(wildcard $(FLOW_HOOKS)/*.tcl)
 
 export FLOW_HOME
 
-.PHONY: synth floorplan place cts groute route extract eco finish gds picture place-report cts-report \
+.PHONY: synth floorplan place cts groute route extract repair finish gds picture place-report cts-report \
         groute-report route-report views check-floorplan check-floorplan-bad equivalence equivalence-final FORCE
 
 FORCE:
@@ -55,8 +55,8 @@ $(FLOW_DIR)/route.sha256: $(FLOW_DIR)/4_groute.odb FORCE
 $(FLOW_DIR)/extract.sha256: $(FLOW_DIR)/5_route.odb FORCE
 	$(call stamp,$(FLOW_DIR)/5_route.odb $(FLOW_COMMON) flow/extract.tcl)
 
-$(FLOW_DIR)/eco.sha256: $(FLOW_DIR)/5_route.spef FORCE
-	$(call stamp,$(FLOW_DIR)/5_route.odb $(FLOW_DIR)/5_route.spef $(FUNC_SDC) $(FLOW_COMMON) flow/eco.tcl)
+$(FLOW_DIR)/repair.sha256: $(FLOW_DIR)/5_route.spef FORCE
+	$(call stamp,$(FLOW_DIR)/5_route.odb $(FLOW_DIR)/5_route.spef $(FUNC_SDC) $(FLOW_COMMON) flow/repair.tcl)
 
 $(FLOW_DIR)/finish.sha256: $(FLOW_DIR)/5_1_eco.odb FORCE
 	$(call stamp,$(FLOW_DIR)/5_1_eco.odb $(FLOW_COMMON) flow/finish.tcl)
@@ -140,12 +140,12 @@ $(FLOW_DIR)/5_route.spef: $(FLOW_DIR)/extract.sha256
 	FLOW_RESULTS=$(FLOW_DIR) STAGE=5_route \
 		$(call layout,flow/extract.tcl,$(FLOW_DIR)/extract.log)
 
-eco: $(FLOW_DIR)/5_1_eco.odb
+repair: $(FLOW_DIR)/5_1_eco.odb
 
-$(FLOW_DIR)/5_1_eco.odb: $(FLOW_DIR)/eco.sha256
+$(FLOW_DIR)/5_1_eco.odb: $(FLOW_DIR)/repair.sha256
 	FLOW_RESULTS=$(FLOW_DIR) SDC_FILE=$(FUNC_SDC) \
-		$(call layout,flow/eco.tcl,$(FLOW_DIR)/eco.log)
-	@grep -E '^(eco:|macro check|supply check)' $(FLOW_DIR)/eco.log
+		$(call layout,flow/repair.tcl,$(FLOW_DIR)/repair.log)
+	@grep -E '^(eco:|macro check|supply check)' $(FLOW_DIR)/repair.log
 
 finish: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.png
 
@@ -156,19 +156,26 @@ $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/finish.sha256
 
 gds: $(FLOW_DIR)/6_final.gds
 
-$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/gds.sha256
-	python3 flow/gds.py --def $(FLOW_DIR)/6_final.def --lyt $(ASAP7_DIR)/KLayout/asap7.lyt \
+# $(call merge_gds,DEF,GDS)
+define merge_gds
+	python3 flow/gds.py --def $1 --lyt $(ASAP7_DIR)/KLayout/asap7.lyt \
 		--lef $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
 		$(foreach vt,L R SL,--lef $(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 		$(foreach macro,fakeram_256x64 fakeram_256x128 fakeregfile_128x64,--lef $(ASAP7_DIR)/lef/$(macro).lef) \
 		$(foreach vt,L R SL,--gds $(ASAP7_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
-		--allow-empty 'fakeram_*' --allow-empty 'fakeregfile_*' --out $@
+		--allow-empty 'fakeram_*' --allow-empty 'fakeregfile_*' --out $2
+endef
+
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/gds.sha256
+	$(call merge_gds,$(FLOW_DIR)/6_final.def,$@)
 
 # ==============================================================================
 # Hand-off views
 # ==============================================================================
 
-VIEWS_DIR := build/handoff
+# The frozen layout's own views stay beside it, because build/handoff takes
+# those of the layout that flow/handoff.mk is given.
+VIEWS_DIR := $(FLOW_DIR)/views
 
 views: $(VIEWS_DIR)/cfw_slow.lib $(VIEWS_DIR)/cfw_fast.lib
 

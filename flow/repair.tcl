@@ -1,5 +1,5 @@
 # ==============================================================================
-# eco.tcl : timing repair on the routed layout and its parasitics
+# repair.tcl : timing repair on the routed layout and its parasitics
 # ==============================================================================
 
 set flow_dir [file dirname [info script]]
