@@ -152,3 +152,25 @@ $(ECO_FLOW)/6_final.gds: $(ECO_FLOW)/gds.sha256
 eco-bench-four-state: eco-src
 	$(MAKE) --no-print-directory -C $(ECO_SRC) -f $(CURDIR)/tools/sim.mk bench-four-state SIM_BUILD=$(ECO_SIM) \
 		POPPY_RUNS="$(BENCH_RUNS) $(ECO_RUNS)" ARGS_erratum=+test=erratum
+
+# =============================================================================
+# Picture and report of the ECO layout
+# =============================================================================
+
+.PHONY: eco-picture eco-report
+
+eco-picture: $(ECO_FLOW)/6_final.png
+
+$(ECO_FLOW)/6_final.png: $(ECO_FLOW)/6_final.odb
+	IMAGE_ROUTED=1 IMAGE_RESOLUTION=0.4 $(call picture,$(ECO_FLOW)/6_final.def,$@,$(ECO_FLOW)/picture_final.log)
+
+# Free sites and the new term's timing, on the frozen and the ECO layout
+eco-report: $(ECO_FLOW)/reports/eco_room_6_final.rpt $(REPORT_DIR)/eco_room_6_final.rpt
+
+$(REPORT_DIR)/eco_room_6_final.rpt: $(FLOW_DIR)/6_final.odb flow/eco_report.tcl
+	FLOW_RESULTS=$(FLOW_DIR) STAGE=6_final SDC_FILE=$(FUNC_SDC) \
+		$(call layout,flow/eco_report.tcl,$(FLOW_DIR)/eco_report.log)
+
+$(ECO_FLOW)/reports/eco_room_6_final.rpt: $(ECO_FLOW)/6_final.odb flow/eco_report.tcl
+	FLOW_RESULTS=$(ECO_FLOW) STAGE=6_final SDC_FILE=$(FUNC_SDC) \
+		$(call layout,flow/eco_report.tcl,$(ECO_FLOW)/eco_report.log)

@@ -365,6 +365,75 @@ detailed_placement -max_displacement {50 20}
 check_placement
 
 # ==============================================================================
+# Clocks of the added registers
+# ==============================================================================
+
+# An added register first takes its unit's neighbour's clock net. Once it is
+# placed, it moves to the leaf net of the nearest frozen register under the
+# same clock root, at most two added registers a leaf, so that no leaf buffer
+# takes more load than its slew allows.
+proc clock_root {net} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq ""} {
+            return [$net getName]
+        }
+        set inst [$driver getInst]
+        if {![regexp {^(BUF|CKINV|INV)} [[$inst getMaster] getName]]} {
+            return [$inst getName]
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return [$net getName]
+}
+
+set roots {}
+set leaves {}
+foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]] || ![dict exists $frozen_cells [$inst getName]]} continue
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} continue
+    set name [$net getName]
+    if {![dict exists $roots $name]} {
+        dict set roots $name [clock_root $net]
+    }
+    lassign [$inst getLocation] x y
+    dict lappend leaves [dict get $roots $name] [list $x $y $net]
+}
+set added_on {}
+set moved_clocks 0
+foreach {sibling_name flop_name} $chain_inserts {
+    set flop [$block findInst $flop_name]
+    set root [clock_root [[$flop findITerm CLK] getNet]]
+    lassign [$flop getLocation] fx fy
+    set best ""
+    foreach candidate [dict get $leaves $root] {
+        lassign $candidate x y net
+        set name [$net getName]
+        if {[dict exists $added_on $name] && [dict get $added_on $name] >= 2} continue
+        set distance [expr {abs($x - $fx) + abs($y - $fy)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $net]
+        }
+    }
+    if {$best eq ""} {
+        error "eco: no clock leaf with room for $flop_name"
+    }
+    set net [lindex $best 1]
+    dict incr added_on [$net getName]
+    if {[[$flop findITerm CLK] getNet] ne $net} {
+        reconnect [$flop findITerm CLK] $net
+        incr moved_clocks
+    }
+}
+puts "eco: [expr {[llength $chain_inserts] / 2}] added registers on [dict size $added_on] clock leaves, $moved_clocks moved from their neighbour's"
+
+# ==============================================================================
 # Repair
 # ==============================================================================
 

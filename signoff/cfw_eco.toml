@@ -14,12 +14,15 @@ gds   = "build/eco/flow/6_final.gds"
 # Frozen design
 # =============================================================================
 
-# The erratum goes in on the frozen final layout: ports, pins, their order and
-# the outline stay as they are.
+# The erratum goes in on the frozen final layout: ports, pins, their order,
+# the outline and every macro, register, clock buffer and tap stay where they
+# are. The patch removes synthesized gates and repair buffers, whose names
+# are excepted from the placement check.
 [frozen]
 start  = "build/flow/6_final.def"
-keep   = ["ports", "pins", "pin_order", "outline"]
-reason = "the erratum is a late change on the signed-off layout, whose outline, pins and macro placement the die has fixed"
+keep   = ["ports", "pins", "pin_order", "outline", "placement"]
+except = ["_*", "rebuffer*", "hold*"]
+reason = "the erratum is a late change on the signed-off layout, whose outline, pins and macro placement the die has fixed; the excepted names are the synthesized gates and repair buffers that the patch replaces"
 
 # =============================================================================
 # Changed instances
