@@ -733,15 +733,77 @@ stand in the channels.
 6.6 Room for the late change
 ----------------------------
 
-The erratum will change the verdict of a permitted writeback into a class
-without write permission. It lands in the I3 to I4 logic and the queue push of
-each slot, beside the permission macros, as an ECO that may touch at most 3% of
-the standard cells (3% x 48,000 = 1,440 instances). At the synthesized mean
-cell area of 5,934.9 / 37,690 = 0.157 um2 that is at most 227 um2 of cells, or
-about 430 um2 of placement area at 53%. The decoder band is therefore held at
-the block's starting density, never packed tighter, so that about 100 um2 of
-free sites lie beside each slot's verdict cells after the frozen design is
-routed.
+The erratum changes the verdict of a permitted writeback into a class without
+write permission (*Ambertide-CFW interface specification*, section 5.5). It
+lands in the I3 to I4 logic and the queue push of each slot, beside the
+permission macros, as an ECO that may touch at most 3% of the standard cells.
+The frozen layout holds 53,876 of them without taps and fillers, so the budget
+is 1,616 instances. At the synthesized mean cell area of 5,934.9 / 37,690 =
+0.157 um2 that is about 250 um2 of cells. The decoder band is therefore held
+at the block's starting density, never packed tighter, so that free sites
+remain beside each slot's verdict cells after the frozen design is routed.
+
+6.7 The late change as built
+----------------------------
+
+The change adds one term per slot. The write bit of the header's class is
+selected from the permission row (the class first, then one 32-to-1 mux), and
+a WB_DIRTY that passes every check with that bit clear sets the completion and
+log flags, ORs the cause WB_NO_WRITE into the log row and gives the first
+rewrite code copy the clean code, under which the rewrite muxes turn opcode
+0x4 into 0x5. The new cause needs a 32-bit count, a 16-bit drop count and two
+interrupt bits. Their reads go through a register of their own (``late_rdata``)
+that the register bridge ORs into the read data, so that the frozen read mux
+is not rebuilt. The RTL change is ``eco/rtl.patch``.
+
+The patch is found by ``eco/netlist_diff.py``, which compares the netlist of
+the frozen final layout with the synthesized netlist of the patched RTL. The
+gates that it adds are listed below by the unit of the registers they feed
+(``build/eco/edits.rpt``).
+
+=========================  =========
+Unit                       Gates
+=========================  =========
+``g_slot[0].u_verdict``    79
+``g_slot[1].u_verdict``    69
+``g_slot[2].u_verdict``    71
+``g_slot[3].u_verdict``    56
+``u_rewrite``              18
+``u_framer``               5
+``u_violation_log``        191
+``u_regs``                 133
+``u_reg_bridge``           66
+Total                      688
+=========================  =========
+
+It also adds 84 registers (48 counter bits, 32 ``late_rdata`` bits, the two
+interrupt bits and two clear flags), each as a scan flop in the chain of the
+frozen register beside it, and removes 139 cells whose logic the patch
+replaced.
+
+The free sites beside each slot's verdict cells were measured on the frozen
+routed layout by ``flow/eco_report.tcl``, in the box of the registers that
+the term feeds (completion and log flags, log cause, first rewrite code copy)
+widened by 5 um, with the sites under fillers counted as free. They are given
+below with the cells of the patch that were placed in each box. The boxes of
+slots 0 and 1 are tall because their log cause flops sit near the log.
+
+======  ===============  ================  ==============
+Slot    Rows in box      Free sites        Patch cells
+======  ===============  ================  ==============
+0       6,870.1 um2      3,087.9 um2       237
+1       3,398.1 um2      1,517.1 um2       156
+2       751.6 um2        333.7 um2         69
+3       839.7 um2        379.1 um2         225
+======  ===============  ================  ==============
+
+The term's path starts at the home and permission macros and the I3 decode
+flops and ends at the I4 flags. At SS on the flow's extraction of the ECO
+layout, the worst setup slack into the completion flags is +112.0, +73.0,
++45.1 and +53.1 ps for slots 0 to 3, and +43.5 ps on the worst path through a
+patch cell (``build/eco/flow/reports/eco_room_6_final.rpt``). The unsized
+patch cells first missed by 444.8 ps, which the setup repair of the ECO stage
+mended before any wire was drawn (run r08).
 
 7. Power
 ========
