@@ -427,6 +427,9 @@ Adapter side:
 * The first valid beat after ``fdi_rx_ready`` rises is a header beat.
 * Every beat on ``fdi_tx`` is taken in the cycle it is valid. The west
   interface has no back-pressure.
+* No inbound header carries the discard bit. The block checks such a header
+  as any other, and the ECO design turns a writeback without write permission
+  with the bit clear.
 
 Fabric side:
 
@@ -446,8 +449,11 @@ Fabric side:
 * A clean invalid snoop response is acted on, and any data beat it announces
   is dropped.
 * In the ECO design, a clean eviction (EVICT_CLEAN) whose data-present bit
-  is set is acted on as a clean eviction, and the data beat that it announces
-  is dropped (*Ambertide-CFW interface specification*, section 5.5).
+  is set is acted on as a clean eviction, the data beat that it announces is
+  dropped, and the message credits of a WB_DIRTY are returned for it
+  (*Ambertide-CFW interface specification*, section 5.5). The home never
+  answers such an eviction: the block's COMP_ERR is the only completion of
+  the writeback's tag.
 
 Register port and software:
 
@@ -456,6 +462,9 @@ Register port and software:
 * Software waits for ``STATUS.INIT_DONE`` after every core reset, loads the
   tables and ``LINK``, reads ``STATUS`` before each commit and repeats a commit
   refused with ``CMD_REFUSED``.
+* In the ECO design, software has an agent flush its dirty lines of a class
+  before it revokes that agent's write permission there, because a dirty line
+  that leaves by writeback afterwards is dropped.
 
 Test controls:
 

@@ -960,6 +960,10 @@ C4). ``make model`` runs the protocol model with this rewrite, in which the
 runs with a faulty remote must pass, and the run ``protocol-old-rewrite``,
 which keeps the old rule and must fail with its trace (``model/Makefile``).
 
+The erratum changes only how writebacks are judged, and neither Murphi model
+carries writebacks (*Snoop path models*, section 6), so the models are
+unchanged by it and ``make model`` was not run again for it.
+
 The self-checking testbench is written from the interface specification, not
 from the RTL, and has a different author from the RTL. It checks every output
 in every cycle against a reference model written from the same specification,
@@ -973,11 +977,15 @@ runs are listed in tb/.
 
 The checks and where each one runs are listed below. CI (``make ci``) runs the
 steps of ``CI_STEPS`` in the Makefile, each on its own so that one failure
-does not hide the others, on every landing, and aims at 20 minutes. The full
-sign-off (``make signoff``) builds the block to GDS (target ``finish``, the ECO
-stage included), runs the whole sign-off command on it
-(``signoff run signoff/cfw.toml``) and then the project's own scripts on the
-final layout (target ``own-checks``), outside CI.
+does not hide the others, on every landing, and aims at 20 minutes (eleven and
+a half minutes at commit a73fc11). The full sign-off (``make signoff``) builds
+the frozen design to GDS (target ``finish``), applies the erratum's patch and
+the ECO stage to it (target ``eco``), runs the whole sign-off command on both
+(``signoff/cfw.toml`` and ``signoff/cfw_eco.toml``), then the project's own
+scripts on both final layouts (targets ``own-checks`` and ``eco-own-checks``),
+and writes the hand-off views of the ECO layout (target ``handoff``), outside
+CI. The repair on the routed layout of the frozen flow is ``flow/repair.tcl``;
+the ECO stage is ``flow/eco_patch.tcl``.
 
 ==============================================  ===========================  ===========================
 Check                                           CI (``make ci``)             Full sign-off
@@ -985,6 +993,8 @@ Check                                           CI (``make ci``)             Ful
 ==============================================  ===========================  ===========================
 Sign-off command on lock, design description,   yes (``function``)           yes, in the whole sign-off
 testbench, mutants and coverage                                              command
+The same on the patched copy of the ECO design  yes (``function-eco``)       yes, in the ECO design's
+                                                                             whole sign-off command
 Flow through global placement, with its         yes (``place``,              yes, within the flow to
 reports                                         ``place-report``)            GDS
 Floorplan and scan targets check, and its       yes (``check-floorplan``,    yes (``own-checks``)
@@ -1000,6 +1010,9 @@ SLVT share script, and its run on an            yes, placed netlist          yes
 over-limit netlist, which must fail             (``vt-share``,               (``own-checks``)
                                                 ``vt-share-over``)
 Routing, timing, power, static drop             no                           yes, sign-off command
+ECO layout against the frozen one (die,         no                           yes (``[frozen]`` of the ECO
+macros, pins, placement), changed instances                                  configuration,
+                                                                             ``check-floorplan-eco``)
 DRC and LVS                                     no                           yes, sign-off command
 Four-state reset simulation                     no                           yes (``bench-four-state``
                                                                              in ``own-checks``)
