@@ -21,17 +21,26 @@ r04    3d794ad (b)   384       sign-off   +26.4    0         +7.0        0      
 r05    00744ea       384       sign-off   +32.7    0         +6.4        0       0            34,721 (131.8x263.5)
 r06    5a2e57d (d)   384       sign-off   +51.0    0         +4.7        0       0            34,721 (131.8x263.5)
 r07    5be8d37 (d)   384       sign-off   +42.6    0         +10.6       0       0            34,721 (131.8x263.5)
+r08    a3fe25d (e)   384       sign-off   +39.7    0         +11.3       0       0            34,721 (131.8x263.5)
+r09    a73fc11 (d)   384       sign-off   +42.6    0         +10.6       0       0            34,721 (131.8x263.5)
+r09    a73fc11 (e)   384       sign-off   +39.7    0         +11.3       0       0            34,721 (131.8x263.5)
 =====  ============  ========  =========  =======  ========  ==========  ======  ===========  ==================
 
 (a) less one later change of the register bridge, see the record.
 (b) less its last change to the outbound unit, see the record.
 (c) the GDS lacked the fill cells, see the record.
 (d) the RTL frozen at commit e49ca40, with tests, documents and (r07) flow
-    settings added.
+    settings added: the frozen design.
+(e) the ECO design: the frozen layout with the erratum's patch
+    (``eco/rtl.patch``) applied by the ECO stage. Its DRC figure is that of
+    ``signoff/cfw_eco.toml``; r08's is from its two partial runs.
 
 From r04 on, the slack is that of the sign-off command on the routed layout
 with extracted parasitics: setup at SS and hold as the worst of all corners
 and both modes. Run r05 is the first full pass that the sign-off command
 passed (``SIGNOFF PASS``). Run r06 is the full pass of the frozen RTL, which
 also passed. Run r07 is the same RTL with a larger hold margin in the flow,
-which passed too, and its figures are the rows of ``runs/signoff.csv``.
+which passed too. Run r08 built the ECO layout and checked it with partial
+sign-off runs. Run r09 built and signed off both levels from a clean checkout,
+and its figures are the rows of ``runs/signoff.csv`` (``cfw`` for the frozen
+design, ``cfw_eco`` for the ECO design).

@@ -1,4 +1,14 @@
 name,figure,value
+cfw,bench_commit_wait_idle_accept_max_cycles,101
+cfw,bench_commit_wait_idle_accept_min_cycles,81
+cfw,bench_commit_wait_stream_accepted,0
+cfw,bench_commit_wait_stream_bound_cycles,5000
+cfw,bench_commit_wait_stream_refused,18
+cfw,bench_commit_wait_stream_release_cycles,26
+cfw,bench_commit_wait_workload_accept_max_cycles,96
+cfw,bench_commit_wait_workload_accept_min_cycles,85
+cfw,bench_commit_wait_workload_busy_reads,0
+cfw,bench_commit_wait_workload_free_max_cycles,2
 cfw,bench_cycles,2000
 cfw,bench_headers_per_cycle,4
 cfw,bench_inbound_gbps,512
@@ -16,3 +26,21 @@ cfw,setup_slack_ns,0.042617
 cfw,synth_cells,37690
 cfw,timed_endpoints,51756
 cfw,wire_length_um,784906
+cfw_eco,bench_cycles,2000
+cfw_eco,bench_headers_per_cycle,4
+cfw_eco,bench_inbound_gbps,512
+cfw_eco,bench_outbound_gbps,512
+cfw_eco,cell_area_um2,8177.79
+cfw_eco,changed_instances_pct,2.02873
+cfw_eco,core_area_um2,34721.4
+cfw_eco,die_area_um2,36159
+cfw_eco,excepted_endpoints,348
+cfw_eco,exceptions,16
+cfw_eco,hold_slack_ns,0.01128
+cfw_eco,max_delays_ns,3.5
+cfw_eco,period_ns,1
+cfw_eco,power_mw,63.7626
+cfw_eco,setup_slack_ns,0.039732
+cfw_eco,synth_cells,37924
+cfw_eco,timed_endpoints,52092
+cfw_eco,wire_length_um,799890

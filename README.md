@@ -8,77 +8,116 @@ answers denied requests with error completions merged into free outbound
 header slots. It is one flat block in ASAP7 at 1.0 GHz with 21 SRAM macros
 (384 tracked snoop tags).
 
-![Routed layout](doc/images/routed.png)
+The block exists at two levels. The frozen design is the signed-off layout
+of the frozen RTL. The ECO design adds the late change of the
+specification, which turns a permitted writeback into a class without write
+permission into a clean eviction with an error completion, as an ECO on the
+frozen layout. Release 1.0 is the ECO design.
+
+![Routed layout of the ECO design](doc/images/routed.png)
 
 ## Targets and results
 
 The table gives each target of the specification against the measured
-figure. Every figure comes from run r07 (`runs/r07_hold_margin.rst`): a
-clean checkout of commit 5be8d37, whose RTL is the frozen RTL of commit
-e49ca40, built to GDS and its views by `make signoff` and judged by the whole
-sign-off command, which gave `SIGNOFF PASS`. Run r06 is the same RTL with the
-flow's earlier, smaller hold margin. The block is flat, so the
-sign-off timing is the flat timing of the whole block.
+figure of each level. Both columns come from run r09 (`runs/r09_release.rst`):
+one `make signoff` in a clean checkout of commit a73fc11, which built the frozen
+design to GDS, applied the erratum's patch and the ECO stage to it, and ran
+the whole sign-off command on both levels with the outline goal in the
+locked limits, then the own scripts. Both gave `SIGNOFF PASS`. The block is
+flat, so the sign-off timing is the flat timing of the whole block.
 
-| Target | Limit | Measured | Check |
-|---|---|---|---|
-| Inbound throughput | 512 Gb/s | 512 Gb/s | sign-off `bench`, `goals` |
-| Outbound throughput | 512 Gb/s | 512 Gb/s | sign-off `bench`, `goals` |
-| Headers checked per cycle | 4 | 4.000 | sign-off `bench`, `goals` |
-| Inbound / outbound latency | 7 / 4 cycles | 7 / 4 on every beat | bench, every run |
-| Setup, func, SS 0.63 V 100 C with 5% OCV | >= 0 | +42.6 ps | sign-off `slack` |
-| Hold, both modes, all corners | >= 0 | +10.6 ps (FF) | sign-off `slack` |
-| Port flops within the skew window | 30 ps | 25.1 ps | own clock report |
-| Static IR drop per rail | <= 3% | VDD 0.78%, VSS 0.72% | sign-off `ir` |
-| Power at the workload | estimate 69 mW | 63.5 mW | sign-off `power` |
-| SLVT share | <= 35% of cells | 2.2% | own `vt-share` |
-| Starting utilization, 2:1 outline | 53%, 2:1 | 53.09%, 2.000 | own `check-floorplan` |
-| Signal layers M1 to M7, power M8 and M9 | as stated | as stated | sign-off `routing` |
-| DRC, LVS, router markers | none | 0, pass, 0 | sign-off `drc`, `lvs`, `routing` |
-| Coverage, lines and branches | 90% | 99.8%, 99.7% | sign-off `coverage` |
-| Cells | about 48,000 | 53,876 routed (37,690 synthesized) | sign-off `size` |
+| Target | Limit | Frozen design | ECO design | Check |
+|---|---|---|---|---|
+| Inbound throughput | 512 Gb/s | 512 Gb/s | 512 Gb/s | sign-off `bench`, `goals` |
+| Outbound throughput | 512 Gb/s | 512 Gb/s | 512 Gb/s | sign-off `bench`, `goals` |
+| Headers checked per cycle | 4 | 4.000 | 4.000 | sign-off `bench`, `goals` |
+| Inbound / outbound latency | 7 / 4 cycles | 7 / 4 on every beat | 7 / 4 on every beat | bench, every run |
+| Setup, func, SS 0.63 V 100 C, 5% OCV | >= 0 | +42.6 ps | +39.7 ps | sign-off `slack` |
+| Hold, both modes, all corners | >= 0 | +10.6 ps (FF) | +11.3 ps (FF) | sign-off `slack` |
+| Static IR drop per rail | <= 3% | VDD 0.78%, VSS 0.72% | VDD 0.78%, VSS 0.72% | sign-off `ir` |
+| Power at the workload | estimate 65 mW | 63.5 mW | 63.8 mW | sign-off `power` |
+| SLVT share | <= 35% of cells | 2.2% | 2.4% | own `vt-share` |
+| Starting utilization, 2:1 outline | 53%, 2:1 | 53.09%, 2.000 | same die and core | own `check-floorplan` |
+| Die area (outline goal) | <= 36,160 um2 | 36,159 um2 | 36,159 um2 | sign-off `goals` |
+| Signal layers M1 to M7, power M8 and M9 | as stated | as stated | as stated | sign-off `routing` |
+| DRC, LVS, router markers | none | 0, pass, 0 | 0, pass, 0 | sign-off `drc`, `lvs`, `routing` |
+| Coverage, lines and branches | 90% | 99.8%, 99.7% | 99.8%, 99.7% | sign-off `coverage` |
+| Outline, pins, macro placement unchanged | as frozen | -- | unchanged | sign-off `frozen`, own `check-floorplan-eco` |
+| Changed standard-cell instances | <= 3% | -- | 2.03% (1,093 of 53,876) | sign-off `goals` |
+| Cells | about 48,000 | 53,876 (37,690 synthesized) | 54,689 (37,924 synthesized) | sign-off `size` |
 
 The frozen outline is a die of 134.46 x 268.92 um (36,159 um2) around a core
-of 131.76 x 263.52 um (34,721 um2), with 21 SRAM macros and 384 tracked snoop
-tags. The locked cell count of the sign-off limits is 96,000, twice the
-specification's figure of about 48,000; the design is held to the
-specification's figure.
+of 131.76 x 263.52 um (34,721 um2). The specification's figure of about
+48,000 cells was an estimate, and the design is neither padded nor cut to
+meet it: at the top tag count of 384 the block synthesizes to 37,690 cells,
+and its final layout holds 53,876 without taps and fillers (*Ambertide-CFW
+block plan*, section 1.2). The locked size limit plans 96,000 cells.
+
+## The late change
+
+The erratum is specified in the interface specification (section 5.5), was
+reviewed before its RTL (design review, section 4), and is kept as patches to
+a copy of the RTL and testbench (`eco/rtl.patch`, `eco/bench.patch`), so that
+`make` still rebuilds the frozen design. `make eco` builds the ECO layout from
+the frozen one: it synthesizes the patched copy, finds the difference against
+the frozen layout's netlist by name (`eco/netlist_diff.py`), applies it with
+every frozen cell locked, repairs, routes the changed nets, fills and writes
+the GDS (`flow/eco_patch.tcl`, run r08).
+
+The changed-instance count is taken against the frozen layout's 53,876
+standard cells without taps and fillers, counting cells added, removed,
+resized and moved. Run r09 added 953 (656 of the patch's 688 gates, which
+the repair thinned, 84 registers and 213 repair cells) and removed 140, and
+resized or moved none: 1,093 instances, 2.03%
+(`build/eco/flow/reports/eco_changed_instances.rpt`, and the sign-off figure
+`changed_instances_pct`). The plan derives the change (section 6.7).
+
+## Hand-off views
+
+`make handoff` writes the views of the ECO layout into `build/handoff/`: the
+GDS, the LEF abstract, the Liberty timing model at SS and at FF (each written
+in a session of its own), the netlist, the SPEF of each extraction corner,
+the SDC of both modes (also resolved for an integrator without the sign-off
+installation), the west-edge pin order and a table of boundary paths that
+compares each model with the layout's flat timing. The integration notes
+(section 6) list what each view holds and leaves out.
+
+## Release 1.0
+
+Not released yet: the release bars (`make release`) have not been run on
+the levels of run r09.
 
 ## Status
-
-RTL freeze: the RTL is frozen as of commit e49ca40 (git tag `rtl-freeze`).
-Its last two changes each had a reason from a report or a failing test: the
-snoop tracker's I2-edge match moved a cycle later for the placed timing
-(-67.1 ps before, +8.9 ps after), and the outbound credit rule takes the
-fabric's spare credits at the start of a denial stream, for the `review3`
-case that lost a completion (run r06 gives both). A later RTL change needs a
-reason from a report, a review or a failing test.
 
 Closed:
 
 - the interface specification, the plan and the design review, with the
-  second review's cases C1 to C6 in the design review;
+  review cases of the plan (R1 to R10, C1 to C6) and of the late change (E1
+  to E12);
 - the Murphi models of the snoop protocol and the tracker pipeline;
-- the RTL of every unit at full size and the self-checking testbench with its
-  reference model, mutants and coverage;
+- the RTL of every unit at full size, frozen as of commit e49ca40 (tag
+  `rtl-freeze`), and the self-checking testbench with its reference model,
+  mutants and coverage, at both levels;
 - the constraints of both modes and the flow from synthesis through scan,
-  clock tree, routing, repair, fill and GDS, with the abstract and a timing
-  model for each corner;
-- the full sign-off of the frozen RTL, runs r06 and r07 (`SIGNOFF PASS`),
-  and the own scripts (scan shift through all 16 chains, SLVT share,
-  floorplan targets, four-state bench); r07 holds 10.6 ps of hold at FF for
-  the die-level timing run.
+  clock tree, routing, repair, fill and GDS;
+- the late change as an ECO on the frozen layout, and the hand-off views;
+- the full sign-off of both levels, run r09.
 
-Open:
+Open and listed:
 
-- the late change (erratum) as an ECO;
-- the weakness listed at the end of the design review (a second commit to a
-  table waits for a gap in the traffic).
+- a second commit to a table waits for a gap in the traffic; a stream of
+  requests from the peer can hold it back indefinitely (interface
+  specification, section 8.2, and design review, section 3);
+- the frozen text's missing time at which a `LINK` write takes effect and the
+  missing bound on `reg_irq` latency (design review, E12), and no test yet of
+  an event in the cycle of a write that clears its interrupt bit or counter
+  (E7);
+- the DRC check runs the kit's deck on 76 of the die's 378 windows per draw,
+  as the command draws them; the windows that no draw reached were not
+  checked;
+- mutant survivors, each argued unobservable in `tb/README.rst`, section 6.
 
-`signoff/pending` holds no row. The DRC check of run r07 ran its deck
-on 76 of the die's 378 windows, as the command draws them; three further
-draws on the same layout passed (run record r07, section 5), and the windows that no
-draw reached were not checked.
+`signoff/pending` holds no row.
 
 ## Building and testing
 
@@ -87,29 +126,32 @@ The test command is
     make ci
 
 It runs the sign-off command on the lock, the design description, the bench,
-its mutants and coverage; the flow through global placement with its
-reports; the floorplan check on the placed design and on a deliberately
-broken copy; the equivalence of the placed netlist with the RTL; the early
-sign-off run on the placed design; and the scan shift and SLVT share scripts,
-each also on a bad input that must fail. `make signoff` builds the block to
-GDS and its views and runs the whole sign-off command and the own scripts
-(outside CI). `make model` runs the Murphi models (outside CI).
+its mutants and coverage, at both levels; the flow through global placement
+with its reports; the floorplan check on the placed design and on a
+deliberately broken copy; the equivalence of the placed netlist with the RTL;
+the early sign-off run on the placed design; and the scan shift and SLVT
+share scripts, each also on a bad input that must fail. `make signoff` builds
+both levels from the sources and runs the whole sign-off command on each, the
+own scripts on both final layouts and `make handoff` (outside CI).
+`make release` applies the release bars to both. `make model` runs the Murphi
+models (outside CI).
 
-The project needs the installed `signoff` command, which is its sign-off, and
-the EDA tools named in [tools/README.rst](tools/README.rst). `build/` holds
-every generated file.
+The project needs the installed `signoff` command, which is its sign-off, the
+EDA tools named in [tools/README.rst](tools/README.rst), and python-sat (PyPI)
+for the ECO's netlist difference. `build/` holds every generated file.
 
 ## Contents
 
 | Folder | Contents |
 |---|---|
 | `doc/` | interface specification, plan, integration notes, design review |
-| `rtl/` | the RTL, one module per file (`files.f` gives the order) |
+| `rtl/` | the RTL of the frozen design, one module per file (`files.f` gives the order) |
+| `eco/` | the erratum's patches, its make include and the netlist difference |
 | `sim/` | simulation models of the macros and of the clock-gate cell |
 | `tb/`, `tests/cases/` | testbench, reference model and its case tables |
 | `model/` | Murphi models of the snoop protocol and the tracker pipeline |
 | `constraints/` | SDC of the functional and shift modes |
-| `flow/` | layout scripts and their make targets |
+| `flow/` | layout scripts, the ECO stage and the hand-off views |
 | `tools/` | tool calls, synthesis script and tool notes |
-| `signoff/` | sign-off configuration and the locked limits |
+| `signoff/` | sign-off configurations of both levels and the locked limits |
 | `runs/` | run table and run records |
