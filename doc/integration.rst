@@ -27,11 +27,13 @@ The ports, beat formats, checks, credits, registers and resets are defined in
 the *Ambertide-CFW interface specification*. The structure, the floorplan and
 the derivation of every budget are in the *Ambertide-CFW block plan*.
 
-The figures of these notes are those of the build made from commit 5be8d37,
-whose RTL is the frozen RTL of commit e49ca40 (``TRACKER_TAGS`` 384, 21 SRAM
-macros), read from its flow outputs under ``build/flow``. The full sign-off
-pass of this build, with the measured timing, power and drop, is run r07
-(``runs/r07_hold_margin.rst``).
+The views handed over are those of the ECO design: the frozen layout of the
+frozen RTL of commit e49ca40 (``TRACKER_TAGS`` 384, 21 SRAM macros) with the
+erratum's patch applied by the ECO stage (``build/eco/flow``). Outline, pins,
+pin order and macro placement are those of the frozen design. The figures of
+these notes are those of run r09 (``runs/r09_release.rst``), which built both
+levels from a clean checkout of commit a73fc11 and signed both off; where a
+figure comes from the frozen layout alone, the run that gave it is named.
 
 2. Outline and pins
 ===================
@@ -147,8 +149,9 @@ mean arrival and the far end. No input may change earlier than the clock edge
 at the block (a minimum delay of zero outside). The Liberty timing models of
 section 6 state the arcs at the pins for each sign-off corner.
 
-Inside the block the worst setup slack of the final layout is +42.6 ps at SS
-and the worst hold slack +10.6 ps at FF, both modes (run r07). The flow holds
+Inside the block the worst setup slack of the ECO layout is +39.7 ps at SS
+and the worst hold slack +11.3 ps at FF, both modes (run r09; the frozen
+layout has +42.6 ps and +10.6 ps). The flow holds
 this hold margin on purpose, since a die-level timing run that reads the
 block flat can read the block's internal hold a few picoseconds worse than
 the block alone; such a run should still check the block's internal hold at
@@ -217,8 +220,8 @@ The static drop within the block is held to 3% per rail, counted from the bump
 points, at the block's estimated 65 mW (about 93 mA at 0.70 V, *Ambertide-CFW
 block plan*, section 7.1). The drop ahead of the bumps, in the die and the
 package, adds to it and must be budgeted by the integrator. At the workload's
-power of 63.5 mW the sign-off drop check measured 0.78% on ``VDD`` and 0.72% on
-``VSS`` (run r07, ``runs/r07_hold_margin.rst``).
+power of 63.8 mW the sign-off drop check of the ECO layout measured 0.78% on
+``VDD`` and 0.72% on ``VSS`` (run r09, ``runs/r09_release.rst``).
 
 6. Views handed over
 ====================
@@ -404,13 +407,15 @@ port's arc for its edge, interpolated in the table as a timing tool does. A
 difference above 5 ps fails the target. This limit is the flow's, not the
 specification's.
 
-The largest differences for the frozen layout of section 1
-(``make handoff HANDOFF_FROM=build/flow``) are given below.
+The largest differences for the ECO layout handed over (run r09, whose
+record gives every path) are given below. The frozen layout
+(``make handoff HANDOFF_FROM=build/flow``) gave 0.3, 0.0, 0.3 and 0.4 ps at
+SS.
 
 =========  ===========  ===========
 Check      SS (ps)      FF (ps)
 =========  ===========  ===========
-setup      0.3          0.2
+setup      0.2          0.2
 hold       0.0          0.0
 late       0.3          0.3
 early      0.4          0.2
