@@ -117,7 +117,26 @@ stay after the clock at its port, and a late or early figure is the output's
 delay from the clock port. The models follow the layout within 0.4 ps on these
 paths.
 
-4. Not checked
+4. Release bars
+===============
+
+The clean checkout was brought to commit 4ab8bd0, which adds this record,
+``runs/signoff.csv`` and documents and changes nothing that the builds read,
+and the sign-off command ran with ``--release`` on both levels, side by side
+with 7 cores each. Both passed, with every figure within the record's 2% of
+``runs/signoff.csv``.
+
+::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS cfw_eco: 30 passed; not applicable: lock, antenna, levels, faults
+    PASS  record       29 of 29 items passed, 0 s
+    SIGNOFF PASS cfw: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+
+The ECO run took 42 minutes and the frozen one 47. Commit 4ab8bd0 is tagged
+``v1.0``.
+
+5. Not checked
 ==============
 
 * The DRC check ran the kit's deck on 76 of the die's 378 windows at each

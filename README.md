@@ -84,8 +84,20 @@ compares each model with the layout's flat timing. The integration notes
 
 ## Release 1.0
 
-Not released yet: the release bars (`make release`) have not been run on
-the levels of run r09.
+Release 1.0 (git tag `v1.0`, commit 4ab8bd0) is the ECO design: the frozen
+RTL of commit e49ca40 with the erratum's patches, laid out as an ECO on the
+frozen layout, with the views of `make handoff`. Its figures are those of the
+ECO column above (run r09). Commit 4ab8bd0 differs from a73fc11, whose clean
+checkout `make signoff` built and signed off both levels, only by the run
+record, `runs/signoff.csv` and documents.
+
+In that checkout, brought to 4ab8bd0, the sign-off command ran with the
+release bars on both levels (`signoff run ... --release`, as `make release`
+does, the two side by side on 7 cores each): `SIGNOFF PASS cfw_eco` with 30
+checks passed, `record` included, and `SIGNOFF PASS cfw` with 29 passed. No
+item was open (`signoff/pending` holds no row). `lock` had nothing to compare
+with outside the work area; `signoff lock` in the work area gives `LOCK
+PASS`.
 
 ## Status
 
@@ -101,7 +113,8 @@ Closed:
 - the constraints of both modes and the flow from synthesis through scan,
   clock tree, routing, repair, fill and GDS;
 - the late change as an ECO on the frozen layout, and the hand-off views;
-- the full sign-off of both levels, run r09.
+- the full sign-off of both levels, run r09, and release 1.0 with the release
+  bars on both levels.
 
 Open and listed:
 
