@@ -95,7 +95,7 @@ In that checkout, brought to 4ab8bd0, the sign-off command ran with the
 release bars on both levels (`signoff run ... --release`, as `make release`
 does, the two side by side on 7 cores each): `SIGNOFF PASS cfw_eco` with 30
 checks passed, `record` included, and `SIGNOFF PASS cfw` with 29 passed. No
-item was open (`signoff/pending` holds no row). `lock` had nothing to compare
+item was open (the list of open items held no row). `lock` had nothing to compare
 with outside the work area; `signoff lock` in the work area gives `LOCK
 PASS`.
 
@@ -130,7 +130,8 @@ Open and listed:
   checked;
 - mutant survivors, each argued unobservable in `tb/README.rst`, section 6.
 
-`signoff/pending` holds no row.
+`tb/pending` is the one list of open items; it holds one row while the
+low-power revision is built.
 
 ## Building and testing
 
