@@ -26,7 +26,7 @@ Two RTL changes followed run r05, each with its reason:
   header-only fabric). With the change the case loses none and sends all 300
   error completions (*Ambertide-CFW design review*, R4 and section 3).
 
-The RTL was then frozen at commit e49ca40 (tag ``rtl-freeze``). A clean
+The RTL was then frozen at commit e49ca40, the freeze commit. A clean
 checkout of commit 5a2e57d, which adds only tests and documents to it, was
 built from synthesis to GDS and its views by ``make signoff`` (8 threads on
 8 cores), which then ran the whole sign-off command with ``--record`` and the

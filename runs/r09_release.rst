@@ -133,8 +133,9 @@ with 7 cores each. Both passed, with every figure within the record's 2% of
     PASS  record       29 of 29 items passed, 0 s
     SIGNOFF PASS cfw: 29 passed; not applicable: lock, frozen, antenna, levels, faults
 
-The ECO run took 42 minutes and the frozen one 47. Commit 4ab8bd0 is tagged
-``v1.0``.
+The ECO run took 42 minutes and the frozen one 47. Release 1.0 is commit
+4ab8bd0, named by that commit in the table of releases of ``README.md``; the
+repository holds no tag for it.
 
 5. Not checked
 ==============

@@ -82,11 +82,17 @@ installation), the west-edge pin order and a table of boundary paths that
 compares each model with the layout's flat timing. The integration notes
 (section 6) list what each view holds and leaves out.
 
-## Release 1.0
+## Releases
 
-Release 1.0 (git tag `v1.0`, commit 4ab8bd0) is the ECO design: the frozen
-RTL of commit e49ca40 with the erratum's patches, laid out as an ECO on the
-frozen layout, with the views of `make handoff`. Its figures are those of the
+Each release is named by its commit; the repository holds no tags.
+
+| Release | Commit | Levels | Run |
+|---|---|---|---|
+| 1.0 | 4ab8bd0 | frozen design `cfw` and ECO design `cfw_eco`; the release is the ECO design | r09 (`runs/r09_release.rst`) |
+
+Release 1.0 (commit 4ab8bd0) is the ECO design: the frozen RTL of commit
+e49ca40 with the erratum's patches, laid out as an ECO on the frozen layout,
+with the views of `make handoff`. Its figures are those of the
 ECO column above (run r09). Commit 4ab8bd0 differs from a73fc11, whose clean
 checkout `make signoff` built and signed off both levels, only by the run
 record, `runs/signoff.csv` and documents.
@@ -107,8 +113,8 @@ Closed:
   review cases of the plan (R1 to R10, C1 to C6) and of the late change (E1
   to E12);
 - the Murphi models of the snoop protocol and the tracker pipeline;
-- the RTL of every unit at full size, frozen as of commit e49ca40 (tag
-  `rtl-freeze`), and the self-checking testbench with its reference model,
+- the RTL of every unit at full size, frozen as of commit e49ca40 (the
+  freeze commit), and the self-checking testbench with its reference model,
   mutants and coverage, at both levels;
 - the constraints of both modes and the flow from synthesis through scan,
   clock tree, routing, repair, fill and GDS;
