@@ -86,12 +86,37 @@ ECO_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,INVBUF_$(vt)_SS_nldm_220122
 ECO_LEFS = $(foreach vt,L R SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(foreach macro,$(MACRO_NAMES),$(ASAP7_DIR)/lef/$(macro).lef)
 
+# The netlist difference proves nets equal with python-sat from PyPI, pinned
+# here with its one dependency and installed into build/python, so that
+# neither the machine's nor a user's packages decide the edits. The install
+# is redone only when the pins change: the first stamp holds the pins asked
+# for, the second those installed.
+ECO_PYTHON      := build/python
+ECO_PYTHON_PINS := python-sat==1.9.dev24 six==1.17.0
+
+.PHONY: eco-python
+
+eco-python: $(ECO_PYTHON)/pins.txt
+
+$(ECO_PYTHON).pins: FORCE
+	@mkdir -p $(@D)
+	@echo "$(ECO_PYTHON_PINS)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_PYTHON)/pins.txt: $(ECO_PYTHON).pins
+	rm -rf $(ECO_PYTHON)
+	PYTHONNOUSERSITE=1 python3 -m pip install --quiet --disable-pip-version-check --no-cache-dir \
+		--no-deps --target $(ECO_PYTHON) $(ECO_PYTHON_PINS)
+	cp $< $@
+
 $(ECO_DIR)/edits.sha256: $(ECO_SYNTH)/cfw.v $(FLOW_DIR)/6_final.odb FORCE
 	$(call stamp,$(FLOW_DIR)/6_final.v $(ECO_SYNTH)/cfw.v eco/netlist_diff.py)
 
-$(ECO_EDITS): $(ECO_DIR)/edits.sha256
-	python3 eco/netlist_diff.py $(FLOW_DIR)/6_final.v $(ECO_SYNTH)/cfw.v $(ECO_LIBS) $(ECO_LEFS) \
-		--out $@ --report $(ECO_DIR)/edits.rpt
+# python3 -S leaves the machine's site-packages out, so that the pinned
+# install is the one package folder.
+$(ECO_EDITS): $(ECO_DIR)/edits.sha256 $(ECO_PYTHON)/pins.txt
+	PYTHONPATH=$(CURDIR)/$(ECO_PYTHON) python3 -S eco/netlist_diff.py $(FLOW_DIR)/6_final.v $(ECO_SYNTH)/cfw.v \
+		$(ECO_LIBS) $(ECO_LEFS) --out $@ --report $(ECO_DIR)/edits.rpt
 
 # =============================================================================
 # ECO database

@@ -156,9 +156,14 @@ own scripts on both final layouts and `make handoff` (outside CI).
 `make release` applies the release bars to both. `make model` runs the Murphi
 models (outside CI).
 
-The project needs the installed `signoff` command, which is its sign-off, the
-EDA tools named in [tools/README.rst](tools/README.rst), and python-sat (PyPI)
-for the ECO's netlist difference. `build/` holds every generated file.
+The project needs the installed `signoff` command, which is its sign-off, and
+the EDA tools named in [tools/README.rst](tools/README.rst). The ECO's netlist
+difference needs python-sat: `make eco`, and so `make signoff`, first installs
+python-sat 1.9.dev24 and its one dependency six 1.17.0 from PyPI, each pinned
+to that version in `eco/eco.mk`, into `build/python` (`make eco-python`; the
+install is redone only when a pin changes), and runs the netlist difference
+with that folder as its only package folder. `build/` holds every generated
+file.
 
 ## Contents
 
