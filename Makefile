@@ -108,12 +108,14 @@ own-checks: finish macro-views
 	$(MAKE) --no-print-directory check-floorplan check-floorplan-bad bench-four-state
 
 # The same on the ECO layout, which must also keep the frozen layout's die,
-# macros and pins
+# macros and pins, and whose sign-off may except from the frozen placement
+# only the instances that the ECO removes
 eco-own-checks: eco macro-views
 	$(MAKE) --no-print-directory scan-shift scan-shift-broken SCAN_NETLIST=$(ECO_NETLIST) \
 		SCAN_REPORT=$(ECO_FLOW)/reports/scan_chains.rpt CHECK_DIR=build/checks/eco
 	$(MAKE) --no-print-directory vt-share vt-share-over VT_NETLIST=$(ECO_NETLIST)
 	$(MAKE) --no-print-directory check-floorplan-eco check-floorplan-eco-bad eco-bench-four-state
+	$(MAKE) --no-print-directory check-frozen-except check-frozen-except-bad
 
 check-floorplan-eco: eco
 	python3 flow/check_floorplan.py $(ECO_FLOW)/6_final.def $(ECO_FLOW)/floorplan.json $(FLOW_DIR)/6_final.def

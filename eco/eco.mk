@@ -75,8 +75,9 @@ $(ECO_SYNTH)/cfw.v: $(ECO_SYNTH)/inputs.sha256
 # Edits against the frozen netlist
 # =============================================================================
 
-ECO_FLOW  := $(ECO_DIR)/flow
-ECO_EDITS := $(ECO_DIR)/edits.tcl
+ECO_FLOW    := $(ECO_DIR)/flow
+ECO_EDITS   := $(ECO_DIR)/edits.tcl
+ECO_REMOVED := $(ECO_DIR)/removed.txt
 
 # The cell functions come from the slow Liberty files that synthesis reads,
 # the pin directions from the LEF files.
@@ -116,7 +117,36 @@ $(ECO_DIR)/edits.sha256: $(ECO_SYNTH)/cfw.v $(FLOW_DIR)/6_final.odb FORCE
 # install is the one package folder.
 $(ECO_EDITS): $(ECO_DIR)/edits.sha256 $(ECO_PYTHON)/pins.txt
 	PYTHONPATH=$(CURDIR)/$(ECO_PYTHON) python3 -S eco/netlist_diff.py $(FLOW_DIR)/6_final.v $(ECO_SYNTH)/cfw.v \
-		$(ECO_LIBS) $(ECO_LEFS) --out $@ --report $(ECO_DIR)/edits.rpt
+		$(ECO_LIBS) $(ECO_LEFS) --out $@ --report $(ECO_DIR)/edits.rpt --removed $(ECO_REMOVED)
+
+# =============================================================================
+# Names excepted from the frozen placement
+# =============================================================================
+
+# The sign-off configuration's [frozen] except must name exactly the frozen
+# instances that the ECO removes: those of the netlist difference and those
+# that the ECO stage sweeps as left without loads, found by comparing the two
+# layouts (eco/check_frozen_except.py).
+.PHONY: check-frozen-except check-frozen-except-bad
+
+FROZEN_EXCEPT_CHECK = python3 eco/check_frozen_except.py --removed $(ECO_REMOVED) \
+	--patch-log $(ECO_FLOW)/patch.log --changed $(ECO_FLOW)/reports/eco_changed_instances.rpt
+
+check-frozen-except: eco
+	$(FROZEN_EXCEPT_CHECK) signoff/cfw_eco.toml
+
+# The check must refuse a configuration with the first excepted name dropped.
+check-frozen-except-bad: eco
+	python3 -c "import re,sys; t=open(sys.argv[1]).read(); \
+	u=re.sub(r'(?m)(^except\s*=\s*\[\s*)[^,\]]+,\s*', r'\1', t, count=1); \
+	sys.exit('no excepted name found') if u == t else open(sys.argv[2], 'w').write(u)" \
+		signoff/cfw_eco.toml $(ECO_DIR)/cfw_eco_dropped.toml
+	@if $(FROZEN_EXCEPT_CHECK) $(ECO_DIR)/cfw_eco_dropped.toml > $(ECO_DIR)/check_frozen_except_dropped.log; then \
+		echo "check-frozen-except-bad: the dropped name was not found"; exit 1; \
+	else \
+		grep '^FAULT' $(ECO_DIR)/check_frozen_except_dropped.log; \
+		echo "check-frozen-except-bad: the dropped name was refused, as it must be"; \
+	fi
 
 # =============================================================================
 # ECO database

@@ -18,6 +18,11 @@ their cone is also the same in structure. The equivalence checks of the
 finished layout prove the result. Usage:
 
     netlist_diff.py LAYOUT.v PATCHED.v LIB... LEF... --out EDITS.tcl --report REPORT
+                    [--removed REMOVED.txt]
+
+REMOVED.txt lists the frozen instances that the edits remove, one name a line
+in the order of their remove_cell lines, for the sign-off configuration's
+[frozen] except list (eco/check_frozen_except.py).
 """
 
 import argparse
@@ -358,6 +363,7 @@ def main():
     parser.add_argument("views", nargs="+", help="Liberty files, then LEF files")
     parser.add_argument("--out", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--removed", help="file for the names of the removed instances, one a line")
     parser.add_argument("--patterns", type=int, default=65536)
     args = parser.parse_args()
 
@@ -583,6 +589,11 @@ def main():
             for pin, net in sorted(pins.items()):
                 if pin_direction(directions, cell, pin) != "OUTPUT" and pin != "CLK":
                     out.write(f"connect {tcl(name)} {pin} {net_spec(net)}\n")
+
+    if args.removed:
+        with open(args.removed, "w") as out:
+            for name in removed + removed_leaves:
+                out.write(name + "\n")
 
     with open(args.report, "w") as report:
         report.write(f"frozen netlist      {args.frozen}\n")
