@@ -111,3 +111,18 @@ bench-tags: $(foreach n,$(TAGS_SIZES),$(SIM_BUILD)/tags$(n)/Vcfw_tb)
 	done; done; exit $$fail
 
 .PHONY: bench bench-four-state bench-tags
+
+# ----------------------------------------------------------------------------
+# Workload dump, which synthesis reads to choose clock gates
+# ----------------------------------------------------------------------------
+
+activity: $(SIM_BUILD)/workload.vcd
+
+$(SIM_BUILD)/workload.vcd: $(SIM_BUILD)/poppy/files.f
+	@$(POPPY) sim -f $(SIM_BUILD)/poppy/files.f --top cfw_tb --seed 1 --threads $(SIM_THREADS) \
+	  $(ARGS_workload) +period_ns=$(PERIOD_NS) -vcd $@.new > $(SIM_BUILD)/workload_vcd.log 2>&1; \
+	  status=$$?; grep "^BENCH [0-9PF]" $(SIM_BUILD)/workload_vcd.log; \
+	  test $$status -eq 0 && grep -q "^BENCH PASS" $(SIM_BUILD)/workload_vcd.log || { rm -f $@.new; exit 1; }
+	@mv $@.new $@
+
+.PHONY: activity

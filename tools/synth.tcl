@@ -48,9 +48,14 @@ foreach line [split [read [open $file_list]] "\n"] {
 read_rtl -top cfw {*}$sources
 
 # Registers are kept by name and polarity before the outline is sized, so that
-# the later checks pair them with the RTL and no flop is merged away.
+# the later checks pair them with the RTL and no flop is merged away. A level
+# built for power names a dump of the workload, and lets registers that equal
+# others merge and unread ones go, since each costs clock power.
+set for_power [expr {[info exists ::env(SYNTH_ACTIVITY)] && $::env(SYNTH_ACTIVITY) ne ""}]
 set_register_policy keep
-set_keep_registers
+if {!$for_power} {
+    set_keep_registers
+}
 set_design_rules -same_polarity
 
 # Each constant output gets its own tie cell; scan stitching replaces the tie
@@ -70,7 +75,16 @@ set_dont_touch [get_cells -hierarchical -filter "name =~ *_reset_sync.u_*"]
 # Synthesis
 # ==============================================================================
 
-synthesize -stages $out_dir/stages
+# A level built for power reads the workload's dump and gates the clocks of
+# registers whose enables hold them most of the time; the frozen design
+# keeps the clock gates of its RTL alone.
+if {$for_power} {
+    read_activity -scope cfw_tb/dut -clock clk_core $::env(SYNTH_ACTIVITY)
+    set_clock_gating -cells ICGx1_ASAP7_75t_R
+    synthesize -power 1 -stages $out_dir/stages
+} else {
+    synthesize -stages $out_dir/stages
+}
 
 write_netlist $out_dir/cfw.v
 write_register_record $out_dir/registers.txt
