@@ -4,6 +4,11 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 
+# A level other than the frozen one names its own settings, which follow
+if {[info exists ::env(LEVEL_SETTINGS)] && $::env(LEVEL_SETTINGS) ne ""} {
+    source $::env(LEVEL_SETTINGS)
+}
+
 set results_dir $::env(FLOW_RESULTS)
 set reports_dir $results_dir/reports
 file mkdir $reports_dir

@@ -13,7 +13,13 @@ REPORT_DIR := $(FLOW_DIR)/reports
 ASAP7_DIR  := $(FLOW_HOME)/platforms/asap7
 
 RTL_SOURCES = $(RTL_LIST) $(shell grep -vE '^\s*(#|//|$$)' $(RTL_LIST) 2>/dev/null)
-FLOW_COMMON = flow/settings.tcl flow/common.tcl $(wildcard $(FLOW_HOOKS)/*.tcl)
+FLOW_COMMON = flow/settings.tcl flow/common.tcl $(wildcard $(FLOW_HOOKS)/*.tcl) $(LEVEL_SETTINGS)
+
+# A level other than the frozen one gives its own settings file, and may give
+# synthesis a dump of the workload to choose its clock gates by
+LEVEL_SETTINGS ?=
+SYNTH_ACTIVITY ?=
+export LEVEL_SETTINGS SYNTH_ACTIVITY
 
 export FLOW_HOME
 
@@ -35,7 +41,7 @@ define stamp
 endef
 
 $(SYNTH_DIR)/inputs.sha256: FORCE
-	$(call stamp,$(RTL_SOURCES) $(FUNC_SDC) tools/synth.tcl)
+	$(call stamp,$(RTL_SOURCES) $(FUNC_SDC) tools/synth.tcl $(SYNTH_ACTIVITY))
 
 $(FLOW_DIR)/floorplan.sha256: $(SYNTH_DIR)/cfw.v FORCE
 	$(call stamp,$(SYNTH_DIR)/cfw.v $(FUNC_SDC) $(FLOW_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan.tcl flow/pdn.tcl)

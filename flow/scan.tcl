@@ -54,6 +54,39 @@ proc swap_scan_flops {} {
     foreach entry $kept {
         puts "  kept off the chains: $entry"
     }
+
+    # Clock gates that synthesis adds have their test pin tied low, which
+    # would stop their flops in shift; they take the scan enable as the
+    # RTL's gates do, and a tie cell left without loads goes.
+    set gates 0
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        set test_pin [$inst findITerm SE]
+        set old_net [$test_pin getNet]
+        if {$old_net eq $enable} continue
+        $test_pin disconnect
+        $test_pin connect $enable
+        incr gates
+        if {$old_net eq "NULL"} continue
+        set loads 0
+        foreach iterm [$old_net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                incr loads
+            }
+        }
+        if {$loads == 0 && [llength [$old_net getBTerms]] == 0} {
+            foreach iterm [$old_net getITerms] {
+                set tie [$iterm getInst]
+                if {[string match TIE* [[$tie getMaster] getName]]} {
+                    odb::dbInst_destroy $tie
+                }
+            }
+            odb::dbNet_destroy $old_net
+        }
+    }
+    if {$gates > 0} {
+        puts "scan swap: $gates clock gates given the scan enable"
+    }
     return $swapped
 }
 
