@@ -9,6 +9,7 @@ include flow/handoff.mk
 include tools/sim.mk
 include tools/checks.mk
 include eco/eco.mk
+include lp/lp.mk
 
 SIGNOFF      := signoff run signoff/cfw.toml
 ECO_SIGNOFF  := signoff run signoff/cfw_eco.toml

@@ -1,0 +1,68 @@
+# =============================================================================
+# lp.mk : low-power revision, built from its own RTL
+# =============================================================================
+
+LP_DIR      := build/lp
+LP_SRC      := $(LP_DIR)/src
+LP_SYNTH    := $(LP_DIR)/synth
+LP_FLOW     := $(LP_DIR)/flow
+LP_SIM      := $(CURDIR)/$(LP_DIR)/sim
+LP_PATCHES  := lp/rtl.patch
+LP_SETTINGS ?= $(wildcard flow/lp_settings.tcl)
+LP_INPUTS    = lp/lp.mk $(LP_PATCHES) $(ECO_INPUTS)
+
+.PHONY: lp-src lp-bench lp-bench-% lp-activity lp-synth lp-stage-% lp
+
+# =============================================================================
+# Sources
+# =============================================================================
+
+# The revision is the ECO design's RTL with the power patch on top, so the
+# erratum and its bench come along unchanged.
+lp-src: $(LP_SRC)/design.json
+
+$(LP_DIR)/src.sha256: FORCE
+	$(call stamp,$(LP_INPUTS))
+
+$(LP_SRC)/design.json: $(LP_DIR)/src.sha256 $(ECO_SRC)/design.json
+	rm -rf $(LP_SRC)
+	mkdir -p $(LP_SRC)
+	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(LP_SRC)/
+	ln -s $(CURDIR)/sim $(CURDIR)/tests $(LP_SRC)/
+	for patch in $(LP_PATCHES); do patch -s -p1 -d $(LP_SRC) < $$patch || exit 1; done
+	sed -e 's#$(ECO_SRC)/#$(LP_SRC)/#' $(ECO_SRC)/files.f > $(LP_SRC)/files.f
+	sed -e 's#$(ECO_SRC)/#$(LP_SRC)/#g' $(ECO_SRC)/design.json > $@.new
+	mv $@.new $@
+
+# =============================================================================
+# Testbench and workload dump
+# =============================================================================
+
+lp-bench: lp-src
+	$(MAKE) --no-print-directory -C $(LP_SRC) -f $(CURDIR)/tools/sim.mk bench SIM_BUILD=$(LP_SIM) \
+		BENCH_RUNS="$(BENCH_RUNS) $(ECO_RUNS)" ARGS_erratum=+test=erratum
+
+lp-bench-%: lp-src
+	$(MAKE) --no-print-directory -C $(LP_SRC) -f $(CURDIR)/tools/sim.mk bench-$* SIM_BUILD=$(LP_SIM) \
+		ARGS_erratum=+test=erratum
+
+lp-activity: lp-src
+	$(MAKE) --no-print-directory -C $(LP_SRC) -f $(CURDIR)/tools/sim.mk activity SIM_BUILD=$(LP_SIM)
+
+# =============================================================================
+# Synthesis and layout
+# =============================================================================
+
+# The stages are those of the frozen flow, run on the revision's sources in
+# its own folders, with its settings and the workload dump for synthesis.
+LP_VARS = FLOW_DIR=$(LP_FLOW) SYNTH_DIR=$(LP_SYNTH) RTL_LIST=$(LP_SRC)/files.f \
+	LEVEL_SETTINGS=$(LP_SETTINGS) SYNTH_ACTIVITY=$(LP_DIR)/sim/workload.vcd
+
+lp-synth: lp-activity
+	$(MAKE) --no-print-directory synth $(LP_VARS)
+
+# make lp-stage-place, lp-stage-cts, lp-stage-place-report, lp-stage-finish ...
+lp-stage-%: lp-activity
+	$(MAKE) --no-print-directory $* $(LP_VARS)
+
+lp: lp-stage-finish
