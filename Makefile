@@ -8,6 +8,8 @@ include flow/flow.mk
 include flow/handoff.mk
 include tools/sim.mk
 include tools/checks.mk
+include tools/power.mk
+include flow/power.mk
 include eco/eco.mk
 include lp/lp.mk
 

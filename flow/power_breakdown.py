@@ -4,8 +4,9 @@
 # =============================================================================
 """Break a layout's power down by class from a per-instance power table.
 
-The table is the sign-off power run's instances.tsv (instance, cell,
-internal, switching and leakage power in watts). The final netlist gives the
+The table is the sign-off power run's instances.tsv or the flow's own table
+of a stage, in the same columns (instance, cell, internal, switching and
+leakage power in watts). The netlist of the same layout gives the
 connections: a flop is gated when a clock gate drives its clock through the
 tree, and a synthesized gate is counted with the units whose registers,
 macros or output ports it feeds, split evenly.
@@ -81,6 +82,23 @@ def rank_of(name):
     return base
 
 
+def read_power(path):
+    """Return {instance: (cell, internal, switching, leakage, total)}."""
+    power = {}
+    with open(path) as table:
+        reader = csv.DictReader(table, delimiter="\t")
+        expected = {"instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"}
+        if not expected <= set(reader.fieldnames or []):
+            sys.exit(f"{path}: columns {reader.fieldnames} lack {sorted(expected)}")
+        for row in reader:
+            power[row["instance"].replace("\\", "")] = (
+                row["cell"], float(row["internal_w"]), float(row["switching_w"]),
+                float(row["leakage_w"]), float(row["total_w"]))
+    if not power:
+        sys.exit(f"{path}: no rows")
+    return power
+
+
 # =============================================================================
 # Classes
 # =============================================================================
@@ -110,29 +128,49 @@ def classify(name, cell):
 
 
 # =============================================================================
+# Comparison
+# =============================================================================
+
+def compare(power, classes, other, path):
+    """Lines that set this table's classes beside those of another table."""
+    other_classes = {name: classify(name, row[0]) for name, row in other.items()}
+    here = collections.defaultdict(float)
+    there = collections.defaultdict(float)
+    for name, row in power.items():
+        here[classes[name]] += row[4]
+    for name, row in other.items():
+        there[other_classes[name]] += row[4]
+    common = power.keys() & other.keys()
+    lines = [f"Against {path}",
+             f"instances: {len(common)} in both, {len(power) - len(common)} here only, "
+             f"{len(other) - len(common)} there only",
+             f"{'class':22s} {'here mW':>10s} {'there mW':>10s} {'diff mW':>10s} {'diff %':>8s}"]
+    kinds = sorted(set(here) | set(there), key=lambda kind: -there.get(kind, 0.0))
+    for kind in kinds + ["block cells in all"]:
+        if kind == "block cells in all":
+            mine = sum(value for key, value in here.items() if key != "macros")
+            theirs = sum(value for key, value in there.items() if key != "macros")
+        else:
+            mine, theirs = here.get(kind, 0.0), there.get(kind, 0.0)
+        share = f"{100.0 * (mine - theirs) / theirs:8.1f}" if theirs else f"{'':8s}"
+        lines.append(f"{kind:22s} {mine*1e3:10.3f} {theirs*1e3:10.3f} {(mine - theirs)*1e3:10.3f} {share}")
+    return lines
+
+
+# =============================================================================
 # Main
 # =============================================================================
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("power", help="per-instance power table (instances.tsv)")
-    parser.add_argument("netlist", help="final netlist of the same layout")
+    parser.add_argument("netlist", help="netlist of the same layout")
     parser.add_argument("--out", help="report file (default: standard output)")
     parser.add_argument("--ranks", type=int, default=25, help="ranks listed by power")
+    parser.add_argument("--compare", help="another per-instance table, compared by class")
     args = parser.parse_args()
 
-    power = {}
-    with open(args.power) as table:
-        reader = csv.DictReader(table, delimiter="\t")
-        expected = {"instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"}
-        if not expected <= set(reader.fieldnames or []):
-            sys.exit(f"{args.power}: columns {reader.fieldnames} lack {sorted(expected)}")
-        for row in reader:
-            power[row["instance"].replace("\\", "")] = (
-                row["cell"], float(row["internal_w"]), float(row["switching_w"]),
-                float(row["leakage_w"]), float(row["total_w"]))
-    if not power:
-        sys.exit(f"{args.power}: no rows")
+    power = read_power(args.power)
 
     instances, outputs = read_netlist(args.netlist)
 
@@ -254,6 +292,10 @@ def main():
     lines.append(f"{'unit':24s} {'cells':>8s} {'mW':>8s}")
     for unit, (count, total) in sorted(logic_units.items(), key=lambda item: -item[1][1]):
         lines.append(f"{unit:24s} {count:8.0f} {total*1e3:8.3f}")
+
+    if args.compare:
+        lines.append("")
+        lines.extend(compare(power, classes, read_power(args.compare), args.compare))
 
     report = "\n".join(lines) + "\n"
     if args.out:
