@@ -937,6 +937,143 @@ sections V-C and V-D). The sign-off drop check of run r07 measured 0.78%
 (5.5 mV) on ``VDD`` and 0.72% (5.1 mV) on ``VSS`` at the workload's power of
 63.5 mW, of which the macros drew 39.1 mW.
 
+7.3 Power of release 1.0 by class
+---------------------------------
+
+The sign-off power check of run r09 measured 63.8 mW on the ECO design at
+the workload, of which 39.1 mW are the macros' figures and 24.7 mW the
+block's own cells. ``flow/power_breakdown.py`` breaks the block's part down
+from the check's per-instance table (``power/instances.tsv``, TT corner,
+activity of the workload run on the final netlist) and the final netlist,
+which tells which flops a clock gate drives. The classes are given below.
+
+=====================  ======  ========  =========  =======
+Class                  Cells   Internal  Switching  Total
+=====================  ======  ========  =========  =======
+Flops                  11,539  9.73 mW   1.77 mW    11.51 mW
+Clock buffers          1,198   2.26 mW   3.58 mW    5.85 mW
+Synthesized logic      25,572  0.67 mW   2.25 mW    2.94 mW
+Repair buffers         6,915   0.29 mW   2.17 mW    2.47 mW
+Port buffers           2,161   0.30 mW   0.82 mW    1.12 mW
+Hold buffers           6,427   0.43 mW   0.27 mW    0.70 mW
+Clock gates            57      0.03 mW   0.02 mW    0.06 mW
+Macro pins and ties    841     0.00 mW   0.12 mW    0.12 mW
+Block cells                                         24.64 mW
+=====================  ======  ========  =========  =======
+
+Leakage is 0.03 mW in all at TT and is left out. The flops split into two
+kinds. A flop whose clock runs in every cycle and whose data rarely changes
+draws 1.15 to 1.21 uW (the tracker's valid bits, the counters), most of it in
+its clock pin. Behind a clock gate a flop draws that share of it only in the
+cycles its gate is open, which in the workload is the share of cycles with a
+valid beat (44.7% inbound, 43.5% outbound), and a random data bit adds about
+0.5 uW. The 3,351 flops outside the gates draw 5.35 mW, 1.60 uW each, and the
+8,188 behind them 6.16 mW, 0.75 uW each. The ranks that draw most are listed
+below.
+
+=========================  =====  =====  ========  ==========
+Rank                       Flops  Gated  Power     Each
+=========================  =====  =====  ========  ==========
+``o1_data`` (O1)           512    no     1.43 mW   2.79 uW
+``i1_data`` (I1)           512    no     1.20 mW   2.35 uW
+O3 data                    512    yes    0.83 mW   1.63 uW
+O2 data                    512    yes    0.63 mW   1.23 uW
+I2 to I7, O4 data          3,584  yes    3.70 mW   0.96 to 1.06 uW
+Tracker valid bits         384    no     0.46 mW   1.20 uW
+Violation counters         352    no     0.42 mW   1.20 uW
+Tracker I3 entry           248    no     0.29 mW   1.17 uW
+Verdict log copy           240    yes    0.26 mW   1.09 uW
+Drop counters              160    no     0.19 mW   1.21 uW
+Commit and table words     320    no     0.37 mW   1.15 uW
+=========================  =====  =====  ========  ==========
+
+The port ranks I1 and O1 draw twice what the ranks behind them draw, because
+they load the port in every cycle. The workload drives random data on the
+ports in idle cycles too, so these ranks switch in every cycle, and their
+outputs move the slot decoders, the tracker lookup and the outbound framing
+behind them. The logic, repair and hold buffers in their fan-out, up to the
+next registers, draw 0.94 mW behind I1 and 2.31 mW behind O1, where the
+outbound snoop fields fan out to the twelve tracker banks. The clock tree of section 4.1 has 1,198 buffers and 358 ps of
+insertion delay at SS, and draws 5.85 mW, 3.58 mW of it in the nets that it
+drives. Its leaves switch in every cycle wherever their flops have no gate.
+
+7.4 Measures of the low-power revision
+--------------------------------------
+
+Release 1.1 is the 1.0 function laid out again from its RTL, with the same
+ports and the same pin order on every edge, and its power goal is 60.0 mW at
+the workload (``signoff/cfw_lp.limits.toml``). The macros keep their 39.1 mW,
+so the block's own cells must come down from 24.7 mW to 20.9 mW or less. The
+revision's RTL is the ECO design's with one more patch (``lp/rtl.patch``),
+and its synthesis reads a dump of the workload run (``make lp-activity``).
+The measures are listed below, each with the cause in the breakdown of
+section 7.3 that it answers and the saving expected from that breakdown.
+
+=====  =========================================  ==================================  ==========
+No.    Measure                                    Cause in section 7.3                Expected
+=====  =========================================  ==================================  ==========
+P1     Clock gates on the port ranks I1 and O1,   I1 and O1 at 2.35 and 2.79 uW a     3.2 mW
+       one a slot, opened by ``fdi_rx_valid``     flop, and 3.25 mW in their fan-out,
+       and ``fab_rx_valid``                       all moving in the 55% of cycles
+                                                  without a valid beat
+P2     Clock gates on the violation and drop      896 flops at 1.2 uW that hold in    0.9 mW
+       counters, one a cause, and on the          nearly every cycle
+       tracker's valid bits, one a group of 16
+       tags, opened by reset, a clear or an
+       event of their own
+P3     Clock gates chosen by synthesis from the   810 enable flops outside the gates  0.7 mW
+       workload's activity for registers with     (tracker I3 entry, commit and
+       enables                                    access words) at 1.15 uW each
+P4     Registers equal to others merged and       copies of the I4 slot in the        0.35 mW
+       unread ones removed by synthesis           verdict's log row and completion
+                                                  entry, unread bits of the home
+                                                  table's read word
+P5     The clock tree's leaves behind the new     leaves switching in every cycle     0.5 mW
+       gates switch only when these are open      over 3,000 ungated flops
+=====  =========================================  ==================================  ==========
+
+The expected savings add up to about 5.6 mW, which leaves the goal about
+1.9 mW of room. Each measure's expected saving is its flops' clock share
+(1.15 uW a flop) and data share times the cycles it removes, from the figures
+of section 7.3.
+
+P1 changes the timing of the port ranks. The data path from the pin to the
+flop is unchanged, but the rank's clock now passes a gate, and the gate's
+enable comes from a pin with the 0.65 ns (west) or 0.45 ns (east) input
+budget of section 5.2. The enable must reach the gate a setup time before the
+gate's own clock, which is earlier than the rank's by the tree below the
+gate. The gates stand in the port bands, one a slot, next to their 128 flops,
+and the valid pin, which stands at the middle of its edge (section 6.4), gets
+a port buffer of its own (``port_enable_buffer``), since the tool that
+buffers the ports passes over a port that only reaches clock gate enables.
+Data that the ranks no longer load in idle cycles is data that nothing reads:
+the framer, the slot decoders, the tracker lookup and the outbound framing
+qualify every use of the rank by its valid bit, and I2 and O2 are gated by the
+same bit a cycle later. The bench's outputs are compared in every cycle.
+
+P2 keeps the counters' and valid bits' values exactly. A counter's next value
+differs from its present one only in reset, in the cycle of a clear or when
+an event of its cause is counted, and a group of valid bits only in reset or
+when a record or a clear falls on one of its tags. Reset is in each enable, so
+the synchronous clears still reach the flops while ``rst_n`` is low.
+
+P3 and P4 change no RTL. Every gate that synthesis adds gets ``scan_en`` on
+its test pin at the floorplan (``flow/scan.tcl``), as the RTL's gates have,
+so every flop still shifts. Because P4 merges and removes registers, the
+revision's synthesis does not keep every register by name
+(``tools/synth.tcl``); the sign-off equivalence and RTL checks pair merged
+registers themselves.
+
+Every measure adds clock gates, 314 in all against 57, and each one delays
+its leaves by a gate's delay, which the tree builder balances. The gates hold
+the enable through the clock's high phase, so a late enable cannot cut a
+pulse. In shift mode ``scan_en`` opens every gate, so the saving holds in the
+functional mode only. The lower power
+lowers the static drop in proportion. The revision's outline comes from 53%
+of its own synthesized cells and macros, 5,904.0 and 12,499.9 um2, which
+rounds to the core of 1.0 (131.76 x 263.52 um), so the grid, the bumps and
+the pins stand where they stood.
+
 8. Verification
 ===============
 

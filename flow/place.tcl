@@ -65,6 +65,20 @@ estimate_parasitics -placement
 buffer_ports
 insert_buffer -net $scan_enable_port -buffer_cell $scan_enable_buffer \
     -buffer_name ${scan_enable_port}_port -net_name ${scan_enable_port}_buffered
+
+# A port that reaches clock gate enables is passed over by buffer_ports and
+# would drive them bare, so it gets its buffer by name.
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL"} continue
+    set gate_enables [lsearch -all -inline [lmap iterm [$net getITerms] {
+        expr {[string match ICG* [[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "ENA"}
+    }] 1]
+    if {[llength $gate_enables] == 0} continue
+    set port [$bterm getName]
+    insert_buffer -net $port -buffer_cell $port_enable_buffer -buffer_name ${port}_port -net_name ${port}_buffered
+    puts "port buffer: $port drives [llength $gate_enables] clock gate enables through ${port}_port"
+}
 unset_case_analysis [get_ports $scan_enable_port]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 set_case_analysis 0 [get_ports $scan_enable_port]

@@ -182,6 +182,10 @@ set scan_port_out    scan_out
 set scan_enable_port scan_en
 set scan_enable_buffer BUFx4_ASAP7_75t_R
 
+# Buffer of an input that reaches clock gate enables, such as the port
+# valid bits that gate the port ranks in the low-power revision
+set port_enable_buffer BUFx4_ASAP7_75t_R
+
 # ==============================================================================
 # Clock tree
 # ==============================================================================
