@@ -15,9 +15,10 @@ include lp/lp.mk
 
 SIGNOFF      := signoff run signoff/cfw.toml
 ECO_SIGNOFF  := signoff run signoff/cfw_eco.toml
+LP_SIGNOFF   := signoff run signoff/cfw_lp.toml
 SIGNOFF_OUT  := build/signoff
 
-.PHONY: ci function early model
+.PHONY: ci function function-eco function-lp early model
 
 # =============================================================================
 # Checks run on every landing
@@ -31,12 +32,16 @@ function: macro-views
 function-eco: macro-views eco-src
 	$(ECO_SIGNOFF) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/function_eco
 
+# The same on the low-power revision's sources
+function-lp: macro-views lp-src
+	$(LP_SIGNOFF) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/function_lp
+
 # Constraints and taps on the placed design, in every mode and corner
 early: $(FLOW_DIR)/2_place.odb macro-views
 	$(SIGNOFF) --early $(FLOW_DIR)/2_place.def --out $(SIGNOFF_OUT)/early
 
 # Each step runs on its own, so that one failure does not hide the others
-CI_STEPS := function function-eco place place-report check-floorplan check-floorplan-bad equivalence early \
+CI_STEPS := function function-eco function-lp place place-report check-floorplan check-floorplan-bad equivalence early \
             scan-shift scan-shift-broken vt-share vt-share-over
 
 ci:
@@ -102,7 +107,7 @@ build/views/%.lib: checks/macro_views.py
 FINAL_NETLIST := $(FLOW_DIR)/6_final.v
 ECO_NETLIST   := $(ECO_FLOW)/6_final.v
 
-.PHONY: signoff own-checks eco-own-checks check-floorplan-eco check-floorplan-eco-bad release
+.PHONY: signoff own-checks eco-own-checks lp-own-checks check-floorplan-eco check-floorplan-eco-bad release
 
 # The project's own scripts on the final layout
 own-checks: finish macro-views
@@ -137,17 +142,54 @@ check-floorplan-eco-bad: eco
 		echo "check-floorplan-eco-bad: the moved macro was refused, as it must be"; \
 	fi
 
-# Both levels from the sources: the frozen layout, then the ECO layout built
-# on it, each judged by its configuration and the own scripts, and the
-# hand-off views of the ECO layout
-signoff: finish views macro-views eco
-	$(SIGNOFF) --record --out $(SIGNOFF_OUT)/cfw
-	$(ECO_SIGNOFF) --record --out $(SIGNOFF_OUT)/cfw_eco
-	$(MAKE) --no-print-directory own-checks
-	$(MAKE) --no-print-directory eco-own-checks
-	$(MAKE) --no-print-directory handoff
+# Each level from the sources, judged by its configuration and the own
+# scripts. The ECO layout is built on the frozen one; the low-power revision
+# from its own RTL.
+.PHONY: signoff-cfw signoff-eco signoff-lp check-1.0-layouts check-1.0-layouts-bad
 
-# The release bars on both levels, after a passing sign-off
-release: finish eco macro-views
+signoff-cfw: finish views macro-views
+	$(SIGNOFF) --record --out $(SIGNOFF_OUT)/cfw
+	$(MAKE) --no-print-directory own-checks
+
+signoff-eco: eco macro-views
+	$(ECO_SIGNOFF) --record --out $(SIGNOFF_OUT)/cfw_eco
+	$(MAKE) --no-print-directory eco-own-checks
+
+signoff-lp: lp macro-views
+	$(LP_SIGNOFF) --record --out $(SIGNOFF_OUT)/cfw_lp
+	$(MAKE) --no-print-directory lp-own-checks
+
+# The three levels one after the other, since each records its figures in
+# runs/signoff.csv, then release 1.0's layouts against their hashes and the
+# hand-off views of both releases
+signoff:
+	$(MAKE) --no-print-directory signoff-cfw
+	$(MAKE) --no-print-directory signoff-eco
+	$(MAKE) --no-print-directory check-1.0-layouts check-1.0-layouts-bad
+	$(MAKE) --no-print-directory signoff-lp
+	$(MAKE) --no-print-directory handoff
+	$(MAKE) --no-print-directory handoff-lp
+
+# Release 1.0's final layouts must rebuild as run r09 wrote them
+RELEASE_1_0_LAYOUTS = frozen.def=$(FLOW_DIR)/6_final.def frozen.gds=$(FLOW_DIR)/6_final.gds \
+	eco.def=$(ECO_FLOW)/6_final.def eco.gds=$(ECO_FLOW)/6_final.gds
+
+check-1.0-layouts: finish eco
+	python3 flow/layout_hash.py --check runs/release_1.0_layouts.txt $(RELEASE_1_0_LAYOUTS)
+
+# The check must refuse a frozen DEF with one coordinate changed
+check-1.0-layouts-bad: finish eco
+	sed '0,/^DIEAREA ( 0 0 )/s//DIEAREA ( 0 1 )/' $(FLOW_DIR)/6_final.def > $(FLOW_DIR)/6_final_changed.def
+	@if python3 flow/layout_hash.py --check runs/release_1.0_layouts.txt \
+		frozen.def=$(FLOW_DIR)/6_final_changed.def > $(FLOW_DIR)/layout_hash_changed.log; then \
+		echo "check-1.0-layouts-bad: the changed DEF was not found"; exit 1; \
+	else \
+		grep '^FAULT' $(FLOW_DIR)/layout_hash_changed.log; \
+		echo "check-1.0-layouts-bad: the changed DEF was refused, as it must be"; \
+	fi
+
+# The release bars on every level, after a passing sign-off
+release: finish eco lp macro-views
 	$(SIGNOFF) --release --out $(SIGNOFF_OUT)/cfw_release
 	$(ECO_SIGNOFF) --release --out $(SIGNOFF_OUT)/cfw_eco_release
+	$(LP_SIGNOFF) --release --out $(SIGNOFF_OUT)/cfw_lp_release

@@ -72,7 +72,7 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     set net [$bterm getNet]
     if {[$bterm getIoType] ne "INPUT" || $net eq "NULL"} continue
     set gate_enables [lsearch -all -inline [lmap iterm [$net getITerms] {
-        expr {[string match ICG* [[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "ENA"}
+        expr {[string match ICG* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "ENA"}
     }] 1]
     if {[llength $gate_enables] == 0} continue
     set port [$bterm getName]
