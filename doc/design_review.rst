@@ -360,3 +360,101 @@ E12 concern text of the frozen design that the cases met. The testbench run
      - Not fixed. The testbench loads ``LINK`` in idle periods and waits for
        ``reg_irq`` with its own timeout.
      - listed as open
+
+5. Review of the low-power revision
+===================================
+
+The power section of the plan (sections 7.3 and 7.4) was reviewed with the
+requirements, that section, the revision's RTL patch and its synthesis and
+flow changes to hand, by working cases through it: setup and hold of each
+measure at SS and FF, scan shift, the grid, the port budgets, the erratum and
+mode changes (resets, ``test_mode``, ``scan_en``, commits and counter clears
+under traffic). The review read the first layout of run r10 (``lp1``). The
+findings L1 to L9 and their fixes are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 30 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The port-enable buffer step added to the placement script had
+       unbalanced brackets, so the placement stage stopped at every level.
+     - high
+     - Brackets mended before any layout was built from it.
+     - run r10, layout ``lp2`` (``port buffer:`` lines); CI ``place``
+   * - L2
+     - In layout ``lp1`` both valid ports drove their four gate enables and
+       their other loads with no port buffer, which the sign-off
+       ``electrical`` check failed; the plan gave the wrong reason (the port
+       step passes over a port with a load that may not change, not a port
+       that only reaches gates).
+     - high
+     - ``flow/place.tcl`` gives each such port a buffer by name; the plan
+       states the cause (section 7.4, P1).
+     - run r10, layout ``lp2``: ``electrical`` passes
+   * - L3
+     - The I1 gates stand beside the valid pin, so their clock arrives
+       about 170 ps before the rank's mean, and the enable had 39 ps at SS
+       with no buffer. The plan worked no budget for it.
+     - medium
+     - Section 5.2 gives the enable's figures: 30.3 ps at SS and 75.1 ps of
+       hold at FF through the port buffer (``lp2``).
+     - sign-off ``slack`` (run r10 and the release run)
+   * - L4
+     - P4 merged 48 of the 64 rewrite-code copies that section 5.4 keeps
+       apart for fan-out.
+     - low
+     - The copies are not kept: the I4 to I5 step met the clock with 202 ps
+       at SS; section 5.4 says so.
+     - sign-off ``slack``
+   * - L5
+     - A mutant that takes reset out of the enable of the tracker's
+       valid-bit gates survives every run of the locked bench, which never
+       shows that a core reset clears the outstanding tags.
+     - medium
+     - A directed bench of its own records tags, resets the core, and
+       expects each later response to them to be refused as
+       RESP_UNEXPECTED.
+     - ``tests/cfw_reset_tags_tb.sv``, an extra bench of the revision
+   * - L6
+     - The port registers' clock offset was 29.0 ps against the 30 ps limit
+       and the west input slack 15.9 ps in ``lp1``.
+     - medium
+     - None to the design: ``lp2`` gives 27.2 ps and 17.6 ps, and the
+       sign-off ``slack`` check judges both.
+     - sign-off ``slack``
+   * - L7
+     - The plan said the static drop falls in proportion to the power,
+       though the grid is sized for the full rate, at which P1 saves nothing.
+     - low
+     - Section 7.4 says the grid stays sized for section 7.1 and that the
+       drop at the workload is measured.
+     - sign-off ``ir``
+   * - L8
+     - P3 named the table words as a cause but left them ungated, since
+       their enable stands behind a synchronous reset.
+     - low
+     - Section 7.4 says so and lowers the expectation by 0.15 mW.
+     - none (wording)
+   * - L9
+     - Wording: 315 gates, not 314; P4 and P5 add no gates; I2 is gated by
+       I1's valid bit, which also holds ``rx_ready``; the clock buffer
+       figures of section 7.3 differ from section 4.1's tree; section 4.1
+       said that I1 and O1 are never gated.
+     - low
+     - Sections 4.1, 7.3 and 7.4 corrected.
+     - none (wording)
+
+Cases that showed no fault: every use of the I1 and O1 data is qualified by
+its valid bit (framer, slot decoders, table reads, tracker lookup and bank
+writes, outbound framing, logs and credits); counter saturation, a clear in
+the cycle of an event, a record and a clear of one tag in one cycle, and the
+rule on responses recorded in the two cycles before a verdict behave as in
+release 1.0; no measure touches the erratum's datapath (the ``erratum`` run
+passes); every one of the 315 gates takes ``scan_en``; a reset may give one
+short gated pulse, after which the flops are reset at the next edges.

@@ -375,7 +375,9 @@ completion and log queues and the log read register are clocked through clock
 gates (``cfw_clock_gate``), enabled by the valid bit of the rank before them or
 by a write. Each gate takes ``scan_en`` on its test pin, so every gated flop
 shifts. The port ranks I1 and O1, the valid bits and the control flops are not
-gated.
+gated in release 1.0. The low-power revision (section 7.4) adds gates to I1
+and O1, the counters and the tracker's valid bits, and synthesis adds gates of
+its own, 315 gates in all.
 
 The clock trees are built by ``flow/cts.tcl`` after placement, from
 ``BUFx4_ASAP7_75t_L``, ``BUFx8_ASAP7_75t_L`` and ``BUFx12f_ASAP7_75t_L`` with
@@ -513,6 +515,16 @@ its budget, so the west and east port flops are balanced to the mean by the
 clock tree. The outside minimum delay is zero, so each input must also reach
 its flop no earlier than the clock plus the hold time and 10 ps.
 
+In the low-power revision (section 7.4) ``fdi_rx_valid`` and ``fab_rx_valid``
+also open the clock gates of the I1 and O1 ranks. A gate stands at the root
+of its 128 flops' branch, so its clock arrives earlier than theirs, by 185 ps
+at SS in run r10 (the gates were placed beside the valid pin), and its enable
+must be set up 66 ps ahead of that. With the same 0.650 ns outside delay,
+``fdi_rx_valid`` reached the I1 gates with 30.3 ps to spare at SS and 75.1 ps
+of hold at FF through its port buffer and one more buffer, and
+``fab_rx_valid`` reached the O1 gates with 144.5 ps and 106.1 ps (run r10,
+layout ``lp2``, the flow's timing).
+
 5.3 Paths through the macros
 ----------------------------
 
@@ -549,7 +561,10 @@ its slot's 128. One flop cannot drive 512 loads over the 263.52 um height of
 the block within a cycle at a usable slew, so each slot's rewrite code is held in
 eight copies in the RTL, each steering 16 bits of its slot (4 x 8 = 32 copies
 for the 512 muxes). The copies are kept apart through synthesis, and each is
-placed beside its group of muxes.
+placed beside its group of muxes. The low-power revision lets synthesis merge
+equal registers (section 7.4, P4), which took these 32 copies down to 16 of
+the same value, two a slot; the I4 to I5 step still met the clock with 202 ps
+to spare at SS in its first layout (run r10), so the copies were not kept.
 
 6. Floorplan
 ============
@@ -993,9 +1008,10 @@ ports in idle cycles too, so these ranks switch in every cycle, and their
 outputs move the slot decoders, the tracker lookup and the outbound framing
 behind them. The logic, repair and hold buffers in their fan-out, up to the
 next registers, draw 0.94 mW behind I1 and 2.31 mW behind O1, where the
-outbound snoop fields fan out to the twelve tracker banks. The clock tree of section 4.1 has 1,198 buffers and 358 ps of
-insertion delay at SS, and draws 5.85 mW, 3.58 mW of it in the nets that it
-drives. Its leaves switch in every cycle wherever their flops have no gate.
+outbound snoop fields fan out to the twelve tracker banks. The power table
+holds 1,198 clock buffers (the tree of section 4.1 with the macros' clock
+buffers), which draw 5.85 mW, 3.58 mW of it in the nets that they drive.
+Their leaves switch in every cycle wherever their flops have no gate.
 
 7.4 Measures of the low-power revision
 --------------------------------------
@@ -1042,14 +1058,15 @@ flop is unchanged, but the rank's clock now passes a gate, and the gate's
 enable comes from a pin with the 0.65 ns (west) or 0.45 ns (east) input
 budget of section 5.2. The enable must reach the gate a setup time before the
 gate's own clock, which is earlier than the rank's by the tree below the
-gate. The gates stand in the port bands, one a slot, next to their 128 flops,
-and the valid pin, which stands at the middle of its edge (section 6.4), gets
-a port buffer of its own (``port_enable_buffer``), since the tool that
-buffers the ports passes over a port that only reaches clock gate enables.
+gate (section 5.2 gives the figures). The placer puts the four gates of a
+rank beside the valid pin, at the middle of its edge (section 6.4), and the
+valid port gets a port buffer by name (``port_enable_buffer``), because the
+step that buffers the ports passes over a port whose loads include cells that
+must not change, and the gates are kept as the RTL writes them.
 Data that the ranks no longer load in idle cycles is data that nothing reads:
 the framer, the slot decoders, the tracker lookup and the outbound framing
 qualify every use of the rank by its valid bit, and I2 and O2 are gated by the
-same bit a cycle later. The bench's outputs are compared in every cycle.
+rank's valid bit a cycle later (I1's valid bit also holds ``rx_ready``). The bench's outputs are compared in every cycle.
 
 P2 keeps the counters' and valid bits' values exactly. A counter's next value
 differs from its present one only in reset, in the cycle of a clear or when
@@ -1057,19 +1074,23 @@ an event of its cause is counted, and a group of valid bits only in reset or
 when a record or a clear falls on one of its tags. Reset is in each enable, so
 the synchronous clears still reach the flops while ``rst_n`` is low.
 
-P3 and P4 change no RTL. Every gate that synthesis adds gets ``scan_en`` on
+P3 and P4 change no RTL. Registers whose enable stands behind a synchronous
+reset (the table words and link bits of the register file, 156 flops) keep
+their multiplexers, so P3's expected saving is about 0.15 mW high. Every gate that synthesis adds gets ``scan_en`` on
 its test pin at the floorplan (``flow/scan.tcl``), as the RTL's gates have,
 so every flop still shifts. Because P4 merges and removes registers, the
 revision's synthesis does not keep every register by name
 (``tools/synth.tcl``); the sign-off equivalence and RTL checks pair merged
 registers themselves.
 
-Every measure adds clock gates, 314 in all against 57, and each one delays
+P1 to P3 add clock gates, 315 in all against 57, and each one delays
 its leaves by a gate's delay, which the tree builder balances. The gates hold
 the enable through the clock's high phase, so a late enable cannot cut a
 pulse. In shift mode ``scan_en`` opens every gate, so the saving holds in the
-functional mode only. The lower power
-lowers the static drop in proportion. The revision's outline comes from 53%
+functional mode only. The grid stays sized for the full-rate estimate of
+section 7.1, at which P1 saves nothing, because every cycle then carries a
+valid beat, and the drop at the workload is measured by the sign-off check
+(section 7.5). The revision's outline comes from 53%
 of its own synthesized cells and macros, 5,904.0 and 12,499.9 um2, which
 rounds to the core of 1.0 (131.76 x 263.52 um), so the grid, the bumps and
 the pins stand where they stood.
