@@ -159,14 +159,14 @@ signoff-lp: lp macro-views
 	$(LP_SIGNOFF) --record --out $(SIGNOFF_OUT)/cfw_lp
 	$(MAKE) --no-print-directory lp-own-checks
 
-# The three levels one after the other, since each records its figures in
-# runs/signoff.csv, then release 1.0's layouts against their hashes and the
-# hand-off views of both releases
+# The frozen design and the revision side by side, then the ECO design, which
+# is built on the frozen layout, then release 1.0's layouts against their
+# hashes and the hand-off views of both releases. Two sign-off runs at a time
+# fit in the memory of one machine.
 signoff:
-	$(MAKE) --no-print-directory signoff-cfw
+	$(MAKE) --no-print-directory -j2 signoff-cfw signoff-lp
 	$(MAKE) --no-print-directory signoff-eco
 	$(MAKE) --no-print-directory check-1.0-layouts check-1.0-layouts-bad
-	$(MAKE) --no-print-directory signoff-lp
 	$(MAKE) --no-print-directory handoff
 	$(MAKE) --no-print-directory handoff-lp
 

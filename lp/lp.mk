@@ -55,8 +55,12 @@ lp-activity: lp-src
 
 # The stages are those of the frozen flow, run on the revision's sources in
 # its own folders, with its settings and the workload dump for synthesis.
+# Its layout runs take the cores that the frozen flow leaves free, with the
+# same thread count, so that both can be built side by side.
+LP_CPUS ?= 8-15
+
 LP_VARS = FLOW_DIR=$(LP_FLOW) SYNTH_DIR=$(LP_SYNTH) RTL_LIST=$(LP_SRC)/files.f \
-	LEVEL_SETTINGS=$(LP_SETTINGS) SYNTH_ACTIVITY=$(LP_DIR)/sim/workload.vcd
+	LEVEL_SETTINGS=$(LP_SETTINGS) SYNTH_ACTIVITY=$(LP_DIR)/sim/workload.vcd CPUS=$(LP_CPUS)
 
 lp-synth: lp-activity
 	$(MAKE) --no-print-directory synth $(LP_VARS)
