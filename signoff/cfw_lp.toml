@@ -78,6 +78,16 @@ model = ["sim/macros/fakeregfile_128x64.v"]
 lib   = { slow = "build/views/fakeregfile_128x64.lib", typical = "build/views/fakeregfile_128x64.lib", fast = "build/views/fakeregfile_128x64.lib" }
 
 # =============================================================================
+# Extra testbenches
+# =============================================================================
+
+# Outstanding snoop tags in several valid-bit groups held across a core reset
+[[extra_bench]]
+top      = "cfw_reset_tags_tb"
+files    = ["tests/cfw_reset_tags_tb.sv"]
+plusargs = [""]
+
+# =============================================================================
 # Generated files
 # =============================================================================
 
