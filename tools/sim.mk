@@ -20,8 +20,8 @@ MODEL_FILES  = $(shell grep -v '^//' sim/macros.f) $(wildcard sim/cells/*.v)
 TB_FILES     = tb/cfw_ref_model.sv tb/cfw_stim.sv tb/cfw_tb.sv
 TB_DEPS      = $(TB_FILES) tb/cfw_tb_tests.svh tb/cfw_tb_commit.svh $(wildcard tests/cases/*.hex)
 
-VL_FLAGS     = --binary --timing -Wno-fatal -Wno-lint -Wno-style \
-               --top-module cfw_tb +incdir+tb -j $(SIM_THREADS) \
+VL_BASE      = --binary --timing -Wno-fatal -Wno-lint -Wno-style
+VL_FLAGS     = $(VL_BASE) --top-module cfw_tb +incdir+tb -j $(SIM_THREADS) \
                --output-split 20000 --output-split-cfuncs 2000
 
 # ----------------------------------------------------------------------------
@@ -110,7 +110,28 @@ bench-tags: $(foreach n,$(TAGS_SIZES),$(SIM_BUILD)/tags$(n)/Vcfw_tb)
 	  grep -v "^- \|wall" $(SIM_BUILD)/tags$$n/$$t.log | tail -1 | grep -q "^BENCH PASS" || fail=1; \
 	done; done; exit $$fail
 
-.PHONY: bench bench-four-state bench-tags
+# ----------------------------------------------------------------------------
+# Outstanding snoop tags across a core reset, on the RTL of any files.f
+# ----------------------------------------------------------------------------
+
+RESET_TAGS_LIST  ?= rtl/files.f
+RESET_TAGS_RTL    = $(shell grep -v '^//' $(RESET_TAGS_LIST))
+RESET_TAGS_TB     = tests/cfw_reset_tags_tb.sv
+RESET_TAGS_BUILD  = $(SIM_BUILD)/reset_tags_$(subst /,_,$(patsubst %/files.f,%,$(RESET_TAGS_LIST)))
+
+$(RESET_TAGS_BUILD)/Vcfw_reset_tags_tb: $(RESET_TAGS_TB) $(RESET_TAGS_LIST) $(RESET_TAGS_RTL) $(MODEL_FILES)
+	@mkdir -p $(RESET_TAGS_BUILD)
+	$(VERILATOR) $(VL_BASE) --top-module cfw_reset_tags_tb -j $(SIM_THREADS) --Mdir $(RESET_TAGS_BUILD) \
+	  $(MODEL_FILES) $(RESET_TAGS_RTL) $(RESET_TAGS_TB) \
+	  > $(RESET_TAGS_BUILD)/build.log 2>&1 || (tail -40 $(RESET_TAGS_BUILD)/build.log; exit 1)
+
+bench-reset-tags: $(RESET_TAGS_BUILD)/Vcfw_reset_tags_tb
+	@/usr/bin/time -f "bench-reset-tags wall %e s" $< \
+	  +verilator+error+limit+$(SIM_ERRLIMIT) +period_ns=$(PERIOD_NS) > $(RESET_TAGS_BUILD)/run.log 2>&1; \
+	  grep "^BENCH \|^ERROR\|wall" $(RESET_TAGS_BUILD)/run.log; \
+	  grep -v "^- \|wall" $(RESET_TAGS_BUILD)/run.log | tail -1 | grep -q "^BENCH PASS" || exit 1
+
+.PHONY: bench bench-four-state bench-tags bench-reset-tags
 
 # ----------------------------------------------------------------------------
 # Workload dump, which synthesis reads to choose clock gates
