@@ -1095,6 +1095,38 @@ of its own synthesized cells and macros, 5,904.0 and 12,499.9 um2, which
 rounds to the core of 1.0 (131.76 x 263.52 um), so the grid, the bumps and
 the pins stand where they stood.
 
+7.5 Measured savings
+--------------------
+
+Each measure's saving was measured on the revision's first layout (run r10,
+layout ``lp1``) by the sign-off command's per-instance power table, against
+release 1.0's table of run r09. A measure's flops are its ranks of section
+7.3 in both tables, and P1's fan-out is the logic and the repair and hold
+buffers between the I1 and O1 ranks and the next registers. The savings are
+given below beside the expectations of section 7.4.
+
+=====  =======================================  ==========  ==========
+No.    Measured as                              Expected    Measured
+=====  =======================================  ==========  ==========
+P1     I1 and O1 flops, 2.63 to 1.34 mW, and    3.2 mW      3.0 mW
+       their fan-out, 3.25 to 1.53 mW
+P2     counters and valid bits, 1.08 to 0.01 mW 0.9 mW      1.07 mW
+P3     the 804 flops that synthesis gated,      0.7 mW      0.86 mW
+       0.90 to 0.04 mW
+P4     the verdict's copies and the home        0.35 mW     0.33 mW
+       tables' read words, 1,284 flops at
+       1.11 mW to 940 at 0.77 mW
+P5     clock buffers, 5.85 to 5.20 mW           0.5 mW      0.65 mW
+Rest   clock gates, port buffers and the rest   --          +0.05 mW
+Total  block cells, 24.64 to 18.78 mW           5.6 mW      5.86 mW
+=====  =======================================  ==========  ==========
+
+The layout had 1,781 clock buffers against 1,198, because every new gate
+starts a branch of its own, yet they drew less, since the branches behind the
+gates switch only when these open. The sign-off power of the revision is
+given in the run records: 57.9 mW at the workload for ``lp1`` (run r10),
+against the goal of 60.0 mW and release 1.0's 63.8 mW.
+
 8. Verification
 ===============
 
