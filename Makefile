@@ -155,14 +155,16 @@ signoff-eco: eco macro-views
 	$(ECO_SIGNOFF) --record --out $(SIGNOFF_OUT)/cfw_eco
 	$(MAKE) --no-print-directory eco-own-checks
 
-signoff-lp: lp macro-views
+# The revision's pins are compared with the ECO layout's, which must be built
+signoff-lp: lp eco macro-views
 	$(LP_SIGNOFF) --record --out $(SIGNOFF_OUT)/cfw_lp
 	$(MAKE) --no-print-directory lp-own-checks
 
 # The frozen design and the revision side by side, then the ECO design, which
 # is built on the frozen layout, then release 1.0's layouts against their
 # hashes and the hand-off views of both releases. Two sign-off runs at a time
-# fit in the memory of one machine.
+# fit in the memory of one machine. The revision's run waits for the ECO
+# layout, whose pins it must keep.
 signoff:
 	$(MAKE) --no-print-directory -j2 signoff-cfw signoff-lp
 	$(MAKE) --no-print-directory signoff-eco
