@@ -13,9 +13,13 @@ include flow/power.mk
 include eco/eco.mk
 include lp/lp.mk
 
-SIGNOFF      := signoff run signoff/cfw.toml
-ECO_SIGNOFF  := signoff run signoff/cfw_eco.toml
-LP_SIGNOFF   := signoff run signoff/cfw_lp.toml
+# Each sign-off run starts this many tool sessions at a time, so that two runs
+# side by side stay within the machine's memory
+SIGNOFF_JOBS ?= 7
+
+SIGNOFF      := signoff run signoff/cfw.toml -j $(SIGNOFF_JOBS)
+ECO_SIGNOFF  := signoff run signoff/cfw_eco.toml -j $(SIGNOFF_JOBS)
+LP_SIGNOFF   := signoff run signoff/cfw_lp.toml -j $(SIGNOFF_JOBS)
 SIGNOFF_OUT  := build/signoff
 
 .PHONY: ci function function-eco function-lp early model
