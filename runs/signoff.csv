@@ -44,3 +44,20 @@ cfw_eco,setup_slack_ns,0.039732
 cfw_eco,synth_cells,37924
 cfw_eco,timed_endpoints,52092
 cfw_eco,wire_length_um,799890
+cfw_lp,bench_cycles,2000
+cfw_lp,bench_headers_per_cycle,4
+cfw_lp,bench_inbound_gbps,512
+cfw_lp,bench_outbound_gbps,512
+cfw_lp,cell_area_um2,8167.15
+cfw_lp,core_area_um2,34721.4
+cfw_lp,die_area_um2,36159
+cfw_lp,excepted_endpoints,348
+cfw_lp,exceptions,16
+cfw_lp,hold_slack_ns,0.011277
+cfw_lp,max_delays_ns,3.5
+cfw_lp,period_ns,1
+cfw_lp,power_mw,57.9253
+cfw_lp,setup_slack_ns,0.020405
+cfw_lp,synth_cells,37467
+cfw_lp,timed_endpoints,51102
+cfw_lp,wire_length_um,803318
