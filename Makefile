@@ -174,7 +174,6 @@ signoff:
 	$(MAKE) --no-print-directory signoff-eco
 	$(MAKE) --no-print-directory check-1.0-layouts check-1.0-layouts-bad
 	$(MAKE) --no-print-directory handoff
-	$(MAKE) --no-print-directory handoff-lp
 
 # Release 1.0's final layouts must rebuild as run r09 wrote them
 RELEASE_1_0_LAYOUTS = frozen.def=$(FLOW_DIR)/6_final.def frozen.gds=$(FLOW_DIR)/6_final.gds \

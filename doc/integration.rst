@@ -226,14 +226,17 @@ power of 63.8 mW the sign-off drop check of the ECO layout measured 0.78% on
 6. Views handed over
 ====================
 
-The views for the die integrator are written into one folder,
-``build/handoff``, by ``make handoff`` (``flow/handoff.mk``). They are taken
-from the final layout of the results folder that the make variable
-``HANDOFF_FROM`` names, by default the late change's layout in
-``build/eco/flow``. ``HANDOFF_FROM=build/flow`` gives the views of the frozen
-layout. The target only reads the results folder, so its final stage
-(``6_final.odb``, ``.spef``, ``.v`` and ``.gds``) must be built first. A view
-is written again when the content of its sources changes.
+The views for the die integrator are written by ``make handoff``
+(``flow/handoff.mk``), those of release 1.0 into ``build/handoff`` and those
+of release 1.1 into ``build/handoff_lp`` (section 8). Each set is written by
+``make handoff-views`` from the final layout of the results folder that the
+make variable ``HANDOFF_FROM`` names into the folder that ``HANDOFF_DIR``
+names, by default the late change's layout in ``build/eco/flow`` and
+``build/handoff``; ``make handoff-lp`` gives the revision's.
+``HANDOFF_FROM=build/flow HANDOFF_DIR=build/handoff_frozen`` gives the views
+of the frozen layout. The target only reads the results folder, so its final
+stage (``6_final.odb``, ``.spef``, ``.v`` and ``.gds``) must be built first. A
+view is written again when the content of its sources changes.
 
 6.1 Files
 ---------
@@ -274,7 +277,8 @@ with ``THREADS`` threads.
 =======================  =========================================================
 Target                   Effect
 =======================  =========================================================
-``handoff``              every file of the folder and the four targets below
+``handoff``              ``handoff-views`` for release 1.0, then ``handoff-lp``
+``handoff-views``        every file of the folder and the four targets below
 ``handoff-compare``      writes ``boundary_paths.txt`` and fails when a model
                          figure differs from flat timing by more than 5 ps
 ``handoff-readback``     reads each timing model in OpenSTA (``sta``), which must
@@ -409,7 +413,7 @@ specification's.
 
 The largest differences for the ECO layout handed over (run r09, whose
 record gives every path) are given below. The frozen layout
-(``make handoff HANDOFF_FROM=build/flow``) gave 0.3, 0.0, 0.3 and 0.4 ps at
+(``make handoff-views HANDOFF_FROM=build/flow``) gave 0.3, 0.0, 0.3 and 0.4 ps at
 SS.
 
 =========  ===========  ===========

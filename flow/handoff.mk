@@ -21,9 +21,15 @@ HANDOFF_SCRIPTS := flow/views.tcl flow/resolve_sdc.tcl flow/pin_order.tcl flow/b
 # Largest difference between a model figure and the flat timing of its path
 MODEL_LIMIT_PS := 5
 
-.PHONY: handoff handoff-compare handoff-compare-bad handoff-pins-bad handoff-readback
+.PHONY: handoff handoff-views handoff-compare handoff-compare-bad handoff-pins-bad handoff-readback
 
-handoff: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES)) handoff-compare handoff-readback \
+# The views of both releases: 1.0, the ECO layout, here, and 1.1, the
+# low-power revision, by lp/lp.mk
+handoff:
+	$(MAKE) --no-print-directory handoff-views
+	$(MAKE) --no-print-directory handoff-lp
+
+handoff-views: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES)) handoff-compare handoff-readback \
          handoff-compare-bad handoff-pins-bad
 	cd $(HANDOFF_DIR) && sha256sum $(HANDOFF_FILES) boundary_paths.txt > SHA256SUMS
 	@echo "handoff: $(words $(HANDOFF_FILES)) views of $(HANDOFF_FROM) in $(HANDOFF_DIR)"

@@ -94,4 +94,4 @@ lp-own-checks: lp macro-views
 
 # Release 1.1's views, beside those of release 1.0 in build/handoff
 handoff-lp: lp
-	$(MAKE) --no-print-directory handoff HANDOFF_FROM=$(LP_FLOW) HANDOFF_DIR=build/handoff_lp $(LP_VARS)
+	$(MAKE) --no-print-directory handoff-views HANDOFF_FROM=$(LP_FLOW) HANDOFF_DIR=build/handoff_lp $(LP_VARS)
