@@ -478,3 +478,66 @@ Register port and software:
 Test controls:
 
 * ``scan_en`` and ``test_mode`` are low in functional operation.
+
+8. Release 1.1
+==============
+
+Release 1.1 is the low-power revision: the function of release 1.0 laid out
+again from its RTL, with more clock gates (*Ambertide-CFW block plan*,
+section 7.4). It replaces release 1.0 on the die without a change to the
+adapter, the fabric or the die's grid. Its views are written by
+``make handoff-lp`` into ``build/handoff_lp``, with the files, targets and
+limits of section 6.
+
+The following stay as in release 1.0:
+
+* the ports, their directions and widths, and the behaviour at every port in
+  every cycle, which the testbench compares;
+* the die of 134.46 x 268.92 um, and every pin's layer, shape and place (the
+  ``PINS`` sections of the two final DEFs are identical), so the west pin
+  order of section 2.3 holds;
+* the supply pins, the M8 and M9 mesh and the bump positions of section 5;
+* the constraints of both modes and the port budgets;
+* every rule of section 7.
+
+The following change, by the figures of runs r09 (1.0) and r11 (1.1):
+
+===========================================  ==============  ==============
+Figure                                       1.0             1.1
+===========================================  ==============  ==============
+Power at the workload (macros included)      63.8 mW         57.9 mW
+``clk_core`` clock arrival, SS / FF (ps)     359.0 / 219.5   347.5 / 214.9
+``clk_core`` skew at the registers, SS       32.2 ps         50.5 ps
+``clk_reg`` clock arrival, SS / FF (ps)      78.6 / 47.9     144.2 / 84.4
+Setup slack at SS (sign-off)                 +39.7 ps        +20.4 ps
+Hold slack at FF (sign-off)                  +11.3 ps        +11.3 ps
+===========================================  ==============  ==============
+
+The clock figures are the sign-off command's (``clock_arrival`` and
+``clock_skew``, runs r09 and r11). The die's own tree must be balanced to the timing models of release 1.1 when
+it takes this release, since the block's clock latency is in its models. The
+register clock's latency grew because synthesis put clock gates on the
+register file's enable flops; the register port's budget is 40% of its
+5 ns period, so this leaves it with a wide margin. The current drawn at the
+workload is lower, and the grid is unchanged, so the static drop of section
+5 can only fall (sign-off ``ir`` of run r11: 0.68% on ``VDD`` and 0.67% on
+``VSS``, against 0.78% and 0.72% for 1.0).
+
+The models of release 1.1 give the west inputs a later setup point than
+those of 1.0, because the I1 rank now sits behind clock gates whose branches
+arrive earlier: the worst ``fdi_rx_data`` setup time at the port is -60.7 ps
+at SS against -96.9 ps for 1.0, and its hold time 169.5 ps against 215.5 ps
+(``boundary_paths.txt`` of each release, run r11). Both stay within the port
+budgets of section 3, which the sign-off checks with the specification's
+outside delays, but a die timed against the 1.0 models must be timed again
+with those of 1.1. The largest differences between the revision's models and
+its flat timing are given below (run r11).
+
+=========  ===========  ===========
+Check      SS (ps)      FF (ps)
+=========  ===========  ===========
+setup      0.2          0.3
+hold       0.0          0.0
+late       0.1          0.3
+early      0.4          0.1
+=========  ===========  ===========
