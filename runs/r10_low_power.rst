@@ -92,3 +92,19 @@ Clock gates            0.06 mW     0.16 mW     +0.11 mW
 Macro pins and ties    0.12 mW     0.12 mW     0.00 mW
 Block cells            24.64 mW    18.78 mW    -5.86 mW
 =====================  ==========  ==========  ==========
+
+Layout ``lp1`` passed every other check: setup +22.9 ps at SS, hold
++10.1 ps at FF, power 57.9 mW against the goal of 60.0 mW, the revision's
+outline goal, ``frozen`` (ports and pin order of the ECO layout), ``equiv``
+and ``rtl``, mutants (30 of 30 and 19 of 20), coverage, DRC, LVS and IR. Its
+``record`` item had no row yet. The sign-off run of ``lp2`` passed every
+check that it reached, ``electrical`` included, and was then stopped by the
+machine's memory limit while three other runs shared it. Run r11 rebuilt
+``lp2`` byte for byte from a clean checkout and signed it off.
+
+5. Not run
+==========
+
+The flow's power report was not run at placement or on ``lp1``'s earlier
+stages. ``lp2``'s sign-off run did not reach its mutant, gate-level, DRC and
+RTL checks, which run r11 ran on the same layout.
