@@ -1029,7 +1029,7 @@ section 7.3 that it answers and the saving expected from that breakdown.
 No.    Measure                                    Cause in section 7.3                Expected
 =====  =========================================  ==================================  ==========
 P1     Clock gates on the port ranks I1 and O1,   I1 and O1 at 2.35 and 2.79 uW a     3.2 mW
-       one a slot, opened by ``fdi_rx_valid``     flop, and 3.25 mW in their fan-out,
+       one a slot, opened by ``fdi_rx_valid``     flop, 3.25 mW in their fan-out,
        and ``fab_rx_valid``                       all moving in the 55% of cycles
                                                   without a valid beat
 P2     Clock gates on the violation and drop      896 flops at 1.2 uW that hold in    0.9 mW
@@ -1110,7 +1110,8 @@ No.    Measured as                              Expected    Measured
 =====  =======================================  ==========  ==========
 P1     I1 and O1 flops, 2.63 to 1.34 mW, and    3.2 mW      3.0 mW
        their fan-out, 3.25 to 1.53 mW
-P2     counters and valid bits, 1.08 to 0.01 mW 0.9 mW      1.07 mW
+P2     counters and valid bits, 1.08 to         0.9 mW      1.07 mW
+       0.01 mW
 P3     the 804 flops that synthesis gated,      0.7 mW      0.86 mW
        0.90 to 0.04 mW
 P4     the verdict's copies and the home        0.35 mW     0.33 mW
@@ -1124,7 +1125,8 @@ Total  block cells, 24.64 to 18.78 mW           5.6 mW      5.86 mW
 The layout had 1,781 clock buffers against 1,198, because every new gate
 starts a branch of its own, yet they drew less, since the branches behind the
 gates switch only when these open. The sign-off power of the revision is
-given in the run records: 57.9 mW at the workload for ``lp1`` (run r10),
+given in the run records: 57.9 mW at the workload for ``lp1`` (run r10)
+and for the released layout (run r11, 18.81 mW in the block's cells),
 against the goal of 60.0 mW and release 1.0's 63.8 mW.
 
 8. Verification

@@ -24,6 +24,11 @@ r07    5be8d37 (d)   384       sign-off   +42.6    0         +10.6       0      
 r08    a3fe25d (e)   384       sign-off   +39.7    0         +11.3       0       0            34,721 (131.8x263.5)
 r09    a73fc11 (d)   384       sign-off   +42.6    0         +10.6       0       0            34,721 (131.8x263.5)
 r09    a73fc11 (e)   384       sign-off   +39.7    0         +11.3       0       0            34,721 (131.8x263.5)
+r10    1f69b5a (f)   384       sign-off   +22.9    0         +10.1       0       0            34,721 (131.8x263.5)
+r10    36761f4 (f)   384       route      +17.6    0         +12.1       0       not run      34,721 (131.8x263.5)
+r11    be18399 (d)   384       sign-off   +42.6    0         +10.6       0       0            34,721 (131.8x263.5)
+r11    be18399 (e)   384       sign-off   +39.7    0         +11.3       0       0            34,721 (131.8x263.5)
+r11    be18399 (f)   384       sign-off   +20.4    0         +11.3       0       0            34,721 (131.8x263.5)
 =====  ============  ========  =========  =======  ========  ==========  ======  ===========  ==================
 
 (a) less one later change of the register bridge, see the record.
@@ -34,6 +39,11 @@ r09    a73fc11 (e)   384       sign-off   +39.7    0         +11.3       0      
 (e) the ECO design: the frozen layout with the erratum's patch
     (``eco/rtl.patch``) applied by the ECO stage. Its DRC figure is that of
     ``signoff/cfw_eco.toml``; r08's is from its two partial runs.
+(f) the low-power revision (release 1.1): the ECO design's RTL with
+    ``lp/rtl.patch``, synthesized for power and laid out from scratch,
+    judged by ``signoff/cfw_lp.toml``. r10's first row is layout ``lp1``,
+    whose sign-off failed only the port buffers; its second is ``lp2``, whose
+    flow figures are given, and whose layout run r11 rebuilt byte for byte.
 
 From r04 on, the slack is that of the sign-off command on the routed layout
 with extracted parasitics: setup at SS and hold as the worst of all corners
@@ -43,4 +53,6 @@ also passed. Run r07 is the same RTL with a larger hold margin in the flow,
 which passed too. Run r08 built the ECO layout and checked it with partial
 sign-off runs. Run r09 built and signed off both levels from a clean checkout,
 and its figures are the rows of ``runs/signoff.csv`` (``cfw`` for the frozen
-design, ``cfw_eco`` for the ECO design).
+design, ``cfw_eco`` for the ECO design). Run r10 built the first layouts of
+the low-power revision, and run r11 built and signed off all three levels
+from a clean checkout; the revision's figures are the rows ``cfw_lp``.
