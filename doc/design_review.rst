@@ -422,11 +422,12 @@ findings L1 to L9 and their fixes are listed below.
        RESP_UNEXPECTED.
      - ``tests/cfw_reset_tags_tb.sv``, an extra bench of the revision
    * - L6
-     - The port registers' clock offset was 29.0 ps against the 30 ps limit
-       and the west input slack 15.9 ps in ``lp1``.
+     - The port registers' clock offset was 29.0 ps against the plan's
+       30 ps target and the west input slack 15.9 ps in ``lp1``.
      - medium
-     - None to the design: ``lp2`` gives 27.2 ps and 17.6 ps, and the
-       sign-off ``slack`` check judges both.
+     - None to the design: ``lp2`` gives 27.2 ps and 17.6 ps in the flow,
+       and the sign-off ``clocks`` and ``slack`` checks judge both (run r11:
+       24.7 ps against 50 ps, +20.4 ps).
      - sign-off ``slack``
    * - L7
      - The plan said the static drop falls in proportion to the power,

@@ -40,7 +40,7 @@ Figure                      Frozen          ECO (1.0)       Revision (1.1)
 Verdict                     SIGNOFF PASS    SIGNOFF PASS    SIGNOFF PASS
 Setup at SS                 +42.6 ps        +39.7 ps        +20.4 ps
 Hold at FF                  +10.6 ps        +11.3 ps        +11.3 ps
-Port registers' spread, SS  21.7 ps         20.8 ps         29.8 ps
+Port register skew, SS      21.7 ps         20.8 ps         24.7 ps
 IR drop, VDD and VSS        0.78%, 0.72%    0.78%, 0.72%    0.68%, 0.67%
 Power at the workload       63.5 mW         63.8 mW         57.9 mW
 Final cells                 53,876          54,689          55,290
@@ -49,8 +49,10 @@ Final cells                 53,876          54,689          55,290
 The frozen and ECO layouts' DEF and GDS hash to the values of run r09
 (``runs/release_1.0_layouts.txt``, ``make check-1.0-layouts``), so their
 figures are r09's. The revision's setup path is ``fdi_rx_data[285]`` to
-``i1_data[285]`` at SS, and its port registers' spread of 29.8 ps stands
-0.2 ps inside the 30 ps limit. The own scripts passed on the revision: scan
+``i1_data[285]`` at SS. The port register skew is the sign-off
+``clocks`` figure of the functional mode at SS (limit 50 ps; the plan's own
+target is 30 ps); in the shift mode the revision's reaches 29.8 ps, against
+a limit of 500 ps. The own scripts passed on the revision: scan
 shift through all 16 chains (733 to 738 flops, and 135 on ``clk_reg``),
 SLVT at 5.8% of 55,290 cells, the floorplan check and the four-state bench
 of every run, each with its bad input refused.

@@ -24,12 +24,17 @@ against 1.0's 63.8 mW.
 
 The table gives each target of the specification against the measured
 figure of each level. All three columns come from run r11
-(`runs/r11_release_1_1.rst`): one `make signoff` in a clean checkout of
-commit be18399, which built the three levels from the sources, ran the
-whole sign-off command on each, the own scripts on each final layout, the
-check that release 1.0's final DEF and GDS are those of run r09, and the
-hand-off views of both releases. All three gave `SIGNOFF PASS`. The block is
-flat, so the sign-off timing is the flat timing of the whole block.
+(`runs/r11_release_1_1.rst`), in a clean checkout of commit be18399. There
+`make signoff` built the three levels from the sources and signed off the
+revision with its own scripts; the frozen design's run beside it lost one
+tile of its routing check to the machine's memory limit, because a CI run
+shared the machine, and `make signoff` stopped. The checkout was brought to
+commit 5bc507d, which only runs the sign-off with fewer tool sessions at a
+time and records the revision's figures, and without redoing any layout stage
+`make signoff-cfw`, `make signoff-eco`, the check that release 1.0's final
+DEF and GDS are those of run r09, and `make handoff` ran the rest of
+`make signoff`. All three levels gave `SIGNOFF PASS`. The block is flat, so
+the sign-off timing is the flat timing of the whole block.
 
 | Target | Limit | Frozen design | 1.0: ECO design | 1.1: low-power revision | Check |
 |---|---|---|---|---|---|
@@ -39,7 +44,7 @@ flat, so the sign-off timing is the flat timing of the whole block.
 | Inbound / outbound latency | 7 / 4 cycles | 7 / 4 on every beat | 7 / 4 on every beat | 7 / 4 on every beat | bench, every run |
 | Setup, func, SS 0.63 V 100 C, 5% OCV | >= 0 | +42.6 ps | +39.7 ps | +20.4 ps | sign-off `slack` |
 | Hold, both modes, all corners | >= 0 | +10.6 ps (FF) | +11.3 ps (FF) | +11.3 ps (FF) | sign-off `slack` |
-| Port registers' clock spread | within 30 ps of the mean | 21.7 ps | 20.8 ps | 29.8 ps | sign-off `slack` |
+| Port registers' clock skew, func, SS | sign-off 50 ps, plan 30 ps | 21.7 ps | 20.8 ps | 24.7 ps | sign-off `clocks` |
 | Static IR drop per rail | <= 3% | VDD 0.78%, VSS 0.72% | VDD 0.78%, VSS 0.72% | VDD 0.68%, VSS 0.67% | sign-off `ir` |
 | Power at the workload | 1.1 goal <= 60.0 mW | 63.5 mW | 63.8 mW | 57.9 mW | sign-off `power`, `goals` |
 | SLVT share | <= 35% of cells | 2.2% | 2.4% | 5.8% | own `vt-share` |
