@@ -72,7 +72,17 @@ included ("the 140 names under [frozen] except are the 139 removals of the
 netlist difference and the 1 of the ECO stage"). ``make check-1.0-layouts``
 found all four hashes of run r09, and its bad copy was refused.
 ``make handoff`` wrote the 14 views of each release, and the models of
-release 1.1 agree with its flat timing within 0.4 ps.
+release 1.1 agree with its flat timing within 0.4 ps. The last lines of the
+revision's release run read:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 332 s
+   PASS  frozen       2 of 2 items passed, 387 s
+   PASS  power        4 of 4 items passed, 1441 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS cfw_lp: 30 passed; not applicable: lock, antenna, levels, faults
 
 4. Power of the revision
 ========================
