@@ -20,7 +20,10 @@ MODEL_FILES  = $(shell grep -v '^//' sim/macros.f) $(wildcard sim/cells/*.v)
 TB_FILES     = tb/cfw_ref_model.sv tb/cfw_stim.sv tb/cfw_tb.sv
 TB_DEPS      = $(TB_FILES) tb/cfw_tb_tests.svh tb/cfw_tb_commit.svh $(wildcard tests/cases/*.hex)
 
-VL_BASE      = --binary --timing -Wno-fatal -Wno-lint -Wno-style
+# Defines of the bench, such as CFW_TB_TAGS=256 for the 256-tag derivative
+BENCH_DEFINES ?=
+
+VL_BASE      = --binary --timing -Wno-fatal -Wno-lint -Wno-style $(addprefix +define+,$(BENCH_DEFINES))
 VL_FLAGS     = $(VL_BASE) --top-module cfw_tb +incdir+tb -j $(SIM_THREADS) \
                --output-split 20000 --output-split-cfuncs 2000
 
@@ -75,6 +78,7 @@ POPPY_RUNS   ?= $(BENCH_RUNS)
 $(SIM_BUILD)/poppy/files.f: $(TB_DEPS) $(RTL_FILES) $(MODEL_FILES)
 	@mkdir -p $(SIM_BUILD)/poppy
 	@echo "+incdir+tb" > $@
+	@for d in $(BENCH_DEFINES); do echo "+define+$$d" >> $@; done
 	@for f in $(MODEL_FILES) $(RTL_FILES) $(TB_FILES); do echo $$f >> $@; done
 
 poppy-%: $(SIM_BUILD)/poppy/files.f
