@@ -12,6 +12,7 @@ include tools/power.mk
 include flow/power.mk
 include eco/eco.mk
 include lp/lp.mk
+include t256/t256.mk
 
 # Each sign-off run starts this many tool sessions at a time, so that two runs
 # side by side stay within the machine's memory
@@ -20,9 +21,10 @@ SIGNOFF_JOBS ?= 7
 SIGNOFF      := signoff run signoff/cfw.toml -j $(SIGNOFF_JOBS)
 ECO_SIGNOFF  := signoff run signoff/cfw_eco.toml -j $(SIGNOFF_JOBS)
 LP_SIGNOFF   := signoff run signoff/cfw_lp.toml -j $(SIGNOFF_JOBS)
+T256_SIGNOFF := signoff run signoff/cfw_t256.toml -j $(SIGNOFF_JOBS)
 SIGNOFF_OUT  := build/signoff
 
-.PHONY: ci function function-eco function-lp early model
+.PHONY: ci function function-eco function-lp function-t256 early model
 
 # =============================================================================
 # Checks run on every landing
@@ -39,6 +41,10 @@ function-eco: macro-views eco-src
 # The same on the low-power revision's sources
 function-lp: macro-views lp-src
 	$(LP_SIGNOFF) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/function_lp
+
+# The same on the 256-tag derivative's sources
+function-t256: macro-views t256-src
+	$(T256_SIGNOFF) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/function_t256
 
 # Constraints and taps on the placed design, in every mode and corner
 early: $(FLOW_DIR)/2_place.odb macro-views
