@@ -198,6 +198,37 @@ class Checker:
         print(f"keep-outs  {intruders} cells inside")
 
     # --------------------------------------------------------------------------
+    # Macro field and west bands
+    # --------------------------------------------------------------------------
+
+    def check_field(self):
+        plan = self.plan
+        tables = defaultdict(set)
+        field = []
+        for inst in self.macros():
+            master = self.layout["components"][inst]["master"]
+            if "log" in inst:
+                continue
+            x0 = self.box(inst)[0]
+            field.append(x0)
+            if master in ("fakeram_256x64", "fakeram_256x128"):
+                tables[round(x0, 3)].add(master)
+        print(f"columns    {len(tables)} table columns: "
+              + ", ".join(f"x {x:.3f} {'+'.join(sorted(m))}" for x, m in sorted(tables.items())))
+        if len(tables) != 2 or any(len(masters) != 2 for masters in tables.values()):
+            self.fault("the table copies are not in two columns that alternate permission and home copies")
+        if plan.get("arrangement_name") != "alternating":
+            self.fault(f"the floorplan took the {plan.get('arrangement_name')} arrangement")
+        channel = min(field) - plan["field_west"]
+        band = plan["field_west"] - plan["core_x0"]
+        print(f"bands      west port and decoder bands {band:.3f} um (at least {plan['west_bands_min_width']}), "
+              f"first channel {channel:.3f} um")
+        if not plan["macro_halo_pin"] + plan["macro_halo_x"] - 1e-6 <= channel <= 10.0:
+            self.fault(f"the first column stands {channel:.3f} um east of the recorded field edge")
+        if band < plan["west_bands_min_width"] - 1e-6:
+            self.fault(f"the west port and decoder bands are {band:.3f} um wide, under {plan['west_bands_min_width']} um")
+
+    # --------------------------------------------------------------------------
     # Pins
     # --------------------------------------------------------------------------
 
@@ -413,7 +444,7 @@ def main():
         sys.exit("usage: check_floorplan.py LAYOUT.def FLOORPLAN.json [FROZEN.def]")
     plan = json.load(open(sys.argv[2]))
     checker = Checker(read_def(sys.argv[1]), read_lefs(plan["lefs"]), plan)
-    steps = [checker.check_outline, checker.check_macros, checker.check_pins,
+    steps = [checker.check_outline, checker.check_macros, checker.check_field, checker.check_pins,
              checker.check_scan, checker.check_layers]
     if len(sys.argv) == 4:
         frozen = read_def(sys.argv[3])

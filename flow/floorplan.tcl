@@ -42,6 +42,27 @@ foreach inst [[ord::get_db_block] getInsts] {
 set core_area   [expr {($cell_area + $macro_area) / $target_utilization}]
 set core_width  [expr {round(sqrt($core_area / $aspect_ratio) / $row_height) * $row_height}]
 set core_height [expr {$aspect_ratio * $core_width}]
+
+# A core that rounds to just under the height of the alternating table columns
+# grows by whole rows until they fit, as long as the starting utilization stays
+# within half a point of the target. The short arrangement would take a third
+# wide column out of the west port and decoder bands.
+set macros [macros_by_role]
+set arrangement_name alternating
+while {![table_columns_fit $macros $core_height]} {
+    set wider [expr {$core_width + $row_height}]
+    if {($cell_area + $macro_area) / ($wider * $aspect_ratio * $wider) < $target_utilization - 0.005} {
+        set arrangement_name short
+        break
+    }
+    set core_width  $wider
+    set core_height [expr {$aspect_ratio * $core_width}]
+    puts [format "outline: core widened to %.2f x %.2f um to hold the alternating table columns" \
+        $core_width $core_height]
+}
+if {[info exists ::env(FLOORPLAN_ARRANGEMENT)]} {
+    set arrangement_name $::env(FLOORPLAN_ARRANGEMENT)
+}
 set die_width   [expr {$core_width + 2 * $core_margin_x}]
 set die_height  [expr {$core_height + 2 * $core_margin_y}]
 
@@ -63,7 +84,6 @@ puts [format "outline: %d cells of %.1f um2, macros %.1f um2, core %.2f x %.2f u
 # Macro field
 # ==============================================================================
 
-set macros [macros_by_role]
 set lane_height [expr {$core_height / $slots}]
 
 # East band for the five 513-bit ranks beside the east pins, then the columns
@@ -73,16 +93,10 @@ set scan_flop_area [expr {[$scan_flop getWidth] * [$scan_flop getHeight] / doubl
 set east_band [expr {$east_band_ranks * $east_band_bits * $scan_flop_area / ($core_height * $east_band_density)}]
 set x_cursor [expr {$core_x0 + floor(($core_width - $east_band) / $site_width) * $site_width}]
 
-# The alternating table columns need 252 um of height. A shorter core takes
-# the permission copies in two columns and the home copies in a third.
 set arrangement $macro_columns
-foreach {column roles} $macro_columns {
-    lassign [column_macros $macros $roles $lane_height $core_y0] insts heights wanted
-    if {[column_gap $heights $core_height] < 0} {
-        puts "column $column does not fit the core height of $core_height um: the short arrangement is used"
-        set arrangement $macro_columns_short
-        break
-    }
+if {$arrangement_name eq "short"} {
+    puts "columns: the alternating table columns do not fit the core height of $core_height um, the short arrangement is used"
+    set arrangement $macro_columns_short
 }
 lappend arrangement {*}[tracker_column_roles $macros $tracker_columns]
 
@@ -216,10 +230,10 @@ set record [open $results_dir/floorplan.json w]
 puts $record "\{"
 foreach name {cell_count cell_area macro_area target_utilization aspect_ratio core_width core_height
               core_x0 core_y0 core_x1 core_y1 die_width die_height lane_height slots macro_halo_x
-              macro_halo_y macro_halo_pin east_band field_west scan_chains row_height} {
+              macro_halo_y macro_halo_pin east_band field_west west_bands_min_width scan_chains row_height} {
     puts $record "  \"$name\": [set $name],"
 }
-foreach name {min_signal_layer max_signal_layer} {
+foreach name {arrangement_name min_signal_layer max_signal_layer} {
     puts $record "  \"$name\": \"[set $name]\","
 }
 puts $record "  \"lefs\": \[[join [lmap lef $lefs { format {"%s"} $lef }] {, }]\]"

@@ -121,6 +121,18 @@ proc column_gap {heights core_height} {
     expr {min(max(2 * $macro_halo_y, $macro_gap_max), $shared)}
 }
 
+# Whether every alternating table column fits a core of the given height
+proc table_columns_fit {macros core_height} {
+    global macro_columns slots
+    foreach {column roles} $macro_columns {
+        lassign [column_macros $macros $roles [expr {$core_height / $slots}] 0] insts heights wanted
+        if {[column_gap $heights $core_height] < 0} {
+            return 0
+        }
+    }
+    return 1
+}
+
 # ==============================================================================
 # Channels
 # ==============================================================================

@@ -77,14 +77,21 @@ set macro_columns {
     tables_east {home perm home perm}
 }
 
-# A core under 253 um tall cannot hold the alternating columns; it takes the
+# A core under 253 um tall cannot hold the alternating columns. The floorplan
+# then widens the core by whole rows, and only where that would take the
+# starting utilization half a point under the target does it take the
 # permission copies of even and odd slots in two columns and the home copies
-# in a third.
+# in a third. The floorplan check refuses that arrangement.
 set macro_columns_short {
     perm_even   {perm - perm -}
     perm_odd    {- perm - perm}
     homes       {home home home home}
 }
+
+# The west port and decoder bands hold about seven eighths of the final cells
+# and the log macro. For the 256-tag derivative's 6,750 um2 of them at the
+# starting density, a 253 um core needs this width up to the macro field.
+set west_bands_min_width 53.0
 
 # Two narrow columns east of the tables take the tracker banks, next to the
 # east band whose O1 flops drive their write ports. Each slot's banks are
