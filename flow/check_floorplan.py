@@ -219,6 +219,16 @@ class Checker:
             self.fault("the table copies are not in two columns that alternate permission and home copies")
         if plan.get("arrangement_name") != "alternating":
             self.fault(f"the floorplan took the {plan.get('arrangement_name')} arrangement")
+        columns = defaultdict(list)
+        for inst in self.macros():
+            x0, y0, x1, y1 = self.box(inst)
+            columns[round(x0, 3)].append((y0, y1, inst))
+        for stack in columns.values():
+            stack.sort()
+            for (_, top, lower), (bottom, _, upper) in zip(stack, stack[1:]):
+                if bottom - top < plan["macro_gap_min"] - 1e-6:
+                    self.fault(f"macros {lower} and {upper} stand {bottom - top:.3f} um apart, "
+                               f"under {plan['macro_gap_min']} um")
         channel = min(field) - plan["field_west"]
         band = plan["field_west"] - plan["core_x0"]
         print(f"bands      west port and decoder bands {band:.3f} um (at least {plan['west_bands_min_width']}), "

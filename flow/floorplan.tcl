@@ -230,7 +230,7 @@ set record [open $results_dir/floorplan.json w]
 puts $record "\{"
 foreach name {cell_count cell_area macro_area target_utilization aspect_ratio core_width core_height
               core_x0 core_y0 core_x1 core_y1 die_width die_height lane_height slots macro_halo_x
-              macro_halo_y macro_halo_pin east_band field_west west_bands_min_width scan_chains row_height} {
+              macro_halo_y macro_halo_pin macro_gap_min east_band field_west west_bands_min_width scan_chains row_height} {
     puts $record "  \"$name\": [set $name],"
 }
 foreach name {arrangement_name min_signal_layer max_signal_layer} {

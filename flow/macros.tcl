@@ -109,16 +109,24 @@ proc column_macros {macros roles lane_height core_y0} {
 # column may close up to its keep-outs, since all pins are on the west edge;
 # each macro may lose up to one row to the row grid.
 proc column_gap {heights core_height} {
-    global macro_halo_y row_height macro_gap_max
-    set spare [expr {$core_height - [tcl::mathop::+ {*}$heights] - [llength $heights] * $row_height}]
-    if {[llength $heights] < 2} {
+    global macro_halo_y row_height macro_gap_max macro_gap_min
+    set total [tcl::mathop::+ {*}$heights]
+    set count [llength $heights]
+    set spare [expr {$core_height - $total - $count * $row_height}]
+    if {$count < 2} {
         return [expr {$spare < 0 ? -1 : 2 * $macro_halo_y}]
     }
-    if {$spare < 0} {
+    set shared [expr {floor($spare / ($count - 1) / $row_height) * $row_height}]
+    if {$spare >= 0 && $shared >= $macro_gap_min} {
+        return [expr {min(max(2 * $macro_halo_y, $macro_gap_max), $shared)}]
+    }
+
+    # A column too tight for a row between its macros keeps them the
+    # minimum gap apart, with one more gap of room for the pin grid.
+    if {$core_height - $total - $count * $macro_gap_min < 0} {
         return -1
     }
-    set shared [expr {floor($spare / ([llength $heights] - 1) / $row_height) * $row_height}]
-    expr {min(max(2 * $macro_halo_y, $macro_gap_max), $shared)}
+    return $macro_gap_min
 }
 
 # Whether every alternating table column fits a core of the given height

@@ -107,6 +107,10 @@ set macro_halo_y   0.54
 set macro_halo_pin 1.08
 set macro_gap_max  3.78
 
+# Stacked macros never abut: their M4 obstructions meet at the joint, and the
+# router then leaves spacing markers beside the pins at the joint's corner.
+set macro_gap_min  0.24
+
 # Routing keep-out above the macro pin columns, each side of the pin edge.
 set macro_pin_cover_layer M5
 set macro_pin_cover       0.07
