@@ -153,54 +153,72 @@ check-floorplan-eco-bad: eco
 	fi
 
 # Each level from the sources, judged by its configuration and the own
-# scripts. The ECO layout is built on the frozen one; the low-power revision
-# from its own RTL.
-.PHONY: signoff-cfw signoff-eco signoff-lp check-1.0-layouts check-1.0-layouts-bad
+# scripts. The ECO layout is built on the frozen one, the low-power revision
+# and the derivative from their own RTL.
+.PHONY: signoff-cfw signoff-eco signoff-lp signoff-t256 signoff-levels \
+        check-release-layouts check-release-layouts-bad
+
+# $(call measured,LEVEL,COMMAND): the command with its wall time and the
+# machine's peak memory in use written to build/signoff/memory_LEVEL.txt
+measured = @mkdir -p $(SIGNOFF_OUT) && python3 flow/memory_peak.py --label $1 \
+	--out $(SIGNOFF_OUT)/memory_$1.txt -- $2
 
 signoff-cfw: finish views macro-views
-	$(SIGNOFF) --record --out $(SIGNOFF_OUT)/cfw
+	$(call measured,cfw,$(SIGNOFF) --record --out $(SIGNOFF_OUT)/cfw)
 	$(MAKE) --no-print-directory own-checks
 
 signoff-eco: eco macro-views
-	$(ECO_SIGNOFF) --record --out $(SIGNOFF_OUT)/cfw_eco
+	$(call measured,cfw_eco,$(ECO_SIGNOFF) --record --out $(SIGNOFF_OUT)/cfw_eco)
 	$(MAKE) --no-print-directory eco-own-checks
 
 # The revision's pins are compared with the ECO layout's, which must be built
 signoff-lp: lp eco macro-views
-	$(LP_SIGNOFF) --record --out $(SIGNOFF_OUT)/cfw_lp
+	$(call measured,cfw_lp,$(LP_SIGNOFF) --record --out $(SIGNOFF_OUT)/cfw_lp)
 	$(MAKE) --no-print-directory lp-own-checks
 
-# The frozen design and the revision side by side, then the ECO design, which
-# is built on the frozen layout, then release 1.0's layouts against their
-# hashes and the hand-off views of both releases. Two sign-off runs at a time
-# fit in the memory of one machine. The revision's run waits for the ECO
-# layout, whose pins it must keep.
+# The derivative's pins are compared with the revision's
+signoff-t256: t256 lp macro-views
+	$(call measured,cfw_t256,$(T256_SIGNOFF) --record --out $(SIGNOFF_OUT)/cfw_t256)
+	$(MAKE) --no-print-directory t256-own-checks
+
+# Two sign-off runs at a time, each with SIGNOFF_JOBS tool sessions: one run
+# peaks at about half the machine's memory (build/signoff/memory_*.txt). The
+# frozen design and the revision go first, since the revision waits only for
+# the ECO layout; then the ECO design and the derivative, which keeps the
+# revision's pins. Then the released layouts against their hashes, and the
+# hand-off views of every level.
 signoff:
+	$(call measured,signoff,$(MAKE) --no-print-directory signoff-levels)
+
+signoff-levels:
 	$(MAKE) --no-print-directory -j2 signoff-cfw signoff-lp
-	$(MAKE) --no-print-directory signoff-eco
-	$(MAKE) --no-print-directory check-1.0-layouts check-1.0-layouts-bad
+	$(MAKE) --no-print-directory -j2 signoff-eco signoff-t256
+	$(MAKE) --no-print-directory check-release-layouts check-release-layouts-bad
 	$(MAKE) --no-print-directory handoff
 
-# Release 1.0's final layouts must rebuild as run r09 wrote them
+# Releases 1.0 and 1.1 must rebuild as runs r09 and r11 wrote them
 RELEASE_1_0_LAYOUTS = frozen.def=$(FLOW_DIR)/6_final.def frozen.gds=$(FLOW_DIR)/6_final.gds \
 	eco.def=$(ECO_FLOW)/6_final.def eco.gds=$(ECO_FLOW)/6_final.gds
+RELEASE_1_1_LAYOUTS = lp.def=$(LP_FLOW)/6_final.def lp.gds=$(LP_FLOW)/6_final.gds
 
-check-1.0-layouts: finish eco
+check-release-layouts: finish eco lp
 	python3 flow/layout_hash.py --check runs/release_1.0_layouts.txt $(RELEASE_1_0_LAYOUTS)
+	python3 flow/layout_hash.py --check runs/release_1.1_layouts.txt $(RELEASE_1_1_LAYOUTS)
 
 # The check must refuse a frozen DEF with one coordinate changed
-check-1.0-layouts-bad: finish eco
+check-release-layouts-bad: finish
 	sed '0,/^DIEAREA ( 0 0 )/s//DIEAREA ( 0 1 )/' $(FLOW_DIR)/6_final.def > $(FLOW_DIR)/6_final_changed.def
 	@if python3 flow/layout_hash.py --check runs/release_1.0_layouts.txt \
 		frozen.def=$(FLOW_DIR)/6_final_changed.def > $(FLOW_DIR)/layout_hash_changed.log; then \
-		echo "check-1.0-layouts-bad: the changed DEF was not found"; exit 1; \
+		echo "check-release-layouts-bad: the changed DEF was not found"; exit 1; \
 	else \
 		grep '^FAULT' $(FLOW_DIR)/layout_hash_changed.log; \
-		echo "check-1.0-layouts-bad: the changed DEF was refused, as it must be"; \
+		echo "check-release-layouts-bad: the changed DEF was refused, as it must be"; \
 	fi
 
 # The release bars on every level, after a passing sign-off
-release: finish eco lp macro-views
+release: finish eco lp t256 macro-views
 	$(SIGNOFF) --release --out $(SIGNOFF_OUT)/cfw_release
 	$(ECO_SIGNOFF) --release --out $(SIGNOFF_OUT)/cfw_eco_release
 	$(LP_SIGNOFF) --release --out $(SIGNOFF_OUT)/cfw_lp_release
+	$(T256_SIGNOFF) --release --out $(SIGNOFF_OUT)/cfw_t256_release

@@ -18,16 +18,20 @@ HANDOFF_FILES   := cfw.gds cfw.lef cfw.v \
 
 HANDOFF_SCRIPTS := flow/views.tcl flow/resolve_sdc.tcl flow/pin_order.tcl flow/boundary_paths.tcl
 
+# The committed west pin order of the layout, which its pins must follow
+HANDOFF_PIN_ORDER ?= doc/west_pin_order.txt
+
 # Largest difference between a model figure and the flat timing of its path
 MODEL_LIMIT_PS := 5
 
 .PHONY: handoff handoff-views handoff-compare handoff-compare-bad handoff-pins-bad handoff-readback
 
-# The views of both releases: 1.0, the ECO layout, here, and 1.1, the
-# low-power revision, by lp/lp.mk
+# The views of every release: 1.0, the ECO layout, here, 1.1, the low-power
+# revision, by lp/lp.mk, and the 256-tag derivative by t256/t256.mk
 handoff:
 	$(MAKE) --no-print-directory handoff-views
 	$(MAKE) --no-print-directory handoff-lp
+	$(MAKE) --no-print-directory handoff-t256
 
 handoff-views: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES)) handoff-compare handoff-readback \
          handoff-compare-bad handoff-pins-bad
@@ -41,7 +45,7 @@ handoff-views: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES)) handoff-compare han
 $(HANDOFF_WORK)/inputs.sha256: FORCE
 	@test -f $(HANDOFF_FROM)/6_final.odb || { echo "handoff: no final layout in $(HANDOFF_FROM)"; false; }
 	$(call stamp,$(addprefix $(HANDOFF_FROM)/6_final.,odb spef v gds) $(FUNC_SDC) $(SHIFT_SDC) \
-		doc/west_pin_order.txt $(FLOW_COMMON) $(HANDOFF_SCRIPTS))
+		$(HANDOFF_PIN_ORDER) $(FLOW_COMMON) $(HANDOFF_SCRIPTS))
 
 # ==============================================================================
 # Layout views
@@ -117,13 +121,13 @@ $(HANDOFF_DIR)/shift_%.sdc: $(HANDOFF_WORK)/inputs.sha256
 pin_order = FLOW_RESULTS=$(HANDOFF_FROM) PIN_ORDER=$1 $(call layout,flow/pin_order.tcl,$2)
 
 $(HANDOFF_DIR)/west_pin_order.txt: $(HANDOFF_WORK)/inputs.sha256
-	$(call pin_order,doc/west_pin_order.txt,$(HANDOFF_WORK)/pin_order.log)
+	$(call pin_order,$(HANDOFF_PIN_ORDER),$(HANDOFF_WORK)/pin_order.log)
 	@grep -E '^pin order:' $(HANDOFF_WORK)/pin_order.log
-	cp doc/west_pin_order.txt $@
+	cp $(HANDOFF_PIN_ORDER) $@
 
 # The check must refuse the committed order with its first two pins swapped.
 handoff-pins-bad: $(HANDOFF_WORK)/inputs.sha256
-	sed '3{h;d};4G' doc/west_pin_order.txt > $(HANDOFF_WORK)/west_pin_order_swapped.txt
+	sed '3{h;d};4G' $(HANDOFF_PIN_ORDER) > $(HANDOFF_WORK)/west_pin_order_swapped.txt
 	@if $(call pin_order,$(HANDOFF_WORK)/west_pin_order_swapped.txt,$(HANDOFF_WORK)/pin_order_bad.log); then \
 		echo "handoff-pins-bad: the swapped pins were not found"; exit 1; \
 	elif grep -q 'pin order: [0-9]* differences' $(HANDOFF_WORK)/pin_order_bad.log; then \

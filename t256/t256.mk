@@ -97,8 +97,27 @@ t256-own-checks: t256 macro-views
 		SCAN_REPORT=$(T256_FLOW)/reports/scan_chains.rpt CHECK_DIR=build/checks/t256
 	$(MAKE) --no-print-directory vt-share vt-share-over VT_NETLIST=$(T256_NETLIST)
 	$(MAKE) --no-print-directory check-floorplan check-floorplan-bad $(T256_VARS)
+	$(MAKE) --no-print-directory check-floorplan-short
 	$(MAKE) --no-print-directory t256-bench-four-state
+
+# The floorplan check must refuse the derivative's outline with the short
+# arrangement of the table copies, which the floorplan stage takes only where
+# widening the core would leave the starting utilization
+T256_SHORT_FLOW := $(T256_DIR)/flow_short
+
+check-floorplan-short: t256-activity
+	FLOORPLAN_ARRANGEMENT=short $(MAKE) --no-print-directory floorplan $(T256_VARS) FLOW_DIR=$(T256_SHORT_FLOW)
+	@if python3 flow/check_floorplan.py $(T256_SHORT_FLOW)/1_floorplan.def $(T256_SHORT_FLOW)/floorplan.json \
+		> $(T256_SHORT_FLOW)/check_floorplan.log; then \
+		echo "check-floorplan-short: the short arrangement was not found"; exit 1; \
+	elif ! grep -q '^FAULT: the table copies are not in two columns' $(T256_SHORT_FLOW)/check_floorplan.log; then \
+		cat $(T256_SHORT_FLOW)/check_floorplan.log; echo "check-floorplan-short: the arrangement fault is missing"; exit 1; \
+	else \
+		grep -E '^(columns|bands|FAULT)' $(T256_SHORT_FLOW)/check_floorplan.log; \
+		echo "check-floorplan-short: the short arrangement was refused, as it must be"; \
+	fi
 
 # The derivative's views, beside those of the releases
 handoff-t256: t256
-	$(MAKE) --no-print-directory handoff-views HANDOFF_FROM=$(T256_FLOW) HANDOFF_DIR=build/handoff_t256 $(T256_VARS)
+	$(MAKE) --no-print-directory handoff-views HANDOFF_FROM=$(T256_FLOW) HANDOFF_DIR=build/handoff_t256 \
+		HANDOFF_PIN_ORDER=doc/west_pin_order_t256.txt $(T256_VARS)
