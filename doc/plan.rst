@@ -1216,3 +1216,258 @@ classes of the whole sign-off command from its first run, and run r07 gives
 the results of this build, which passed. The design review and the
 test or run that covers each of its findings are in the *Ambertide-CFW design
 review*.
+
+9. The 256-tag derivative
+=========================
+
+9.1 Level and netlist
+---------------------
+
+The derivative (level ``cfw_t256``) is release 1.1's function with
+``TRACKER_TAGS`` at 256, the count that the specification plans, in place of
+384 (``t256/rtl.patch`` on the revision's RTL), synthesized in the power mode
+from its own workload dump. Each slot has two tracker banks split by tag
+parity, 8 tracker macros and 17 macros in all. The scripts of section 6 lay
+it out again from RTL in an outline of its own, with 1.1's ports and pin
+order on every edge. Its limits are the specification's targets with goals
+of at most 33,900 um2 of die area and 54.0 mW at the locked bench's workload
+(``signoff/cfw_t256.limits.toml``).
+
+The figures of this section come from the derivative's synthesis, floorplan
+stage and placement, run r12, unless another run is named. Its later stages
+and sign-off are not reported here, so its drop and power are estimates.
+Its netlist (``build/t256/synth/summary.rpt``) is compared below with
+release 1.1's (run r10).
+
+======================  ===============  ===============
+Figure                  Release 1.1      Derivative
+======================  ===============  ===============
+Cells                   37,467           35,329
+Cell area               5,904.0 um2      5,597.2 um2
+Flops                   11,151           11,015
+Clock gates             315              307
+Tracker valid bits      384              256
+Macros                  21               17
+======================  ===============  ===============
+
+Of the 136 flops fewer, 128 are the valid bits of tags 256 to 383, and the
+8 gates fewer are those of their groups of 16.
+
+9.2 Outline
+-----------
+
+The outline is derived as in section 6.1, with the figures that the stage
+prints (``build/t256/flow/floorplan.log``, line ``outline:``) and records
+(``build/t256/flow/floorplan.json``).
+
+==========================  ====================================================
+Quantity                    Derivation
+==========================  ====================================================
+Macro area                  4 x 702.24 (home) + 4 x 1,404.48 (permission) +
+                            702.24 (log) + 8 x 280.90 (tracker) = 11,376.3 um2
+Cell area                   5,597.2 um2 of 35,329 synthesized cells
+Core area                   (5,597.2 + 11,376.3) / 0.53 = 32,025 um2
+Core width                  sqrt(32,025 / 2) = 126.54, rounded to 469 x 0.27
+                            = 126.63 um
+Core height                 2 x 126.63 = 253.26 um
+Core                        126.63 x 253.26 um = 32,070.3 um2, utilisation
+                            16,973.5 / 32,070.3 = 52.93%
+Die                         129.33 x 258.66 um = 33,452.5 um2, 447.5 um2 (1.3%)
+                            under the goal of 33,900 um2
+==========================  ====================================================
+
+The alternating table columns of section 6.3 need 2 x 84 + 2 x 42 um of
+macros and a row for each, 253.08 um (``column_gap`` in ``flow/macros.tcl``),
+and the core holds them with 0.18 um to spare. Under 5,585 um2 of cells, only
+12 um2 less than this netlist, the width would round to 468 rows (252.72 um
+high, 0.36 um short). The stage then widens the core by whole rows while the
+start stays within half a point of 53%, so 5,560 um2 gives the same 469 rows
+and die at 52.8%. Only under 5,461 um2 would it take the short arrangement,
+with west bands of about 38.7 um, which the floorplan check refuses. The
+die-area goal holds up to 472 rows (33,872.8 um2), or 5,876 um2 of cells.
+
+9.3 Macro field
+---------------
+
+The columns are listed below as the floorplan stage prints them (lines
+``column``) and ``build/t256/flow/1_floorplan.def`` places them. The channel
+of each column lies on its west (pin) side.
+
+================  ==================  =======  =============================================
+Column            x (um)              Channel  Macros from the south (slot, or slot:bank)
+================  ==================  =======  =============================================
+``tables_west``   61.560 to 78.280    2.862    perm 0, home 1, perm 2, home 3
+``tables_east``   81.162 to 97.882    2.862    home 0, perm 1, home 2, perm 3
+``banks_west``    101.196 to 109.556  3.294    tracker 0:0, 1:0, 2:0, 3:0
+``banks_east``    112.860 to 121.220  3.294    tracker 0:1, 1:1, 2:1, 3:1
+================  ==================  =======  =============================================
+
+With two banks a slot, the dealing rule of section 6.3 gives each tracker
+column one bank of every slot, bank 0 in ``banks_west`` and bank 1 in
+``banks_east``. Each bank is centred on its 63.32 um lane (y 17.57, 80.88,
+144.19 and 207.50 um), with 29.71 um of rows between banks. A channel holds
+the two keep-outs of 1.62 um and a strip for five hold buffers on each macro
+input at 50% density, for 424 inputs in a table column and 576 in a bank
+column, rounded up to the site. The table macros of a column abut, with
+their keep-outs overlapping, because 0.18 um of spare height leaves no gap
+(3.24 um in 1.1). Every route that crosses the table columns therefore takes
+M6, where the crossings I5 to I6 and O3 to O4 need 1,026 of 3,957 tracks.
+The placement's global route used 30.2% of M6 and put 7.0% of the die above
+100%, the most (121%) on the pin side of ``tables_west`` at y 133 um, near
+the 7.4% of 1.1's global routing stage (layout ``lp2``).
+
+The field spans x 58.698 to 121.220 um with its channels. This leaves
+57.35 um for the west port and decoder bands, against 61.34 um in 1.1, and
+6.76 um for the east band, of which the stage keeps 6.71 um (5 x 513 scan
+flops of 0.3645 um2 at 55% over 253.26 um). The log macro stands at x
+21.654, y 213.936 um, against the north edge midway across the west bands.
+
+The west bands must be at least 53 um wide (``west_bands_min_width`` in
+``flow/settings.tcl``), and the floorplan check refuses less. Release 1.1's
+final layout (run r11) holds 7,141 um2 of cells west of its field, taps left
+out, seven eighths of its 8,167 um2. Scaled by 5,597.2 / 5,904.0 = 0.948
+this is 6,770 um2, which at 53% takes 12,774 um2, or 50.4 um of a 253.26 um
+core. The log macro adds 702.24 / 253.26 = 2.8 um, which makes 53.2 um. The
+setting came from run r10's first layout (``lp1``, 7,125 um2 there). The
+derivative's 57.35 um is 4.2 um wider than the derived figure.
+
+9.4 Pins
+--------
+
+The pins stand on the edges of section 6.4. Their spans on the derivative's
+floorplan and on release 1.1's final layout (run r11) are listed below.
+
+=====  =====  =====  ======================  ======================
+Edge   Pins   Layer  Derivative (um)         Release 1.1 (um)
+=====  =====  =====  ======================  ======================
+West   1,027  M4     y 2.844 to 255.852      y 2.844 to 266.076
+East   1,027  M4     y 2.844 to 255.852      y 2.844 to 266.076
+North  86     M5     x 8.748 to 51.276       x 10.764 to 53.244
+South  36     M5     x 4.812 to 124.524      x 4.956 to 129.468
+=====  =====  =====  ======================  ======================
+
+Over the 253.26 um core edge the 1,027 pins of the west or east edge have a
+mean pitch of 0.247 um, or 5.14 M4 tracks of 0.048 um, against 0.257 um and
+5.35 tracks in 1.1. As placed, 885 of the 1,026 steps on the west edge are
+five tracks (0.240 um) and 141 are six, against 672 and 354 in 1.1. The
+valid and ready pins sit at y 129.084 to 129.564 um on both edges, between
+slots 1 and 2. The north group is centred over the log macro, and the 17
+south groups stand 126.63 / 17 = 7.45 um apart. The west order that the
+stage writes (``build/t256/flow/west_pin_order.txt``, committed as
+``doc/west_pin_order_t256.txt``) holds the ports of ``doc/west_pin_order.txt``
+in the same positions, at other y coordinates. The orders of all four edges
+in the floorplan DEF were compared for this section with 1.1's final DEF and
+are equal, and the sign-off check of ports and pin order has not yet run.
+
+9.5 Bumps and drop
+------------------
+
+The grid is that of section 7.2, built by ``flow/pdn.tcl`` on the
+derivative's die. The 40 um array that the 129.33 x 258.66 um die holds
+whole is 3 x 6 = 18 bumps from (24.67, 29.33) um, 9 ``VDD`` and 9 ``VSS``,
+with 225 feed points on each rail (line ``bumps:``, and
+``build/t256/flow/bump_sources.toml``, committed as
+``signoff/power_sources_t256.toml``). A seventh row would need a die 260 um
+tall, 1.34 um more. The rows therefore end 26.63 um from the north and south
+core edges, against 11.76 um in 1.1, which has 21 bumps (section 7.2).
+
+The static drop is estimated below from release 1.1's measured drop, scaled
+by the current (51.6 / 57.9 = 0.892, section 9.7) and by the bumps of each
+rail (11 / 9 for ``VDD``, 10 / 9 for ``VSS``). The pitch is unchanged and
+adds no factor. The last row also scales by the distance from the farthest
+core point to a bump of its rail, as a rough allowance for the longer ends.
+
+==================================  ===============  ===============
+Figure                              Release 1.1      Derivative
+==================================  ===============  ===============
+Power at the workload               57.9 mW          51.6 mW, estimate
+Bumps, ``VDD`` and ``VSS``          11 and 10        9 and 9
+Current per ``VDD`` bump at 0.70 V  7.5 mA           8.2 mA
+Farthest core point (um)            47.6 and 57.9    68.7 and 68.7
+Drop, ``VDD`` and ``VSS``           0.68%, 0.67%     0.74%, 0.66%
+The same with the distance factor                    1.07%, 0.79%
+==================================  ===============  ===============
+
+Both rails stay well within the limit of 3% (21 mV) per rail.
+
+9.6 Tracker
+-----------
+
+The bank count of ``cfw_pkg`` gives max(2, ceil(256 / 128)) = 2 banks a
+slot. With two banks ``cfw_snoop_tracker`` puts tag t in bank t mod 2 at row
+t / 2, that is bit 0 of the tag and bits 7:1, and a tag is in range when
+bits 9:8 are zero. The bank and row are therefore wires of the tag, where
+384 tags needed a residue modulo 3 and a multiply by 171.
+
+On the I1 to I2 path (section 5.3) each slot's lookup reads one of its own
+two banks at the I2 edge. On the O1 to O2 path the first snoop of each
+parity in slot order writes its bank in all four slot copies. Each bank
+macro therefore takes at most one read and one write a beat, and a beat
+records at most two snoops, one of each parity. This is the limit of the
+*Ambertide-CFW interface specification* (section 6.1), two snoops a beat and
+one a bank, which also gives the fate of the others: "Of a beat that breaks
+this rule, the first snoop of each bank is recorded, and each other snoop
+(and every snoop with a tag at or above ``TRACKER_TAGS``) is logged as a
+fabric contract error and not recorded." The cause is FABRIC_SNOOP, and the
+beat is forwarded unchanged. For responses section 5.3 rules that "A tag at
+or above ``TRACKER_TAGS`` is never outstanding", so such a response reads no
+bank and is discarded and logged as RESP_UNEXPECTED (sections 5.2 and 7.3).
+A fabric built for 384 tags may send two snoops of one parity in a beat
+(tags 0 and 2 for example) or tags up to 383. The derivative refuses both,
+so the fabric must be set for 256 tags and the parity rule.
+
+The tracker's paths at SS are listed below from the flow's tracker table
+(``build/t256/flow/reports/place_func_tracker_paths.rpt``), with release
+1.0's placed slack (run r06) and 1.1's routed slack (run r11), since the
+revision kept no placement report.
+
+=====================  ==========================  =========  =========  ==========
+Path                   From and to                 1.0,       1.1,       Derivative,
+                                                   placed     routed     placed
+=====================  ==========================  =========  =========  ==========
+``i1_to_bank_read``    I1 tag to bank read pins    +51.4 ps   +99.6 ps   +265.1 ps
+``i1_to_valid_group``  I1 tag to valid-bit group   +97.9 ps   +171.5 ps  +173.2 ps
+``o1_to_bank_write``   O1 snoop to bank write      +8.9 ps    +61.7 ps   +167.4 ps
+``o1_to_valid_bits``   O1 snoop to valid bits      +114.4 ps  +106.0 ps  +206.0 ps
+``bank_read_to_i3``    bank read data to I3        +426.2 ps  +406.8 ps  +463.4 ps
+=====================  ==========================  =========  =========  ==========
+
+The worst placed path of the derivative is a commit row into the home macro
+of slot 1, at +31.3 ps, and the placement's global route ends without
+overflow (``build/t256/flow/reports/place_func_summary.rpt``).
+
+9.7 Power
+---------
+
+The derivative's power is estimated below from release 1.1's classes (run
+r11, section 4), each scaled by the factor given. The clock sinks are the
+flops and the macro clock pins (25 against 33). The port and hold buffers
+are taken as unchanged, because the ports and their budgets are 1.1's. The
+macros draw 5 x 1.8 + 4 x 3.0 + 8 x 1.5 = 33.0 mW at the specification's
+figures (section 3.2), or about 33.1 mW with their pins, as 1.1's 39.0 mW
+read 39.1 mW.
+
+=====================  ==========  ======================================  ==========
+Class                  1.1 (r11)   Factor                                  Derivative
+=====================  ==========  ======================================  ==========
+Flops                  7.74 mW     flops, 11,015 / 11,151 = 0.988          7.65 mW
+Clock buffers          5.19 mW     clock sinks, 11,040 / 11,184 = 0.987    5.12 mW
+Synthesized logic      2.37 mW     cell area, 5,597.2 / 5,904.0 = 0.948    2.25 mW
+Repair buffers         1.42 mW     cell area, 0.948                        1.35 mW
+Port buffers           1.22 mW     ports, 1                                1.22 mW
+Hold buffers           0.71 mW     ports, 1                                0.71 mW
+Clock gates            0.16 mW     gates, 307 / 315 = 0.975                0.16 mW
+Macro pins and ties    0.12 mW     macros, 17 / 21 = 0.810                 0.10 mW
+Block cells            18.81 mW                                            18.54 mW
+Macros                 39.1 mW     specification's figures                 33.1 mW
+Total                  57.9 mW                                             51.6 mW
+=====================  ==========  ======================================  ==========
+
+The estimate is 2.4 mW under the goal of 54.0 mW, which is the macros'
+33.1 mW and the revision's budget of 20.9 mW for the block's own cells
+(section 7.4). The goal is not release 1.1's 60.0 mW, because a build
+without the revision's clock gating would draw about 24.6 mW in its cells
+(release 1.0's 24.64 mW of run r09, or 24.3 mW scaled as above) and 57.4 to
+57.7 mW in all, which a goal of 60.0 mW would pass. The flow's power report
+has not been run on the derivative, and the sign-off power check replaces
+this estimate.
