@@ -15,6 +15,7 @@ module cfw_reset_tags_tb;
 
   localparam int RESP_UNEXPECTED = 6;
   localparam int RESP_ILLEGAL    = 7;
+  localparam int FABRIC_SNOOP    = 9;
 
   localparam bit [15:0] REG_LINK        = 16'h008;
   localparam bit [15:0] REG_STATUS      = 16'h00C;
@@ -40,10 +41,12 @@ module cfw_reset_tags_tb;
   localparam bit [127:0] PERM_ROW = '1;
 
   // Control tag answered before the reset, tags held across it (groups 0,
-  // 1, 8, 12, 15, 23 of 16) and a tag that is never snooped
+  // 1, 7, 8, 12 and 15 of 16) and a tag that is never snooped. All lie below
+  // 256, so that the 256-tag derivative tracks them too, and each snoop beat
+  // pairs an odd tag with an even one in another bank of three.
   localparam int CONTROL_TAG  = 42;
-  localparam int HELD_TAGS[6] = '{5, 21, 130, 200, 255, 383};
-  localparam int SPARE_TAG    = 300;
+  localparam int HELD_TAGS[6] = '{5, 21, 127, 130, 200, 255};
+  localparam int SPARE_TAG    = 172;
 
   typedef logic [511:0] beat_t;
   typedef logic [127:0] hdr_t;
@@ -463,11 +466,12 @@ module cfw_reset_tags_tb;
     load_policy();
 
     // Snoops, at most one per tracker bank in a beat
-    outbound({256'h0, snoop(5), snoop(CONTROL_TAG)});
-    outbound({256'h0, snoop(200), snoop(130)});
-    outbound({256'h0, snoop(383), snoop(21)});
-    outbound({384'h0, snoop(255)});
+    outbound({256'h0, snoop(HELD_TAGS[0]), snoop(CONTROL_TAG)});
+    outbound({256'h0, snoop(HELD_TAGS[4]), snoop(HELD_TAGS[1])});
+    outbound({256'h0, snoop(HELD_TAGS[5]), snoop(HELD_TAGS[3])});
+    outbound({384'h0, snoop(HELD_TAGS[2])});
     cycles(12);
+    expect_count(FABRIC_SNOOP, 0, "after the snoops (every tag recorded)");
 
     // Controls: an answer to a recorded tag and a read pass, an answer to a
     // tag never snooped is removed
