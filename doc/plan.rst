@@ -1278,7 +1278,8 @@ Die                         129.33 x 258.66 um = 33,452.5 um2, 447.5 um2 (1.3%)
 
 The alternating table columns of section 6.3 need 2 x 84 + 2 x 42 um of
 macros and a row for each, 253.08 um (``column_gap`` in ``flow/macros.tcl``),
-and the core holds them with 0.18 um to spare. Under 5,585 um2 of cells, only
+and the core holds them with 0.18 um to spare (section 9.3 gives the gaps
+between them). Under 5,585 um2 of cells, only
 12 um2 less than this netlist, the width would round to 468 rows (252.72 um
 high, 0.36 um short). The stage then widens the core by whole rows while the
 start stays within half a point of 53%, so 5,560 um2 gives the same 469 rows
@@ -1308,9 +1309,14 @@ column one bank of every slot, bank 0 in ``banks_west`` and bank 1 in
 144.19 and 207.50 um), with 29.71 um of rows between banks. A channel holds
 the two keep-outs of 1.62 um and a strip for five hold buffers on each macro
 input at 50% density, for 424 inputs in a table column and 576 in a bank
-column, rounded up to the site. The table macros of a column abut, with
-their keep-outs overlapping, because 0.18 um of spare height leaves no gap
-(3.24 um in 1.1). Every route that crosses the table columns therefore takes
+column, rounded up to the site. The 0.18 um of spare height leaves no row
+between the table macros of a column (3.24 um in 1.1), so they stand the
+minimum gap of 0.24 um apart (``macro_gap_min``), five M4 tracks, with their
+keep-outs overlapping. The first layout of run r12 let them abut, and
+detailed routing then left six M4 spacing markers, one at the pin-side corner
+of each joint, so the stage keeps the gap and the floorplan check refuses a
+smaller one. With 0.24 um gaps the columns need 252.96 um, and the core holds
+them with 0.30 um to spare. Every route that crosses the table columns takes
 M6, where the crossings I5 to I6 and O3 to O4 need 1,026 of 3,957 tracks.
 The placement's global route used 30.2% of M6 and put 7.0% of the die above
 100%, the most (121%) on the pin side of ``tables_west`` at y 133 um, near
