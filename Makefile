@@ -24,7 +24,7 @@ LP_SIGNOFF   := signoff run signoff/cfw_lp.toml -j $(SIGNOFF_JOBS)
 T256_SIGNOFF := signoff run signoff/cfw_t256.toml -j $(SIGNOFF_JOBS)
 SIGNOFF_OUT  := build/signoff
 
-.PHONY: ci function function-eco function-lp function-t256 early model
+.PHONY: ci ci-sources function function-eco function-lp function-t256 early early-eco early-lp early-t256 model
 
 # =============================================================================
 # Checks run on every landing
@@ -50,25 +50,102 @@ function-t256: macro-views t256-src
 early: $(FLOW_DIR)/2_place.odb macro-views
 	$(SIGNOFF) --early $(FLOW_DIR)/2_place.def --out $(SIGNOFF_OUT)/early
 
-# Each step runs on its own, so that one failure does not hide the others
-CI_STEPS := function function-eco function-lp place place-report check-floorplan check-floorplan-bad equivalence early \
-            scan-shift scan-shift-broken vt-share vt-share-over
+# The ECO layout exists only as a patch on the frozen routed one, so the ECO
+# design's constraints are checked on its synthesized netlist, where no taps
+# are judged. The netlist has the RTL's scan ports, which both modes name.
+early-eco: eco-synth macro-views
+	$(ECO_SIGNOFF) --early $(ECO_SYNTH)/cfw.v --out $(SIGNOFF_OUT)/early_eco
 
+# The same on the placed revision and derivative
+early-lp: lp-stage-place macro-views
+	$(LP_SIGNOFF) --early $(LP_FLOW)/2_place.def --out $(SIGNOFF_OUT)/early_lp
+
+early-t256: t256-stage-place macro-views
+	$(T256_SIGNOFF) --early $(T256_FLOW)/2_place.def --out $(SIGNOFF_OUT)/early_t256
+
+# -----------------------------------------------------------------------------
+# Groups of steps
+# -----------------------------------------------------------------------------
+
+# The steps of a group run in order and the groups side by side, CI_LANES at
+# a time. The layout groups start first, and the function checks take their
+# places as they finish.
+CI_LANES        ?= 4
+CI_SIGNOFF_JOBS ?= 4
+
+CI_GROUPS ?= frozen lp t256 eco function-t256 function-lp function-eco function
+
+CI_STEPS_frozen        := place place-report check-floorplan check-floorplan-bad equivalence \
+                          scan-shift scan-shift-broken vt-share vt-share-over early
+CI_STEPS_lp            := lp-stage-place early-lp
+CI_STEPS_t256          := t256-stage-place t256-stage-check-floorplan t256-stage-check-floorplan-bad early-t256
+CI_STEPS_eco           := eco-synth early-eco
+CI_STEPS_function      := function
+CI_STEPS_function-eco  := function-eco
+CI_STEPS_function-lp   := function-lp
+CI_STEPS_function-t256 := function-t256
+
+CI_STEPS = ci-sources $(foreach group,$(CI_GROUPS),$(CI_STEPS_$(group)))
+
+# Cores of the synthesis and layout runs, eight in all and no core in two
+# groups. The sign-off runs are not pinned.
+CI_VARS_frozen ?= CPUS=0-2 THREADS=3 CHECK_CPUS=0-2
+CI_VARS_lp     ?= LP_CPUS=3-4 THREADS=2
+CI_VARS_t256   ?= T256_CPUS=5-6 THREADS=2
+CI_VARS_eco    ?= CPUS=7 THREADS=1
+
+# Every make that reads the copied sources redoes their stamps, and two makes
+# doing so at once race on the same files. The groups therefore take the
+# stamps as ci-sources left them (make -o).
+CI_SHARED := $(foreach stamp,$(ECO_DIR)/src.sha256 $(LP_DIR)/src.sha256 $(T256_DIR)/src.sha256,-o $(stamp))
+
+# Copies of the sources that several groups read, built once ahead of them
+ci-sources: macro-views eco-src lp-src t256-src
+
+# -----------------------------------------------------------------------------
+# Runner
+# -----------------------------------------------------------------------------
+
+CI_DIR := build/ci
+
+# $(call ci_step,STEP,VARIABLES): one step with its own log, whose tail and
+# verdict are printed as one block under a lock, because the groups print at
+# the same time. The step's make is given no job slots, so that it runs its
+# recipes one after another on its group's cores.
+define ci_step
+start=$$(date +%s); \
+if MAKEFLAGS='$(filter-out -j% --jobserver%,$(MAKEFLAGS))' $(MAKE) --no-print-directory $1 $2 \
+	> $(CI_DIR)/$1.log 2>&1; then status=PASS; else status=FAIL; fi; \
+seconds=$$(( $$(date +%s) - start )); \
+echo "$$status in $$seconds s" > $(CI_DIR)/$1.status; \
+{ echo "=== $1"; tail -n 25 $(CI_DIR)/$1.log; echo "=== $1 $$status in $$seconds s"; } > $(CI_DIR)/$1.tail; \
+flock $(CI_DIR)/print.lock cat $(CI_DIR)/$1.tail
+endef
+
+# Each step runs even after another has failed, so that one failure does not
+# hide the others. A step without a verdict counts as failed.
 ci:
-	@mkdir -p build/ci
-	@passed=0; failed=0; \
+	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
+	@ci_start=$$(date +%s); \
+	$(call ci_step,ci-sources,); \
+	if [ "$$status" = PASS ]; then \
+	  $(MAKE) --no-print-directory -j$(CI_LANES) $(addprefix ci-group-,$(CI_GROUPS)); \
+	fi; \
+	passed=0; failed=0; \
+	echo "=== summary"; \
 	for step in $(CI_STEPS); do \
-	  echo "=== $$step"; start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$step > build/ci/$$step.log 2>&1; then \
-	    status=PASS; passed=$$((passed + 1)); \
-	  else \
-	    status=FAIL; failed=$$((failed + 1)); \
-	  fi; \
-	  tail -n 25 build/ci/$$step.log; \
-	  echo "=== $$step $$status in $$(( $$(date +%s) - start )) s"; \
+	  verdict=$$(cat $(CI_DIR)/$$step.status 2> /dev/null || echo "FAIL, not run"); \
+	  case $$verdict in PASS*) passed=$$((passed + 1));; *) failed=$$((failed + 1));; esac; \
+	  printf '%-32s %s\n' "$$step" "$$verdict"; \
 	done; \
+	echo "wall time $$(( $$(date +%s) - ci_start )) s"; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+ci-group-%:
+	@for step in $(CI_STEPS_$*); do \
+	  $(call ci_step,$$step,SIGNOFF_JOBS=$(CI_SIGNOFF_JOBS) $(CI_VARS_$*) $(CI_SHARED)); \
+	done
 
 # =============================================================================
 # Outside CI
