@@ -135,7 +135,58 @@ bench-reset-tags: $(RESET_TAGS_BUILD)/Vcfw_reset_tags_tb
 	  grep "^BENCH \|^ERROR\|wall" $(RESET_TAGS_BUILD)/run.log; \
 	  grep -v "^- \|wall" $(RESET_TAGS_BUILD)/run.log | tail -1 | grep -q "^BENCH PASS" || exit 1
 
-.PHONY: bench bench-four-state bench-tags bench-reset-tags
+# ----------------------------------------------------------------------------
+# Clears that meet events, LINK write timing and reg_irq, on the RTL of any
+# files.f
+# ----------------------------------------------------------------------------
+
+IRQ_LINK_LIST    ?= rtl/files.f
+IRQ_LINK_RTL      = $(shell grep -v '^//' $(IRQ_LINK_LIST))
+IRQ_LINK_TB       = tests/cfw_irq_link_tb.sv
+IRQ_LINK_TREE     = $(subst /,_,$(patsubst %/files.f,%,$(IRQ_LINK_LIST)))
+IRQ_LINK_BUILD    = $(SIM_BUILD)/irq_link_$(IRQ_LINK_TREE)
+
+$(IRQ_LINK_BUILD)/Vcfw_irq_link_tb: $(IRQ_LINK_TB) $(IRQ_LINK_LIST) $(IRQ_LINK_RTL) $(MODEL_FILES)
+	@mkdir -p $(IRQ_LINK_BUILD)
+	$(VERILATOR) $(VL_BASE) --top-module cfw_irq_link_tb -j $(SIM_THREADS) --Mdir $(IRQ_LINK_BUILD) \
+	  $(MODEL_FILES) $(IRQ_LINK_RTL) $(IRQ_LINK_TB) \
+	  > $(IRQ_LINK_BUILD)/build.log 2>&1 || (tail -40 $(IRQ_LINK_BUILD)/build.log; exit 1)
+
+bench-irq-link: $(IRQ_LINK_BUILD)/Vcfw_irq_link_tb
+	@/usr/bin/time -f "bench-irq-link wall %e s" $< \
+	  +verilator+error+limit+$(SIM_ERRLIMIT) +period_ns=$(PERIOD_NS) > $(IRQ_LINK_BUILD)/run.log 2>&1; \
+	  grep "^BENCH \|^ERROR\|wall" $(IRQ_LINK_BUILD)/run.log; \
+	  grep -v "^- \|wall" $(IRQ_LINK_BUILD)/run.log | tail -1 | grep -q "^BENCH PASS" || exit 1
+
+# The bench must fail on each mutant of tests/cfw_irq_link_bad_*.sed, a sed
+# script whose first line names the RTL file that it edits in a copy of the
+# tree; a script that changes nothing fails the target.
+IRQ_LINK_MUTANTS  = $(sort $(wildcard tests/cfw_irq_link_bad_*.sed))
+IRQ_LINK_BAD      = $(SIM_BUILD)/irq_link_bad_$(IRQ_LINK_TREE)
+
+bench-irq-link-bad: $(IRQ_LINK_TB) $(IRQ_LINK_LIST) $(IRQ_LINK_RTL) $(MODEL_FILES) $(IRQ_LINK_MUTANTS)
+	@fail=0; for script in $(IRQ_LINK_MUTANTS); do \
+	  name=$$(basename $$script .sed); dir=$(IRQ_LINK_BAD)/$$name; \
+	  file=$$(sed -n '1s/^# \([A-Za-z0-9_]*\.sv\):.*/\1/p' $$script); \
+	  original=$$(for f in $(IRQ_LINK_RTL); do echo $$f; done | grep "\(^\|/\)$$file$$"); \
+	  rm -rf $$dir; mkdir -p $$dir/rtl; cp $(IRQ_LINK_RTL) $$dir/rtl/; \
+	  if [ -z "$$file" ] || [ -z "$$original" ]; then \
+	    echo "bench-irq-link-bad: $$name names no RTL file of $(IRQ_LINK_LIST)"; fail=1; continue; fi; \
+	  sed -f $$script $$original > $$dir/rtl/$$file; \
+	  if cmp -s $$original $$dir/rtl/$$file; then \
+	    echo "bench-irq-link-bad: $$name did not change $$file"; fail=1; continue; fi; \
+	  $(VERILATOR) $(VL_BASE) --top-module cfw_irq_link_tb -j $(SIM_THREADS) --Mdir $$dir/obj \
+	    $(MODEL_FILES) $(addprefix $$dir/rtl/,$(notdir $(IRQ_LINK_RTL))) $(IRQ_LINK_TB) > $$dir/build.log 2>&1 || \
+	    { tail -40 $$dir/build.log; echo "bench-irq-link-bad: $$name did not build"; fail=1; continue; }; \
+	  $$dir/obj/Vcfw_irq_link_tb +verilator+error+limit+100 +period_ns=$(PERIOD_NS) > $$dir/run.log 2>&1; \
+	  if grep -v "^- " $$dir/run.log | tail -1 | grep -q "^BENCH PASS"; then \
+	    echo "bench-irq-link-bad: the mutant $$name was not found"; fail=1; \
+	  else \
+	    echo "bench-irq-link-bad: the mutant $$name was refused, as it must be ($$(grep -c '^ERROR' $$dir/run.log) errors)"; \
+	  fi; \
+	done; exit $$fail
+
+.PHONY: bench bench-four-state bench-tags bench-reset-tags bench-irq-link bench-irq-link-bad
 
 # ----------------------------------------------------------------------------
 # Workload dump, which synthesis reads to choose clock gates
