@@ -459,3 +459,206 @@ rule on responses recorded in the two cycles before a verdict behave as in
 release 1.0; no measure touches the erratum's datapath (the ``erratum`` run
 passes); every one of the 315 gates takes ``scan_en``; a reset may give one
 short gated pulse, after which the flops are reset at the next edges.
+
+6. Review of the 256-tag derivative
+===================================
+
+Section 9 of the *Ambertide-CFW block plan* was reviewed by working six cases
+through it with numbers: the west pins, the fit of the macro field, two snoops
+of one parity in a beat, the static drop at 18 bumps, setup at SS and hold at
+FF on the tracker paths, and scan shift. The figures of the section were
+recomputed, its power estimate among them. The review read the derivative's
+RTL copy and testbench, its floorplan, placed and routed DEFs and flow
+reports (build/t256/flow), the own scan shift check (build/checks/t256), and
+release 1.1's final DEF and flow reports. Release 1.1's flow figures are
+those of layout ``lp2`` (build/lp2/flow/reports), because build/lp/flow/reports
+still held lp1's figures while the lp flow was rebuilt, and that rebuild's
+final DEF has run r11's hash. The testbench runs ``review1`` (15 cases),
+``review4`` (34 cases) and ``random`` with seed 1 (8 cases) were run at 256
+tags with ``make t256-bench-review1``, ``t256-bench-review4`` and
+``t256-bench-random1`` (Verilator, ``CFW_TB_TAGS`` 256), and each passed with
+no error. The derivative's sign-off had not finished, and the flow's power
+report was not run on it. The findings D3 to D12 and their proposed fixes are
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 30 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D3
+     - The *Ambertide-CFW interface specification* still names two levels and
+       384 tags (sections 1, 2 and 4.3), and the integration notes give the
+       fabric's snoop rule without the derivative's tag count. Only the plan
+       (section 9.6) says that the derivative refuses a second snoop of one
+       parity and every tag from 256 to 383. A fabric set for release 1.1
+       sends tags 0 and 2 in one beat (banks 0 and 2 at 384 tags), or tag
+       300. The derivative records tag 0 alone, logs FABRIC_SNOOP for the
+       others and discards their answers, and a fabric that counts them as
+       recorded waits for answers that never pass. ``ID`` reads 0x4346_5701
+       on both blocks, so software cannot tell them apart. The derivative's
+       die (129.33 x 258.66 um), pin coordinates and 18 bumps are in no
+       hand-off document either.
+     - high
+     - Proposed: the specification gives the derivative as a level with
+       ``TRACKER_TAGS`` at 256, two banks split by tag parity and the
+       fabric's rule (at most one even and one odd snoop a beat, tags below
+       256). The integration notes get the derivative's outline, pins, bumps
+       and fabric settings, and a register field that reads the tag count
+       lets a driver check the fabric's setting.
+     - Proposed: a testbench read of that field at 256 and 384 tags.
+   * - D4
+     - At 256 tags the only beats that break the bank rule come from
+       ``fabric_bad_snoops``, which takes both snoops from bank 0 for slots 0
+       and 1 and adds a random tag from 256 to 1023 in slot 2. No run sends
+       two odd snoops in one beat, or a pair in other slots, and the random
+       fabric never puts two snoops in one bank. A tag from 256 to 383, the
+       range of a fabric set for 384 tags, comes up in one draw in six, and
+       tags 256 and 383 are never sent on purpose. A record rule that compares
+       banks only for bank 0 would pass every run, and a range test against
+       384 would be found only by such a draw. The runs at 256 tags count
+       FABRIC_SNOOP 2 times (``review1``), 4 times (``random``, seed 1) and
+       never (``review4``).
+     - medium
+     - Proposed: a directed case at 256 tags that sends two odd and two even
+       snoops in every pair of slots, and snoops and responses with tags 255,
+       256, 383, 384 and 1023, each checked for its record, log row and
+       answer.
+     - Proposed: testbench ``review1`` at 256 tags (``make
+       t256-bench-review1``).
+   * - D5
+     - The placed figures of sections 9.3 and 9.6 are those of the first
+       layout of run r12, whose table macros abutted.
+       ``2_place.report.sha256`` names a placed database other than the
+       present one and the ``flow/settings.tcl`` of commit fa029d3, which has
+       no ``macro_gap_min``. At SS the routed layout gives
+       ``i1_to_bank_read`` +195.6 ps, ``i1_to_valid_group`` +132.3 ps,
+       ``o1_to_bank_write`` +117.3 ps, ``o1_to_valid_bits`` +152.4 ps and
+       ``bank_read_to_i3`` +402.7 ps
+       (build/t256/flow/reports/final_func_tracker_paths.rpt), 40.9 to
+       69.5 ps under the section's table. ``i1_to_valid_group`` is 39.2 ps
+       under 1.1's routed +171.5 ps, where the table shows the two level. The
+       worst path is now ``fdi_rx_data[382]`` to ``i1_data[382]`` at
+       +26.2 ps, not a commit row at +31.3 ps. The global route puts 8.0% of
+       the die above 100% (121% at x 61.6, y 108.3 um) and uses 31.5% of M6,
+       against the 7.0% and 30.2% quoted.
+     - medium
+     - Proposed: section 9.6 gives the derivative's routed figures beside
+       1.1's, section 9.3 the routed layout's global route, and the
+       placement report is run again on the present placement.
+     - Proposed: the routed layout's flow reports and sign-off ``slack`` on
+       the derivative.
+   * - D6
+     - The routed clock tree puts a port register 39.2 ps from the mean
+       arrival at SS (22.6 ps at FF), against the 30 ps within which sections
+       4.1 and 5.2 keep every port flop and 27.2 ps in 1.1. The core clock's
+       skew is 60.4 ps against 52.7 ps, and the east input slack fell from
+       +102.0 to +41.9 ps (final_func_summary.rpt of both layouts). Section 9
+       does not mention the clock tree.
+     - medium
+     - Proposed: the port flops' leaves are balanced to the mean again, or
+       the plan states the derivative's offset and leaves it to the sign-off
+       ``clocks`` limit of 50 ps.
+     - Proposed: sign-off ``clocks`` and ``slack`` on the derivative.
+   * - D7
+     - Section 9.6 gives setup only. At FF the routed flow reports I1 to the
+       bank read address (``i1_data[28]`` to ``raddr_in[3]`` of both slot 0
+       banks) at +13.8 ps of hold after the 10 ps uncertainty, 1.8 ps above
+       the 12 ps repair margin and 0.8 ps above the block's worst (+13.0 ps).
+       The O1 paths to the bank writes and valid bits are not among the ten
+       worst (above +14.0 ps), and the flow's tracker table has no hold
+       column.
+     - low
+     - Proposed: the tracker table of ``flow/report.tcl`` gives hold at FF
+       for the same five paths, and section 9.6 quotes it.
+     - Proposed: sign-off ``slack`` (hold at FF) on the derivative.
+   * - D8
+     - Section 9.3 derives 53.2 um for the west bands from 1.1's 7,141 um2
+       (run r11), but ``west_bands_min_width`` is 53.0 um, taken from lp1's
+       7,125 um2 (its comment gives 6,750 um2 where the section gives 6,770),
+       so the floorplan check passes bands up to 0.2 um under the plan's own
+       minimum. The derivative's routed layout holds 6,406.7 um2 of cells
+       west of x 58.698 um (taps and fillers left out, by cell centre, which
+       counts 7,136 um2 in 1.1), so it needs 47.7 + 2.8 = 50.5 um at 53% and
+       its 57.35 um is not at risk.
+     - low
+     - Proposed: one figure in both places, 53.2 um in ``flow/settings.tcl``
+       or a section derived from lp1 as the setting is.
+     - Proposed: ``check-floorplan`` on the derivative (it passed at
+       57.348 um in build/t256_own.log).
+   * - D9
+     - Sections 6.4 and 9.4 put the bits of each slot in its quarter of the
+       edge. On each beat edge two bits fall just outside:
+       ``fdi_rx_data[128]`` (slot 1) at y 65.964 um, 0.051 um under the
+       quarter's 66.015 um, and ``fdi_tx_data[383]`` (slot 2) at 192.684 um,
+       0.039 um over 192.645 um, and so do ``fab_tx_data[128]`` and
+       ``fab_rx_data[383]`` on the east edge. Release 1.1 has the same four
+       pins outside by 0.072 um. The floorplan check allows 2.0 um, which no
+       document states.
+     - low
+     - Proposed: the plan states the check's 2.0 um tolerance, or the pin
+       step puts the first pin of each quarter on the first track inside it.
+     - Proposed: none (wording), or ``check-floorplan`` without the
+       tolerance if the pins move.
+   * - D10
+     - The 18 bumps end in rows 26.63 um from the core's north and south
+       edges (11.76 um in 1.1), so perm 0 and home 0 at the south end, and
+       the log macro, home 3, perm 3 and the slot 3 banks at the north end,
+       draw their current up to 26.6 um beyond the last row. The farthest
+       core points lie 68.7 um from a bump of their rail on both rails
+       (47.6 and 57.9 um in 1.1). Section 9.5 scales the drop linearly with
+       that distance, whereas the drop of a mesh loaded over its area grows
+       about with its square: 0.74% x (68.7 / 47.6)^2 = 1.54% on ``VDD`` and
+       0.66% x (68.7 / 57.9)^2 = 0.94% on ``VSS``, still within 3%. No drop
+       figure of the derivative's grid has been reported.
+     - low
+     - Proposed: section 9.5 gives the square-law figures beside the linear
+       ones and names the reach beyond the bump rows, and the sign-off
+       figure replaces both.
+     - Proposed: sign-off ``ir`` on the derivative with
+       ``signoff/power_sources_t256.toml``.
+   * - D11
+     - Section 9.7 counts the 0.10 mW of macro pins and ties in the block
+       cells (18.54 mW) and again in the macros' 33.1 mW with their pins.
+       Release 1.1's 18.81 mW leaves its 0.12 mW out (the classes of run r11
+       add to 18.93 mW). On 1.1's basis the block cells are 18.45 mW and the
+       total 51.5 mW, 2.5 mW under the goal. The routed layout also has 1,361
+       clock buffers against 1,781 and 40,966 um of core clock wire against
+       42,731 um (the clock tree stages' logs), so the clock buffers' scaling
+       by sinks (0.987) likely overstates them.
+     - low
+     - Proposed: the table leaves the macro pins out of the block cells
+       (18.45 mW, 51.5 mW in all), and the flow's power report on the routed
+       layout replaces the scaling.
+     - Proposed: sign-off ``power`` on the derivative.
+   * - D12
+     - Wording: section 9.2 calls 468 rows (252.72 um) 0.36 um short and the
+       core's spare 0.18 um, against a row for each macro (253.08 um). The
+       fit rule of ``column_gap`` with 0.24 um gaps needs 252.96 um, so 468
+       rows are 0.24 um short and the spare is the 0.30 um of section 9.3.
+     - low
+     - Proposed: section 9.2 gives the figures of the fit rule.
+     - Proposed: none (wording).
+
+The other cases showed no fault. The signal pins of all four edges of the
+derivative's final DEF stand in the order of release 1.1's final DEF (1,027,
+1,027, 86 and 36 pins), and the west order file equals its committed copy.
+Every west and east step is five or six M4 tracks (885 and 141 of them), so
+the 0.024 um pins stand at least 0.216 um apart against the kit's 0.024 um
+spacing. The stacked macros of both table columns stand 0.24 um apart in the
+routed DEF, and the router left no marker. The outline, die, column, channel,
+east band, bump array, feed point and drop scaling figures of sections 9.2,
+9.3 and 9.5 recompute as printed. The RTL records the first snoop of each
+parity in slot order in all four slot copies of its bank, logs the others
+and every tag of 256 or more as FABRIC_SNOOP, and never makes such a tag
+outstanding, as section 9.6 says. The tracker's routed setup slack at SS is
+at least +117.3 ps after the 30 ps uncertainty and the 5% and 10% derates.
+Section 9 gives no scan figures. The 16 chains hold 724 to 730 flops on
+``clk_core`` and 135 on ``clk_reg`` (733 to 738 and 135 in 1.1). The own scan
+shift check passed all 16 chains on the final netlist and failed with chain 1
+broken (build/checks/t256), and in the flow the shift mode meets setup with
++692.2 ps and hold at FF with +13.0 ps.
