@@ -89,9 +89,9 @@ set macro_columns_short {
 }
 
 # The west port and decoder bands hold about seven eighths of the final cells
-# and the log macro. For the 256-tag derivative's 6,750 um2 of them at the
+# and the log macro. For the 256-tag derivative's 6,770 um2 of them at the
 # starting density, a 253 um core needs this width up to the macro field.
-set west_bands_min_width 53.0
+set west_bands_min_width 53.2
 
 # Two narrow columns east of the tables take the tracker banks, next to the
 # east band whose O1 flops drive their write ports. Each slot's banks are
