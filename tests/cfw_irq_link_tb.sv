@@ -8,9 +8,10 @@
 // which a register write takes effect is known from the clk_reg edge at which
 // the block samples reg_req: each write schedules its beats at chosen edges
 // around it before raising reg_req. Clears of IRQ_STATUS, COUNT and LOG_DROP
-// are swept against events acting from 3 edges before to 6 after them, every
-// case checked against the stated outcome; LINK is widened and narrowed under
-// a header in every cycle; reg_irq is timed at each of the five phases.
+// are swept against events acting from 5 edges before to 6 after them, every
+// case checked against the stated outcome; LINK (with CPL_SRC) is widened and
+// narrowed under a header in every cycle; reg_irq is timed at each of the five
+// phases.
 // Cause 11 is found through the register map (bit 11 of IRQ_ENABLE reads
 // back 1), so the bench runs unchanged on every level and tracker size.
 
@@ -53,10 +54,10 @@ module cfw_irq_link_tb;
   localparam int SNOOP_EDGE  = 3;
   localparam int CLEAR_DELAY = 1;
 
-  // Link: sources 0x40 to 0x5F (old) or 0x40 to 0x7F (new), local die 1,
-  // peer die 2
+  // Link: sources 0x40 to 0x5F and CPL_SRC 0xC3 (old) or 0x40 to 0x7F and
+  // 0xC4 (new), local die 1, peer die 2
   localparam bit [31:0] LINK_OLD = {8'hC3, 4'h0, 2'd2, 2'd1, 8'h5F, 8'h40};
-  localparam bit [31:0] LINK_NEW = {8'hC3, 4'h0, 2'd2, 2'd1, 8'h7F, 8'h40};
+  localparam bit [31:0] LINK_NEW = {8'hC4, 4'h0, 2'd2, 2'd1, 8'h7F, 8'h40};
 
   // Agents: full permissions inside both ranges, writeback without write
   // permission, full permissions inside the new range only, outside both
@@ -240,6 +241,16 @@ module cfw_irq_link_tb;
   } seen_t;
 
   seen_t fab_tx_seen[$];
+
+  // Source of each COMP_ERR on fdi_tx, by tag
+  bit [7:0] comp_err_src[int];
+
+  always @(negedge clk_core) begin
+    if (fdi_tx_valid === 1'b1)
+      for (int s = 0; s < 4; s++)
+        if (fdi_tx_data[128*s +: 4] == 4'hB)
+          comp_err_src[int'(fdi_tx_data[128*s + 24 +: 10])] = fdi_tx_data[128*s + 8 +: 8];
+  end
 
   always @(negedge clk_core) begin
     fdi_rx_valid = 0;
@@ -544,6 +555,7 @@ module cfw_irq_link_tb;
     string     what;
     what = widen ? "widening" : "narrowing";
     fab_tx_seen.delete();
+    comp_err_src.delete();
     for (int o = -12; o <= 4; o++)
       stims.push_back('{o, 0, single(read_request(AGENT_NEW, 512 + (o + 12)))});
     timed_write(REG_LINK, widen ? LINK_NEW : LINK_OLD, stims, x);
@@ -561,6 +573,22 @@ module cfw_irq_link_tb;
       if (denied !== (widen ? (o < 0) : (o >= 0)))
         fail($sformatf("LINK %s: header sampled at write edge %0d %s, expected %s", what, o,
                        denied ? "denied" : "passed", (widen ? (o < 0) : (o >= 0)) ? "denied" : "passed"));
+    end
+    // CPL_SRC reaches the completions of headers sampled from X-2
+    if (widen) begin
+      int cpl_first;
+      cpl_first = 99;
+      for (int o = -12; o < 0; o++) begin
+        if (!comp_err_src.exists(512 + (o + 12)))
+          fail($sformatf("no COMP_ERR on fdi_tx for the header denied at X%s", signed_text(o)));
+        else if (comp_err_src[512 + (o + 12)] != (o >= -2 ? LINK_NEW[31:24] : LINK_OLD[31:24]))
+          fail($sformatf("COMP_ERR of the header sampled at X%s has src %h", signed_text(o),
+                         comp_err_src[512 + (o + 12)]));
+        else if (comp_err_src[512 + (o + 12)] == LINK_NEW[31:24] && o < cpl_first)
+          cpl_first = o;
+      end
+      if (cpl_first == -2)
+        pass("LINK widening: the new CPL_SRC in the completions of headers sampled from X-2, the old before");
     end
     if (first_new == 0 && last_old == -1)
       pass($sformatf("LINK %s: new value from the header sampled at clk_core edge %0d after R (%.1f clk_core periods), old before it",
