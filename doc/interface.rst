@@ -198,6 +198,11 @@ configuration (``LINK`` register) gives the source range ``SRC_LO`` to
 ``PEER_DIE``. The table lookups use the region of the header's address and the
 row of its ``src``.
 
+A ``LINK`` write is in force for every header sampled on ``fdi_rx`` at its
+write edge (section 7.2) or later. Every header sampled earlier is checked
+against the old value. ``CPL_SRC`` reaches the completions of headers sampled
+from two edges before the write edge.
+
 ==================  ============================================================
 Class               Checks, in the order in which they name the cause
 ==================  ============================================================
@@ -503,6 +508,23 @@ A ``TABLE_CMD`` write is refused, and sets ``CMD_REFUSED``, while the chosen
 table's commit is still busy or before ``INIT_DONE``. Software reads
 ``STATUS`` before each commit. The tables cannot be read back.
 
+A register write takes effect at one ``clk_core`` edge, its write edge X. Let
+R be the ``clk_reg`` edge at which the block first samples ``reg_req`` high
+for the write, and Treg and Tcore the ``clk_reg`` and ``clk_core`` periods.
+X is the first ``clk_core`` edge later than R + Treg + 3 Tcore, or the next
+one where the request's synchroniser resolves late:
+
+* R + Treg + 3 Tcore < X <= R + Treg + 5 Tcore, and X comes before
+  ``reg_ack`` rises for the write.
+* With ``clk_reg`` at five ``clk_core`` periods and each of its rising edges
+  0.7 Tcore before one of ``clk_core`` (the testbench's clocks), X is the
+  ninth ``clk_core`` edge after R.
+
+This holds for ``reg_req`` raised one ``clk_reg`` period or more after
+``reg_ack`` fell for the previous access; one raised sooner may take effect
+one ``clk_reg`` period later. A register holds the written value from X on.
+A write to ``COUNT[c]`` or ``LOG_DROP[c]`` clears it at X+1.
+
 7.3 Violation causes
 --------------------
 
@@ -532,9 +554,32 @@ Code   Name             Meaning
 ``IRQ_STATUS`` bit c is set by each event of cause c. An event that meets a
 write of 1 to its ``IRQ_STATUS`` bit in the same core cycle leaves the bit
 set, and a write that clears a counter in the cycle of an event of its cause
-leaves the count at that cycle's events, so no event is lost. ``reg_irq`` is high while
-any bit of ``IRQ_STATUS`` and ``IRQ_ENABLE`` are both set, a few ``clk_reg``
-cycles after the event or the register write.
+leaves the count at that cycle's events, so no event is lost.
+
+The cycles are these. An event acts on ``IRQ_STATUS``, ``COUNT`` and
+``LOG_DROP`` at one ``clk_core`` edge: n+5 for a header sampled on ``fdi_rx``
+at edge n (n+6 for the ``CPL_LOST`` of its lost completion), m+3 for a snoop
+sampled on ``fab_rx`` at edge m. A write of 1 to ``IRQ_STATUS`` bit c clears
+it at the write edge X, and a write to ``COUNT[c]`` or ``LOG_DROP[c]`` clears
+it at X+1 (section 7.2). An event that acts at the edge of the clear wins: the
+bit stays set, and the count holds that edge's events or drops of cause c.
+Events of earlier edges are cleared and later ones count as usual. This holds
+for every bit, bit 11 included where it exists. For an inbound header, the bit
+stays set from one sampled at X-5 on, and the count keeps one sampled at X-4
+or later.
+
+``reg_irq`` is high while any bit of ``IRQ_STATUS`` and ``IRQ_ENABLE`` are
+both set. After either changes at edge E, ``reg_irq`` follows at the second
+``clk_reg`` edge after E + Tcore (the third where its synchroniser resolves
+late):
+
+* It rises more than Tcore + Treg and at most Tcore + 2 Treg (Tcore + 3 Treg
+  late) after the edge at which the event acts, so within 6 Tcore + 2 Treg of
+  an inbound header's sampling edge.
+* After a write of 1 that clears the last enabled bit, it falls within the
+  same bound of the write edge, and no later than ``reg_ack`` rises for the
+  write. With the testbench's clocks it falls at the third ``clk_reg`` edge
+  after R, one ``clk_reg`` period before ``reg_ack`` rises.
 
 7.4 Violation log
 -----------------
