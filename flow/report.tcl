@@ -94,8 +94,9 @@ foreach corner $corners {
 # Tracker paths
 # ==============================================================================
 
-# Worst setup slack of the tracker's paths between the port ranks, its valid
-# bits and its banks.
+# Worst setup slack at SS and hold slack at the fastest corner loaded (FF
+# after the clock tree) of the tracker's paths between the port ranks, its
+# valid bits and its banks.
 proc bank_pins {pattern} {
     get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == fakeregfile_128x64" *] -filter "name =~ $pattern"
 }
@@ -106,26 +107,26 @@ set tracker_paths [list \
     o1_to_valid_bits   [get_cells -quiet o1_*] [get_cells -quiet u_tracker.tag_valid*] \
     bank_read_to_i3    [get_cells -quiet -filter "ref_name == fakeregfile_128x64" *] [get_cells -quiet u_tracker.i3_*]]
 set tracker_slacks {}
+set hold_corner [lindex $corners end]
 if {$mode ne "func"} {
     set tracker_paths {}
 }
 set table [open $reports_dir/${label}_${mode}_tracker_paths.rpt w]
-puts $table [format "%-20s %9s  %-50s %s" path slack_ps startpoint endpoint]
+puts $table [format "%-20s %9s %9s  %-50s %s" path slack_ps hold_ps startpoint endpoint]
 foreach {name from to} $tracker_paths {
     if {![llength $from] || ![llength $to]} {
         error "tracker path $name finds no start or end"
     }
-    set found 0
-    foreach path_end [find_timing_paths -from $from -to $to -path_delay max -scene slow -group_path_count 1] {
-        set slack [sta::time_sta_ui [$path_end slack]]
-        puts $table [format "%-20s %9.1f  %-50s %s" $name $slack [get_full_name [$path_end startpoint]] \
-            [get_full_name [$path_end endpoint]]]
-        lappend tracker_slacks ${name}_slack_ps $slack
-        incr found
-    }
-    if {!$found} {
+    set setup_end [lindex [find_timing_paths -from $from -to $to -path_delay max -scene slow -group_path_count 1] 0]
+    set hold_end [lindex [find_timing_paths -from $from -to $to -path_delay min -scene $hold_corner -group_path_count 1] 0]
+    if {$setup_end eq "" || $hold_end eq ""} {
         error "tracker path $name has no timed path"
     }
+    set slack [sta::time_sta_ui [$setup_end slack]]
+    set hold [sta::time_sta_ui [$hold_end slack]]
+    puts $table [format "%-20s %9.1f %9.1f  %-50s %s" $name $slack $hold [get_full_name [$setup_end startpoint]] \
+        [get_full_name [$setup_end endpoint]]]
+    lappend tracker_slacks ${name}_slack_ps $slack ${name}_hold_${hold_corner}_ps $hold
 }
 close $table
 
