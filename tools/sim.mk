@@ -202,3 +202,57 @@ $(SIM_BUILD)/workload.vcd: $(SIM_BUILD)/poppy/files.f
 	@mv $@.new $@
 
 .PHONY: activity
+
+# ----------------------------------------------------------------------------
+# Snoops of one tracker bank and tags at the limit, on the 256-tag
+# derivative's RTL of any files.f
+# ----------------------------------------------------------------------------
+
+SNOOP_BANKS_LIST   ?= build/t256/src/files.f
+SNOOP_BANKS_RTL     = $(shell grep -v '^//' $(SNOOP_BANKS_LIST))
+SNOOP_BANKS_TB      = tests/cfw_snoop_banks_tb.sv
+SNOOP_BANKS_TREE    = $(subst /,_,$(patsubst %/files.f,%,$(SNOOP_BANKS_LIST)))
+SNOOP_BANKS_BUILD   = $(SIM_BUILD)/snoop_banks_$(SNOOP_BANKS_TREE)
+
+$(SNOOP_BANKS_BUILD)/Vcfw_snoop_banks_tb: $(SNOOP_BANKS_TB) $(SNOOP_BANKS_LIST) $(SNOOP_BANKS_RTL) $(MODEL_FILES)
+	@mkdir -p $(SNOOP_BANKS_BUILD)
+	$(VERILATOR) $(VL_BASE) --top-module cfw_snoop_banks_tb -j $(SIM_THREADS) --Mdir $(SNOOP_BANKS_BUILD) \
+	  $(MODEL_FILES) $(SNOOP_BANKS_RTL) $(SNOOP_BANKS_TB) \
+	  > $(SNOOP_BANKS_BUILD)/build.log 2>&1 || (tail -40 $(SNOOP_BANKS_BUILD)/build.log; exit 1)
+
+bench-snoop-banks: $(SNOOP_BANKS_BUILD)/Vcfw_snoop_banks_tb
+	@/usr/bin/time -f "bench-snoop-banks wall %e s" $< \
+	  +verilator+error+limit+$(SIM_ERRLIMIT) +period_ns=$(PERIOD_NS) > $(SNOOP_BANKS_BUILD)/run.log 2>&1; \
+	  grep "^BENCH \|^ERROR\|wall" $(SNOOP_BANKS_BUILD)/run.log; \
+	  grep -v "^- \|wall" $(SNOOP_BANKS_BUILD)/run.log | tail -1 | grep -q "^BENCH PASS" || exit 1
+
+# The bench must fail on each mutant of tests/cfw_snoop_banks_bad_*.sed, whose
+# first line names the RTL file that it edits in a copy of the tree; a script
+# that changes nothing fails the target.
+SNOOP_BANKS_MUTANTS = $(sort $(wildcard tests/cfw_snoop_banks_bad_*.sed))
+SNOOP_BANKS_BAD     = $(SIM_BUILD)/snoop_banks_bad_$(SNOOP_BANKS_TREE)
+
+bench-snoop-banks-bad: $(SNOOP_BANKS_TB) $(SNOOP_BANKS_LIST) $(SNOOP_BANKS_RTL) $(MODEL_FILES) $(SNOOP_BANKS_MUTANTS)
+	@fail=0; test -n "$(SNOOP_BANKS_MUTANTS)" || { echo "bench-snoop-banks-bad: no mutant scripts"; exit 1; }; \
+	for script in $(SNOOP_BANKS_MUTANTS); do \
+	  name=$$(basename $$script .sed); dir=$(SNOOP_BANKS_BAD)/$$name; \
+	  file=$$(sed -n '1s/^# \([A-Za-z0-9_]*\.sv\):.*/\1/p' $$script); \
+	  original=$$(for f in $(SNOOP_BANKS_RTL); do echo $$f; done | grep "\(^\|/\)$$file$$"); \
+	  rm -rf $$dir; mkdir -p $$dir/rtl; cp $(SNOOP_BANKS_RTL) $$dir/rtl/; \
+	  if [ -z "$$file" ] || [ -z "$$original" ]; then \
+	    echo "bench-snoop-banks-bad: $$name names no RTL file of $(SNOOP_BANKS_LIST)"; fail=1; continue; fi; \
+	  sed -f $$script $$original > $$dir/rtl/$$file; \
+	  if cmp -s $$original $$dir/rtl/$$file; then \
+	    echo "bench-snoop-banks-bad: $$name did not change $$file"; fail=1; continue; fi; \
+	  $(VERILATOR) $(VL_BASE) --top-module cfw_snoop_banks_tb -j $(SIM_THREADS) --Mdir $$dir/obj \
+	    $(MODEL_FILES) $(addprefix $$dir/rtl/,$(notdir $(SNOOP_BANKS_RTL))) $(SNOOP_BANKS_TB) > $$dir/build.log 2>&1 || \
+	    { tail -40 $$dir/build.log; echo "bench-snoop-banks-bad: $$name did not build"; fail=1; continue; }; \
+	  $$dir/obj/Vcfw_snoop_banks_tb +verilator+error+limit+100 +period_ns=$(PERIOD_NS) > $$dir/run.log 2>&1; \
+	  if grep -v "^- " $$dir/run.log | tail -1 | grep -q "^BENCH PASS"; then \
+	    echo "bench-snoop-banks-bad: the mutant $$name was not found"; fail=1; \
+	  else \
+	    echo "bench-snoop-banks-bad: the mutant $$name was refused, as it must be ($$(grep -c '^ERROR' $$dir/run.log) errors)"; \
+	  fi; \
+	done; exit $$fail
+
+.PHONY: bench-snoop-banks bench-snoop-banks-bad
