@@ -99,6 +99,7 @@ t256-own-checks: t256 macro-views
 	$(MAKE) --no-print-directory check-floorplan check-floorplan-bad $(T256_VARS)
 	$(MAKE) --no-print-directory check-floorplan-short
 	$(MAKE) --no-print-directory t256-bench-four-state
+	$(MAKE) --no-print-directory bench-snoop-banks bench-snoop-banks-bad SNOOP_BANKS_LIST=$(T256_SRC)/files.f SIM_BUILD=$(T256_SIM)
 
 # The floorplan check must refuse the derivative's outline with the short
 # arrangement of the table copies, which the floorplan stage takes only where
