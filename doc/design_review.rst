@@ -323,8 +323,14 @@ E12 concern text of the frozen design that the cases met. The testbench run
        cycle of an event had no stated outcome.
      - medium
      - The event wins: the bit stays set and the count keeps that cycle's
-       events (section 7.3).
-     - none yet (listed)
+       events (section 7.3). Section 7.3 gives the edges: an event acts at
+       n+5 for a header sampled at edge n (m+3 for an outbound snoop), a
+       write of 1 to ``IRQ_STATUS`` clears at the write edge X, a clear of
+       ``COUNT`` or ``LOG_DROP`` at X+1. The RTL agrees.
+     - ``tests/cfw_irq_link_tb.sv``, an extra bench of all four levels:
+       bits 1, 8, 9 and 11, ``COUNT[1]``, ``LOG_DROP[1]`` and ``COUNT[11]``,
+       each clear swept across the edge of its event (*Firewall
+       testbench*, section 8.2)
    * - E8
      - Dirty data of an agent without write permission still reaches memory
        in a snoop response, and a revocation loses dirty lines that leave by
@@ -357,9 +363,16 @@ E12 concern text of the frozen design that the cases met. The testbench run
      - Frozen text: no stated time at which a ``LINK`` write takes effect,
        and no bound on ``reg_irq`` latency.
      - medium
-     - Not fixed. The testbench loads ``LINK`` in idle periods and waits for
-       ``reg_irq`` with its own timeout.
-     - listed as open
+     - Sections 5.1, 7.2 and 7.3 state them. A write takes effect at its
+       write edge X, after R + Treg + 3 Tcore and at most R + Treg + 5 Tcore
+       from the ``clk_reg`` edge R that samples ``reg_req`` (the ninth
+       ``clk_core`` edge with the testbench's clocks), before ``reg_ack``;
+       ``LINK`` is in force for headers sampled from X. ``reg_irq`` follows
+       within Tcore + 2 Treg of the event's or the write's edge (Tcore + 3
+       Treg with a late synchroniser), and is low by ``reg_ack`` of the
+       clearing write.
+     - ``tests/cfw_irq_link_tb.sv``: ``LINK`` widened and narrowed under a
+       header in every cycle, ``reg_irq`` at the five phases of ``clk_reg``
 
 5. Review of the low-power revision
 ===================================
