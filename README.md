@@ -233,11 +233,19 @@ The test command is
     make ci
 
 It runs the sign-off command on the lock, the design description, the bench,
-its mutants and coverage, at each level; the flow through global placement
-with its reports; the floorplan check on the placed design and on a
+its mutants and coverage, at each level; the flow through global placement for
+the frozen design, with its reports, and for the revision and the derivative;
+the floorplan check on the placed frozen design and derivative, each also on a
 deliberately broken copy; the equivalence of the placed netlist with the RTL;
-the early sign-off run on the placed design; and the scan shift and SLVT
-share scripts, each also on a bad input that must fail.
+the early sign-off run at each level, on the ECO design's synthesized netlist
+and on the other levels' placed designs; and the scan shift and SLVT share
+scripts, each also on a bad input that must fail. The steps run in groups side
+by side (`CI_GROUPS` in the `Makefile`), each layout group on cores of its own
+and each step with its log in `build/ci/`. In a clean clone of commit 9abc564
+CI took 924 s for its 23 steps and failed only the derivative's function
+check, whose coverage build stops the `reset_core` run at cycle 2214 with
+`fdi_rx_ready` high during the core reset, although the bench's own run of
+that test passes.
 
 `make signoff` (outside CI) builds the three levels from the sources, runs
 the whole sign-off command on each with its own scripts, checks release
