@@ -1277,11 +1277,11 @@ Die                         129.33 x 258.66 um = 33,452.5 um2, 447.5 um2 (1.3%)
 ==========================  ====================================================
 
 The alternating table columns of section 6.3 need 2 x 84 + 2 x 42 um of
-macros and a row for each, 253.08 um (``column_gap`` in ``flow/macros.tcl``),
-and the core holds them with 0.18 um to spare (section 9.3 gives the gaps
-between them). Under 5,585 um2 of cells, only
-12 um2 less than this netlist, the width would round to 468 rows (252.72 um
-high, 0.36 um short). The stage then widens the core by whole rows while the
+macros and, under the fit rule of ``column_gap`` in ``flow/macros.tcl``,
+0.24 um of gap for each, 252.96 um, and the core holds them with 0.30 um to
+spare (section 9.3). Under 5,585 um2 of cells, only 12 um2 less than this
+netlist, the width would round to 468 rows (252.72 um high, 0.24 um
+short). The stage then widens the core by whole rows while the
 start stays within half a point of 53%, so 5,560 um2 gives the same 469 rows
 and die at 52.8%. Only under 5,461 um2 would it take the short arrangement,
 with west bands of about 38.7 um, which the floorplan check refuses. The
@@ -1318,9 +1318,10 @@ of each joint, so the stage keeps the gap and the floorplan check refuses a
 smaller one. With 0.24 um gaps the columns need 252.96 um, and the core holds
 them with 0.30 um to spare. Every route that crosses the table columns takes
 M6, where the crossings I5 to I6 and O3 to O4 need 1,026 of 3,957 tracks.
-The placement's global route used 30.2% of M6 and put 7.0% of the die above
-100%, the most (121%) on the pin side of ``tables_west`` at y 133 um, near
-the 7.4% of 1.1's global routing stage (layout ``lp2``).
+On the layout with these gaps the placement's global route used 31.5% of M6
+and put 8.0% of the die above 100%, the most (121%) on the pin side of
+``tables_west`` at y 108 um, near the 7.4% of 1.1's global routing stage
+(layout ``lp2``), and detailed routing ended with no marker (run r12).
 
 The field spans x 58.698 to 121.220 um with its channels. This leaves
 57.35 um for the west port and decoder bands, against 61.34 um in 1.1, and
@@ -1361,9 +1362,12 @@ slots 1 and 2. The north group is centred over the log macro, and the 17
 south groups stand 126.63 / 17 = 7.45 um apart. The west order that the
 stage writes (``build/t256/flow/west_pin_order.txt``, committed as
 ``doc/west_pin_order_t256.txt``) holds the ports of ``doc/west_pin_order.txt``
-in the same positions, at other y coordinates. The orders of all four edges
-in the floorplan DEF were compared for this section with 1.1's final DEF and
-are equal, and the sign-off check of ports and pin order has not yet run.
+in the same positions, at other y coordinates. The sign-off ``frozen`` check
+found the ports and the order of all four edges equal to 1.1's final layout
+(run r12). The first pin of slots 1 and 3 on each beat edge lies up to
+0.051 um outside its slot's quarter, as in 1.1 (0.072 um), because each pin
+goes to the nearest free track. The floorplan check holds every bit within
+2.0 um of its slot's quarter.
 
 9.5 Bumps and drop
 ------------------
@@ -1394,7 +1398,12 @@ Drop, ``VDD`` and ``VSS``           0.68%, 0.67%     0.74%, 0.66%
 The same with the distance factor                    1.07%, 0.79%
 ==================================  ===============  ===============
 
-Both rails stay well within the limit of 3% (21 mV) per rail.
+The estimate scales the drop linearly with that distance. A mesh loaded over
+its area drops about with the square of it, which gives 1.54% on ``VDD``
+and 0.94% on ``VSS``. The sign-off drop check of the routed layout measured
+0.90% on ``VDD`` (6.27 mV, at a clock buffer at x 13.7, y 234.1 um, beyond
+the north bump row) and 0.69% on ``VSS`` (run r12), well within the limit
+of 3% (21 mV) per rail.
 
 9.6 Tracker
 -----------
@@ -1422,25 +1431,37 @@ A fabric built for 384 tags may send two snoops of one parity in a beat
 (tags 0 and 2 for example) or tags up to 383. The derivative refuses both,
 so the fabric must be set for 256 tags and the parity rule.
 
-The tracker's paths at SS are listed below from the flow's tracker table
-(``build/t256/flow/reports/place_func_tracker_paths.rpt``), with release
-1.0's placed slack (run r06) and 1.1's routed slack (run r11), since the
-revision kept no placement report.
+The tracker's paths on the routed layouts are listed below from the flow's
+tracker table (``build/t256/flow/reports/final_func_tracker_paths.rpt``,
+setup at SS and hold at FF), with 1.1's routed setup slack (run r11). These
+are the flow's figures, not sign-off figures.
 
-=====================  ==========================  =========  =========  ==========
-Path                   From and to                 1.0,       1.1,       Derivative,
-                                                   placed     routed     placed
-=====================  ==========================  =========  =========  ==========
-``i1_to_bank_read``    I1 tag to bank read pins    +51.4 ps   +99.6 ps   +265.1 ps
-``i1_to_valid_group``  I1 tag to valid-bit group   +97.9 ps   +171.5 ps  +173.2 ps
-``o1_to_bank_write``   O1 snoop to bank write      +8.9 ps    +61.7 ps   +167.4 ps
-``o1_to_valid_bits``   O1 snoop to valid bits      +114.4 ps  +106.0 ps  +206.0 ps
-``bank_read_to_i3``    bank read data to I3        +426.2 ps  +406.8 ps  +463.4 ps
-=====================  ==========================  =========  =========  ==========
+=====================  ==========================  =========  ===========  ==========
+Path                   From and to                 1.1 setup  Derivative   Derivative
+                                                   at SS      setup at SS  hold at FF
+=====================  ==========================  =========  ===========  ==========
+``i1_to_bank_read``    I1 tag to bank read pins    +99.6 ps   +195.6 ps    +13.8 ps
+``i1_to_valid_group``  I1 tag to valid-bit group   +171.5 ps  +132.3 ps    +89.4 ps
+``o1_to_bank_write``   O1 snoop to bank write      +61.7 ps   +117.3 ps    +25.8 ps
+``o1_to_valid_bits``   O1 snoop to valid bits      +106.0 ps  +152.4 ps    +121.6 ps
+``bank_read_to_i3``    bank read data to I3        +406.8 ps  +402.7 ps    +190.0 ps
+=====================  ==========================  =========  ===========  ==========
 
-The worst placed path of the derivative is a commit row into the home macro
-of slot 1, at +31.3 ps, and the placement's global route ends without
-overflow (``build/t256/flow/reports/place_func_summary.rpt``).
+The bank paths gain from the parity banks, whose bank and row are wires of
+the tag. The valid-group path loses 39.2 ps against 1.1 but keeps +132 ps.
+The hold of the I1 to bank read path is the block's near-worst, 1.8 ps above
+the flow's repair margin of 12 ps. The worst setup path of the routed layout
+is a west input, ``fdi_rx_data[382]`` to ``i1_data[382]``, at +26.2 ps in
+the flow and +23.6 ps at sign-off (run r12).
+
+The clock tree of the derivative holds one port register outside the 30 ps
+of section 5.2. At SS the sign-off ``clocks`` check puts
+``u_outbound.beat_phase[0]`` at 400.3 ps against a mean port arrival of
+363.0 ps, 37.3 ps, under the sign-off limit of 50 ps (run r12; 24.7 ps in
+1.1). The flow's tree has no step that balances the port registers to their
+mean, so this plan target is missed for the derivative and stays listed. The
+port budgets count from the mean, and their slack is in the sign-off
+``slack`` check, which passed.
 
 9.7 Power
 ---------
@@ -1463,17 +1484,37 @@ Repair buffers         1.42 mW     cell area, 0.948                        1.35 
 Port buffers           1.22 mW     ports, 1                                1.22 mW
 Hold buffers           0.71 mW     ports, 1                                0.71 mW
 Clock gates            0.16 mW     gates, 307 / 315 = 0.975                0.16 mW
-Macro pins and ties    0.12 mW     macros, 17 / 21 = 0.810                 0.10 mW
-Block cells            18.81 mW                                            18.54 mW
-Macros                 39.1 mW     specification's figures                 33.1 mW
-Total                  57.9 mW                                             51.6 mW
+Block cells            18.81 mW                                            18.45 mW
+Macros with pins       39.1 mW     specification's figures                 33.1 mW
+Total                  57.9 mW                                             51.5 mW
 =====================  ==========  ======================================  ==========
 
-The estimate is 2.4 mW under the goal of 54.0 mW, which is the macros'
+The macro pins (0.12 mW in 1.1) are counted once, with the macros. The
+estimate is 2.5 mW under the goal of 54.0 mW, which is the macros'
 33.1 mW and the revision's budget of 20.9 mW for the block's own cells
 (section 7.4). The goal is not release 1.1's 60.0 mW, because a build
 without the revision's clock gating would draw about 24.6 mW in its cells
 (release 1.0's 24.64 mW of run r09, or 24.3 mW scaled as above) and 57.4 to
-57.7 mW in all, which a goal of 60.0 mW would pass. The flow's power report
-has not been run on the derivative, and the sign-off power check replaces
-this estimate.
+57.7 mW in all, which a goal of 60.0 mW would pass.
+
+The sign-off power check of the routed layout (run r12) measured 50.75 mW at
+the workload, of which 33.10 mW in the macros with their pins. The block's
+own cells drew 17.65 mW, by class as given below
+(``flow/power_breakdown.py`` on the sign-off power table).
+
+=====================  ==========  ==========  ==========
+Class                  1.1 (r11)   Estimate    Derivative
+                                               (r12)
+=====================  ==========  ==========  ==========
+Flops                  7.74 mW     7.65 mW     7.55 mW
+Clock buffers          5.19 mW     5.12 mW     4.82 mW
+Synthesized logic      2.37 mW     2.25 mW     2.05 mW
+Repair buffers         1.42 mW     1.35 mW     1.34 mW
+Port buffers           1.22 mW     1.22 mW     1.03 mW
+Hold buffers           0.71 mW     0.71 mW     0.70 mW
+Clock gates            0.16 mW     0.16 mW     0.16 mW
+Block cells            18.81 mW    18.45 mW    17.65 mW
+=====================  ==========  ==========  ==========
+
+The clock buffers came out lower than their scaling by sinks, because the
+smaller field needed 1,361 tree buffers against 1,781.
