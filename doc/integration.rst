@@ -541,3 +541,88 @@ hold       0.0          0.0
 late       0.1          0.3
 early      0.4          0.1
 =========  ===========  ===========
+
+9. The 256-tag derivative
+=========================
+
+The derivative is release 1.1's function with the snoop tracker sized for
+256 tags instead of 384: each slot has two 128x64 tracker banks, selected by
+the parity of the tag, so the block holds 17 SRAM macros instead of 21
+(*Ambertide-CFW block plan*, section 9). It is laid out again from its RTL
+in an outline of its own, with release 1.1's ports and the same order of
+pins on every edge, and fits a die whose fabric is set for 256 snoop tags.
+Its views are written by ``make handoff-t256`` into ``build/handoff_t256``,
+with the files, targets and limits of section 6. The figures below are
+those of run r12 unless another run is named.
+
+9.1 Outline, pins and bumps
+---------------------------
+
+The outline of the derivative is given below, in the die's frame of
+section 2.1 and with the same margins.
+
+======  ==========  ===========  ==========  =======================================
+Area    Width (um)  Height (um)  Area (um2)  Position in the die (um)
+======  ==========  ===========  ==========  =======================================
+Die     129.33      258.66       33,452.5    x 0 to 129.33, y 0 to 258.66
+Core    126.63      253.26       32,070.3    x 1.35 to 127.98, y 2.70 to 255.96
+======  ==========  ===========  ==========  =======================================
+
+The pins keep the edges, layers, depth and order of section 2.2 on a
+shorter edge. The 1,027 pins of the west and of the east edge span y 2.844
+to 255.852 um, a mean pitch of 0.247 um (0.257 um in 1.1), and the three
+pins that every slot uses sit at y 129.084 to 129.564 um. The west order is
+committed as ``doc/west_pin_order_t256.txt``: the ports of
+``doc/west_pin_order.txt`` in the same positions, at the derivative's y
+coordinates. The adapter's bumps keep their order and must follow the new
+pitch. The north group spans x 8.748 to 51.276 um and the south groups
+x 4.812 to 124.524 um.
+
+The supply bumps form a 3 x 6 array on the 40 um pitch of section 5, centred
+on the die, at x 24.67, 64.67 and 104.67 um and y 29.33, 69.33, 109.33,
+149.33, 189.33 and 229.33 um, with ``VDD`` on the south-west bump and every
+bump whose column and row numbers add to an even sum (9 bumps) and ``VSS``
+on the other 9. The feed points of the drop analysis are committed as
+``signoff/power_sources_t256.toml``. The sign-off drop check measured 0.90%
+on ``VDD`` and 0.69% on ``VSS`` at the workload's 50.75 mW.
+
+9.2 What the die must hold to
+-----------------------------
+
+Every rule of section 7 holds, with one rule of the fabric narrowed. The
+derivative tracks snoop tags 0 to 255 in two banks, bank 0 for even tags and
+bank 1 for odd ones. An outbound beat may therefore carry at most one snoop
+of an even tag and one of an odd tag, each below 256. A second snoop of one
+parity in a beat, and every snoop whose tag is 256 or more, is forwarded but
+not recorded and is logged as the fabric contract error ``FABRIC_SNOOP``,
+and the answer to it is discarded as unexpected. A fabric set for release
+1.1, which may send tags up to 383 and two snoops in banks 0 and 2 (tags 0
+and 2, for example), breaks this rule and waits for answers that never
+pass. The fabric beside the derivative must be set for 256 tags and the
+parity rule. The ``ID`` register reads the same on both blocks, so the
+die's software must know which block it drives from the die's own
+configuration.
+
+9.3 What changes against release 1.1
+------------------------------------
+
+The figures that change for the die are listed below, from the sign-off
+runs of r11 (1.1) and r12 (the derivative).
+
+===========================================  ==============  ==============
+Figure                                       1.1             Derivative
+===========================================  ==============  ==============
+Die (um)                                     134.46 x 268.92 129.33 x 258.66
+Supply bumps                                 21 (3 x 7)      18 (3 x 6)
+Power at the workload (macros included)      57.9 mW         50.75 mW
+``clk_core`` clock arrival, SS / FF (ps)     347.5 / 214.9   363.0 / 225.5
+``clk_reg`` clock arrival, SS / FF (ps)      144.2 / 84.4    142.3 / 83.5
+Setup slack at SS (sign-off)                 +20.4 ps        +23.6 ps
+Hold slack at FF (sign-off)                  +11.3 ps        +11.3 ps
+Snoop tags, per beat                         384, one a      256, one a
+                                             bank of three   parity
+===========================================  ==============  ==============
+
+The derivative's die, pins and bumps are its own, so it cannot take release
+1.1's place on a die without a new floorplan there. The die's clock tree must
+be balanced to the derivative's timing models.
