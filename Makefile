@@ -258,18 +258,23 @@ signoff-t256: t256 lp macro-views
 	$(call measured,cfw_t256,$(T256_SIGNOFF) --record --out $(SIGNOFF_OUT)/cfw_t256)
 	$(MAKE) --no-print-directory t256-own-checks
 
-# Two sign-off runs at a time, each with SIGNOFF_JOBS tool sessions: one run
-# peaks at about half the machine's memory (build/signoff/memory_*.txt). The
-# frozen design and the revision go first, since the revision waits only for
-# the ECO layout; then the ECO design and the derivative, which keeps the
-# revision's pins. Then the released layouts against their hashes, and the
-# hand-off views of every level.
+# Layouts first, two at a time on their own cores, then two sign-off runs at
+# a time. One run with seven tool sessions peaked at 23.4 GB of the machine's
+# 47 GB with CI beside it (run r12, build/signoff/memory_*.txt), of which its
+# own process holds about 8 GB and each session up to about 2 GB, so a pair
+# runs with five sessions each. The frozen design and the revision go first;
+# the ECO design and the derivative, which keeps the revision's pins, follow.
+# Then the released layouts against their hashes, and the hand-off views.
+PAIR_JOBS ?= 5
+
 signoff:
 	$(call measured,signoff,$(MAKE) --no-print-directory signoff-levels)
 
 signoff-levels:
-	$(MAKE) --no-print-directory -j2 signoff-cfw signoff-lp
-	$(MAKE) --no-print-directory -j2 signoff-eco signoff-t256
+	$(MAKE) --no-print-directory -j2 finish lp
+	$(MAKE) --no-print-directory -j2 eco t256
+	$(MAKE) --no-print-directory -j2 signoff-cfw signoff-lp SIGNOFF_JOBS=$(PAIR_JOBS)
+	$(MAKE) --no-print-directory -j2 signoff-eco signoff-t256 SIGNOFF_JOBS=$(PAIR_JOBS)
 	$(MAKE) --no-print-directory check-release-layouts check-release-layouts-bad
 	$(MAKE) --no-print-directory handoff
 
