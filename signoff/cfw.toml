@@ -67,6 +67,23 @@ model = ["sim/macros/fakeregfile_128x64.v"]
 lib   = { slow = "build/views/fakeregfile_128x64.lib", typical = "build/views/fakeregfile_128x64.lib", fast = "build/views/fakeregfile_128x64.lib" }
 
 # =============================================================================
+# Extra testbenches
+# =============================================================================
+
+# Outstanding snoop tags in several valid-bit groups held across a core reset
+[[extra_bench]]
+top      = "cfw_reset_tags_tb"
+files    = ["tests/cfw_reset_tags_tb.sv"]
+plusargs = [""]
+
+# Clears of IRQ_STATUS, COUNT and LOG_DROP that meet an event, the edge at
+# which a LINK write takes effect, and the reg_irq latency
+[[extra_bench]]
+top      = "cfw_irq_link_tb"
+files    = ["tests/cfw_irq_link_tb.sv"]
+plusargs = [""]
+
+# =============================================================================
 # Generated files
 # =============================================================================
 

@@ -87,6 +87,13 @@ top      = "cfw_reset_tags_tb"
 files    = ["tests/cfw_reset_tags_tb.sv"]
 plusargs = [""]
 
+# Clears of IRQ_STATUS, COUNT and LOG_DROP that meet an event, the edge at
+# which a LINK write takes effect, and the reg_irq latency
+[[extra_bench]]
+top      = "cfw_irq_link_tb"
+files    = ["tests/cfw_irq_link_tb.sv"]
+plusargs = [""]
+
 # =============================================================================
 # Generated files
 # =============================================================================
