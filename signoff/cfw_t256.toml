@@ -94,6 +94,12 @@ top      = "cfw_irq_link_tb"
 files    = ["tests/cfw_irq_link_tb.sv"]
 plusargs = [""]
 
+# Snoops of one tracker bank in every pair of slots, and tags at the limit
+[[extra_bench]]
+top      = "cfw_snoop_banks_tb"
+files    = ["tests/cfw_snoop_banks_tb.sv"]
+plusargs = [""]
+
 # =============================================================================
 # Generated files
 # =============================================================================
