@@ -537,12 +537,18 @@ listed below.
        FABRIC_SNOOP 2 times (``review1``), 4 times (``random``, seed 1) and
        never (``review4``).
      - medium
-     - Proposed: a directed case at 256 tags that sends two odd and two even
-       snoops in every pair of slots, and snoops and responses with tags 255,
-       256, 383, 384 and 1023, each checked for its record, log row and
-       answer.
-     - Proposed: testbench ``review1`` at 256 tags (``make
-       t256-bench-review1``).
+     - A directed bench of the derivative, ``tests/cfw_snoop_banks_tb.sv``,
+       sends two even and two odd snoops, and an even and odd pair, in every
+       pair of slots, three beats of four snoops, and tags 254, 255, 256,
+       383, 384 and 1023. Each snoop is checked for its record or its
+       FABRIC_SNOOP row, ``COUNT[9]`` and ``IRQ_STATUS`` bit 9, and its
+       answer for passing or being discarded as RESP_UNEXPECTED. The RTL
+       agrees in all 26 cases, on the reading that a tag of 256 or more takes
+       no bank.
+     - ``make bench-snoop-banks`` and its three mutants (bank from tag bit 1,
+       bank comparison in bank 0 only, snoop tag limit at 384), all refused,
+       in ``t256-own-checks``, and an extra bench of the derivative's
+       sign-off (*Firewall testbench*, section 9)
    * - D5
      - The placed figures of sections 9.3 and 9.6 are those of the first
        layout of run r12, whose table macros abutted.
