@@ -491,8 +491,9 @@ final DEF has run r11's hash. The testbench runs ``review1`` (15 cases),
 tags with ``make t256-bench-review1``, ``t256-bench-review4`` and
 ``t256-bench-random1`` (Verilator, ``CFW_TB_TAGS`` 256), and each passed with
 no error. The derivative's sign-off had not finished, and the flow's power
-report was not run on it. The findings D3 to D12 and their proposed fixes are
-listed below.
+report was not run on it. Its findings D3 to D12 are listed below after two
+cases known before the review, D1 (the core height) and D2 (the power goal),
+each with the fix that followed and the run or test that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -503,6 +504,37 @@ listed below.
      - Severity
      - Fix
      - Covered by
+   * - D1
+     - Core height. At about 5,560 um2 of cells the 53% core rounds to 468
+       rows across (252.72 um high), 0.36 um short of the alternating table
+       columns of the released levels, and the floorplan stage then took the
+       short arrangement of three wide columns, which leaves the west port
+       and decoder bands about 38.6 um wide instead of about 57 um.
+       Run r12 then found that a core which holds the columns with no row to
+       spare stacks the table macros with no gap, and detailed routing left
+       six M4 spacing markers at the joints.
+     - high
+     - The floorplan stage widens a core that rounds short of the columns by
+       whole rows while the start stays within half a point of 53%, and
+       stacks tight columns at least 0.24 um apart (``macro_gap_min``). The
+       released levels' rounding and gaps are unchanged, and their final
+       DEF and GDS rebuild to the hashes of runs r09 and r11. The floorplan
+       check refuses the short arrangement, west bands under 53.2 um and
+       stacked macros under 0.24 um apart. The derivative's 35,329 cells of
+       5,597.2 um2 round to 469 rows (253.26 um, 52.93%).
+     - ``check-floorplan-short`` (the derivative's floorplan forced to the
+       short arrangement, refused), ``check-floorplan`` on the derivative,
+       ``check-release-layouts``; run r12's abutting layout refused with six
+       faults.
+   * - D2
+     - Power goal. A goal of 60.0 mW, release 1.1's, would pass a derivative
+       built without the revision's clock gating: about 24.6 mW of block
+       cells and 33.1 mW of macros, 57.7 mW.
+     - medium
+     - The derivative's goal is 54.0 mW, the 17 macros' 33.1 mW and the
+       revision's 20.9 mW budget for the block's own cells (plan, section
+       9.7).
+     - Sign-off ``power`` and ``goals``: 50.75 mW (run r12).
    * - D3
      - The *Ambertide-CFW interface specification* still names two levels and
        384 tags (sections 1, 2 and 4.3), and the integration notes give the
@@ -517,13 +549,14 @@ listed below.
        die (129.33 x 258.66 um), pin coordinates and 18 bumps are in no
        hand-off document either.
      - high
-     - Proposed: the specification gives the derivative as a level with
-       ``TRACKER_TAGS`` at 256, two banks split by tag parity and the
-       fabric's rule (at most one even and one odd snoop a beat, tags below
-       256). The integration notes get the derivative's outline, pins, bumps
-       and fabric settings, and a register field that reads the tag count
-       lets a driver check the fabric's setting.
-     - Proposed: a testbench read of that field at 256 and 384 tags.
+     - The interface specification's level and tag count are unchanged, and the
+       integration notes give the derivative a section of its own (section 9):
+       its die, pins and bumps, and the fabric's rule of tags below 256 and one
+       snoop of each parity a beat. Not done: a register field that reads the
+       tag count, which would change the RTL beyond its parameter; the notes
+       say that the die's software must know which block it drives. Listed.
+     - Integration notes, section 9; the snoop bank bench (D4) for the
+       refusals.
    * - D4
      - At 256 tags the only beats that break the bank rule come from
        ``fabric_bad_snoops``, which takes both snoops from bank 0 for slots 0
@@ -566,11 +599,11 @@ listed below.
        the die above 100% (121% at x 61.6, y 108.3 um) and uses 31.5% of M6,
        against the 7.0% and 30.2% quoted.
      - medium
-     - Proposed: section 9.6 gives the derivative's routed figures beside
-       1.1's, section 9.3 the routed layout's global route, and the
-       placement report is run again on the present placement.
-     - Proposed: the routed layout's flow reports and sign-off ``slack`` on
-       the derivative.
+     - Sections 9.3 and 9.6 give the routed layout's figures (run r12, layout
+       ``t256b``), and the placement report is written again by every build
+       of the present placement.
+     - Run r12 (flow reports and sign-off ``slack``, +23.6 ps at SS) and run
+       r13.
    * - D6
      - The routed clock tree puts a port register 39.2 ps from the mean
        arrival at SS (22.6 ps at FF), against the 30 ps within which sections
@@ -579,10 +612,12 @@ listed below.
        +102.0 to +41.9 ps (final_func_summary.rpt of both layouts). Section 9
        does not mention the clock tree.
      - medium
-     - Proposed: the port flops' leaves are balanced to the mean again, or
-       the plan states the derivative's offset and leaves it to the sign-off
-       ``clocks`` limit of 50 ps.
-     - Proposed: sign-off ``clocks`` and ``slack`` on the derivative.
+     - Not fixed. Section 9.6 states the spread (37.3 ps at SS at sign-off, one
+       register, ``u_outbound.beat_phase[0]``) and that the flow's tree does
+       not balance the port registers to their mean. The plan's 30 ps is
+       missed for the derivative and listed, and the sign-off limit of 50 ps
+       is met.
+     - Sign-off ``clocks`` and ``slack`` on the derivative (runs r12 and r13).
    * - D7
      - Section 9.6 gives setup only. At FF the routed flow reports I1 to the
        bank read address (``i1_data[28]`` to ``raddr_in[3]`` of both slot 0
@@ -592,9 +627,10 @@ listed below.
        worst (above +14.0 ps), and the flow's tracker table has no hold
        column.
      - low
-     - Proposed: the tracker table of ``flow/report.tcl`` gives hold at FF
-       for the same five paths, and section 9.6 quotes it.
-     - Proposed: sign-off ``slack`` (hold at FF) on the derivative.
+     - The flow's tracker table gives hold at FF for the five paths
+       (``flow/report.tcl``), and section 9.6 quotes it (+13.8 ps on the I1
+       to bank read path).
+     - Sign-off ``slack``, hold +11.3 ps at FF (run r12).
    * - D8
      - Section 9.3 derives 53.2 um for the west bands from 1.1's 7,141 um2
        (run r11), but ``west_bands_min_width`` is 53.0 um, taken from lp1's
@@ -605,10 +641,9 @@ listed below.
        counts 7,136 um2 in 1.1), so it needs 47.7 + 2.8 = 50.5 um at 53% and
        its 57.35 um is not at risk.
      - low
-     - Proposed: one figure in both places, 53.2 um in ``flow/settings.tcl``
-       or a section derived from lp1 as the setting is.
-     - Proposed: ``check-floorplan`` on the derivative (it passed at
-       57.348 um in build/t256_own.log).
+     - ``west_bands_min_width`` is 53.2 um, the section's derived figure, with
+       its comment corrected.
+     - ``check-floorplan`` on the derivative, 57.35 um (run r13).
    * - D9
      - Sections 6.4 and 9.4 put the bits of each slot in its quarter of the
        edge. On each beat edge two bits fall just outside:
@@ -619,10 +654,10 @@ listed below.
        pins outside by 0.072 um. The floorplan check allows 2.0 um, which no
        document states.
      - low
-     - Proposed: the plan states the check's 2.0 um tolerance, or the pin
-       step puts the first pin of each quarter on the first track inside it.
-     - Proposed: none (wording), or ``check-floorplan`` without the
-       tolerance if the pins move.
+     - Section 9.4 states that the first pin of slots 1 and 3 lies up to
+       0.051 um outside its quarter and that the floorplan check allows
+       2.0 um.
+     - None (wording).
    * - D10
      - The 18 bumps end in rows 26.63 um from the core's north and south
        edges (11.76 um in 1.1), so perm 0 and home 0 at the south end, and
@@ -635,11 +670,8 @@ listed below.
        0.66% x (68.7 / 57.9)^2 = 0.94% on ``VSS``, still within 3%. No drop
        figure of the derivative's grid has been reported.
      - low
-     - Proposed: section 9.5 gives the square-law figures beside the linear
-       ones and names the reach beyond the bump rows, and the sign-off
-       figure replaces both.
-     - Proposed: sign-off ``ir`` on the derivative with
-       ``signoff/power_sources_t256.toml``.
+     - Section 9.5 gives the square-law figures and the sign-off drop.
+     - Sign-off ``ir``: 0.90% on ``VDD``, 0.69% on ``VSS`` (run r12).
    * - D11
      - Section 9.7 counts the 0.10 mW of macro pins and ties in the block
        cells (18.54 mW) and again in the macros' 33.1 mW with their pins.
@@ -650,18 +682,19 @@ listed below.
        42,731 um (the clock tree stages' logs), so the clock buffers' scaling
        by sinks (0.987) likely overstates them.
      - low
-     - Proposed: the table leaves the macro pins out of the block cells
-       (18.45 mW, 51.5 mW in all), and the flow's power report on the routed
-       layout replaces the scaling.
-     - Proposed: sign-off ``power`` on the derivative.
+     - Section 9.7 counts the macro pins once (18.45 mW, 51.5 mW in all) and
+       gives the signed-off power by class beside the estimate.
+     - Sign-off ``power``: 50.75 mW, block cells 17.65 mW (run r12).
    * - D12
      - Wording: section 9.2 calls 468 rows (252.72 um) 0.36 um short and the
        core's spare 0.18 um, against a row for each macro (253.08 um). The
        fit rule of ``column_gap`` with 0.24 um gaps needs 252.96 um, so 468
        rows are 0.24 um short and the spare is the 0.30 um of section 9.3.
      - low
-     - Proposed: section 9.2 gives the figures of the fit rule.
-     - Proposed: none (wording).
+     - Section 9.2 gives the figures of the fit rule (252.96 um needed,
+       468 rows 0.24 um short).
+     - None (wording).
+
 
 The other cases showed no fault. The signal pins of all four edges of the
 derivative's final DEF stand in the order of release 1.1's final DEF (1,027,
