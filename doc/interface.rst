@@ -22,7 +22,10 @@ writeback whatever the write permission of its class. The ECO design carries
 the erratum of section 5.5, which turns such a writeback into a clean eviction
 with an error completion when the class lacks write permission. Everything
 else is the same at both levels, and where a rule below holds for one level
-only, it says so.
+only, it says so. The low-power revision (release 1.1) has the ECO design's
+function. The 256-tag derivative has that function with ``TRACKER_TAGS`` at
+256 (section 4.3), and every rule below that names ``TRACKER_TAGS`` takes
+that figure there.
 
 All signals except the register port belong to ``clk_core`` (1.000 ns). The
 register port belongs to ``clk_reg`` (5.000 ns), which is asynchronous to
@@ -181,10 +184,13 @@ writeback, bit 3 snoop.
 -----------------
 
 The tracker holds ``TRACKER_TAGS`` outstanding outbound snoop tags, 384 in
-this build. Each outstanding tag has the line address and the allowed-state
+the frozen and ECO designs and the low-power revision, and 256 in the 256-tag
+derivative. Each outstanding tag has the line address and the allowed-state
 mask of its snoop. Tag t lives in bank t mod B, where B = max(2,
 ceil(TRACKER_TAGS / 128)). With 384 tags each slot has three banks, and with
-256 or fewer the banks are split by tag parity.
+256 or fewer the banks are split by tag parity, so that the derivative
+records at most one snoop of an even tag and one of an odd tag in a beat
+(section 6.1).
 
 5. Inbound checks
 =================
