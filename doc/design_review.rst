@@ -549,8 +549,9 @@ each with the fix that followed and the run or test that covers it.
        die (129.33 x 258.66 um), pin coordinates and 18 bumps are in no
        hand-off document either.
      - high
-     - The interface specification's level and tag count are unchanged, and the
-       integration notes give the derivative a section of its own (section 9):
+     - The interface specification names the revision and the derivative
+       and gives the derivative's 256 tags and parity banks (sections 1 and
+       4.3), and the integration notes give it a section of its own (section 9):
        its die, pins and bumps, and the fabric's rule of tags below 256 and one
        snoop of each parity a beat. Not done: a register field that reads the
        tag count, which would change the RTL beyond its parameter; the notes
