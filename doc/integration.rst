@@ -227,8 +227,9 @@ power of 63.8 mW the sign-off drop check of the ECO layout measured 0.78% on
 ====================
 
 The views for the die integrator are written by ``make handoff``
-(``flow/handoff.mk``), those of release 1.0 into ``build/handoff`` and those
-of release 1.1 into ``build/handoff_lp`` (section 8). Each set is written by
+(``flow/handoff.mk``), those of release 1.0 into ``build/handoff``, those of
+release 1.1 into ``build/handoff_lp`` (section 8) and those of the 256-tag
+derivative into ``build/handoff_t256`` (section 9). Each set is written by
 ``make handoff-views`` from the final layout of the results folder that the
 make variable ``HANDOFF_FROM`` names into the folder that ``HANDOFF_DIR``
 names, by default the late change's layout in ``build/eco/flow`` and
