@@ -5,6 +5,10 @@
 include = ["signoff/cfw_t256.limits.toml", "signoff/power_sources_t256.toml"]
 design  = "build/t256/src/design.json"
 
+# The rtl check ran out of time and failed beside the ECO design's run in
+# run r13, where alone it had proved the same netlist in 32 minutes (run r12).
+patience = 2
+
 [files]
 synth = "build/t256/synth/cfw.v"
 def   = "build/t256/flow/6_final.def"
