@@ -29,6 +29,12 @@ r10    36761f4 (f)   384       route      +17.6    0         +12.1       0      
 r11    be18399 (d)   384       sign-off   +42.6    0         +10.6       0       0            34,721 (131.8x263.5)
 r11    be18399 (e)   384       sign-off   +39.7    0         +11.3       0       0            34,721 (131.8x263.5)
 r11    be18399 (f)   384       sign-off   +20.4    0         +11.3       0       0            34,721 (131.8x263.5)
+r12    fa029d3 (g)   256       route      +31.3    0         +2.3        0       6 markers    32,070 (126.6x253.3)
+r12    41728f8 (g)   256       sign-off   +23.6    0         +11.3       0       0            32,070 (126.6x253.3)
+r13    5c79ed0 (d)   384       sign-off   +42.6    0         +10.6       0       0            34,721 (131.8x263.5)
+r13    5c79ed0 (e)   384       sign-off   +39.7    0         +11.3       0       0            34,721 (131.8x263.5)
+r13    5c79ed0 (f)   384       sign-off   +20.4    0         +11.3       0       0            34,721 (131.8x263.5)
+r13    5c79ed0 (g)   256       sign-off   +23.6    0         +11.3       0       0 (h)        32,070 (126.6x253.3)
 =====  ============  ========  =========  =======  ========  ==========  ======  ===========  ==================
 
 (a) less one later change of the register bridge, see the record.
@@ -44,6 +50,13 @@ r11    be18399 (f)   384       sign-off   +20.4    0         +11.3       0      
     judged by ``signoff/cfw_lp.toml``. r10's first row is layout ``lp1``,
     whose sign-off failed only the port buffers; its second is ``lp2``, whose
     flow figures are given, and whose layout run r11 rebuilt byte for byte.
+(g) the 256-tag derivative: the revision's RTL with ``TRACKER_TAGS`` at 256
+    (``t256/rtl.patch``), laid out in its own outline and judged by
+    ``signoff/cfw_t256.toml``. r12's first row is layout ``t256a``, whose
+    abutting table macros left six router markers (its WNS and hold are
+    placement figures); its second is ``t256b``, signed off in the work area.
+(h) the derivative's sign-off failed its ``rtl`` check, which ran out of
+    time beside the ECO design's run; see the record.
 
 From r04 on, the slack is that of the sign-off command on the routed layout
 with extracted parasitics: setup at SS and hold as the worst of all corners
@@ -56,3 +69,7 @@ and its figures are the rows of ``runs/signoff.csv`` (``cfw`` for the frozen
 design, ``cfw_eco`` for the ECO design). Run r10 built the first layouts of
 the low-power revision, and run r11 built and signed off all three levels
 from a clean checkout; the revision's figures are the rows ``cfw_lp``.
+Run r12 built the first layouts of the 256-tag derivative, run r13 the first
+``make signoff`` of all four levels, and run r14 the same again after the
+derivative's sign-off was given longer time-outs; the derivative's figures
+are the rows ``cfw_t256``.
