@@ -256,3 +256,60 @@ bench-snoop-banks-bad: $(SNOOP_BANKS_TB) $(SNOOP_BANKS_LIST) $(SNOOP_BANKS_RTL) 
 	done; exit $$fail
 
 .PHONY: bench-snoop-banks bench-snoop-banks-bad
+
+# ----------------------------------------------------------------------------
+# Table commits beside a slot that reads another row, on the RTL of any
+# files.f
+# ----------------------------------------------------------------------------
+
+COMMIT_READS_LIST  ?= rtl/files.f
+COMMIT_READS_RTL    = $(shell grep -v '^//' $(COMMIT_READS_LIST))
+COMMIT_READS_TB     = tests/cfw_commit_reads_tb.sv
+COMMIT_READS_TREE   = $(subst /,_,$(patsubst %/files.f,%,$(COMMIT_READS_LIST)))
+COMMIT_READS_BUILD  = $(SIM_BUILD)/commit_reads_$(COMMIT_READS_TREE)
+
+$(COMMIT_READS_BUILD)/Vcfw_commit_reads_tb: $(COMMIT_READS_TB) $(COMMIT_READS_LIST) $(COMMIT_READS_RTL) $(MODEL_FILES)
+	@mkdir -p $(COMMIT_READS_BUILD)
+	$(VERILATOR) $(VL_BASE) --top-module cfw_commit_reads_tb -j $(SIM_THREADS) --Mdir $(COMMIT_READS_BUILD) \
+	  $(MODEL_FILES) $(COMMIT_READS_RTL) $(COMMIT_READS_TB) \
+	  > $(COMMIT_READS_BUILD)/build.log 2>&1 || (tail -40 $(COMMIT_READS_BUILD)/build.log; exit 1)
+
+bench-commit-reads: $(COMMIT_READS_BUILD)/Vcfw_commit_reads_tb
+	@/usr/bin/time -f "bench-commit-reads wall %e s" $< \
+	  +verilator+error+limit+$(SIM_ERRLIMIT) +period_ns=$(PERIOD_NS) > $(COMMIT_READS_BUILD)/run.log 2>&1; \
+	  grep "^BENCH \|^ERROR\|wall" $(COMMIT_READS_BUILD)/run.log; \
+	  grep -v "^- \|wall" $(COMMIT_READS_BUILD)/run.log | tail -1 | grep -q "^BENCH PASS" || exit 1
+
+# The bench must fail on each mutant of tests/cfw_commit_reads_bad_*.sed, whose
+# first line names the RTL file that it edits in a copy of the tree. Each
+# mutant acts in one slot's instance, found by name, and prints that name; a
+# script that changes nothing or matches no instance fails the target.
+COMMIT_READS_MUTANTS = $(sort $(wildcard tests/cfw_commit_reads_bad_*.sed))
+COMMIT_READS_BAD     = $(SIM_BUILD)/commit_reads_bad_$(COMMIT_READS_TREE)
+
+bench-commit-reads-bad: $(COMMIT_READS_TB) $(COMMIT_READS_LIST) $(COMMIT_READS_RTL) $(MODEL_FILES) $(COMMIT_READS_MUTANTS)
+	@fail=0; test -n "$(COMMIT_READS_MUTANTS)" || { echo "bench-commit-reads-bad: no mutant scripts"; exit 1; }; \
+	for script in $(COMMIT_READS_MUTANTS); do \
+	  name=$$(basename $$script .sed); dir=$(COMMIT_READS_BAD)/$$name; \
+	  file=$$(sed -n '1s/^# \([A-Za-z0-9_]*\.sv\):.*/\1/p' $$script); \
+	  original=$$(for f in $(COMMIT_READS_RTL); do echo $$f; done | grep "\(^\|/\)$$file$$"); \
+	  rm -rf $$dir; mkdir -p $$dir/rtl; cp $(COMMIT_READS_RTL) $$dir/rtl/; \
+	  if [ -z "$$file" ] || [ -z "$$original" ]; then \
+	    echo "bench-commit-reads-bad: $$name names no RTL file of $(COMMIT_READS_LIST)"; fail=1; continue; fi; \
+	  sed -f $$script $$original > $$dir/rtl/$$file; \
+	  if cmp -s $$original $$dir/rtl/$$file; then \
+	    echo "bench-commit-reads-bad: $$name did not change $$file"; fail=1; continue; fi; \
+	  $(VERILATOR) $(VL_BASE) --top-module cfw_commit_reads_tb -j $(SIM_THREADS) --Mdir $$dir/obj \
+	    $(MODEL_FILES) $(addprefix $$dir/rtl/,$(notdir $(COMMIT_READS_RTL))) $(COMMIT_READS_TB) > $$dir/build.log 2>&1 || \
+	    { tail -40 $$dir/build.log; echo "bench-commit-reads-bad: $$name did not build"; fail=1; continue; }; \
+	  $$dir/obj/Vcfw_commit_reads_tb +verilator+error+limit+100 +period_ns=$(PERIOD_NS) > $$dir/run.log 2>&1; \
+	  if ! grep -q "^- mutant in " $$dir/run.log; then \
+	    echo "bench-commit-reads-bad: the mutant $$name matched no instance"; fail=1; \
+	  elif grep -v "^- " $$dir/run.log | tail -1 | grep -q "^BENCH PASS"; then \
+	    echo "bench-commit-reads-bad: the mutant $$name was not found"; fail=1; \
+	  else \
+	    echo "bench-commit-reads-bad: the mutant $$name was refused, as it must be ($$(grep -c '^ERROR' $$dir/run.log) errors)"; \
+	  fi; \
+	done; exit $$fail
+
+.PHONY: bench-commit-reads bench-commit-reads-bad
