@@ -83,6 +83,12 @@ top      = "cfw_irq_link_tb"
 files    = ["tests/cfw_irq_link_tb.sv"]
 plusargs = [""]
 
+# Commits of both tables while one slot reads another row in every cycle
+[[extra_bench]]
+top      = "cfw_commit_reads_tb"
+files    = ["tests/cfw_commit_reads_tb.sv"]
+plusargs = [""]
+
 # =============================================================================
 # Generated files
 # =============================================================================

@@ -104,6 +104,12 @@ top      = "cfw_snoop_banks_tb"
 files    = ["tests/cfw_snoop_banks_tb.sv"]
 plusargs = [""]
 
+# Commits of both tables while one slot reads another row in every cycle
+[[extra_bench]]
+top      = "cfw_commit_reads_tb"
+files    = ["tests/cfw_commit_reads_tb.sv"]
+plusargs = [""]
+
 # =============================================================================
 # Generated files
 # =============================================================================

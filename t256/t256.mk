@@ -91,7 +91,8 @@ t256-bench-four-state: t256-src
 		POPPY_RUNS="$(BENCH_RUNS) $(ECO_RUNS)"
 
 # Scan shift through every chain, the SLVT share, the floorplan and the
-# four-state bench, as on the released layouts
+# four-state bench, as on the released layouts, and the snoop bank and table
+# commit benches with their mutants
 t256-own-checks: t256 macro-views
 	$(MAKE) --no-print-directory scan-shift scan-shift-broken SCAN_NETLIST=$(T256_NETLIST) \
 		SCAN_REPORT=$(T256_FLOW)/reports/scan_chains.rpt CHECK_DIR=build/checks/t256
@@ -100,6 +101,7 @@ t256-own-checks: t256 macro-views
 	$(MAKE) --no-print-directory check-floorplan-short
 	$(MAKE) --no-print-directory t256-bench-four-state
 	$(MAKE) --no-print-directory bench-snoop-banks bench-snoop-banks-bad SNOOP_BANKS_LIST=$(T256_SRC)/files.f SIM_BUILD=$(T256_SIM)
+	$(MAKE) --no-print-directory bench-commit-reads bench-commit-reads-bad COMMIT_READS_LIST=$(T256_SRC)/files.f SIM_BUILD=$(T256_SIM)
 
 # The floorplan check must refuse the derivative's outline with the short
 # arrangement of the table copies, which the floorplan stage takes only where
