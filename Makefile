@@ -263,9 +263,14 @@ signoff-t256: t256 lp macro-views
 # 47 GB with CI beside it (run r12, build/signoff/memory_*.txt), of which its
 # own process holds about 8 GB and each session up to about 2 GB, so a pair
 # runs with five sessions each. The frozen design and the revision go first;
-# the ECO design and the derivative, which keeps the revision's pins, follow.
+# the ECO design and then the derivative, which keeps the revision's pins, follow alone.
 # Then the released layouts against their hashes, and the hand-off views.
 PAIR_JOBS ?= 5
+# The derivative's rtl check failed beside the ECO design's run in runs r13
+# and r15, with doubled time-outs in r15, and passed with no other sign-off
+# run beside it (runs r12 and r15): the ECO design and the derivative are
+# signed off one after the other.
+ALONE_JOBS ?= 10
 
 signoff:
 	$(call measured,signoff,$(MAKE) --no-print-directory signoff-levels)
@@ -274,7 +279,8 @@ signoff-levels:
 	$(MAKE) --no-print-directory -j2 finish lp
 	$(MAKE) --no-print-directory -j2 eco t256
 	$(MAKE) --no-print-directory -j2 signoff-cfw signoff-lp SIGNOFF_JOBS=$(PAIR_JOBS)
-	$(MAKE) --no-print-directory -j2 signoff-eco signoff-t256 SIGNOFF_JOBS=$(PAIR_JOBS)
+	$(MAKE) --no-print-directory signoff-eco SIGNOFF_JOBS=$(ALONE_JOBS)
+	$(MAKE) --no-print-directory signoff-t256 SIGNOFF_JOBS=$(ALONE_JOBS)
 	$(MAKE) --no-print-directory check-release-layouts check-release-layouts-bad
 	$(MAKE) --no-print-directory handoff
 
