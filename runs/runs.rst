@@ -35,6 +35,10 @@ r13    5c79ed0 (d)   384       sign-off   +42.6    0         +10.6       0      
 r13    5c79ed0 (e)   384       sign-off   +39.7    0         +11.3       0       0            34,721 (131.8x263.5)
 r13    5c79ed0 (f)   384       sign-off   +20.4    0         +11.3       0       0            34,721 (131.8x263.5)
 r13    5c79ed0 (g)   256       sign-off   +23.6    0         +11.3       0       0 (h)        32,070 (126.6x253.3)
+r15    56a2c26 (d)   384       sign-off   +42.6    0         +10.6       0       0            34,721 (131.8x263.5)
+r15    56a2c26 (e)   384       sign-off   +39.7    0         +11.3       0       0            34,721 (131.8x263.5)
+r15    56a2c26 (f)   384       sign-off   +20.4    0         +11.3       0       0            34,721 (131.8x263.5)
+r15    56a2c26 (g)   256       sign-off   +23.6    0         +11.3       0       0 (h)        32,070 (126.6x253.3)
 =====  ============  ========  =========  =======  ========  ==========  ======  ===========  ==================
 
 (a) less one later change of the register bridge, see the record.
@@ -56,7 +60,8 @@ r13    5c79ed0 (g)   256       sign-off   +23.6    0         +11.3       0      
     abutting table macros left six router markers (its WNS and hold are
     placement figures); its second is ``t256b``, signed off in the work area.
 (h) the derivative's sign-off failed its ``rtl`` check, which ran out of
-    time beside the ECO design's run; see the record.
+    time beside the ECO design's run, in r15 with doubled time-outs too;
+    see the records.
 
 From r04 on, the slack is that of the sign-off command on the routed layout
 with extracted parasitics: setup at SS and hold as the worst of all corners
@@ -70,6 +75,7 @@ design, ``cfw_eco`` for the ECO design). Run r10 built the first layouts of
 the low-power revision, and run r11 built and signed off all three levels
 from a clean checkout; the revision's figures are the rows ``cfw_lp``.
 Run r12 built the first layouts of the 256-tag derivative, run r13 the first
-``make signoff`` of all four levels, and run r14 the same again after the
-derivative's sign-off was given longer time-outs; the derivative's figures
-are the rows ``cfw_t256``.
+``make signoff`` of all four levels, and run r15 the same again after the
+derivative's sign-off was given longer time-outs (run r14, before it, was cut
+off by a machine restart and has no row); the derivative's figures are the
+rows ``cfw_t256``, written by run r15.

@@ -61,3 +61,20 @@ cfw_lp,setup_slack_ns,0.020405
 cfw_lp,synth_cells,37467
 cfw_lp,timed_endpoints,51102
 cfw_lp,wire_length_um,803318
+cfw_t256,bench_cycles,2000
+cfw_t256,bench_headers_per_cycle,4
+cfw_t256,bench_inbound_gbps,512
+cfw_t256,bench_outbound_gbps,512
+cfw_t256,cell_area_um2,7709.13
+cfw_t256,core_area_um2,32070.3
+cfw_t256,die_area_um2,33452.5
+cfw_t256,excepted_endpoints,348
+cfw_t256,exceptions,16
+cfw_t256,hold_slack_ns,0.01129
+cfw_t256,max_delays_ns,3.5
+cfw_t256,period_ns,1
+cfw_t256,power_mw,50.7513
+cfw_t256,setup_slack_ns,0.023636
+cfw_t256,synth_cells,35329
+cfw_t256,timed_endpoints,49918
+cfw_t256,wire_length_um,709496

@@ -6,9 +6,9 @@ every inbound header against a home-range table, an agent permission table
 and a snoop tracker, removes what the policy denies with fixed latency, and
 answers denied requests with error completions merged into free outbound
 header slots. It is one flat block in ASAP7 at 1.0 GHz with 21 SRAM macros
-(384 tracked snoop tags).
+(384 tracked snoop tags), or 17 in the 256-tag derivative.
 
-The block exists at three levels. The frozen design is the signed-off layout
+The block exists at four levels. The frozen design is the signed-off layout
 of the frozen RTL. The ECO design adds the late change of the specification,
 which turns a permitted writeback into a class without write permission into
 a clean eviction with an error completion, as an ECO on the frozen layout; it
@@ -16,56 +16,61 @@ is release 1.0. The low-power revision is the same function laid out again
 from its RTL, with clock gates on the port ranks, counters and tracker valid
 bits and on the registers that synthesis finds, in the same outline and with
 the same pins; it is release 1.1 and draws 57.9 mW at the workload
-against 1.0's 63.8 mW.
+against 1.0's 63.8 mW. The 256-tag derivative is release 1.1's function
+with the snoop tracker sized for 256 tags, two banks a slot split by tag
+parity, laid out again in an outline of its own with 1.1's ports and pin
+order; it draws 50.75 mW on a die of 33,452 um2.
 
-![Routed layout of release 1.1](doc/images/routed_lp.png)
+![Routed layout of the 256-tag derivative](doc/images/routed_t256.png)
 
 ## Targets and results
 
 The table gives each target of the specification against the measured
-figure of each level. All three columns come from run r11
-(`runs/r11_release_1_1.rst`), in a clean checkout of commit be18399. There
-`make signoff` built the three levels from the sources and signed off the
-revision with its own scripts; the frozen design's run beside it lost one
-tile of its routing check to the machine's memory limit, because a CI run
-shared the machine, and `make signoff` stopped. The checkout was brought to
-commit 5bc507d, which only runs the sign-off with fewer tool sessions at a
-time and records the revision's figures, and without redoing any layout stage
-`make signoff-cfw`, `make signoff-eco`, the check that release 1.0's final
-DEF and GDS are those of run r09, and `make handoff` ran the rest of
-`make signoff`. All three levels gave `SIGNOFF PASS`. The block is flat, so
-the sign-off timing is the flat timing of the whole block.
+figure of each level. All four columns come from run r15
+(`runs/r15_four_levels.rst`): one `make signoff` in a clean clone of commit
+56a2c26, with nothing else on the machine, which built the four levels from
+the sources and signed each off in 107.0 minutes, at a peak of 35.7 GB of the machine's
+47 GB. The frozen, ECO and revision levels gave `SIGNOFF PASS`; the
+derivative gave `SIGNOFF FAIL`, its `rtl` check failing beside the ECO
+design's run (it passed alone on the same netlist after the run) and its
+`coverage` item open, and the run stopped there. The frozen,
+ECO and revision layouts are byte for byte those of runs r09 and r11, and
+the derivative's that of run r12. The block is flat, so the sign-off timing
+is the flat timing of the whole block.
 
-| Target | Limit | Frozen design | 1.0: ECO design | 1.1: low-power revision | Check |
-|---|---|---|---|---|---|
-| Inbound throughput | 512 Gb/s | 512 Gb/s | 512 Gb/s | 512 Gb/s | sign-off `bench`, `goals` |
-| Outbound throughput | 512 Gb/s | 512 Gb/s | 512 Gb/s | 512 Gb/s | sign-off `bench`, `goals` |
-| Headers checked per cycle | 4 | 4.000 | 4.000 | 4.000 | sign-off `bench`, `goals` |
-| Inbound / outbound latency | 7 / 4 cycles | 7 / 4 on every beat | 7 / 4 on every beat | 7 / 4 on every beat | bench, every run |
-| Setup, func, SS 0.63 V 100 C, 5% OCV | >= 0 | +42.6 ps | +39.7 ps | +20.4 ps | sign-off `slack` |
-| Hold, both modes, all corners | >= 0 | +10.6 ps (FF) | +11.3 ps (FF) | +11.3 ps (FF) | sign-off `slack` |
-| Port registers' clock skew, func, SS | sign-off 50 ps, plan 30 ps | 21.7 ps | 20.8 ps | 24.7 ps | sign-off `clocks` |
-| Static IR drop per rail | <= 3% | VDD 0.78%, VSS 0.72% | VDD 0.78%, VSS 0.72% | VDD 0.68%, VSS 0.67% | sign-off `ir` |
-| Power at the workload | 1.1 goal <= 60.0 mW | 63.5 mW | 63.8 mW | 57.9 mW | sign-off `power`, `goals` |
-| SLVT share | <= 35% of cells | 2.2% | 2.4% | 5.8% | own `vt-share` |
-| Starting utilization, 2:1 outline | 53%, 2:1 | 53.09%, 2.000 | same die and core | 53.00%, 2.000 | own `check-floorplan` |
-| Die area (outline goal) | <= 36,160 um2 | 36,159 um2 | 36,159 um2 | 36,159 um2 | sign-off `goals` |
-| Signal layers M1 to M7, power M8 and M9 | as stated | as stated | as stated | as stated | sign-off `routing` |
-| DRC, LVS, router markers | none | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 | sign-off `drc`, `lvs`, `routing` |
-| Full scan, clock gating | all flops on chains | 16 chains, 57 gates | 16 chains, 57 gates | 16 chains, 315 gates | own `scan-shift` |
-| Coverage, lines and branches | 90% | 99.8%, 99.7% | 99.8%, 99.7% | 99.8%, 99.7% | sign-off `coverage` |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | sign-off `mutants` |
-| Ports and pin order kept | as 1.0 | -- | as frozen | unchanged | sign-off `frozen` |
-| Outline, pins, macro placement unchanged | as frozen | -- | unchanged | -- | sign-off `frozen`, own `check-floorplan-eco` |
-| Changed standard-cell instances | <= 3% | -- | 2.03% (1,093 of 53,876) | -- | sign-off `goals` |
-| Cells | about 48,000 | 53,876 (37,690 synthesized) | 54,689 (37,924 synthesized) | 55,290 (37,467 synthesized) | sign-off `size` |
+| Target | Limit | Frozen design | 1.0: ECO design | 1.1: low-power revision | 256-tag derivative | Check |
+|---|---|---|---|---|---|---|
+| Inbound throughput | 512 Gb/s | 512 Gb/s | 512 Gb/s | 512 Gb/s | 512 Gb/s | sign-off `bench`, `goals` |
+| Outbound throughput | 512 Gb/s | 512 Gb/s | 512 Gb/s | 512 Gb/s | 512 Gb/s | sign-off `bench`, `goals` |
+| Headers checked per cycle | 4 | 4.000 | 4.000 | 4.000 | 4.000 | sign-off `bench`, `goals` |
+| Inbound / outbound latency | 7 / 4 cycles | 7 / 4 on every beat | 7 / 4 on every beat | 7 / 4 on every beat | 7 / 4 on every beat | bench, every run |
+| Setup, func, SS 0.63 V 100 C, 5% OCV | >= 0 | +42.6 ps | +39.7 ps | +20.4 ps | +23.6 ps | sign-off `slack` |
+| Hold, both modes, all corners | >= 0 | +10.6 ps (FF) | +11.3 ps (FF) | +11.3 ps (FF) | +11.3 ps (FF) | sign-off `slack` |
+| Port registers' clock skew, func, SS | sign-off 50 ps, plan 30 ps | 21.7 ps | 20.8 ps | 24.7 ps | 37.3 ps (plan missed) | sign-off `clocks` |
+| Static IR drop per rail | <= 3% | VDD 0.78%, VSS 0.72% | VDD 0.78%, VSS 0.72% | VDD 0.68%, VSS 0.67% | VDD 0.90%, VSS 0.69% | sign-off `ir` |
+| Power at the workload | 1.1 goal <= 60.0 mW, derivative <= 54.0 mW | 63.5 mW | 63.8 mW | 57.9 mW | 50.75 mW | sign-off `power`, `goals` |
+| SLVT share | <= 35% of cells | 2.2% | 2.4% | 5.8% | 2.2% | own `vt-share` |
+| Starting utilization, 2:1 outline | 53%, 2:1 | 53.09%, 2.000 | same die and core | 53.00%, 2.000 | 52.93%, 2.000 | own `check-floorplan` |
+| Die area (outline goal) | <= 36,160 um2; derivative <= 33,900 um2 | 36,159 um2 | 36,159 um2 | 36,159 um2 | 33,452 um2 | sign-off `goals` |
+| Signal layers M1 to M7, power M8 and M9 | as stated | as stated | as stated | as stated | as stated | sign-off `routing` |
+| DRC, LVS, router markers | none | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 | sign-off `drc`, `lvs`, `routing` |
+| Full scan, clock gating | all flops on chains | 16 chains, 57 gates | 16 chains, 57 gates | 16 chains, 315 gates | 16 chains, 307 gates | own `scan-shift` |
+| Coverage, lines and branches | 90% | 99.8%, 99.7% | 99.8%, 99.7% | 99.8%, 99.7% | open (locked bench's reset race) | sign-off `coverage` |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | sign-off `mutants` |
+| Ports and pin order kept | as 1.0 / as 1.1 | -- | as frozen | unchanged | unchanged | sign-off `frozen` |
+| Outline, pins, macro placement unchanged | as frozen | -- | unchanged | -- | -- | sign-off `frozen`, own `check-floorplan-eco` |
+| Changed standard-cell instances | <= 3% | -- | 2.03% (1,093 of 53,876) | -- | -- | sign-off `goals` |
+| Cells | about 48,000 | 53,876 (37,690 synthesized) | 54,689 (37,924 synthesized) | 55,290 (37,467 synthesized) | 51,986 (35,329 synthesized) | sign-off `size` |
 
-All three levels have the die of 134.46 x 268.92 um (36,159 um2) around a
-core of 131.76 x 263.52 um (34,721 um2). The revision's outline comes from
-53% of its own synthesized cells (5,904.0 um2) and macros, which rounds to
-the same core. The specification's figure of about 48,000 cells was an
-estimate, and the design is neither padded nor cut to meet it (*Ambertide-CFW
-block plan*, section 1.2). The locked size limit plans 96,000 cells.
+The three released levels have the die of 134.46 x 268.92 um (36,159 um2)
+around a core of 131.76 x 263.52 um (34,721 um2). The revision's outline
+comes from 53% of its own synthesized cells (5,904.0 um2) and macros, which
+rounds to the same core. The derivative's 5,597.2 um2 of cells and
+11,376.3 um2 of macros give a core of 126.63 x 253.26 um and a die of
+129.33 x 258.66 um (33,452 um2). The specification's figure of about
+48,000 cells was an estimate, and the design is neither padded nor cut to
+meet it (*Ambertide-CFW block plan*, section 1.2). The locked size limit
+plans 96,000 cells.
 
 ## Release 1.1: the low-power revision
 
@@ -115,6 +120,47 @@ The revision's ports, pin order on every edge, die and bumps are those of
 timing is tighter at the west inputs, since the port ranks now sit behind
 gates (plan, section 5.2).
 
+## The 256-tag derivative
+
+The specification plans 256 tracked snoop tags and accepts 192 to 384;
+releases 1.0 and 1.1 track 384 in 12 tracker macros. The derivative
+(`cfw_t256`) is release 1.1's RTL with `TRACKER_TAGS` at 256
+(`t256/rtl.patch`, applied to a copy in `build/t256/src`, so that both
+releases still rebuild byte for byte), which gives each slot two 128x64
+tracker banks split by tag parity: 8 tracker macros and 17 macros in all.
+The locked bench runs on it unchanged with `CFW_TB_TAGS` at 256 from the
+bench's defines. It is laid out again from its RTL by the same scripts, with
+its own outline and bumps, and keeps release 1.1's ports and the order of its
+pins on every edge, which the sign-off `frozen` check compares with 1.1's
+final layout. The plan derives its outline, macro field, pins, bumps, tracker
+paths and power (section 9), and the design review holds the cases worked
+through that section (section 6, D1 to D12). What it changes and saves
+against release 1.1 is given below (runs r11 and r13).
+
+| Figure | 1.1 | Derivative | Change |
+|---|---|---|---|
+| SRAM macros | 21 (12 tracker banks) | 17 (8 tracker banks) | -4 |
+| Die | 134.46 x 268.92 um, 36,159 um2 | 129.33 x 258.66 um, 33,452 um2 | -2,707 um2 (-7.5%) |
+| Synthesized cells | 37,467 (5,904.0 um2) | 35,329 (5,597.2 um2) | -2,138 |
+| Final cells | 55,290 | 51,986 | -3,304 |
+| Supply bumps | 21 | 18 | -3 |
+| Flops | 7.74 mW | 7.55 mW | -0.19 mW |
+| Clock buffers | 5.19 mW | 4.82 mW | -0.37 mW |
+| Synthesized logic | 2.37 mW | 2.05 mW | -0.32 mW |
+| Repair buffers | 1.42 mW | 1.34 mW | -0.08 mW |
+| Port buffers | 1.22 mW | 1.03 mW | -0.19 mW |
+| Hold buffers | 0.71 mW | 0.70 mW | -0.01 mW |
+| Clock gates | 0.16 mW | 0.16 mW | 0.00 mW |
+| Block cells | 18.81 mW | 17.65 mW | -1.16 mW |
+| Macros with their pins | 39.1 mW | 33.1 mW | -6.0 mW |
+| Total at the workload | 57.9 mW | 50.75 mW | -7.2 mW (goal <= 54.0 mW) |
+
+The fabric beside the derivative must send snoop tags below 256 and at most
+one snoop of each parity a beat; a snoop that breaks this is forwarded,
+logged as a fabric contract error and not recorded (integration notes,
+section 9). A directed bench (`tests/cfw_snoop_banks_tb.sv`) checks each
+such case and refuses three mutants of the bank and range rules.
+
 ## The late change
 
 The erratum is specified in the interface specification (section 5.5), was
@@ -140,14 +186,16 @@ the ECO stage's own removal. The plan derives the change (section 6.7).
 ## Hand-off views
 
 `make handoff` writes the views of release 1.0 (the ECO layout) into
-`build/handoff/`, and `make handoff-lp` those of release 1.1 into
-`build/handoff_lp/`: the GDS, the LEF abstract, the Liberty timing model at
+`build/handoff/`, those of release 1.1 into `build/handoff_lp/` and those
+of the 256-tag derivative into `build/handoff_t256/` (`make handoff-lp`,
+`make handoff-t256` for one of them): the GDS, the LEF abstract, the Liberty timing model at
 SS and at FF (each written in a session of its own), the netlist, the SPEF of
 each extraction corner, the SDC of both modes (also resolved for an
 integrator without the sign-off installation), the west-edge pin order and a
 table of boundary paths that compares each model with the layout's flat
-timing. The integration notes (sections 6 and 8) list what each view holds
-and leaves out, and what changes for the die with release 1.1.
+timing. The integration notes (sections 6, 8 and 9) list what each view
+holds and leaves out, what changes for the die with release 1.1, and the
+derivative's die, pins, bumps and the fabric's narrower snoop rule.
 
 ## Releases
 
@@ -157,6 +205,7 @@ Each release is named by its commit; the repository holds no tags.
 |---|---|---|---|
 | 1.0 | 4ab8bd0 | frozen design `cfw` and ECO design `cfw_eco`; the release is the ECO design | r09 (`runs/r09_release.rst`) |
 | 1.1 | 5bc507d | low-power revision `cfw_lp`, with both levels of 1.0 rebuilt unchanged | r11 (`runs/r11_release_1_1.rst`) |
+| 1.2 | not released | 256-tag derivative `cfw_t256`; not signed off (`rtl` failed in the pair, `coverage` open) | r15 (`runs/r15_four_levels.rst`) |
 
 Release 1.0 (commit 4ab8bd0) is the ECO design: the frozen RTL of commit
 e49ca40 with the erratum's patches, laid out as an ECO on the frozen layout,
@@ -186,6 +235,21 @@ and the split of `make handoff` into `handoff-views` for one layout, which
 writes the same views. `lock` had nothing to compare with outside the work
 area; `signoff lock` in the work area gives `LOCK PASS`.
 
+Release 1.2, the 256-tag derivative with the views of `make handoff-t256`,
+is not made: no `make signoff` has yet given SIGNOFF PASS at all four
+levels. The derivative's figures are those of its column above (run r15),
+where its verdict is `SIGNOFF FAIL`: its `rtl` check failed beside the ECO
+design's run, which `make signoff` now avoids by signing the two off one
+after the other (not yet run), and its `coverage` item is open in
+`tb/pending`: the locked bench's
+`reset_core` run asserts the core reset exactly on a clock edge at 256 tags,
+and the coverage build's event order then fails it, while the same run
+passes the `bench`, `gatesim` and `mutants` checks. The release bars
+(`signoff run signoff/cfw_t256.toml --release`) admit no open item, so they
+were not run on it. The three other levels passed in the same run, and the
+final DEF and GDS of releases 1.0 and 1.1 hashed to runs r09 and r11
+(checked in the clone after the run).
+
 ## Status
 
 Closed:
@@ -204,27 +268,53 @@ Closed:
 - release 1.0, run r09, with the findings on it mended (release table,
   pinned python-sat install, exact frozen exceptions, no copy of the bench
   description);
-- the low-power revision, run r11, and release 1.1.
+- the low-power revision, run r11, and release 1.1;
+- the findings on 1.1: the early sign-off run of every level in CI,
+  and E7 and E12 stated in the interface specification (sections 5.1, 7.2
+  and 7.3) and tested by a directed bench at every level
+  (`tests/cfw_irq_link_tb.sv`, with three refused mutants);
+- the 256-tag derivative's plan (section 9), review (design review,
+  section 6: D1 to D12), layout and hand-off views, with a directed bench of
+  its snoop banks (`tests/cfw_snoop_banks_tb.sv`) and the table commit
+  bench of every level (`tests/cfw_commit_reads_tb.sv`).
 
 Open and listed:
+
+- one uninterrupted `make signoff` with SIGNOFF PASS at all four levels
+  (run r15: three passed, the derivative failed its `rtl` check beside the
+  ECO design's run; `make signoff` now runs the two one after the other,
+  not yet run), and so release 1.2;
 
 - a second commit to a table waits for a gap in the traffic; a stream of
   requests from the peer can hold it back indefinitely (interface
   specification, section 8.2, and design review, section 3);
-- the frozen text's missing time at which a `LINK` write takes effect and the
-  missing bound on `reg_irq` latency (design review, E12), and no test yet of
-  an event in the cycle of a write that clears its interrupt bit or counter
-  (E7);
+- the derivative's `coverage` item (`tb/pending`): the locked bench's
+  `reset_core` run asserts `rst_core_n` exactly on a `clk_core` rising edge
+  at 256 tags, and the coverage build's order of the two events leaves
+  `fdi_rx_ready` high at one observation (run r12); the same run passes the
+  `bench`, `gatesim` and `mutants` checks, and the derivative is therefore
+  not signed off;
+- the derivative's port registers spread 37.3 ps from their mean at SS,
+  under the sign-off limit of 50 ps but over the plan's own 30 ps (plan,
+  section 9.6; design review, D6);
+- the derivative's `ID` reads as release 1.1's, so the die's software must
+  know which block it drives (design review, D3);
+- an event at the edge of a counter clear keeps its `IRQ_STATUS` bit but is
+  cleared from the count, since the counter clear acts one edge after the
+  write edge (interface specification, section 7.3, states it so);
 - the DRC check runs the kit's deck on 76 of the die's 378 windows per draw,
   as the command draws them; the windows that no draw reached were not
   checked;
 - mutant survivors, each argued unobservable in `tb/README.rst`, sections 6,
-  7.5 and 8.2;
-- the revision's extra bench counts for its mutants and coverage but not at
-  a release, where the locked bench alone stands.
+  7.5 and 8.3; the derivative's survivor `cfw_home_table.sv:37` (slot 2's
+  table read stuck at 0 in the commit copy's free-cycle condition) is caught
+  by the table commit bench (`tests/cfw_commit_reads_tb.sv`, section 10),
+  an extra bench, and by no run of the locked bench;
+- the extra benches count for mutants and coverage but not at a release,
+  where the locked bench alone stands.
 
 `tb/pending` is the one list of open items of the sign-off command; it holds
-no row.
+the derivative's `coverage` row.
 
 ## Building and testing
 
@@ -241,20 +331,27 @@ the early sign-off run at each level, on the ECO design's synthesized netlist
 and on the other levels' placed designs; and the scan shift and SLVT share
 scripts, each also on a bad input that must fail. The steps run in groups side
 by side (`CI_GROUPS` in the `Makefile`), each layout group on cores of its own
-and each step with its log in `build/ci/`. In a clean clone of commit 9abc564
-CI took 924 s for its 23 steps and failed only the derivative's function
-check, whose coverage build stops the `reset_core` run at cycle 2214 with
-`fdi_rx_ready` high during the core reset, although the bench's own run of
-that test passes.
+and each step with its log in `build/ci/`. In a clean clone of commit 56a2c26
+CI passed all 23 steps in 1064 s (`HOME` empty); the derivative's function
+check gives `SIGNOFF OPEN` there on its pending `coverage` item.
 
-`make signoff` (outside CI) builds the three levels from the sources, runs
-the whole sign-off command on each with its own scripts, checks release
-1.0's final DEF and GDS against the content hashes of run r09
-(`runs/release_1.0_layouts.txt`), and writes the hand-off views of both
-releases. `make signoff-cfw`, `make signoff-eco` and `make signoff-lp` do one
-level each. `make release` applies the release bars to the three levels.
-`make lp-stage-STAGE` runs a stage of the flow on the revision
-(`lp-stage-place`, `lp-stage-finish`), and `make power-report
+`make signoff` (outside CI) builds the four levels from the sources, two
+layouts at a time on cores of their own, runs the whole sign-off command on
+each with its own scripts, the first two side by side with five tool sessions each,
+checks the final DEF and GDS of releases 1.0 and 1.1 against the content
+hashes of runs r09 and r11 (`runs/release_1.0_layouts.txt`,
+`runs/release_1.1_layouts.txt`, `make check-release-layouts`), and writes
+the hand-off views of every release. Each sign-off run's wall time and the
+machine's peak memory in use go to `build/signoff/memory_LEVEL.txt`, and
+those of the whole run to `build/signoff/memory_signoff.txt`. One sign-off
+run with seven sessions peaked at 23.4 GB of the machine's 47 GB (run r12),
+which set the pairs; a pair peaked at 35.7 GB (run r15). The ECO design and
+the derivative are then signed off alone, one after the other, with ten
+sessions each, since the derivative's `rtl` check failed beside another run. `make signoff-cfw`, `make signoff-eco`, `make
+signoff-lp` and `make signoff-t256` do one level each. `make release`
+applies the release bars to the four levels.
+`make lp-stage-STAGE` and `make t256-stage-STAGE` run a stage of the flow
+on the revision or the derivative (`lp-stage-place`, `t256-stage-finish`), and `make power-report
 POWER_DIR=build/lp/flow POWER_STAGE=3_cts POWER_SRC=build/lp/src` gives a
 stage's power at the workload. `make model` runs the Murphi models (outside
 CI).
@@ -276,11 +373,12 @@ file.
 | `rtl/` | the RTL of the frozen design, one module per file (`files.f` gives the order) |
 | `eco/` | the erratum's patches, its make include and the netlist difference |
 | `lp/` | the low-power revision's RTL patch and its make include |
+| `t256/` | the 256-tag derivative's RTL patch and its make include |
 | `sim/` | simulation models of the macros and of the clock-gate cell |
-| `tb/`, `tests/` | testbench, reference model, its case tables and the revision's directed bench |
+| `tb/`, `tests/` | testbench, reference model, its case tables, and the directed benches with their mutants |
 | `model/` | Murphi models of the snoop protocol and the tracker pipeline |
 | `constraints/` | SDC of the functional and shift modes |
 | `flow/` | layout scripts, the ECO stage, power report and the hand-off views |
 | `tools/` | tool calls, synthesis script and tool notes |
-| `signoff/` | sign-off configurations of the three levels and the locked limits |
-| `runs/` | run table, run records, sign-off figures and release 1.0's layout hashes |
+| `signoff/` | sign-off configurations of the four levels and the locked limits |
+| `runs/` | run table, run records, sign-off figures and the released layouts' hashes |
