@@ -715,3 +715,40 @@ Section 9 gives no scan figures. The 16 chains hold 724 to 730 flops on
 shift check passed all 16 chains on the final netlist and failed with chain 1
 broken (build/checks/t256), and in the flow the shift mode meets setup with
 +692.2 ps and hold at FF with +13.0 ps.
+
+Case D13 was found after the review, by the sign-off ``coverage`` check of
+the derivative (runs r12 to r16), and is given below with its fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 30 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D13
+     - Core reset on a clock edge. At 256 tags the testbench run
+       ``reset_core`` asserts ``rst_core_n`` at the same instant as a
+       ``clk_core`` rising edge (2213.5 ns). The reset synchroniser asserts
+       its output at once, but the four control outputs are flops with a
+       synchronous clear, so whether they clear at that edge depends on the
+       order of two events in one time step. In silicon, an assertion just
+       ahead of an edge reaches those flops inside their setup and hold
+       window.
+       The coverage build of the testbench orders the reset first and then
+       finds ``fdi_rx_ready`` and ``fab_tx_valid`` high after the edge,
+       against section 9.1 of the interface specification. The bench,
+       gate-level and mutant builds order them the other way and pass.
+       Releases 1.0 and 1.1 have the same flops; their runs never assert the
+       reset on an edge.
+     - medium
+     - In the derivative, ``fdi_rx_ready``, ``fab_tx_valid``,
+       ``fdi_tx_valid`` and ``fab_rx_credit`` are driven by flops that the
+       synchronised reset clears asynchronously (``t256/reset_outputs.patch``),
+       so they fall as the reset asserts whatever the order. Releases 1.0 and
+       1.1 are not changed, so that their layouts rebuild byte for byte, and
+       section 9.1 states their one cycle of uncertainty.
+     - Sign-off ``coverage`` of the derivative, which passes with the patch
+       and fails without it (runs r16 and r17).

@@ -25,7 +25,8 @@ else is the same at both levels, and where a rule below holds for one level
 only, it says so. The low-power revision (release 1.1) has the ECO design's
 function. The 256-tag derivative has that function with ``TRACKER_TAGS`` at
 256 (section 4.3), and every rule below that names ``TRACKER_TAGS`` takes
-that figure there.
+that figure there. Its four control outputs also clear as the core reset
+asserts (section 9.1).
 
 All signals except the register port belong to ``clk_core`` (1.000 ns). The
 register port belongs to ``clk_reg`` (5.000 ns), which is asynchronous to
@@ -685,7 +686,16 @@ of both tables             were free at the first ``STATUS`` read after the
 the first ``clk_core`` edge after it asserts until it releases,
 ``fdi_rx_ready``, ``fdi_tx_valid``, ``fab_tx_valid`` and ``fab_rx_credit`` are
 low, ``fdi_rx_valid`` and ``fab_rx_valid`` are ignored, and beats in the
-pipelines are lost. All registers, counters, queues, the log pointer and the
+pipelines are lost. An assertion at the same instant as a ``clk_core`` rising
+edge counts as before that edge, so the four outputs are low after it.
+
+In the 256-tag derivative the four outputs clear asynchronously, as soon as
+``rst_core_n`` asserts, and so meet this rule for an assertion at any instant.
+In the frozen design, the ECO design and the low-power revision they clear
+synchronously, at the first ``clk_core`` edge that samples the synchronised
+reset. An assertion that falls on an edge can then leave them high until the
+next edge. The adapter and the fabric must therefore ignore these outputs
+for one cycle after the core reset asserts on those levels. All registers, counters, queues, the log pointer and the
 tracker's outstanding tags are cleared. Register accesses wait without
 acknowledge until core reset has ended.
 

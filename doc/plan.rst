@@ -1226,7 +1226,10 @@ review*.
 The derivative (level ``cfw_t256``) is release 1.1's function with
 ``TRACKER_TAGS`` at 256, the count that the specification plans, in place of
 384 (``t256/rtl.patch`` on the revision's RTL), synthesized in the power mode
-from its own workload dump. Each slot has two tracker banks split by tag
+from its own workload dump. A second patch (``t256/reset_outputs.patch``)
+clears its four control outputs asynchronously as the core reset asserts
+(*Ambertide-CFW design review*, case D13), which changes four flops and
+nothing else. Each slot has two tracker banks split by tag
 parity, 8 tracker macros and 17 macros in all. The scripts of section 6 lay
 it out again from RTL in an outline of its own, with 1.1's ports and pin
 order on every edge. Its limits are the specification's targets with goals
