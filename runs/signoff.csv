@@ -65,16 +65,16 @@ cfw_t256,bench_cycles,2000
 cfw_t256,bench_headers_per_cycle,4
 cfw_t256,bench_inbound_gbps,512
 cfw_t256,bench_outbound_gbps,512
-cfw_t256,cell_area_um2,7709.13
+cfw_t256,cell_area_um2,7780.78
 cfw_t256,core_area_um2,32070.3
 cfw_t256,die_area_um2,33452.5
-cfw_t256,excepted_endpoints,348
+cfw_t256,excepted_endpoints,352
 cfw_t256,exceptions,16
-cfw_t256,hold_slack_ns,0.01129
+cfw_t256,hold_slack_ns,0.008972
 cfw_t256,max_delays_ns,3.5
 cfw_t256,period_ns,1
-cfw_t256,power_mw,50.7513
-cfw_t256,setup_slack_ns,0.023636
-cfw_t256,synth_cells,35329
+cfw_t256,power_mw,51.149
+cfw_t256,setup_slack_ns,0.023111
+cfw_t256,synth_cells,35382
 cfw_t256,timed_endpoints,49918
-cfw_t256,wire_length_um,709496
+cfw_t256,wire_length_um,700059
