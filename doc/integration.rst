@@ -166,7 +166,12 @@ Their behaviour is given in the interface specification (section 9). For the
 integrator it comes to the following.
 
 * During core reset every outbound valid, ``fdi_rx_ready`` and
-  ``fab_rx_credit`` are low, and beats in the pipelines are lost.
+  ``fab_rx_credit`` are low, and beats in the pipelines are lost. Releases
+  1.0 and 1.1 clear these four outputs at the first ``clk_core`` edge that
+  samples the synchronised reset, so an assertion on an edge can leave them
+  high for one more cycle: the adapter and the fabric must ignore them in
+  the cycle after ``rst_core_n`` asserts. The 256-tag derivative clears them
+  as soon as the reset asserts (section 9.2).
 * After core reset the block clears its tables, which takes 256 cycles, and
   only then raises ``fdi_rx_ready``. All tables deny until software has
   loaded them and ``LINK`` again, which it must do after every core reset.
@@ -584,8 +589,8 @@ on the die, at x 24.67, 64.67 and 104.67 um and y 29.33, 69.33, 109.33,
 149.33, 189.33 and 229.33 um, with ``VDD`` on the south-west bump and every
 bump whose column and row numbers add to an even sum (9 bumps) and ``VSS``
 on the other 9. The feed points of the drop analysis are committed as
-``signoff/power_sources_t256.toml``. The sign-off drop check measured 0.90%
-on ``VDD`` and 0.69% on ``VSS`` at the workload's 50.75 mW.
+``signoff/power_sources_t256.toml``. The sign-off drop check measured 0.92%
+on ``VDD`` and 0.70% on ``VSS`` at the workload's 51.15 mW (run r17).
 
 9.2 What the die must hold to
 -----------------------------
@@ -600,7 +605,14 @@ and the answer to it is discarded as unexpected. A fabric set for release
 1.1, which may send tags up to 383 and two snoops in banks 0 and 2 (tags 0
 and 2, for example), breaks this rule and waits for answers that never
 pass. The fabric beside the derivative must be set for 256 tags and the
-parity rule. The ``ID`` register reads the same on both blocks, so the
+parity rule.
+
+The derivative's ``fdi_rx_ready``, ``fdi_tx_valid``, ``fab_tx_valid`` and
+``fab_rx_credit`` fall as soon as ``rst_core_n`` asserts, within the cycle,
+because their flops take the synchronised reset as an asynchronous clear
+(*Ambertide-CFW design review*, case D13). They fall between clock edges
+only at a core reset, so the adapter and the fabric must take them as
+asynchronous at that time. The ``ID`` register reads the same on both blocks, so the
 die's software must know which block it drives from the die's own
 configuration.
 
@@ -608,18 +620,19 @@ configuration.
 ------------------------------------
 
 The figures that change for the die are listed below, from the sign-off
-runs of r11 (1.1) and r12 (the derivative).
+runs of r11 (1.1) and r17 (the derivative, whose layout and views changed
+with the patch of case D13).
 
 ===========================================  ==============  ==============
 Figure                                       1.1             Derivative
 ===========================================  ==============  ==============
 Die (um)                                     134.46 x 268.92 129.33 x 258.66
 Supply bumps                                 21 (3 x 7)      18 (3 x 6)
-Power at the workload (macros included)      57.9 mW         50.75 mW
-``clk_core`` clock arrival, SS / FF (ps)     347.5 / 214.9   363.0 / 225.5
-``clk_reg`` clock arrival, SS / FF (ps)      144.2 / 84.4    142.3 / 83.5
-Setup slack at SS (sign-off)                 +20.4 ps        +23.6 ps
-Hold slack at FF (sign-off)                  +11.3 ps        +11.3 ps
+Power at the workload (macros included)      57.9 mW         51.15 mW
+``clk_core`` clock arrival, SS / FF (ps)     347.5 / 214.9   380.9 / 234.9
+``clk_reg`` clock arrival, SS / FF (ps)      144.2 / 84.4    100.9 / 60.0
+Setup slack at SS (sign-off)                 +20.4 ps        +23.1 ps
+Hold slack at FF (sign-off)                  +11.3 ps        +9.0 ps
 Snoop tags, per beat                         384, one a      256, one a
                                              bank of three   parity
 ===========================================  ==============  ==============

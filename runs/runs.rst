@@ -39,6 +39,14 @@ r15    56a2c26 (d)   384       sign-off   +42.6    0         +10.6       0      
 r15    56a2c26 (e)   384       sign-off   +39.7    0         +11.3       0       0            34,721 (131.8x263.5)
 r15    56a2c26 (f)   384       sign-off   +20.4    0         +11.3       0       0            34,721 (131.8x263.5)
 r15    56a2c26 (g)   256       sign-off   +23.6    0         +11.3       0       0 (h)        32,070 (126.6x253.3)
+r16    30a3ea3 (d)   384       sign-off   +42.6    0         +10.6       0       0            34,721 (131.8x263.5)
+r16    30a3ea3 (e)   384       sign-off   +39.7    0         +11.3       0       0            34,721 (131.8x263.5)
+r16    30a3ea3 (f)   384       sign-off   +20.4    0         +11.3       0       0            34,721 (131.8x263.5)
+r16    30a3ea3 (g)   256       sign-off   +23.6    0         +11.3       0       0 (i)        32,070 (126.6x253.3)
+r17    f7dab5f (d)   384       sign-off   +42.6    0         +10.6       0       0            34,721 (131.8x263.5)
+r17    f7dab5f (e)   384       sign-off   +39.7    0         +11.3       0       0            34,721 (131.8x263.5)
+r17    f7dab5f (f)   384       sign-off   +20.4    0         +11.3       0       0            34,721 (131.8x263.5)
+r17    f7dab5f (j)   256       sign-off   +23.1    0         +9.0        0       0            32,070 (126.6x253.3)
 =====  ============  ========  =========  =======  ========  ==========  ======  ===========  ==================
 
 (a) less one later change of the register bridge, see the record.
@@ -62,6 +70,12 @@ r15    56a2c26 (g)   256       sign-off   +23.6    0         +11.3       0      
 (h) the derivative's sign-off failed its ``rtl`` check, which ran out of
     time beside the ECO design's run, in r15 with doubled time-outs too;
     see the records.
+(i) the derivative's sign-off was open on its ``coverage`` item only: the
+    locked bench asserts the core reset on a clock edge, where the
+    synchronously cleared outputs stayed high in the coverage build.
+(j) the derivative with its second patch, ``t256/reset_outputs.patch``,
+    which clears its four control outputs as the core reset asserts;
+    all four levels gave ``SIGNOFF PASS`` in this run.
 
 From r04 on, the slack is that of the sign-off command on the routed layout
 with extracted parasitics: setup at SS and hold as the worst of all corners
@@ -78,4 +92,7 @@ Run r12 built the first layouts of the 256-tag derivative, run r13 the first
 ``make signoff`` of all four levels, and run r15 the same again after the
 derivative's sign-off was given longer time-outs (run r14, before it, was cut
 off by a machine restart and has no row); the derivative's figures are the
-rows ``cfw_t256``, written by run r15.
+rows ``cfw_t256``, written by run r15. Run r16 was the first ``make
+signoff`` to run to its end, with the derivative open on its coverage item,
+and run r17 the first in which all four levels passed; the derivative's rows
+are now those of run r17.

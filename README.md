@@ -19,24 +19,21 @@ the same pins; it is release 1.1 and draws 57.9 mW at the workload
 against 1.0's 63.8 mW. The 256-tag derivative is release 1.1's function
 with the snoop tracker sized for 256 tags, two banks a slot split by tag
 parity, laid out again in an outline of its own with 1.1's ports and pin
-order; it draws 50.75 mW on a die of 33,452 um2.
+order; it draws 51.15 mW on a die of 33,452 um2.
 
 ![Routed layout of the 256-tag derivative](doc/images/routed_t256.png)
 
 ## Targets and results
 
 The table gives each target of the specification against the measured
-figure of each level. All four columns come from run r15
-(`runs/r15_four_levels.rst`): one `make signoff` in a clean clone of commit
-56a2c26, with nothing else on the machine, which built the four levels from
-the sources and signed each off in 107.0 minutes, at a peak of 35.7 GB of the machine's
-47 GB. The frozen, ECO and revision levels gave `SIGNOFF PASS`; the
-derivative gave `SIGNOFF FAIL`, its `rtl` check failing beside the ECO
-design's run (it passed alone on the same netlist after the run) and its
-`coverage` item open, and the run stopped there. The frozen,
-ECO and revision layouts are byte for byte those of runs r09 and r11, and
-the derivative's that of run r12. The block is flat, so the sign-off timing
-is the flat timing of the whole block.
+figure of each level. All four columns come from run r17
+(`runs/r17_four_levels.rst`): one `make signoff` in a clean clone of commit
+f7dab5f, with nothing else on the machine, which built the four levels from
+the sources, signed each off with its own scripts and wrote the hand-off
+views in 70.5 minutes, at a peak of 32.3 GB of the machine's 47 GB. Every
+level gave `SIGNOFF PASS`. The frozen, ECO and revision layouts are byte
+for byte those of runs r09 and r11. The block is flat, so the sign-off
+timing is the flat timing of the whole block.
 
 | Target | Limit | Frozen design | 1.0: ECO design | 1.1: low-power revision | 256-tag derivative | Check |
 |---|---|---|---|---|---|---|
@@ -44,28 +41,28 @@ is the flat timing of the whole block.
 | Outbound throughput | 512 Gb/s | 512 Gb/s | 512 Gb/s | 512 Gb/s | 512 Gb/s | sign-off `bench`, `goals` |
 | Headers checked per cycle | 4 | 4.000 | 4.000 | 4.000 | 4.000 | sign-off `bench`, `goals` |
 | Inbound / outbound latency | 7 / 4 cycles | 7 / 4 on every beat | 7 / 4 on every beat | 7 / 4 on every beat | 7 / 4 on every beat | bench, every run |
-| Setup, func, SS 0.63 V 100 C, 5% OCV | >= 0 | +42.6 ps | +39.7 ps | +20.4 ps | +23.6 ps | sign-off `slack` |
-| Hold, both modes, all corners | >= 0 | +10.6 ps (FF) | +11.3 ps (FF) | +11.3 ps (FF) | +11.3 ps (FF) | sign-off `slack` |
-| Port registers' clock skew, func, SS | sign-off 50 ps, plan 30 ps | 21.7 ps | 20.8 ps | 24.7 ps | 37.3 ps (plan missed) | sign-off `clocks` |
-| Static IR drop per rail | <= 3% | VDD 0.78%, VSS 0.72% | VDD 0.78%, VSS 0.72% | VDD 0.68%, VSS 0.67% | VDD 0.90%, VSS 0.69% | sign-off `ir` |
-| Power at the workload | 1.1 goal <= 60.0 mW, derivative <= 54.0 mW | 63.5 mW | 63.8 mW | 57.9 mW | 50.75 mW | sign-off `power`, `goals` |
-| SLVT share | <= 35% of cells | 2.2% | 2.4% | 5.8% | 2.2% | own `vt-share` |
+| Setup, func, SS 0.63 V 100 C, 5% OCV | >= 0 | +42.6 ps | +39.7 ps | +20.4 ps | +23.1 ps | sign-off `slack` |
+| Hold, both modes, all corners | >= 0 | +10.6 ps (FF) | +11.3 ps (FF) | +11.3 ps (FF) | +9.0 ps (FF) | sign-off `slack` |
+| Port registers' clock skew, func, SS | sign-off 50 ps, plan 30 ps | 21.7 ps | 20.8 ps | 24.7 ps | 42.8 ps (plan missed) | sign-off `clocks` |
+| Static IR drop per rail | <= 3% | VDD 0.78%, VSS 0.72% | VDD 0.78%, VSS 0.72% | VDD 0.68%, VSS 0.67% | VDD 0.92%, VSS 0.70% | sign-off `ir` |
+| Power at the workload | 1.1 goal <= 60.0 mW, derivative <= 54.0 mW | 63.5 mW | 63.8 mW | 57.9 mW | 51.15 mW | sign-off `power`, `goals` |
+| SLVT share | <= 35% of cells | 2.2% | 2.4% | 5.8% | 2.4% | own `vt-share` |
 | Starting utilization, 2:1 outline | 53%, 2:1 | 53.09%, 2.000 | same die and core | 53.00%, 2.000 | 52.93%, 2.000 | own `check-floorplan` |
 | Die area (outline goal) | <= 36,160 um2; derivative <= 33,900 um2 | 36,159 um2 | 36,159 um2 | 36,159 um2 | 33,452 um2 | sign-off `goals` |
 | Signal layers M1 to M7, power M8 and M9 | as stated | as stated | as stated | as stated | as stated | sign-off `routing` |
 | DRC, LVS, router markers | none | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 | sign-off `drc`, `lvs`, `routing` |
 | Full scan, clock gating | all flops on chains | 16 chains, 57 gates | 16 chains, 57 gates | 16 chains, 315 gates | 16 chains, 307 gates | own `scan-shift` |
-| Coverage, lines and branches | 90% | 99.8%, 99.7% | 99.8%, 99.7% | 99.8%, 99.7% | open (locked bench's reset race) | sign-off `coverage` |
+| Coverage, lines and branches | 90% | 99.8%, 99.7% | 99.8%, 99.7% | 99.8%, 99.7% | 99.8%, 99.7% | sign-off `coverage` |
 | Mutants caught, all and control | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | sign-off `mutants` |
 | Ports and pin order kept | as 1.0 / as 1.1 | -- | as frozen | unchanged | unchanged | sign-off `frozen` |
 | Outline, pins, macro placement unchanged | as frozen | -- | unchanged | -- | -- | sign-off `frozen`, own `check-floorplan-eco` |
 | Changed standard-cell instances | <= 3% | -- | 2.03% (1,093 of 53,876) | -- | -- | sign-off `goals` |
-| Cells | about 48,000 | 53,876 (37,690 synthesized) | 54,689 (37,924 synthesized) | 55,290 (37,467 synthesized) | 51,986 (35,329 synthesized) | sign-off `size` |
+| Cells | about 48,000 | 53,876 (37,690 synthesized) | 54,689 (37,924 synthesized) | 55,290 (37,467 synthesized) | 52,309 (35,382 synthesized) | sign-off `size` |
 
 The three released levels have the die of 134.46 x 268.92 um (36,159 um2)
 around a core of 131.76 x 263.52 um (34,721 um2). The revision's outline
 comes from 53% of its own synthesized cells (5,904.0 um2) and macros, which
-rounds to the same core. The derivative's 5,597.2 um2 of cells and
+rounds to the same core. The derivative's 5,599.7 um2 of cells and
 11,376.3 um2 of macros give a core of 126.63 x 253.26 um and a die of
 129.33 x 258.66 um (33,452 um2). The specification's figure of about
 48,000 cells was an estimate, and the design is neither padded nor cut to
@@ -128,32 +125,39 @@ releases 1.0 and 1.1 track 384 in 12 tracker macros. The derivative
 (`t256/rtl.patch`, applied to a copy in `build/t256/src`, so that both
 releases still rebuild byte for byte), which gives each slot two 128x64
 tracker banks split by tag parity: 8 tracker macros and 17 macros in all.
+A second patch (`t256/reset_outputs.patch`) clears its four control outputs
+(`fdi_rx_ready`, `fdi_tx_valid`, `fab_tx_valid`, `fab_rx_credit`) as soon as
+the core reset asserts. The locked bench asserts that reset on a clock edge
+at 256 tags, where releases 1.0 and 1.1, which clear them at the next edge,
+can leave them high for one cycle (design review, D13; interface
+specification, section 9.1). Only release 1.2 carries this change.
 The locked bench runs on it unchanged with `CFW_TB_TAGS` at 256 from the
 bench's defines. It is laid out again from its RTL by the same scripts, with
 its own outline and bumps, and keeps release 1.1's ports and the order of its
 pins on every edge, which the sign-off `frozen` check compares with 1.1's
 final layout. The plan derives its outline, macro field, pins, bumps, tracker
 paths and power (section 9), and the design review holds the cases worked
-through that section (section 6, D1 to D12). What it changes and saves
-against release 1.1 is given below (runs r11 and r13).
+through that section (section 6, D1 to D13). What it changes and saves
+against release 1.1 is given below (runs r11 and r17, power by class from
+`flow/power_breakdown.py` on each sign-off run's power table).
 
 | Figure | 1.1 | Derivative | Change |
 |---|---|---|---|
 | SRAM macros | 21 (12 tracker banks) | 17 (8 tracker banks) | -4 |
 | Die | 134.46 x 268.92 um, 36,159 um2 | 129.33 x 258.66 um, 33,452 um2 | -2,707 um2 (-7.5%) |
-| Synthesized cells | 37,467 (5,904.0 um2) | 35,329 (5,597.2 um2) | -2,138 |
-| Final cells | 55,290 | 51,986 | -3,304 |
+| Synthesized cells | 37,467 (5,904.0 um2) | 35,382 (5,599.7 um2) | -2,085 |
+| Final cells | 55,290 | 52,309 | -2,981 |
 | Supply bumps | 21 | 18 | -3 |
-| Flops | 7.74 mW | 7.55 mW | -0.19 mW |
-| Clock buffers | 5.19 mW | 4.82 mW | -0.37 mW |
-| Synthesized logic | 2.37 mW | 2.05 mW | -0.32 mW |
-| Repair buffers | 1.42 mW | 1.34 mW | -0.08 mW |
-| Port buffers | 1.22 mW | 1.03 mW | -0.19 mW |
-| Hold buffers | 0.71 mW | 0.70 mW | -0.01 mW |
+| Flops | 7.74 mW | 7.73 mW | -0.01 mW |
+| Clock buffers | 5.19 mW | 5.15 mW | -0.04 mW |
+| Synthesized logic | 2.37 mW | 1.97 mW | -0.40 mW |
+| Repair buffers | 1.42 mW | 1.27 mW | -0.15 mW |
+| Port buffers | 1.22 mW | 1.06 mW | -0.16 mW |
+| Hold buffers | 0.71 mW | 0.71 mW | 0.00 mW |
 | Clock gates | 0.16 mW | 0.16 mW | 0.00 mW |
-| Block cells | 18.81 mW | 17.65 mW | -1.16 mW |
+| Block cells | 18.81 mW | 18.05 mW | -0.76 mW |
 | Macros with their pins | 39.1 mW | 33.1 mW | -6.0 mW |
-| Total at the workload | 57.9 mW | 50.75 mW | -7.2 mW (goal <= 54.0 mW) |
+| Total at the workload | 57.9 mW | 51.15 mW | -6.8 mW (goal <= 54.0 mW) |
 
 The fabric beside the derivative must send snoop tags below 256 and at most
 one snoop of each parity a beat; a snoop that breaks this is forwarded,
@@ -205,7 +209,7 @@ Each release is named by its commit; the repository holds no tags.
 |---|---|---|---|
 | 1.0 | 4ab8bd0 | frozen design `cfw` and ECO design `cfw_eco`; the release is the ECO design | r09 (`runs/r09_release.rst`) |
 | 1.1 | 5bc507d | low-power revision `cfw_lp`, with both levels of 1.0 rebuilt unchanged | r11 (`runs/r11_release_1_1.rst`) |
-| 1.2 | not released | 256-tag derivative `cfw_t256`; not signed off (`rtl` failed in the pair, `coverage` open) | r15 (`runs/r15_four_levels.rst`) |
+| 1.2 | 36b49f3 | 256-tag derivative `cfw_t256`, with the three levels of 1.0 and 1.1 rebuilt unchanged | r17 (`runs/r17_four_levels.rst`) |
 
 Release 1.0 (commit 4ab8bd0) is the ECO design: the frozen RTL of commit
 e49ca40 with the erratum's patches, laid out as an ECO on the frozen layout,
@@ -235,20 +239,21 @@ and the split of `make handoff` into `handoff-views` for one layout, which
 writes the same views. `lock` had nothing to compare with outside the work
 area; `signoff lock` in the work area gives `LOCK PASS`.
 
-Release 1.2, the 256-tag derivative with the views of `make handoff-t256`,
-is not made: no `make signoff` has yet given SIGNOFF PASS at all four
-levels. The derivative's figures are those of its column above (run r15),
-where its verdict is `SIGNOFF FAIL`: its `rtl` check failed beside the ECO
-design's run, which `make signoff` now avoids by signing the two off one
-after the other (not yet run), and its `coverage` item is open in
-`tb/pending`: the locked bench's
-`reset_core` run asserts the core reset exactly on a clock edge at 256 tags,
-and the coverage build's event order then fails it, while the same run
-passes the `bench`, `gatesim` and `mutants` checks. The release bars
-(`signoff run signoff/cfw_t256.toml --release`) admit no open item, so they
-were not run on it. The three other levels passed in the same run, and the
-final DEF and GDS of releases 1.0 and 1.1 hashed to runs r09 and r11
-(checked in the clone after the run).
+Release 1.2 (commit 36b49f3) is the 256-tag derivative: release 1.1's RTL
+with `t256/rtl.patch` and `t256/reset_outputs.patch`, laid out from its RTL
+in its own outline with 1.1's pins, with the views of `make handoff-t256`.
+Its figures are those of the derivative's column above (run r17). Commit
+36b49f3 differs from f7dab5f, whose clean checkout `make signoff` built and
+signed off all four levels with `SIGNOFF PASS` at each and ran the own
+scripts, the check of the released layouts and the hand-off views, only by
+the derivative's rows of `runs/signoff.csv`. In that checkout, brought to
+36b49f3, the sign-off command ran with the release bars on the derivative
+(`signoff run signoff/cfw_t256.toml --release`): `SIGNOFF PASS cfw_t256`
+with 30 checks passed, `record` included (19 figures within their bounds),
+and no open item. At the release the extra benches do not count, so the
+locked bench alone caught 30 of 30 mutants and 18 of 20 in control logic.
+Release 1.2 carries the change of design review case D13, and releases 1.0
+and 1.1 do not.
 
 ## Status
 
@@ -274,29 +279,28 @@ Closed:
   and 7.3) and tested by a directed bench at every level
   (`tests/cfw_irq_link_tb.sv`, with three refused mutants);
 - the 256-tag derivative's plan (section 9), review (design review,
-  section 6: D1 to D12), layout and hand-off views, with a directed bench of
+  section 6: D1 to D13), layout and hand-off views, with a directed bench of
   its snoop banks (`tests/cfw_snoop_banks_tb.sv`) and the table commit
-  bench of every level (`tests/cfw_commit_reads_tb.sv`).
+  bench of every level (`tests/cfw_commit_reads_tb.sv`);
+- one uninterrupted `make signoff` from a clean checkout with SIGNOFF PASS
+  at all four levels and the own scripts passing (run r17), and release 1.2
+  (commit 36b49f3).
 
 Open and listed:
-
-- one uninterrupted `make signoff` with SIGNOFF PASS at all four levels
-  (run r15: three passed, the derivative failed its `rtl` check beside the
-  ECO design's run; `make signoff` now runs the two one after the other,
-  not yet run), and so release 1.2;
 
 - a second commit to a table waits for a gap in the traffic; a stream of
   requests from the peer can hold it back indefinitely (interface
   specification, section 8.2, and design review, section 3);
-- the derivative's `coverage` item (`tb/pending`): the locked bench's
-  `reset_core` run asserts `rst_core_n` exactly on a `clk_core` rising edge
-  at 256 tags, and the coverage build's order of the two events leaves
-  `fdi_rx_ready` high at one observation (run r12); the same run passes the
-  `bench`, `gatesim` and `mutants` checks, and the derivative is therefore
-  not signed off;
-- the derivative's port registers spread 37.3 ps from their mean at SS,
-  under the sign-off limit of 50 ps but over the plan's own 30 ps (plan,
-  section 9.6; design review, D6);
+- releases 1.0 and 1.1 clear their four control outputs at the first clock
+  edge after the core reset asserts, so an assertion on an edge can leave
+  them high for one cycle (interface specification, section 9.1; design
+  review, D13); only release 1.2 clears them as the reset asserts;
+- the derivative's port registers spread 42.8 ps from their mean at SS
+  (`i7_valid`, one of the flops of D13), under the sign-off limit of 50 ps
+  but over the plan's own 30 ps (plan, section 9.6; design review, D6);
+- the derivative's worst hold slack is +9.0 ps at FF, on a scan path inside
+  the block, under the flow's 12 ps margin that keeps room for the die's
+  flat timing; the die's flat timing of the derivative was not run;
 - the derivative's `ID` reads as release 1.1's, so the die's software must
   know which block it drives (design review, D3);
 - an event at the edge of a counter clear keeps its `IRQ_STATUS` bit but is
@@ -314,7 +318,7 @@ Open and listed:
   where the locked bench alone stands.
 
 `tb/pending` is the one list of open items of the sign-off command; it holds
-the derivative's `coverage` row.
+no row.
 
 ## Building and testing
 
@@ -347,7 +351,9 @@ those of the whole run to `build/signoff/memory_signoff.txt`. One sign-off
 run with seven sessions peaked at 23.4 GB of the machine's 47 GB (run r12),
 which set the pairs; a pair peaked at 35.7 GB (run r15). The ECO design and
 the derivative are then signed off alone, one after the other, with ten
-sessions each, since the derivative's `rtl` check failed beside another run. `make signoff-cfw`, `make signoff-eco`, `make
+sessions each, since the derivative's `rtl` check failed beside another run
+(runs r13 and r15). The whole `make signoff` took 70.5 minutes at a peak of
+32.3 GB in run r17. `make signoff-cfw`, `make signoff-eco`, `make
 signoff-lp` and `make signoff-t256` do one level each. `make release`
 applies the release bars to the four levels.
 `make lp-stage-STAGE` and `make t256-stage-STAGE` run a stage of the flow
