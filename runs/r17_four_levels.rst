@@ -16,7 +16,8 @@ the order of run r16. It differs from r16 by the derivative's second patch,
 outputs as the core reset asserts (*Ambertide-CFW design review*, case
 D13), and by the removal of the derivative's ``coverage`` row from
 ``tb/pending``. The whole ``make signoff`` ran to its end in 70.5 minutes,
-exited 0, and every level gave ``SIGNOFF PASS``.
+exited 0, and every level gave ``SIGNOFF PASS``. The sign-off command was
+version 1.6d.
 
 2. Verdicts and memory
 ======================

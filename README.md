@@ -335,9 +335,9 @@ the early sign-off run at each level, on the ECO design's synthesized netlist
 and on the other levels' placed designs; and the scan shift and SLVT share
 scripts, each also on a bad input that must fail. The steps run in groups side
 by side (`CI_GROUPS` in the `Makefile`), each layout group on cores of its own
-and each step with its log in `build/ci/`. In a clean clone of commit 56a2c26
-CI passed all 23 steps in 1064 s (`HOME` empty); the derivative's function
-check gives `SIGNOFF OPEN` there on its pending `coverage` item.
+and each step with its log in `build/ci/`. In a clean clone of commit f768c31,
+with a bare environment and an empty `HOME`, CI passed all 23 steps in
+392 s, and no level has an open item.
 
 `make signoff` (outside CI) builds the four levels from the sources, two
 layouts at a time on cores of their own, runs the whole sign-off command on
