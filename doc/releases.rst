@@ -1,0 +1,359 @@
+.. ===========================================================================
+.. releases.rst : the firewall's releases and how each was made
+.. ===========================================================================
+
+==============================
+Ambertide-CFW release notes
+==============================
+
+Ambertide-CFW is the coherent-link firewall between one die-to-die adapter
+and the coherent fabric of a compute die, one flat block in ASAP7 at
+1.0 GHz. Three releases of it have been made. Each is named by its commit,
+and the repository holds no tags. The releases are listed below.
+
+=======  =======  =================================================  =====
+Release  Commit   Level                                              Run
+=======  =======  =================================================  =====
+1.0      4ab8bd0  ECO design ``cfw_eco``, built from the frozen      r09
+                  design ``cfw``
+1.1      5bc507d  low-power revision ``cfw_lp``                      r11
+1.2      36b49f3  256-tag derivative ``cfw_t256``                    r17
+=======  =======  =================================================  =====
+
+1. Release 1.0
+==============
+
+1.1 The ECO design
+------------------
+
+Release 1.0 is the ECO design. It is the frozen RTL of commit e49ca40 with
+the late change of the specification, laid out as an ECO on the frozen
+layout, with the views of ``make handoff``. The late change turns a
+permitted writeback into a class without write permission into a clean
+eviction with an error completion. It is specified in the *Ambertide-CFW
+interface specification* (section 5.5) and was reviewed before its RTL was
+written (*Ambertide-CFW design review*, section 4). The figures of release
+1.0 are those of run r09, which run r11 repeated on layouts whose content
+hashes equal r09's.
+
+1.2 How the change is built
+---------------------------
+
+The change is kept as patches to a copy of the RTL and the testbench
+(``eco/rtl.patch``, ``eco/bench.patch``), so ``make`` still rebuilds the
+frozen design. ``make eco`` builds the ECO layout from the frozen one in the
+steps below (``flow/eco_patch.tcl``, run r08):
+
+1. synthesis of the patched copy;
+2. the difference against the frozen layout's netlist, found by name
+   (``eco/netlist_diff.py``);
+3. the difference applied with every frozen cell locked;
+4. repair, routing of the changed nets, fill and GDS.
+
+The *Ambertide-CFW block plan* derives the change (section 6.7).
+
+1.3 Changed instances
+---------------------
+
+The changed-instance count is taken against the frozen layout's 53,876
+standard cells without taps and fillers, and counts cells added, removed,
+resized and moved. The count of run r09 is given below
+(``build/eco/flow/reports/eco_changed_instances.rpt``, and the sign-off
+figure ``changed_instances_pct``).
+
+=================================================================  =========
+Change                                                             Instances
+=================================================================  =========
+Added, gates of the patch (656 of its 688, thinned by the repair)  656
+Added, registers                                                   84
+Added, repair cells                                                213
+Removed                                                            140
+Resized or moved                                                   0
+Changed in all                                                     1,093
+Share of the frozen layout's cells                                 2.03%
+=================================================================  =========
+
+The sign-off ``frozen`` check excepts from its placement item exactly the
+140 removed instances, by name. ``make check-frozen-except`` keeps that list
+equal to the removals of the netlist difference and of the ECO stage.
+
+2. Release 1.1
+==============
+
+2.1 The low-power revision
+--------------------------
+
+Release 1.1 is the low-power revision. It is the function of release 1.0
+laid out again from its RTL, with clock gates on the port ranks, the
+counters, the tracker's valid bits and the registers that synthesis finds,
+in the same outline and with the same pins. Its views are written by
+``make handoff-lp``, and its figures are those of run r11.
+
+The block is placed three times on each of four compute dies, so its own
+power counts twelve times. Release 1.0 drew 63.8 mW at the workload, of
+which 39.1 mW are the macros' figures and 24.6 mW the block's own cells. The
+*Ambertide-CFW block plan* breaks the cells' share down by class and rank
+from the sign-off power table (section 7.3) and derives the measures from it
+(section 7.4).
+
+2.2 Measures
+------------
+
+The measures are listed below.
+
+=====  ==================================================================  =====================
+No.    Measure                                                             Made by
+=====  ==================================================================  =====================
+P1     Clock gates on the port ranks I1 and O1, opened by the port's       ``lp/rtl.patch``
+       valid bit, which the workload holds high in 44% of its cycles
+P2     Clock gates on the violation and drop counters and on the           ``lp/rtl.patch``
+       tracker's valid bits, opened by reset, a clear or an event of
+       their own
+P3     Clock gates that synthesis chooses for 810 enable flops from the    ``tools/synth.tcl``,
+       workload's activity                                                 ``make lp-activity``
+P4     Registers equal to others merged and unread ones removed, 388       ``tools/synth.tcl``
+       flops
+P5     The clock tree's branches behind the new gates switch only when     clock tree build
+       these open
+=====  ==================================================================  =====================
+
+The RTL change is a patch on the ECO design's RTL (``lp/rtl.patch``),
+applied to a copy in ``build/lp/src``, so both levels of release 1.0 still
+rebuild byte for byte, as run r11 found (section 4.3). The locked bench passes on
+the revision unchanged, with its mutants and coverage. A directed bench of
+its own (``tests/cfw_reset_tags_tb.sv``) answers the review's finding that
+no run showed a core reset clearing the outstanding tags (*Ambertide-CFW
+design review*, section 5).
+
+2.3 Power by class
+------------------
+
+The block's power at the workload is given below by class, from the
+sign-off power tables of runs r09 and r11 (``flow/power_breakdown.py``).
+
+=================================  =========  =========  =========
+Class                              1.0        1.1        Change
+=================================  =========  =========  =========
+Flops                              11.51 mW   7.74 mW    -3.78 mW
+Clock buffers                      5.85 mW    5.19 mW    -0.66 mW
+Synthesized logic                  2.94 mW    2.37 mW    -0.56 mW
+Repair buffers                     2.47 mW    1.42 mW    -1.06 mW
+Port buffers                       1.12 mW    1.22 mW    +0.10 mW
+Hold buffers                       0.70 mW    0.71 mW    +0.01 mW
+Clock gates                        0.06 mW    0.16 mW    +0.11 mW
+Macro pins and ties                0.12 mW    0.12 mW    0.00 mW
+Block cells                        24.64 mW   18.81 mW   -5.83 mW
+Macros (specification's figures)   39.1 mW    39.1 mW    0.0 mW
+Total at the workload              63.8 mW    57.9 mW    -5.9 mW
+=================================  =========  =========  =========
+
+The plan gives each measure's expected and measured saving (section 7.5).
+
+2.4 Ports and timing
+--------------------
+
+The revision's ports, the pin order on every edge, the die and the bumps are
+those of release 1.0, and the sign-off ``frozen`` check compares them with
+the ECO layout. Its timing is tighter at the west inputs, because the port
+ranks now sit behind clock gates (*Ambertide-CFW block plan*, section 5.2).
+What changes for the die is given in the *Ambertide-CFW integration notes*
+(section 8).
+
+3. Release 1.2
+==============
+
+3.1 The 256-tag derivative
+--------------------------
+
+The specification plans 256 tracked snoop tags and accepts 192 to 384.
+Releases 1.0 and 1.1 track 384 in 12 tracker macros. Release 1.2 is the
+256-tag derivative (``cfw_t256``). It is release 1.1's RTL with
+``TRACKER_TAGS`` at 256 (``t256/rtl.patch``, applied to a copy in
+``build/t256/src``, so both earlier releases still rebuild byte for byte).
+Each slot then has two 128x64 tracker banks split by tag parity, which
+makes 8 tracker macros and 17 macros in all. The locked bench runs on it
+unchanged, with ``CFW_TB_TAGS`` at 256 from the bench's defines.
+
+The derivative is laid out again from its RTL by the same scripts, with an
+outline and bumps of its own. It keeps release 1.1's ports and the order of
+its pins on every edge, which the sign-off ``frozen`` check compares with
+1.1's final layout. Its views are written by ``make handoff-t256``, and its
+figures are those of run r17. The *Ambertide-CFW block plan* derives its
+outline, macro field, pins, bumps, tracker paths and power (section 9), and
+the *Ambertide-CFW design review* holds the cases worked through for it
+(section 6, D1 to D13).
+
+3.2 Reset of the control outputs
+--------------------------------
+
+A second patch (``t256/reset_outputs.patch``) clears the four control
+outputs (``fdi_rx_ready``, ``fdi_tx_valid``, ``fab_tx_valid`` and
+``fab_rx_credit``) as soon as the core reset asserts. The locked bench
+asserts that reset on a clock edge at 256 tags. Releases 1.0 and 1.1 clear
+these outputs at the next edge and can leave them high for one cycle
+(*Ambertide-CFW design review*, case D13, and *Ambertide-CFW interface
+specification*, section 9.1). Only release 1.2 carries this change.
+
+3.3 Against release 1.1
+-----------------------
+
+What the derivative changes and saves against release 1.1 is given below,
+from runs r11 and r17. Power by class is that of ``flow/power_breakdown.py``
+on each sign-off run's power table.
+
+==========================  ===============================  ===============================  ===========================
+Figure                      1.1                              Derivative                       Change
+==========================  ===============================  ===============================  ===========================
+SRAM macros                 21 (12 tracker banks)            17 (8 tracker banks)             -4
+Die                         134.46 x 268.92 um, 36,159 um2   129.33 x 258.66 um, 33,452 um2   -2,707 um2 (-7.5%)
+Synthesized cells           37,467 (5,904.0 um2)             35,382 (5,599.7 um2)             -2,085
+Final cells                 55,290                           52,309                           -2,981
+Supply bumps                21                               18                               -3
+Flops                       7.74 mW                          7.73 mW                          -0.01 mW
+Clock buffers               5.19 mW                          5.15 mW                          -0.04 mW
+Synthesized logic           2.37 mW                          1.97 mW                          -0.40 mW
+Repair buffers              1.42 mW                          1.27 mW                          -0.15 mW
+Port buffers                1.22 mW                          1.06 mW                          -0.16 mW
+Hold buffers                0.71 mW                          0.71 mW                          0.00 mW
+Clock gates                 0.16 mW                          0.16 mW                          0.00 mW
+Block cells                 18.81 mW                         18.05 mW                         -0.76 mW
+Macros with their pins      39.1 mW                          33.1 mW                          -6.0 mW
+Total at the workload       57.9 mW                          51.15 mW                         -6.8 mW (goal <= 54.0 mW)
+==========================  ===============================  ===============================  ===========================
+
+3.4 The fabric's snoop rule
+---------------------------
+
+The fabric beside the derivative must send snoop tags below 256 and at most
+one snoop of each parity a beat. A snoop that breaks this rule is forwarded,
+logged as a fabric contract error and not recorded (*Ambertide-CFW
+integration notes*, section 9). A directed bench
+(``tests/cfw_snoop_banks_tb.sv``) checks each such case and refuses three
+mutants of the bank and range rules.
+
+4. Making and checking a release
+================================
+
+4.1 Release bars
+----------------
+
+A release is a commit whose levels have passed the whole sign-off command
+and then the command again with the release bars
+(``signoff run signoff/LEVEL.toml --release``, or ``make release`` for all
+four levels). With the bars the ``record`` check compares each figure with
+the level's rows of ``runs/signoff.csv``. At a release the extra benches do
+not count for mutants and coverage, and the locked bench alone stands.
+
+For each release, ``make signoff`` built and signed off the levels in a
+clean checkout of an earlier commit (``Built`` below). The checkout was then
+brought to the release commit, which changes nothing that the layout stages
+read, so no stage was redone, and the release bars were run there. The runs
+are given below.
+
+=======  ===========  =======  ============  ========================================  =====
+Release  Commit       Built    Level         Verdict with the release bars             Run
+=======  ===========  =======  ============  ========================================  =====
+1.0      4ab8bd0      a73fc11  ``cfw_eco``   ``SIGNOFF PASS``, 30 checks, ``record``   r09
+                                             included
+1.0      4ab8bd0      a73fc11  ``cfw``       ``SIGNOFF PASS``, 29 checks               r09
+1.1      5bc507d      be18399  ``cfw_lp``    ``SIGNOFF PASS``, 30 checks, ``record``   r11
+                                             included, no open item
+1.2      36b49f3      f7dab5f  ``cfw_t256``  ``SIGNOFF PASS``, 30 checks, ``record``   r17
+                                             included (19 figures within their
+                                             bounds), no open item
+=======  ===========  =======  ============  ========================================  =====
+
+Commit 4ab8bd0 differs from a73fc11 only by the run record,
+``runs/signoff.csv`` and documents.
+
+Commit 5bc507d differs from be18399 only by the sign-off calls of the
+Makefile (seven tool sessions a run) and the revision's rows of
+``runs/signoff.csv``. In the same checkout both levels of release 1.0 passed
+their whole sign-off runs again (``SIGNOFF PASS cfw``, 28 checks, and
+``SIGNOFF PASS cfw_eco``, 29 checks), and their final DEF and GDS hashed to
+run r09's. Later commits add documents, run records, the picture, and the
+split of ``make handoff`` into ``handoff-views`` for one layout, which writes
+the same views. ``lock`` had nothing to compare with outside the work area,
+and ``signoff lock`` in the work area gives ``LOCK PASS``.
+
+Commit 36b49f3 differs from f7dab5f only by the derivative's rows of
+``runs/signoff.csv``. In the clean checkout of f7dab5f, ``make signoff``
+gave ``SIGNOFF PASS`` at all four levels and ran the own scripts, the check
+of the released layouts and the hand-off views. Without the extra benches
+the locked bench alone caught 30 of 30 mutants and 18 of 20 in control
+logic.
+
+4.2 Steps of make signoff
+-------------------------
+
+``make signoff`` builds the four levels from the sources and signs each off
+in the steps below. Each layout of a pair runs on cores of its own.
+
+====  ===================================================================  =============
+Step  Work                                                                 Tool sessions
+====  ===================================================================  =============
+1     layouts of the frozen design and the revision, side by side          --
+2     layouts of the ECO design and the derivative, side by side           --
+3     whole sign-off of ``cfw`` beside ``cfw_lp``, with the own scripts    5 each
+4     whole sign-off of ``cfw_eco`` alone, with the own scripts            10
+5     whole sign-off of ``cfw_t256`` alone, with the own scripts           10
+6     check of the released layouts, also on a changed DEF                 --
+7     hand-off views of every release                                      --
+====  ===================================================================  =============
+
+``make signoff-cfw``, ``make signoff-eco``, ``make signoff-lp`` and
+``make signoff-t256`` do one level each.
+
+4.3 Released layouts
+--------------------
+
+Releases 1.0 and 1.1 must rebuild as runs r09 and r11 wrote them.
+``make check-release-layouts`` compares the final DEF and GDS of the frozen,
+ECO and revision layouts with the content hashes of those runs
+(``runs/release_1.0_layouts.txt`` and ``runs/release_1.1_layouts.txt``), and
+``make check-release-layouts-bad`` must see it refuse a frozen DEF with one
+coordinate changed.
+
+4.4 Hand-off views
+------------------
+
+The views of each release are written by the targets below.
+
+=======  ============  =========================  ========================
+Release  Level         Target                     Folder
+=======  ============  =========================  ========================
+1.0      ``cfw_eco``   ``make handoff``           ``build/handoff/``
+1.1      ``cfw_lp``    ``make handoff-lp``        ``build/handoff_lp/``
+1.2      ``cfw_t256``  ``make handoff-t256``      ``build/handoff_t256/``
+=======  ============  =========================  ========================
+
+``make handoff`` writes all three. Each set holds the GDS, the LEF abstract,
+the Liberty timing model at SS and at FF (each written in a session of its
+own), the netlist, the SPEF of each extraction corner, the SDC of both modes
+(also resolved for an integrator without the sign-off installation), the
+west-edge pin order, and a table of boundary paths that compares each model
+with the layout's flat timing. The *Ambertide-CFW integration notes* list
+what each view holds and leaves out (section 6), what changes for the die
+with release 1.1 (section 8), and the derivative's die, pins, bumps and the
+fabric's narrower snoop rule (section 9).
+
+4.5 Memory
+----------
+
+The sign-off runs share the machine's 47 GB, so ``make signoff`` sets the
+number of tool sessions of each run from the peaks below. Each sign-off
+run's wall time and the machine's peak memory in use are written to
+``build/signoff/memory_LEVEL.txt``, and those of the whole run to
+``build/signoff/memory_signoff.txt``.
+
+=====================================================  ========  =====
+Measured                                               Peak      Run
+=====================================================  ========  =====
+one sign-off run with seven sessions                   23.4 GB   r12
+a pair of sign-off runs with five sessions each        35.7 GB   r15
+the whole ``make signoff``, in 70.5 minutes            32.3 GB   r17
+=====================================================  ========  =====
+
+The first figure set the pairs. The ECO design and the derivative are signed
+off alone, one after the other, with ten sessions each, because the
+derivative's ``rtl`` check failed beside another run (runs r13 and r15).
