@@ -13,6 +13,7 @@ include flow/power.mk
 include eco/eco.mk
 include lp/lp.mk
 include t256/t256.mk
+include t256_spare/t256_spare.mk
 
 # Each sign-off run starts this many tool sessions at a time, so that two runs
 # side by side stay within the machine's memory

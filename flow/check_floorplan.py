@@ -448,17 +448,90 @@ class Checker:
         print(f"frozen     {len(macros)} macros, {moved} moved or turned; {len(self.layout['pins'])} pins, "
               f"{changed} changed")
 
+    # --------------------------------------------------------------------------
+    # Spare clusters
+    # --------------------------------------------------------------------------
+
+    def check_spares(self, spares):
+        reach = spares["reach_um"]
+        bands = spares["bands"]
+        members = defaultdict(list)
+        for name in self.layout["components"]:
+            found = re.fullmatch(r"(spare_\d+)_.+", name)
+            if found:
+                members[found.group(1)].append(name)
+        boxes = []
+        for cluster in spares["clusters"]:
+            cells = members.pop(cluster["name"], [])
+            if len(cells) != spares["cells_per_cluster"]:
+                self.fault(f"spare cluster {cluster['name']} has {len(cells)} cells, "
+                           f"not {spares['cells_per_cluster']}")
+            x0, y0, x1, y1 = cluster["box"]
+            for cell in cells:
+                cx0, cy0, cx1, cy1 = self.box(cell)
+                if self.layout["components"][cell]["status"] != "FIXED":
+                    self.fault(f"spare cell {cell} is not fixed")
+                if cx0 < x0 - 1e-6 or cx1 > x1 + 1e-6 or cy0 < y0 - 1e-6 or cy1 > y1 + 1e-6:
+                    self.fault(f"spare cell {cell} lies outside its cluster's sites")
+            if not any(band["x0"] - 1e-6 <= x0 and x1 <= band["x1"] + 1e-6 for band in bands):
+                self.fault(f"spare cluster {cluster['name']} lies outside the west, decoder and east bands")
+            for left, right in spares["channels"]:
+                if x0 < right and x1 > left:
+                    self.fault(f"spare cluster {cluster['name']} stands in the channel {left:.2f} to {right:.2f} um")
+            if cells:
+                boxes.append((x0, y0, x1, y1))
+        for name in sorted(members):
+            self.fault(f"spare cells of {name} belong to no recorded cluster")
+
+        # Every standard cell of the bands lies within reach of a cluster,
+        # measured from its centre to the nearest point of the cluster.
+        checked = 0
+        worst = (0.0, "")
+        for name, component in self.layout["components"].items():
+            if name.startswith("spare_") or self.is_macro(name):
+                continue
+            if self.master(name)["class"] not in ("CORE",):
+                continue
+            x0, y0, x1, y1 = self.box(name)
+            x, y = (x0 + x1) / 2, (y0 + y1) / 2
+            if not any(band["x0"] <= x <= band["x1"] for band in bands):
+                continue
+            checked += 1
+            nearest = min((max(bx0 - x, 0, x - bx1) + max(by0 - y, 0, y - by1) for bx0, by0, bx1, by1 in boxes),
+                          default=float("inf"))
+            if nearest > worst[0]:
+                worst = (nearest, name)
+        spare_area = sum(self.master(name)["size"][0] * self.master(name)["size"][1]
+                         for name in self.layout["components"] if name.startswith("spare_"))
+        core_area = self.plan["core_width"] * self.plan["core_height"]
+        start = (self.plan["cell_area"] + self.plan["macro_area"] + spare_area) / core_area
+        print(f"spares     {spare_area:.1f} um2 of spare cells, starting utilization with them {100 * start:.2f}%")
+        print(f"spares     {len(boxes)} clusters of {spares['cells_per_cluster']} cells; {checked} cells of the bands, "
+              f"farthest {worst[0]:.1f} um from a cluster ({worst[1]}), reach {reach} um")
+        if len(boxes) == 0:
+            self.fault("the layout holds no spare cluster")
+        if worst[0] > reach:
+            self.fault(f"cell {worst[1]} lies {worst[0]:.1f} um from the nearest spare cluster, over {reach} um")
+
 
 def main():
-    if len(sys.argv) not in (3, 4):
-        sys.exit("usage: check_floorplan.py LAYOUT.def FLOORPLAN.json [FROZEN.def]")
-    plan = json.load(open(sys.argv[2]))
-    checker = Checker(read_def(sys.argv[1]), read_lefs(plan["lefs"]), plan)
+    arguments = sys.argv[1:]
+    spares = None
+    if "--spares" in arguments:
+        at = arguments.index("--spares")
+        spares = json.load(open(arguments[at + 1]))
+        del arguments[at:at + 2]
+    if len(arguments) not in (2, 3):
+        sys.exit("usage: check_floorplan.py LAYOUT.def FLOORPLAN.json [FROZEN.def] [--spares SPARES.json]")
+    plan = json.load(open(arguments[1]))
+    checker = Checker(read_def(arguments[0]), read_lefs(plan["lefs"]), plan)
     steps = [checker.check_outline, checker.check_macros, checker.check_field, checker.check_pins,
              checker.check_scan, checker.check_layers]
-    if len(sys.argv) == 4:
-        frozen = read_def(sys.argv[3])
+    if len(arguments) == 3:
+        frozen = read_def(arguments[2])
         steps.append(lambda: checker.check_frozen(frozen))
+    if spares is not None:
+        steps.append(lambda: checker.check_spares(spares))
     for step in steps:
         try:
             step()

@@ -76,6 +76,17 @@ proc run_hook {name} {
     return 1
 }
 
+# Steps of a level beyond the released flow, by stage. A level's settings may
+# list scripts under a stage name in level_steps; other levels run none.
+proc run_level_steps {stage} {
+    if {![info exists ::level_steps] || ![dict exists $::level_steps $stage]} {
+        return
+    }
+    foreach script [dict get $::level_steps $stage] {
+        uplevel #0 [list source [file join $::flow_dir $script]]
+    }
+}
+
 # ==============================================================================
 # Constraints
 # ==============================================================================

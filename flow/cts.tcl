@@ -119,6 +119,7 @@ foreach {iterm root} $detached {
     incr index
 }
 detailed_placement
+run_level_steps clock_tree
 
 # ==============================================================================
 # Scan chains by clock leaf

@@ -220,6 +220,7 @@ foreach channel $macro_channels {
 
 source $flow_dir/pdn.tcl
 check_supply_pins
+run_level_steps floorplan
 
 # ==============================================================================
 # Record

@@ -13,11 +13,12 @@ REPORT_DIR := $(FLOW_DIR)/reports
 ASAP7_DIR  := $(FLOW_HOME)/platforms/asap7
 
 RTL_SOURCES = $(RTL_LIST) $(shell grep -vE '^\s*(#|//|$$)' $(RTL_LIST) 2>/dev/null)
-FLOW_COMMON = flow/settings.tcl flow/common.tcl $(wildcard $(FLOW_HOOKS)/*.tcl) $(LEVEL_SETTINGS)
+FLOW_COMMON = flow/settings.tcl flow/common.tcl $(wildcard $(FLOW_HOOKS)/*.tcl) $(LEVEL_SETTINGS) $(LEVEL_SCRIPTS)
 
 # A level other than the frozen one gives its own settings file, and may give
 # synthesis a dump of the workload to choose its clock gates by
 LEVEL_SETTINGS ?=
+LEVEL_SCRIPTS  ?=
 SYNTH_ACTIVITY ?=
 export LEVEL_SETTINGS SYNTH_ACTIVITY
 
