@@ -41,15 +41,41 @@ proc behind_gate {inst} {
     return 0
 }
 
-# The flops of the west and east ports, found through their port buffers, by
-# instance name.
+# The register behind a west or east port, through port buffers, inverters
+# and delay cells, of any flop type, or "". The port flops with an
+# asynchronous clear have no scan twin and count as well.
+proc port_register {bterm} {
+    set net [$bterm getNet]
+    set forward [expr {[$bterm getIoType] eq "INPUT"}]
+    for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+        set next "NULL"
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            set pin [[$iterm getMTerm] getName]
+            if {[regexp {^(SDF|DFF)} $master] && $pin eq ($forward ? "D" : "QN")} {
+                return $inst
+            }
+            if {![regexp {^(BUF|INV|CKINV|HB)} $master]} continue
+            if {$forward && $pin eq "A"} {
+                set next [[$inst findITerm Y] getNet]
+            } elseif {!$forward && $pin eq "Y"} {
+                set next [[$inst findITerm A] getNet]
+            }
+        }
+        set net $next
+    }
+    return ""
+}
+
+# The registers of the west and east ports, by instance name
 proc port_registers {} {
     set found {}
     foreach bterm [[ord::get_db_block] getBTerms] {
         if {![regexp {^(fdi|fab)_} [$bterm getName]]} continue
-        set flop [port_flop $bterm]
-        if {$flop ne ""} {
-            dict set found [$flop getName] 1
+        set register [port_register $bterm]
+        if {$register ne ""} {
+            dict set found [$register getName] $register
         }
     }
     return $found

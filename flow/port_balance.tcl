@@ -5,8 +5,8 @@
 # The tree builder hangs registers of another cell type, such as the port
 # flops with an asynchronous clear, on a branch of their own, which reached
 # them 42.8 ps after the mean arrival in run r17. Each port register that
-# lies too far from the mean moves to the free leaf nearby whose registers
-# are nearest the mean.
+# lies too far from the mean moves to the net of the ungated tree nearby
+# whose arrival brings it nearest the mean.
 
 source $flow_dir/clock_report.tcl
 
@@ -17,44 +17,7 @@ read_constraints $::env(SDC_FILE)
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
-# ==============================================================================
-# Port registers
-# ==============================================================================
-
-# The register behind each west and east port, through buffers, inverters
-# and delay cells, of any flop type
-proc port_register {bterm} {
-    set net [$bterm getNet]
-    set forward [expr {[$bterm getIoType] eq "INPUT"}]
-    for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
-        set next "NULL"
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            set master [[$inst getMaster] getName]
-            set pin [[$iterm getMTerm] getName]
-            if {[regexp {^(SDF|DFF)} $master] && $pin eq ($forward ? "D" : "QN")} {
-                return $inst
-            }
-            if {![regexp {^(BUF|INV|CKINV|HB)} $master]} continue
-            if {$forward && $pin eq "A"} {
-                set next [[$inst findITerm Y] getNet]
-            } elseif {!$forward && $pin eq "Y"} {
-                set next [[$inst findITerm A] getNet]
-            }
-        }
-        set net $next
-    }
-    return ""
-}
-
-set port_registers {}
-foreach bterm [$block getBTerms] {
-    if {![regexp {^(fdi|fab)_} [$bterm getName]]} continue
-    set register [port_register $bterm]
-    if {$register ne ""} {
-        dict set port_registers [$register getName] $register
-    }
-}
+set port_registers [port_registers]
 
 # ==============================================================================
 # Arrivals
@@ -89,25 +52,41 @@ puts [format "port balance: %d port registers, mean arrival %.1f ps, worst port 
     [dict size $port_registers] $mean [worst_port_offset $arrivals $mean]]
 
 # ==============================================================================
-# Free leaves
+# Free tree nets
 # ==============================================================================
 
-# Each leaf buffer of the ungated tree with the mean arrival of its registers
-set leaves {}
-foreach leaf [leaf_buffers [[$block findBTerm clk_core] getNet]] {
-    set net [[$leaf findITerm Y] getNet]
-    set sum 0.0
-    set count 0
+# Every net of the ungated tree, from the root through buffers, with the
+# arrival at its driver's output and the driver's place. A register moved
+# there arrives that much earlier or later than at its own driver.
+proc driver_arrival {net} {
     foreach iterm [$net getITerms] {
-        set name [[$iterm getInst] getName]
-        if {[dict exists $arrivals $name]} {
-            set sum [expr {$sum + [dict get $arrivals $name]}]
-            incr count
+        if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+            set inst [$iterm getInst]
+            set pin [$inst getName]/[[$iterm getMTerm] getName]
+            return [list [clock_latency $pin clk_core slow] $inst]
         }
     }
-    if {$count} {
-        lappend leaves [list $leaf $net [expr {$sum / $count}] {*}[$leaf getLocation]]
+    return {}
+}
+
+set tree_nets {}
+set frontier [list [[$block findBTerm clk_core] getNet]]
+while {[llength $frontier]} {
+    set next {}
+    foreach net $frontier {
+        set driver [driver_arrival $net]
+        if {[llength $driver] && [lindex $driver 0] ne ""} {
+            lassign $driver arrival buffer
+            lappend tree_nets [list $net $arrival {*}[$buffer getLocation]]
+        }
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[string match BUF* [[$inst getMaster] getName]] && [[$iterm getMTerm] getIoType] eq "INPUT"} {
+                lappend next [[$inst findITerm Y] getNet]
+            }
+        }
     }
+    set frontier $next
 }
 
 # ==============================================================================
@@ -115,31 +94,35 @@ foreach leaf [leaf_buffers [[$block findBTerm clk_core] getNet]] {
 # ==============================================================================
 
 set moved 0
-set reach [expr {round($port_leaf_reach * $dbu)}]
+set reach [expr {round($port_tree_reach * $dbu)}]
 dict for {name register} $port_registers {
     if {![dict exists $arrivals $name]} continue
     set offset [expr {[dict get $arrivals $name] - $mean}]
     if {abs($offset) <= $port_skew_target || [behind_gate $register]} continue
     lassign [$register getLocation] x y
     set clock_pin [$register findITerm CLK]
+    set own [driver_arrival [$clock_pin getNet]]
+    if {![llength $own] || [lindex $own 0] eq ""} continue
+    set pin_delay [expr {[dict get $arrivals $name] - [lindex $own 0]}]
     set best ""
-    foreach leaf $leaves {
-        lassign $leaf buffer net leaf_arrival leaf_x leaf_y
+    foreach entry $tree_nets {
+        lassign $entry net arrival net_x net_y
         if {$net eq [$clock_pin getNet]} continue
-        if {abs($leaf_x - $x) + abs($leaf_y - $y) > $reach} continue
-        if {$best eq "" || abs($leaf_arrival - $mean) < abs([lindex $best 2] - $mean)} {
-            set best $leaf
+        if {abs($net_x - $x) + abs($net_y - $y) > $reach} continue
+        set estimate [expr {$arrival + $pin_delay - $mean}]
+        if {$best eq "" || abs($estimate) < abs([lindex $best 1])} {
+            set best [list $net $estimate]
         }
     }
-    if {$best eq "" || abs([lindex $best 2] - $mean) >= abs($offset)} {
-        puts [format "port balance: %s at %+.1f ps has no better leaf within %.0f um" $name $offset $port_leaf_reach]
+    if {$best eq "" || abs([lindex $best 1]) >= abs($offset)} {
+        puts [format "port balance: %s at %+.1f ps has no better tree net within %.0f um" $name $offset $port_tree_reach]
         continue
     }
     set old_net [$clock_pin getNet]
     $clock_pin disconnect
-    $clock_pin connect [lindex $best 1]
-    puts [format "port balance: %s moved from %s (%+.1f ps) to %s (%+.1f ps)" $name [$old_net getName] $offset \
-        [[lindex $best 1] getName] [expr {[lindex $best 2] - $mean}]]
+    $clock_pin connect [lindex $best 0]
+    puts [format "port balance: %s moved from %s (%+.1f ps) to %s (%+.1f ps expected)" $name [$old_net getName] \
+        $offset [[lindex $best 0] getName] [lindex $best 1]]
     incr moved
 
     # A branch left without loads goes, buffer by buffer

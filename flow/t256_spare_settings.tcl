@@ -39,19 +39,19 @@ set spare_flop_clock clk_core
 # ==============================================================================
 
 # A port register whose arrival at the slow corner lies further than this
-# from the mean is moved to the free leaf nearest the mean.
+# from the mean is moved to the ungated tree net nearby that brings it nearest the mean.
 set port_skew_target 15.0
-set port_leaf_reach  40.0
+set port_tree_reach  40.0
 
 # ==============================================================================
 # Timing repair
 # ==============================================================================
 
-# Sign-off read the FF hold of a shift path 3.1 ps below the flow's figure on
-# the derivative (run r17: +12.1 ps in the flow, +9.0 ps at sign-off), so the
-# flow repairs hold to 16 ps to leave sign-off its 12.
-set hold_margin     16
-set eco_hold_margin 16
+# Sign-off reads the FF hold of shift paths up to 3.5 ps below the flow's
+# figure (run r17: +12.1 ps in the flow, +9.0 ps at sign-off), so the flow
+# repairs hold to 18 ps at every stage to leave sign-off its 12.
+set hold_margin     18
+set eco_hold_margin 18
 
 set level_steps {
     floorplan  {spares.tcl}

@@ -26,3 +26,57 @@ t256-spare-stage-%: t256-activity
 	$(MAKE) --no-print-directory $* $(T256_SPARE_VARS)
 
 t256-spare: t256-spare-stage-finish
+
+# =============================================================================
+# Floorplan check with the spare rules
+# =============================================================================
+
+.PHONY: t256-spare-check-floorplan t256-spare-check-floorplan-bad t256-spare-own-checks t256-spare-picture
+
+T256_SPARE_CHECK = python3 flow/check_floorplan.py
+
+t256-spare-check-floorplan: t256-spare-stage-place
+	$(T256_SPARE_CHECK) $(T256_SPARE_FLOW)/2_place.def $(T256_SPARE_FLOW)/floorplan.json \
+		--spares $(T256_SPARE_FLOW)/spares.json
+
+# The check must refuse the placed layout with one cluster taken out, which
+# leaves the band cells around it out of reach and the cluster missing.
+t256-spare-check-floorplan-bad: t256-spare-stage-place
+	python3 -c "import json,re,sys; s=json.load(open(sys.argv[1])); name=s['clusters'][len(s['clusters']) // 2]['name']; \
+	lines=open(sys.argv[2]).read().split('\n'); \
+	kept=[l for l in lines if not re.match(r'\s*- ' + name + r'_\S+ ', l)]; \
+	sys.exit('no spare cell of ' + name + ' found') if len(kept) == len(lines) else open(sys.argv[3], 'w').write('\n'.join(kept))" \
+		$(T256_SPARE_FLOW)/spares.json $(T256_SPARE_FLOW)/2_place.def $(T256_SPARE_FLOW)/2_place_no_cluster.def
+	@if $(T256_SPARE_CHECK) $(T256_SPARE_FLOW)/2_place_no_cluster.def $(T256_SPARE_FLOW)/floorplan.json \
+		--spares $(T256_SPARE_FLOW)/spares.json > $(T256_SPARE_FLOW)/check_floorplan_no_cluster.log; then \
+		echo "t256-spare-check-floorplan-bad: the missing cluster was not found"; exit 1; \
+	else \
+		grep '^FAULT' $(T256_SPARE_FLOW)/check_floorplan_no_cluster.log; \
+		echo "t256-spare-check-floorplan-bad: the missing cluster was refused, as it must be"; \
+	fi
+
+# =============================================================================
+# Own checks and picture
+# =============================================================================
+
+T256_SPARE_NETLIST := $(T256_SPARE_FLOW)/6_final.v
+
+# Scan shift through every chain, spare flops included, the SLVT share, the
+# floorplan with its spare rules, the port registers' skew at SS from the
+# flow's clock report, and the four-state bench of the derivative's sources
+t256-spare-own-checks: t256-spare macro-views
+	$(MAKE) --no-print-directory scan-shift scan-shift-broken SCAN_NETLIST=$(T256_SPARE_NETLIST) \
+		SCAN_REPORT=$(T256_SPARE_FLOW)/reports/scan_chains.rpt CHECK_DIR=build/checks/t256_spare
+	$(MAKE) --no-print-directory vt-share vt-share-over VT_NETLIST=$(T256_SPARE_NETLIST)
+	$(MAKE) --no-print-directory t256-spare-check-floorplan t256-spare-check-floorplan-bad
+	$(MAKE) --no-print-directory t256-spare-stage-route-report
+	$(MAKE) --no-print-directory check-port-skew check-port-skew-bad CLOCK_REPORT=$(T256_SPARE_FLOW)/reports/final_clocks.rpt
+	$(MAKE) --no-print-directory t256-bench-four-state
+
+# The routed picture with the spare clusters drawn in
+t256-spare-picture: $(T256_SPARE_FLOW)/6_final_spares.png
+
+$(T256_SPARE_FLOW)/6_final_spares.png: $(T256_SPARE_FLOW)/6_final.png $(T256_SPARE_FLOW)/spares.json flow/mark_picture.py
+	python3 flow/mark_picture.py $(T256_SPARE_FLOW)/6_final.png $(T256_SPARE_FLOW)/spares.json \
+		--die $$(python3 -c "import json; d=json.load(open('$(T256_SPARE_FLOW)/floorplan.json')); print(d['die_width'], d['die_height'])") \
+		--resolution 0.4 --out $@
