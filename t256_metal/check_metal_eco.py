@@ -39,10 +39,12 @@ def plain(name):
 
 def read_def(path):
     """Components as name to (cell, status, x, y, orientation), pins as
-    instance to {pin: net}, and the wire layers of each net."""
+    instance to {pin: net}, the wire layers of each net and a hash of its
+    wiring."""
     components = {}
     pins = {}
     layers = {}
+    wiring = {}
     section = None
     net = None
     connecting = False
@@ -84,6 +86,8 @@ def read_def(path):
                     if " + " in " ".join(words):
                         connecting = False
                 # Wires and patches, not vias, by layer
+                if not connecting:
+                    wiring[net] = hash((wiring.get(net), line.strip()))
                 wire = re.search(r"(?:ROUTED|NEW)\s+(\S+)(?:\s+TAPER|\s+STYLE\s+\d+)?\s+\([^)]*\)\s+(\(|RECT)", line)
                 if wire:
                     layers[net].add(wire[1])
@@ -91,7 +95,7 @@ def read_def(path):
         fault(f"{path}: no COMPONENTS section")
     if not layers:
         fault(f"{path}: no NETS section")
-    return components, pins, layers
+    return components, pins, layers, wiring
 
 
 def read_report(path):
@@ -132,8 +136,8 @@ def main():
     parser.add_argument("--config", required=True, help="sign-off configuration with the changed-instance goal")
     args = parser.parse_args()
 
-    base, base_pins, _ = read_def(args.base_def)
-    eco, eco_pins, eco_layers = read_def(args.eco_def)
+    base, base_pins, _, base_wiring = read_def(args.base_def)
+    eco, eco_pins, eco_layers, eco_wiring = read_def(args.eco_def)
     figures, sections = read_report(args.report)
 
     # Cells
@@ -179,6 +183,9 @@ def main():
         elif eco_layers[net] - SIGNAL_LAYERS:
             fault(f"changed net {net} has wires on {' '.join(sorted(eco_layers[net] - SIGNAL_LAYERS))}")
     print(f"nets     {len(nets)} changed nets routed on M2 to M7")
+    moved_wires = sorted(net for net in set(base_wiring) & set(eco_wiring) - set(nets)
+                         if base_wiring[net] != eco_wiring[net])
+    print(f"wires    {len(moved_wires)} other nets with wires that the router moved: {' '.join(moved_wires[:10])}")
 
     # Report against the layouts
     expected = {"base_cells": base_cells, "cells_added": len(added), "cells_removed": len(removed),
