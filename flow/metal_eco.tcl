@@ -486,7 +486,7 @@ puts $report [format "%-20s %8d" nets_changed [dict size $changed_nets]]
 puts $report [format "%-20s %8d  %.3f%% of the base cells" changed_instances $changed_count $share]
 puts $report ""
 puts $report "spare cells used"
-foreach entry $used {
+foreach entry [lsort -command {apply {{a b} { string compare [[lindex $a 0] getName] [[lindex $b 0] getName] }}} $used] {
     lassign $entry inst function
     regexp {^(spare_\d+)_} [$inst getName] -> cluster
     lassign [$inst getLocation] x y
