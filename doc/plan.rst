@@ -1521,3 +1521,178 @@ Block cells            18.81 mW    18.45 mW    17.65 mW
 
 The clock buffers came out lower than their scaling by sinks, because the
 smaller field needed 1,361 tree buffers against 1,781.
+
+10. Spare cells and the metal-only change
+=========================================
+
+10.1 Levels
+-----------
+
+A block that goes to a die must take a late fix in its metal layers alone,
+with every transistor where it was. Releases 1.0 to 1.2 hold no spare cells,
+so none of them can. Release 1.3 lays the derivative out again with spare
+cells and then makes one metal-only change on it, which gives the block its
+own ``ID``. The two levels are listed below.
+
+====================  ================================================  ==================================
+Level                 Contents                                          Sign-off configuration
+====================  ================================================  ==================================
+``cfw_t256_spare``    release 1.2's RTL (both patches) laid out again   ``signoff/cfw_t256_spare.toml``
+                      in 1.2's die with spare cells
+``cfw_t256_metal``    the spare base with ``ID`` 0x4346_5703, changed   ``signoff/cfw_t256_metal.toml``
+                      in metal only; release 1.3
+====================  ================================================  ==================================
+
+Both include the derivative's locked limits (``signoff/cfw_t256.limits.toml``),
+with its die-area goal of 33,900 um2 and its power goal of 54.0 mW at the
+locked bench's workload. The spare base takes the derivative's synthesized
+netlist, so the floorplan stage derives 1.2's outline, core, bumps, grid,
+macro places and pins again, and its ``[frozen]`` table compares ports,
+pins, pin order and outline with 1.2's final layout of run r17. Releases 1.0
+to 1.2 keep their scripts' results: the new steps run only where a level's
+settings name them (``level_steps`` in ``flow/t256_spare_settings.tcl``),
+and the content-hash check holds 1.2's final DEF and GDS to run r17 as it
+holds 1.0's and 1.1's to runs r09 and r11.
+
+10.2 Spare clusters
+-------------------
+
+A late fix on this block lands in the register block or the verdict logic,
+and needs a decode, a few gates and now and then a flop. A cluster holds the
+sixteen x1 cells listed below, in two abutting rows 3.0 um long, 1.62 um2
+in all.
+
+==================  =====  ==========  ==========================
+Cell                Count  Width       Inputs held
+==================  =====  ==========  ==========================
+INVx1               2      0.162 um    low
+BUFx2               2      0.270 um    low
+NAND2x1             2      0.324 um    high
+NOR2x1              2      0.324 um    low
+AND2x2              1      0.324 um    high
+OR2x2               1      0.324 um    low
+AOI21x1             1      0.432 um    low
+OAI21x1             1      0.432 um    high
+XOR2x1              1      0.648 um    low
+SDFHx1 (scan flop)  1      1.350 um    data low, section 10.3
+TIEHIx1, TIELOx1    1 each 0.162 um    (drive the held inputs)
+==================  =====  ==========  ==========================
+
+Each cluster's tie-high and tie-low cell hold every spare input, so a later
+change only moves an input from a tie net to a logic net. Outputs are left
+open. The gates and tie nets are fixed and marked do-not-touch, so repair,
+resizing and buffering pass them by.
+
+Clusters stand in the three bands of section 6.2 and never in the channels
+of the macro field. Every standard cell of a band must lie within 25 um
+(Manhattan, from the cell's centre to the nearest cell of a cluster) of a
+cluster. The spare stage (``flow/spares.tcl``, after the grid at the
+floorplan) splits each band into columns and rows such that half a column,
+less half a cluster, plus half a row is the reach less 2 um, which is kept
+for clusters that a tap or a macro pushes off their site. The decoder band,
+which holds the register block and the verdict logic, is given a reach of
+24 um, so its clusters stand closer. Each target then takes the nearest pair
+of adjacent rows with a free run for each half cluster, clear of taps, end
+caps, macro halos and blockages. The bands' edges come from the floorplan
+stage itself (core, ``field_west``, ``east_band``), so no site is typed in.
+The derivation is given below for the derivative's core, 253.26 um high.
+
+==============  ===============  =====  =======  ==============  ====  ========
+Band            x (um)           Reach  Columns  Across (um)     Rows  Clusters
+==============  ===============  =====  =======  ==============  ====  ========
+West port       1.35 to 13.35    25     1        6.00 - 1.50     7     7
+Decoder         13.35 to 58.70   24     2        11.34 - 1.50    11    22
+East            121.27 to 127.98 25     1        3.36 - 1.50     6     6
+All                                                                    35
+==============  ===============  =====  =======  ==============  ====  ========
+
+The rows follow from the reach: in the decoder band 24 - 2 - 9.84 = 12.16 um
+along the band each side, so 253.26 / 24.32 rounds up to 11 rows. The 35
+clusters hold 560 cells, about 1% of the block's 53,000 instances, and
+56.6 um2. With them the starting utilization is
+(5,599.7 + 11,376.3 + 56.6) / 32,070.3 = 53.11%, against 52.93% for release
+1.2. The floorplan check (``make t256-spare-check-floorplan``) holds each
+cluster's cells and sites, the bands, the channels and the 25 um rule on the
+placed layout, and refuses it with one cluster taken out
+(``t256-spare-check-floorplan-bad``).
+
+10.3 Spare flops
+----------------
+
+A register with its clock tied off fails the constraint check of every
+stage and the scan stitcher. Each spare flop is therefore connected to
+``clk_core`` at the floorplan and left to the tree builder, which hangs it
+on the nearest leaf. Its scan enable is ``scan_en``, its data input is held
+low by its cluster's tie-low cell, and the stitcher puts it on a scan chain
+by its place, as any other flop. The 35 spare flops add 35 bits to the 15
+core chains, and the scan-shift check runs through every chain of the spare
+base. No output depends on a spare, so the final netlist still equals the
+RTL.
+
+10.4 Margins of the base
+------------------------
+
+Release 1.2 missed two of the plan's own margins in run r17: the port
+register skew of section 5.2 (42.8 ps at SS against 30 ps) and the flow's
+hold margin (+9.0 ps at FF against 12 ps). The causes and the steps that the
+spare base takes against them are given below (run r18 has the reports).
+
+The late port registers were the four flops of design review case D13, which
+have an asynchronous clear and no scan twin. The tree builder put them on
+deep branches of the ungated tree, ten buffers from the root, where
+``i7_valid`` arrived 42.8 ps after the mean at SS. The flow's clock report
+counted scan flops alone as port registers and did not show them. It now
+counts every flop behind a west or east port, and after the tree a step of
+the spare base's settings (``flow/port_balance.tcl``) moves each port
+register that lies more than 15 ps from the mean arrival at SS onto the net
+of the ungated tree, within 40 um, whose driver's arrival brings the
+register nearest the mean. Only ungated registers move, and only onto
+ungated nets, so no register changes its clock gate. The own check
+``check-port-skew`` holds the flow's figure at SS to 30 ps.
+
+The hold miss was a shift path into a scan input between two gated
+branches. The flow already repairs hold with ``scan_en`` free, so the shift
+paths are repaired with the functional ones, but sign-off read such a path
+3.1 ps under the flow's figure (+12.1 ps). The spare base repairs hold to
+18 ps at the tree, global route and routed stages, so that sign-off keeps its
+12 ps. The extra hold buffers cost little against the power goal.
+
+10.5 The metal-only change
+--------------------------
+
+Releases 1.0 to 1.2 all read ``ID`` 0x4346_5701 (design review case D3),
+and the spare base, which keeps 1.2's RTL, reads it too. Release 1.3 reads
+0x4346_5703: bits 31:8 stay 0x434657 and the low byte, the revision code,
+becomes 0x03 (*Ambertide-CFW interface specification*, section 7.2). Only
+bit 1 changes, from 0 to 1. The change is an RTL patch and a bench patch
+(``t256_metal/rtl.patch``, ``t256_metal/bench.patch``) applied to copies of
+the derivative's sources, as for the erratum, so the base and the earlier
+releases still rebuild byte for byte.
+
+Synthesis folds the ``ID`` constant into the read multiplexer, so the change
+is built from spare gates instead of by a new synthesis. Bit 1 of the read
+data register ``u_regs.access_rdata`` is loaded, behind the clock gate that
+``access_valid`` enables, with 0 on a write and the read value otherwise. The
+new load is the old one ORed with the decode of a read of word 0, which is
+1 when ``access_addr[15:2]`` is 0 and ``access_write`` is 0. The decode takes
+its 15 inputs from the output nets of their registers in
+``u_reg_bridge``, which are in the core domain. Those are scan flops whose
+only output is the complement, so each net is 1 exactly when its bit is 0.
+A tree of NAND2 and NOR2 gates forms the AND of the 15 nets, and one OR2
+joins it to the old load, about 16 gates taken from the clusters nearest the
+register block. The nets of the tapped registers, the new gates' nets and
+the register's data net are routed again on M2 to M7, and every other wire
+stays.
+
+The ECO stage (``flow/metal_eco.tcl``) works on the base's routed database.
+It may only connect spare cells and change nets: no instance is added,
+removed, resized or moved, taps and fillers included, and no hold or repair
+pass runs. The stage compares every instance's master, place, orientation
+and status before and after, and stops on any difference. Its report gives
+the spare cells used, the nets changed and the instances whose connections
+changed, as a share of the base's standard cells, at most 3%. The sign-off
+``[frozen]`` table of ``cfw_t256_metal`` keeps ports, pins, pin order,
+outline, placement and ``base_layers`` against the base's final layout with
+no exception, and its ``equiv`` and ``rtl`` checks compare the ECO's netlist
+with the patched RTL. No output depends on an unused spare, and the used
+ones build the new read value, so equivalence holds.
