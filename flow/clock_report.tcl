@@ -68,15 +68,43 @@ proc port_register {bterm} {
     return ""
 }
 
-# The registers of the west and east ports, by instance name
+# The registers on the paths of the west and east ports, by instance name:
+# those that an input reaches and those that reach an output, through any
+# logic, as sign-off counts them. Flops end the walk, and macros and clock
+# gates are not followed.
 proc port_registers {} {
     set found {}
+    set seen {}
+    set frontier {}
     foreach bterm [[ord::get_db_block] getBTerms] {
-        if {![regexp {^(fdi|fab)_} [$bterm getName]]} continue
-        set register [port_register $bterm]
-        if {$register ne ""} {
-            dict set found [$register getName] $register
+        if {![regexp {^(fdi|fab)_} [$bterm getName]] || [$bterm getNet] eq "NULL"} continue
+        lappend frontier [list [$bterm getNet] [expr {[$bterm getIoType] eq "INPUT"}]]
+    }
+    while {[llength $frontier]} {
+        set next {}
+        foreach entry $frontier {
+            lassign $entry net forward
+            if {[dict exists $seen "[$net getName] $forward"]} continue
+            dict set seen "[$net getName] $forward" 1
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                set master [$inst getMaster]
+                set output [expr {[[$iterm getMTerm] getIoType] eq "OUTPUT"}]
+                if {$forward == $output} continue
+                if {[regexp {^(SDF|DFF)} [$master getName]]} {
+                    dict set found [$inst getName] $inst
+                    continue
+                }
+                if {[$master isBlock] || [string match ICG* [$master getName]]} continue
+                foreach other [$inst getITerms] {
+                    set other_output [expr {[[$other getMTerm] getIoType] eq "OUTPUT"}]
+                    if {$other_output != $forward || [$other getNet] eq "NULL"} continue
+                    if {[[$other getMTerm] getSigType] in {POWER GROUND}} continue
+                    lappend next [list [$other getNet] $forward]
+                }
+            }
         }
+        set frontier $next
     }
     return $found
 }

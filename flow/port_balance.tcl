@@ -1,12 +1,13 @@
 # ==============================================================================
-# port_balance.tcl : port registers moved to leaves near the mean
+# port_balance.tcl : port registers brought near the mean arrival
 # ==============================================================================
 
-# The tree builder hangs registers of another cell type, such as the port
-# flops with an asynchronous clear, on a branch of their own, which reached
-# them 42.8 ps after the mean arrival in run r17. Each port register that
-# lies too far from the mean moves to the net of the ungated tree nearby
-# whose arrival brings it nearest the mean.
+# The tree builder put the port flops with an asynchronous clear on deep
+# branches, which reached i7_valid 42.8 ps after the mean arrival in run
+# r17. After the tree, a leaf whose port registers lie too far from the mean
+# is hung from another net of the ungated tree, and a port register left
+# too far moves alone, each to the net nearby whose arrival brings it
+# nearest the mean.
 
 source $flow_dir/clock_report.tcl
 
@@ -56,8 +57,8 @@ puts [format "port balance: %d port registers, mean arrival %.1f ps, worst port 
 # ==============================================================================
 
 # Every net of the ungated tree, from the root through buffers, with the
-# arrival at its driver's output and the driver's place. A register moved
-# there arrives that much earlier or later than at its own driver.
+# arrival at its driver's output, the driver, and the nets below it. Nets
+# that feed a macro clock buffer are left out.
 proc driver_arrival {net} {
     foreach iterm [$net getITerms] {
         if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
@@ -69,64 +70,67 @@ proc driver_arrival {net} {
     return {}
 }
 
-set tree_nets {}
+set tree {}
+set parent_of {}
 set frontier [list [[$block findBTerm clk_core] getNet]]
 while {[llength $frontier]} {
     set next {}
     foreach net $frontier {
         set driver [driver_arrival $net]
-        if {[llength $driver] && [lindex $driver 0] ne ""} {
-            lassign $driver arrival buffer
-            lappend tree_nets [list $net $arrival {*}[$buffer getLocation]]
-        }
+        set macro 0
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
-            if {[string match BUF* [[$inst getMaster] getName]] && [[$iterm getMTerm] getIoType] eq "INPUT"} {
-                lappend next [[$inst findITerm Y] getNet]
+            if {[string match macro_clock_buffer* [$inst getName]]} {
+                set macro 1
             }
+            if {[string match BUF* [[$inst getMaster] getName]] && [[$iterm getMTerm] getIoType] eq "INPUT"} {
+                set below [[$inst findITerm Y] getNet]
+                dict set parent_of [$below getName] $net
+                lappend next $below
+            }
+        }
+        if {!$macro && [llength $driver] && [lindex $driver 0] ne ""} {
+            dict set tree [$net getName] [list $net {*}$driver]
         }
     }
     set frontier $next
 }
 
-# ==============================================================================
-# Moves
-# ==============================================================================
+# Whether net lies at or below the net named top
+proc below {net top_name} {
+    while {1} {
+        if {[$net getName] eq $top_name} {
+            return 1
+        }
+        if {![dict exists $::parent_of [$net getName]]} {
+            return 0
+        }
+        set net [dict get $::parent_of [$net getName]]
+    }
+}
 
-set moved 0
-set reach [expr {round($port_tree_reach * $dbu)}]
-dict for {name register} $port_registers {
-    if {![dict exists $arrivals $name]} continue
-    set offset [expr {[dict get $arrivals $name] - $mean}]
-    if {abs($offset) <= $port_skew_target || [behind_gate $register]} continue
-    lassign [$register getLocation] x y
-    set clock_pin [$register findITerm CLK]
-    set own [driver_arrival [$clock_pin getNet]]
-    if {![llength $own] || [lindex $own 0] eq ""} continue
-    set pin_delay [expr {[dict get $arrivals $name] - [lindex $own 0]}]
+# The tree net within reach of (x, y), outside the branch named own, whose
+# arrival less the given one brings the offsets nearest the mean, as
+# {net shift worst}, or ""
+proc best_net {x y arrival offsets own} {
+    global tree reach
     set best ""
-    foreach entry $tree_nets {
-        lassign $entry net arrival net_x net_y
-        if {$net eq [$clock_pin getNet]} continue
+    dict for {name entry} $tree {
+        lassign $entry net net_arrival driver
+        if {[below $net $own]} continue
+        lassign [$driver getLocation] net_x net_y
         if {abs($net_x - $x) + abs($net_y - $y) > $reach} continue
-        set estimate [expr {$arrival + $pin_delay - $mean}]
-        if {$best eq "" || abs($estimate) < abs([lindex $best 1])} {
-            set best [list $net $estimate]
+        set shift [expr {$net_arrival - $arrival}]
+        set worst [tcl::mathfunc::max {*}[lmap offset $offsets { expr {abs($offset + $shift)} }]]
+        if {$best eq "" || $worst < [lindex $best 2]} {
+            set best [list $net $shift $worst]
         }
     }
-    if {$best eq "" || abs([lindex $best 1]) >= abs($offset)} {
-        puts [format "port balance: %s at %+.1f ps has no better tree net within %.0f um" $name $offset $port_tree_reach]
-        continue
-    }
-    set old_net [$clock_pin getNet]
-    $clock_pin disconnect
-    $clock_pin connect [lindex $best 0]
-    puts [format "port balance: %s moved from %s (%+.1f ps) to %s (%+.1f ps expected)" $name [$old_net getName] \
-        $offset [[lindex $best 0] getName] [lindex $best 1]]
-    incr moved
+    return $best
+}
 
-    # A branch left without loads goes, buffer by buffer
-    set net $old_net
+# A branch left without loads goes, buffer by buffer
+proc remove_empty {net} {
     while {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
         set driver [[lindex [$net getITerms] 0] getInst]
         if {![string match BUF* [[$driver getMaster] getName]]} break
@@ -135,6 +139,80 @@ dict for {name register} $port_registers {
         odb::dbNet_destroy $net
         set net $above
     }
+}
+
+set reach [expr {round($port_tree_reach * $dbu)}]
+set moved 0
+
+# ==============================================================================
+# Leaves
+# ==============================================================================
+
+# A leaf whose port registers lie too far from the mean is hung, with every
+# register on it, from another tree net, which keeps the loads of the tree.
+set moved_leaves {}
+dict for {name entry} $tree {
+    lassign $entry net net_arrival leaf
+    set offsets {}
+    foreach iterm [$net getITerms] {
+        set register [[$iterm getInst] getName]
+        if {[dict exists $port_registers $register] && [dict exists $arrivals $register]} {
+            lappend offsets [expr {[dict get $arrivals $register] - $mean}]
+        }
+    }
+    if {![llength $offsets]} continue
+    set worst [tcl::mathfunc::max {*}[lmap offset $offsets { expr {abs($offset)} }]]
+    if {$worst <= $port_skew_target || ![dict exists $parent_of $name]} continue
+    set parent [dict get $parent_of $name]
+    set parent_driver [driver_arrival $parent]
+    if {![llength $parent_driver] || [lindex $parent_driver 0] eq ""} continue
+    lassign [$leaf getLocation] x y
+    set best [best_net $x $y [lindex $parent_driver 0] $offsets $name]
+    if {$best eq "" || [lindex $best 2] > $port_skew_target || [lindex $best 2] >= $worst} {
+        puts [format "port balance: leaf %s at %.1f ps has no better tree net within %.0f um" $name $worst $port_tree_reach]
+        continue
+    }
+    set input [$leaf findITerm A]
+    $input disconnect
+    $input connect [lindex $best 0]
+    dict set moved_leaves $name 1
+    puts [format "port balance: leaf %s with %d port registers at %.1f ps moved from %s to %s (%.1f ps expected)" \
+        $name [llength $offsets] $worst [$parent getName] [[lindex $best 0] getName] [lindex $best 2]]
+    incr moved [llength $offsets]
+    remove_empty $parent
+}
+
+# ==============================================================================
+# Single registers
+# ==============================================================================
+
+# A register still too far from the mean moves alone, at most two onto any
+# one net, so that no net gains much load.
+set added {}
+dict for {name register} $port_registers {
+    if {![dict exists $arrivals $name] || [behind_gate $register]} continue
+    set offset [expr {[dict get $arrivals $name] - $mean}]
+    set clock_pin [$register findITerm CLK]
+    set own [$clock_pin getNet]
+    if {abs($offset) <= $port_skew_target || [dict exists $moved_leaves [$own getName]]} continue
+    set own_driver [driver_arrival $own]
+    if {![llength $own_driver] || [lindex $own_driver 0] eq ""} continue
+    lassign [$register getLocation] x y
+    set best [best_net $x $y [lindex $own_driver 0] [list $offset] [$own getName]]
+    if {$best ne "" && [dict exists $added [[lindex $best 0] getName]] && [dict get $added [[lindex $best 0] getName]] >= 2} {
+        set best ""
+    }
+    if {$best eq "" || [lindex $best 2] > $port_skew_target} {
+        puts [format "port balance: %s at %+.1f ps has no better tree net within %.0f um" $name $offset $port_tree_reach]
+        continue
+    }
+    $clock_pin disconnect
+    $clock_pin connect [lindex $best 0]
+    dict incr added [[lindex $best 0] getName]
+    puts [format "port balance: %s moved from %s (%+.1f ps) to %s (%.1f ps expected)" $name [$own getName] \
+        $offset [[lindex $best 0] getName] [lindex $best 2]]
+    incr moved
+    remove_empty $own
 }
 
 estimate_parasitics -placement
