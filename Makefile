@@ -14,6 +14,7 @@ include eco/eco.mk
 include lp/lp.mk
 include t256/t256.mk
 include t256_spare/t256_spare.mk
+include t256_metal/t256_metal.mk
 
 # Each sign-off run starts this many tool sessions at a time, so that two runs
 # side by side stay within the machine's memory
@@ -23,9 +24,11 @@ SIGNOFF      := signoff run signoff/cfw.toml -j $(SIGNOFF_JOBS)
 ECO_SIGNOFF  := signoff run signoff/cfw_eco.toml -j $(SIGNOFF_JOBS)
 LP_SIGNOFF   := signoff run signoff/cfw_lp.toml -j $(SIGNOFF_JOBS)
 T256_SIGNOFF := signoff run signoff/cfw_t256.toml -j $(SIGNOFF_JOBS)
+SPARE_SIGNOFF := signoff run signoff/cfw_t256_spare.toml -j $(SIGNOFF_JOBS)
 SIGNOFF_OUT  := build/signoff
 
-.PHONY: ci ci-sources function function-eco function-lp function-t256 early early-eco early-lp early-t256 model
+.PHONY: ci ci-sources function function-eco function-lp function-t256 function-t256-metal \
+        early early-eco early-lp early-t256 early-t256-spare model
 
 # =============================================================================
 # Checks run on every landing
@@ -47,6 +50,10 @@ function-lp: macro-views lp-src
 function-t256: macro-views t256-src
 	$(T256_SIGNOFF) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/function_t256
 
+# The same on the metal ECO's sources, whose ID and bench's ID reads differ
+function-t256-metal: macro-views t256-metal-src
+	$(T256_METAL_SIGNOFF) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/function_t256_metal
+
 # Constraints and taps on the placed design, in every mode and corner
 early: $(FLOW_DIR)/2_place.odb macro-views
 	$(SIGNOFF) --early $(FLOW_DIR)/2_place.def --out $(SIGNOFF_OUT)/early
@@ -64,6 +71,9 @@ early-lp: lp-stage-place macro-views
 early-t256: t256-stage-place macro-views
 	$(T256_SIGNOFF) --early $(T256_FLOW)/2_place.def --out $(SIGNOFF_OUT)/early_t256
 
+early-t256-spare: t256-spare-stage-place macro-views
+	$(SPARE_SIGNOFF) --early $(T256_SPARE_FLOW)/2_place.def --out $(SIGNOFF_OUT)/early_t256_spare
+
 # -----------------------------------------------------------------------------
 # Groups of steps
 # -----------------------------------------------------------------------------
@@ -74,17 +84,21 @@ early-t256: t256-stage-place macro-views
 CI_LANES        ?= 4
 CI_SIGNOFF_JOBS ?= 4
 
-CI_GROUPS ?= frozen lp t256 eco function-t256 function-lp function-eco function
+CI_GROUPS ?= frozen lp t256 spare eco metal function-t256 function-t256-metal function-lp function-eco function
 
 CI_STEPS_frozen        := place place-report check-floorplan check-floorplan-bad equivalence \
                           scan-shift scan-shift-broken vt-share vt-share-over early
 CI_STEPS_lp            := lp-stage-place early-lp
 CI_STEPS_t256          := t256-stage-place t256-stage-check-floorplan t256-stage-check-floorplan-bad early-t256
+CI_STEPS_spare         := t256-spare-stage-place t256-spare-check-floorplan t256-spare-check-floorplan-bad \
+                          early-t256-spare
 CI_STEPS_eco           := eco-synth early-eco
+CI_STEPS_metal         := t256-metal-synth early-t256-metal
 CI_STEPS_function      := function
 CI_STEPS_function-eco  := function-eco
 CI_STEPS_function-lp   := function-lp
 CI_STEPS_function-t256 := function-t256
+CI_STEPS_function-t256-metal := function-t256-metal
 
 CI_STEPS = ci-sources $(foreach group,$(CI_GROUPS),$(CI_STEPS_$(group)))
 
@@ -94,14 +108,17 @@ CI_VARS_frozen ?= CPUS=0-2 THREADS=3 CHECK_CPUS=0-2
 CI_VARS_lp     ?= LP_CPUS=3-4 THREADS=2
 CI_VARS_t256   ?= T256_CPUS=5-6 THREADS=2
 CI_VARS_eco    ?= CPUS=7 THREADS=1
+CI_VARS_spare  ?= T256_SPARE_CPUS=8-9 THREADS=2
+CI_VARS_metal  ?= T256_METAL_CPUS=10 CPUS=10 THREADS=1
 
 # Every make that reads the copied sources redoes their stamps, and two makes
 # doing so at once race on the same files. The groups therefore take the
 # stamps as ci-sources left them (make -o).
-CI_SHARED := $(foreach stamp,$(ECO_DIR)/src.sha256 $(LP_DIR)/src.sha256 $(T256_DIR)/src.sha256,-o $(stamp))
+CI_SHARED := $(foreach stamp,$(ECO_DIR)/src.sha256 $(LP_DIR)/src.sha256 $(T256_DIR)/src.sha256 \
+	$(T256_METAL_DIR)/src.sha256,-o $(stamp))
 
 # Copies of the sources that several groups read, built once ahead of them
-ci-sources: macro-views eco-src lp-src t256-src
+ci-sources: macro-views eco-src lp-src t256-src t256-metal-src
 
 # -----------------------------------------------------------------------------
 # Runner
@@ -174,6 +191,23 @@ vt-share-over:
 		echo "vt-share-over: the SLVT excess was refused, as it must be"; \
 	fi
 
+# Port register skew at SS from a final clock report of the flow
+CLOCK_REPORT ?= $(REPORT_DIR)/final_clocks.rpt
+
+.PHONY: check-port-skew check-port-skew-bad
+
+check-port-skew:
+	python3 checks/port_skew.py $(CLOCK_REPORT)
+
+# The check must refuse a report with a port register 31 ps from the mean
+check-port-skew-bad:
+	awk '$$1 == "clk_core" && $$2 == "slow" { $$8 = "31.0" } { print }' $(CLOCK_REPORT) > $(CLOCK_REPORT).over
+	@if python3 checks/port_skew.py $(CLOCK_REPORT).over; then \
+		echo "check-port-skew-bad: the skew over the limit was not found"; exit 1; \
+	else \
+		echo "check-port-skew-bad: the skew over the limit was refused, as it must be"; \
+	fi
+
 # =============================================================================
 # Sign-off views
 # =============================================================================
@@ -233,7 +267,7 @@ check-floorplan-eco-bad: eco
 # Each level from the sources, judged by its configuration and the own
 # scripts. The ECO layout is built on the frozen one, the low-power revision
 # and the derivative from their own RTL.
-.PHONY: signoff-cfw signoff-eco signoff-lp signoff-t256 signoff-levels \
+.PHONY: signoff-cfw signoff-eco signoff-lp signoff-t256 signoff-t256-spare signoff-t256-metal signoff-levels \
         check-release-layouts check-release-layouts-bad
 
 # $(call measured,LEVEL,COMMAND): the command with its wall time and the
@@ -259,13 +293,24 @@ signoff-t256: t256 lp macro-views
 	$(call measured,cfw_t256,$(T256_SIGNOFF) --record --out $(SIGNOFF_OUT)/cfw_t256)
 	$(MAKE) --no-print-directory t256-own-checks
 
+# The spare base is compared with the derivative's final layout, and the
+# metal ECO with the spare base's
+signoff-t256-spare: t256-spare t256 macro-views
+	$(call measured,cfw_t256_spare,$(SPARE_SIGNOFF) --record --out $(SIGNOFF_OUT)/cfw_t256_spare)
+	$(MAKE) --no-print-directory t256-spare-own-checks
+
+signoff-t256-metal: t256-metal macro-views
+	$(call measured,cfw_t256_metal,$(T256_METAL_SIGNOFF) --record --out $(SIGNOFF_OUT)/cfw_t256_metal)
+	$(MAKE) --no-print-directory t256-metal-own-checks
+
 # Layouts first, two at a time on their own cores, then two sign-off runs at
 # a time. One run with seven tool sessions peaked at 23.4 GB of the machine's
 # 47 GB with CI beside it (run r12, build/signoff/memory_*.txt), of which its
 # own process holds about 8 GB and each session up to about 2 GB, so a pair
 # runs with five sessions each. The frozen design and the revision go first;
-# the ECO design and then the derivative, which keeps the revision's pins, follow alone.
-# Then the released layouts against their hashes, and the hand-off views.
+# the ECO design, the derivative, the spare base and the metal ECO follow one
+# at a time. Then the released layouts against their hashes, and the hand-off
+# views.
 PAIR_JOBS ?= 5
 # The derivative's rtl check failed beside the ECO design's run in runs r13
 # and r15, with doubled time-outs in r15, and passed with no other sign-off
@@ -279,20 +324,25 @@ signoff:
 signoff-levels:
 	$(MAKE) --no-print-directory -j2 finish lp
 	$(MAKE) --no-print-directory -j2 eco t256
+	$(MAKE) --no-print-directory t256-metal
 	$(MAKE) --no-print-directory -j2 signoff-cfw signoff-lp SIGNOFF_JOBS=$(PAIR_JOBS)
 	$(MAKE) --no-print-directory signoff-eco SIGNOFF_JOBS=$(ALONE_JOBS)
 	$(MAKE) --no-print-directory signoff-t256 SIGNOFF_JOBS=$(ALONE_JOBS)
+	$(MAKE) --no-print-directory signoff-t256-spare SIGNOFF_JOBS=$(ALONE_JOBS)
+	$(MAKE) --no-print-directory signoff-t256-metal SIGNOFF_JOBS=$(ALONE_JOBS)
 	$(MAKE) --no-print-directory check-release-layouts check-release-layouts-bad
 	$(MAKE) --no-print-directory handoff
 
-# Releases 1.0 and 1.1 must rebuild as runs r09 and r11 wrote them
+# Releases 1.0, 1.1 and 1.2 must rebuild as runs r09, r11 and r17 wrote them
 RELEASE_1_0_LAYOUTS = frozen.def=$(FLOW_DIR)/6_final.def frozen.gds=$(FLOW_DIR)/6_final.gds \
 	eco.def=$(ECO_FLOW)/6_final.def eco.gds=$(ECO_FLOW)/6_final.gds
 RELEASE_1_1_LAYOUTS = lp.def=$(LP_FLOW)/6_final.def lp.gds=$(LP_FLOW)/6_final.gds
+RELEASE_1_2_LAYOUTS = t256.def=$(T256_FLOW)/6_final.def t256.gds=$(T256_FLOW)/6_final.gds
 
-check-release-layouts: finish eco lp
+check-release-layouts: finish eco lp t256
 	python3 flow/layout_hash.py --check runs/release_1.0_layouts.txt $(RELEASE_1_0_LAYOUTS)
 	python3 flow/layout_hash.py --check runs/release_1.1_layouts.txt $(RELEASE_1_1_LAYOUTS)
+	python3 flow/layout_hash.py --check runs/release_1.2_layouts.txt $(RELEASE_1_2_LAYOUTS)
 
 # The check must refuse a frozen DEF with one coordinate changed
 check-release-layouts-bad: finish
@@ -306,8 +356,9 @@ check-release-layouts-bad: finish
 	fi
 
 # The release bars on every level, after a passing sign-off
-release: finish eco lp t256 macro-views
+release: finish eco lp t256 t256-metal macro-views
 	$(SIGNOFF) --release --out $(SIGNOFF_OUT)/cfw_release
 	$(ECO_SIGNOFF) --release --out $(SIGNOFF_OUT)/cfw_eco_release
 	$(LP_SIGNOFF) --release --out $(SIGNOFF_OUT)/cfw_lp_release
 	$(T256_SIGNOFF) --release --out $(SIGNOFF_OUT)/cfw_t256_release
+	$(T256_METAL_SIGNOFF) --release --out $(SIGNOFF_OUT)/cfw_t256_metal_release

@@ -27,11 +27,13 @@ MODEL_LIMIT_PS := 5
 .PHONY: handoff handoff-views handoff-compare handoff-compare-bad handoff-pins-bad handoff-readback
 
 # The views of every release: 1.0, the ECO layout, here, 1.1, the low-power
-# revision, by lp/lp.mk, and the 256-tag derivative by t256/t256.mk
+# revision, by lp/lp.mk, 1.2, the 256-tag derivative, by t256/t256.mk, and
+# 1.3, the metal ECO on the spare base, by t256_metal/t256_metal.mk
 handoff:
 	$(MAKE) --no-print-directory handoff-views
 	$(MAKE) --no-print-directory handoff-lp
 	$(MAKE) --no-print-directory handoff-t256
+	$(MAKE) --no-print-directory handoff-t256-metal
 
 handoff-views: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES)) handoff-compare handoff-readback \
          handoff-compare-bad handoff-pins-bad
@@ -164,3 +166,14 @@ handoff-compare-bad: $(HANDOFF_COMPARED) flow/compare_model.py
 	else \
 		echo "handoff-compare-bad: the swapped models were not refused by the limit (exit $$status)"; exit 1; \
 	fi
+
+# ==============================================================================
+# Release 1.3
+# ==============================================================================
+
+.PHONY: handoff-t256-metal
+
+# The metal ECO keeps the spare base's die and pins, which are release 1.2's
+handoff-t256-metal: t256-metal
+	$(MAKE) --no-print-directory handoff-views HANDOFF_FROM=$(T256_METAL_FLOW) HANDOFF_DIR=build/handoff_t256_metal \
+		HANDOFF_PIN_ORDER=doc/west_pin_order_t256.txt $(T256_SPARE_VARS) FLOW_DIR=$(T256_METAL_FLOW)
