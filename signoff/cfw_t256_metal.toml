@@ -30,12 +30,12 @@ reason = "release 1.3 is a metal-only change of the spare base, whose cell layer
 # Changed instances
 # =============================================================================
 
-# Cells added, removed, resized and moved, against the spare base's 54,032
+# Cells added, removed, resized and moved, against the spare base's 53,753
 # standard cells without taps and fillers (build/t256_metal/flow/reports/
 # metal_eco.rpt), in percent. A metal-only ECO must change none.
 [[goal]]
 figure = "changed_instances_pct"
-value  = "(cells_added + cells_removed + cells_resized + cells_moved) * 100.0 / 54032"
+value  = "(cells_added + cells_removed + cells_resized + cells_moved) * 100.0 / 53753"
 max    = 0
 
 # =============================================================================
