@@ -11,6 +11,10 @@ from collections import defaultdict
 WEST, EAST, NORTH, SOUTH = "west", "east", "north", "south"
 ROUTING_LAYERS = [f"M{n}" for n in range(1, 8)]
 
+# Largest Manhattan distance from a cell of the west, decoder and east bands
+# to the nearest spare cluster
+SPARE_REACH_UM = 25.0
+
 
 def read_lefs(paths):
     masters = {}
@@ -453,8 +457,10 @@ class Checker:
     # --------------------------------------------------------------------------
 
     def check_spares(self, spares):
-        reach = spares["reach_um"]
-        bands = spares["bands"]
+        plan = self.plan
+        reach = SPARE_REACH_UM
+        bands = [(plan["core_x0"], plan["field_west"]), (plan["core_x1"] - plan["east_band"], plan["core_x1"])]
+        gaps = [region["box"] for region in spares["regions"] if region["name"] == "field"]
         members = defaultdict(list)
         for name in self.layout["components"]:
             found = re.fullmatch(r"(spare_\d+)_.+", name)
@@ -473,15 +479,23 @@ class Checker:
                     self.fault(f"spare cell {cell} is not fixed")
                 if cx0 < x0 - 1e-6 or cx1 > x1 + 1e-6 or cy0 < y0 - 1e-6 or cy1 > y1 + 1e-6:
                     self.fault(f"spare cell {cell} lies outside its cluster's sites")
-            if not any(band["x0"] - 1e-6 <= x0 and x1 <= band["x1"] + 1e-6 for band in bands):
-                self.fault(f"spare cluster {cluster['name']} lies outside the west, decoder and east bands")
+            in_band = any(b0 - 1e-6 <= x0 and x1 <= b1 + 1e-6 for b0, b1 in bands)
+            in_gap = any(g[0] - 1e-6 <= x0 and x1 <= g[1] + 1e-6 and g[2] - 1e-6 <= y0 and y1 <= g[3] + 1e-6
+                         for g in gaps)
+            if not in_band and not in_gap:
+                self.fault(f"spare cluster {cluster['name']} lies outside the bands and the tracker gaps")
             for left, right in spares["channels"]:
                 if x0 < right and x1 > left:
                     self.fault(f"spare cluster {cluster['name']} stands in the channel {left:.2f} to {right:.2f} um")
+            for macro in self.macros():
+                mx0, my0, mx1, my1 = self.box(macro)
+                if x0 < mx1 and x1 > mx0 and y0 < my1 and y1 > my0:
+                    self.fault(f"spare cluster {cluster['name']} overlaps the macro {macro}")
             if cells:
                 boxes.append((x0, y0, x1, y1))
         for name in sorted(members):
             self.fault(f"spare cells of {name} belong to no recorded cluster")
+        bands = [{"x0": b0, "x1": b1} for b0, b1 in bands]
 
         # Every standard cell of the bands lies within reach of a cluster,
         # measured from its centre to the nearest point of the cluster.
@@ -490,7 +504,7 @@ class Checker:
         for name, component in self.layout["components"].items():
             if name.startswith("spare_") or self.is_macro(name):
                 continue
-            if self.master(name)["class"] not in ("CORE",):
+            if self.master(name)["class"] != "CORE" or self.layout["components"][name]["master"].startswith("FILLER"):
                 continue
             x0, y0, x1, y1 = self.box(name)
             x, y = (x0 + x1) / 2, (y0 + y1) / 2

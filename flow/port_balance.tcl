@@ -143,6 +143,7 @@ proc remove_empty {net} {
 
 set reach [expr {round($port_tree_reach * $dbu)}]
 set moved 0
+set moves {}
 
 # ==============================================================================
 # Leaves
@@ -175,11 +176,11 @@ dict for {name entry} $tree {
     set input [$leaf findITerm A]
     $input disconnect
     $input connect [lindex $best 0]
+    lappend moves [list $input $parent]
     dict set moved_leaves $name 1
     puts [format "port balance: leaf %s with %d port registers at %.1f ps moved from %s to %s (%.1f ps expected)" \
         $name [llength $offsets] $worst [$parent getName] [[lindex $best 0] getName] [lindex $best 2]]
     incr moved [llength $offsets]
-    remove_empty $parent
 }
 
 # ==============================================================================
@@ -208,13 +209,23 @@ dict for {name register} $port_registers {
     }
     $clock_pin disconnect
     $clock_pin connect [lindex $best 0]
+    lappend moves [list $clock_pin $own]
     dict incr added [[lindex $best 0] getName]
     puts [format "port balance: %s moved from %s (%+.1f ps) to %s (%.1f ps expected)" $name [$own getName] \
         $offset [[lindex $best 0] getName] [lindex $best 2]]
     incr moved
-    remove_empty $own
 }
 
+# ==============================================================================
+# Result
+# ==============================================================================
+
+# The placement's parasitics judge the moves only roughly (a leaf read
+# 18.7 ps here came out 28.8 ps after routing when it stayed), so the moves
+# stand, and the own skew check and sign-off judge the routed layout.
+foreach move $moves {
+    remove_empty [lindex $move 1]
+}
 estimate_parasitics -placement
 set arrivals [register_arrivals]
 set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]

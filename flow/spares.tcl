@@ -6,13 +6,60 @@
 # Bands
 # ==============================================================================
 
-# The clusters stand in the west port, decoder and east bands, never in the
-# channels of the macro field, and the decoder band, which holds the register
-# block and the verdict logic, gets them closer together.
+# The clusters stand in the west port, decoder and east bands and never in
+# the channels of the macro field. They stand closer in the lane of the
+# decoder band that holds the register block, beside the register pins, and
+# a cluster goes into each gap between the tracker banks of a column, where
+# the verdict's I4 registers sit. A region is {name x0 x1 y0 y1 reach}.
+set dbu_spare [[ord::get_db_tech] getDbUnitsPerMicron]
 set spare_bands [list \
-    west_port [expr {$core_x0}] [expr {$core_x0 + $port_band_width}] $spare_reach_ports \
-    decoder   [expr {$core_x0 + $port_band_width}] [expr {$field_west}] $spare_reach_decoder \
-    east      [expr {$core_x1 - $east_band}] [expr {$core_x1}] $spare_reach_ports]
+    west_port [expr {$core_x0}] [expr {$core_x0 + $port_band_width}] \
+    decoder   [expr {$core_x0 + $port_band_width}] [expr {$field_west}] \
+    east      [expr {$core_x1 - $east_band}] [expr {$core_x1}]]
+
+set register_y {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[string match ${spare_register_ports}* [$bterm getName]]} {
+        lappend register_y [lindex [[$bterm getBBox] yMin] 0]
+    }
+}
+if {![llength $register_y]} {
+    error "spares: no $spare_register_ports* pins to find the register block by"
+}
+set register_y [expr {[tcl::mathop::+ {*}$register_y] / double([llength $register_y]) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
+set register_lane [expr {min($slots - 1, max(0, int(($register_y - $core_y0) / $lane_height)))}]
+set lane_y0 [expr {$core_y0 + $register_lane * $lane_height}]
+set lane_y1 [expr {$lane_y0 + $lane_height}]
+
+set spare_regions [list \
+    [list west_port {*}[lrange $spare_bands 1 2] $core_y0 $core_y1 $spare_reach]]
+foreach {y0 y1} [list $core_y0 $lane_y0 $lane_y1 $core_y1] {
+    if {$y1 - $y0 > $row_height} {
+        lappend spare_regions [list decoder {*}[lrange $spare_bands 4 5] $y0 $y1 $spare_reach]
+    }
+}
+lappend spare_regions [list register {*}[lrange $spare_bands 4 5] $lane_y0 $lane_y1 $spare_reach_register]
+lappend spare_regions [list east {*}[lrange $spare_bands 7 8] $core_y0 $core_y1 $spare_reach]
+
+# Gaps between the tracker banks stacked in each column, one cluster each
+set tracker_macros {}
+foreach inst [block_instances] {
+    if {[string match [lindex [dict get $macro_roles tracker] 1] [$inst getName]]} {
+        set box [$inst getBBox]
+        dict lappend tracker_macros [$box xMin] [list [$box yMin] [$box yMax] [$box xMax]]
+    }
+}
+set field_gaps 0
+dict for {x boxes} $tracker_macros {
+    set boxes [lsort -integer -index 0 $boxes]
+    foreach lower [lrange $boxes 0 end-1] upper [lrange $boxes 1 end] {
+        set gap_y0 [expr {[lindex $lower 1] / double($dbu_spare) + $macro_halo_y}]
+        set gap_y1 [expr {[lindex $upper 0] / double($dbu_spare) - $macro_halo_y}]
+        lappend spare_regions [list field [expr {$x / double($dbu_spare)}] [expr {[lindex $lower 2] / double($dbu_spare)}] \
+            $gap_y0 $gap_y1 0]
+        incr field_gaps
+    }
+}
 
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -127,13 +174,18 @@ proc free_run {name width x x0 x1} {
 # Cluster sites
 # ==============================================================================
 
-# Each band is split into columns and rows so that the reach, less half a
-# cluster in x and the margin, covers the band's width and height. The
-# number of columns is the one that needs the fewest clusters.
+# Each region is split into columns and rows so that the reach, less half a
+# cluster in x and the margin, covers its width and height, in the number of
+# columns that needs the fewest clusters. A field gap takes one cluster.
 set targets {}
-foreach {band x0 x1 reach} $spare_bands {
+foreach region $spare_regions {
+    lassign $region name x0 x1 y0 y1 reach
     set width [expr {$x1 - $x0}]
-    set height [expr {$core_y1 - $core_y0}]
+    set height [expr {$y1 - $y0}]
+    if {$name eq "field"} {
+        lappend targets [list $name $x0 $x1 [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+        continue
+    }
     set half_cluster [expr {$spare_run / 2.0 / $dbu}]
     set best ""
     for {set columns 1} {$columns <= 4} {incr columns} {
@@ -148,14 +200,15 @@ foreach {band x0 x1 reach} $spare_bands {
     lassign $best columns rows_needed
     for {set column 0} {$column < $columns} {incr column} {
         for {set row 0} {$row < $rows_needed} {incr row} {
-            lappend targets [list $band $x0 $x1 \
+            lappend targets [list $name $x0 $x1 \
                 [expr {$x0 + ($column + 0.5) * $width / $columns}] \
-                [expr {$core_y0 + ($row + 0.5) * $height / $rows_needed}]]
+                [expr {$y0 + ($row + 0.5) * $height / $rows_needed}]]
         }
     }
-    puts [format "spares: %-9s band %.2f to %.2f um, %d columns of %d clusters, reach %.1f um" \
-        $band $x0 $x1 $columns $rows_needed $reach]
+    puts [format "spares: %-9s x %.2f to %.2f, y %.2f to %.2f um, %d columns of %d clusters, reach %.1f um" \
+        $name $x0 $x1 $y0 $y1 $columns $rows_needed $reach]
 }
+puts "spares: field     $field_gaps gaps between tracker banks, one cluster each"
 
 # ==============================================================================
 # Clusters
@@ -276,10 +329,11 @@ global_connect
 
 set record [open $results_dir/spares.json w]
 puts $record "\{"
-puts $record "  \"reach_um\": $spare_reach_ports,"
-puts $record "  \"reach_decoder_um\": $spare_reach_decoder,"
+puts $record "  \"reach_um\": $spare_reach,"
+puts $record "  \"reach_register_um\": $spare_reach_register,"
 puts $record "  \"cells_per_cluster\": [tcl::mathop::+ {*}[dict values $spare_cluster_cells]],"
-puts $record "  \"bands\": \[[join [lmap {band x0 x1 reach} $spare_bands { format {{"name": "%s", "x0": %.3f, "x1": %.3f}} $band $x0 $x1 }] {, }]\],"
+puts $record "  \"bands\": \[[join [lmap {band x0 x1} $spare_bands { format {{"name": "%s", "x0": %.3f, "x1": %.3f}} $band $x0 $x1 }] {, }]\],"
+puts $record "  \"regions\": \[[join [lmap region $spare_regions { format {{"name": "%s", "box": [%.3f, %.3f, %.3f, %.3f]}} {*}[lrange $region 0 4] }] {, }]\],"
 puts $record "  \"channels\": \[[join [lmap channel $macro_channels { format {[%.3f, %.3f]} {*}$channel }] {, }]\],"
 puts $record "  \"clusters\": \["
 puts $record [join [lmap cluster $clusters {

@@ -27,10 +27,13 @@ set spare_cluster_cells {
 set spare_tied_high {NAND2* AND2* OAI21*}
 
 # Manhattan reach from any cell of a band to the nearest cluster, and the
-# part of it kept back for clusters that a tap or macro pushes off their site
-set spare_reach_ports   25.0
-set spare_reach_decoder 24.0
-set spare_margin        2.0
+# part of it kept back for clusters that a tap or macro pushes off their
+# site. The lane of the register block, found by its pins, gets a shorter
+# reach and so more clusters.
+set spare_reach          25.0
+set spare_reach_register 20.0
+set spare_margin         2.0
+set spare_register_ports reg_
 
 set spare_flop_clock clk_core
 
@@ -39,7 +42,8 @@ set spare_flop_clock clk_core
 # ==============================================================================
 
 # A port register whose arrival at the slow corner lies further than this
-# from the mean is moved to the ungated tree net nearby that brings it nearest the mean.
+# from the mean moves, with its leaf where it can, to the ungated tree net
+# nearby that brings it nearest the mean.
 set port_skew_target 15.0
 set port_tree_reach  40.0
 

@@ -31,7 +31,8 @@ t256-spare: t256-spare-stage-finish
 # Floorplan check with the spare rules
 # =============================================================================
 
-.PHONY: t256-spare-check-floorplan t256-spare-check-floorplan-bad t256-spare-own-checks t256-spare-picture
+.PHONY: t256-spare-check-floorplan t256-spare-check-floorplan-bad t256-spare-check-floorplan-final \
+        t256-spare-own-checks t256-spare-picture
 
 T256_SPARE_CHECK = python3 flow/check_floorplan.py
 
@@ -39,19 +40,29 @@ t256-spare-check-floorplan: t256-spare-stage-place
 	$(T256_SPARE_CHECK) $(T256_SPARE_FLOW)/2_place.def $(T256_SPARE_FLOW)/floorplan.json \
 		--spares $(T256_SPARE_FLOW)/spares.json
 
-# The check must refuse the placed layout with one cluster taken out, which
-# leaves the band cells around it out of reach and the cluster missing.
+# The final layout against the same rules and against release 1.2's macros
+# and pins
+t256-spare-check-floorplan-final: t256-spare t256
+	$(T256_SPARE_CHECK) $(T256_SPARE_FLOW)/6_final.def $(T256_SPARE_FLOW)/floorplan.json $(T256_FLOW)/6_final.def \
+		--spares $(T256_SPARE_FLOW)/spares.json
+
+# The check must refuse the placed layout with the middle cluster of the west
+# port band left out of the record, which leaves the band cells around it out
+# of reach and its cells in no cluster.
 t256-spare-check-floorplan-bad: t256-spare-stage-place
-	python3 -c "import json,re,sys; s=json.load(open(sys.argv[1])); name=s['clusters'][len(s['clusters']) // 2]['name']; \
-	lines=open(sys.argv[2]).read().split('\n'); \
-	kept=[l for l in lines if not re.match(r'\s*- ' + name + r'_\S+ ', l)]; \
-	sys.exit('no spare cell of ' + name + ' found') if len(kept) == len(lines) else open(sys.argv[3], 'w').write('\n'.join(kept))" \
-		$(T256_SPARE_FLOW)/spares.json $(T256_SPARE_FLOW)/2_place.def $(T256_SPARE_FLOW)/2_place_no_cluster.def
-	@if $(T256_SPARE_CHECK) $(T256_SPARE_FLOW)/2_place_no_cluster.def $(T256_SPARE_FLOW)/floorplan.json \
-		--spares $(T256_SPARE_FLOW)/spares.json > $(T256_SPARE_FLOW)/check_floorplan_no_cluster.log; then \
+	python3 -c "import json,sys; s=json.load(open(sys.argv[1])); \
+	west=[c for c in s['clusters'] if c['band'] == 'west_port']; \
+	sys.exit('no cluster in the west port band') if not west else None; \
+	s['clusters'].remove(west[len(west) // 2]); json.dump(s, open(sys.argv[2], 'w'), indent=1)" \
+		$(T256_SPARE_FLOW)/spares.json $(T256_SPARE_FLOW)/spares_one_left_out.json
+	@if $(T256_SPARE_CHECK) $(T256_SPARE_FLOW)/2_place.def $(T256_SPARE_FLOW)/floorplan.json \
+		--spares $(T256_SPARE_FLOW)/spares_one_left_out.json > $(T256_SPARE_FLOW)/check_floorplan_one_left_out.log; then \
 		echo "t256-spare-check-floorplan-bad: the missing cluster was not found"; exit 1; \
+	elif ! grep -q '^FAULT: cell .* from the nearest spare cluster' $(T256_SPARE_FLOW)/check_floorplan_one_left_out.log; then \
+		cat $(T256_SPARE_FLOW)/check_floorplan_one_left_out.log; \
+		echo "t256-spare-check-floorplan-bad: the distance fault is missing"; exit 1; \
 	else \
-		grep '^FAULT' $(T256_SPARE_FLOW)/check_floorplan_no_cluster.log; \
+		grep '^FAULT' $(T256_SPARE_FLOW)/check_floorplan_one_left_out.log; \
 		echo "t256-spare-check-floorplan-bad: the missing cluster was refused, as it must be"; \
 	fi
 
@@ -68,7 +79,7 @@ t256-spare-own-checks: t256-spare macro-views
 	$(MAKE) --no-print-directory scan-shift scan-shift-broken SCAN_NETLIST=$(T256_SPARE_NETLIST) \
 		SCAN_REPORT=$(T256_SPARE_FLOW)/reports/scan_chains.rpt CHECK_DIR=build/checks/t256_spare
 	$(MAKE) --no-print-directory vt-share vt-share-over VT_NETLIST=$(T256_SPARE_NETLIST)
-	$(MAKE) --no-print-directory t256-spare-check-floorplan t256-spare-check-floorplan-bad
+	$(MAKE) --no-print-directory t256-spare-check-floorplan t256-spare-check-floorplan-bad t256-spare-check-floorplan-final
 	$(MAKE) --no-print-directory t256-spare-stage-route-report
 	$(MAKE) --no-print-directory check-port-skew check-port-skew-bad CLOCK_REPORT=$(T256_SPARE_FLOW)/reports/final_clocks.rpt
 	$(MAKE) --no-print-directory t256-bench-four-state
