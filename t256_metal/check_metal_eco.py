@@ -203,10 +203,10 @@ def main():
 
     # Goal of the sign-off configuration
     with open(args.config, "rb") as config:
-        goals = [goal for goal in tomllib.load(config).get("goal", []) if goal.get("figure") == "changed_instances_pct"]
+        goals = [goal for goal in tomllib.load(config).get("goal", []) if goal.get("figure") == "cells_changed_pct"]
     match = re.search(r"/\s*(\d+)\s*$", goals[0].get("value", "")) if len(goals) == 1 else None
     if not match:
-        fault(f"{args.config}: no single changed_instances_pct goal over a cell count")
+        fault(f"{args.config}: no single cells_changed_pct goal over a cell count")
     elif int(match[1]) != base_cells:
         fault(f"{args.config}: the goal counts against {match[1]} cells, the base holds {base_cells}")
     else:
