@@ -486,7 +486,8 @@ map is given below.
 =======  ===============  ====  ====================================================
 Offset   Name             Type  Contents
 =======  ===============  ====  ====================================================
-0x000    ID               RO    0x4346_5701
+0x000    ID               RO    0x4346_5701 in releases 1.0 to 1.2,
+                                0x4346_5703 in release 1.3
 0x008    LINK             RW    7:0 SRC_LO, 15:8 SRC_HI, 17:16 LOCAL_DIE,
                                 19:18 PEER_DIE, 31:24 CPL_SRC; reset 0
 0x00C    STATUS           RO    0 INIT_DONE, 1 HOME_BUSY, 2 PERM_BUSY,
@@ -510,6 +511,10 @@ Offset   Name             Type  Contents
                                 queue, at 0x0C0 + 4c; 16 bits, saturating; a
                                 write clears it
 =======  ===============  ====  ====================================================
+
+Bits 31:8 of ``ID`` read 0x434657 in every release. Bits 7:0 are the revision
+code: 0x01 for releases 1.0, 1.1 and 1.2, which software cannot tell apart by
+``ID``, and 0x03 for release 1.3, the 256-tag block with spare cells.
 
 A ``TABLE_CMD`` write is refused, and sets ``CMD_REFUSED``, while the chosen
 table's commit is still busy or before ``INIT_DONE``. Software reads
