@@ -752,3 +752,201 @@ the derivative (runs r12 to r16), and is given below with its fix.
        section 9.1 states their one cycle of uncertainty.
      - Sign-off ``coverage`` of the derivative, which passes with the patch
        and fails without it (runs r16 and r17).
+
+7. Review of the spare base and the metal-only change
+=====================================================
+
+Section 10 of the *Ambertide-CFW block plan* was reviewed before the two
+levels were built, against the flow's scripts, the sign-off command's checks
+and the derivative's run r17. Four faults were known from that review and
+are listed first, as M1 to M4. The spare count and area, the die and power
+goals, the size of the ``ID`` change, equivalence and LVS with unconnected
+spares, and the layers that the change touches were recomputed then and
+found sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 30 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - Spare flop with its clock tied low. The flow's constraint check stops
+       on an unclocked register pin, so 35 such flops stop the placement
+       stage, and the scan stitcher refuses a scan flop whose clock comes
+       from a tie cell. CI's placement of the spare base and the sign-off
+       ``constrained`` check would fail the same way.
+     - serious
+     - Each spare flop is connected to ``clk_core`` at the floorplan and left
+       to the tree builder, which hangs it on the nearest leaf. Its data
+       input is held low and the stitcher puts it on a chain (plan,
+       section 10.3).
+     - CI's placement of the spare base (constraint check), the spare base's
+       scan-shift check through every chain, sign-off ``constrained``
+   * - M2
+     - Frozen table that cannot see a metal-only change. The ``placement``
+       item only finds start cells moved or removed, so an ECO stage that
+       added a hold buffer or took out a filler would pass it. The repair
+       pass adds such buffers where FF hold is under its margin, as in
+       release 1.2 (+9.0 ps). A layer comparison of the project's own
+       would repeat a check that the sign-off command makes.
+     - serious
+     - ``base_layers`` joins the keep list of ``cfw_t256_metal`` with no
+       exception, the project writes no layer comparison, and the ECO stage
+       runs no hold or repair pass and stops where a cell was added,
+       removed, resized or moved (plan, section 10.5).
+     - Sign-off ``frozen`` of ``cfw_t256_metal``
+   * - M3
+     - Missed margins carried over. The spare base keeps release 1.2's RTL
+       and scripts, whose tree has no step for the port registers (42.8 ps
+       at ``i7_valid``, run r17) and whose hold repair left a shift path at
+       +9.0 ps at FF, so the same figures would come back.
+     - moderate
+     - The flow balances the port registers by leaf after the tree, and
+       the spare base repairs hold to 18 ps at every stage (plan, section
+       10.4). A margin still missed after three well-founded attempts stays
+       listed with its figure.
+     - Own ``check-port-skew`` at SS on the spare base, sign-off ``clocks``
+       and the hold figure at FF (runs r18 and r19)
+   * - M4
+     - One new ``ID`` for three kinds of block. The spare base keeps release
+       1.2's RTL, so releases 1.0 to 1.2 and the spare base all read
+       0x4346_5701, and only the metal ECO reads the new value.
+     - moderate
+     - The new value marks release 1.3 alone. Releases 1.0 to 1.2 keep
+       theirs, and case D3 stays listed for them (*Ambertide-CFW interface
+       specification*, section 7.2).
+     - The ``ID`` reads of the patched bench on the metal ECO's RTL and
+       netlists (sign-off ``bench`` and ``gatesim`` of ``cfw_t256_metal``)
+
+Section 10 was then reviewed again, with the spare base and the metal ECO
+built in the work area, by working cases through it against the scripts,
+the builds and two partial sign-off runs of the spare base (run r18). The
+findings M5 to M17 are listed below with the fix that followed. The cases
+that showed no fault recomputed the spare count, area and starting
+utilization, the 25 um rule on the placed and final layouts (worst 22.0 um
+in the east band), the spare cells' places, ties and do-not-touch marks from
+placement to the final layout, the decode's inputs and their polarity
+(each ``access_addr`` traced to its port), and the die and power goals.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 30 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M5
+     - Base not held. The metal ECO's ``[frozen]`` start and the ECO stage
+       read the spare base that the same build has just made, and the base
+       was rebuilt three times while the review ran, so "metal only" was
+       proved against whatever base the scripts gave.
+     - serious
+     - The base and the ECO are built from one commit in one ``make
+       signoff``, and release 1.3's list of layout hashes holds the base's
+       and the ECO's final DEF and GDS of that run, as the lists of releases
+       1.0 to 1.2 do.
+     - ``make check-release-layouts`` (release 1.3's list), sign-off
+       ``frozen`` of ``cfw_t256_metal``
+   * - M6
+     - Port step that worsened its own figure. The first version moved ten
+       single registers onto one non-leaf net, one onto a macro clock net,
+       most of them past the mean, and its own worst offset rose from 24.1
+       to 26.9 ps.
+     - moderate
+     - Leaves move before single registers, only where the estimate lands
+       within 15 ps, at most two single registers onto one net, never onto
+       a net that feeds a macro clock buffer (plan, section 10.4).
+     - Own ``check-port-skew`` and sign-off ``clocks`` on the spare base
+   * - M7
+     - Skew check on another register set. The flow's clock report counted
+       only scan flops behind port buffers (20.4 ps in run r17 where
+       sign-off read 42.8 ps), and the Makefile targets of the check were
+       not committed.
+     - moderate
+     - The report counts every flop that a west or east port reaches
+       through logic (2,063 against sign-off's 2,087, which adds the clock
+       gates and registers behind them); the targets are committed.
+     - Own ``check-port-skew`` and its bad input, sign-off ``clocks``
+   * - M8
+     - Clusters no denser where fixes land. With a reach of 24 against
+       25 um the decoder band held fewer clusters per area than the west
+       band, the register block sat no nearer a cluster than the rest of
+       the band, and 117 of the verdict's I4 registers between the tracker
+       banks lay over 25 um from one.
+     - moderate
+     - A reach of 20 um in the register block's lane, found by its pins,
+       and one cluster in each gap between tracker banks (plan, section
+       10.2).
+     - The floorplan check's figures, the layout picture of release 1.3
+   * - M9
+     - The interface specification gave no ``ID`` for release 1.3.
+     - moderate
+     - Section 7.2 gives ``ID`` by release and bits 7:0 as the revision
+       code.
+     - The patched bench's ``ID`` reads and ``t256-metal-bench-bad``
+   * - M10
+     - Hold margin from one pair of figures. The 18 ps rested on run r17's
+       worst path, and the first spare layout's worst path was functional.
+     - minor
+     - The plan gives both spreads (3.1 ps in run r17, 3.5 ps in run r18)
+       and keeps the margin for all paths.
+     - Sign-off ``slack``, hold at FF
+   * - M11
+     - Cluster figures. BUFx2, AND2x2 and OR2x2 are not x1 cells, the rows
+       are 2.808 and 3.186 um long, not 3.0, and the log macro pushes two
+       clusters 5.7 um, past the 2 um kept for pushes.
+     - minor
+     - The plan's table and text give the real figures and the push, which
+       the second column of the band covers.
+     - The floorplan check on the placed and final layouts
+   * - M12
+     - Check that takes its rule from the script it checks. The bands and
+       the reach came from the spare stage's own record, the check ran on
+       the placed layout only, and its bad input crashed the scan check
+       rather than break the distance rule.
+     - minor
+     - The check takes the bands from the floorplan and the 25 um as its
+       own, also runs on the final layout against release 1.2's macros and
+       pins, and its bad input must show the distance fault.
+     - ``t256-spare-check-floorplan``, ``-final`` and ``-bad``
+   * - M13
+     - Spare flops on leaves of their own. Some spare flops hang on small
+       leaves that drive spare flops alone, against the plan's "nearest
+       leaf".
+     - minor
+     - The plan says so and gives the spares' power.
+     - Sign-off ``power`` of the spare base against release 1.2
+   * - M14
+     - "Every other wire stays" was not exact. The tie nets of the used
+       clusters are routed again, and on one base the router moved one
+       neighbouring net.
+     - minor
+     - The plan names the tie nets, and the ECO's own check lists any
+       other net whose wires moved.
+     - ``t256-metal-check``
+   * - M15
+     - Wrong sources. The plan cited a run with no record and section 5.2
+       for the 30 ps, which section 4.1 gives.
+     - minor
+     - Run r18 has its record, and the plan cites section 4.1.
+     - None (text)
+   * - M16
+     - One name for two figures. The goal called ``changed_instances_pct``
+       counted cells added, removed, resized and moved (0), while the
+       ECO's report counts the instances whose connections changed (17).
+     - minor
+     - The goal is ``cells_changed_pct``, and the changed-instance share
+       comes from the ECO's report.
+     - Sign-off ``goals``, ``t256-metal-check``
+   * - M17
+     - The committed tree could not make the metal level, because the
+       Makefile did not yet include its make file.
+     - minor
+     - The include and the level's targets are committed.
+     - CI group ``metal``

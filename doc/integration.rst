@@ -640,3 +640,83 @@ Snoop tags, per beat                         384, one a      256, one a
 The derivative's die, pins and bumps are its own, so it cannot take release
 1.1's place on a die without a new floorplan there. The die's clock tree must
 be balanced to the derivative's timing models.
+
+10. Release 1.3
+===============
+
+Release 1.3 (level ``cfw_t256_metal``) is the 256-tag derivative laid out
+again in release 1.2's die with spare cells, with one change made in metal
+alone: its ``ID`` reads 0x4346_5703, where releases 1.0 to 1.2 read
+0x4346_5701 (*Ambertide-CFW interface specification*, section 7.2). Its die,
+bumps, ports, pin positions and pin order are release 1.2's, so it takes 1.2's
+place on a die without change to the die's floorplan or wiring. The views
+are those of section 6, from ``make handoff-t256-metal``.
+
+10.1 Spare cells
+----------------
+
+The block holds 43 clusters of 16 spare cells, 688 cells in all, at fixed
+sites (*Ambertide-CFW block plan*, section 10.2). The clusters stand in the
+regions listed below. Every standard cell of the west port, decoder and east
+bands lies within 25 um (Manhattan) of a cluster.
+
+===================================  ========  ==================================
+Region                               Clusters  Names
+===================================  ========  ==================================
+West port band                       7         ``spare_00`` to ``spare_06``
+Decoder band, south of the register  16        ``spare_07`` to ``spare_22``
+lane
+Register lane (register block)       8         ``spare_23`` to ``spare_30``
+East band                            6         ``spare_31`` to ``spare_36``
+Gaps between the tracker banks       6         ``spare_37`` to ``spare_42``
+===================================  ========  ==================================
+
+Each cluster holds the cells below. Their places are in the final DEF, and
+``spares.json`` beside the layout gives each cluster's box.
+
+===========  ==========  =====================================================
+Cell         In all      Use
+===========  ==========  =====================================================
+INVx1        86          inverter
+BUFx2        86          buffer, or a delay on a hold fix
+NAND2x1      86          decode
+NOR2x1       86          decode
+AND2x2       43          gating
+OR2x2        43          merging a term into a data input
+AOI21x1      43          AND-OR with inversion, or a NAND2 with B held low
+OAI21x1      43          OR-AND with inversion, or a NOR2 with B held high
+XOR2x1       43          inverting one bit of a value under a condition
+SDFHx1       43          a flop on ``clk_core``, on a scan chain, data held low
+TIEHIx1      43          holds the NAND2, AND2 and OAI21 inputs of its cluster
+TIELOx1      43          holds every other spare input of its cluster
+===========  ==========  =====================================================
+
+The change of release 1.3 used 16 of these cells, in clusters ``spare_25``,
+``spare_26`` and ``spare_29`` of the register lane: nine NAND2 (two of them
+AOI21 cells), five NOR2 (one an OAI21 cell), one inverter and one OR2. The
+other 672 remain free.
+
+10.2 A later metal change
+-------------------------
+
+A later fix uses the spares as release 1.3's change did
+(``flow/metal_eco.tcl``):
+
+1. the fix is written as a patch of the RTL and of the testbench, applied to
+   copies, and the patched bench must fail on the unpatched RTL;
+2. the logic is mapped by hand onto the free gates of the clusters nearest
+   the nets it touches, each input taken from a net that carries the signal
+   or its complement;
+3. the ECO stage moves each used input from its tie net to its logic net and
+   connects the outputs, adds, removes, resizes and moves no cell, and routes
+   the changed nets again on M2 to M7 with all other wires kept;
+4. the sign-off ``frozen`` check with ``placement`` and ``base_layers``
+   against release 1.3's final layout shows that only metal and vias
+   changed, and ``equiv`` and ``rtl`` prove the netlist equal to the patched
+   RTL.
+
+A spare flop is already clocked and on a scan chain, so a fix that needs a
+register takes its data input from the tie-low net and leaves its clock and
+scan connections as they are. A fix without room on the setup path can use
+spare buffers only as delays on hold paths, since the cells cannot be
+resized.

@@ -1559,8 +1559,8 @@ holds 1.0's and 1.1's to runs r09 and r11.
 
 A late fix on this block lands in the register block or the verdict logic,
 and needs a decode, a few gates and now and then a flop. A cluster holds the
-sixteen x1 cells listed below, in two abutting rows 3.0 um long, 1.62 um2
-in all.
+sixteen cells listed below, each at the smallest drive that the flow allows,
+in two abutting rows of 2.808 um and 3.186 um, 1.62 um2 in all.
 
 ==================  =====  ==========  ==========================
 Cell                Count  Width       Inputs held
@@ -1579,41 +1579,52 @@ TIEHIx1, TIELOx1    1 each 0.162 um    (drive the held inputs)
 ==================  =====  ==========  ==========================
 
 Each cluster's tie-high and tie-low cell hold every spare input, so a later
-change only moves an input from a tie net to a logic net. Outputs are left
-open. The gates and tie nets are fixed and marked do-not-touch, so repair,
-resizing and buffering pass them by.
+change only moves an input from a tie net to a logic net. An AOI21 whose B
+input stays low serves as a NAND2, and an OAI21 whose B input stays high as
+a NOR2. Outputs are left open. The gates and tie nets are fixed and marked
+do-not-touch, so repair, resizing and buffering pass them by.
 
-Clusters stand in the three bands of section 6.2 and never in the channels
-of the macro field. Every standard cell of a band must lie within 25 um
-(Manhattan, from the cell's centre to the nearest cell of a cluster) of a
-cluster. The spare stage (``flow/spares.tcl``, after the grid at the
-floorplan) splits each band into columns and rows such that half a column,
-less half a cluster, plus half a row is the reach less 2 um, which is kept
-for clusters that a tap or a macro pushes off their site. The decoder band,
-which holds the register block and the verdict logic, is given a reach of
-24 um, so its clusters stand closer. Each target then takes the nearest pair
-of adjacent rows with a free run for each half cluster, clear of taps, end
-caps, macro halos and blockages. The bands' edges come from the floorplan
-stage itself (core, ``field_west``, ``east_band``), so no site is typed in.
-The derivation is given below for the derivative's core, 253.26 um high.
+Every standard cell of the west port, decoder and east bands of section 6.2
+must lie within 25 um (Manhattan, from the cell's centre to the nearest
+point of a cluster) of a cluster. Clusters never stand in the channels of
+the macro field. The spare stage (``flow/spares.tcl``, after the grid at the
+floorplan) splits each region below into columns and rows such that half a
+column, less half a cluster (1.59 um), plus half a row is the reach less
+2 um, which is kept for clusters that a tap or a macro pushes off their
+site. The regions are found by query: the bands' edges come from the
+floorplan stage itself (core, ``field_west``, ``east_band``), the register
+block's lane is the one of the four slot lanes that holds the mean height of
+the ``reg_*`` pins (the north lane, 192.65 to 255.96 um), and the gaps are
+those between the tracker banks stacked in each tracker column, where the
+verdict's I4 registers stand. A shorter reach in the register lane and a
+cluster in each gap put the clusters closer where this block's late changes
+have landed (section 6.6). The derivation for the derivative's core, 253.26
+um high, is given below.
 
-==============  ===============  =====  =======  ==============  ====  ========
-Band            x (um)           Reach  Columns  Across (um)     Rows  Clusters
-==============  ===============  =====  =======  ==============  ====  ========
-West port       1.35 to 13.35    25     1        6.00 - 1.50     7     7
-Decoder         13.35 to 58.70   24     2        11.34 - 1.50    11    22
-East            121.27 to 127.98 25     1        3.36 - 1.50     6     6
-All                                                                    35
-==============  ===============  =====  =======  ==============  ====  ========
+==================  ================  =================  =====  =======  ====  ========
+Region              x (um)            y (um)             Reach  Columns  Rows  Clusters
+==================  ================  =================  =====  =======  ====  ========
+West port band      1.35 to 13.35     2.70 to 255.96     25     1        7     7
+Decoder band        13.35 to 58.70    2.70 to 192.65     25     2        8     16
+Register lane       13.35 to 58.70    192.65 to 255.96   20     2        4     8
+East band           121.27 to 127.98  2.70 to 255.96     25     1        6     6
+Tracker gaps        tracker columns   between banks      --     --       --    6
+All                                                                            43
+==================  ================  =================  =====  =======  ====  ========
 
-The rows follow from the reach: in the decoder band 24 - 2 - 9.84 = 12.16 um
-along the band each side, so 253.26 / 24.32 rounds up to 11 rows. The 35
-clusters hold 560 cells, about 1% of the block's 53,000 instances, and
-56.6 um2. With them the starting utilization is
-(5,599.7 + 11,376.3 + 56.6) / 32,070.3 = 53.11%, against 52.93% for release
+In the decoder band, for example, half a column is 11.34 - 1.59 = 9.75 um, so
+a row reaches 25 - 2 - 9.75 = 13.25 um each way, and 189.95 / 26.5 rounds up
+to 8 rows. Each target takes the nearest pair of adjacent rows with a free
+run for each half cluster inside its region's columns, clear of taps, end
+caps, macro halos and blockages. The log macro pushes the two northern
+clusters of the decoder band's west column 5.7 um west, which the second
+column covers. The 43 clusters hold 688 cells, 1.3% of the spare base's
+53,032 standard cells, and 69.6 um2. With them the starting utilization is
+(5,599.7 + 11,376.3 + 69.6) / 32,070.3 = 53.15%, against 52.93% for release
 1.2. The floorplan check (``make t256-spare-check-floorplan``) holds each
-cluster's cells and sites, the bands, the channels and the 25 um rule on the
-placed layout, and refuses it with one cluster taken out
+cluster's cells and sites, the bands, gaps and channels, and the 25 um rule
+on the placed and the final layout, with its own reach and the bands from
+the floorplan, and refuses the layout with a cluster left out of the record
 (``t256-spare-check-floorplan-bad``).
 
 10.3 Spare flops
@@ -1622,18 +1633,20 @@ placed layout, and refuses it with one cluster taken out
 A register with its clock tied off fails the constraint check of every
 stage and the scan stitcher. Each spare flop is therefore connected to
 ``clk_core`` at the floorplan and left to the tree builder, which hangs it
-on the nearest leaf. Its scan enable is ``scan_en``, its data input is held
-low by its cluster's tie-low cell, and the stitcher puts it on a scan chain
-by its place, as any other flop. The 35 spare flops add 35 bits to the 15
-core chains, and the scan-shift check runs through every chain of the spare
-base. No output depends on a spare, so the final netlist still equals the
-RTL.
+on a leaf near it, in a few places a small leaf of spare flops alone. Its
+scan enable is ``scan_en``, its data input is held low by its cluster's
+tie-low cell, and the stitcher puts it on a scan chain by its place, as any
+other flop. The 43 spare flops join the 15 core chains, and the scan-shift
+check runs through every chain of the spare base. A spare flop holds a
+constant and toggles only its clock pin, so the spares draw little power
+(section 10.6). No output depends on a spare, so the final netlist still
+equals the RTL.
 
 10.4 Margins of the base
 ------------------------
 
-Release 1.2 missed two of the plan's own margins in run r17: the port
-register skew of section 5.2 (42.8 ps at SS against 30 ps) and the flow's
+Release 1.2 missed two of the plan's own margins in run r17: port registers
+within 30 ps of the mean arrival (section 4.1; 42.8 ps at SS) and the flow's
 hold margin (+9.0 ps at FF against 12 ps). The causes and the steps that the
 spare base takes against them are given below (run r18 has the reports).
 
@@ -1641,21 +1654,30 @@ The late port registers were the four flops of design review case D13, which
 have an asynchronous clear and no scan twin. The tree builder put them on
 deep branches of the ungated tree, ten buffers from the root, where
 ``i7_valid`` arrived 42.8 ps after the mean at SS. The flow's clock report
-counted scan flops alone as port registers and did not show them. It now
-counts every flop behind a west or east port, and after the tree a step of
-the spare base's settings (``flow/port_balance.tcl``) moves each port
-register that lies more than 15 ps from the mean arrival at SS onto the net
-of the ungated tree, within 40 um, whose driver's arrival brings the
-register nearest the mean. Only ungated registers move, and only onto
-ungated nets, so no register changes its clock gate. The own check
-``check-port-skew`` holds the flow's figure at SS to 30 ps.
+counted scan flops behind port buffers alone as port registers and did not
+show them. It now counts every flop that a west or east input reaches or
+that reaches a west or east output through logic (2,063 registers, against
+2,087 that sign-off lists with the clock gates and a few registers behind
+them). After the tree, a step of the spare base's settings
+(``flow/port_balance.tcl``) first takes each leaf whose port registers lie
+more than 15 ps from the mean arrival at SS and hangs the leaf buffer from
+the net of the ungated tree, within 40 um, whose arrival brings them nearest
+the mean, if that is within 15 ps. A port register still too far moves
+alone in the same way, at most two onto one net. Only ungated registers and
+leaves move, only onto ungated nets that feed no macro clock buffer, so no
+register changes its clock gate. The moves are judged on the placement's
+parasitics, which read one leaf at 18.7 ps that came out at 28.8 ps after
+routing where it stayed, so they are kept, and the own check
+``check-port-skew`` (the flow's figure at SS, at most 30 ps) and the
+sign-off ``clocks`` check judge the routed layout.
 
 The hold miss was a shift path into a scan input between two gated
-branches. The flow already repairs hold with ``scan_en`` free, so the shift
-paths are repaired with the functional ones, but sign-off read such a path
-3.1 ps under the flow's figure (+12.1 ps). The spare base repairs hold to
-18 ps at the tree, global route and routed stages, so that sign-off keeps its
-12 ps. The extra hold buffers cost little against the power goal.
+branches. The flow already repairs hold with ``scan_en`` free, so shift
+paths are repaired with the functional ones, but sign-off read the block's
+worst hold at FF 3.1 ps under the flow's figure in run r17 and 3.5 ps under
+it on the first spare layout of run r18, where the worst path was
+functional. The spare base repairs hold to 18 ps at the tree, global route
+and routed stages, so that sign-off keeps its 12 ps.
 
 10.5 The metal-only change
 --------------------------
