@@ -1701,10 +1701,14 @@ its 15 inputs from the output nets of their registers in
 ``u_reg_bridge``, which are in the core domain. Those are scan flops whose
 only output is the complement, so each net is 1 exactly when its bit is 0.
 A tree of NAND2 and NOR2 gates forms the AND of the 15 nets, and one OR2
-joins it to the old load, about 16 gates taken from the clusters nearest the
-register block. The nets of the tapped registers, the new gates' nets and
-the register's data net are routed again on M2 to M7, and every other wire
-stays.
+joins it to the old load: 16 spare cells from the clusters of the register
+lane (``spare_25``, ``spare_26`` and ``spare_29``), nine NAND2 (two of them
+AOI21 cells with B held low), five NOR2 (one an OAI21 cell with B held high),
+one inverter and the OR2. The 15 tapped nets, the register's old data net,
+the 16 new nets and the tie nets of the three clusters, 38 nets in all, are
+routed again on M2 to M7. Every other wire stays, and the ECO's own check
+lists any net whose wires the router moved all the same (none on this
+base).
 
 The ECO stage (``flow/metal_eco.tcl``) works on the base's routed database.
 It may only connect spare cells and change nets: no instance is added,
@@ -1712,7 +1716,8 @@ removed, resized or moved, taps and fillers included, and no hold or repair
 pass runs. The stage compares every instance's master, place, orientation
 and status before and after, and stops on any difference. Its report gives
 the spare cells used, the nets changed and the instances whose connections
-changed, as a share of the base's standard cells, at most 3%. The sign-off
+changed: the 16 spares and the data pin of ``u_regs.access_rdata[1]``, 17 of
+the base's 53,032 standard cells (0.032%), against at most 3%. The sign-off
 ``[frozen]`` table of ``cfw_t256_metal`` keeps ports, pins, pin order,
 outline, placement and ``base_layers`` against the base's final layout with
 no exception, and its ``equiv`` and ``rtl`` checks compare the ECO's netlist
