@@ -84,13 +84,13 @@ early-t256-spare: t256-spare-stage-place macro-views
 CI_LANES        ?= 4
 CI_SIGNOFF_JOBS ?= 4
 
-CI_GROUPS ?= frozen lp t256 spare eco metal function-t256 function-t256-metal function-lp function-eco function
+CI_GROUPS ?= frozen lp t256 eco metal function-t256 function-t256-metal function-lp function-eco function
 
 CI_STEPS_frozen        := place place-report check-floorplan check-floorplan-bad equivalence \
                           scan-shift scan-shift-broken vt-share vt-share-over early
 CI_STEPS_lp            := lp-stage-place early-lp
-CI_STEPS_t256          := t256-stage-place t256-stage-check-floorplan t256-stage-check-floorplan-bad early-t256
-CI_STEPS_spare         := t256-spare-stage-place t256-spare-check-floorplan t256-spare-check-floorplan-bad \
+CI_STEPS_t256          := t256-stage-place t256-stage-check-floorplan t256-stage-check-floorplan-bad early-t256 \
+                          t256-spare-stage-place t256-spare-check-floorplan t256-spare-check-floorplan-bad \
                           early-t256-spare
 CI_STEPS_eco           := eco-synth early-eco
 CI_STEPS_metal         := t256-metal-synth early-t256-metal
@@ -106,9 +106,8 @@ CI_STEPS = ci-sources $(foreach group,$(CI_GROUPS),$(CI_STEPS_$(group)))
 # groups. The sign-off runs are not pinned.
 CI_VARS_frozen ?= CPUS=0-2 THREADS=3 CHECK_CPUS=0-2
 CI_VARS_lp     ?= LP_CPUS=3-4 THREADS=2
-CI_VARS_t256   ?= T256_CPUS=5-6 THREADS=2
+CI_VARS_t256   ?= T256_CPUS=5-6 T256_SPARE_CPUS=5-6 THREADS=2
 CI_VARS_eco    ?= CPUS=7 THREADS=1
-CI_VARS_spare  ?= T256_SPARE_CPUS=8-9 THREADS=2
 CI_VARS_metal  ?= T256_METAL_CPUS=10 CPUS=10 THREADS=1
 
 # Every make that reads the copied sources redoes their stamps, and two makes
