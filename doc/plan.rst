@@ -1619,7 +1619,7 @@ run for each half cluster inside its region's columns, clear of taps, end
 caps, macro halos and blockages. The log macro pushes the two northern
 clusters of the decoder band's west column 5.7 um west, which the second
 column covers. The 43 clusters hold 688 cells, 1.3% of the spare base's
-53,032 standard cells, and 69.6 um2. With them the starting utilization is
+53,053 standard cells, and 69.6 um2. With them the starting utilization is
 (5,599.7 + 11,376.3 + 69.6) / 32,070.3 = 53.15%, against 52.93% for release
 1.2. The floorplan check (``make t256-spare-check-floorplan``) holds each
 cluster's cells and sites, the bands, gaps and channels, and the 25 um rule
@@ -1717,7 +1717,7 @@ pass runs. The stage compares every instance's master, place, orientation
 and status before and after, and stops on any difference. Its report gives
 the spare cells used, the nets changed and the instances whose connections
 changed: the 16 spares and the data pin of ``u_regs.access_rdata[1]``, 17 of
-the base's 53,032 standard cells (0.032%), against at most 3%. The sign-off
+the base's 53,053 standard cells (0.032%), against at most 3%. The sign-off
 ``[frozen]`` table of ``cfw_t256_metal`` keeps ports, pins, pin order,
 outline, placement and ``base_layers`` against the base's final layout with
 no exception, and its ``equiv`` and ``rtl`` checks compare the ECO's netlist

@@ -59,9 +59,13 @@ foreach inst [$block getInsts] {
 # ==============================================================================
 
 # Sign-off reads slew on its own extraction, so the limits are repaired on
-# every pass, timing only where it misses.
+# every pass, timing only where it misses. A level may hold the routed
+# layout's slew to a wider margin than the earlier stages.
+if {![info exists eco_slew_margin]} {
+    set eco_slew_margin $slew_margin
+}
 unset_case_analysis [get_ports $scan_enable_port]
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_design -slew_margin $eco_slew_margin -cap_margin $cap_margin
 set_case_analysis 0 [get_ports $scan_enable_port]
 if {$repair} {
     repair_timing -setup -setup_margin $eco_setup_margin

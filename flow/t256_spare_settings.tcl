@@ -57,6 +57,11 @@ set port_tree_reach  40.0
 set hold_margin     18
 set eco_hold_margin 18
 
+# Sign-off read 330 ps of slew at SS on a hold buffer behind a tracker write
+# data net, over the 320 ps limit, where the flow's repair to 10% under it
+# had left the net, so the routed layout is repaired to 20% under.
+set eco_slew_margin 20
+
 set level_steps {
     floorplan  {spares.tcl}
     clock_tree {port_balance.tcl}
