@@ -623,19 +623,19 @@ The figures that change for the die are listed below, from the sign-off
 runs of r11 (1.1) and r17 (the derivative, whose layout and views changed
 with the patch of case D13).
 
-===========================================  ==============  ==============
-Figure                                       1.1             Derivative
-===========================================  ==============  ==============
-Die (um)                                     134.46 x 268.92 129.33 x 258.66
-Supply bumps                                 21 (3 x 7)      18 (3 x 6)
-Power at the workload (macros included)      57.9 mW         51.15 mW
-``clk_core`` clock arrival, SS / FF (ps)     347.5 / 214.9   380.9 / 234.9
-``clk_reg`` clock arrival, SS / FF (ps)      144.2 / 84.4    100.9 / 60.0
-Setup slack at SS (sign-off)                 +20.4 ps        +23.1 ps
-Hold slack at FF (sign-off)                  +11.3 ps        +9.0 ps
-Snoop tags, per beat                         384, one a      256, one a
-                                             bank of three   parity
-===========================================  ==============  ==============
+===========================================  ================  ================
+Figure                                       1.1               Derivative
+===========================================  ================  ================
+Die (um)                                     134.46 x 268.92   129.33 x 258.66
+Supply bumps                                 21 (3 x 7)        18 (3 x 6)
+Power at the workload (macros included)      57.9 mW           51.15 mW
+``clk_core`` clock arrival, SS / FF (ps)     347.5 / 214.9     380.9 / 234.9
+``clk_reg`` clock arrival, SS / FF (ps)      144.2 / 84.4      100.9 / 60.0
+Setup slack at SS (sign-off)                 +20.4 ps          +23.1 ps
+Hold slack at FF (sign-off)                  +11.3 ps          +9.0 ps
+Snoop tags, per beat                         384, one a        256, one a
+                                             bank of three     parity
+===========================================  ================  ================
 
 The derivative's die, pins and bumps are its own, so it cannot take release
 1.1's place on a die without a new floorplan there. The die's clock tree must

@@ -1575,7 +1575,8 @@ AOI21x1             1      0.432 um    low
 OAI21x1             1      0.432 um    high
 XOR2x1              1      0.648 um    low
 SDFHx1 (scan flop)  1      1.350 um    data low, section 10.3
-TIEHIx1, TIELOx1    1 each 0.162 um    (drive the held inputs)
+TIEHIx1             1      0.162 um    (drives the high inputs)
+TIELOx1             1      0.162 um    (drives the low inputs)
 ==================  =====  ==========  ==========================
 
 Each cluster's tie-high and tie-low cell hold every spare input, so a later

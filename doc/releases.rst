@@ -119,7 +119,7 @@ P5     The clock tree's branches behind the new gates switch only when     clock
 
 The RTL change is a patch on the ECO design's RTL (``lp/rtl.patch``),
 applied to a copy in ``build/lp/src``, so both levels of release 1.0 still
-rebuild byte for byte, as run r11 found (section 4.3). The locked bench passes on
+rebuild byte for byte, as run r11 found (section 5.3). The locked bench passes on
 the revision unchanged, with its mutants and coverage. A directed bench of
 its own (``tests/cfw_reset_tags_tb.sv``) answers the review's finding that
 no run showed a core reset clearing the outstanding tags (*Ambertide-CFW
@@ -231,10 +231,10 @@ integration notes*, section 9). A directed bench
 (``tests/cfw_snoop_banks_tb.sv``) checks each such case and refuses three
 mutants of the bank and range rules.
 
-4. Making and checking a release
+5. Making and checking a release
 ================================
 
-4.1 Release bars
+5.1 Release bars
 ----------------
 
 A release is a commit whose levels have passed the whole sign-off command
@@ -283,10 +283,10 @@ of the released layouts and the hand-off views. Without the extra benches
 the locked bench alone caught 30 of 30 mutants and 18 of 20 in control
 logic.
 
-4.2 Steps of make signoff
+5.2 Steps of make signoff
 -------------------------
 
-``make signoff`` builds the four levels from the sources and signs each off
+``make signoff`` builds the six levels from the sources and signs each off
 in the steps below. Each layout of a pair runs on cores of its own.
 
 ====  ===================================================================  =============
@@ -294,40 +294,44 @@ Step  Work                                                                 Tool 
 ====  ===================================================================  =============
 1     layouts of the frozen design and the revision, side by side          --
 2     layouts of the ECO design and the derivative, side by side           --
-3     whole sign-off of ``cfw`` beside ``cfw_lp``, with the own scripts    5 each
-4     whole sign-off of ``cfw_eco`` alone, with the own scripts            10
-5     whole sign-off of ``cfw_t256`` alone, with the own scripts           10
-6     check of the released layouts, also on a changed DEF                 --
-7     hand-off views of every release                                      --
+3     layouts of the spare base and the metal ECO on it                    --
+4     whole sign-off of ``cfw`` beside ``cfw_lp``, with the own scripts    5 each
+5     whole sign-off of ``cfw_eco`` alone, with the own scripts            10
+6     whole sign-off of ``cfw_t256`` alone, with the own scripts           10
+7     whole sign-off of ``cfw_t256_spare`` alone, with the own scripts     10
+8     whole sign-off of ``cfw_t256_metal`` alone, with the own scripts     10
+9     check of the released layouts, also on a changed DEF                 --
+10    hand-off views of every release                                      --
 ====  ===================================================================  =============
 
-``make signoff-cfw``, ``make signoff-eco``, ``make signoff-lp`` and
-``make signoff-t256`` do one level each.
+``make signoff-cfw``, ``signoff-eco``, ``signoff-lp``, ``signoff-t256``,
+``signoff-t256-spare`` and ``signoff-t256-metal`` do one level each.
 
-4.3 Released layouts
+5.3 Released layouts
 --------------------
 
-Releases 1.0 and 1.1 must rebuild as runs r09 and r11 wrote them.
+Released layouts must rebuild as the runs of their releases wrote them.
 ``make check-release-layouts`` compares the final DEF and GDS of the frozen,
-ECO and revision layouts with the content hashes of those runs
-(``runs/release_1.0_layouts.txt`` and ``runs/release_1.1_layouts.txt``), and
-``make check-release-layouts-bad`` must see it refuse a frozen DEF with one
-coordinate changed.
+ECO, revision and derivative layouts with the content hashes of runs r09,
+r11 and r17 (``runs/release_1.0_layouts.txt`` to
+``runs/release_1.2_layouts.txt``), and ``make check-release-layouts-bad``
+must see it refuse a frozen DEF with one coordinate changed.
 
-4.4 Hand-off views
+5.4 Hand-off views
 ------------------
 
 The views of each release are written by the targets below.
 
-=======  ============  =========================  ========================
-Release  Level         Target                     Folder
-=======  ============  =========================  ========================
-1.0      ``cfw_eco``   ``make handoff``           ``build/handoff/``
-1.1      ``cfw_lp``    ``make handoff-lp``        ``build/handoff_lp/``
-1.2      ``cfw_t256``  ``make handoff-t256``      ``build/handoff_t256/``
-=======  ============  =========================  ========================
+=======  ==================  ===========================  ==============================
+Release  Level               Target                       Folder
+=======  ==================  ===========================  ==============================
+1.0      ``cfw_eco``         ``make handoff``             ``build/handoff/``
+1.1      ``cfw_lp``          ``make handoff-lp``          ``build/handoff_lp/``
+1.2      ``cfw_t256``        ``make handoff-t256``        ``build/handoff_t256/``
+1.3      ``cfw_t256_metal``  ``make handoff-t256-metal``  ``build/handoff_t256_metal/``
+=======  ==================  ===========================  ==============================
 
-``make handoff`` writes all three. Each set holds the GDS, the LEF abstract,
+``make handoff`` writes all four. Each set holds the GDS, the LEF abstract,
 the Liberty timing model at SS and at FF (each written in a session of its
 own), the netlist, the SPEF of each extraction corner, the SDC of both modes
 (also resolved for an integrator without the sign-off installation), the
@@ -337,7 +341,7 @@ what each view holds and leaves out (section 6), what changes for the die
 with release 1.1 (section 8), and the derivative's die, pins, bumps and the
 fabric's narrower snoop rule (section 9).
 
-4.5 Memory
+5.5 Memory
 ----------
 
 The sign-off runs share the machine's 47 GB, so ``make signoff`` sets the

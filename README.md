@@ -79,7 +79,7 @@ Open and listed:
 - An event at the edge of a counter clear keeps its `IRQ_STATUS` bit but is cleared from the count (interface specification, section 7.3).
 - The DRC check runs the kit's deck on 76 of the die's 378 windows per draw, and windows that no draw reached were not checked (run r17, section 5).
 - Mutant survivors are argued unobservable (*Firewall testbench*, sections 6, 7.5 and 8.3). The derivative's `cfw_home_table.sv:37` is caught only by the extra table commit bench (*Firewall testbench*, section 10).
-- The extra benches count for mutants and coverage but not at a release, where the locked bench alone stands (release notes, section 4.1).
+- The extra benches count for mutants and coverage but not at a release, where the locked bench alone stands (release notes, section 5.1).
 
 `tb/pending`, the sign-off command's one list of open items, holds no row.
 
@@ -120,7 +120,7 @@ one level. `make lp-stage-STAGE` and `make t256-stage-STAGE` run one stage
 of the flow on the revision or the derivative (`t256-stage-finish`), and
 `make power-report POWER_DIR=build/lp/flow POWER_STAGE=3_cts
 POWER_SRC=build/lp/src` gives a stage's power at the workload. The release
-notes give the steps and memory of `make signoff` (section 4).
+notes give the steps and memory of `make signoff` (section 5).
 
 The project needs the machine's `signoff` command, which is its sign-off. A
 level is signed off only when that command reports `SIGNOFF PASS`. The
