@@ -47,6 +47,10 @@ r17    f7dab5f (d)   384       sign-off   +42.6    0         +10.6       0      
 r17    f7dab5f (e)   384       sign-off   +39.7    0         +11.3       0       0            34,721 (131.8x263.5)
 r17    f7dab5f (f)   384       sign-off   +20.4    0         +11.3       0       0            34,721 (131.8x263.5)
 r17    f7dab5f (j)   256       sign-off   +23.1    0         +9.0        0       0            32,070 (126.6x253.3)
+r18    87dabd6 (k)   256       sign-off   +19.4    0         +12.6       0       --           32,070 (126.6x253.3)
+r18    2d61eee (k)   256       sign-off   +21.6    0         +15.5       0       --           32,070 (126.6x253.3)
+r19    02d2671 (l)   256       sign-off   +22.2    0         +15.3       0       0            32,070 (126.6x253.3)
+r19    f132338 (m)   256       sign-off   +20.0    0         +15.0       0       0            32,070 (126.6x253.3)
 =====  ============  ========  =========  =======  ========  ==========  ======  ===========  ==================
 
 (a) less one later change of the register bridge, see the record.
@@ -76,6 +80,14 @@ r17    f7dab5f (j)   256       sign-off   +23.1    0         +9.0        0      
 (j) the derivative with its second patch, ``t256/reset_outputs.patch``,
     which clears its four control outputs as the core reset asserts;
     all four levels gave ``SIGNOFF PASS`` in this run.
+(k) the spare base (``cfw_t256_spare``), release 1.2's RTL laid out again
+    with 35 spare clusters, judged by the sign-off ``slack`` and ``clocks``
+    checks alone; layouts ``spare1`` and ``spare2``, see the record.
+(l) the spare base with the port step by leaf, whole sign-off in the work
+    area, which failed only ``record`` (no row yet).
+(m) the metal ECO (``cfw_t256_metal``) on the spare base with 43 clusters,
+    whole sign-off in the work area, which failed ``electrical`` on a slew
+    of the base's and ``record``.
 
 From r04 on, the slack is that of the sign-off command on the routed layout
 with extracted parasitics: setup at SS and hold as the worst of all corners
