@@ -252,3 +252,14 @@ t256-metal-own-checks: t256-metal macro-views
 t256-metal-bench-four-state: t256-metal-src
 	$(MAKE) --no-print-directory -C $(T256_METAL_SRC) -f $(CURDIR)/tools/sim.mk bench-four-state $(T256_METAL_SIM_VARS) \
 		SIM_BUILD=$(T256_METAL_SIM) POPPY_RUNS="$(BENCH_RUNS) $(ECO_RUNS)"
+
+# Release 1.3's routed picture with the spare clusters drawn in, the source
+# of doc/images/routed_t256_metal.png
+.PHONY: t256-metal-picture-spares
+
+t256-metal-picture-spares: $(T256_METAL_FLOW)/6_final_spares.png
+
+$(T256_METAL_FLOW)/6_final_spares.png: $(T256_METAL_FLOW)/6_final.png flow/mark_picture.py
+	python3 flow/mark_picture.py $(T256_METAL_FLOW)/6_final.png $(T256_METAL_FLOW)/spares.json \
+		--die $$(python3 -c "import json; d=json.load(open('$(T256_METAL_FLOW)/floorplan.json')); print(d['die_width'], d['die_height'])") \
+		--resolution 0.4 --out $@
