@@ -24,15 +24,15 @@ The verdicts, the wall time of each sign-off run and the machine's peak
 memory in use while it ran (``build/signoff/memory_*.txt``) are given below.
 The peaks are those of the pair, since the two runs share the machine.
 
-==========  ==============================  ===========  ===========
-Level       Verdict                         Wall time    Peak (pair)
-==========  ==============================  ===========  ===========
-``cfw``     ``SIGNOFF PASS``, 28 checks     51.2 min     34.6 GB
-``cfw_lp``  ``SIGNOFF PASS``, 29 checks     46.2 min     34.6 GB
-``cfw_eco`` ``SIGNOFF PASS``, 29 checks     52.4 min     32.9 GB
-``cfw_t256`` ``SIGNOFF FAIL``: ``rtl``      51.4 min     32.9 GB
-            failed, ``coverage`` open
-==========  ==============================  ===========  ===========
+============  ==============================  ===========  ===========
+Level         Verdict                         Wall time    Peak (pair)
+============  ==============================  ===========  ===========
+``cfw``       ``SIGNOFF PASS``, 28 checks     51.2 min     34.6 GB
+``cfw_lp``    ``SIGNOFF PASS``, 29 checks     46.2 min     34.6 GB
+``cfw_eco``   ``SIGNOFF PASS``, 29 checks     52.4 min     32.9 GB
+``cfw_t256``  ``SIGNOFF FAIL``: ``rtl``        51.4 min     32.9 GB
+              failed, ``coverage`` open
+============  ==============================  ===========  ===========
 
 The whole ``make signoff`` peaked at 34.6 GB of 47 GB, against the 36 GB
 estimated from run r12, so the pairs of five sessions fit. The frozen, ECO
