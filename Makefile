@@ -298,7 +298,7 @@ signoff-t256-spare: t256-spare t256 macro-views
 	$(call measured,cfw_t256_spare,$(SPARE_SIGNOFF) --record --out $(SIGNOFF_OUT)/cfw_t256_spare)
 	$(MAKE) --no-print-directory t256-spare-own-checks
 
-signoff-t256-metal: t256-metal macro-views
+signoff-t256-metal: t256-metal t256-metal-synth macro-views
 	$(call measured,cfw_t256_metal,$(T256_METAL_SIGNOFF) --record --out $(SIGNOFF_OUT)/cfw_t256_metal)
 	$(MAKE) --no-print-directory t256-metal-own-checks
 
@@ -323,7 +323,7 @@ signoff:
 signoff-levels:
 	$(MAKE) --no-print-directory -j2 finish lp
 	$(MAKE) --no-print-directory -j2 eco t256
-	$(MAKE) --no-print-directory t256-metal
+	$(MAKE) --no-print-directory t256-metal t256-metal-synth
 	$(MAKE) --no-print-directory -j2 signoff-cfw signoff-lp SIGNOFF_JOBS=$(PAIR_JOBS)
 	$(MAKE) --no-print-directory signoff-eco SIGNOFF_JOBS=$(ALONE_JOBS)
 	$(MAKE) --no-print-directory signoff-t256 SIGNOFF_JOBS=$(ALONE_JOBS)
