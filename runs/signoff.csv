@@ -78,3 +78,38 @@ cfw_t256,setup_slack_ns,0.023111
 cfw_t256,synth_cells,35382
 cfw_t256,timed_endpoints,49918
 cfw_t256,wire_length_um,700059
+cfw_t256_metal,bench_cycles,2000
+cfw_t256_metal,bench_headers_per_cycle,4
+cfw_t256_metal,bench_inbound_gbps,512
+cfw_t256_metal,bench_outbound_gbps,512
+cfw_t256_metal,cell_area_um2,7839.78
+cfw_t256_metal,cells_changed_pct,0
+cfw_t256_metal,core_area_um2,32070.3
+cfw_t256_metal,die_area_um2,33452.5
+cfw_t256_metal,excepted_endpoints,352
+cfw_t256_metal,exceptions,16
+cfw_t256_metal,hold_slack_ns,0.014629
+cfw_t256_metal,max_delays_ns,3.5
+cfw_t256_metal,period_ns,1
+cfw_t256_metal,power_mw,51.2474
+cfw_t256_metal,setup_slack_ns,0.018725
+cfw_t256_metal,synth_cells,35341
+cfw_t256_metal,timed_endpoints,50004
+cfw_t256_metal,wire_length_um,708579
+cfw_t256_spare,bench_cycles,2000
+cfw_t256_spare,bench_headers_per_cycle,4
+cfw_t256_spare,bench_inbound_gbps,512
+cfw_t256_spare,bench_outbound_gbps,512
+cfw_t256_spare,cell_area_um2,7839.78
+cfw_t256_spare,core_area_um2,32070.3
+cfw_t256_spare,die_area_um2,33452.5
+cfw_t256_spare,excepted_endpoints,352
+cfw_t256_spare,exceptions,16
+cfw_t256_spare,hold_slack_ns,0.014618
+cfw_t256_spare,max_delays_ns,3.5
+cfw_t256_spare,period_ns,1
+cfw_t256_spare,power_mw,51.2469
+cfw_t256_spare,setup_slack_ns,0.019923
+cfw_t256_spare,synth_cells,35382
+cfw_t256_spare,timed_endpoints,50004
+cfw_t256_spare,wire_length_um,708317
