@@ -720,3 +720,24 @@ register takes its data input from the tie-low net and leaves its clock and
 scan connections as they are. A fix without room on the setup path can use
 spare buffers only as delays on hold paths, since the cells cannot be
 resized.
+
+10.3 What changes against release 1.2
+-------------------------------------
+
+The figures that change for the die are listed below, from the sign-off
+runs of r17 (1.2) and r20 (1.3). Pins, bumps and die are unchanged.
+
+===========================================  ================  ================
+Figure                                       1.2               1.3
+===========================================  ================  ================
+``ID``                                       0x4346_5701       0x4346_5703
+Power at the workload (macros included)      51.15 mW          51.25 mW
+``clk_core`` clock arrival, SS / FF (ps)     380.9 / 234.9     379.0 / 233.7
+``clk_reg`` clock arrival, SS / FF (ps)      100.9 / 60.0      113.8 / 67.9
+Setup slack at SS (sign-off)                 +23.1 ps          +18.7 ps
+Hold slack at FF (sign-off)                  +9.0 ps           +14.6 ps
+Port registers from the mean, SS             42.8 ps           15.4 ps
+===========================================  ================  ================
+
+The die's clock tree must be balanced to release 1.3's timing models, whose
+``clk_reg`` arrival is 12.9 ps later at SS than 1.2's.

@@ -1724,3 +1724,19 @@ outline, placement and ``base_layers`` against the base's final layout with
 no exception, and its ``equiv`` and ``rtl`` checks compare the ECO's netlist
 with the patched RTL. No output depends on an unused spare, and the used
 ones build the new read value, so equivalence holds.
+
+10.6 Results
+------------
+
+Run r20 signed off both levels from one clean checkout. The spare base met
+both margins of section 10.4: its port registers lie within 15.4 ps of the
+mean at SS (the flow's own check read 15.0 ps), against 42.8 ps for release
+1.2, and its worst hold at FF is +14.6 ps, on a functional path, against
++9.0 ps. The 18 ps hold margin took 7,892 hold buffers, 280 more than
+release 1.2, for 0.04 mW. The 688 spare cells draw 0.05 mW, almost all at
+the spare flops' clock pins, and the block 51.25 mW at the workload against
+the goal of 54.0 mW. Release 1.3 gives the same figures but setup at SS,
++18.7 ps against the base's +19.9 ps, on a west input that the change does
+not touch. The hold figure at FF keeps 2.6 ps above the flow's margin, less
+than the 3.1 to 3.5 ps spread seen between the flow and sign-off, so it is
+the tightest figure of the base.

@@ -8,7 +8,7 @@ Ambertide-CFW release notes
 
 Ambertide-CFW is the coherent-link firewall between one die-to-die adapter
 and the coherent fabric of a compute die, one flat block in ASAP7 at
-1.0 GHz. Three releases of it have been made. Each is named by its commit,
+1.0 GHz. Four releases of it have been made. Each is named by its commit,
 and the repository holds no tags. The releases are listed below.
 
 =======  =======  =================================================  =====
@@ -18,6 +18,8 @@ Release  Commit   Level                                              Run
                   design ``cfw``
 1.1      5bc507d  low-power revision ``cfw_lp``                      r11
 1.2      36b49f3  256-tag derivative ``cfw_t256``                    r17
+1.3      a3a6027  metal ECO ``cfw_t256_metal`` on the spare base     r20
+                  ``cfw_t256_spare``
 =======  =======  =================================================  =====
 
 1. Release 1.0
@@ -230,6 +232,84 @@ logged as a fabric contract error and not recorded (*Ambertide-CFW
 integration notes*, section 9). A directed bench
 (``tests/cfw_snoop_banks_tb.sv``) checks each such case and refuses three
 mutants of the bank and range rules.
+
+4. Release 1.3
+==============
+
+4.1 The spare base and the metal ECO
+------------------------------------
+
+Release 1.3 is the 256-tag derivative laid out again in release 1.2's die
+with 688 spare cells in 43 clusters (level ``cfw_t256_spare``), and then
+changed in metal alone so that its ``ID`` reads 0x4346_5703 (level
+``cfw_t256_metal``, the release). The RTL is release 1.2's with both of its
+patches, and the ``ID`` change is a third patch with its bench patch
+(``t256_metal/``), applied to copies, so releases 1.0 to 1.2 still rebuild
+byte for byte (section 5.3). The *Ambertide-CFW block plan* derives the spare
+cells, the two margins and the metal change (section 10), and the
+*Ambertide-CFW integration notes* give where the spares stand and how a
+later metal change uses them (section 10).
+
+4.2 How the change is built
+---------------------------
+
+The ECO stage (``flow/metal_eco.tcl``, ``make t256-metal``) works on the
+spare base's routed database. It ORs a decode of a read of word 0 into the
+data input of ``u_regs.access_rdata[1]``, built from 16 spare cells of three
+clusters of the register lane, moves their inputs from their tie nets onto
+the 15 tapped register outputs and the new nets, and routes the 38 changed
+nets again on M2 to M7 with every other wire kept. It adds, removes,
+resizes and moves no cell and runs no repair. Its report and own check give
+17 instances whose connections changed, 0.032% of the base's 53,053
+standard cells, against at most 3%.
+
+4.3 Against release 1.2
+-----------------------
+
+The figures below come from the sign-off runs of r17 (release 1.2) and r20
+(the spare base and release 1.3).
+
+=====================================  ===============  ===============
+Figure                                 1.2 (r17)        1.3 (r20)
+=====================================  ===============  ===============
+Die (um)                               129.33 x 258.66  129.33 x 258.66
+``ID``                                 0x4346_5701      0x4346_5703
+Spare cells                            none             688, 16 used
+Setup at SS                            +23.1 ps         +18.7 ps
+Hold at FF                             +9.0 ps          +14.6 ps
+Port registers, func, SS               42.8 ps          15.4 ps
+Power at the workload                  51.15 mW         51.25 mW
+Placed standard cells                  52,309           53,053
+=====================================  ===============  ===============
+
+The spare base met the two margins that release 1.2 missed, by the steps of
+the plan's section 10.4. Power rose by 0.10 mW, of which 0.05 mW in the
+spares and the rest in the 280 hold buffers more.
+
+4.4 Power by class
+------------------
+
+The block's own cells drew 18.15 mW at the workload in release 1.3, by the
+classes below (``flow/power_breakdown.py`` on the sign-off power table).
+
+=====================  ==========  ==========
+Class                  1.2 (r17)   1.3 (r20)
+=====================  ==========  ==========
+Flops                  7.73 mW     7.77 mW
+Clock buffers          5.15 mW     5.21 mW
+Logic                  1.97 mW     1.96 mW
+Repair buffers         1.27 mW     1.29 mW
+Port buffers           1.06 mW     1.02 mW
+Hold buffers           0.71 mW     0.75 mW
+Clock gates            0.16 mW     0.16 mW
+=====================  ==========  ==========
+
+4.5 Release bars
+----------------
+
+Release 1.3 is commit a3a6027, which adds to the built commits only the two
+levels' rows of ``runs/signoff.csv`` and release 1.3's list of layout
+hashes (section 5.1).
 
 5. Making and checking a release
 ================================

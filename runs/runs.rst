@@ -51,6 +51,8 @@ r18    87dabd6 (k)   256       sign-off   +19.4    0         +12.6       0      
 r18    2d61eee (k)   256       sign-off   +21.6    0         +15.5       0       --           32,070 (126.6x253.3)
 r19    02d2671 (l)   256       sign-off   +22.2    0         +15.3       0       0            32,070 (126.6x253.3)
 r19    f132338 (m)   256       sign-off   +20.0    0         +15.0       0       0            32,070 (126.6x253.3)
+r20    9a9a90b (n)   256       sign-off   +19.9    0         +14.6       0       0            32,070 (126.6x253.3)
+r20    8676597 (o)   256       sign-off   +18.7    0         +14.6       0       0            32,070 (126.6x253.3)
 =====  ============  ========  =========  =======  ========  ==========  ======  ===========  ==================
 
 (a) less one later change of the register bridge, see the record.
@@ -88,6 +90,10 @@ r19    f132338 (m)   256       sign-off   +20.0    0         +15.0       0      
 (m) the metal ECO (``cfw_t256_metal``) on the spare base with 43 clusters,
     whole sign-off in the work area, which failed ``electrical`` on a slew
     of the base's and ``record``.
+(n) the spare base, from a clean checkout with the other five levels,
+    whose first four gave run r17's figures; ``SIGNOFF PASS``.
+(o) the metal ECO, release 1.3, in the same checkout at the commit that
+    builds its sources for its sign-off; ``SIGNOFF PASS``.
 
 From r04 on, the slack is that of the sign-off command on the routed layout
 with extracted parasitics: setup at SS and hold as the worst of all corners

@@ -6,7 +6,7 @@ every inbound header against a home-range table, an agent permission table
 and a snoop tracker, removes what the policy denies with fixed latency, and
 answers denied requests with error completions merged into free outbound
 header slots. It is one flat block in ASAP7 at 1.0 GHz. The block exists at
-the four levels below.
+the six levels below.
 
 | Level | Name | What it is |
 |---|---|---|
@@ -14,47 +14,51 @@ the four levels below.
 | `cfw_eco` | ECO design, release 1.0 | the specification's late change as an ECO on the frozen layout |
 | `cfw_lp` | low-power revision, release 1.1 | the same function laid out again with more clock gates, same outline and pins |
 | `cfw_t256` | 256-tag derivative, release 1.2 | release 1.1 with 256 tags in 17 macros, in an outline of its own with 1.1's pins |
+| `cfw_t256_spare` | spare base | release 1.2's RTL laid out again in its die with 688 spare cells in 43 clusters |
+| `cfw_t256_metal` | metal ECO, release 1.3 | the spare base with its own `ID`, changed in metal only |
 
-![Routed layout of the 256-tag derivative](doc/images/routed_t256.png)
+![Routed layout of release 1.3, spare clusters in red](doc/images/routed_t256_metal.png)
 
 ## Targets and results
 
 The table gives each target of the specification against the measured
-figure of each level. Every column comes from run r17
-([runs/r17_four_levels.rst](runs/r17_four_levels.rst)), one `make signoff`
-in a clean clone of commit f7dab5f, in which every level gave
-`SIGNOFF PASS`. The frozen, ECO and revision layouts are byte for byte
-those of runs r09 and r11. The block is flat, so the sign-off timing is the
-flat timing of the whole block.
+figure of each level. Every column comes from run r20
+([runs/r20_six_levels.rst](runs/r20_six_levels.rst)), one `make signoff`
+in a clean clone of commit 9a9a90b, in which every level gave
+`SIGNOFF PASS`. The frozen, ECO, revision and derivative layouts are byte
+for byte those of runs r09, r11 and r17. The block is flat, so the sign-off
+timing is the flat timing of the whole block.
 
-| Target | Limit | Frozen design | 1.0: ECO design | 1.1: low-power revision | 256-tag derivative | Check |
-|---|---|---|---|---|---|---|
-| Run, commit | | r17, f7dab5f | r17, f7dab5f | r17, f7dab5f | r17, f7dab5f | |
-| Inbound throughput | 512 Gb/s | 512 Gb/s | 512 Gb/s | 512 Gb/s | 512 Gb/s | sign-off `bench`, `goals` |
-| Outbound throughput | 512 Gb/s | 512 Gb/s | 512 Gb/s | 512 Gb/s | 512 Gb/s | sign-off `bench`, `goals` |
-| Headers checked per cycle | 4 | 4.000 | 4.000 | 4.000 | 4.000 | sign-off `bench`, `goals` |
-| Inbound / outbound latency | 7 / 4 cycles | 7 / 4, every beat | 7 / 4, every beat | 7 / 4, every beat | 7 / 4, every beat | bench, every run |
-| Setup, func, SS 0.63 V 100 C, 5% OCV | >= 0 | +42.6 ps | +39.7 ps | +20.4 ps | +23.1 ps | sign-off `slack` |
-| Hold, both modes, all corners | >= 0 | +10.6 ps (FF) | +11.3 ps (FF) | +11.3 ps (FF) | +9.0 ps (FF) | sign-off `slack` |
-| Port registers' clock skew, func, SS | sign-off 50 ps, plan 30 ps | 21.7 ps | 20.8 ps | 24.7 ps | 42.8 ps (plan missed) | sign-off `clocks` |
-| Static IR drop per rail | <= 3% | VDD 0.78%, VSS 0.72% | VDD 0.78%, VSS 0.72% | VDD 0.68%, VSS 0.67% | VDD 0.92%, VSS 0.70% | sign-off `ir` |
-| Power at the workload | 1.1 <= 60.0 mW, derivative <= 54.0 mW | 63.5 mW | 63.8 mW | 57.9 mW | 51.15 mW | sign-off `power`, `goals` |
-| SLVT share | <= 35% of cells | 2.2% | 2.4% | 5.8% | 2.4% | own `vt-share` |
-| Starting utilization, outline | 53%, 2:1 | 53.09%, 2.000 | same die and core | 53.00%, 2.000 | 52.93%, 2.000 | own `check-floorplan` |
-| Die area (outline goal) | <= 36,160 um2, derivative <= 33,900 um2 | 36,159 um2 | 36,159 um2 | 36,159 um2 | 33,452 um2 | sign-off `goals` |
-| Signal layers M1 to M7, power M8 and M9 | as stated | as stated | as stated | as stated | as stated | sign-off `routing` |
-| DRC, LVS, router markers | none | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 | sign-off `drc`, `lvs`, `routing` |
-| Full scan, clock gating | all flops on chains | 16 chains, 57 gates | 16 chains, 57 gates | 16 chains, 315 gates | 16 chains, 307 gates | own `scan-shift` |
-| Coverage, lines and branches | 90% | 99.8%, 99.7% | 99.8%, 99.7% | 99.8%, 99.7% | 99.8%, 99.7% | sign-off `coverage` |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | sign-off `mutants` |
-| Ports and pin order kept | as 1.0 / as 1.1 | -- | as frozen | unchanged | unchanged | sign-off `frozen` |
-| Outline, pins, macro placement unchanged | as frozen | -- | unchanged | -- | -- | sign-off `frozen`, own `check-floorplan-eco` |
-| Changed standard-cell instances | <= 3% | -- | 2.03% (1,093 of 53,876) | -- | -- | sign-off `goals` |
-| Cells (synthesized) | about 48,000 | 53,876 (37,690) | 54,689 (37,924) | 55,290 (37,467) | 52,309 (35,382) | sign-off `size` |
+| Target | Limit | Frozen design | 1.0: ECO design | 1.1: low-power revision | 1.2: 256-tag derivative | Spare base | 1.3: metal ECO | Check |
+|---|---|---|---|---|---|---|---|---|
+| Run, commit | | r20, 9a9a90b | r20, 9a9a90b | r20, 9a9a90b | r20, 9a9a90b | r20, 9a9a90b | r20, 8676597 | |
+| Inbound throughput | 512 Gb/s | 512 Gb/s | 512 Gb/s | 512 Gb/s | 512 Gb/s | 512 Gb/s | 512 Gb/s | sign-off `bench`, `goals` |
+| Outbound throughput | 512 Gb/s | 512 Gb/s | 512 Gb/s | 512 Gb/s | 512 Gb/s | 512 Gb/s | 512 Gb/s | sign-off `bench`, `goals` |
+| Headers checked per cycle | 4 | 4.000 | 4.000 | 4.000 | 4.000 | 4.000 | 4.000 | sign-off `bench`, `goals` |
+| Inbound / outbound latency | 7 / 4 cycles | 7 / 4 | 7 / 4 | 7 / 4 | 7 / 4 | 7 / 4 | 7 / 4 | bench, every run |
+| Setup, func, SS 0.63 V 100 C, 5% OCV | >= 0 | +42.6 ps | +39.7 ps | +20.4 ps | +23.1 ps | +19.9 ps | +18.7 ps | sign-off `slack` |
+| Hold, both modes, all corners | >= 0, flow margin 12 ps | +10.6 ps (FF) | +11.3 ps (FF) | +11.3 ps (FF) | +9.0 ps (FF) | +14.6 ps (FF) | +14.6 ps (FF) | sign-off `slack` |
+| Port registers' clock skew, func, SS | sign-off 50 ps, plan 30 ps | 21.7 ps | 20.8 ps | 24.7 ps | 42.8 ps (plan missed) | 15.4 ps | 15.4 ps | sign-off `clocks`, own `check-port-skew` |
+| Static IR drop per rail | <= 3% | VDD 0.78%, VSS 0.72% | VDD 0.78%, VSS 0.72% | VDD 0.68%, VSS 0.67% | VDD 0.92%, VSS 0.70% | VDD 0.94%, VSS 0.70% | VDD 0.94%, VSS 0.70% | sign-off `ir` |
+| Power at the workload | 1.1 <= 60.0 mW, derivative <= 54.0 mW | 63.5 mW | 63.8 mW | 57.9 mW | 51.15 mW | 51.25 mW | 51.25 mW | sign-off `power`, `goals` |
+| SLVT share | <= 35% of cells | 2.2% | 2.4% | 5.8% | 2.4% | 2.3% | 2.3% | own `vt-share` |
+| Starting utilization, outline | 53%, 2:1 | 53.09%, 2.000 | same die and core | 53.00%, 2.000 | 52.93%, 2.000 | 53.15% with spares, 1.2's die | base's | own `check-floorplan` |
+| Die area (outline goal) | <= 36,160 um2, derivative <= 33,900 um2 | 36,159 um2 | 36,159 um2 | 36,159 um2 | 33,452 um2 | 33,452 um2 | 33,452 um2 | sign-off `goals` |
+| Signal layers M1 to M7, power M8 and M9 | as stated | as stated | as stated | as stated | as stated | as stated | as stated | sign-off `routing` |
+| DRC, LVS, router markers | none | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 | sign-off `drc`, `lvs`, `routing` |
+| Full scan, clock gating | all flops on chains | 16 chains, 57 gates | 16 chains, 57 gates | 16 chains, 315 gates | 16 chains, 307 gates | 16 chains, 307 gates | 16 chains, 307 gates | own `scan-shift` |
+| Coverage, lines and branches | 90% | 99.8%, 99.7% | 99.8%, 99.7% | 99.8%, 99.7% | 99.8%, 99.7% | 99.8%, 99.7% | 99.8%, 99.7% | sign-off `coverage` |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | sign-off `mutants` |
+| Ports and pin order kept | as 1.0 / 1.1 / 1.2 | -- | as frozen | unchanged | unchanged | unchanged, pins too | unchanged | sign-off `frozen` |
+| Outline, pins, macros, cells unchanged | as start | -- | unchanged, cells but 140 | -- | -- | outline and pins as 1.2 | all, cell layers too | sign-off `frozen`, own `check-floorplan` |
+| Spare cells, 25 um reach | about 1% of instances | -- | -- | -- | -- | 688 in 43 clusters, 22.5 um worst | 16 used | own `t256-spare-check-floorplan` |
+| Changed standard-cell instances | <= 3% | -- | 2.03% (1,093 of 53,876) | -- | -- | -- | 0.032% (17 of 53,053), 0 cells moved | own `t256-metal-check`, sign-off `goals` |
+| Cells (synthesized) | about 48,000 | 53,876 (37,690) | 54,689 (37,924) | 55,290 (37,467) | 52,309 (35,382) | 53,053 (35,382) | 53,053 (35,341) | sign-off `size` |
 
-The frozen, ECO and revision layouts share a die of 134.46 x 268.92 um
-around a core of 131.76 x 263.52 um (34,721 um2). The derivative's die is
-129.33 x 258.66 um. The specification's figure of about 48,000 cells was an
+The frozen, ECO and revision layouts share a die of 134.46 x 268.92 um. The
+derivative's die, which the spare base and release 1.3 keep, is 129.33 x
+258.66 um. The metal ECO's sign-off ran at commit 8676597, which only adds
+its sources and synthesis to its make target (run r20, section 1). The specification's figure of about 48,000 cells was an
 estimate, and the design is neither padded nor cut to meet it (block plan,
 section 1.2). The locked size limit plans 96,000 cells.
 
@@ -62,22 +66,23 @@ section 1.2). The locked size limit plans 96,000 cells.
 
 Closed:
 
-- the interface specification, the plan and the design review (cases R1 to R10, C1 to C6, E1 to E12, L1 to L9, D1 to D13), and the Murphi models;
+- the interface specification, the plan and the design review (cases R1 to R10, C1 to C6, E1 to E12, L1 to L9, D1 to D13, M1 to M17), and the Murphi models;
 - the RTL of every unit, frozen at commit e49ca40, and the self-checking testbench with its reference model, mutants and coverage;
 - the constraints of both modes and the flow to GDS, with a power report at every stage (`make power-report`);
-- releases 1.0, 1.1 and 1.2 with their hand-off views (release notes, sections 1 to 4);
+- releases 1.0 to 1.3 with their hand-off views (release notes, sections 1 to 5), and release 1.3's 688 spare cells, its `ID` by a metal-only change and the spare base's two margins (block plan, section 10);
 - E7 and E12 stated in the interface specification (sections 5.1, 7.2 and 7.3) and tested at every level by a directed bench with three refused mutants;
-- one uninterrupted `make signoff` with `SIGNOFF PASS` at all four levels and the own scripts passing (run r17).
+- `SIGNOFF PASS` at all six levels with the own scripts passing, from one clean checkout (run r20).
 
 Open and listed:
 
+- Run r20's `make signoff` stopped at the metal ECO's sign-off, whose make target did not build its patched sources; it was fixed (8676597) and the run went on in the same checkout from that step, so no uninterrupted run covers all six levels yet (run r20, section 1).
 - A second commit to a table waits for a gap in the traffic, which peer requests can hold off indefinitely (interface specification, section 8.2; design review, section 3).
 - Releases 1.0 and 1.1 clear their control outputs at the edge after the core reset asserts, so they can stay high one cycle (interface specification, section 9.1; design review, D13).
-- The derivative's port registers spread 42.8 ps at SS (`i7_valid`), within the sign-off 50 ps but over the plan's 30 ps (plan, section 9.6; design review, D6).
-- The derivative's worst hold slack, +9.0 ps at FF on an internal scan path, is under the flow's 12 ps margin, and its flat timing in the die was not run (run r17, section 3).
-- The derivative's `ID` reads as release 1.1's, so the die's software must know which block it drives (design review, D3).
+- Release 1.2's port registers spread 42.8 ps at SS (`i7_valid`), within the sign-off 50 ps but over the plan's 30 ps, and its worst hold is +9.0 ps at FF, under the flow's 12 ps; release 1.2's layout is not redone, and the spare base meets both (15.4 ps, +14.6 ps) (plan, sections 9.6 and 10.4).
+- Releases 1.0 to 1.2 read one `ID`, so the die's software must know which of them it drives; release 1.3 reads its own (design review, D3 and M4).
+- Some spare flops hang on small clock leaves of their own (design review, M13), and the flat timing of the derivative and of release 1.3 in the die was not run.
 - An event at the edge of a counter clear keeps its `IRQ_STATUS` bit but is cleared from the count (interface specification, section 7.3).
-- The DRC check runs the kit's deck on 76 of the die's 378 windows per draw, and windows that no draw reached were not checked (run r17, section 5).
+- The DRC check runs the kit's deck on a part of the die's windows per draw (76 of 378 in run r17, 68 of 338 for the metal ECO in run r19), and windows that no draw reached were not checked.
 - Mutant survivors are argued unobservable (*Firewall testbench*, sections 6, 7.5 and 8.3). The derivative's `cfw_home_table.sv:37` is caught only by the extra table commit bench (*Firewall testbench*, section 10).
 - The extra benches count for mutants and coverage but not at a release, where the locked bench alone stands (release notes, section 5.1).
 
@@ -92,6 +97,7 @@ Each release is named by its commit, and the release notes describe it.
 | 1.0 | ECO design `cfw_eco` (with the frozen design `cfw`) | 4ab8bd0 | [r09](runs/r09_release.rst) |
 | 1.1 | low-power revision `cfw_lp` | 5bc507d | [r11](runs/r11_release_1_1.rst) |
 | 1.2 | 256-tag derivative `cfw_t256` | 36b49f3 | [r17](runs/r17_four_levels.rst) |
+| 1.3 | metal ECO `cfw_t256_metal` on the spare base `cfw_t256_spare` | a3a6027 | [r20](runs/r20_six_levels.rst) |
 
 ## Building and testing
 
@@ -100,24 +106,27 @@ The test command, which CI runs, is
     make ci
 
 It runs the sign-off command on the lock, the design description, the bench,
-its mutants and coverage at each level, the flow through global placement of
-the frozen design, the revision and the derivative, the floorplan check of
-the frozen design and the derivative, the equivalence of the placed netlist
-with the RTL, the early sign-off run at each level, and the scan shift and
-SLVT share scripts. Each own check also runs on a bad input, which must
+its mutants and coverage at each level with its own sources (the spare base
+has the derivative's), the flow through global placement of the frozen
+design, the revision, the derivative and the spare base, their floorplan
+checks (with the spare rules on the spare base), the equivalence of the
+placed netlist with the RTL, the early sign-off run at all six levels (the
+ECO design and the metal ECO on their synthesized netlists), and the scan
+shift and SLVT share scripts. Each own check also runs on a bad input, which must
 fail. The steps run in groups side by side (`CI_GROUPS` in the `Makefile`),
 each layout group on cores of its own, with every step's log in `build/ci/`.
-In a clean clone of commit f768c31, with a bare environment and an empty
-`HOME`, CI passed all 23 steps in 392 s.
+CI_RESULT
 
-    make signoff      # the four levels from the sources, signed off, with views
-    make release      # the release bars on the four levels
+    make signoff      # the six levels from the sources, signed off, with views
+    make release      # the release bars on the released levels
     make handoff      # the hand-off views of every release
     make model        # the Murphi models
 
-`make signoff-cfw`, `signoff-eco`, `signoff-lp` and `signoff-t256` sign off
-one level. `make lp-stage-STAGE` and `make t256-stage-STAGE` run one stage
-of the flow on the revision or the derivative (`t256-stage-finish`), and
+`make signoff-cfw`, `signoff-eco`, `signoff-lp`, `signoff-t256`,
+`signoff-t256-spare` and `signoff-t256-metal` sign off one level.
+`make lp-stage-STAGE`, `t256-stage-STAGE` and `t256-spare-stage-STAGE` run
+one stage of the flow on the revision, the derivative or the spare base,
+`make t256-metal` builds the metal ECO, and
 `make power-report POWER_DIR=build/lp/flow POWER_STAGE=3_cts
 POWER_SRC=build/lp/src` gives a stage's power at the workload. The release
 notes give the steps and memory of `make signoff` (section 5).
@@ -126,11 +135,9 @@ The project needs the machine's `signoff` command, which is its sign-off. A
 level is signed off only when that command reports `SIGNOFF PASS`. The
 synthesis, the router, the simulator and the equivalence checker are named
 in [tools/README.rst](tools/README.rst), with the tool-specific parts of the
-flow. The ECO's netlist difference needs python-sat: `make eco` first
-installs python-sat 1.9.dev24 and its dependency six 1.17.0 from PyPI,
-pinned in `eco/eco.mk`, into `build/python` (`make eco-python`, redone only
-when a pin changes), and runs with that folder as its only package folder.
-`build/` holds every generated file.
+flow. The ECO's netlist difference installs python-sat 1.9.dev24 and six
+1.17.0 from PyPI, pinned in `eco/eco.mk`, into `build/python`, its only
+package folder. `build/` holds every generated file.
 
 ## Contents
 
@@ -138,13 +145,13 @@ when a pin changes), and runs with that folder as its only package folder.
 |---|---|
 | `doc/` | interface specification, plan, integration notes, design review, release notes |
 | `rtl/` | RTL of the frozen design, one module per file (`files.f` gives the order) |
-| `eco/`, `lp/`, `t256/` | RTL patches and make includes of the ECO design, revision and derivative |
+| `eco/`, `lp/`, `t256/`, `t256_spare/`, `t256_metal/` | RTL and bench patches, make includes and own checks of the later levels |
 | `sim/` | simulation models of the macros and the clock-gate cell |
 | `tb/`, `tests/` | testbench, reference model, case tables, directed benches and their mutants |
 | `model/` | Murphi models of the snoop protocol and the tracker pipeline |
 | `constraints/` | SDC of the functional and shift modes |
-| `flow/` | layout scripts, ECO stage, power report and hand-off views |
-| `checks/` | own scripts for scan shift, SLVT share and macro views |
+| `flow/` | layout scripts, spare and port steps, ECO stages, power report and hand-off views |
+| `checks/` | own scripts for scan shift, SLVT share, port register skew and macro views |
 | `tools/` | tool calls, synthesis script and tool notes |
-| `signoff/` | sign-off configurations of the four levels and the locked limits |
+| `signoff/` | sign-off configurations of the six levels and the locked limits |
 | `runs/` | run table, run records, sign-off figures and released layouts' hashes |
