@@ -308,8 +308,16 @@ Clock gates            0.16 mW     0.16 mW
 ----------------
 
 Release 1.3 is commit a3a6027, which adds to the built commits only the two
-levels' rows of ``runs/signoff.csv`` and release 1.3's list of layout
-hashes (section 5.1).
+levels' rows of ``runs/signoff.csv``, release 1.3's list of layout hashes
+and its place in the release layout check. In run r20's checkout, brought
+to a3a6027, ``make check-release-layouts`` found the final DEF and GDS of
+all six levels equal to their lists, and
+``signoff run signoff/cfw_t256_metal.toml --release`` gave ``SIGNOFF PASS
+cfw_t256_metal`` with 30 checks, ``record`` 20 of 20 figures within their
+bounds, and no open item. Without the extra benches the locked bench alone
+caught 30 of 30 mutants and 18 of 20 in control logic (survivors
+``cfw_snoop_tracker.sv:220`` and ``cfw_home_table.sv:37``, as for release
+1.2).
 
 5. Making and checking a release
 ================================
