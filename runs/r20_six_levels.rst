@@ -102,4 +102,6 @@ spare cells draw 0.05 mW, and the block's own cells 18.15 mW against 1.2's
 ==========
 
 No uninterrupted ``make signoff`` of all six levels was made in this run
-(section 1). Flat timing of the block in a die was not run.
+(section 1). Flat timing of the block in a die was not run. After the run,
+``make t256-metal-equivalence`` in the work area, on a final netlist equal
+to this run's, proved it equal to the patched RTL (``EQUIVALENT``, exit 0).
