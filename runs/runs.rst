@@ -53,6 +53,12 @@ r19    02d2671 (l)   256       sign-off   +22.2    0         +15.3       0      
 r19    f132338 (m)   256       sign-off   +20.0    0         +15.0       0       0            32,070 (126.6x253.3)
 r20    9a9a90b (n)   256       sign-off   +19.9    0         +14.6       0       0            32,070 (126.6x253.3)
 r20    8676597 (o)   256       sign-off   +18.7    0         +14.6       0       0            32,070 (126.6x253.3)
+r21    f579fe5 (d)   384       sign-off   +42.6    0         +10.6       0       0            34,721 (131.8x263.5)
+r21    f579fe5 (e)   384       sign-off   +39.7    0         +11.3       0       0            34,721 (131.8x263.5)
+r21    f579fe5 (f)   384       sign-off   +20.4    0         +11.3       0       0            34,721 (131.8x263.5)
+r21    f579fe5 (j)   256       sign-off   +23.1    0         +9.0        0       0            32,070 (126.6x253.3)
+r21    f579fe5 (p)   256       sign-off   +19.9    0         +14.6       0       0            32,070 (126.6x253.3)
+r21    f579fe5 (q)   256       sign-off   +18.7    0         +14.6       0       0            32,070 (126.6x253.3)
 =====  ============  ========  =========  =======  ========  ==========  ======  ===========  ==================
 
 (a) less one later change of the register bridge, see the record.
@@ -94,6 +100,10 @@ r20    8676597 (o)   256       sign-off   +18.7    0         +14.6       0      
     whose first four gave run r17's figures; ``SIGNOFF PASS``.
 (o) the metal ECO, release 1.3, in the same checkout at the commit that
     builds its sources for its sign-off; ``SIGNOFF PASS``.
+(p) the spare base, in one uninterrupted ``make signoff`` of all six levels
+    from a clean checkout, each layout equal to its release's hashes;
+    ``SIGNOFF PASS``.
+(q) the metal ECO, release 1.3, in the same run; ``SIGNOFF PASS``.
 
 From r04 on, the slack is that of the sign-off command on the routed layout
 with extracted parasitics: setup at SS and hold as the worst of all corners
@@ -113,4 +123,8 @@ off by a machine restart and has no row); the derivative's figures are the
 rows ``cfw_t256``, written by run r15. Run r16 was the first ``make
 signoff`` to run to its end, with the derivative open on its coverage item,
 and run r17 the first in which all four levels passed; the derivative's rows
-are now those of run r17.
+are now those of run r17. Runs r18 and r19 built the spare base and the metal
+ECO in the work area, and run r20 signed off all six levels from a clean
+checkout but was finished from the metal ECO's sign-off at a later commit;
+the two new levels' rows are those of run r20. Run r21 is the first
+uninterrupted ``make signoff`` of all six levels, with run r20's figures.
