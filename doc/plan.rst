@@ -1739,4 +1739,6 @@ the goal of 54.0 mW. Release 1.3 gives the same figures but setup at SS,
 +18.7 ps against the base's +19.9 ps, on a west input that the change does
 not touch. The hold figure at FF keeps 2.6 ps above the flow's margin, less
 than the 3.1 to 3.5 ps spread seen between the flow and sign-off, so it is
-the tightest figure of the base.
+the tightest figure of the base. Run r21, one uninterrupted ``make
+signoff`` of all six levels from a clean checkout, rebuilt both layouts
+byte for byte and gave the same figures.

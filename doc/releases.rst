@@ -327,8 +327,8 @@ caught 30 of 30 mutants and 18 of 20 in control logic (survivors
 
 A release is a commit whose levels have passed the whole sign-off command
 and then the command again with the release bars
-(``signoff run signoff/LEVEL.toml --release``, or ``make release`` for all
-four levels). With the bars the ``record`` check compares each figure with
+(``signoff run signoff/LEVEL.toml --release``, or ``make release`` for the
+five released and frozen levels). With the bars the ``record`` check compares each figure with
 the level's rows of ``runs/signoff.csv``. At a release the extra benches do
 not count for mutants and coverage, and the locked bench alone stands.
 
@@ -338,18 +338,23 @@ brought to the release commit, which changes nothing that the layout stages
 read, so no stage was redone, and the release bars were run there. The runs
 are given below.
 
-=======  ===========  =======  ============  ========================================  =====
-Release  Commit       Built    Level         Verdict with the release bars             Run
-=======  ===========  =======  ============  ========================================  =====
-1.0      4ab8bd0      a73fc11  ``cfw_eco``   ``SIGNOFF PASS``, 30 checks, ``record``   r09
-                                             included
-1.0      4ab8bd0      a73fc11  ``cfw``       ``SIGNOFF PASS``, 29 checks               r09
-1.1      5bc507d      be18399  ``cfw_lp``    ``SIGNOFF PASS``, 30 checks, ``record``   r11
-                                             included, no open item
-1.2      36b49f3      f7dab5f  ``cfw_t256``  ``SIGNOFF PASS``, 30 checks, ``record``   r17
-                                             included (19 figures within their
-                                             bounds), no open item
-=======  ===========  =======  ============  ========================================  =====
+=======  ===========  =======  ==================  ========================================  =====
+Release  Commit       Built    Level               Verdict with the release bars             Run
+=======  ===========  =======  ==================  ========================================  =====
+1.0      4ab8bd0      a73fc11  ``cfw_eco``         ``SIGNOFF PASS``, 30 checks, ``record``   r09
+                                                   included
+1.0      4ab8bd0      a73fc11  ``cfw``             ``SIGNOFF PASS``, 29 checks               r09
+1.1      5bc507d      be18399  ``cfw_lp``          ``SIGNOFF PASS``, 30 checks, ``record``   r11
+                                                   included, no open item
+1.2      36b49f3      f7dab5f  ``cfw_t256``        ``SIGNOFF PASS``, 30 checks, ``record``   r17
+                                                   included (19 figures within their
+                                                   bounds), no open item
+1.3      a3a6027      9a9a90b  ``cfw_t256_metal``  ``SIGNOFF PASS``, 30 checks, ``record``   r20
+                                                   included (20 figures within their
+                                                   bounds), no open item
+1.3      a3a6027      f579fe5  ``cfw_t256_metal``  the same, after one uninterrupted         r21
+                                                   ``make signoff``
+=======  ===========  =======  ==================  ========================================  =====
 
 Commit 4ab8bd0 differs from a73fc11 only by the run record,
 ``runs/signoff.csv`` and documents.
@@ -370,6 +375,16 @@ gave ``SIGNOFF PASS`` at all four levels and ran the own scripts, the check
 of the released layouts and the hand-off views. Without the extra benches
 the locked bench alone caught 30 of 30 mutants and 18 of 20 in control
 logic.
+
+Commit a3a6027 differs from 9a9a90b by the fix that builds the metal ECO's
+sources and synthesis ahead of its sign-off (8676597), from which run r20's
+checkout took the metal ECO's sign-off on, by a picture target, documents
+and tool notes, and by the two new levels' rows of ``runs/signoff.csv`` and
+release 1.3's list of layout hashes (section 4.5). Commit f579fe5 adds only
+documents and run records to a3a6027. Run r21 made the whole ``make
+signoff`` of all six levels without a stop in a clean checkout of f579fe5,
+with the same layouts and figures, and ran release 1.3's release bars there
+with the same result and the same mutant survivors.
 
 5.2 Steps of make signoff
 -------------------------
@@ -399,10 +414,9 @@ Step  Work                                                                 Tool 
 --------------------
 
 Released layouts must rebuild as the runs of their releases wrote them.
-``make check-release-layouts`` compares the final DEF and GDS of the frozen,
-ECO, revision and derivative layouts with the content hashes of runs r09,
-r11 and r17 (``runs/release_1.0_layouts.txt`` to
-``runs/release_1.2_layouts.txt``), and ``make check-release-layouts-bad``
+``make check-release-layouts`` compares the final DEF and GDS of all six
+levels with the content hashes of runs r09, r11, r17 and r20
+(``runs/release_1.0_layouts.txt`` to ``runs/release_1.3_layouts.txt``), and ``make check-release-layouts-bad``
 must see it refuse a frozen DEF with one coordinate changed.
 
 5.4 Hand-off views
@@ -444,6 +458,7 @@ Measured                                               Peak      Run
 one sign-off run with seven sessions                   23.4 GB   r12
 a pair of sign-off runs with five sessions each        35.7 GB   r15
 the whole ``make signoff``, in 70.5 minutes            32.3 GB   r17
+the whole ``make signoff`` of six levels, 122.3 min    32.0 GB   r21
 =====================================================  ========  =====
 
 The first figure set the pairs. The ECO design and the derivative are signed

@@ -22,16 +22,15 @@ the six levels below.
 ## Targets and results
 
 The table gives each target of the specification against the measured
-figure of each level. Every column comes from run r20
-([runs/r20_six_levels.rst](runs/r20_six_levels.rst)), one `make signoff`
-in a clean clone of commit 9a9a90b, in which every level gave
-`SIGNOFF PASS`. The frozen, ECO, revision and derivative layouts are byte
-for byte those of runs r09, r11 and r17. The block is flat, so the sign-off
-timing is the flat timing of the whole block.
+figure of each level. Every column comes from run r21
+([runs/r21_six_levels.rst](runs/r21_six_levels.rst)), one uninterrupted
+`make signoff` in a clean clone of commit f579fe5 (122.3 min, peak 32.0 GB),
+in which every level gave `SIGNOFF PASS`. Every layout is byte for byte that of its release (runs r09,
+r11, r17 and r20). The block is flat, so sign-off timing is the whole block's.
 
 | Target | Limit | Frozen design | 1.0: ECO design | 1.1: low-power revision | 1.2: 256-tag derivative | Spare base | 1.3: metal ECO | Check |
 |---|---|---|---|---|---|---|---|---|
-| Run, commit | | r20, 9a9a90b | r20, 9a9a90b | r20, 9a9a90b | r20, 9a9a90b | r20, 9a9a90b | r20, 8676597 | |
+| Run, commit | | r21, f579fe5 | r21, f579fe5 | r21, f579fe5 | r21, f579fe5 | r21, f579fe5 | r21, f579fe5 | |
 | Inbound throughput | 512 Gb/s | 512 Gb/s | 512 Gb/s | 512 Gb/s | 512 Gb/s | 512 Gb/s | 512 Gb/s | sign-off `bench`, `goals` |
 | Outbound throughput | 512 Gb/s | 512 Gb/s | 512 Gb/s | 512 Gb/s | 512 Gb/s | 512 Gb/s | 512 Gb/s | sign-off `bench`, `goals` |
 | Headers checked per cycle | 4 | 4.000 | 4.000 | 4.000 | 4.000 | 4.000 | 4.000 | sign-off `bench`, `goals` |
@@ -55,12 +54,10 @@ timing is the flat timing of the whole block.
 | Changed standard-cell instances | <= 3% | -- | 2.03% (1,093 of 53,876) | -- | -- | -- | 0.032% (17 of 53,053), 0 cells moved | own `t256-metal-check`, sign-off `goals` |
 | Cells (synthesized) | about 48,000 | 53,876 (37,690) | 54,689 (37,924) | 55,290 (37,467) | 52,309 (35,382) | 53,053 (35,382) | 53,053 (35,341) | sign-off `size` |
 
-The frozen, ECO and revision layouts share a die of 134.46 x 268.92 um. The
-derivative's die, which the spare base and release 1.3 keep, is 129.33 x
-258.66 um. The metal ECO's sign-off ran at commit 8676597, which only adds
-its sources and synthesis to its make target (run r20, section 1). The specification's figure of about 48,000 cells was an
-estimate, and the design is neither padded nor cut to meet it (block plan,
-section 1.2). The locked size limit plans 96,000 cells.
+The frozen, ECO and revision layouts share a die of 134.46 x 268.92 um; the
+derivative's, kept by the spare base and release 1.3, is 129.33 x 258.66 um.
+The specification's about 48,000 cells was an estimate, and the design is
+neither padded nor cut to meet it (block plan, section 1.2).
 
 ## Status
 
@@ -71,11 +68,10 @@ Closed:
 - the constraints of both modes and the flow to GDS, with a power report at every stage (`make power-report`);
 - releases 1.0 to 1.3 with their hand-off views (release notes, sections 1 to 5), and release 1.3's 688 spare cells, its `ID` by a metal-only change and the spare base's two margins (block plan, section 10);
 - E7 and E12 stated in the interface specification (sections 5.1, 7.2 and 7.3) and tested at every level by a directed bench with three refused mutants;
-- `SIGNOFF PASS` at all six levels with the own scripts passing, from one clean checkout (run r20).
+- `SIGNOFF PASS` at all six levels with the own scripts passing, in one uninterrupted `make signoff` from a clean checkout (run r21).
 
 Open and listed:
 
-- Run r20's `make signoff` stopped at the metal ECO's sign-off, whose make target did not build its patched sources; it was fixed (8676597) and the run went on in the same checkout from that step, so no uninterrupted run covers all six levels yet (run r20, section 1).
 - A second commit to a table waits for a gap in the traffic, which peer requests can hold off indefinitely (interface specification, section 8.2; design review, section 3).
 - Releases 1.0 and 1.1 clear their control outputs at the edge after the core reset asserts, so they can stay high one cycle (interface specification, section 9.1; design review, D13).
 - Release 1.2's port registers spread 42.8 ps at SS (`i7_valid`), within the sign-off 50 ps but over the plan's 30 ps, and its worst hold is +9.0 ps at FF, under the flow's 12 ps; release 1.2's layout is not redone, and the spare base meets both (15.4 ps, +14.6 ps) (plan, sections 9.6 and 10.4).
@@ -83,8 +79,8 @@ Open and listed:
 - Some spare flops hang on small clock leaves of their own (design review, M13), and the flat timing of the derivative and of release 1.3 in the die was not run.
 - An event at the edge of a counter clear keeps its `IRQ_STATUS` bit but is cleared from the count (interface specification, section 7.3).
 - The DRC check runs the kit's deck on a part of the die's windows per draw (76 of 378 in run r17, 68 of 338 for the metal ECO in run r19), and windows that no draw reached were not checked.
-- Mutant survivors are argued unobservable (*Firewall testbench*, sections 6, 7.5 and 8.3). The derivative's `cfw_home_table.sv:37` is caught only by the extra table commit bench (*Firewall testbench*, section 10).
-- The extra benches count for mutants and coverage but not at a release, where the locked bench alone stands (release notes, section 5.1).
+- Mutant survivors are argued unobservable (*Firewall testbench*, sections 6, 7.5, 8.3); the derivative's `cfw_home_table.sv:37` is caught only by the extra table commit bench (section 10), and at a release the locked bench alone stands (release notes, section 5.1).
+- The locked size limit plans 96,000 cells, twice the specification's estimate.
 
 `tb/pending`, the sign-off command's one list of open items, holds no row.
 
@@ -106,32 +102,25 @@ The test command, which CI runs, is
     make ci
 
 It runs the sign-off command on the lock, the design description, the bench,
-its mutants and coverage at each level with its own sources (the spare base
-has the derivative's), the flow through global placement of the frozen
-design, the revision, the derivative and the spare base, their floorplan
-checks (with the spare rules on the spare base), the equivalence of the
-placed netlist with the RTL, the early sign-off run at all six levels (the
-ECO design and the metal ECO on their synthesized netlists), and the scan
-shift and SLVT share scripts. Each own check also runs on a bad input, which must
-fail. The steps run in groups side by side (`CI_GROUPS` in the `Makefile`),
-each layout group on cores of its own, with every step's log in `build/ci/`.
-In a clean clone of commit eca8a5c, with a bare environment and an empty
-`HOME`, CI passed all 30 steps in 1,095 s, beside release 1.3's release-bar
-run.
+mutants and coverage of each level, the flow through global placement of the
+frozen design, the revision, the derivative and the spare base with their
+floorplan checks, the placed netlist's equivalence with the RTL, the early
+sign-off run of all six levels (the ECO design and the metal ECO on their
+synthesized netlists), and the scan shift and SLVT share scripts; each own
+check also runs on a bad input, which must fail. Steps run in groups side by
+side (`CI_GROUPS` in the `Makefile`), logs in `build/ci/`. In a clean clone
+of commit eca8a5c, with a bare environment and an empty `HOME`, CI passed
+all 30 steps in 1,095 s.
 
     make signoff      # the six levels from the sources, signed off, with views
     make release      # the release bars on the released levels
     make handoff      # the hand-off views of every release
     make model        # the Murphi models
 
-`make signoff-cfw`, `signoff-eco`, `signoff-lp`, `signoff-t256`,
-`signoff-t256-spare` and `signoff-t256-metal` sign off one level.
-`make lp-stage-STAGE`, `t256-stage-STAGE` and `t256-spare-stage-STAGE` run
-one stage of the flow on the revision, the derivative or the spare base,
-`make t256-metal` builds the metal ECO, and
-`make power-report POWER_DIR=build/lp/flow POWER_STAGE=3_cts
-POWER_SRC=build/lp/src` gives a stage's power at the workload. The release
-notes give the steps and memory of `make signoff` (section 5).
+`make signoff-LEVEL` (`cfw`, `eco`, `lp`, `t256`, `t256-spare`, `t256-metal`)
+signs off one level, and `make power-report` gives a stage's power at the
+workload. The release notes give the steps and memory of `make signoff`
+(section 5).
 
 The project needs the machine's `signoff` command, which is its sign-off. A
 level is signed off only when that command reports `SIGNOFF PASS`. The
