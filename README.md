@@ -109,8 +109,8 @@ sign-off run of all six levels (the ECO design and the metal ECO on their
 synthesized netlists), and the scan shift and SLVT share scripts; each own
 check also runs on a bad input, which must fail. Steps run in groups side by
 side (`CI_GROUPS` in the `Makefile`), logs in `build/ci/`. In a clean clone
-of commit eca8a5c, with a bare environment and an empty `HOME`, CI passed
-all 30 steps in 1,095 s.
+of commit 0b81688, with a bare environment and an empty `HOME`, CI passed
+all 30 steps in 791 s.
 
     make signoff      # the six levels from the sources, signed off, with views
     make release      # the release bars on the released levels
