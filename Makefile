@@ -15,6 +15,7 @@ include lp/lp.mk
 include t256/t256.mk
 include t256_spare/t256_spare.mk
 include t256_metal/t256_metal.mk
+include t256_fast/t256_fast.mk
 
 # Each sign-off run starts this many tool sessions at a time, so that two runs
 # side by side stay within the machine's memory

@@ -43,6 +43,14 @@ set core_area   [expr {($cell_area + $macro_area) / $target_utilization}]
 set core_width  [expr {round(sqrt($core_area / $aspect_ratio) / $row_height) * $row_height}]
 set core_height [expr {$aspect_ratio * $core_width}]
 
+# A level that must keep an earlier level's outline gives its core width in
+# rows, and its cells must then fit that core.
+if {[info exists core_rows]} {
+    set core_width  [expr {$core_rows * $row_height}]
+    set core_height [expr {$aspect_ratio * $core_width}]
+    puts [format "outline: core taken as given, %d rows, %.2f x %.2f um" $core_rows $core_width $core_height]
+}
+
 # A core that rounds to just under the height of the alternating table columns
 # grows by whole rows until they fit, as long as the starting utilization stays
 # within half a point of the target. The short arrangement would take a third

@@ -1,0 +1,76 @@
+# =============================================================================
+# t256_fast.mk : release 1.4, the derivative in the die's 1.2 GHz speed grade
+# =============================================================================
+
+T256_FAST_DIR      := build/t256_fast
+T256_FAST_SRC      := $(T256_FAST_DIR)/src
+T256_FAST_SYNTH    := $(T256_FAST_DIR)/synth
+T256_FAST_FLOW     := $(T256_FAST_DIR)/flow
+T256_FAST_SIM      := $(CURDIR)/$(T256_FAST_DIR)/sim
+T256_FAST_PATCHES  := t256_fast/rtl.patch t256_fast/bench.patch
+T256_FAST_INPUTS    = t256_fast/t256_fast.mk $(T256_FAST_PATCHES) $(T256_INPUTS)
+T256_FAST_SETTINGS := flow/t256_fast_settings.tcl
+T256_FAST_SCRIPTS  := flow/t256_spare_settings.tcl flow/spares.tcl flow/port_balance.tcl flow/clock_report.tcl
+T256_FAST_SDC      := constraints/func_fast.sdc
+T256_FAST_CPUS     ?= 8-15
+
+.PHONY: t256-fast-src t256-fast-bench t256-fast-bench-% t256-fast-activity t256-fast-synth \
+        t256-fast-stage-% t256-fast
+
+# =============================================================================
+# Sources
+# =============================================================================
+
+# The derivative's sources (release 1.2's RTL with both of its patches) with
+# release 1.4's ID and changes for timing, and the bench at the speed grade's
+# clocks with the new ID, on a copy, so that the released levels keep theirs.
+t256-fast-src: $(T256_FAST_SRC)/design.json
+
+$(T256_FAST_DIR)/src.sha256: FORCE
+	$(call stamp,$(T256_FAST_INPUTS))
+
+$(T256_FAST_SRC)/design.json: $(T256_FAST_DIR)/src.sha256 $(T256_SRC)/design.json
+	rm -rf $(T256_FAST_SRC)
+	mkdir -p $(T256_FAST_SRC)
+	cp -r $(T256_SRC)/rtl $(T256_SRC)/tb $(T256_FAST_SRC)/
+	ln -s $(CURDIR)/sim $(CURDIR)/tests $(T256_FAST_SRC)/
+	for patch in $(T256_FAST_PATCHES); do patch -s -p1 -d $(T256_FAST_SRC) < $$patch || exit 1; done
+	sed -e 's#$(T256_SRC)/#$(T256_FAST_SRC)/#' $(T256_SRC)/files.f > $(T256_FAST_SRC)/files.f
+	sed -e 's#$(T256_SRC)/#$(T256_FAST_SRC)/#g' $(T256_SRC)/design.json > $@.new
+	mv $@.new $@
+
+# =============================================================================
+# Testbench and workload dump
+# =============================================================================
+
+T256_FAST_SIM_VARS = SIM_BUILD=$(T256_FAST_SIM) BENCH_DEFINES="$(T256_DEFINES)" ARGS_erratum=+test=erratum
+
+t256-fast-bench: t256-fast-src
+	$(MAKE) --no-print-directory -C $(T256_FAST_SRC) -f $(CURDIR)/tools/sim.mk bench $(T256_FAST_SIM_VARS) \
+		BENCH_RUNS="$(BENCH_RUNS) $(ECO_RUNS)"
+
+t256-fast-bench-%: t256-fast-src
+	$(MAKE) --no-print-directory -C $(T256_FAST_SRC) -f $(CURDIR)/tools/sim.mk bench-$* $(T256_FAST_SIM_VARS)
+
+t256-fast-activity: t256-fast-src
+	$(MAKE) --no-print-directory -C $(T256_FAST_SRC) -f $(CURDIR)/tools/sim.mk activity $(T256_FAST_SIM_VARS)
+
+# =============================================================================
+# Synthesis and layout
+# =============================================================================
+
+# The stages of the spare base, on the speed grade's sources and constraints,
+# in the derivative's 469-row core with its macros, pins, bumps and grid, with
+# the spare clusters and the speed grade's settings.
+T256_FAST_VARS = FLOW_DIR=$(T256_FAST_FLOW) SYNTH_DIR=$(T256_FAST_SYNTH) RTL_LIST=$(T256_FAST_SRC)/files.f \
+	FUNC_SDC=$(T256_FAST_SDC) LEVEL_SETTINGS=$(T256_FAST_SETTINGS) LEVEL_SCRIPTS="$(T256_FAST_SCRIPTS)" \
+	SYNTH_ACTIVITY=$(T256_FAST_DIR)/sim/workload.vcd CPUS=$(T256_FAST_CPUS)
+
+t256-fast-synth: t256-fast-activity
+	$(MAKE) --no-print-directory synth $(T256_FAST_VARS)
+
+# make t256-fast-stage-place, t256-fast-stage-place-report ...
+t256-fast-stage-%: t256-fast-activity
+	$(MAKE) --no-print-directory $* $(T256_FAST_VARS)
+
+t256-fast: t256-fast-stage-finish
