@@ -47,4 +47,5 @@ foreach path_end [find_timing_paths -path_delay max -scene slow -group_path_coun
     incr count
 }
 close $out
-puts "stage table: $count failing endpoints, worst [worst_slack -max -scene slow] ps"
+puts [format "stage table: %d endpoints listed, %d failing by the timer, worst %.1f ps" $count \
+    [sta::endpoint_violation_count max] [worst_slack -max -scene slow]]

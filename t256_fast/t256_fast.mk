@@ -74,3 +74,46 @@ t256-fast-stage-%: t256-fast-activity
 	$(MAKE) --no-print-directory $* $(T256_FAST_VARS)
 
 t256-fast: t256-fast-stage-finish
+
+# =============================================================================
+# Failing endpoints by rank
+# =============================================================================
+
+.PHONY: t256-fast-stage-table-1-3 t256-fast-stage-table t256-fast-stage-table-bad
+
+# $(call stage_table,DIR): the routed layout in DIR timed with the speed
+# grade's constraints, and its failing endpoints sorted by rank
+define stage_table
+	FLOW_RESULTS=$1 STAGE=6_final SDC_FILE=$(T256_FAST_SDC) STAGE_TABLE_OUT=$1/failing.txt \
+		LEVEL_SETTINGS=$(T256_FAST_SETTINGS) $(call layout,flow/stage_table.tcl,$1/stage_table.log)
+	@grep '^stage table:' $1/stage_table.log
+	python3 flow/stage_table.py $1/failing.txt \
+		--endpoints $$(sed -n 's/^stage table: [0-9]* endpoints listed, \([0-9]*\) failing.*/\1/p' $1/stage_table.log) \
+		> $1/stage_table.rpt || { cat $1/stage_table.rpt; false; }
+	@cat $1/stage_table.rpt
+endef
+
+# Release 1.3's routed layout at 0.833 ns, before any change for speed
+T256_FAST_TABLE_1_3 := $(T256_FAST_DIR)/table_1_3
+
+t256-fast-stage-table-1-3: t256-metal
+	@mkdir -p $(T256_FAST_TABLE_1_3)
+	cp $(T256_METAL_FLOW)/6_final.odb $(T256_METAL_FLOW)/6_final.spef $(T256_FAST_TABLE_1_3)/
+	$(call stage_table,$(T256_FAST_TABLE_1_3))
+
+# The speed grade's own routed layout
+t256-fast-stage-table: t256-fast
+	$(call stage_table,$(T256_FAST_FLOW))
+
+# The table must refuse an endpoint that no rank holds
+t256-fast-stage-table-bad: t256-fast-stage-table-1-3
+	{ cat $(T256_FAST_TABLE_1_3)/failing.txt; echo "-1.0 3 i1_valid u_unknown.flop/D DFFHQNx1_ASAP7_75t_R"; } \
+		> $(T256_FAST_TABLE_1_3)/failing_unknown.txt
+	@if python3 flow/stage_table.py $(T256_FAST_TABLE_1_3)/failing_unknown.txt > $(T256_FAST_TABLE_1_3)/unknown.log; then \
+		echo "t256-fast-stage-table-bad: the endpoint without a rank was not found"; exit 1; \
+	elif ! grep -q '^FAULT: no rank for i1_valid -> u_unknown.flop/D' $(T256_FAST_TABLE_1_3)/unknown.log; then \
+		cat $(T256_FAST_TABLE_1_3)/unknown.log; echo "t256-fast-stage-table-bad: the fault is missing"; exit 1; \
+	else \
+		grep '^FAULT' $(T256_FAST_TABLE_1_3)/unknown.log; \
+		echo "t256-fast-stage-table-bad: the endpoint without a rank was refused, as it must be"; \
+	fi
