@@ -47,7 +47,9 @@ repair_timing -setup -setup_margin $setup_margin
 
 unset_case_analysis [get_ports $scan_enable_port]
 unset_dont_use $hold_delay_cells
-repair_timing -hold -hold_margin $hold_margin
+set hold_options [list -hold_margin $hold_margin]
+run_hook hold_options
+repair_timing -hold {*}$hold_options
 set_dont_use $hold_delay_cells
 set_case_analysis 0 [get_ports $scan_enable_port]
 
