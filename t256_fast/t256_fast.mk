@@ -24,6 +24,10 @@ T256_FAST_CPUS     ?= 8-15
 # The derivative's sources (release 1.2's RTL with both of its patches) with
 # release 1.4's ID and changes for timing, and the bench at the speed grade's
 # clocks with the new ID, on a copy, so that the released levels keep theirs.
+# Sign-off hands every bench run the first clock's period_ns of design.json,
+# so clk_core's entry there is set to the speed grade's period as well.
+T256_FAST_PERIOD_NS := 0.833
+
 t256-fast-src: $(T256_FAST_SRC)/design.json
 
 $(T256_FAST_DIR)/src.sha256: FORCE
@@ -37,13 +41,18 @@ $(T256_FAST_SRC)/design.json: $(T256_FAST_DIR)/src.sha256 $(T256_SRC)/design.jso
 	for patch in $(T256_FAST_PATCHES); do patch -s -p1 -d $(T256_FAST_SRC) < $$patch || exit 1; done
 	sed -e 's#$(T256_SRC)/#$(T256_FAST_SRC)/#' $(T256_SRC)/files.f > $(T256_FAST_SRC)/files.f
 	sed -e 's#$(T256_SRC)/#$(T256_FAST_SRC)/#g' $(T256_SRC)/design.json > $@.new
+	python3 -c "import json,sys; d=json.load(open(sys.argv[1])); \
+		clock=d['clocks'][0]; assert clock['port'] == 'clk_core', clock; \
+		clock.update(period_ns=float(sys.argv[2]), target_ns=float(sys.argv[2])); \
+		json.dump(d, open(sys.argv[1], 'w'), indent=2)" $@.new $(T256_FAST_PERIOD_NS)
 	mv $@.new $@
 
 # =============================================================================
 # Testbench and workload dump
 # =============================================================================
 
-T256_FAST_SIM_VARS = SIM_BUILD=$(T256_FAST_SIM) BENCH_DEFINES="$(T256_DEFINES)" ARGS_erratum=+test=erratum
+T256_FAST_SIM_VARS = SIM_BUILD=$(T256_FAST_SIM) BENCH_DEFINES="$(T256_DEFINES)" ARGS_erratum=+test=erratum \
+	PERIOD_NS=$(T256_FAST_PERIOD_NS)
 
 t256-fast-bench: t256-fast-src
 	$(MAKE) --no-print-directory -C $(T256_FAST_SRC) -f $(CURDIR)/tools/sim.mk bench $(T256_FAST_SIM_VARS) \
