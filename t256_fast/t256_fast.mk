@@ -14,8 +14,8 @@ T256_FAST_SCRIPTS  := flow/t256_spare_settings.tcl flow/spares.tcl flow/port_bal
 T256_FAST_SDC      := constraints/func_fast.sdc
 T256_FAST_CPUS     ?= 8-15
 
-.PHONY: t256-fast-src t256-fast-bench t256-fast-bench-% t256-fast-activity t256-fast-synth \
-        t256-fast-stage-% t256-fast
+.PHONY: t256-fast-src t256-fast-bench t256-fast-bench-% t256-fast-bench-bad \
+        t256-fast-activity t256-fast-synth t256-fast-stage-% t256-fast
 
 # =============================================================================
 # Sources
@@ -60,6 +60,30 @@ t256-fast-bench: t256-fast-src
 
 t256-fast-bench-%: t256-fast-src
 	$(MAKE) --no-print-directory -C $(T256_FAST_SRC) -f $(CURDIR)/tools/sim.mk bench-$* $(T256_FAST_SIM_VARS)
+
+# The new bench must refuse release 1.3's RTL, whose ID reads 0x4346_5703:
+# it runs on a tree of the metal ECO's RTL and the new bench, and passes
+# only where a run stops on the ID read.
+T256_FAST_OLD_ID     := $(T256_FAST_DIR)/old_id
+T256_FAST_OLD_ID_SIM := $(CURDIR)/$(T256_FAST_DIR)/old_id_sim
+T256_FAST_OLD_ID_RUN := reset_core
+
+t256-fast-bench-bad: t256-fast-src t256-metal-src
+	rm -rf $(T256_FAST_OLD_ID)
+	mkdir -p $(T256_FAST_OLD_ID)
+	cp -r $(T256_METAL_SRC)/rtl $(T256_FAST_SRC)/tb $(T256_FAST_OLD_ID)/
+	ln -s $(CURDIR)/sim $(CURDIR)/tests $(T256_FAST_OLD_ID)/
+	sed -e 's#$(T256_METAL_SRC)/#$(T256_FAST_OLD_ID)/#' $(T256_METAL_SRC)/files.f > $(T256_FAST_OLD_ID)/files.f
+	@if $(MAKE) --no-print-directory -C $(T256_FAST_OLD_ID) -f $(CURDIR)/tools/sim.mk \
+		bench-$(T256_FAST_OLD_ID_RUN) $(T256_FAST_SIM_VARS) SIM_BUILD=$(T256_FAST_OLD_ID_SIM); then \
+		echo "t256-fast-bench-bad: the old ID was not found"; exit 1; \
+	elif ! grep -q 'ID read 43465703' $(T256_FAST_OLD_ID_SIM)/runs/$(T256_FAST_OLD_ID_RUN).log; then \
+		tail -5 $(T256_FAST_OLD_ID_SIM)/runs/$(T256_FAST_OLD_ID_RUN).log; \
+		echo "t256-fast-bench-bad: the run failed, but not on the ID read"; exit 1; \
+	else \
+		grep -m1 'ID read' $(T256_FAST_OLD_ID_SIM)/runs/$(T256_FAST_OLD_ID_RUN).log; \
+		echo "t256-fast-bench-bad: the old ID was refused, as it must be"; \
+	fi
 
 t256-fast-activity: t256-fast-src
 	$(MAKE) --no-print-directory -C $(T256_FAST_SRC) -f $(CURDIR)/tools/sim.mk activity $(T256_FAST_SIM_VARS)
