@@ -14,7 +14,7 @@ T256_FAST_SCRIPTS  := flow/t256_spare_settings.tcl flow/spares.tcl flow/port_bal
 T256_FAST_SDC      := constraints/func_fast.sdc
 T256_FAST_CPUS     ?= 8-15
 
-.PHONY: t256-fast-src t256-fast-bench t256-fast-bench-% t256-fast-bench-bad \
+.PHONY: t256-fast-src t256-fast-bench t256-fast-bench-% t256-fast-bench-bad t256-fast-bench-four-state \
         t256-fast-activity t256-fast-synth t256-fast-stage-% t256-fast
 
 # =============================================================================
@@ -84,6 +84,10 @@ t256-fast-bench-bad: t256-fast-src t256-metal-src
 		grep -m1 'ID read' $(T256_FAST_OLD_ID_SIM)/runs/$(T256_FAST_OLD_ID_RUN).log; \
 		echo "t256-fast-bench-bad: the old ID was refused, as it must be"; \
 	fi
+
+t256-fast-bench-four-state: t256-fast-src
+	$(MAKE) --no-print-directory -C $(T256_FAST_SRC) -f $(CURDIR)/tools/sim.mk bench-four-state $(T256_FAST_SIM_VARS) \
+		POPPY_RUNS="$(BENCH_RUNS) $(ECO_RUNS)"
 
 t256-fast-activity: t256-fast-src
 	$(MAKE) --no-print-directory -C $(T256_FAST_SRC) -f $(CURDIR)/tools/sim.mk activity $(T256_FAST_SIM_VARS)
