@@ -307,7 +307,7 @@ proc check_supply_pins {} {
 proc port_flop {bterm} {
     set net [$bterm getNet]
     set forward [expr {[$bterm getIoType] eq "INPUT"}]
-    for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
         set next "NULL"
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]

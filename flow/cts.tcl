@@ -151,6 +151,7 @@ repair_timing -setup -setup_margin $setup_margin
 
 # Hold is repaired with scan_en free, so that the shift paths into the scan
 # inputs get their buffers as well as the functional ones.
+run_level_steps hold
 unset_case_analysis [get_ports $scan_enable_port]
 unset_dont_use $hold_delay_cells
 set hold_options [list -hold_margin $hold_margin]

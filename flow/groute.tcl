@@ -45,6 +45,7 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 set_case_analysis 0 [get_ports $scan_enable_port]
 repair_timing -setup -setup_margin $setup_margin
 
+run_level_steps hold
 unset_case_analysis [get_ports $scan_enable_port]
 unset_dont_use $hold_delay_cells
 set hold_options [list -hold_margin $hold_margin]

@@ -70,6 +70,7 @@ set_case_analysis 0 [get_ports $scan_enable_port]
 if {$repair} {
     repair_timing -setup -setup_margin $eco_setup_margin
 
+    run_level_steps hold
     unset_case_analysis [get_ports $scan_enable_port]
     unset_dont_use $hold_delay_cells
     set eco_hold_options [list -hold_margin $eco_hold_margin]

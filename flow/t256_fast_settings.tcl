@@ -15,3 +15,37 @@ source [file join [file dirname [info script]] t256_spare_settings.tcl]
 # the synthesized area, it would round to 470 rows after about 58 um2 of
 # growth and move every pin.
 set core_rows 469
+
+# ==============================================================================
+# Timing repair
+# ==============================================================================
+
+# Before routing, hold repair pads only the ends that miss the hold margin.
+# Padding every end that met it narrowly put some 3,800 buffers into the
+# first layout at global routing, 348 of them by turning the west output
+# buffers into delay cells, which at 0.833 ns cost the west ports their setup.
+set hold_missed_only 1
+
+# Hold buffers on the west inputs took the last of their setup slack after
+# routing. Hold repair keeps each stage's setup margin in hand.
+set hold_keeps_setup_margin 1
+
+# The west inputs get their hold from SLVT buffers in a pass of their own
+# before each hold repair (port_hold.tcl).
+set port_hold_ports  {fdi_rx_*}
+set port_hold_buffer BUFx2_ASAP7_75t_SL
+
+# Their margin is the plan's 12 ps and 3 ps more. The 18 ps of the other
+# ends covers the 3.5 ps by which sign-off read shift paths below the flow,
+# where the clocks of two neighbours differ; an input has one clock path.
+set port_hold_margin 15
+
+dict set level_steps hold {port_hold.tcl}
+
+# ==============================================================================
+# Clock tree
+# ==============================================================================
+
+# Spare flops on leaves of their own move to the nearest shared leaf before
+# the port registers are balanced.
+dict set level_steps clock_tree {spare_leaves.tcl port_balance.tcl}

@@ -10,7 +10,8 @@ T256_FAST_SIM      := $(CURDIR)/$(T256_FAST_DIR)/sim
 T256_FAST_PATCHES  := t256_fast/rtl.patch t256_fast/bench.patch
 T256_FAST_INPUTS    = t256_fast/t256_fast.mk $(T256_FAST_PATCHES) $(T256_INPUTS)
 T256_FAST_SETTINGS := flow/t256_fast_settings.tcl
-T256_FAST_SCRIPTS  := flow/t256_spare_settings.tcl flow/spares.tcl flow/port_balance.tcl flow/clock_report.tcl
+T256_FAST_SCRIPTS  := flow/t256_spare_settings.tcl flow/spares.tcl flow/spare_leaves.tcl flow/port_balance.tcl \
+                      flow/port_hold.tcl flow/clock_report.tcl
 T256_FAST_SDC      := constraints/func_fast.sdc
 T256_FAST_CPUS     ?= 8-15
 
