@@ -61,7 +61,13 @@ def main():
         sys.exit(f"{len(empty)} masters have no layout in the given GDS files: {', '.join(empty[:10])}")
 
     black_boxes = sorted(name for name in masters if layout.cell(name).is_empty())
-    layout.write(args.out)
+
+    # The library and cell dates are written as zeros, so that the same DEF
+    # always streams to the same bytes.
+    options = db.SaveLayoutOptions()
+    options.format = "GDS2"
+    options.gds2_write_timestamps = False
+    layout.write(args.out, options)
     print(f"gds: {args.out}, top cell {top.name}, {len(masters)} masters, "
           f"{len(black_boxes)} without layout ({', '.join(black_boxes)})")
 
