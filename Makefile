@@ -309,8 +309,8 @@ signoff-t256-metal: t256-metal t256-metal-synth macro-views
 # own process holds about 8 GB and each session up to about 2 GB, so a pair
 # runs with five sessions each. The frozen design and the revision go first;
 # the ECO design, the derivative, the spare base and the metal ECO follow one
-# at a time. Then the released layouts against their hashes, and the hand-off
-# views.
+# at a time. Then the released layouts against their hashes, the hand-off
+# views, and release 1.3's views built twice and compared.
 PAIR_JOBS ?= 5
 # The derivative's rtl check failed beside the ECO design's run in runs r13
 # and r15, with doubled time-outs in r15, and passed with no other sign-off
@@ -332,6 +332,7 @@ signoff-levels:
 	$(MAKE) --no-print-directory signoff-t256-metal SIGNOFF_JOBS=$(ALONE_JOBS)
 	$(MAKE) --no-print-directory check-release-layouts check-release-layouts-bad
 	$(MAKE) --no-print-directory handoff
+	$(MAKE) --no-print-directory handoff-stable handoff-stable-bad
 
 # Releases 1.0 to 1.3 must rebuild as runs r09, r11, r17 and r20 wrote them
 RELEASE_1_0_LAYOUTS = frozen.def=$(FLOW_DIR)/6_final.def frozen.gds=$(FLOW_DIR)/6_final.gds \

@@ -18,13 +18,17 @@ HANDOFF_FILES   := cfw.gds cfw.lef cfw.v \
 
 HANDOFF_SCRIPTS := flow/views.tcl flow/resolve_sdc.tcl flow/pin_order.tcl flow/boundary_paths.tcl
 
+# The layout's own GDS, unless the rebuild check names a fresh stream
+HANDOFF_GDS ?= $(HANDOFF_FROM)/6_final.gds
+
 # The committed west pin order of the layout, which its pins must follow
 HANDOFF_PIN_ORDER ?= doc/west_pin_order.txt
 
 # Largest difference between a model figure and the flat timing of its path
 MODEL_LIMIT_PS := 5
 
-.PHONY: handoff handoff-views handoff-compare handoff-compare-bad handoff-pins-bad handoff-readback
+.PHONY: handoff handoff-views handoff-compare handoff-compare-bad handoff-pins-bad handoff-readback \
+        handoff-stable handoff-stable-bad
 
 # The views of every release: 1.0, the ECO layout, here, 1.1, the low-power
 # revision, by lp/lp.mk, 1.2, the 256-tag derivative, by t256/t256.mk, and
@@ -46,7 +50,7 @@ handoff-views: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES)) handoff-compare han
 
 $(HANDOFF_WORK)/inputs.sha256: FORCE
 	@test -f $(HANDOFF_FROM)/6_final.odb || { echo "handoff: no final layout in $(HANDOFF_FROM)"; false; }
-	$(call stamp,$(addprefix $(HANDOFF_FROM)/6_final.,odb spef v gds) $(FUNC_SDC) $(SHIFT_SDC) \
+	$(call stamp,$(addprefix $(HANDOFF_FROM)/6_final.,odb spef v) $(HANDOFF_GDS) $(FUNC_SDC) $(SHIFT_SDC) \
 		$(HANDOFF_PIN_ORDER) $(FLOW_COMMON) $(HANDOFF_SCRIPTS))
 
 # ==============================================================================
@@ -54,7 +58,7 @@ $(HANDOFF_WORK)/inputs.sha256: FORCE
 # ==============================================================================
 
 $(HANDOFF_DIR)/cfw.gds: $(HANDOFF_WORK)/inputs.sha256
-	cp $(HANDOFF_FROM)/6_final.gds $@
+	cp $(HANDOFF_GDS) $@
 
 $(HANDOFF_DIR)/cfw.v: $(HANDOFF_WORK)/inputs.sha256
 	cp $(HANDOFF_FROM)/6_final.v $@
@@ -165,6 +169,54 @@ handoff-compare-bad: $(HANDOFF_COMPARED) flow/compare_model.py
 		echo "handoff-compare-bad: the swapped models were refused, as they must be"; \
 	else \
 		echo "handoff-compare-bad: the swapped models were not refused by the limit (exit $$status)"; exit 1; \
+	fi
+
+# ==============================================================================
+# Rebuild check
+# ==============================================================================
+
+# Release 1.3's views are built twice from its final layout, each time with a
+# GDS streamed again from the final DEF, and every view must come out byte for
+# byte the same. The layout must be built first.
+STABLE_DIR  := build/handoff_stable
+STABLE_FROM  = $(T256_METAL_FLOW)
+STABLE_VARS  = HANDOFF_FROM=$(STABLE_FROM) HANDOFF_PIN_ORDER=doc/west_pin_order_t256.txt \
+	$(T256_SPARE_VARS) FLOW_DIR=$(STABLE_FROM)
+
+# $(call stable_build,NAME)
+define stable_build
+	@mkdir -p $(STABLE_DIR)
+	$(call merge_gds,$(STABLE_FROM)/6_final.def,$(STABLE_DIR)/$1.gds) > $(STABLE_DIR)/$1_gds.log 2>&1 \
+		|| { tail -5 $(STABLE_DIR)/$1_gds.log; false; }
+	$(MAKE) --no-print-directory handoff-views $(STABLE_VARS) \
+		HANDOFF_GDS=$(STABLE_DIR)/$1.gds HANDOFF_DIR=$(STABLE_DIR)/$1 > $(STABLE_DIR)/$1.log 2>&1 \
+		|| { tail -20 $(STABLE_DIR)/$1.log; false; }
+	@tail -1 $(STABLE_DIR)/$1.log
+endef
+
+handoff-stable: flow/same_views.py
+	rm -rf $(STABLE_DIR)
+	$(call stable_build,first)
+	$(call stable_build,second)
+	python3 flow/same_views.py $(STABLE_DIR)/first $(STABLE_DIR)/second
+
+# The check must refuse the second build with the date of its GDS library set
+# to the time of writing, as the GDS writer once did. The other views are
+# linked, and the GDS is written anew so that the second build keeps its own.
+handoff-stable-bad: handoff-stable
+	rm -rf $(STABLE_DIR)/dated && mkdir $(STABLE_DIR)/dated
+	find $(STABLE_DIR)/second -maxdepth 1 -type f ! -name cfw.gds -exec ln -t $(STABLE_DIR)/dated {} +
+	python3 -c "import struct,sys,time; data=bytearray(open(sys.argv[1],'rb').read()); \
+	sys.exit('no library header at byte 6') if data[6:10] != bytes.fromhex('001c0102') else None; \
+	now=time.localtime()[:6]; data[10:34]=struct.pack('>12h', *now, *now); \
+	open(sys.argv[2],'wb').write(data)" $(STABLE_DIR)/second/cfw.gds $(STABLE_DIR)/dated/cfw.gds
+	@if python3 flow/same_views.py $(STABLE_DIR)/first $(STABLE_DIR)/dated > $(STABLE_DIR)/dated.log; then \
+		echo "handoff-stable-bad: the dated GDS was not found"; exit 1; \
+	elif grep -q '^FAULT cfw.gds:' $(STABLE_DIR)/dated.log; then \
+		grep '^FAULT' $(STABLE_DIR)/dated.log; \
+		echo "handoff-stable-bad: the dated GDS was refused, as it must be"; \
+	else \
+		cat $(STABLE_DIR)/dated.log; echo "handoff-stable-bad: the check stopped before comparing"; exit 1; \
 	fi
 
 # ==============================================================================

@@ -112,10 +112,11 @@ side (`CI_GROUPS` in the `Makefile`), logs in `build/ci/`. In a clean clone
 of commit 0b81688, with a bare environment and an empty `HOME`, CI passed
 all 30 steps in 791 s.
 
-    make signoff      # the six levels from the sources, signed off, with views
-    make release      # the release bars on the released levels
-    make handoff      # the hand-off views of every release
-    make model        # the Murphi models
+    make signoff         # the six levels from the sources, signed off, with views
+    make release         # the release bars on the released levels
+    make handoff         # the hand-off views of every release
+    make handoff-stable  # release 1.3's views built twice and compared byte for byte
+    make model           # the Murphi models
 
 `make signoff-LEVEL` (`cfw`, `eco`, `lp`, `t256`, `t256-spare`, `t256-metal`)
 signs off one level, and `make power-report` gives a stage's power at the
