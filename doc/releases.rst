@@ -405,6 +405,7 @@ Step  Work                                                                 Tool 
 8     whole sign-off of ``cfw_t256_metal`` alone, with the own scripts     10
 9     check of the released layouts, also on a changed DEF                 --
 10    hand-off views of every release                                      --
+11    release 1.3's hand-off views built twice and compared                --
 ====  ===================================================================  =============
 
 ``make signoff-cfw``, ``signoff-eco``, ``signoff-lp``, ``signoff-t256``,
@@ -442,6 +443,28 @@ with the layout's flat timing. The *Ambertide-CFW integration notes* list
 what each view holds and leaves out (section 6), what changes for the die
 with release 1.1 (section 8), and the derivative's die, pins, bumps and the
 fabric's narrower snoop rule (section 9).
+
+Every view is byte for byte the same when it is built again from the same
+layout, so deliveries can be compared by checksum, and no view carries a
+date. The GDS merge writes the library and cell dates of the stream as
+zeros, and the SPEF's ``*DATE`` is empty. The SHA-256 of a ``cfw.gds`` is
+then its content hash in the release's list (section 5.3). The GDS files
+written up to run r21 carry the time of writing instead, so a rebuilt
+``cfw.gds`` matches them by content hash only.
+
+``make handoff-stable`` builds release 1.3's views twice into
+``build/handoff_stable``, each time with the GDS streamed again from the
+final DEF, and fails unless every file of the two folders is the same. In
+run r22 all 16 files were the same, and with the earlier GDS writer
+``cfw.gds`` and ``SHA256SUMS`` differed. ``make handoff-stable-bad`` must
+see the check refuse the second build with the time of writing put back into
+its GDS library. The same run built the views of releases 1.0 to 1.2 twice
+from one GDS file each, and every file was the same. It also streamed the
+GDS of all six levels again, and the SHA-256 of each file equalled the
+content hash in its release's list. The resolved constraints and the table
+of boundary paths name the results folder of the layout in their first
+lines, so views written from a copy of the layout in another folder differ
+in those lines.
 
 5.5 Memory
 ----------

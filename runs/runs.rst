@@ -128,3 +128,5 @@ ECO in the work area, and run r20 signed off all six levels from a clean
 checkout but was finished from the metal ECO's sign-off at a later commit;
 the two new levels' rows are those of run r20. Run r21 is the first
 uninterrupted ``make signoff`` of all six levels, with run r20's figures.
+Run r22 built the hand-off views twice from copies of the final layouts and
+ran no layout stage, so it has no row.
