@@ -15,7 +15,10 @@
 // Cause 11 is found through the register map (bit 11 of IRQ_ENABLE reads
 // back 1), so the bench runs unchanged on every level and tracker size.
 
-`timescale 1ns/1ps
+// The precision is 100 fs, so that half of a period given in picoseconds
+// (0.4165 ns at 0.833 ns) is exact. A rounded half period would let clk_reg
+// drift away from five clk_core periods, which the cases rely on.
+`timescale 1ns/100fs
 
 module cfw_irq_link_tb;
 
