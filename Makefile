@@ -28,7 +28,7 @@ T256_SIGNOFF := signoff run signoff/cfw_t256.toml -j $(SIGNOFF_JOBS)
 SPARE_SIGNOFF := signoff run signoff/cfw_t256_spare.toml -j $(SIGNOFF_JOBS)
 SIGNOFF_OUT  := build/signoff
 
-.PHONY: ci ci-sources function function-eco function-lp function-t256 function-t256-metal \
+.PHONY: ci ci-sources function function-eco function-lp function-t256 function-t256-metal function-t256-fast \
         early early-eco early-lp early-t256 early-t256-spare model
 
 # =============================================================================
@@ -54,6 +54,10 @@ function-t256: macro-views t256-src
 # The same on the metal ECO's sources, whose ID and bench's ID reads differ
 function-t256-metal: macro-views t256-metal-src
 	$(T256_METAL_SIGNOFF) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/function_t256_metal
+
+# The same on the speed grade's sources, whose clocks and ID differ
+function-t256-fast: macro-views t256-fast-src
+	$(T256_FAST_SIGNOFF) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/function_t256_fast
 
 # Constraints and taps on the placed design, in every mode and corner
 early: $(FLOW_DIR)/2_place.odb macro-views
@@ -85,7 +89,8 @@ early-t256-spare: t256-spare-stage-place macro-views
 CI_LANES        ?= 4
 CI_SIGNOFF_JOBS ?= 4
 
-CI_GROUPS ?= frozen lp t256 eco metal function-t256 function-t256-metal function-lp function-eco function
+CI_GROUPS ?= frozen lp t256 fast eco metal function-t256 function-t256-metal function-t256-fast function-lp \
+             function-eco function
 
 CI_STEPS_frozen        := place place-report check-floorplan check-floorplan-bad equivalence \
                           scan-shift scan-shift-broken vt-share vt-share-over early
@@ -93,6 +98,8 @@ CI_STEPS_lp            := lp-stage-place early-lp
 CI_STEPS_t256          := t256-stage-place t256-stage-check-floorplan t256-stage-check-floorplan-bad early-t256 \
                           t256-spare-stage-place t256-spare-check-floorplan t256-spare-check-floorplan-bad \
                           early-t256-spare
+CI_STEPS_fast          := t256-fast-stage-place t256-fast-check-floorplan t256-fast-check-floorplan-bad \
+                          early-t256-fast
 CI_STEPS_eco           := eco-synth early-eco
 CI_STEPS_metal         := t256-metal-synth early-t256-metal
 CI_STEPS_function      := function
@@ -100,6 +107,7 @@ CI_STEPS_function-eco  := function-eco
 CI_STEPS_function-lp   := function-lp
 CI_STEPS_function-t256 := function-t256
 CI_STEPS_function-t256-metal := function-t256-metal
+CI_STEPS_function-t256-fast  := function-t256-fast
 
 CI_STEPS = ci-sources $(foreach group,$(CI_GROUPS),$(CI_STEPS_$(group)))
 
@@ -110,15 +118,16 @@ CI_VARS_lp     ?= LP_CPUS=3-4 THREADS=2
 CI_VARS_t256   ?= T256_CPUS=5-6 T256_SPARE_CPUS=5-6 THREADS=2
 CI_VARS_eco    ?= CPUS=7 THREADS=1
 CI_VARS_metal  ?= T256_METAL_CPUS=10 CPUS=10 THREADS=1
+CI_VARS_fast   ?= T256_FAST_CPUS=11-12 THREADS=2
 
 # Every make that reads the copied sources redoes their stamps, and two makes
 # doing so at once race on the same files. The groups therefore take the
 # stamps as ci-sources left them (make -o).
 CI_SHARED := $(foreach stamp,$(ECO_DIR)/src.sha256 $(LP_DIR)/src.sha256 $(T256_DIR)/src.sha256 \
-	$(T256_METAL_DIR)/src.sha256,-o $(stamp))
+	$(T256_METAL_DIR)/src.sha256 $(T256_FAST_DIR)/src.sha256,-o $(stamp))
 
 # Copies of the sources that several groups read, built once ahead of them
-ci-sources: macro-views eco-src lp-src t256-src t256-metal-src
+ci-sources: macro-views eco-src lp-src t256-src t256-metal-src t256-fast-src
 
 # -----------------------------------------------------------------------------
 # Runner
@@ -267,7 +276,8 @@ check-floorplan-eco-bad: eco
 # Each level from the sources, judged by its configuration and the own
 # scripts. The ECO layout is built on the frozen one, the low-power revision
 # and the derivative from their own RTL.
-.PHONY: signoff-cfw signoff-eco signoff-lp signoff-t256 signoff-t256-spare signoff-t256-metal signoff-levels \
+.PHONY: signoff-cfw signoff-eco signoff-lp signoff-t256 signoff-t256-spare signoff-t256-metal signoff-t256-fast \
+        signoff-levels \
         check-release-layouts check-release-layouts-bad
 
 # $(call measured,LEVEL,COMMAND): the command with its wall time and the
@@ -303,6 +313,11 @@ signoff-t256-metal: t256-metal t256-metal-synth macro-views
 	$(call measured,cfw_t256_metal,$(T256_METAL_SIGNOFF) --record --out $(SIGNOFF_OUT)/cfw_t256_metal)
 	$(MAKE) --no-print-directory t256-metal-own-checks
 
+# The speed grade is compared with the spare base's final layout
+signoff-t256-fast: t256-fast t256-spare macro-views
+	$(call measured,cfw_t256_fast,$(T256_FAST_SIGNOFF) --record --out $(SIGNOFF_OUT)/cfw_t256_fast)
+	$(MAKE) --no-print-directory t256-fast-own-checks
+
 # Layouts first, two at a time on their own cores, then two sign-off runs at
 # a time. One run with seven tool sessions peaked at 23.4 GB of the machine's
 # 47 GB with CI beside it (run r12, build/signoff/memory_*.txt), of which its
@@ -325,11 +340,13 @@ signoff-levels:
 	$(MAKE) --no-print-directory -j2 finish lp
 	$(MAKE) --no-print-directory -j2 eco t256
 	$(MAKE) --no-print-directory t256-metal t256-metal-synth
+	$(MAKE) --no-print-directory t256-fast
 	$(MAKE) --no-print-directory -j2 signoff-cfw signoff-lp SIGNOFF_JOBS=$(PAIR_JOBS)
 	$(MAKE) --no-print-directory signoff-eco SIGNOFF_JOBS=$(ALONE_JOBS)
 	$(MAKE) --no-print-directory signoff-t256 SIGNOFF_JOBS=$(ALONE_JOBS)
 	$(MAKE) --no-print-directory signoff-t256-spare SIGNOFF_JOBS=$(ALONE_JOBS)
 	$(MAKE) --no-print-directory signoff-t256-metal SIGNOFF_JOBS=$(ALONE_JOBS)
+	$(MAKE) --no-print-directory signoff-t256-fast SIGNOFF_JOBS=$(ALONE_JOBS)
 	$(MAKE) --no-print-directory check-release-layouts check-release-layouts-bad
 	$(MAKE) --no-print-directory handoff
 	$(MAKE) --no-print-directory handoff-stable handoff-stable-bad
@@ -360,9 +377,10 @@ check-release-layouts-bad: finish
 	fi
 
 # The release bars on every level, after a passing sign-off
-release: finish eco lp t256 t256-metal macro-views
+release: finish eco lp t256 t256-metal t256-fast macro-views
 	$(SIGNOFF) --release --out $(SIGNOFF_OUT)/cfw_release
 	$(ECO_SIGNOFF) --release --out $(SIGNOFF_OUT)/cfw_eco_release
 	$(LP_SIGNOFF) --release --out $(SIGNOFF_OUT)/cfw_lp_release
 	$(T256_SIGNOFF) --release --out $(SIGNOFF_OUT)/cfw_t256_release
 	$(T256_METAL_SIGNOFF) --release --out $(SIGNOFF_OUT)/cfw_t256_metal_release
+	$(T256_FAST_SIGNOFF) --release --out $(SIGNOFF_OUT)/cfw_t256_fast_release

@@ -31,13 +31,15 @@ MODEL_LIMIT_PS := 5
         handoff-stable handoff-stable-bad
 
 # The views of every release: 1.0, the ECO layout, here, 1.1, the low-power
-# revision, by lp/lp.mk, 1.2, the 256-tag derivative, by t256/t256.mk, and
-# 1.3, the metal ECO on the spare base, by t256_metal/t256_metal.mk
+# revision, by lp/lp.mk, 1.2, the 256-tag derivative, by t256/t256.mk, 1.3,
+# the metal ECO on the spare base, by t256_metal/t256_metal.mk, and 1.4, the
+# speed grade, by t256_fast/t256_fast.mk
 handoff:
 	$(MAKE) --no-print-directory handoff-views
 	$(MAKE) --no-print-directory handoff-lp
 	$(MAKE) --no-print-directory handoff-t256
 	$(MAKE) --no-print-directory handoff-t256-metal
+	$(MAKE) --no-print-directory handoff-t256-fast
 
 handoff-views: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES)) handoff-compare handoff-readback \
          handoff-compare-bad handoff-pins-bad

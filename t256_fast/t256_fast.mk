@@ -26,7 +26,8 @@ T256_FAST_CPUS     ?= 8-15
 # release 1.4's ID and changes for timing, and the bench at the speed grade's
 # clocks with the new ID, on a copy, so that the released levels keep theirs.
 # Sign-off hands every bench run the first clock's period_ns of design.json,
-# so clk_core's entry there is set to the speed grade's period as well.
+# so clk_core's entry there is set to the speed grade's period as well, with
+# the level's constraints and the throughput of one beat per cycle.
 T256_FAST_PERIOD_NS := 0.833
 
 t256-fast-src: $(T256_FAST_SRC)/design.json
@@ -45,7 +46,8 @@ $(T256_FAST_SRC)/design.json: $(T256_FAST_DIR)/src.sha256 $(T256_SRC)/design.jso
 	python3 -c "import json,sys; d=json.load(open(sys.argv[1])); \
 		clock=d['clocks'][0]; assert clock['port'] == 'clk_core', clock; \
 		clock.update(period_ns=float(sys.argv[2]), target_ns=float(sys.argv[2])); \
-		json.dump(d, open(sys.argv[1], 'w'), indent=2)" $@.new $(T256_FAST_PERIOD_NS)
+		d['flow']['sdc']=[sys.argv[3]]; d['goal']['claimed']=float(sys.argv[4]); \
+		json.dump(d, open(sys.argv[1], 'w'), indent=2)" $@.new $(T256_FAST_PERIOD_NS) $(T256_FAST_SDC) 614.6
 	mv $@.new $@
 
 # =============================================================================
@@ -155,3 +157,84 @@ t256-fast-stage-table-bad: t256-fast-stage-table-1-3
 		grep '^FAULT' $(T256_FAST_TABLE_1_3)/unknown.log; \
 		echo "t256-fast-stage-table-bad: the endpoint without a rank was refused, as it must be"; \
 	fi
+
+# =============================================================================
+# Floorplan check with the spare rules
+# =============================================================================
+
+.PHONY: t256-fast-check-floorplan t256-fast-check-floorplan-bad t256-fast-check-floorplan-final \
+        t256-fast-own-checks t256-fast-picture early-t256-fast handoff-t256-fast
+
+T256_FAST_CHECK = python3 flow/check_floorplan.py
+
+t256-fast-check-floorplan: t256-fast-stage-place
+	$(T256_FAST_CHECK) $(T256_FAST_FLOW)/2_place.def $(T256_FAST_FLOW)/floorplan.json \
+		--spares $(T256_FAST_FLOW)/spares.json
+
+# The final layout against the same rules and against the spare base's
+# macros and pins
+t256-fast-check-floorplan-final: t256-fast t256-spare
+	$(T256_FAST_CHECK) $(T256_FAST_FLOW)/6_final.def $(T256_FAST_FLOW)/floorplan.json $(T256_SPARE_FLOW)/6_final.def \
+		--spares $(T256_FAST_FLOW)/spares.json
+
+# The check must refuse the placed layout with the middle cluster of the west
+# port band left out of the record.
+t256-fast-check-floorplan-bad: t256-fast-stage-place
+	python3 -c "import json,sys; s=json.load(open(sys.argv[1])); \
+	west=[c for c in s['clusters'] if c['band'] == 'west_port']; \
+	sys.exit('no cluster in the west port band') if not west else None; \
+	s['clusters'].remove(west[len(west) // 2]); json.dump(s, open(sys.argv[2], 'w'), indent=1)" \
+		$(T256_FAST_FLOW)/spares.json $(T256_FAST_FLOW)/spares_one_left_out.json
+	@if $(T256_FAST_CHECK) $(T256_FAST_FLOW)/2_place.def $(T256_FAST_FLOW)/floorplan.json \
+		--spares $(T256_FAST_FLOW)/spares_one_left_out.json > $(T256_FAST_FLOW)/check_floorplan_one_left_out.log; then \
+		echo "t256-fast-check-floorplan-bad: the missing cluster was not found"; exit 1; \
+	elif ! grep -q '^FAULT: cell .* from the nearest spare cluster' $(T256_FAST_FLOW)/check_floorplan_one_left_out.log; then \
+		cat $(T256_FAST_FLOW)/check_floorplan_one_left_out.log; \
+		echo "t256-fast-check-floorplan-bad: the distance fault is missing"; exit 1; \
+	else \
+		grep '^FAULT' $(T256_FAST_FLOW)/check_floorplan_one_left_out.log; \
+		echo "t256-fast-check-floorplan-bad: the missing cluster was refused, as it must be"; \
+	fi
+
+# =============================================================================
+# Early checks, own checks and picture
+# =============================================================================
+
+T256_FAST_SIGNOFF = signoff run signoff/cfw_t256_fast.toml -j $(SIGNOFF_JOBS)
+
+early-t256-fast: t256-fast-stage-place macro-views
+	$(T256_FAST_SIGNOFF) --early $(T256_FAST_FLOW)/2_place.def --out $(SIGNOFF_OUT)/early_t256_fast
+
+T256_FAST_NETLIST := $(T256_FAST_FLOW)/6_final.v
+
+# Scan shift through every chain, the SLVT share, the floorplan with its
+# spare rules, the flow's reports, the port registers' skew at SS, the
+# failing endpoints by rank, the new bench against release 1.3's ID, and the
+# four-state bench of the level's sources
+t256-fast-own-checks: t256-fast macro-views
+	$(MAKE) --no-print-directory scan-shift scan-shift-broken SCAN_NETLIST=$(T256_FAST_NETLIST) \
+		SCAN_REPORT=$(T256_FAST_FLOW)/reports/scan_chains.rpt CHECK_DIR=build/checks/t256_fast
+	$(MAKE) --no-print-directory vt-share vt-share-over VT_NETLIST=$(T256_FAST_NETLIST)
+	$(MAKE) --no-print-directory t256-fast-check-floorplan t256-fast-check-floorplan-bad t256-fast-check-floorplan-final
+	$(MAKE) --no-print-directory t256-fast-stage-route-report
+	$(MAKE) --no-print-directory check-port-skew check-port-skew-bad CLOCK_REPORT=$(T256_FAST_FLOW)/reports/final_clocks.rpt
+	$(MAKE) --no-print-directory t256-fast-stage-table t256-fast-stage-table-bad
+	$(MAKE) --no-print-directory t256-fast-bench-bad t256-fast-bench-four-state
+
+# The routed picture with the spare clusters drawn in, the source of
+# doc/images/routed_t256_fast.png
+t256-fast-picture: $(T256_FAST_FLOW)/6_final_spares.png
+
+$(T256_FAST_FLOW)/6_final_spares.png: $(T256_FAST_FLOW)/6_final.png $(T256_FAST_FLOW)/spares.json flow/mark_picture.py
+	python3 flow/mark_picture.py $(T256_FAST_FLOW)/6_final.png $(T256_FAST_FLOW)/spares.json \
+		--die $$(python3 -c "import json; d=json.load(open('$(T256_FAST_FLOW)/floorplan.json')); print(d['die_width'], d['die_height'])") \
+		--resolution 0.4 --out $@
+
+# =============================================================================
+# Hand-off views
+# =============================================================================
+
+# Release 1.4's views, with the speed grade's constraints
+handoff-t256-fast: t256-fast
+	$(MAKE) --no-print-directory handoff-views HANDOFF_FROM=$(T256_FAST_FLOW) HANDOFF_DIR=build/handoff_t256_fast \
+		HANDOFF_PIN_ORDER=doc/west_pin_order_t256.txt $(T256_FAST_VARS)
