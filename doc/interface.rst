@@ -26,12 +26,15 @@ only, it says so. The low-power revision (release 1.1) has the ECO design's
 function. The 256-tag derivative has that function with ``TRACKER_TAGS`` at
 256 (section 4.3), and every rule below that names ``TRACKER_TAGS`` takes
 that figure there. Its four control outputs also clear as the core reset
-asserts (section 9.1).
+asserts (section 9.1). The speed grade (release 1.4) has release 1.3's
+function with a ``clk_core`` period of 0.833 ns and an ``ID`` of its own.
 
-All signals except the register port belong to ``clk_core`` (1.000 ns). The
-register port belongs to ``clk_reg`` (5.000 ns), which is asynchronous to
-``clk_core``. Every input is sampled and every output is driven at the rising
-edge of its clock.
+All signals except the register port belong to ``clk_core`` (1.000 ns, and
+0.833 ns in the speed grade). The register port belongs to ``clk_reg``
+(5.000 ns in every release), which is asynchronous to ``clk_core``. Every
+input is sampled and every output is driven at the rising edge of its clock.
+The latencies of the rules below are counted in ``clk_core`` cycles, so they
+are the same in the speed grade.
 
 2. Ports
 ========
@@ -42,7 +45,7 @@ The top module is ``cfw``, with the parameters ``TRACKER_TAGS`` (384) and
 ======================  =====  =====  ========  ==========================================
 Port                    Dir    Width  Clock     Use
 ======================  =====  =====  ========  ==========================================
-``clk_core``            in     1      --        core clock, 1.000 ns
+``clk_core``            in     1      --        core clock, 1.000 ns (0.833 ns in 1.4)
 ``rst_core_n``          in     1      --        core reset, asynchronous assert, active low
 ``clk_reg``             in     1      --        register clock, 5.000 ns
 ``rst_reg_n``           in     1      --        register reset, asynchronous assert, active low
@@ -487,7 +490,8 @@ map is given below.
 Offset   Name             Type  Contents
 =======  ===============  ====  ====================================================
 0x000    ID               RO    0x4346_5701 in releases 1.0 to 1.2,
-                                0x4346_5703 in release 1.3
+                                0x4346_5703 in release 1.3,
+                                0x4346_5704 in release 1.4
 0x008    LINK             RW    7:0 SRC_LO, 15:8 SRC_HI, 17:16 LOCAL_DIE,
                                 19:18 PEER_DIE, 31:24 CPL_SRC; reset 0
 0x00C    STATUS           RO    0 INIT_DONE, 1 HOME_BUSY, 2 PERM_BUSY,
@@ -514,7 +518,8 @@ Offset   Name             Type  Contents
 
 Bits 31:8 of ``ID`` read 0x434657 in every release. Bits 7:0 are the revision
 code: 0x01 for releases 1.0, 1.1 and 1.2, which software cannot tell apart by
-``ID``, and 0x03 for release 1.3, the 256-tag block with spare cells.
+``ID``, 0x03 for release 1.3, the 256-tag block with spare cells, and 0x04
+for release 1.4, its 1.2 GHz speed grade.
 
 A ``TABLE_CMD`` write is refused, and sets ``CMD_REFUSED``, while the chosen
 table's commit is still busy or before ``INIT_DONE``. Software reads
@@ -530,7 +535,8 @@ one where the request's synchroniser resolves late:
   ``reg_ack`` rises for the write.
 * With ``clk_reg`` at five ``clk_core`` periods and each of its rising edges
   0.7 Tcore before one of ``clk_core`` (the testbench's clocks), X is the
-  ninth ``clk_core`` edge after R.
+  ninth ``clk_core`` edge after R. In the speed grade ``clk_reg`` stays at
+  5.0 ns, about six ``clk_core`` periods, and only the first rule applies.
 
 This holds for ``reg_req`` raised one ``clk_reg`` period or more after
 ``reg_ack`` fell for the previous access; one raised sooner may take effect
@@ -728,6 +734,7 @@ side has seen the abandoned request end.
 An inbound beat sampled on ``fdi_rx`` at edge n appears on ``fab_tx`` at edge
 n+7. An outbound beat sampled on ``fab_rx`` at edge n appears on ``fdi_tx`` at
 edge n+4. Both hold whatever the verdict. Both paths take one beat in every
-cycle (512 Gb/s each way at 1.000 ns) and check four headers per cycle. While
+cycle (512 Gb/s each way at 1.000 ns, 614.65 Gb/s at 0.833 ns) and check
+four headers per cycle. While
 ``fab_tx_valid`` or ``fdi_tx_valid`` is low, the data output holds its last
 beat (after the first beat since core reset).
