@@ -735,6 +735,5 @@ An inbound beat sampled on ``fdi_rx`` at edge n appears on ``fab_tx`` at edge
 n+7. An outbound beat sampled on ``fab_rx`` at edge n appears on ``fdi_tx`` at
 edge n+4. Both hold whatever the verdict. Both paths take one beat in every
 cycle (512 Gb/s each way at 1.000 ns, 614.65 Gb/s at 0.833 ns) and check
-four headers per cycle. While
-``fab_tx_valid`` or ``fdi_tx_valid`` is low, the data output holds its last
-beat (after the first beat since core reset).
+four headers per cycle. While ``fab_tx_valid`` or ``fdi_tx_valid`` is low,
+the data output holds its last beat (after the first beat since core reset).
