@@ -2,9 +2,9 @@
 # ==============================================================================
 # stage_table.py : failing setup endpoints counted by pipeline rank
 # ==============================================================================
-"""Sorts the failing endpoints that flow/stage_table.tcl lists into the ranks
-of the block's pipelines and prints one row per rank: the endpoints that fail,
-the worst slack and the cells on the worst path. An endpoint that no rule
+"""Sorts the endpoints that flow/stage_table.tcl lists into the ranks of the
+block's pipelines and prints one row per rank: the endpoints that fail, the
+worst slack listed and the cells on that path. An endpoint that no rule
 places stops the script."""
 
 import argparse
@@ -28,7 +28,7 @@ RULES = [
     ("I5", r"^(u_rewrite\.i5_|u_error_queue\.|u_violation_log\.)", None),
     ("I6", r"^i6_", None),
     ("I7", r"^(i7_|fab_tx_|fab_rx_credit)", None),
-    ("O1", r"^(o1_|u_outbound\.(credit|owed|withheld|data_owed|idle_seen|beat_phase))", None),
+    ("O1", r"^(o1_|g_o1\[|u_outbound\.(credit|owed|withheld|data_owed|idle_seen|beat_phase))", None),
     ("O2", r"^u_outbound\.(g_o2\[|o2_)", None),
     ("O3", r"^u_outbound\.(g_o3\[|o3_|log_valid|g_rank\[)", None),
     ("O4", r"^(o4_|fdi_tx_|fdi_rx_ready|rx_ready)", None),
@@ -48,15 +48,16 @@ def rank_of(start, end):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("failing", help="endpoint list of flow/stage_table.tcl")
-    parser.add_argument("--endpoints", type=int, default=0,
+    parser.add_argument("--endpoints", type=int,
                         help="failing endpoint count that the timing run printed, checked against the list")
     args = parser.parse_args()
 
     rows = {rank: [0, None, None, None] for rank in ORDER}
     unplaced = []
     listed = 0
-    with open(args.failing) as failing:
-        for number, line in enumerate(failing, 1):
+    failing = 0
+    with open(args.failing) as endpoint_list:
+        for number, line in enumerate(endpoint_list, 1):
             if line.startswith("#") or not line.strip():
                 continue
             fields = line.split()
@@ -64,29 +65,30 @@ def main():
                 sys.exit(f"{args.failing}:{number}: cannot read '{line.strip()}'")
             slack, cells, start, end = float(fields[0]), int(fields[1]), fields[2], fields[3]
             listed += 1
+            failing += slack < 0
             rank = rank_of(start, end)
             if rank is None:
                 unplaced.append(f"{start} -> {end}")
                 continue
             row = rows[rank]
-            row[0] += 1
+            row[0] += slack < 0
             if row[1] is None or slack < row[1]:
                 row[1:] = [slack, cells, f"{start} -> {end}"]
     if unplaced:
         for path in unplaced[:20]:
             print(f"FAULT: no rank for {path}")
         sys.exit(f"{len(unplaced)} failing endpoints have no rank")
-    if args.endpoints and args.endpoints != listed:
-        sys.exit(f"the list holds {listed} endpoints, the timing run counted {args.endpoints}")
+    if args.endpoints is not None and args.endpoints != failing:
+        sys.exit(f"the list holds {failing} failing endpoints, the timing run counted {args.endpoints}")
 
     print(f"{'rank':<14} {'failing':>7} {'worst_ps':>9} {'cells':>5}  worst path")
     for rank in ORDER:
         count, worst, cells, path = rows[rank]
-        if count:
+        if worst is not None:
             print(f"{rank:<14} {count:>7} {worst:>9.1f} {cells:>5}  {path}")
         else:
-            print(f"{rank:<14} {0:>7} {'-':>9} {'-':>5}")
-    print(f"{'all':<14} {listed:>7}")
+            print(f"{rank:<14} {count:>7} {'-':>9} {'-':>5}")
+    print(f"{'all':<14} {failing:>7}  of {listed} endpoints listed")
 
 
 if __name__ == "__main__":

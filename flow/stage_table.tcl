@@ -5,7 +5,8 @@
 
 # Times a routed stage with its parasitics at the slow corner under the
 # constraints that SDC_FILE names (the speed grade's, for release 1.3's
-# layout), and writes one line per endpoint whose setup slack is below zero:
+# layout), and writes one line per endpoint whose setup slack is below zero,
+# or below STAGE_TABLE_BELOW where that is given:
 # slack, the cells on its worst path (start register excluded), startpoint,
 # endpoint and the endpoint's cell. flow/stage_table.py sorts them by rank.
 
@@ -25,8 +26,11 @@ set out [open $out_file w]
 puts $out "# generated-by: flow/stage_table.tcl from $results_dir/$stage.odb and $::env(SDC_FILE)"
 puts $out [format "# %s" "slack_ps cells startpoint endpoint endpoint_cell"]
 set count 0
+# Endpoints up to this slack are listed, so that a passing layout still gives
+# each rank's worst path.
+set listed_below [expr {[info exists ::env(STAGE_TABLE_BELOW)] ? $::env(STAGE_TABLE_BELOW) : 0}]
 foreach path_end [find_timing_paths -path_delay max -scene slow -group_path_count 1000000 \
-                      -endpoint_path_count 1 -slack_max 0] {
+                      -endpoint_path_count 1 -slack_max $listed_below] {
     set path [$path_end path]
     set cells {}
     foreach pin [$path pins] {

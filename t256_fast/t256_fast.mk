@@ -121,10 +121,11 @@ t256-fast: t256-fast-stage-finish
 
 .PHONY: t256-fast-stage-table-1-3 t256-fast-stage-table t256-fast-stage-table-bad
 
-# $(call stage_table,DIR): the routed layout in DIR timed with the speed
-# grade's constraints, and its failing endpoints sorted by rank
+# $(call stage_table,DIR,BELOW): the routed layout in DIR timed with the
+# speed grade's constraints, and its endpoints up to BELOW ps of slack
+# sorted by rank
 define stage_table
-	FLOW_RESULTS=$1 STAGE=6_final SDC_FILE=$(T256_FAST_SDC) STAGE_TABLE_OUT=$1/failing.txt \
+	FLOW_RESULTS=$1 STAGE=6_final SDC_FILE=$(T256_FAST_SDC) STAGE_TABLE_OUT=$1/failing.txt STAGE_TABLE_BELOW=$2 \
 		LEVEL_SETTINGS=$(T256_FAST_SETTINGS) $(call layout,flow/stage_table.tcl,$1/stage_table.log)
 	@grep '^stage table:' $1/stage_table.log
 	python3 flow/stage_table.py $1/failing.txt \
@@ -139,11 +140,11 @@ T256_FAST_TABLE_1_3 := $(T256_FAST_DIR)/table_1_3
 t256-fast-stage-table-1-3: t256-metal
 	@mkdir -p $(T256_FAST_TABLE_1_3)
 	cp $(T256_METAL_FLOW)/6_final.odb $(T256_METAL_FLOW)/6_final.spef $(T256_FAST_TABLE_1_3)/
-	$(call stage_table,$(T256_FAST_TABLE_1_3))
+	$(call stage_table,$(T256_FAST_TABLE_1_3),0)
 
 # The speed grade's own routed layout
 t256-fast-stage-table: t256-fast
-	$(call stage_table,$(T256_FAST_FLOW))
+	$(call stage_table,$(T256_FAST_FLOW),100)
 
 # The table must refuse an endpoint that no rank holds
 t256-fast-stage-table-bad: t256-fast-stage-table-1-3
