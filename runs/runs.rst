@@ -59,6 +59,11 @@ r21    f579fe5 (f)   384       sign-off   +20.4    0         +11.3       0      
 r21    f579fe5 (j)   256       sign-off   +23.1    0         +9.0        0       0            32,070 (126.6x253.3)
 r21    f579fe5 (p)   256       sign-off   +19.9    0         +14.6       0       0            32,070 (126.6x253.3)
 r21    f579fe5 (q)   256       sign-off   +18.7    0         +14.6       0       0            32,070 (126.6x253.3)
+r23    f642224 (r)   256       timing     -119.3   -25,133   --          0       0            32,070 (126.6x253.3)
+r23    bc9f46b (s)   256       route      -34.4    -220.1    +14.5       0       0            32,070 (126.6x253.3)
+r23    bc9f46b (t)   256       route      -16.3    -178.7    +10.3       0       0            32,070 (126.6x253.3)
+r23    2ffadd0 (u)   256       route      +7.3     0         +17.3       0       0            32,070 (126.6x253.3)
+r23    2ffadd0 (v)   256       sign-off   +9.6     0         +13.0       0       not run      32,070 (126.6x253.3)
 =====  ============  ========  =========  =======  ========  ==========  ======  ===========  ==================
 
 (a) less one later change of the register bridge, see the record.
@@ -104,6 +109,14 @@ r21    f579fe5 (q)   256       sign-off   +18.7    0         +14.6       0      
     from a clean checkout, each layout equal to its release's hashes;
     ``SIGNOFF PASS``.
 (q) the metal ECO, release 1.3, in the same run; ``SIGNOFF PASS``.
+(r) release 1.3's routed layout timed at 0.833 ns with the speed grade's
+    constraints, at SS only.
+(s) the speed grade (``cfw_t256_fast``) in the work area, I1 rank in 32
+    clock gates (t1 of the record), flow's reports.
+(t) the same with the ungated I1 rank (t2).
+(u) the same with the hold repair and west input settings of 2ffadd0 (t9).
+(v) the speed grade built by its make targets (t10), sign-off timing,
+    layout and power checks only.
 
 From r04 on, the slack is that of the sign-off command on the routed layout
 with extracted parasitics: setup at SS and hold as the worst of all corners
@@ -129,4 +142,5 @@ checkout but was finished from the metal ECO's sign-off at a later commit;
 the two new levels' rows are those of run r20. Run r21 is the first
 uninterrupted ``make signoff`` of all six levels, with run r20's figures.
 Run r22 built the hand-off views twice from copies of the final layouts and
-ran no layout stage, so it has no row.
+ran no layout stage, so it has no row. Run r23 timed release 1.3 at the
+speed grade's 0.833 ns and laid out the speed grade for the first time.
