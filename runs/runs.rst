@@ -111,8 +111,9 @@ r23    2ffadd0 (v)   256       sign-off   +9.6     0         +13.0       0      
 (q) the metal ECO, release 1.3, in the same run; ``SIGNOFF PASS``.
 (r) release 1.3's routed layout timed at 0.833 ns with the speed grade's
     constraints, at SS only.
-(s) the speed grade (``cfw_t256_fast``) in the work area, I1 rank in 32
-    clock gates (t1 of the record), flow's reports.
+(s) the speed grade (``cfw_t256_fast``) in the work area, with the I1 rank
+    in 32 clock gates (t1 of the record), a form of the RTL patch that was
+    not committed; flow's reports.
 (t) the same with the ungated I1 rank (t2).
 (u) the same with the hold repair and west input settings of 2ffadd0 (t9).
 (v) the speed grade built by its make targets (t10), sign-off timing,
