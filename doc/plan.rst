@@ -1742,3 +1742,151 @@ than the 3.1 to 3.5 ps spread seen between the flow and sign-off, so it is
 the tightest figure of the base. Run r21, one uninterrupted ``make
 signoff`` of all six levels from a clean checkout, rebuilt both layouts
 byte for byte and gave the same figures.
+
+11. The 1.2 GHz speed grade
+===========================
+
+11.1 Level and budgets
+----------------------
+
+The die's top speed bin runs its fabric, adapters and firewalls from one
+core clock of 0.833 ns. The link still carries 512 Gb/s, so about five
+beats in six are valid, and the gain is latency: the 7 and 4 cycles take
+5.8 and 3.3 ns. Release 1.4 is release 1.3's function at that clock, laid
+out again with spare cells in the derivative's die. Its level is
+``cfw_t256_fast``, with its patches, make include and own checks in
+``t256_fast/``, and ``signoff/cfw_t256_fast.toml`` includes the locked
+``signoff/cfw_t256_fast.limits.toml``. Its ``[frozen]`` table keeps ports,
+pins, pin order and outline against the spare base's final layout, so the
+die can take either grade in the same place.
+
+The die budgets each interface as the same share of the period as at
+1.0 GHz, so every budget inside the block is tighter. The constraints of
+the speed grade (``constraints/func_fast.sdc``) give the figures below;
+``func.sdc``, which the released levels read, is unchanged.
+
+============================  ===========  ===========  =======================
+Path                          At 1.0 GHz   At 1.2 GHz   Inside, less 30 ps, 5%
+============================  ===========  ===========  =======================
+West ports, 65% outside       350 ps       291.5 ps     249.0 ps
+East ports, 45% outside       550 ps       458.1 ps     407.7 ps
+Register port, 40% outside    3,000 ps     3,000 ps     2,820 ps
+Crossings between the clocks  1,000 ps     833 ps
+Core register to register     1,000 ps     833 ps       761 ps
+============================  ===========  ===========  =======================
+
+The outside figures are rounded up to 541.5 and 374.9 ps, so the inside
+budgets are never wider than the die's. Uncertainty stays 30 ps for setup
+and 10 ps for hold, with 5% OCV and 10% on the macros, and the flow's 12 ps
+hold margin and the 30 ps port register skew stand. ``clk_reg`` stays at
+5.0 ns and the shift mode at 10 ns. The macros' power scales with the clock
+to 2.16, 3.6 and 1.8 mW, 39.6 mW for the 17 macros, and the power goal is
+65.0 mW at the workload.
+
+11.2 Ranks at 1.2 GHz
+---------------------
+
+Before any layout of its own, release 1.3's routed database was timed with
+the speed grade's constraints (``make t256-fast-stage-table-1-3``, run
+r23). Each failing endpoint is placed in the rank that captures it, and the
+table gives each rank's failing endpoints and worst slack before, and the
+worst slack of release 1.4's own layout after (``make
+t256-fast-stage-table``, run r23, every endpoint within 100 ps listed).
+
+=============  ==========================  =================
+Rank           Release 1.3 at 0.833 ns     Release 1.4
+=============  ==========================  =================
+I1             248 failing, -42.8 ps       0, +15.1 ps
+I2             77, -94.8 ps                0, +46.7 ps
+I3             1, -61.4 ps                 0, +74.9 ps
+I4             44, -105.8 ps               0, +37.5 ps
+I5             223, -99.2 ps               0, +40.1 ps
+I6             0                           0, over 100 ps
+I7             1, -21.6 ps                 0, +69.6 ps
+O1             3, -46.9 ps                 0, +35.7 ps
+O2             294, -119.3 ps              0, +57.1 ps
+O3             16, -26.3 ps                0, +64.6 ps
+O4             1, -1.9 ps                  0, +22.0 ps
+Register port  55, -102.3 ps               0, +57.9 ps
+Scan           0                           0
+=============  ==========================  =================
+
+Apart from I1, every failing path of release 1.3 was one that a layout
+built for 1.0 GHz had left long in wire and buffers, with 21 to 31 cells,
+and the speed grade's first placement met setup at every rank with ideal
+clocks. No logic was therefore moved between ranks and no path was split.
+The verdict copies stay at eight a slot, the figure of the RTL, and the
+I4 to I5 rank met after placement.
+
+11.3 RTL changes
+----------------
+
+The speed grade's RTL patch (``t256_fast/rtl.patch``) makes two changes to
+the derivative's RTL with both of its patches, and the bench patch sets the
+bench's clocks and ``ID`` (section 11.6).
+
+===========================  =====================================================
+Change                       Reason
+===========================  =====================================================
+``ID`` 0x4346_5704           the revision code 0x04 of release 1.4 (the interface
+                             specification, section 7.2)
+I1 rank ungated              the clock gate enable from ``fdi_rx_valid`` missed by
+                             34.4 ps with the gates beside their flops (run r23)
+===========================  =====================================================
+
+The I1 gates of the low-power revision take ``fdi_rx_valid`` as their
+enable, which leaves the enable about 10.6 ps of the west budget at
+1.2 GHz, where a gate is clocked ahead of its flops. With 32 gates of 16
+flops each, built beside their flops, the tree builder still put a root
+and a leaf buffer under every gate, which then led its flops by 197 ps at
+SS, and the enables missed by 34.4 ps. The rank is therefore ungated at this
+level, as in release 1.0, and takes a beat in every cycle: every stage
+behind it acts on ``i1_valid`` alone, so no port changes its behaviour. Its
+flops lie on the ungated tree, which the port register step balances, and
+its clock power is counted in the power goal.
+
+11.4 Hold and the west inputs
+-----------------------------
+
+At 1.2 GHz a west input has about 180 ps at SS between its pin and its flop
+and needs about 65 ps at FF for hold, because at SS its flop is clocked
+63 ps ahead of the mean arrival that its budget counts from and at FF
+37 ps behind it (OCV on each side and the rank's own offset). A delay cell
+is 2.5 times slower at SS than at FF, and an SLVT buffer 2.0 times. The
+flow of this level therefore differs from the spare base's in three
+settings of ``flow/t256_fast_settings.tcl``:
+
+* Hold repair before routing pads only the ends that miss the margin. At
+  global routing it had padded some 3,800 ends that met it narrowly, and
+  turned 348 west output buffers into delay cells of 105 ps at SS.
+* Hold repair keeps each stage's setup margin in hand.
+* Before each hold repair the west inputs take their hold from SLVT buffers
+  (``BUFx2_ASAP7_75t_SL``) in a pass of their own that can change nothing
+  else (``flow/port_hold.tcl``), to a margin of 15 ps, the plan's 12 ps
+  and 3 ps. The 18 ps of the other ends covers the spread of shift paths,
+  whose two flops have clock paths of their own; an input has one.
+
+11.5 Spare cells
+----------------
+
+The spare clusters are those of the spare base, placed by the same stage
+with the same 25 um reach. After the tree is built, each spare flop that
+hangs on a leaf of spare flops alone moves to the nearest leaf of the
+ungated tree that clocks other registers as well, and the buffers left
+without a load are removed (``flow/spare_leaves.tcl``). The scan chains are
+stitched again by leaf after that step.
+
+11.6 Bench
+----------
+
+The bench patch sets the core period to 0.833 ns, holds ``clk_reg`` at
+5.0 ns where the bench would derive five core periods, keeps the seed's
+small stretch of ``clk_reg`` so that the two clocks stay asynchronous, and
+gives the reference model the new ``ID``. It also sets the bench's time
+precision to 100 fs, because at 1 ps the half period of 0.4165 ns is
+rounded and the clock ran at 0.834 ns, and it lengthens the home commit
+stream of one directed test from 72 to 96 beats, because with ``clk_reg`` at
+six core periods the commit write and the ``STATUS`` read outlast 72 beats.
+The extra bench of the interrupt and ``LINK`` rules takes the same time
+precision. The level's sign-off runs the bench at 0.833 ns from its
+``design.json``.
