@@ -950,3 +950,72 @@ placement to the final layout, the decode's inputs and their polarity
      - minor
      - The include and the level's targets are committed.
      - CI group ``metal``
+
+8. Review of the 1.2 GHz speed grade
+====================================
+
+Section 11 of the *Ambertide-CFW block plan* was reviewed before the speed
+grade was built, against the requirements, the plan and the speed grade's
+locked limits, by recomputing its budgets and working cases at the limits
+and at mode changes. Six faults were known from that review and are listed
+as S1 to S6. The port and macro budgets at 0.833 ns, the power and drop
+figures, the bench's throughput figure at the new period, the binding of
+the port budgets in the functional mode only, the register port's crossing
+bound, the shift mode, hold at FF, and the released levels staying byte for
+byte with a level of their own were recomputed and found sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 30 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Area room counted from 53.0%. The spare base starts at 53.15% and
+       the floorplan check allows 53.5%, so 150 um2 of growth fails, and a
+       floorplan that sizes the core again rounds to 470 rows after about
+       58 um2 and moves the outline and pins.
+     - serious
+     - The room is about 110 um2 over the spare base, and the floorplan
+       takes the derivative's 469-row core as given (``core_rows``).
+       Synthesis gave 0.9 um2 more than the spare base (run r23).
+     - Own ``t256-fast-check-floorplan`` in CI, sign-off ``frozen``
+   * - S2
+     - I1 clock gate enable from ``fdi_rx_valid``. At 0.833 ns the west
+       budget leaves the enable about 10.6 ps where it used 39 ps at
+       1.0 GHz. Gates of 16 flops beside their flops still missed by
+       34.4 ps, led by 197 ps (run r23).
+     - serious
+     - The I1 rank is ungated, as in release 1.0, and its clock power is
+       counted in the power goal (plan, section 11.3).
+     - Sign-off ``slack`` and ``goals`` (power) on the speed grade, CI's
+       placed flow
+   * - S3
+     - A throughput goal of 614 Gb/s lets two beats go in the 2,000-cycle
+       window.
+     - moderate
+     - Both beat goals are at least 614.6 Gb/s, and the bench prints
+       614.65 Gb/s at one beat per cycle.
+     - Sign-off ``bench`` and ``goals``
+   * - S4
+     - The fallback outline could not pass a table that keeps outline and
+       pins.
+     - moderate
+     - In the fallback the table keeps only ports and pin order. The
+       fallback was not needed, and the table keeps all four.
+     - Sign-off ``frozen``
+   * - S5
+     - Moving a macro under the derivative's grid loses its pins or supply.
+     - moderate
+     - Macros, grid and bumps are the derivative's. No macro path needed a
+       move (plan, section 11.2), and no macro was moved.
+     - Sign-off ``ir`` and ``placement``, own floorplan check
+   * - S6
+     - The power goal does not bound the SLVT cells, since leakage at the
+       typical corner is small.
+     - minor
+     - The own 35% check is their only limit (11.3% in run r23).
+     - Own ``vt-share`` on the speed grade
