@@ -274,3 +274,48 @@ equivalence: $(FLOW_DIR)/2_place.odb
 
 equivalence-final: $(FLOW_DIR)/6_final.odb
 	$(call equivalence,$(RTL_LIST),$(FLOW_DIR)/6_final.v,$(SYNTH_DIR)/stages,$(FLOW_DIR)/equivalence_final)
+
+# ==============================================================================
+# Hold buffers
+# ==============================================================================
+
+# Hold buffers of a final layout by path class, with one line a buffer in
+# hold_buffers.tsv, and the hold path through each buffer at both corners.
+# HOLD_OUT may lie outside the layout's folder, which can then be read-only.
+HOLD_FLOW ?= $(FLOW_DIR)
+HOLD_OUT  ?= $(HOLD_FLOW)/reports
+HOLD_LEFS  = $(foreach vt,L R SL,--lef $(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(foreach macro,fakeram_256x64 fakeram_256x128 fakeregfile_128x64,--lef $(ASAP7_DIR)/lef/$(macro).lef)
+
+.PHONY: hold-buffers hold-buffers-bad hold-paths
+
+hold-buffers:
+	@mkdir -p $(HOLD_OUT)
+	@python3 flow/hold_buffers.py $(HOLD_FLOW)/6_final.v $(HOLD_FLOW)/6_final.def $(HOLD_LEFS) \
+		--list $(HOLD_OUT)/hold_buffers.tsv > $(HOLD_OUT)/hold_buffers.rpt; \
+		status=$$?; cat $(HOLD_OUT)/hold_buffers.rpt; exit $$status
+
+# The script must refuse the netlist with one hold buffer fed from a net that
+# nothing drives.
+hold-buffers-bad:
+	@mkdir -p $(HOLD_OUT)
+	python3 -c "import re,sys; t=open(sys.argv[1]).read(); \
+	u=re.sub(r'( hold\d+ \(\.A\()[^()]*\)', r'\1hold_input_undriven)', t, count=1); \
+	sys.exit('no hold buffer found') if u == t else open(sys.argv[2], 'w').write(u)" \
+		$(HOLD_FLOW)/6_final.v $(HOLD_OUT)/6_final_undriven.v
+	@if python3 flow/hold_buffers.py $(HOLD_OUT)/6_final_undriven.v $(HOLD_FLOW)/6_final.def $(HOLD_LEFS) \
+		> $(HOLD_OUT)/hold_buffers_undriven.log; then \
+		echo "hold-buffers-bad: the undriven hold buffer was not found"; exit 1; \
+	elif ! grep -q '^FAULT: net hold_input_undriven has 0 drivers' $(HOLD_OUT)/hold_buffers_undriven.log; then \
+		cat $(HOLD_OUT)/hold_buffers_undriven.log; echo "hold-buffers-bad: the driver fault is missing"; exit 1; \
+	else \
+		grep '^FAULT' $(HOLD_OUT)/hold_buffers_undriven.log; \
+		echo "hold-buffers-bad: the undriven hold buffer was refused, as it must be"; \
+	fi
+
+hold-paths: hold-buffers
+	FLOW_RESULTS=$(HOLD_FLOW) SDC_FILE=$(FUNC_SDC) HOLD_LIST=$(HOLD_OUT)/hold_buffers.tsv \
+		HOLD_PATHS=$(HOLD_OUT)/hold_paths.tsv HOLD_SUMMARY=$(HOLD_OUT)/hold_paths.rpt \
+		$(call layout,flow/hold_paths.tcl,$(HOLD_OUT)/hold_paths.log)
+	@grep '^hold paths:' $(HOLD_OUT)/hold_paths.log
+	@cat $(HOLD_OUT)/hold_paths.rpt

@@ -84,6 +84,14 @@ t256-spare-own-checks: t256-spare macro-views
 	$(MAKE) --no-print-directory check-port-skew check-port-skew-bad CLOCK_REPORT=$(T256_SPARE_FLOW)/reports/final_clocks.rpt
 	$(MAKE) --no-print-directory t256-bench-four-state
 
+# Hold buffers of the final layout by path class, and the hold path through
+# each of them
+.PHONY: t256-spare-hold-buffers
+
+t256-spare-hold-buffers: t256-spare
+	$(MAKE) --no-print-directory hold-buffers hold-buffers-bad hold-paths HOLD_FLOW=$(T256_SPARE_FLOW) \
+		LEVEL_SETTINGS=$(T256_SPARE_SETTINGS)
+
 # The routed picture with the spare clusters drawn in
 t256-spare-picture: $(T256_SPARE_FLOW)/6_final_spares.png
 
