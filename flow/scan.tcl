@@ -264,7 +264,7 @@ proc output_net {inst} {
 # share a leaf of the tree are kept together (by_leaf 1), which leaves most
 # shift paths without clock skew.
 proc stitch_scan_chains {report_file {by_leaf 0}} {
-    global scan_chains scan_port_in scan_port_out
+    global scan_chains scan_port_in scan_port_out scan_strips_by_leaf
     set block [ord::get_db_block]
 
     set domain_flops [dict create clk_core {} clk_reg {}]
@@ -353,7 +353,15 @@ proc stitch_scan_chains {report_file {by_leaf 0}} {
         if {[dict exists $is_second [$inst getName]]} continue
         lappend items [scan_item $inst $group_of $centres]
     }
-    set items [lsort -integer -index 1 $items]
+
+    # Strips cut by flop position split every leaf that straddles a strip
+    # edge over two chains, and each piece costs a shift path across leaves.
+    # A level may cut them by leaf centre, so that a leaf stays in one chain.
+    if {$by_leaf && $scan_strips_by_leaf} {
+        set items [lsort -integer -index 3 [lsort -integer -index 1 $items]]
+    } else {
+        set items [lsort -integer -index 1 $items]
+    }
     set count [llength $items]
     for {set chain 0} {$chain < $core_chains} {incr chain} {
         set first [expr {$chain * $count / $core_chains}]

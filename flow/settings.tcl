@@ -193,6 +193,10 @@ set scan_port_out    scan_out
 set scan_enable_port scan_en
 set scan_enable_buffer BUFx4_ASAP7_75t_R
 
+# Chains are cut into strips by flop position (0) or, once the tree stands,
+# by the centre of each flop's clock leaf (1).
+set scan_strips_by_leaf 0
+
 # Buffer of an input that reaches clock gate enables, such as the port
 # valid bits that gate the port ranks in the low-power revision
 set port_enable_buffer BUFx4_ASAP7_75t_R
