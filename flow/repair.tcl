@@ -67,10 +67,10 @@ if {![info exists eco_slew_margin]} {
 unset_case_analysis [get_ports $scan_enable_port]
 repair_design -slew_margin $eco_slew_margin -cap_margin $cap_margin
 set_case_analysis 0 [get_ports $scan_enable_port]
+run_level_steps routed_hold
 if {$repair} {
     repair_timing -setup -setup_margin $eco_setup_margin
 
-    run_level_steps hold
     unset_case_analysis [get_ports $scan_enable_port]
     unset_dont_use $hold_delay_cells
     set eco_hold_options [list -hold_margin $eco_hold_margin]

@@ -49,3 +49,16 @@ dict set level_steps hold {port_hold.tcl}
 # Spare flops on leaves of their own move to the nearest shared leaf before
 # the port registers are balanced.
 dict set level_steps clock_tree {spare_leaves.tcl port_balance.tcl}
+
+# On the routed layout the west inputs are padded again from scratch
+# (port_hold_redo.tcl), which takes out what the earlier passes put in on
+# estimated wires beyond the margin.
+dict set level_steps routed_hold {port_hold_redo.tcl}
+
+# ==============================================================================
+# Scan
+# ==============================================================================
+
+# Chains are cut by the centre of each flop's clock leaf, so that a leaf
+# stays in one chain and fewer shift paths cross between leaves.
+set scan_strips_by_leaf 1

@@ -11,7 +11,7 @@ T256_FAST_PATCHES  := t256_fast/rtl.patch t256_fast/bench.patch
 T256_FAST_INPUTS    = t256_fast/t256_fast.mk $(T256_FAST_PATCHES) $(T256_INPUTS)
 T256_FAST_SETTINGS := flow/t256_fast_settings.tcl
 T256_FAST_SCRIPTS  := flow/t256_spare_settings.tcl flow/spares.tcl flow/spare_leaves.tcl flow/port_balance.tcl \
-                      flow/port_hold.tcl flow/clock_report.tcl
+                      flow/port_hold.tcl flow/port_hold_redo.tcl flow/clock_report.tcl
 T256_FAST_SDC      := constraints/func_fast.sdc
 T256_FAST_CPUS     ?= 8-15
 
@@ -219,7 +219,7 @@ t256-fast-own-checks: t256-fast macro-views
 	$(MAKE) --no-print-directory t256-fast-check-floorplan t256-fast-check-floorplan-bad t256-fast-check-floorplan-final
 	$(MAKE) --no-print-directory t256-fast-stage-route-report
 	$(MAKE) --no-print-directory check-port-skew check-port-skew-bad CLOCK_REPORT=$(T256_FAST_FLOW)/reports/final_clocks.rpt
-	$(MAKE) --no-print-directory t256-fast-stage-table t256-fast-stage-table-bad
+	$(MAKE) --no-print-directory t256-fast-stage-table t256-fast-stage-table-bad t256-fast-hold-buffers
 	$(MAKE) --no-print-directory t256-fast-bench-bad t256-fast-bench-four-state
 
 # The routed picture with the spare clusters drawn in, the source of
@@ -239,3 +239,14 @@ $(T256_FAST_FLOW)/6_final_spares.png: $(T256_FAST_FLOW)/6_final.png $(T256_FAST_
 handoff-t256-fast: t256-fast
 	$(MAKE) --no-print-directory handoff-views HANDOFF_FROM=$(T256_FAST_FLOW) HANDOFF_DIR=build/handoff_t256_fast \
 		HANDOFF_PIN_ORDER=doc/west_pin_order_t256.txt $(T256_FAST_VARS)
+
+# =============================================================================
+# Hold buffers
+# =============================================================================
+
+# Hold buffers of the final layout by path class, and the hold path through
+# each of them
+.PHONY: t256-fast-hold-buffers
+
+t256-fast-hold-buffers: t256-fast
+	$(MAKE) --no-print-directory hold-buffers hold-buffers-bad hold-paths $(T256_FAST_VARS) HOLD_FLOW=$(T256_FAST_FLOW)
