@@ -18,6 +18,8 @@ foreach bterm [$block getBTerms] {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
             if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
+            $inst setDoNotTouch 0
+            $net setDoNotTouch 0
             if {[regexp {^hold[0-9]+$} [$inst getName]]} {
                 lappend padding [$inst getName]
             }

@@ -30,6 +30,12 @@ set hold_missed_only 1
 # routing. Hold repair keeps each stage's setup margin in hand.
 set hold_keeps_setup_margin 1
 
+# Sign-off read the hold from the ungated I1 rank to the I2 flops behind
+# their gate 5 ps below the flow (run r23, +13.0 ps against about 18 ps), two
+# clock paths apart, so the margin is 20 ps at every stage.
+set hold_margin     20
+set eco_hold_margin 20
+
 # The west inputs get their hold from SLVT buffers in a pass of their own
 # before each hold repair (port_hold.tcl).
 set port_hold_ports  {fdi_rx_*}
