@@ -64,6 +64,7 @@ r23    bc9f46b (s)   256       route      -34.4    -220.1    +14.5       0      
 r23    bc9f46b (t)   256       route      -16.3    -178.7    +10.3       0       0            32,070 (126.6x253.3)
 r23    2ffadd0 (u)   256       route      +7.3     0         +17.3       0       0            32,070 (126.6x253.3)
 r23    2ffadd0 (v)   256       sign-off   +9.6     0         +13.0       0       not run      32,070 (126.6x253.3)
+r24    c7c0e64 (w)   256       sign-off   +19.4    0         +14.7       0       not run      32,070 (126.6x253.3)
 =====  ============  ========  =========  =======  ========  ==========  ======  ===========  ==================
 
 (a) less one later change of the register bridge, see the record.
@@ -118,6 +119,9 @@ r23    2ffadd0 (v)   256       sign-off   +9.6     0         +13.0       0      
 (u) the same with the hold repair and west input settings of 2ffadd0 (t9).
 (v) the speed grade built by its make targets (t10), sign-off timing,
     layout and power checks only.
+(w) the spare base with padding of missing ends only, chains cut by leaf
+    and hold margins of 20 ps in a work area, 5,740 hold buffers against
+    release 1.3's 7,892, judged by the sign-off ``slack`` check alone.
 
 From r04 on, the slack is that of the sign-off command on the routed layout
 with extracted parasitics: setup at SS and hold as the worst of all corners
@@ -145,3 +149,5 @@ uninterrupted ``make signoff`` of all six levels, with run r20's figures.
 Run r22 built the hand-off views twice from copies of the final layouts and
 ran no layout stage, so it has no row. Run r23 timed release 1.3 at the
 speed grade's 0.833 ns and laid out the speed grade for the first time.
+Run r24 counted the spare base's hold buffers by class and tried the
+settings that the speed grade now takes.
