@@ -33,8 +33,9 @@ All signals except the register port belong to ``clk_core`` (1.000 ns, and
 0.833 ns in the speed grade). The register port belongs to ``clk_reg``
 (5.000 ns in every release), which is asynchronous to ``clk_core``. Every
 input is sampled and every output is driven at the rising edge of its clock.
-The latencies of the rules below are counted in ``clk_core`` cycles, so they
-are the same in the speed grade.
+The pipeline latencies of the rules below are counted in ``clk_core``
+cycles, so they are the same in the speed grade; waits set by the register
+port are not (section 8.2).
 
 2. Ports
 ========
@@ -686,6 +687,14 @@ every slot on other rows   ``reg_ack``, with 18 retries refused. Both tables
 of both tables             were free at the first ``STATUS`` read after the
                            stream stopped, 26 cycles after its last beat.
 =========================  ===================================================
+
+The waits are set by the register port's ``clk_reg`` cycles, so they grow in
+``clk_core`` cycles in the speed grade, where ``clk_reg`` is about six core
+periods. The same run on release 1.4's RTL at 0.833 ns
+(``make t256-fast-bench-commit_wait``) accepted the second commit 97 to 121
+cycles after the first on an idle link and 103 to 121 cycles under the
+sustained workload, refused 16 retries in the 5,000 cycles of the stream,
+and found both tables free 32 cycles after its last beat.
 
 9. Resets
 =========

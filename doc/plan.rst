@@ -1770,10 +1770,13 @@ Path                          At 1.0 GHz   At 1.2 GHz   Inside, less 30 ps, 5%
 ============================  ===========  ===========  =======================
 West ports, 65% outside       350 ps       291.5 ps     249.0 ps
 East ports, 45% outside       550 ps       458.1 ps     407.7 ps
-Register port, 40% outside    3,000 ps     3,000 ps     2,820 ps
+Register port, 40% outside    3,000 ps     3,000 ps     2,828.6 ps
 Crossings between the clocks  1,000 ps     833 ps
-Core register to register     1,000 ps     833 ps       761 ps
+Core register to register     1,000 ps     833 ps       764.8 ps
 ============================  ===========  ===========  =======================
+
+The last column is the time left to the path's own delay, (B - 30) / 1.05
+for a budget B, before setup time and clock skew.
 
 The outside figures are rounded up to 541.5 and 374.9 ps, so the inside
 budgets are never wider than the die's. Uncertainty stays 30 ps for setup
@@ -1859,12 +1862,22 @@ settings of ``flow/t256_fast_settings.tcl``:
 * Hold repair before routing pads only the ends that miss the margin. At
   global routing it had padded some 3,800 ends that met it narrowly, and
   turned 348 west output buffers into delay cells of 105 ps at SS.
-* Hold repair keeps each stage's setup margin in hand.
+* Hold repair keeps each stage's setup margin in hand, and repairs to
+  20 ps, because sign-off read the hold from the ungated I1 rank into the
+  I2 flops behind their gate 5 ps below the flow (run r23).
 * Before each hold repair the west inputs take their hold from SLVT buffers
   (``BUFx2_ASAP7_75t_SL``) in a pass of their own that can change nothing
   else (``flow/port_hold.tcl``), to a margin of 15 ps, the plan's 12 ps
-  and 3 ps. The 18 ps of the other ends covers the spread of shift paths,
-  whose two flops have clock paths of their own; an input has one.
+  and 3 ps, since an input has one clock path. The stage's own repairs
+  then leave those paths alone, which would otherwise pad them again to
+  20 ps with delay cells. On the routed layout the inputs' hold buffers
+  are taken out and the inputs padded again on routed wires
+  (``flow/port_hold_redo.tcl``), which removes what the earlier passes had
+  put in beyond the margin on estimated wires.
+
+The scan chains are also cut into strips by the centre of each flop's
+clock leaf, so that a leaf stays in one chain (``scan_strips_by_leaf``,
+run r24).
 
 11.5 Spare cells
 ----------------
