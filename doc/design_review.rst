@@ -1019,3 +1019,83 @@ byte with a level of their own were recomputed and found sound.
      - minor
      - The own 35% check is their only limit (11.3% in run r23).
      - Own ``vt-share`` on the speed grade
+
+The changes for the speed grade were then reviewed against the
+requirements, the interface specification, the plan and the budgets, with
+the RTL patch, the bench patch, the constraints and the flow's new steps
+worked through on copies. The findings S7 to S14 are listed below. The cases
+that showed no fault traced every reader of ``i1_data`` to ``i1_valid``
+(framer, decoders, table copies, tracker lookups), so the ungated rank
+changes no port and no latency; recomputed every budget of
+``constraints/func_fast.sdc``; found the released levels' final layouts
+equal to their hashes after the flow changes; found every spare flop on a
+shared leaf of ``clk_core`` and on a chain; and found the port registers
+within 18.3 ps of the mean.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 30 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S7
+     - The stage's own hold repair, at 18 ps and padding missing ends only,
+       padded the west inputs again from their own pass's 15 ps with delay
+       cells (74 inputs behind the tree, 103 in the final netlist), one of
+       them on the worst input path, 30 ps at SS.
+     - moderate
+     - After its pass, the inputs' paths are held from the stage's repairs;
+       on the routed layout they are padded again from scratch (plan,
+       section 11.4).
+     - Own ``t256-fast-hold-buffers`` (class and cell of every hold
+       buffer); no check refuses a delay cell on an input, which is listed
+   * - S8
+     - The 18 ps margin no longer covers the flow-to-sign-off spread: the
+       hold from the ungated I1 rank into the I2 flops behind their gate
+       read about 18 ps in the flow and +13.0 ps at sign-off.
+     - moderate
+     - Hold is repaired to 20 ps at every stage of the speed grade; the
+       spread stands at about 7 ps on those paths and is listed.
+     - Sign-off ``slack`` at FF, the run records
+   * - S9
+     - The directed benches take ``clk_reg`` as five core periods, 4.165 ns
+       at 0.833 ns, so no bench runs the speed grade's own write-edge rule
+       with ``clk_reg`` at 5.0 ns, and three of them keep a 1 ps precision
+       that runs the core clock at 0.834 ns.
+     - moderate
+     - Open and listed. A form of the interrupt and ``LINK`` bench at six
+       core periods passed on release 1.4's RTL and refused its three
+       mutants in a probe, which was not committed.
+     - None yet
+   * - S10
+     - The layout that the committed tree builds was not the one that run
+       r23 signed off.
+     - minor
+     - The release's layout is signed off at its own commit (run r25).
+     - Run r25, ``make check-release-layouts``
+   * - S11
+     - The commit waits of the interface specification (section 8.2) are
+       1.0 GHz figures that grow with ``clk_reg`` in the speed grade.
+     - minor
+     - The specification gives the waits measured at 0.833 ns.
+     - ``make t256-fast-bench-commit_wait``
+   * - S12
+     - The power goal of 65.0 mW is 0.2 mW above its own derivation,
+       39.7 mW of macros and 1.2 times 20.9 mW (64.8 mW).
+     - minor
+     - The goal is the locked limit's and is listed; the speed grade draws
+       about 63 mW, within both.
+     - Sign-off ``goals``
+   * - S13
+     - The plan's table of inside budgets used two formulas.
+     - minor
+     - One formula, (B - 30) / 1.05, for every row.
+     - None (text)
+   * - S14
+     - The tool notes lacked the new hook and the new steps.
+     - minor
+     - They are listed.
+     - None (text)
