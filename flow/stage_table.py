@@ -20,7 +20,7 @@ RULES = [
     ("register port", r"^g_slot\[\d\]\.u_(home|perm)\.u_sram\.u_macro/", r"^u_regs\."),
     ("I2", r"^u_tracker\.g_slot\[\d\]\.g_bank\[\d\]\.u_bank\.u_macro/r", None),
     ("I2", r"^(u_tracker\.i2_|u_framer\.i2_|g_slot\[\d\]\.u_decode\.i2_|g_slot\[\d\]\.u_(home|perm)\.i2_)", None),
-    ("I3", r"^(u_tracker\.i3_|u_framer\.i3_|g_slot\[\d\]\.u_verdict\.i3_)", None),
+    ("I3", r"^(u_tracker\.i3_|u_framer\.i3_|g_slot\[\d\]\.u_verdict\.i3_|g_slot\[\d\]\.u_(home|perm)\.read_data)", None),
     ("O2", r"^u_tracker\.g_slot\[\d\]\.g_bank\[\d\]\.u_bank\.u_macro/w", None),
     ("O2", r"^u_tracker\.(tag_valid|g_valid\[)", r"^o1_"),
     ("I4", r"^u_tracker\.(tag_valid|g_valid\[)", None),
