@@ -1794,23 +1794,23 @@ the speed grade's constraints (``make t256-fast-stage-table-1-3``, run
 r23). Each failing endpoint is placed in the rank that captures it, and the
 table gives each rank's failing endpoints and worst slack before, and the
 worst slack of release 1.4's own layout after (``make
-t256-fast-stage-table``, run r23, every endpoint within 100 ps listed).
+t256-fast-stage-table``, run r25, every endpoint within 100 ps listed).
 
 =============  ==========================  =================
 Rank           Release 1.3 at 0.833 ns     Release 1.4
 =============  ==========================  =================
-I1             248 failing, -42.8 ps       0, +15.1 ps
-I2             77, -94.8 ps                0, +46.7 ps
-I3             1, -61.4 ps                 0, +74.9 ps
-I4             44, -105.8 ps               0, +37.5 ps
-I5             223, -99.2 ps               0, +40.1 ps
+I1             248 failing, -42.8 ps       0, +24.9 ps
+I2             77, -94.8 ps                0, +60.8 ps
+I3             1, -61.4 ps                 0, +76.2 ps
+I4             44, -105.8 ps               0, +36.5 ps
+I5             223, -99.2 ps               0, +38.8 ps
 I6             0                           0, over 100 ps
-I7             1, -21.6 ps                 0, +69.6 ps
-O1             3, -46.9 ps                 0, +35.7 ps
-O2             294, -119.3 ps              0, +57.1 ps
-O3             16, -26.3 ps                0, +64.6 ps
-O4             1, -1.9 ps                  0, +22.0 ps
-Register port  55, -102.3 ps               0, +57.9 ps
+I7             1, -21.6 ps                 0, +67.6 ps
+O1             3, -46.9 ps                 0, +51.3 ps
+O2             294, -119.3 ps              0, +54.2 ps
+O3             16, -26.3 ps                0, +70.6 ps
+O4             1, -1.9 ps                  0, +28.1 ps
+Register port  55, -102.3 ps               0, over 100 ps
 Scan           0                           0
 =============  ==========================  =================
 
