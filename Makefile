@@ -351,19 +351,21 @@ signoff-levels:
 	$(MAKE) --no-print-directory handoff
 	$(MAKE) --no-print-directory handoff-stable handoff-stable-bad
 
-# Releases 1.0 to 1.3 must rebuild as runs r09, r11, r17 and r20 wrote them
+# Releases 1.0 to 1.4 must rebuild as runs r09, r11, r17, r20 and r25 wrote them
 RELEASE_1_0_LAYOUTS = frozen.def=$(FLOW_DIR)/6_final.def frozen.gds=$(FLOW_DIR)/6_final.gds \
 	eco.def=$(ECO_FLOW)/6_final.def eco.gds=$(ECO_FLOW)/6_final.gds
 RELEASE_1_1_LAYOUTS = lp.def=$(LP_FLOW)/6_final.def lp.gds=$(LP_FLOW)/6_final.gds
 RELEASE_1_2_LAYOUTS = t256.def=$(T256_FLOW)/6_final.def t256.gds=$(T256_FLOW)/6_final.gds
 RELEASE_1_3_LAYOUTS = spare.def=$(T256_SPARE_FLOW)/6_final.def spare.gds=$(T256_SPARE_FLOW)/6_final.gds \
 	metal.def=$(T256_METAL_FLOW)/6_final.def metal.gds=$(T256_METAL_FLOW)/6_final.gds
+RELEASE_1_4_LAYOUTS = fast.def=$(T256_FAST_FLOW)/6_final.def fast.gds=$(T256_FAST_FLOW)/6_final.gds
 
-check-release-layouts: finish eco lp t256 t256-metal
+check-release-layouts: finish eco lp t256 t256-metal t256-fast
 	python3 flow/layout_hash.py --check runs/release_1.0_layouts.txt $(RELEASE_1_0_LAYOUTS)
 	python3 flow/layout_hash.py --check runs/release_1.1_layouts.txt $(RELEASE_1_1_LAYOUTS)
 	python3 flow/layout_hash.py --check runs/release_1.2_layouts.txt $(RELEASE_1_2_LAYOUTS)
 	python3 flow/layout_hash.py --check runs/release_1.3_layouts.txt $(RELEASE_1_3_LAYOUTS)
+	python3 flow/layout_hash.py --check runs/release_1.4_layouts.txt $(RELEASE_1_4_LAYOUTS)
 
 # The check must refuse a frozen DEF with one coordinate changed
 check-release-layouts-bad: finish

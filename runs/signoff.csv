@@ -78,6 +78,23 @@ cfw_t256,setup_slack_ns,0.023111
 cfw_t256,synth_cells,35382
 cfw_t256,timed_endpoints,49918
 cfw_t256,wire_length_um,700059
+cfw_t256_fast,bench_cycles,2000
+cfw_t256_fast,bench_headers_per_cycle,4
+cfw_t256_fast,bench_inbound_gbps,614.65
+cfw_t256_fast,bench_outbound_gbps,614.65
+cfw_t256_fast,cell_area_um2,7901.94
+cfw_t256_fast,core_area_um2,32070.3
+cfw_t256_fast,die_area_um2,33452.5
+cfw_t256_fast,excepted_endpoints,352
+cfw_t256_fast,exceptions,16
+cfw_t256_fast,hold_slack_ns,0.013128
+cfw_t256_fast,max_delays_ns,4.333
+cfw_t256_fast,period_ns,0.833
+cfw_t256_fast,power_mw,62.7282
+cfw_t256_fast,setup_slack_ns,0.023508
+cfw_t256_fast,synth_cells,35197
+cfw_t256_fast,timed_endpoints,49996
+cfw_t256_fast,wire_length_um,708741
 cfw_t256_metal,bench_cycles,2000
 cfw_t256_metal,bench_headers_per_cycle,4
 cfw_t256_metal,bench_inbound_gbps,512
