@@ -743,3 +743,58 @@ Port registers from the mean, SS             42.8 ps           15.4 ps
 
 The die's clock tree must be balanced to release 1.3's timing models, whose
 ``clk_reg`` arrival is 12.9 ps later at SS than 1.2's.
+
+11. Release 1.4
+===============
+
+Release 1.4 (level ``cfw_t256_fast``) is release 1.3's function for the
+die's 1.2 GHz speed bin: ``clk_core`` runs at 0.833 ns, ``clk_reg`` stays at
+5.0 ns, and the ``ID`` reads 0x4346_5704 (*Ambertide-CFW interface
+specification*, sections 1 and 7.2). It was laid out again in release 1.3's
+die, with the same outline, core, bumps, grid, macro places, ports, pin
+positions and pin order, and with its own 43 spare clusters at the spare
+base's sites, so the die can take it in release 1.3's place. The views are
+those of section 6, written by ``make handoff-t256-fast`` into
+``build/handoff_t256_fast``, and their timing models and constraints are at
+the speed grade's period. The figures below are those of run r25.
+
+11.1 What the die changes
+-------------------------
+
+To take release 1.4 in place of 1.3 the die changes the following.
+
+* It clocks the block at 0.833 ns and reads its timing models and
+  constraints (``func.sdc`` of the views is the speed grade's), with the
+  west budget at 65% and the east at 45% of the period outside the block,
+  541.5 and 374.9 ps.
+* Its software expects ``ID`` 0x4346_5704, and counts the register port's
+  waits in ``clk_reg`` cycles, which at 0.833 ns are about six core
+  periods (interface specification, section 8.2).
+* It balances its clock tree to release 1.4's arrivals below.
+* It budgets 62.73 mW for the block at the workload, of which 39.71 mW are
+  the macros at the speed grade's figures.
+
+11.2 What changes against release 1.3
+-------------------------------------
+
+The figures that change for the die are listed below, from the sign-off
+runs of r20 (1.3) and r25 (1.4). Die, bumps and pins are unchanged.
+
+===========================================  ================  ================
+Figure                                       1.3               1.4
+===========================================  ================  ================
+``clk_core`` period                          1.000 ns          0.833 ns
+``ID``                                       0x4346_5703       0x4346_5704
+Power at the workload (macros included)      51.25 mW          62.73 mW
+``clk_core`` clock arrival, SS / FF (ps)     379.0 / 233.7     339.8 / 200.9
+``clk_reg`` clock arrival, SS / FF (ps)      113.8 / 67.9      117.9 / 69.3
+Setup slack at SS (sign-off)                 +18.7 ps          +23.5 ps
+Hold slack at FF (sign-off)                  +14.6 ps          +13.1 ps
+Port registers from the mean, SS             15.4 ps           16.7 ps
+Static drop, ``VDD`` / ``VSS``               0.94% / 0.70%     1.43% / 0.95%
+===========================================  ================  ================
+
+The I1 rank behind the west inputs is no longer clock-gated, so the block's
+power no longer falls with the adapter's idle cycles at that rank. Its
+spare cells are those of release 1.3 in kind and place, and a later metal
+change follows section 10.2 on release 1.4's own database.
