@@ -302,7 +302,7 @@ The GDS holds the final layout with the standard-cell layouts merged in. The
 three SRAM macro masters stay empty cells, since the flow merges no layout
 for them, and the GDS holds no metal fill. Its library and cell dates are
 zeros, so the same layout always streams to the same file (*Ambertide-CFW
-release notes*, section 5.4).
+release notes*, section 6.4).
 
 The abstract gives the outline (134.46 x 268.92 um, a block), the 2,176
 signal pins of section 2.2 and the supply pins ``VDD`` and ``VSS`` as the M9

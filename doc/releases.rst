@@ -8,8 +8,9 @@ Ambertide-CFW release notes
 
 Ambertide-CFW is the coherent-link firewall between one die-to-die adapter
 and the coherent fabric of a compute die, one flat block in ASAP7 at
-1.0 GHz. Four releases of it have been made. Each is named by its commit,
-and the repository holds no tags. The releases are listed below.
+1.0 GHz, and at 1.2 GHz in its speed grade. Five releases of it have been
+made. Each is named by its commit, and the repository holds no tags. The
+releases are listed below.
 
 =======  =======  =================================================  =====
 Release  Commit   Level                                              Run
@@ -20,6 +21,7 @@ Release  Commit   Level                                              Run
 1.2      36b49f3  256-tag derivative ``cfw_t256``                    r17
 1.3      a3a6027  metal ECO ``cfw_t256_metal`` on the spare base     r20
                   ``cfw_t256_spare``
+1.4      2a9daa7  1.2 GHz speed grade ``cfw_t256_fast``              r25
 =======  =======  =================================================  =====
 
 1. Release 1.0
@@ -121,7 +123,7 @@ P5     The clock tree's branches behind the new gates switch only when     clock
 
 The RTL change is a patch on the ECO design's RTL (``lp/rtl.patch``),
 applied to a copy in ``build/lp/src``, so both levels of release 1.0 still
-rebuild byte for byte, as run r11 found (section 5.3). The locked bench passes on
+rebuild byte for byte, as run r11 found (section 6.3). The locked bench passes on
 the revision unchanged, with its mutants and coverage. A directed bench of
 its own (``tests/cfw_reset_tags_tb.sv``) answers the review's finding that
 no run showed a core reset clearing the outstanding tags (*Ambertide-CFW
@@ -245,7 +247,7 @@ changed in metal alone so that its ``ID`` reads 0x4346_5703 (level
 ``cfw_t256_metal``, the release). The RTL is release 1.2's with both of its
 patches, and the ``ID`` change is a third patch with its bench patch
 (``t256_metal/``), applied to copies, so releases 1.0 to 1.2 still rebuild
-byte for byte (section 5.3). The *Ambertide-CFW block plan* derives the spare
+byte for byte (section 6.3). The *Ambertide-CFW block plan* derives the spare
 cells, the two margins and the metal change (section 10), and the
 *Ambertide-CFW integration notes* give where the spares stand and how a
 later metal change uses them (section 10).
@@ -319,10 +321,56 @@ caught 30 of 30 mutants and 18 of 20 in control logic (survivors
 ``cfw_snoop_tracker.sv:220`` and ``cfw_home_table.sv:37``, as for release
 1.2).
 
-5. Making and checking a release
+5. Release 1.4
+==============
+
+5.1 The speed grade
+-------------------
+
+Release 1.4 (level ``cfw_t256_fast``) is release 1.3's function at the
+die's 1.2 GHz core clock, laid out again with spare cells in release 1.3's
+die, outline and pins. Its RTL is release 1.2's with both of its patches
+and a third (``t256_fast/rtl.patch``) that gives it the ``ID`` 0x4346_5704
+and leaves the I1 rank ungated, as in release 1.0, because the I1 clock
+gates' enable from ``fdi_rx_valid`` could not meet the west budget at
+0.833 ns. Its bench patch runs the locked bench at 0.833 ns with
+``clk_reg`` held at 5.0 ns. The *Ambertide-CFW block plan* gives its budgets,
+the failing endpoints of release 1.3 at 0.833 ns by rank, and the flow's
+changes for hold at the west inputs (section 11), and the *Ambertide-CFW
+integration notes* what the die changes to take it (section 11).
+
+5.2 Against release 1.3
+-----------------------
+
+The figures below come from the sign-off runs of r20 (release 1.3) and r25
+(release 1.4).
+
+=====================================  ===============  ===============
+Figure                                 1.3 (r20)        1.4 (r25)
+=====================================  ===============  ===============
+``clk_core`` period                    1.000 ns         0.833 ns
+``ID``                                 0x4346_5703      0x4346_5704
+Inbound / outbound                     512 Gb/s         614.65 Gb/s
+Setup at SS                            +18.7 ps         +23.5 ps
+Hold at FF                             +14.6 ps         +13.1 ps
+Port registers, func, SS               15.4 ps          16.7 ps
+Power at the workload                  51.25 mW         62.73 mW
+Block cells' power                     18.15 mW         23.02 mW
+Placed standard cells                  53,053           53,493
+Hold buffers                           7,892            8,100
+SLVT share                             2.3%             12.0%
+=====================================  ===============  ===============
+
+Power rose with the clock (21.8 mW for the cells of release 1.3 at
+1.2 GHz), with the ungated I1 rank (about 0.7 mW more) and with the SLVT
+hold buffers of the west inputs, which switch with every beat (2.05 mW of
+hold buffers against 0.75 mW). The macros draw 39.71 mW at the speed
+grade's figures.
+
+6. Making and checking a release
 ================================
 
-5.1 Release bars
+6.1 Release bars
 ----------------
 
 A release is a commit whose levels have passed the whole sign-off command
@@ -386,10 +434,10 @@ signoff`` of all six levels without a stop in a clean checkout of f579fe5,
 with the same layouts and figures, and ran release 1.3's release bars there
 with the same result and the same mutant survivors.
 
-5.2 Steps of make signoff
+6.2 Steps of make signoff
 -------------------------
 
-``make signoff`` builds the six levels from the sources and signs each off
+``make signoff`` builds the seven levels from the sources and signs each off
 in the steps below. Each layout of a pair runs on cores of its own.
 
 ====  ===================================================================  =============
@@ -397,30 +445,34 @@ Step  Work                                                                 Tool 
 ====  ===================================================================  =============
 1     layouts of the frozen design and the revision, side by side          --
 2     layouts of the ECO design and the derivative, side by side           --
-3     layouts of the spare base and the metal ECO on it                    --
+3     layouts of the spare base and the metal ECO on it, then of the       --
+      speed grade
 4     whole sign-off of ``cfw`` beside ``cfw_lp``, with the own scripts    5 each
 5     whole sign-off of ``cfw_eco`` alone, with the own scripts            10
 6     whole sign-off of ``cfw_t256`` alone, with the own scripts           10
 7     whole sign-off of ``cfw_t256_spare`` alone, with the own scripts     10
 8     whole sign-off of ``cfw_t256_metal`` alone, with the own scripts     10
-9     check of the released layouts, also on a changed DEF                 --
-10    hand-off views of every release                                      --
-11    release 1.3's hand-off views built twice and compared                --
+9     whole sign-off of ``cfw_t256_fast`` alone, with the own scripts      10
+10    check of the released layouts, also on a changed DEF                 --
+11    hand-off views of every release                                      --
+12    release 1.3's hand-off views built twice and compared                --
 ====  ===================================================================  =============
 
 ``make signoff-cfw``, ``signoff-eco``, ``signoff-lp``, ``signoff-t256``,
-``signoff-t256-spare`` and ``signoff-t256-metal`` do one level each.
+``signoff-t256-spare``, ``signoff-t256-metal`` and ``signoff-t256-fast`` do
+one level each.
 
-5.3 Released layouts
+6.3 Released layouts
 --------------------
 
 Released layouts must rebuild as the runs of their releases wrote them.
-``make check-release-layouts`` compares the final DEF and GDS of all six
-levels with the content hashes of runs r09, r11, r17 and r20
-(``runs/release_1.0_layouts.txt`` to ``runs/release_1.3_layouts.txt``), and ``make check-release-layouts-bad``
-must see it refuse a frozen DEF with one coordinate changed.
+``make check-release-layouts`` compares the final DEF and GDS of all seven
+levels with the content hashes of runs r09, r11, r17, r20 and r25
+(``runs/release_1.0_layouts.txt`` to ``runs/release_1.4_layouts.txt``), and
+``make check-release-layouts-bad`` must see it refuse a frozen DEF with one
+coordinate changed.
 
-5.4 Hand-off views
+6.4 Hand-off views
 ------------------
 
 The views of each release are written by the targets below.
@@ -432,9 +484,11 @@ Release  Level               Target                       Folder
 1.1      ``cfw_lp``          ``make handoff-lp``          ``build/handoff_lp/``
 1.2      ``cfw_t256``        ``make handoff-t256``        ``build/handoff_t256/``
 1.3      ``cfw_t256_metal``  ``make handoff-t256-metal``  ``build/handoff_t256_metal/``
+1.4      ``cfw_t256_fast``   ``make handoff-t256-fast``   ``build/handoff_t256_fast/``
 =======  ==================  ===========================  ==============================
 
-``make handoff`` writes all four. Each set holds the GDS, the LEF abstract,
+``make handoff`` writes all five; release 1.4's timing models and
+constraints are at its 0.833 ns period. Each set holds the GDS, the LEF abstract,
 the Liberty timing model at SS and at FF (each written in a session of its
 own), the netlist, the SPEF of each extraction corner, the SDC of both modes
 (also resolved for an integrator without the sign-off installation), the
@@ -442,13 +496,14 @@ west-edge pin order, and a table of boundary paths that compares each model
 with the layout's flat timing. The *Ambertide-CFW integration notes* list
 what each view holds and leaves out (section 6), what changes for the die
 with release 1.1 (section 8), and the derivative's die, pins, bumps and the
-fabric's narrower snoop rule (section 9).
+fabric's narrower snoop rule (section 9), and what the die changes to take
+release 1.4 (section 11).
 
 Every view is byte for byte the same when it is built again from the same
 layout, so deliveries can be compared by checksum, and no view carries a
 date. The GDS merge writes the library and cell dates of the stream as
 zeros, and the SPEF's ``*DATE`` is empty. The SHA-256 of a ``cfw.gds`` is
-then its content hash in the release's list (section 5.3). The GDS files
+then its content hash in the release's list (section 6.3). The GDS files
 written up to run r21 carry the time of writing instead, so a rebuilt
 ``cfw.gds`` matches them by content hash only.
 
@@ -466,7 +521,7 @@ of boundary paths name the results folder of the layout in their first
 lines, so views written from a copy of the layout in another folder differ
 in those lines.
 
-5.5 Memory
+6.5 Memory
 ----------
 
 The sign-off runs share the machine's 47 GB, so ``make signoff`` sets the
