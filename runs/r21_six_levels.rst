@@ -13,7 +13,7 @@ Run r21 built and signed off the six levels from a clean clone of commit
 f579fe5, outside the work area, by one ``make signoff`` with a bare
 environment (only ``PATH``, ``FLOW_HOME``, ``PDK_ROOT``, ``PYTHON_EXE``,
 ``TMPDIR`` and an empty ``HOME``). It ran every step of the release notes,
-section 5.2, without a stop or a restart: the six layouts, the six whole
+section 6.2, without a stop or a restart: the six layouts, the six whole
 sign-off runs with their own scripts, the check of the released layouts with
 its changed DEF, and the hand-off views of releases 1.0 to 1.3. It ended
 with exit 0 after 122.3 minutes, at a peak of 32.0 GB of the machine's
