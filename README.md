@@ -119,8 +119,8 @@ RTL, the early sign-off run of all seven levels (the ECO design and the metal EC
 synthesized netlists), and the scan shift and SLVT share scripts; each own
 check also runs on a bad input, which must fail. Steps run in groups side by
 side (`CI_GROUPS` in the `Makefile`), logs in `build/ci/`. In a clean clone
-of commit 0b81688, with a bare environment and an empty `HOME`, CI passed
-all 30 steps in 791 s.
+of commit 2a9daa7, with a bare environment and an empty `HOME`, CI passed
+all 35 steps in 746 s.
 
     make signoff         # the seven levels from the sources, signed off, with views
     make release         # the release bars on the released levels
