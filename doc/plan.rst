@@ -1634,7 +1634,8 @@ the floorplan, and refuses the layout with a cluster left out of the record
 A register with its clock tied off fails the constraint check of every
 stage and the scan stitcher. Each spare flop is therefore connected to
 ``clk_core`` at the floorplan and left to the tree builder, which hangs it
-on a leaf near it, in a few places a small leaf of spare flops alone. Its
+on a leaf near it, in a few places a small leaf of spare flops alone (the
+speed grade moves those, section 11.5). Its
 scan enable is ``scan_en``, its data input is held low by its cluster's
 tie-low cell, and the stitcher puts it on a scan chain by its place, as any
 other flop. The 43 spare flops join the 15 core chains, and the scan-shift
