@@ -402,6 +402,10 @@ Release  Commit       Built    Level               Verdict with the release bars
                                                    bounds), no open item
 1.3      a3a6027      f579fe5  ``cfw_t256_metal``  the same, after one uninterrupted         r21
                                                    ``make signoff``
+1.4      2a9daa7      2a9daa7  ``cfw_t256_fast``   ``SIGNOFF PASS``, 30 checks, ``record``   r26
+                                                   included (19 figures within their
+                                                   bounds), no open item, after one
+                                                   uninterrupted ``make signoff``
 =======  ===========  =======  ==================  ========================================  =====
 
 Commit 4ab8bd0 differs from a73fc11 only by the run record,
@@ -537,6 +541,7 @@ one sign-off run with seven sessions                   23.4 GB   r12
 a pair of sign-off runs with five sessions each        35.7 GB   r15
 the whole ``make signoff``, in 70.5 minutes            32.3 GB   r17
 the whole ``make signoff`` of six levels, 122.3 min    32.0 GB   r21
+the whole ``make signoff`` of seven levels, 136.5 min  31.8 GB   r26
 =====================================================  ========  =====
 
 The first figure set the pairs. The ECO design and the derivative are signed

@@ -66,6 +66,7 @@ r23    2ffadd0 (u)   256       route      +7.3     0         +17.3       0      
 r23    2ffadd0 (v)   256       sign-off   +9.6     0         +13.0       0       not run      32,070 (126.6x253.3)
 r24    c7c0e64 (w)   256       sign-off   +19.4    0         +14.7       0       not run      32,070 (126.6x253.3)
 r25    2a9daa7 (x)   256       sign-off   +23.5    0         +13.1       0       0            32,070 (126.6x253.3)
+r26    2a9daa7 (y)   256       sign-off   +23.5    0         +13.1       0       0            32,070 (126.6x253.3)
 =====  ============  ========  =========  =======  ========  ==========  ======  ===========  ==================
 
 (a) less one later change of the register bridge, see the record.
@@ -125,6 +126,9 @@ r25    2a9daa7 (x)   256       sign-off   +23.5    0         +13.1       0      
     release 1.3's 7,892, judged by the sign-off ``slack`` check alone.
 (x) the speed grade, release 1.4, whole sign-off in the work area with its
     own checks; ``SIGNOFF PASS``.
+(y) release 1.4 in one uninterrupted ``make signoff`` of all seven levels
+    from a clean checkout of 2a9daa7, each layout equal to its release's
+    hashes; ``SIGNOFF PASS``, and the release bars passed.
 
 From r04 on, the slack is that of the sign-off command on the routed layout
 with extracted parasitics: setup at SS and hold as the worst of all corners
@@ -155,4 +159,5 @@ speed grade's 0.833 ns and laid out the speed grade for the first time.
 Run r24 counted the spare base's hold buffers by class and tried the
 settings that the speed grade now takes. Run r25 built release 1.4's layout
 and signed it off in the work area; its rows in ``runs/signoff.csv`` are
-those of that run.
+those of that run. Run r26 is the first uninterrupted ``make signoff`` of
+all seven levels, with run r21's and run r25's figures.

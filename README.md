@@ -28,7 +28,11 @@ figure of each level. The first six columns come from run r21
 `make signoff` in a clean clone of commit f579fe5, in which every level gave
 `SIGNOFF PASS`, and release 1.4's from run r25
 ([runs/r25_release_1_4.rst](runs/r25_release_1_4.rst)), its whole sign-off
-at release commit 2a9daa7 (`SIGNOFF PASS`, 30 checks). Release 1.4's limits
+at release commit 2a9daa7 (`SIGNOFF PASS`, 30 checks). Run r26
+([runs/r26_seven_levels.rst](runs/r26_seven_levels.rst)), one uninterrupted
+`make signoff` of all seven levels in a clean clone of 2a9daa7 (136.5 min,
+peak 31.8 GB), gave `SIGNOFF PASS` at every level with these figures and
+layouts, and release 1.4's release bars passed after it. Release 1.4's limits
 are those of its own locked file where they differ. Every layout is byte for
 byte that of its release (runs r09, r11, r17, r20 and r25). The block is
 flat, so sign-off timing is the whole block's.
@@ -75,7 +79,7 @@ Closed:
 - releases 1.0 to 1.4 with their hand-off views (release notes, sections 1 to 6), and release 1.3's 688 spare cells, its `ID` by a metal-only change and the spare base's two margins (block plan, section 10);
 - release 1.4, the 1.2 GHz speed grade, with every target of its locked limits met at sign-off (run r25; block plan, section 11), release 1.3's failing endpoints at 0.833 ns by rank (run r23), its hold buffers by class against the spare base's (runs r24 and r25), its spare flops on shared clock leaves (design review, M13), and hand-off views that rebuild byte for byte (run r22);
 - E7 and E12 stated in the interface specification (sections 5.1, 7.2 and 7.3) and tested at every level by a directed bench with three refused mutants;
-- `SIGNOFF PASS` at all six levels of releases 1.0 to 1.3 with the own scripts passing, in one uninterrupted `make signoff` from a clean checkout (run r21).
+- `SIGNOFF PASS` at all seven levels with the own scripts passing, in one uninterrupted `make signoff` from a clean checkout (run r26).
 
 Open and listed:
 
@@ -103,7 +107,7 @@ Each release is named by its commit, and the release notes describe it.
 | 1.1 | low-power revision `cfw_lp` | 5bc507d | [r11](runs/r11_release_1_1.rst) |
 | 1.2 | 256-tag derivative `cfw_t256` | 36b49f3 | [r17](runs/r17_four_levels.rst) |
 | 1.3 | metal ECO `cfw_t256_metal` on the spare base `cfw_t256_spare` | a3a6027 | [r20](runs/r20_six_levels.rst) |
-| 1.4 | speed grade `cfw_t256_fast` | 2a9daa7 | [r25](runs/r25_release_1_4.rst) |
+| 1.4 | speed grade `cfw_t256_fast` | 2a9daa7 | [r25](runs/r25_release_1_4.rst), [r26](runs/r26_seven_levels.rst) |
 
 ## Building and testing
 
