@@ -12,7 +12,7 @@ diff -ruN a/rtl/cfw.sv b/rtl/cfw.sv
    logic                                     access_done;
    logic                                     home_commit_valid;
    logic                                     home_commit_load;
-@@ -502,6 +503,7 @@
+@@ -513,6 +514,7 @@
      .access_addr  (access_addr),
      .access_wdata (access_wdata),
      .access_rdata (access_rdata),
@@ -20,7 +20,7 @@ diff -ruN a/rtl/cfw.sv b/rtl/cfw.sv
      .access_done  (access_done),
      .irq_core     (irq_core)
    );
-@@ -514,6 +516,7 @@
+@@ -525,6 +527,7 @@
      .access_addr       (access_addr),
      .access_wdata      (access_wdata),
      .access_rdata      (access_rdata),
@@ -59,9 +59,9 @@ diff -ruN a/rtl/cfw_reg_bridge.sv b/rtl/cfw_reg_bridge.sv
    input  logic        access_done,
    input  logic        irq_core
  );
-@@ -81,7 +82,7 @@
+@@ -88,7 +89,7 @@
+       reg_rdata <= 32'd0;
      end else if (finish) begin
-       request   <= 1'b0;
        reg_ack   <= 1'b1;
 -      reg_rdata <= access_rdata;
 +      reg_rdata <= access_rdata | late_rdata;

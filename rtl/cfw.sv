@@ -171,14 +171,21 @@ module cfw #(
   // West port flops (I1)
   // ==========================================================================
 
-  always_ff @(posedge clk_core) begin
-    if (!rst_n) begin
+  // The control outputs clear as soon as the core reset asserts. A
+  // synchronous clear could miss an assertion that falls on a clock edge and
+  // leave the output high after that edge.
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n)
       rx_ready <= 1'b0;
-      i1_valid <= 1'b0;
-    end else begin
+    else
       rx_ready <= init_done;
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n)
+      i1_valid <= 1'b0;
+    else
       i1_valid <= fdi_rx_valid && rx_ready;
-    end
   end
 
   always_ff @(posedge clk_core) begin
@@ -361,13 +368,17 @@ module cfw #(
   end
 
   always_ff @(posedge clk_core) begin
-    if (!rst_n) begin
+    if (!rst_n)
       i6_valid <= 1'b0;
-      i7_valid <= 1'b0;
-    end else begin
+    else
       i6_valid <= i5_valid;
+  end
+
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n)
+      i7_valid <= 1'b0;
+    else
       i7_valid <= i6_valid;
-    end
   end
 
   assign fab_tx_valid = i7_valid;
@@ -430,7 +441,7 @@ module cfw #(
     o4_data <= o3_data;
   end
 
-  always_ff @(posedge clk_core) begin
+  always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n)
       o4_valid <= 1'b0;
     else

@@ -72,14 +72,21 @@ module cfw_reg_bridge (
   assign finish = request && core_state_seen == CORE_DONE;
 
   always_ff @(posedge clk_reg) begin
+    if (!rst_reg_n)
+      request <= 1'b0;
+    else if (start)
+      request <= 1'b1;
+    else if (finish)
+      request <= 1'b0;
+  end
+
+  // The port outputs clear as soon as the register reset asserts, so that a
+  // requester never sees an acknowledge from logic that is in reset.
+  always_ff @(posedge clk_reg or negedge rst_reg_n) begin
     if (!rst_reg_n) begin
-      request   <= 1'b0;
       reg_ack   <= 1'b0;
       reg_rdata <= 32'd0;
-    end else if (start) begin
-      request <= 1'b1;
     end else if (finish) begin
-      request   <= 1'b0;
       reg_ack   <= 1'b1;
       reg_rdata <= access_rdata;
     end else if (reg_ack && !req_in) begin
@@ -106,7 +113,9 @@ module cfw_reg_bridge (
     .q     (core_state_seen)
   );
 
-  cfw_sync u_irq_sync (
+  cfw_sync #(
+    .ASYNC_CLEAR (1'b1)
+  ) u_irq_sync (
     .clk   (clk_reg),
     .rst_n (rst_reg_n),
     .d     (irq_core),

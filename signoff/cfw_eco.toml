@@ -17,54 +17,53 @@ gds   = "build/eco/flow/6_final.gds"
 # The erratum goes in on the frozen final layout: ports, pins, their order,
 # the outline and every macro, register, clock buffer and tap stay where they
 # are. Only the frozen instances that the ECO removes are excepted from the
-# placement check, each by its exact name: the 139 synthesized gates and
+# placement check, each by its exact name: the 132 synthesized gates and
 # repair buffers of the netlist difference (build/eco/removed.txt, in its
-# order), and the hold buffer hold18478, which fed only the scan input of
-# g_slot[3].u_verdict.i3_slot[2] behind u_violation_log.drop[19]; the added
-# registers drop[190] and drop[191] are stitched in after drop[19] and take
-# over that scan input, and the ECO stage sweeps the buffer as left without
-# loads. make check-frozen-except holds this list to the build.
+# order), and the hold buffer hold17187, which fed only the scan input of
+# u_violation_log.count[103] behind u_violation_log.count[37]; the added
+# counter registers of cause 11 are stitched in after count[37] and take over
+# that scan input, and the ECO stage sweeps the buffer as left without loads.
+# make check-frozen-except holds this list to the build.
 [frozen]
 start  = "build/flow/6_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement"]
 except = [
-  "_39949_", "_40540_", "_41350_", "_41358_", "_41418_", "_41688_",
-  "_41692_", "_41696_", "_41754_", "_41858_", "_41932_", "_41940_",
-  "_42441_", "_42469_", "_42471_", "_42473_", "_42475_", "_42477_",
-  "_42479_", "_42481_", "_42483_", "_42485_", "_42486_", "_42487_",
-  "_42489_", "_42490_", "_42491_", "_42492_", "_42493_", "_42495_",
-  "_42496_", "_42497_", "_42499_", "_42501_", "_42503_", "_42505_",
-  "_42507_", "_42509_", "_42511_", "_42513_", "_42515_", "_42517_",
-  "_42518_", "_42519_", "_42521_", "_42523_", "_42525_", "_42526_",
-  "_42527_", "_42529_", "_42531_", "_42844_", "_42845_", "_42846_",
-  "_42847_", "_42848_", "_48861_", "_49065_", "_49073_", "_49074_",
-  "_49649_", "_49851_", "_49852_", "_49857_", "_50422_", "_50427_",
-  "_50428_", "_50434_", "_50588_", "_50593_", "_50594_", "_50867_",
-  "_50868_", "_50941_", "_53153_", "_53939_", "_54081_", "_54223_",
-  "_54365_", "_63451_", "_63453_", "_63455_", "_63456_", "_63457_",
-  "_63458_", "_64462_", "_64463_", "_64464_", "_64465_", "_64466_",
-  "_64467_", "_64468_", "_64469_", "_64538_", "_64539_", "hold14588",
-  "hold17563", "hold18029", "hold18974", "hold19074", "rebuffer1423", "rebuffer16767",
-  "rebuffer2458", "rebuffer2475", "rebuffer2630", "rebuffer2646", "rebuffer2667", "rebuffer2687",
-  "rebuffer2704", "rebuffer3567", "rebuffer3703", "rebuffer3961", "rebuffer3962", "rebuffer4772",
-  "rebuffer5876", "rebuffer7086", "rebuffer7092", "rebuffer7102", "rebuffer7103", "rebuffer7107",
-  "rebuffer7109", "rebuffer7112", "rebuffer7114", "rebuffer7115", "rebuffer7138", "rebuffer7141",
-  "rebuffer7244", "rebuffer7245", "rebuffer7246", "rebuffer7481", "rebuffer7483", "rebuffer7495",
-  "rebuffer7496", "rebuffer7714", "rebuffer898", "rebuffer909", "rebuffer913", "rebuffer932",
-  "rebuffer996",
-  "hold18478",
+  "_40558_", "_41539_", "_41902_", "_41912_", "_41922_", "_41980_",
+  "_42096_", "_42514_", "_42517_", "_42519_", "_42521_", "_42523_",
+  "_42525_", "_42527_", "_42529_", "_42530_", "_42531_", "_42532_",
+  "_42533_", "_42534_", "_42535_", "_42536_", "_42537_", "_42538_",
+  "_42539_", "_42541_", "_42542_", "_42543_", "_42545_", "_42547_",
+  "_42549_", "_42551_", "_42553_", "_42555_", "_42557_", "_42559_",
+  "_42560_", "_42561_", "_42563_", "_42565_", "_42567_", "_42569_",
+  "_42571_", "_42573_", "_42575_", "_42577_", "_42858_", "_42859_",
+  "_42872_", "_48876_", "_49079_", "_49086_", "_49087_", "_49654_",
+  "_49656_", "_49660_", "_49661_", "_50040_", "_50041_", "_50045_",
+  "_50046_", "_50052_", "_50430_", "_50432_", "_50433_", "_50439_",
+  "_50591_", "_50614_", "_53783_", "_53925_", "_54067_", "_54209_",
+  "_63353_", "_63354_", "_63355_", "_63356_", "_63357_", "_63358_",
+  "_64366_", "_64367_", "_64368_", "_64369_", "_64370_", "_64371_",
+  "_64372_", "_64373_", "_64440_", "_64441_", "hold13092", "hold15730",
+  "hold15998", "hold18953", "hold19059", "hold19424", "hold19575", "hold19613",
+  "hold19691", "hold21066", "load_slew10917", "rebuffer2347", "rebuffer2580", "rebuffer2584",
+  "rebuffer2663", "rebuffer2664", "rebuffer2879", "rebuffer2893", "rebuffer2974", "rebuffer3799",
+  "rebuffer3800", "rebuffer3826", "rebuffer3827", "rebuffer4211", "rebuffer5920", "rebuffer5978",
+  "rebuffer5979", "rebuffer5980", "rebuffer6723", "rebuffer6728", "rebuffer6729", "rebuffer6734",
+  "rebuffer6741", "rebuffer7083", "rebuffer7086", "rebuffer7112", "rebuffer7113", "rebuffer7434",
+  "rebuffer7701", "rebuffer900", "rebuffer908", "rebuffer910", "remap12334", "remap12335",
+  "hold17187",
 ]
-reason = "the erratum is a late change on the signed-off layout, whose outline, pins and macro placement the die has fixed; the excepted names are the 140 frozen instances that the ECO removes: the 139 synthesized gates and repair buffers that the patch replaces, and one hold buffer on a scan input that the added registers take over"
+reason = "the erratum is a late change on the signed-off layout, whose outline, pins and macro placement the die has fixed; the excepted names are the 133 frozen instances that the ECO removes: the 132 synthesized gates and repair buffers that the patch replaces, and one hold buffer on a scan input that the added registers take over"
 
 # =============================================================================
 # Changed instances
 # =============================================================================
 
-# Cells added, removed, resized and moved, against the frozen layout's 53,876
-# standard-cell instances without taps and fillers (run r07), in percent.
+# Cells added, removed, resized and moved, against the frozen layout's 54,527
+# standard-cell instances without taps and fillers (the ECO stage's report,
+# build/eco/flow/reports/eco_changed_instances.rpt), in percent.
 [[goal]]
 figure = "changed_instances_pct"
-value  = "(cells_added + cells_removed + cells_resized + cells_moved) * 100.0 / 53876"
+value  = "(cells_added + cells_removed + cells_resized + cells_moved) * 100.0 / 54527"
 max    = 3
 
 # =============================================================================

@@ -7,7 +7,7 @@ T256_SRC      := $(T256_DIR)/src
 T256_SYNTH    := $(T256_DIR)/synth
 T256_FLOW     := $(T256_DIR)/flow
 T256_SIM      := $(CURDIR)/$(T256_DIR)/sim
-T256_PATCHES  := t256/rtl.patch t256/reset_outputs.patch
+T256_PATCHES  := t256/rtl.patch
 T256_SETTINGS ?= $(wildcard flow/t256_settings.tcl)
 T256_INPUTS    = t256/t256.mk $(T256_PATCHES) $(LP_INPUTS)
 
@@ -22,8 +22,7 @@ T256_DEFINES  := CFW_TB_TAGS=256
 # =============================================================================
 
 # The derivative is the low-power revision's RTL with the tracker's size
-# changed and its control outputs cleared as the core reset asserts, on a copy,
-# so releases 1.0 and 1.1 keep their sources and layouts.
+# changed, on a copy, so releases 1.0 and 1.1 keep their sources and layouts.
 t256-src: $(T256_SRC)/design.json
 
 $(T256_DIR)/src.sha256: FORCE
