@@ -313,3 +313,131 @@ bench-commit-reads-bad: $(COMMIT_READS_TB) $(COMMIT_READS_LIST) $(COMMIT_READS_R
 	done; exit $$fail
 
 .PHONY: bench-commit-reads bench-commit-reads-bad
+
+# ----------------------------------------------------------------------------
+# Register port outputs in register reset, on the RTL of any files.f
+# ----------------------------------------------------------------------------
+
+REG_RESET_LIST   ?= rtl/files.f
+REG_RESET_RTL     = $(shell grep -v '^//' $(REG_RESET_LIST))
+REG_RESET_TB      = tests/cfw_reg_reset_tb.sv
+REG_RESET_TREE    = $(subst /,_,$(patsubst %/files.f,%,$(REG_RESET_LIST)))
+REG_RESET_BUILD   = $(SIM_BUILD)/reg_reset_$(REG_RESET_TREE)
+
+# Seeds of extra runs with random initial values (+verilator+rand+reset+2),
+# none by default. A seed that starts the register reset synchroniser at 0
+# gives the port flops no clear edge in a two-state simulator, so their
+# random value stays until the first clk_reg edge whatever the design does.
+REG_RESET_SEEDS  ?=
+
+$(REG_RESET_BUILD)/Vcfw_reg_reset_tb: $(REG_RESET_TB) $(REG_RESET_LIST) $(REG_RESET_RTL) $(MODEL_FILES)
+	@mkdir -p $(REG_RESET_BUILD)
+	$(VERILATOR) $(VL_BASE) --top-module cfw_reg_reset_tb -j $(SIM_THREADS) --Mdir $(REG_RESET_BUILD) \
+	  $(MODEL_FILES) $(REG_RESET_RTL) $(REG_RESET_TB) \
+	  > $(REG_RESET_BUILD)/build.log 2>&1 || (tail -40 $(REG_RESET_BUILD)/build.log; exit 1)
+
+bench-reg-reset: $(REG_RESET_BUILD)/Vcfw_reg_reset_tb
+	@fail=0; for seed in 0 $(REG_RESET_SEEDS); do \
+	  if [ $$seed -eq 0 ]; then init=""; else init="+verilator+rand+reset+2 +verilator+seed+$$seed"; fi; \
+	  /usr/bin/time -f "bench-reg-reset seed $$seed wall %e s" $< $$init \
+	    +verilator+error+limit+$(SIM_ERRLIMIT) +period_ns=$(PERIOD_NS) > $(REG_RESET_BUILD)/run$$seed.log 2>&1; \
+	  grep "^BENCH \|^ERROR\|wall" $(REG_RESET_BUILD)/run$$seed.log; \
+	  grep -v "^- \|wall" $(REG_RESET_BUILD)/run$$seed.log | tail -1 | grep -q "^BENCH PASS" || fail=1; \
+	done; exit $$fail
+
+# The power-up case in four states: a two-state simulator may start the port
+# flops at 1 with the reset synchroniser already low, so that no clear edge
+# reaches them
+bench-reg-reset-four-state: $(REG_RESET_TB) $(REG_RESET_LIST) $(REG_RESET_RTL) $(MODEL_FILES)
+	@mkdir -p $(REG_RESET_BUILD)/poppy
+	@for f in $(MODEL_FILES) $(REG_RESET_RTL) $(REG_RESET_TB); do echo $$f; done > $(REG_RESET_BUILD)/poppy/files.f
+	@/usr/bin/time -f "bench-reg-reset-four-state wall %e s" $(POPPY) sim -f $(REG_RESET_BUILD)/poppy/files.f \
+	  --top cfw_reg_reset_tb --seed 1 --threads $(SIM_THREADS) +period_ns=$(PERIOD_NS) \
+	  > $(REG_RESET_BUILD)/poppy/run.log 2>&1; \
+	  status=$$?; grep "^BENCH \|^ERROR\|wall" $(REG_RESET_BUILD)/poppy/run.log; \
+	  test $$status -eq 0 && grep -q "^BENCH PASS" $(REG_RESET_BUILD)/poppy/run.log && \
+	  ! grep -q "^BENCH FAIL\|^ERROR" $(REG_RESET_BUILD)/poppy/run.log
+
+# The bench must fail on each mutant of tests/cfw_reg_reset_bad_*.sed, whose
+# first line names the RTL file that it edits in a copy of the tree; a script
+# that changes nothing fails the target.
+REG_RESET_MUTANTS = $(sort $(wildcard tests/cfw_reg_reset_bad_*.sed))
+REG_RESET_BAD     = $(SIM_BUILD)/reg_reset_bad_$(REG_RESET_TREE)
+
+bench-reg-reset-bad: $(REG_RESET_TB) $(REG_RESET_LIST) $(REG_RESET_RTL) $(MODEL_FILES) $(REG_RESET_MUTANTS)
+	@fail=0; test -n "$(REG_RESET_MUTANTS)" || { echo "bench-reg-reset-bad: no mutant scripts"; exit 1; }; \
+	for script in $(REG_RESET_MUTANTS); do \
+	  name=$$(basename $$script .sed); dir=$(REG_RESET_BAD)/$$name; \
+	  file=$$(sed -n '1s/^# \([A-Za-z0-9_]*\.sv\):.*/\1/p' $$script); \
+	  original=$$(for f in $(REG_RESET_RTL); do echo $$f; done | grep "\(^\|/\)$$file$$"); \
+	  rm -rf $$dir; mkdir -p $$dir/rtl; cp $(REG_RESET_RTL) $$dir/rtl/; \
+	  if [ -z "$$file" ] || [ -z "$$original" ]; then \
+	    echo "bench-reg-reset-bad: $$name names no RTL file of $(REG_RESET_LIST)"; fail=1; continue; fi; \
+	  sed -f $$script $$original > $$dir/rtl/$$file; \
+	  if cmp -s $$original $$dir/rtl/$$file; then \
+	    echo "bench-reg-reset-bad: $$name did not change $$file"; fail=1; continue; fi; \
+	  $(VERILATOR) $(VL_BASE) --top-module cfw_reg_reset_tb -j $(SIM_THREADS) --Mdir $$dir/obj \
+	    $(MODEL_FILES) $(addprefix $$dir/rtl/,$(notdir $(REG_RESET_RTL))) $(REG_RESET_TB) > $$dir/build.log 2>&1 || \
+	    { tail -40 $$dir/build.log; echo "bench-reg-reset-bad: $$name did not build"; fail=1; continue; }; \
+	  $$dir/obj/Vcfw_reg_reset_tb +verilator+error+limit+100 +period_ns=$(PERIOD_NS) > $$dir/run.log 2>&1; \
+	  if grep -v "^- " $$dir/run.log | tail -1 | grep -q "^BENCH PASS"; then \
+	    echo "bench-reg-reset-bad: the mutant $$name was not found"; fail=1; \
+	  else \
+	    echo "bench-reg-reset-bad: the mutant $$name was refused, as it must be ($$(grep -c '^ERROR' $$dir/run.log) errors)"; \
+	  fi; \
+	done; exit $$fail
+
+.PHONY: bench-reg-reset bench-reg-reset-four-state bench-reg-reset-bad
+
+# ----------------------------------------------------------------------------
+# Core reset asserted on a clk_core edge, on the RTL of any files.f
+# ----------------------------------------------------------------------------
+
+CORE_RESET_EDGE_LIST  ?= rtl/files.f
+CORE_RESET_EDGE_RTL    = $(shell grep -v '^//' $(CORE_RESET_EDGE_LIST))
+CORE_RESET_EDGE_TB     = tests/cfw_core_reset_edge_tb.sv
+CORE_RESET_EDGE_TREE   = $(subst /,_,$(patsubst %/files.f,%,$(CORE_RESET_EDGE_LIST)))
+CORE_RESET_EDGE_BUILD  = $(SIM_BUILD)/core_reset_edge_$(CORE_RESET_EDGE_TREE)
+
+$(CORE_RESET_EDGE_BUILD)/Vcfw_core_reset_edge_tb: $(CORE_RESET_EDGE_TB) $(CORE_RESET_EDGE_LIST) $(CORE_RESET_EDGE_RTL) $(MODEL_FILES)
+	@mkdir -p $(CORE_RESET_EDGE_BUILD)
+	$(VERILATOR) $(VL_BASE) --top-module cfw_core_reset_edge_tb -j $(SIM_THREADS) --Mdir $(CORE_RESET_EDGE_BUILD) \
+	  $(MODEL_FILES) $(CORE_RESET_EDGE_RTL) $(CORE_RESET_EDGE_TB) \
+	  > $(CORE_RESET_EDGE_BUILD)/build.log 2>&1 || (tail -40 $(CORE_RESET_EDGE_BUILD)/build.log; exit 1)
+
+bench-core-reset-edge: $(CORE_RESET_EDGE_BUILD)/Vcfw_core_reset_edge_tb
+	@/usr/bin/time -f "bench-core-reset-edge wall %e s" $< \
+	  +verilator+error+limit+$(SIM_ERRLIMIT) +period_ns=$(PERIOD_NS) > $(CORE_RESET_EDGE_BUILD)/run.log 2>&1; \
+	  grep "^BENCH \|^ERROR\|wall" $(CORE_RESET_EDGE_BUILD)/run.log; \
+	  grep -v "^- \|wall" $(CORE_RESET_EDGE_BUILD)/run.log | tail -1 | grep -q "^BENCH PASS" || exit 1
+
+# The bench must fail on each mutant of tests/cfw_core_reset_edge_bad_*.sed,
+# whose first line names the RTL file that it edits in a copy of the tree; a
+# script that changes nothing fails the target.
+CORE_RESET_EDGE_MUTANTS = $(sort $(wildcard tests/cfw_core_reset_edge_bad_*.sed))
+CORE_RESET_EDGE_BAD     = $(SIM_BUILD)/core_reset_edge_bad_$(CORE_RESET_EDGE_TREE)
+
+bench-core-reset-edge-bad: $(CORE_RESET_EDGE_TB) $(CORE_RESET_EDGE_LIST) $(CORE_RESET_EDGE_RTL) $(MODEL_FILES) $(CORE_RESET_EDGE_MUTANTS)
+	@fail=0; test -n "$(CORE_RESET_EDGE_MUTANTS)" || { echo "bench-core-reset-edge-bad: no mutant scripts"; exit 1; }; \
+	for script in $(CORE_RESET_EDGE_MUTANTS); do \
+	  name=$$(basename $$script .sed); dir=$(CORE_RESET_EDGE_BAD)/$$name; \
+	  file=$$(sed -n '1s/^# \([A-Za-z0-9_]*\.sv\):.*/\1/p' $$script); \
+	  original=$$(for f in $(CORE_RESET_EDGE_RTL); do echo $$f; done | grep "\(^\|/\)$$file$$"); \
+	  rm -rf $$dir; mkdir -p $$dir/rtl; cp $(CORE_RESET_EDGE_RTL) $$dir/rtl/; \
+	  if [ -z "$$file" ] || [ -z "$$original" ]; then \
+	    echo "bench-core-reset-edge-bad: $$name names no RTL file of $(CORE_RESET_EDGE_LIST)"; fail=1; continue; fi; \
+	  sed -f $$script $$original > $$dir/rtl/$$file; \
+	  if cmp -s $$original $$dir/rtl/$$file; then \
+	    echo "bench-core-reset-edge-bad: $$name did not change $$file"; fail=1; continue; fi; \
+	  $(VERILATOR) $(VL_BASE) --top-module cfw_core_reset_edge_tb -j $(SIM_THREADS) --Mdir $$dir/obj \
+	    $(MODEL_FILES) $(addprefix $$dir/rtl/,$(notdir $(CORE_RESET_EDGE_RTL))) $(CORE_RESET_EDGE_TB) > $$dir/build.log 2>&1 || \
+	    { tail -40 $$dir/build.log; echo "bench-core-reset-edge-bad: $$name did not build"; fail=1; continue; }; \
+	  $$dir/obj/Vcfw_core_reset_edge_tb +verilator+error+limit+100 +period_ns=$(PERIOD_NS) > $$dir/run.log 2>&1; \
+	  if grep -v "^- " $$dir/run.log | tail -1 | grep -q "^BENCH PASS"; then \
+	    echo "bench-core-reset-edge-bad: the mutant $$name was not found"; fail=1; \
+	  else \
+	    echo "bench-core-reset-edge-bad: the mutant $$name was refused, as it must be ($$(grep -c '^ERROR' $$dir/run.log) errors)"; \
+	  fi; \
+	done; exit $$fail
+
+.PHONY: bench-core-reset-edge bench-core-reset-edge-bad
