@@ -240,11 +240,17 @@ ECO_NETLIST   := $(ECO_FLOW)/6_final.v
 
 .PHONY: signoff own-checks eco-own-checks lp-own-checks check-floorplan-eco check-floorplan-eco-bad release
 
+# The directed reset benches, their four-state power-up case and their
+# mutants, on one level's RTL: $(call reset_benches,FILES.f,SIM_BUILD,VARIABLES)
+reset_benches = $(MAKE) --no-print-directory bench-reg-reset bench-reg-reset-four-state bench-reg-reset-bad \
+	bench-core-reset-edge bench-core-reset-edge-bad REG_RESET_LIST=$1 CORE_RESET_EDGE_LIST=$1 SIM_BUILD=$2 $3
+
 # The project's own scripts on the final layout
 own-checks: finish macro-views
 	$(MAKE) --no-print-directory scan-shift scan-shift-broken SCAN_NETLIST=$(FINAL_NETLIST) CHECK_DIR=build/checks/final
 	$(MAKE) --no-print-directory vt-share vt-share-over VT_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) --no-print-directory check-floorplan check-floorplan-bad bench-four-state
+	$(call reset_benches,rtl/files.f,$(SIM_BUILD))
 
 # The same on the ECO layout, which must also keep the frozen layout's die,
 # macros and pins, and whose sign-off may except from the frozen placement
@@ -255,6 +261,7 @@ eco-own-checks: eco macro-views
 	$(MAKE) --no-print-directory vt-share vt-share-over VT_NETLIST=$(ECO_NETLIST)
 	$(MAKE) --no-print-directory check-floorplan-eco check-floorplan-eco-bad eco-bench-four-state
 	$(MAKE) --no-print-directory check-frozen-except check-frozen-except-bad
+	$(call reset_benches,$(ECO_SRC)/files.f,$(ECO_SIM))
 
 check-floorplan-eco: eco
 	python3 flow/check_floorplan.py $(ECO_FLOW)/6_final.def $(ECO_FLOW)/floorplan.json $(FLOW_DIR)/6_final.def

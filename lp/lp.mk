@@ -91,6 +91,7 @@ lp-own-checks: lp macro-views
 	$(MAKE) --no-print-directory vt-share vt-share-over VT_NETLIST=$(LP_NETLIST)
 	$(MAKE) --no-print-directory check-floorplan check-floorplan-bad $(LP_VARS)
 	$(MAKE) --no-print-directory lp-bench-four-state
+	$(call reset_benches,$(LP_SRC)/files.f,$(LP_SIM))
 
 # Release 1.1's views, beside those of release 1.0 in build/handoff
 handoff-lp: lp

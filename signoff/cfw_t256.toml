@@ -110,6 +110,20 @@ top      = "cfw_commit_reads_tb"
 files    = ["tests/cfw_commit_reads_tb.sv"]
 plusargs = [""]
 
+# The register port's outputs against a register reset asserted while an
+# acknowledge and an interrupt are high, at six phases and at power-up
+[[extra_bench]]
+top      = "cfw_reg_reset_tb"
+files    = ["tests/cfw_reg_reset_tb.sv"]
+plusargs = [""]
+
+# The control outputs against a core reset asserted on a clk_core edge in
+# mid-traffic, and the return to service after it
+[[extra_bench]]
+top      = "cfw_core_reset_edge_tb"
+files    = ["tests/cfw_core_reset_edge_tb.sv"]
+plusargs = [""]
+
 # =============================================================================
 # Generated files
 # =============================================================================

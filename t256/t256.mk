@@ -102,6 +102,7 @@ t256-own-checks: t256 macro-views
 	$(MAKE) --no-print-directory t256-bench-four-state
 	$(MAKE) --no-print-directory bench-snoop-banks bench-snoop-banks-bad SNOOP_BANKS_LIST=$(T256_SRC)/files.f SIM_BUILD=$(T256_SIM)
 	$(MAKE) --no-print-directory bench-commit-reads bench-commit-reads-bad COMMIT_READS_LIST=$(T256_SRC)/files.f SIM_BUILD=$(T256_SIM)
+	$(call reset_benches,$(T256_SRC)/files.f,$(T256_SIM))
 
 # The floorplan check must refuse the derivative's outline with the short
 # arrangement of the table copies, which the floorplan stage takes only where

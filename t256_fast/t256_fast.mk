@@ -221,6 +221,7 @@ t256-fast-own-checks: t256-fast macro-views
 	$(MAKE) --no-print-directory check-port-skew check-port-skew-bad CLOCK_REPORT=$(T256_FAST_FLOW)/reports/final_clocks.rpt
 	$(MAKE) --no-print-directory t256-fast-stage-table t256-fast-stage-table-bad t256-fast-hold-buffers
 	$(MAKE) --no-print-directory t256-fast-bench-bad t256-fast-bench-four-state
+	$(call reset_benches,$(T256_FAST_SRC)/files.f,$(T256_FAST_SIM),PERIOD_NS=0.833)
 
 # The routed picture with the spare clusters drawn in, the source of
 # doc/images/routed_t256_fast.png

@@ -248,6 +248,7 @@ t256-metal-own-checks: t256-metal macro-views
 	$(MAKE) --no-print-directory vt-share vt-share-over VT_NETLIST=$(T256_METAL_NETLIST)
 	$(MAKE) --no-print-directory t256-metal-report CPUS=$(T256_METAL_CPUS)
 	$(MAKE) --no-print-directory t256-metal-bench-bad t256-metal-bench-four-state
+	$(call reset_benches,$(T256_METAL_SRC)/files.f,$(T256_METAL_SIM))
 
 t256-metal-bench-four-state: t256-metal-src
 	$(MAKE) --no-print-directory -C $(T256_METAL_SRC) -f $(CURDIR)/tools/sim.mk bench-four-state $(T256_METAL_SIM_VARS) \

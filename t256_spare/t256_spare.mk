@@ -83,6 +83,7 @@ t256-spare-own-checks: t256-spare macro-views
 	$(MAKE) --no-print-directory t256-spare-stage-route-report
 	$(MAKE) --no-print-directory check-port-skew check-port-skew-bad CLOCK_REPORT=$(T256_SPARE_FLOW)/reports/final_clocks.rpt
 	$(MAKE) --no-print-directory t256-bench-four-state
+	$(call reset_benches,$(T256_SRC)/files.f,$(T256_SIM))
 
 # Hold buffers of the final layout by path class, and the hold path through
 # each of them
