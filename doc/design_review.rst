@@ -67,7 +67,8 @@ whether each one passes is shown by the CI record, not by this table.
        and each withheld credit that leaves the fabric short opens an idle
        beat of four completions. One denial per cycle is answered in full,
        and above that rate losses are counted (*Ambertide-CFW block plan*,
-       section 2.3).
+       section 2.3). Above that rate requirement 1 of the specification,
+       an answer to every denied request or writeback, is missed.
      - testbench ``review3`` (one denial per cycle against a saturated
        fabric, also from an empty queue against header beats only, with no
        loss allowed, and a flood with the losses counted)
@@ -716,8 +717,10 @@ shift check passed all 16 chains on the final netlist and failed with chain 1
 broken (build/checks/t256), and in the flow the shift mode meets setup with
 +692.2 ps and hold at FF with +13.0 ps.
 
-Case D13 was found after the review, by the sign-off ``coverage`` check of
-the derivative (runs r12 to r16), and is given below with its fix.
+Cases D13 and D14 were found after the review, D13 by the sign-off
+``coverage`` check of the derivative (runs r12 to r16) and D14 by driving the
+register port of releases 1.0 and 1.4 through a register reset. Both are
+given below with their fix, which every level carries (run r27).
 
 .. list-table::
    :header-rows: 1
@@ -732,26 +735,38 @@ the derivative (runs r12 to r16), and is given below with its fix.
      - Core reset on a clock edge. At 256 tags the testbench run
        ``reset_core`` asserts ``rst_core_n`` at the same instant as a
        ``clk_core`` rising edge (2213.5 ns). The reset synchroniser asserts
-       its output at once, but the four control outputs are flops with a
-       synchronous clear, so whether they clear at that edge depends on the
-       order of two events in one time step. In silicon, an assertion just
-       ahead of an edge reaches those flops inside their setup and hold
-       window.
-       The coverage build of the testbench orders the reset first and then
-       finds ``fdi_rx_ready`` and ``fab_tx_valid`` high after the edge,
-       against section 9.1 of the interface specification. The bench,
-       gate-level and mutant builds order them the other way and pass.
-       Releases 1.0 and 1.1 have the same flops; their runs never assert the
-       reset on an edge.
+       its output at once, but the four control outputs were flops with a
+       synchronous clear, so whether they cleared at that edge depended on
+       the order of two events in one time step. In silicon, an assertion
+       just ahead of an edge reaches those flops inside their setup and hold
+       window. At 384 tags, with tables and ``LINK`` loaded, inbound traffic
+       and a fabric that spends every credit, a reset asserted on an edge left
+       at least one of the four outputs high after it in all 16 resets of
+       the directed bench (run r27).
      - medium
-     - In the derivative, ``fdi_rx_ready``, ``fab_tx_valid``,
-       ``fdi_tx_valid`` and ``fab_rx_credit`` are driven by flops that the
-       synchronised reset clears asynchronously (``t256/reset_outputs.patch``),
-       so they fall as the reset asserts whatever the order. Releases 1.0 and
-       1.1 are not changed, so that their layouts rebuild byte for byte, and
-       section 9.1 states their one cycle of uncertainty.
-     - Sign-off ``coverage`` of the derivative, which passes with the patch
-       and fails without it (runs r16 and r17).
+     - ``fdi_rx_ready``, ``fab_tx_valid``, ``fdi_tx_valid`` and
+       ``fab_rx_credit`` are driven by flops that the synchronised reset
+       clears asynchronously, so they fall as the reset asserts whatever the
+       order (block plan, section 4.2).
+     - Directed bench ``cfw_core_reset_edge_tb`` at every level, which fails
+       on the frozen, ECO and low-power RTL without the fix, and sign-off
+       ``coverage`` of the derivative (run r27).
+   * - D14
+     - Register reset while an access is acknowledged. A read of ``ID`` is
+       acknowledged and the requester holds ``reg_req`` high, with
+       ``reg_irq`` high. ``rst_reg_n`` asserts 87 ps after a ``clk_reg``
+       edge. ``reg_ack``, ``reg_rdata`` and ``reg_irq`` stayed as they were
+       until the next ``clk_reg`` edge, up to 5 ns later, and kept their
+       power-up values until the first edge. A requester whose reset is
+       separate from ``rst_reg_n`` takes such an acknowledge as the
+       completion of a request that it raises at that moment.
+     - serious
+     - The ``reg_ack`` and ``reg_rdata`` flops and both stages of the
+       ``reg_irq`` synchroniser take the synchronised register reset as an
+       asynchronous clear (block plan, section 4.2).
+     - Directed bench ``cfw_reg_reset_tb`` at every level, in two states and
+       in four for the power-up case, which fails at every level without the
+       fix (run r27).
 
 7. Review of the spare base and the metal-only change
 =====================================================

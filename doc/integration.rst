@@ -166,19 +166,19 @@ Their behaviour is given in the interface specification (section 9). For the
 integrator it comes to the following.
 
 * During core reset every outbound valid, ``fdi_rx_ready`` and
-  ``fab_rx_credit`` are low, and beats in the pipelines are lost. Releases
-  1.0 and 1.1 clear these four outputs at the first ``clk_core`` edge that
-  samples the synchronised reset, so an assertion on an edge can leave them
-  high for one more cycle: the adapter and the fabric must ignore them in
-  the cycle after ``rst_core_n`` asserts. The 256-tag derivative clears them
-  as soon as the reset asserts (section 9.2).
+  ``fab_rx_credit`` are low, and beats in the pipelines are lost. The four
+  outputs fall as soon as ``rst_core_n`` asserts, so they change between
+  clock edges at that moment, and the adapter and the fabric must take them
+  as asynchronous then.
 * After core reset the block clears its tables, which takes 256 cycles, and
   only then raises ``fdi_rx_ready``. All tables deny until software has
   loaded them and ``LINK`` again, which it must do after every core reset.
 * The fabric must reset its beat credit count with ``rst_core_n``. The block
-  returns its six initial credits in the first six cycles after release.
-* A register reset alone disturbs no traffic. A register access in flight is
-  abandoned, and a write in flight may or may not take effect.
+  returns its six initial credits one per cycle from the third ``clk_core``
+  edge after release.
+* A register reset alone disturbs no traffic. ``reg_ack``, ``reg_rdata`` and
+  ``reg_irq`` fall as soon as ``rst_reg_n`` asserts. A register access in
+  flight is abandoned, and a write in flight may or may not take effect.
 * Inside the block the path from ``rst_core_n`` to its synchroniser is bounded
   to 500 ps and that from ``rst_reg_n`` to 2,000 ps, with no hold requirement
   (``constraints/func.sdc``).
@@ -609,21 +609,14 @@ and 2, for example), breaks this rule and waits for answers that never
 pass. The fabric beside the derivative must be set for 256 tags and the
 parity rule.
 
-The derivative's ``fdi_rx_ready``, ``fdi_tx_valid``, ``fab_tx_valid`` and
-``fab_rx_credit`` fall as soon as ``rst_core_n`` asserts, within the cycle,
-because their flops take the synchronised reset as an asynchronous clear
-(*Ambertide-CFW design review*, case D13). They fall between clock edges
-only at a core reset, so the adapter and the fabric must take them as
-asynchronous at that time. The ``ID`` register reads the same on both blocks, so the
-die's software must know which block it drives from the die's own
-configuration.
+The ``ID`` register reads the same on both blocks, so the die's software
+must know which block it drives from the die's own configuration.
 
 9.3 What changes against release 1.1
 ------------------------------------
 
 The figures that change for the die are listed below, from the sign-off
-runs of r11 (1.1) and r17 (the derivative, whose layout and views changed
-with the patch of case D13).
+runs of r11 (1.1) and r17 (the derivative).
 
 ===========================================  ================  ================
 Figure                                       1.1               Derivative

@@ -25,14 +25,15 @@ else is the same at both levels, and where a rule below holds for one level
 only, it says so. The low-power revision (release 1.1) has the ECO design's
 function. The 256-tag derivative has that function with ``TRACKER_TAGS`` at
 256 (section 4.3), and every rule below that names ``TRACKER_TAGS`` takes
-that figure there. Its four control outputs also clear as the core reset
-asserts (section 9.1). The speed grade (release 1.4) has release 1.3's
+that figure there. The speed grade (release 1.4) has release 1.3's
 function with a ``clk_core`` period of 0.833 ns and an ``ID`` of its own.
 
 All signals except the register port belong to ``clk_core`` (1.000 ns, and
 0.833 ns in the speed grade). The register port belongs to ``clk_reg``
 (5.000 ns in every release), which is asynchronous to ``clk_core``. Every
-input is sampled and every output is driven at the rising edge of its clock.
+input is sampled and every output is driven at the rising edge of its clock,
+except that the control and register-port outputs also fall as soon as their
+domain's reset asserts (section 9).
 The pipeline latencies of the rules below are counted in ``clk_core``
 cycles, so they are the same in the speed grade; waits set by the register
 port are not (section 8.2).
@@ -156,8 +157,9 @@ On ``fab_tx`` of the ECO design, an EVICT_CLEAN with its data-present bit
 set is a turned writeback (section 5.5) and is legal there only. On
 ``fdi_rx`` it is malformed at both levels.
 
-A null slot announces no data beat. On the inbound path it is forwarded as
-128 zero bits, whatever its other bits hold. On the outbound path it is
+A null slot is never malformed and announces no data beat, whatever its
+data-present bit. On the inbound path it is forwarded as 128 zero bits,
+whatever its other bits hold. On the outbound path it is
 forwarded unchanged unless a queued header is written into it.
 
 4. Policy tables
@@ -282,10 +284,10 @@ the same beat or in any later beat, finds the tag not outstanding. A tag at or
 above ``TRACKER_TAGS`` is never outstanding.
 
 An inbound response sampled on ``fdi_rx`` at edge n is also treated as not
-outstanding when an outbound snoop of its tag is sampled on ``fab_rx`` at edge
-n or n+1. The tracker entry read for the response may then belong to the tag's
-previous snoop, so the response is discarded and logged as RESP_UNEXPECTED and
-the new snoop stays outstanding. No legal response can fall in this window,
+outstanding when an outbound snoop that records its tag is sampled on
+``fab_rx`` at edge n or n+1. The tracker entry read for the response may then
+belong to the tag's previous snoop, so the response is discarded and logged
+as RESP_UNEXPECTED and the new snoop stays outstanding. No legal response can fall in this window,
 because its snoop has not yet left the block.
 
 When an outbound snoop records a tag in the same cycle in which an inbound
@@ -401,6 +403,7 @@ outbound beat may carry at most two snoops, at most one per tracker bank, and a
 tag below ``TRACKER_TAGS``. Of a beat that breaks this rule, the first snoop of
 each bank is recorded, and each other snoop (and every snoop with a tag at or
 above ``TRACKER_TAGS``) is logged as a fabric contract error and not recorded.
+A snoop with a tag at or above ``TRACKER_TAGS`` takes no bank.
 The beat itself is still forwarded unchanged. A snoop that is not recorded
 has no answer that the block will pass, so the fabric must not wait for one.
 
@@ -436,7 +439,9 @@ lost completion.
 
 The pops of a cycle are applied before its pushes, and the pushes of one
 cycle enter in slot order, so a push finds room when enough entries leave in
-the same cycle.
+the same cycle. A denied header sampled on ``fdi_rx`` at edge n queues its
+completion at edge n+4, after the pops of that edge, and a beat or idle cycle
+sampled on ``fab_rx`` at edge m takes queued headers at edge m+2.
 
 6.3 Beat credits
 ----------------
@@ -465,6 +470,10 @@ sends header beats only, so its first idle cycle opens early. With a saturated
 fabric, each withheld credit that leaves the fabric short opens one idle
 outbound cycle, which carries up to four queued headers, and the fabric keeps
 three of every four cycles. One denial per cycle is then answered in full.
+Denials at a higher rate against a saturated fabric fill the queue, and each
+completion that finds it full is lost and counted in ``CPL_LOST``. The
+specification's requirement 1, an error completion for every denied request
+or writeback, is met only up to that rate.
 
 7. Registers
 ============
@@ -478,14 +487,21 @@ requester drives ``reg_write``, ``reg_addr`` and ``reg_wdata`` and raises
 ``reg_ack`` when the access is complete, with ``reg_rdata`` valid for a read
 (0 for a write). The requester then lowers ``reg_req``, and the block lowers
 ``reg_ack`` and ``reg_rdata``. A new request may start once ``reg_ack`` is low.
+
+Let R be the ``clk_reg`` edge at which the block first samples ``reg_req``
+high. Outside core reset, ``reg_ack`` rises at the fourth ``clk_reg`` edge
+after R, the fifth for a write of ``LOG_INDEX``, or one edge later where a
+synchroniser resolves late. This holds at both core periods, 1.000 ns and
+0.833 ns, for ``reg_req`` raised as section 7.2 states.
 ``reg_addr`` bits 1:0 are ignored. A read of an unmapped address returns 0 and
 a write to it has no effect.
 
 7.2 Register map
 ----------------
 
-All registers lie in the core domain and are reset by core reset. The register
-map is given below.
+All registers lie in the core domain. Core reset resets all of them but
+``LOG_DATA_LO`` and ``LOG_DATA_HI``, which keep the row of the last
+``LOG_INDEX`` read. The register map is given below.
 
 =======  ===============  ====  ====================================================
 Offset   Name             Type  Contents
@@ -508,14 +524,21 @@ Offset   Name             Type  Contents
                                 a write commits TABLE_DATA to that row
 0x040    LOG_STATUS       RO    7:0 WRITE_PTR (next row written), 8 WRAPPED
 0x044    LOG_INDEX        RW    7:0 row; a write reads that log row
-0x048    LOG_DATA_LO      RO    bits 31:0 of the row read by LOG_INDEX
-0x04C    LOG_DATA_HI      RO    bits 63:32 of the row read by LOG_INDEX
+0x048    LOG_DATA_LO      RO    bits 31:0 of the row read by LOG_INDEX; not
+                                reset, undefined until the first LOG_INDEX
+                                write after power-up
+0x04C    LOG_DATA_HI      RO    bits 63:32 of the row read by LOG_INDEX; not
+                                reset, undefined until the first LOG_INDEX
+                                write after power-up
 0x080    COUNT[c]         RO    violations of cause c, at 0x080 + 4c; 32 bits,
                                 saturating; a write clears it
 0x0C0    LOG_DROP[c]      RO    log entries of cause c lost to a full log
                                 queue, at 0x0C0 + 4c; 16 bits, saturating; a
                                 write clears it
 =======  ===============  ====  ====================================================
+
+Bits that the table does not name read 0 and ignore writes, and
+``TABLE_CMD`` reads 0.
 
 Bits 31:8 of ``ID`` read 0x434657 in every release. Bits 7:0 are the revision
 code: 0x01 for releases 1.0, 1.1 and 1.2, which software cannot tell apart by
@@ -527,8 +550,8 @@ table's commit is still busy or before ``INIT_DONE``. Software reads
 ``STATUS`` before each commit. The tables cannot be read back.
 
 A register write takes effect at one ``clk_core`` edge, its write edge X. Let
-R be the ``clk_reg`` edge at which the block first samples ``reg_req`` high
-for the write, and Treg and Tcore the ``clk_reg`` and ``clk_core`` periods.
+R be the write's edge of section 7.1, and Treg and Tcore the ``clk_reg`` and
+``clk_core`` periods.
 X is the first ``clk_core`` edge later than R + Treg + 3 Tcore, or the next
 one where the request's synchroniser resolves late:
 
@@ -606,8 +629,10 @@ late):
 The log is a ring of 256 rows of 64 bits. Violations enter an 8-entry log queue
 in the order inbound slot 0 to 3, then outbound; the queue writes one row per
 cycle at ``WRITE_PTR`` and advances it. An entry that finds the queue full is
-dropped and counted in ``LOG_DROP`` of its cause. A register read of the log
-takes priority over a queue write. The row format is given below.
+dropped and counted in ``LOG_DROP`` of its cause. A ``LOG_INDEX`` write with
+write edge X reads its row at edge X+1, and the queue writes no row at that
+edge. The row written at an edge frees its entry for the entries of that
+edge, as in the completion queue. The row format is given below.
 
 =======  ==========  ================================================
 Bits     Field       Meaning
@@ -635,6 +660,13 @@ which its slot does not read the table, or reads the same row. The commit
 register stays in use until two cycles after the last copy is written, and
 ``HOME_BUSY`` or ``PERM_BUSY`` reads 1 until then. A commit never takes a cycle
 from a lookup, so no header is ever denied because of it.
+
+The edges are these. A header sampled on ``fdi_rx`` at edge n occupies its
+slot's copy at edge n+1, the I2 edge. For a ``TABLE_CMD`` write with write
+edge X, a copy is written at the first edge from X+2 on that no header of its
+slot occupies with another row. ``HOME_BUSY`` or ``PERM_BUSY`` reads 0 from
+edge W+2 on, where W is the edge at which the last copy is written, so from
+X+4 at the earliest.
 
 8.2 Further commits
 -------------------
@@ -707,32 +739,39 @@ the first ``clk_core`` edge after it asserts until it releases,
 ``fdi_rx_ready``, ``fdi_tx_valid``, ``fab_tx_valid`` and ``fab_rx_credit`` are
 low, ``fdi_rx_valid`` and ``fab_rx_valid`` are ignored, and beats in the
 pipelines are lost. An assertion at the same instant as a ``clk_core`` rising
-edge counts as before that edge, so the four outputs are low after it.
+edge counts as before that edge, so the four outputs are low after it. They
+fall as soon as ``rst_core_n`` asserts, within the cycle, so they meet this
+rule for an assertion at any instant.
 
-In the 256-tag derivative the four outputs clear asynchronously, as soon as
-``rst_core_n`` asserts, and so meet this rule for an assertion at any instant.
-In the frozen design, the ECO design and the low-power revision they clear
-synchronously, at the first ``clk_core`` edge that samples the synchronised
-reset. An assertion that falls on an edge can then leave them high until the
-next edge. The adapter and the fabric must therefore ignore these outputs
-for one cycle after the core reset asserts on those levels. All registers, counters, queues, the log pointer and the
-tracker's outstanding tags are cleared. Register accesses wait without
-acknowledge until core reset has ended.
+All registers but ``LOG_DATA_LO`` and ``LOG_DATA_HI`` (section 7.2), the
+counters, the queues, the log pointer and the tracker's outstanding tags are
+cleared. A register access whose completion has already reached the register
+side when the core reset asserts can be acknowledged while the core is in
+reset, and the reset clears its effect. Every other access in flight waits
+without acknowledge until the core reset has ended. It is then performed,
+again if the core had performed it before, and acknowledged, so a write is
+then in force.
 
 After release, the block writes deny values (all zeros) into every row of all
-four copies of both tables, which takes 256 cycles. ``STATUS.INIT_DONE`` then
-reads 1 and ``fdi_rx_ready`` rises and stays high until the next core reset.
-Software must load the tables and ``LINK`` again after every core reset. The
-six initial beat credits are returned in the first six cycles after release,
-while the tables are written, so the outbound path runs from then on and only
-``fdi_rx_ready`` waits for ``INIT_DONE``.
+four copies of both tables, which takes 256 cycles. Software must load the
+tables and ``LINK`` again after every core reset. The edges below are counted
+from the ``rst_core_n`` rise, and each is one edge later where the reset
+synchroniser resolves late.
+
+* The six initial beat credits are on ``fab_rx_credit`` one per cycle from
+  the third ``clk_core`` edge, while the tables are written, so the outbound
+  path runs from then on.
+* ``STATUS.INIT_DONE`` is set at the 258th edge.
+* ``fdi_rx_ready`` rises at the 259th edge and stays high until the next core
+  reset.
 
 9.2 Register reset
 ------------------
 
 ``rst_reg_n`` asserts asynchronously and releases through its own
 synchroniser. It clears only the register port: ``reg_ack``, ``reg_rdata`` and
-``reg_irq`` are low during it. The core keeps forwarding traffic and keeps its
+``reg_irq`` fall as soon as it asserts, within the ``clk_reg`` cycle, and are
+low during it, at power-up too. The core keeps forwarding traffic and keeps its
 registers. A register access in flight is abandoned: a write may or may not
 have taken effect. After release, the first request is served once the core
 side has seen the abandoned request end.
@@ -740,9 +779,10 @@ side has seen the abandoned request end.
 10. Latency and rate
 ====================
 
-An inbound beat sampled on ``fdi_rx`` at edge n appears on ``fab_tx`` at edge
-n+7. An outbound beat sampled on ``fab_rx`` at edge n appears on ``fdi_tx`` at
-edge n+4. Both hold whatever the verdict. Both paths take one beat in every
-cycle (512 Gb/s each way at 1.000 ns, 614.65 Gb/s at 0.833 ns) and check
-four headers per cycle. While ``fab_tx_valid`` or ``fdi_tx_valid`` is low,
-the data output holds its last beat (after the first beat since core reset).
+An inbound beat sampled on ``fdi_rx`` at edge n is sampled by the fabric on
+``fab_tx`` at edge n+7. An outbound beat sampled on ``fab_rx`` at edge n is
+sampled by the adapter on ``fdi_tx`` at edge n+4. Both hold whatever the
+verdict. Both paths take one beat in every cycle (512 Gb/s each way at 1.000
+ns, 614.65 Gb/s at 0.833 ns) and check four headers per cycle. While
+``fab_tx_valid`` or ``fdi_tx_valid`` is low, the data output holds its last
+beat (after the first beat since core reset).

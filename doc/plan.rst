@@ -223,6 +223,12 @@ headers, which is one completion per cycle, so one denial per cycle is
 answered in full and the fabric keeps three quarters of its rate. Above that
 rate the queue fills and the losses are counted (``CPL_LOST``).
 
+This misses requirement 1 of the specification, which asks that every denied
+request or writeback be answered with an error completion. The block answers
+every denial only up to one per cycle against a saturated fabric. Denials at
+a higher rate lose their completions while the fabric keeps sending, so their
+requesters wait for ever. The miss is listed in the README's table of targets.
+
 The start of the rule follows from the queue and the credit loop. At one
 denial per cycle against a saturated fabric of header beats only, the queue
 gains an entry in every cycle and loses none before the first idle cycle, so
@@ -410,9 +416,16 @@ Clock         Sinks    Buffers  Leaf     Latency      Skew   Largest slew    Wir
 their own reset synchronisers (``cfw_reset_sync``, two flops). The scan flops of
 ASAP7 have no asynchronous reset, so functional flops reset synchronously from
 the synchronised reset, and the first clock edge after assertion clears them.
-In test mode a synchroniser output follows its port, so the tester controls
-reset. The synchronisers need an asynchronous reset, which the scan flops lack,
-so they stay off the scan chains.
+The flops that drive a control or register-port output are the exception,
+because the interface specification makes those outputs low as soon as their
+reset asserts (sections 9.1 and 9.2). They take the synchronised reset as an
+asynchronous clear. These are the flops of ``fdi_rx_ready``, ``fdi_tx_valid``,
+``fab_tx_valid`` and ``fab_rx_credit`` on the core reset, and those of
+``reg_ack``, ``reg_rdata`` and both stages of the ``reg_irq`` synchroniser on
+the register reset, 39 flops in all. In test mode a synchroniser output
+follows its port, so the tester controls reset. The synchronisers and the 39
+flops need an asynchronous reset, which the scan flops lack, so they stay off
+the scan chains.
 
 What each reset does at the ports is given in the interface specification
 (section 9). After core reset the block clears every row of all four copies of
@@ -440,14 +453,15 @@ pipeline ranks alone hold
 11 x 513 = 5,643 flops, so the ``clk_core`` chains are several hundred flops
 long. The macros are not on the chains.
 
-The floorplan stage swaps every flop that has a scan twin for it (11,451
-flops in this build), and the four flops of the two reset synchronisers
-(``DFFASRHQNx1_ASAP7_75t_R``, which have no twin) stay plain and off the
-chains (``build/flow/floorplan.log``). ``flow/scan.tcl`` stitches the chains
+The floorplan stage swaps every flop that has a scan twin for it (11,412
+flops in this build), and the 43 flops with an asynchronous clear
+(``DFFASRHQNx1``, which has no twin), four in the two reset synchronisers and
+the 39 output flops of section 4.2, stay plain and off the chains
+(``build/flow/floorplan.log``). ``flow/scan.tcl`` stitches the chains
 after the first global placement and again after the clock tree, with the
 flops of each clock leaf together. The chains of this build are listed in
 ``build/flow/reports/scan_chains.rpt``: chains 0 to 14 on ``clk_core`` hold
-754 or 755 flops each, and chain 15 on ``clk_reg`` holds 135.
+754 or 755 flops each, and chain 15 on ``clk_reg`` holds 100.
 
 4.4 Register-port crossing
 --------------------------
@@ -1226,10 +1240,7 @@ review*.
 The derivative (level ``cfw_t256``) is release 1.1's function with
 ``TRACKER_TAGS`` at 256, the count that the specification plans, in place of
 384 (``t256/rtl.patch`` on the revision's RTL), synthesized in the power mode
-from its own workload dump. A second patch (``t256/reset_outputs.patch``)
-clears its four control outputs asynchronously as the core reset asserts
-(*Ambertide-CFW design review*, case D13), which changes four flops and
-nothing else. Each slot has two tracker banks split by tag
+from its own workload dump. Each slot has two tracker banks split by tag
 parity, 8 tracker macros and 17 macros in all. The scripts of section 6 lay
 it out again from RTL in an outline of its own, with 1.1's ports and pin
 order on every edge. Its limits are the specification's targets with goals
