@@ -90,7 +90,7 @@ CI_LANES        ?= 4
 CI_SIGNOFF_JOBS ?= 4
 
 CI_GROUPS ?= frozen lp t256 fast eco metal function-t256 function-t256-metal function-t256-fast function-lp \
-             function-eco function
+             function-eco function reset
 
 CI_STEPS_frozen        := place place-report check-floorplan check-floorplan-bad equivalence \
                           scan-shift scan-shift-broken vt-share vt-share-over early
@@ -108,6 +108,7 @@ CI_STEPS_function-lp   := function-lp
 CI_STEPS_function-t256 := function-t256
 CI_STEPS_function-t256-metal := function-t256-metal
 CI_STEPS_function-t256-fast  := function-t256-fast
+CI_STEPS_reset         := bench-reg-reset-four-state bench-reg-reset-bad bench-core-reset-edge-bad
 
 CI_STEPS = ci-sources $(foreach group,$(CI_GROUPS),$(CI_STEPS_$(group)))
 
@@ -119,6 +120,7 @@ CI_VARS_t256   ?= T256_CPUS=5-6 T256_SPARE_CPUS=5-6 THREADS=2
 CI_VARS_eco    ?= CPUS=7 THREADS=1
 CI_VARS_metal  ?= T256_METAL_CPUS=10 CPUS=10 THREADS=1
 CI_VARS_fast   ?= T256_FAST_CPUS=11-12 THREADS=2
+CI_VARS_reset  ?= SIM_THREADS=2
 
 # Every make that reads the copied sources redoes their stamps, and two makes
 # doing so at once race on the same files. The groups therefore take the
