@@ -242,12 +242,10 @@ ECO_NETLIST   := $(ECO_FLOW)/6_final.v
 
 .PHONY: signoff own-checks eco-own-checks lp-own-checks check-floorplan-eco check-floorplan-eco-bad release
 
-# The four-state runs of the locked bench at the levels after the frozen
-# design. reset_core and reset_reg stop there on the locked bench's reg_irq
-# expectation in register reset (tb/pending), so they are left out; the
-# directed reset benches cover both resets in four states instead.
-FOUR_STATE_RUNS = $(filter-out reset_core reset_reg,$(BENCH_RUNS) $(ECO_RUNS))
-
+# A locked bench run that stops in four states on the bench's reg_irq
+# expectation in register reset (tb/pending) is left out of a level's
+# four-state check, which would judge nothing after that point; the directed
+# reset benches cover both resets in four states at every level.
 # The directed reset benches, their four-state power-up case and their
 # mutants, on one level's RTL: $(call reset_benches,FILES.f,SIM_BUILD,VARIABLES)
 reset_benches = $(MAKE) --no-print-directory bench-reg-reset bench-reg-reset-four-state bench-reg-reset-bad \
@@ -257,7 +255,8 @@ reset_benches = $(MAKE) --no-print-directory bench-reg-reset bench-reg-reset-fou
 own-checks: finish macro-views
 	$(MAKE) --no-print-directory scan-shift scan-shift-broken SCAN_NETLIST=$(FINAL_NETLIST) CHECK_DIR=build/checks/final
 	$(MAKE) --no-print-directory vt-share vt-share-over VT_NETLIST=$(FINAL_NETLIST)
-	$(MAKE) --no-print-directory check-floorplan check-floorplan-bad bench-four-state
+	$(MAKE) --no-print-directory check-floorplan check-floorplan-bad bench-four-state \
+		POPPY_RUNS="$(filter-out reset_reg,$(BENCH_RUNS))"
 	$(call reset_benches,rtl/files.f,$(SIM_BUILD))
 
 # The same on the ECO layout, which must also keep the frozen layout's die,

@@ -81,7 +81,7 @@ LP_NETLIST := $(LP_FLOW)/6_final.v
 
 lp-bench-four-state: lp-src
 	$(MAKE) --no-print-directory -C $(LP_SRC) -f $(CURDIR)/tools/sim.mk bench-four-state SIM_BUILD=$(LP_SIM) \
-		POPPY_RUNS="$(FOUR_STATE_RUNS)" ARGS_erratum=+test=erratum
+		POPPY_RUNS="$(filter-out reset_core,$(BENCH_RUNS) $(ECO_RUNS))" ARGS_erratum=+test=erratum
 
 # Scan shift through every chain, the SLVT share, the floorplan and the
 # four-state bench, as on the frozen layout

@@ -88,7 +88,7 @@ T256_NETLIST := $(T256_FLOW)/6_final.v
 
 t256-bench-four-state: t256-src
 	$(MAKE) --no-print-directory -C $(T256_SRC) -f $(CURDIR)/tools/sim.mk bench-four-state $(T256_SIM_VARS) \
-		POPPY_RUNS="$(FOUR_STATE_RUNS)"
+		POPPY_RUNS="$(filter-out reset_reg,$(BENCH_RUNS) $(ECO_RUNS))"
 
 # Scan shift through every chain, the SLVT share, the floorplan and the
 # four-state bench, as on the released layouts, and the snoop bank and table

@@ -90,7 +90,7 @@ t256-fast-bench-bad: t256-fast-src t256-metal-src
 
 t256-fast-bench-four-state: t256-fast-src
 	$(MAKE) --no-print-directory -C $(T256_FAST_SRC) -f $(CURDIR)/tools/sim.mk bench-four-state $(T256_FAST_SIM_VARS) \
-		POPPY_RUNS="$(FOUR_STATE_RUNS)"
+		POPPY_RUNS="$(BENCH_RUNS) $(ECO_RUNS)"
 
 t256-fast-activity: t256-fast-src
 	$(MAKE) --no-print-directory -C $(T256_FAST_SRC) -f $(CURDIR)/tools/sim.mk activity $(T256_FAST_SIM_VARS)

@@ -252,7 +252,7 @@ t256-metal-own-checks: t256-metal macro-views
 
 t256-metal-bench-four-state: t256-metal-src
 	$(MAKE) --no-print-directory -C $(T256_METAL_SRC) -f $(CURDIR)/tools/sim.mk bench-four-state $(T256_METAL_SIM_VARS) \
-		SIM_BUILD=$(T256_METAL_SIM) POPPY_RUNS="$(FOUR_STATE_RUNS)"
+		SIM_BUILD=$(T256_METAL_SIM) POPPY_RUNS="$(filter-out reset_reg,$(BENCH_RUNS) $(ECO_RUNS))"
 
 # Release 1.3's routed picture with the spare clusters drawn in, the source
 # of doc/images/routed_t256_metal.png
