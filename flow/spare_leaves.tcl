@@ -5,7 +5,15 @@
 # The tree builder gives a spare flop far from other registers a leaf of its
 # own. Each spare flop on a leaf that clocks spare flops alone is hung on the
 # nearest leaf of the ungated tree that also clocks other registers, and the
-# buffers left without a load are taken out.
+# buffers left without a load are taken out. A leaf is as near as its nearest
+# pin, buffer or register, because the router joins the new pin to the
+# nearest point of the leaf's wire.
+#
+# A spare flop with no shared leaf within 40 um keeps its own leaf. Spare
+# flops hung 84 to 90 um from their leaves reached 61 to 68 ps of clock slew
+# at the typical corner, over the 60 ps limit, and the spare's own leaf
+# buffer is sized for it.
+set spare_leaf_reach 40.0
 
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -79,22 +87,31 @@ if {![llength $shared]} {
 # ==============================================================================
 
 set farthest 0.0
+set moved 0
+set kept 0
 set emptied {}
 foreach iterm $alone {
     lassign [[$iterm getInst] getLocation] x y
     set best ""
     foreach leaf $shared {
         lassign $leaf net buffer
-        lassign [$buffer getLocation] leaf_x leaf_y
-        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $net
-            set best_distance $distance
+        foreach pin [$net getITerms] {
+            lassign [[$pin getInst] getLocation] pin_x pin_y
+            set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $net
+                set best_distance $distance
+            }
         }
+    }
+    if {$best_distance > $spare_leaf_reach * $dbu} {
+        incr kept
+        continue
     }
     lappend emptied [$iterm getNet]
     $iterm disconnect
     $iterm connect $best
+    incr moved
     set farthest [expr {max($farthest, $best_distance / double($dbu))}]
 }
 
@@ -120,5 +137,5 @@ while {[llength $emptied]} {
     lappend emptied $feed
 }
 
-puts [format "spare leaves: %d spare flops moved to shared leaves, farthest %.1f um from the leaf buffer, %d buffers removed" \
-    [llength $alone] $farthest $removed]
+puts [format "spare leaves: %d spare flops moved to shared leaves, farthest %.1f um from a pin of the leaf, %d kept beyond %.0f um, %d buffers removed" \
+    $moved $farthest $kept $spare_leaf_reach $removed]
