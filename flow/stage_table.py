@@ -64,14 +64,16 @@ def main():
             if len(fields) != 5:
                 sys.exit(f"{args.failing}:{number}: cannot read '{line.strip()}'")
             slack, cells, start, end = float(fields[0]), int(fields[1]), fields[2], fields[3]
+            # A slack just below zero is written as -0.0, which fails too.
+            below = fields[0].startswith("-")
             listed += 1
-            failing += slack < 0
+            failing += below
             rank = rank_of(start, end)
             if rank is None:
                 unplaced.append(f"{start} -> {end}")
                 continue
             row = rows[rank]
-            row[0] += slack < 0
+            row[0] += below
             if row[1] is None or slack < row[1]:
                 row[1:] = [slack, cells, f"{start} -> {end}"]
     if unplaced:
