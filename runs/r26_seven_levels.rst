@@ -12,7 +12,7 @@ Run r26: all seven levels in one uninterrupted make signoff
 Run r26 ran ``make signoff`` once, without a stop, in a clean clone of
 release 1.4's commit 2a9daa7, with a bare environment (only ``PATH``,
 ``FLOW_HOME``, ``PDK_ROOT``, ``PYTHON_EXE``, ``TMPDIR`` and an empty
-``HOME``). It ran every step of the release notes, section 6.2: the seven
+``HOME``). It ran every step of the release notes, section 7.2: the seven
 layouts, the seven whole sign-off runs with their own scripts, the check of
 the released layouts with its changed DEF, the hand-off views of releases
 1.0 to 1.4 and release 1.3's views built twice. It exited 0 after 136.5 min,

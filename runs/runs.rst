@@ -67,6 +67,13 @@ r23    2ffadd0 (v)   256       sign-off   +9.6     0         +13.0       0      
 r24    c7c0e64 (w)   256       sign-off   +19.4    0         +14.7       0       not run      32,070 (126.6x253.3)
 r25    2a9daa7 (x)   256       sign-off   +23.5    0         +13.1       0       0            32,070 (126.6x253.3)
 r26    2a9daa7 (y)   256       sign-off   +23.5    0         +13.1       0       0            32,070 (126.6x253.3)
+r27    101e0cb (z1)  384       sign-off   +21.9    0         +1.5        0       0            34,721 (131.8x263.5)
+r27    101e0cb (z2)  384       sign-off   +13.9    0         +2.0        0       0            34,721 (131.8x263.5)
+r27    101e0cb (z3)  384       sign-off   +19.3    0         +11.2       0       0            34,721 (131.8x263.5)
+r27    101e0cb (z4)  256       sign-off   +34.5    0         +9.8        0       0            32,070 (126.6x253.3)
+r27    101e0cb (z5)  256       sign-off   +35.3    0         +14.9       0       0            32,070 (126.6x253.3)
+r27    101e0cb (z6)  256       sign-off   +36.6    0         +14.2       0       0            32,070 (126.6x253.3)
+r27    195c908 (z7)  256       sign-off   +13.2    0         +14.5       0       0            32,070 (126.6x253.3)
 =====  ============  ========  =========  =======  ========  ==========  ======  ===========  ==================
 
 (a) less one later change of the register bridge, see the record.
@@ -129,6 +136,11 @@ r26    2a9daa7 (y)   256       sign-off   +23.5    0         +13.1       0      
 (y) release 1.4 in one uninterrupted ``make signoff`` of all seven levels
     from a clean checkout of 2a9daa7, each layout equal to its release's
     hashes; ``SIGNOFF PASS``, and the release bars passed.
+(z) rows z1 to z7: the frozen design, candidates 1.0.1 (ECO design), 1.1.1
+    and 1.2.1, the spare base, 1.3.1 and 1.4.1, with the reset outputs
+    mended, each signed off whole in the work area with its own checks;
+    ``SIGNOFF OPEN`` on the locked bench's register-reset runs
+    (``tb/pending``).
 
 From r04 on, the slack is that of the sign-off command on the routed layout
 with extracted parasitics: setup at SS and hold as the worst of all corners
@@ -160,4 +172,6 @@ Run r24 counted the spare base's hold buffers by class and tried the
 settings that the speed grade now takes. Run r25 built release 1.4's layout
 and signed it off in the work area; its rows in ``runs/signoff.csv`` are
 those of that run. Run r26 is the first uninterrupted ``make signoff`` of
-all seven levels, with run r21's and run r25's figures.
+all seven levels, with run r21's and run r25's figures. Run r27 laid out all seven levels again with the control and
+register-port outputs cleared as their reset asserts and signed each off in
+the work area; the rows of ``runs/signoff.csv`` are now those of that run.
