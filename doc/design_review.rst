@@ -766,7 +766,10 @@ given below with their fix, which every level carries (run r27).
        asynchronous clear (block plan, section 4.2).
      - Directed bench ``cfw_reg_reset_tb`` at every level, in two states and
        in four for the power-up case, which fails at every level without the
-       fix (run r27).
+       fix (run r27). The locked bench still expects ``reg_irq`` unchanged
+       until the first ``clk_reg`` edge of a register reset, so its runs
+       ``reset_reg`` and ``reset_core`` are open where that reset asserts
+       between a rising and a falling edge (``tb/pending``).
 
 7. Review of the spare base and the metal-only change
 =====================================================

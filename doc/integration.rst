@@ -302,7 +302,7 @@ The GDS holds the final layout with the standard-cell layouts merged in. The
 three SRAM macro masters stay empty cells, since the flow merges no layout
 for them, and the GDS holds no metal fill. Its library and cell dates are
 zeros, so the same layout always streams to the same file (*Ambertide-CFW
-release notes*, section 6.4).
+release notes*, section 7.4).
 
 The abstract gives the outline (134.46 x 268.92 um, a block), the 2,176
 signal pins of section 2.2 and the supply pins ``VDD`` and ``VSS`` as the M9
@@ -791,3 +791,43 @@ The I1 rank behind the west inputs is no longer clock-gated, so the block's
 power no longer falls with the adapter's idle cycles at that rank. Its
 spare cells are those of release 1.3 in kind and place, and a later metal
 change follows section 10.2 on release 1.4's own database.
+
+12. Candidates 1.0.1 to 1.4.1
+=============================
+
+Each candidate replaces its release on the same die, bumps and pins, with
+the same ``ID`` (*Ambertide-CFW release notes*, section 6). What changes at
+the ports is the following.
+
+* ``reg_ack``, ``reg_rdata`` and ``reg_irq`` fall as soon as ``rst_reg_n``
+  asserts, and are low during it and while it is held low at power-up. A
+  requester whose reset is separate from ``rst_reg_n`` no longer sees the
+  acknowledge of an access that the reset has abandoned.
+* At candidates 1.0.1 and 1.1.1, ``fdi_rx_ready``, ``fdi_tx_valid``,
+  ``fab_tx_valid`` and ``fab_rx_credit`` fall as soon as ``rst_core_n``
+  asserts, as they already did from release 1.2 on, so the adapter and the
+  fabric need not ignore them for a cycle after a core reset.
+* The outputs that fall at a reset change between clock edges at that
+  moment, so the die must take them as asynchronous then.
+
+The candidates are not yet released (*Ambertide-CFW release notes*,
+section 6.2). The candidates' figures are listed below, from the sign-off
+run r27. A clock's figure is its mean arrival at the port
+registers, in ps, as the sign-off ``clocks`` check gives it.
+
+====================================  =============  =============  =============  =============  =============
+Figure                                1.0.1          1.1.1          1.2.1          1.3.1          1.4.1
+====================================  =============  =============  =============  =============  =============
+Power at the workload, mW             63.79          57.80          51.05          51.54          63.13
+clk_core at port registers, SS / FF   363.4 / 222.4  349.8 / 210.6  372.8 / 231.1  377.9 / 229.6  335.9 / 198.7
+clk_reg at port registers, SS / FF    66.0 / 40.1    66.9 / 41.0    66.5 / 40.5    67.2 / 41.1    87.0 / 52.3
+Setup slack at SS, ps                 +13.9          +19.3          +34.5          +36.6          +13.2
+Hold slack at FF, ps                  +2.0           +11.2          +9.8           +14.2          +14.5
+Port registers from the mean, SS, ps  32.8           23.9           20.2           18.3           16.8
+Static drop, VDD / VSS, %             0.78 / 0.75    0.68 / 0.66    0.91 / 0.70    0.90 / 0.71    1.48 / 0.85
+====================================  =============  =============  =============  =============  =============
+
+The timing models time ``reg_ack``, ``reg_rdata``, ``reg_irq`` and the four
+control outputs from their clocks alone; the fall at a reset has no arc in
+them, so the die times no path from a reset port to these outputs.
+

@@ -1897,9 +1897,14 @@ run r24).
 The spare clusters are those of the spare base, placed by the same stage
 with the same 25 um reach. After the tree is built, each spare flop that
 hangs on a leaf of spare flops alone moves to the nearest leaf of the
-ungated tree that clocks other registers as well, and the buffers left
-without a load are removed (``flow/spare_leaves.tcl``). The scan chains are
-stitched again by leaf after that step.
+ungated tree that clocks other registers as well, measured to that leaf's
+nearest pin, and the buffers left without a load are removed
+(``flow/spare_leaves.tcl``). A spare flop with no such leaf within 40 um
+keeps its own leaf, because spare flops hung 84 to 90 um away reached 61 to
+68 ps of clock slew at TT, over the 60 ps limit (run r27). In candidate
+1.4.1 all nine spare flops on leaves of their own keep them, as in the
+spare base (design review, M13). The scan chains are stitched again by leaf
+after that step.
 
 11.6 Bench
 ----------

@@ -10,7 +10,8 @@ Ambertide-CFW is the coherent-link firewall between one die-to-die adapter
 and the coherent fabric of a compute die, one flat block in ASAP7 at
 1.0 GHz, and at 1.2 GHz in its speed grade. Five releases of it have been
 made. Each is named by its commit, and the repository holds no tags. The
-releases are listed below.
+releases are listed below. Their layouts with the reset outputs mended
+(section 6) are candidates 1.0.1 to 1.4.1, not yet released.
 
 =======  =======  =================================================  =====
 Release  Commit   Level                                              Run
@@ -123,7 +124,7 @@ P5     The clock tree's branches behind the new gates switch only when     clock
 
 The RTL change is a patch on the ECO design's RTL (``lp/rtl.patch``),
 applied to a copy in ``build/lp/src``, so both levels of release 1.0 still
-rebuild byte for byte, as run r11 found (section 6.3). The locked bench passes on
+rebuild byte for byte, as run r11 found (section 7.3). The locked bench passes on
 the revision unchanged, with its mutants and coverage. A directed bench of
 its own (``tests/cfw_reset_tags_tb.sv``) answers the review's finding that
 no run showed a core reset clearing the outstanding tags (*Ambertide-CFW
@@ -190,13 +191,14 @@ the *Ambertide-CFW design review* holds the cases worked through for it
 3.2 Reset of the control outputs
 --------------------------------
 
-A second patch (``t256/reset_outputs.patch``) clears the four control
-outputs (``fdi_rx_ready``, ``fdi_tx_valid``, ``fab_tx_valid`` and
-``fab_rx_credit``) as soon as the core reset asserts. The locked bench
-asserts that reset on a clock edge at 256 tags. Releases 1.0 and 1.1 clear
-these outputs at the next edge and can leave them high for one cycle
-(*Ambertide-CFW design review*, case D13, and *Ambertide-CFW interface
-specification*, section 9.1). Only release 1.2 carries this change.
+At its release commit a second patch (``t256/reset_outputs.patch``) cleared
+the four control outputs (``fdi_rx_ready``, ``fdi_tx_valid``,
+``fab_tx_valid`` and ``fab_rx_credit``) as soon as the core reset asserts,
+because the locked bench asserts that reset on a clock edge at 256 tags.
+Releases 1.0 and 1.1 clear these outputs at the next edge and can leave them
+high for one cycle (*Ambertide-CFW design review*, case D13). Releases 1.2
+to 1.4 carry the clear; the candidates of section 6 carry it at every level
+in the RTL itself.
 
 3.3 Against release 1.1
 -----------------------
@@ -247,7 +249,7 @@ changed in metal alone so that its ``ID`` reads 0x4346_5703 (level
 ``cfw_t256_metal``, the release). The RTL is release 1.2's with both of its
 patches, and the ``ID`` change is a third patch with its bench patch
 (``t256_metal/``), applied to copies, so releases 1.0 to 1.2 still rebuild
-byte for byte (section 6.3). The *Ambertide-CFW block plan* derives the spare
+byte for byte (section 7.3). The *Ambertide-CFW block plan* derives the spare
 cells, the two margins and the metal change (section 10), and the
 *Ambertide-CFW integration notes* give where the spares stand and how a
 later metal change uses them (section 10).
@@ -367,10 +369,71 @@ hold buffers of the west inputs, which switch with every beat (2.05 mW of
 hold buffers against 0.75 mW). The macros draw 39.71 mW at the speed
 grade's figures.
 
-6. Making and checking a release
+6. Candidates 1.0.1 to 1.4.1
+============================
+
+6.1 Outputs cleared at reset
+----------------------------
+
+Every release kept ``reg_ack``, ``reg_rdata`` and ``reg_irq`` at their
+values from a register reset's assertion to the next ``clk_reg`` edge, up to
+5 ns, and releases 1.0 and 1.1 kept the four control outputs high for one
+cycle after a core reset asserted on a ``clk_core`` edge (*Ambertide-CFW
+design review*, cases D13 and D14). In the candidates the 39 flops that drive
+these outputs take the synchronised reset as an asynchronous clear, in the
+RTL of every level (*Ambertide-CFW block plan*, section 4.2), so the outputs
+fall as soon as their reset asserts (*Ambertide-CFW interface
+specification*, sections 9.1 and 9.2). Nothing else changes, and each
+candidate reads the ``ID`` of its release.
+
+Every level was laid out again by its own scripts in run r27: the frozen
+design, the revision, the derivative, the spare base and the speed grade
+from their RTL, the ECO design by the erratum's ECO on the new frozen layout
+(2.29% of its 54,527 cells changed), and the metal ECO by the same
+metal-only change on the new spare base (17 instances, 0.032% of its 53,866
+cells). Two directed benches test both resets at every level, and fail on
+the RTL of the releases (*Firewall testbench*, section 12).
+
+6.2 Why they are not released
+-----------------------------
+
+A release needs every check closed (section 7.1). The locked bench's
+register-port monitor takes ``reg_irq`` as unchanged until the first
+``clk_reg`` edge of a register reset, and its reference model then expects
+it high while an enabled status bit is set. Wherever a register reset
+asserts between a rising and a falling ``clk_reg`` edge, its runs
+``reset_reg`` and ``reset_core`` therefore fail, and with them the coverage
+and mutant checks, which need every run to pass. ``tb/pending`` lists these
+items, and the sign-off command gives ``SIGNOFF OPEN`` at every level. Once
+the locked bench follows section 9.2 of the interface specification, the
+candidates can take the release bars with their layouts unchanged, whose
+content hashes ``runs/release_1.0.1_layouts.txt`` to
+``runs/release_1.4.1_layouts.txt`` hold.
+
+6.3 Against the releases
+------------------------
+
+The figures below come from the sign-off runs of r21 (releases 1.0 to 1.3)
+and r25 (1.4), and of r27 (the candidates).
+
+Each cell gives the release's figure, then the candidate's.
+
+=============  ===============  ==============  ==================  =============  ===============
+Level          Setup at SS, ps  Hold at FF, ps  Port registers, ps  Power, mW      Placed cells
+=============  ===============  ==============  ==================  =============  ===============
+frozen design  +42.6 / +21.9    +10.6 / +1.5    21.7 / 27.9         63.50 / 63.41  53,876 / 54,527
+1.0 / 1.0.1    +39.7 / +13.9    +11.3 / +2.0    20.8 / 32.8         63.80 / 63.79  54,689 / 55,507
+1.1 / 1.1.1    +20.4 / +19.3    +11.3 / +11.2   24.7 / 23.9         57.90 / 57.80  55,290 / 55,465
+1.2 / 1.2.1    +23.1 / +34.5    +9.0 / +9.8     42.8 / 20.2         51.15 / 51.05  52,309 / 51,842
+spare base     +19.9 / +35.3    +14.6 / +14.9   15.4 / 18.3         51.25 / 51.54  53,053 / 53,866
+1.3 / 1.3.1    +18.7 / +36.6    +14.6 / +14.2   15.4 / 18.3         51.25 / 51.54  53,053 / 53,866
+1.4 / 1.4.1    +23.5 / +13.2    +13.1 / +14.5   16.7 / 16.8         62.73 / 63.13  53,493 / 53,342
+=============  ===============  ==============  ==================  =============  ===============
+
+7. Making and checking a release
 ================================
 
-6.1 Release bars
+7.1 Release bars
 ----------------
 
 A release is a commit whose levels have passed the whole sign-off command
@@ -438,7 +501,7 @@ signoff`` of all six levels without a stop in a clean checkout of f579fe5,
 with the same layouts and figures, and ran release 1.3's release bars there
 with the same result and the same mutant survivors.
 
-6.2 Steps of make signoff
+7.2 Steps of make signoff
 -------------------------
 
 ``make signoff`` builds the seven levels from the sources and signs each off
@@ -466,17 +529,19 @@ Step  Work                                                                 Tool 
 ``signoff-t256-spare``, ``signoff-t256-metal`` and ``signoff-t256-fast`` do
 one level each.
 
-6.3 Released layouts
+7.3 Released layouts
 --------------------
 
 Released layouts must rebuild as the runs of their releases wrote them.
-``make check-release-layouts`` compares the final DEF and GDS of all seven
-levels with the content hashes of runs r09, r11, r17, r20 and r25
-(``runs/release_1.0_layouts.txt`` to ``runs/release_1.4_layouts.txt``), and
-``make check-release-layouts-bad`` must see it refuse a frozen DEF with one
+Releases 1.0 to 1.4 rebuild from their own commits, which hold their lists
+of content hashes. At the present commit ``make check-release-layouts``
+compares the final DEF and GDS of all seven levels with the content hashes
+of candidates 1.0.1 to 1.4.1 of run r27 (``runs/release_1.0.1_layouts.txt``
+to ``runs/release_1.4.1_layouts.txt``), and ``make
+check-release-layouts-bad`` must see it refuse a frozen DEF with one
 coordinate changed.
 
-6.4 Hand-off views
+7.4 Hand-off views
 ------------------
 
 The views of each release are written by the targets below.
@@ -507,7 +572,7 @@ Every view is byte for byte the same when it is built again from the same
 layout, so deliveries can be compared by checksum, and no view carries a
 date. The GDS merge writes the library and cell dates of the stream as
 zeros, and the SPEF's ``*DATE`` is empty. The SHA-256 of a ``cfw.gds`` is
-then its content hash in the release's list (section 6.3). The GDS files
+then its content hash in the release's list (section 7.3). The GDS files
 written up to run r21 carry the time of writing instead, so a rebuilt
 ``cfw.gds`` matches them by content hash only.
 
@@ -525,7 +590,7 @@ of boundary paths name the results folder of the layout in their first
 lines, so views written from a copy of the layout in another folder differ
 in those lines.
 
-6.5 Memory
+7.5 Memory
 ----------
 
 The sign-off runs share the machine's 47 GB, so ``make signoff`` sets the

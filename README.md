@@ -6,7 +6,10 @@ every inbound header against a home-range table, an agent permission table
 and a snoop tracker, removes what the policy denies with fixed latency, and
 answers denied requests with error completions merged into free outbound
 header slots. It is one flat block in ASAP7 at 1.0 GHz, and at 1.2 GHz in
-its speed grade. The block exists at the seven levels below.
+its speed grade. The block exists at the seven levels below. Every level
+now clears its control and register-port outputs as soon as their reset
+asserts; these layouts are candidates 1.0.1 to 1.4.1 of the five releases,
+not yet released.
 
 | Level | Name | What it is |
 |---|---|---|
@@ -18,53 +21,54 @@ its speed grade. The block exists at the seven levels below.
 | `cfw_t256_metal` | metal ECO, release 1.3 | the spare base with its own `ID`, changed in metal only |
 | `cfw_t256_fast` | speed grade, release 1.4 | release 1.3's function at 0.833 ns in its die, with an ungated I1 rank and its own `ID` |
 
-![Routed layout of release 1.4, spare clusters in red](doc/images/routed_t256_fast.png)
+![Routed layout of the speed grade, candidate 1.4.1, spare clusters in red](doc/images/routed_t256_fast.png)
 
 ## Targets and results
 
 The table gives each target of the specification against the measured
-figure of each level. The first six columns come from run r21
-([runs/r21_six_levels.rst](runs/r21_six_levels.rst)), one uninterrupted
-`make signoff` in a clean clone of commit f579fe5, in which every level gave
-`SIGNOFF PASS`, and release 1.4's from run r25
-([runs/r25_release_1_4.rst](runs/r25_release_1_4.rst)), its whole sign-off
-at release commit 2a9daa7 (`SIGNOFF PASS`, 30 checks). Run r26
-([runs/r26_seven_levels.rst](runs/r26_seven_levels.rst)), one uninterrupted
-`make signoff` of all seven levels in a clean clone of 2a9daa7 (136.5 min,
-peak 31.8 GB), gave `SIGNOFF PASS` at every level with these figures and
-layouts, and release 1.4's release bars passed after it. Release 1.4's limits
-are those of its own locked file where they differ. Every layout is byte for
-byte that of its release (runs r09, r11, r17, r20 and r25). The block is
-flat, so sign-off timing is the whole block's.
+figure of each level, from run r27
+([runs/r27_reset_outputs.rst](runs/r27_reset_outputs.rst)): every level laid
+out again with its control and register-port outputs cleared as their reset
+asserts, and run through the whole sign-off command with its own scripts in
+the work area. No level is signed off. The command gives `SIGNOFF OPEN` at
+all seven, on the locked bench's register-reset runs and the checks that
+need them (`tb/pending`), and every other check passed; the own scripts
+passed. The figures of releases 1.0 to 1.4 (runs r21 and r25, and the
+uninterrupted `make signoff` of run r26 with `SIGNOFF PASS` at every level)
+stand beside the candidates' in the release notes (section 6.3). The speed
+grade's limits are those of its own locked file where they differ. The block
+is flat, so sign-off timing is the whole block's.
 
-| Target | Limit | Frozen design | 1.0: ECO design | 1.1: low-power revision | 1.2: 256-tag derivative | Spare base | 1.3: metal ECO | 1.4: speed grade | Check |
+| Target | Limit | Frozen design | 1.0.1: ECO design | 1.1.1: low-power revision | 1.2.1: 256-tag derivative | Spare base | 1.3.1: metal ECO | 1.4.1: speed grade | Check |
 |---|---|---|---|---|---|---|---|---|---|
-| Run, commit | | r21, f579fe5 | r21, f579fe5 | r21, f579fe5 | r21, f579fe5 | r21, f579fe5 | r21, f579fe5 | r25, 2a9daa7 | |
+| Run, commit |  | r27, 101e0cb | r27, 101e0cb | r27, 101e0cb | r27, 101e0cb | r27, 101e0cb | r27, 101e0cb | r27, 195c908 |  |
+| Sign-off verdict | `SIGNOFF PASS` | `SIGNOFF OPEN`, coverage | `SIGNOFF OPEN`, 4 checks | `SIGNOFF OPEN`, 4 checks | `SIGNOFF OPEN`, 4 checks | `SIGNOFF OPEN`, 4 checks | `SIGNOFF OPEN`, 4 checks | `SIGNOFF OPEN`, 4 checks | `tb/pending` |
 | Inbound throughput | 512 Gb/s | 512 Gb/s | 512 Gb/s | 512 Gb/s | 512 Gb/s | 512 Gb/s | 512 Gb/s | 614.65 Gb/s (>= 614.6) | sign-off `bench`, `goals` |
 | Outbound throughput | 512 Gb/s | 512 Gb/s | 512 Gb/s | 512 Gb/s | 512 Gb/s | 512 Gb/s | 512 Gb/s | 614.65 Gb/s (>= 614.6) | sign-off `bench`, `goals` |
 | Headers checked per cycle | 4 | 4.000 | 4.000 | 4.000 | 4.000 | 4.000 | 4.000 | 4.000 | sign-off `bench`, `goals` |
 | Inbound / outbound latency | 7 / 4 cycles | 7 / 4 | 7 / 4 | 7 / 4 | 7 / 4 | 7 / 4 | 7 / 4 | 7 / 4 | bench, every run |
-| Setup, func, SS 0.63 V 100 C, 5% OCV | >= 0 | +42.6 ps | +39.7 ps | +20.4 ps | +23.1 ps | +19.9 ps | +18.7 ps | +23.5 ps at 0.833 ns | sign-off `slack` |
-| Hold, both modes, all corners | >= 0, flow margin 12 ps | +10.6 ps (FF) | +11.3 ps (FF) | +11.3 ps (FF) | +9.0 ps (FF) | +14.6 ps (FF) | +14.6 ps (FF) | +13.1 ps (FF) | sign-off `slack` |
-| Port registers' clock skew, func, SS | sign-off 50 ps, plan 30 ps | 21.7 ps | 20.8 ps | 24.7 ps | 42.8 ps (plan missed) | 15.4 ps | 15.4 ps | 16.7 ps | sign-off `clocks`, own `check-port-skew` |
-| Static IR drop per rail | <= 3% | VDD 0.78%, VSS 0.72% | VDD 0.78%, VSS 0.72% | VDD 0.68%, VSS 0.67% | VDD 0.92%, VSS 0.70% | VDD 0.94%, VSS 0.70% | VDD 0.94%, VSS 0.70% | VDD 1.43%, VSS 0.95% | sign-off `ir` |
-| Power at the workload | 1.1 <= 60.0 mW, derivative <= 54.0 mW | 63.5 mW | 63.8 mW | 57.9 mW | 51.15 mW | 51.25 mW | 51.25 mW | 62.73 mW (<= 65.0) | sign-off `power`, `goals` |
-| SLVT share | <= 35% of cells | 2.2% | 2.4% | 5.8% | 2.4% | 2.3% | 2.3% | 12.0% | own `vt-share` |
-| Starting utilization, outline | 53%, 2:1 | 53.09%, 2.000 | same die and core | 53.00%, 2.000 | 52.93%, 2.000 | 53.15% with spares, 1.2's die | base's | 53.15% with spares, 1.3's die | own `check-floorplan` |
+| Error completion for each denied request or writeback | every one (requirement 1) | 1 denial per cycle against a saturated fabric; more are lost and counted (missed) | same | same | same | same | same | same | plan, section 2.3; bench `review3` |
+| Setup, func, SS 0.63 V 100 C, 5% OCV | >= 0 | +21.9 ps | +13.9 ps | +19.3 ps | +34.5 ps | +35.3 ps | +36.6 ps | +13.2 ps at 0.833 ns | sign-off `slack` |
+| Hold, both modes, all corners | >= 0, flow margin 12 ps | +1.5 ps (FF) | +2.0 ps (FF) | +11.2 ps (FF) | +9.8 ps (FF) | +14.9 ps (FF) | +14.2 ps (FF) | +14.5 ps (FF) | sign-off `slack` |
+| Port registers' clock skew, func, SS | sign-off 50 ps, plan 30 ps | 27.9 ps | 32.8 ps (plan missed) | 23.9 ps | 20.2 ps | 18.3 ps | 18.3 ps | 16.8 ps | sign-off `clocks`, own `check-port-skew` |
+| Static IR drop per rail | <= 3% | VDD 0.78%, VSS 0.75% | VDD 0.78%, VSS 0.75% | VDD 0.68%, VSS 0.66% | VDD 0.91%, VSS 0.70% | VDD 0.90%, VSS 0.71% | VDD 0.90%, VSS 0.71% | VDD 1.48%, VSS 0.85% | sign-off `ir` |
+| Power at the workload | 1.1 <= 60.0 mW, derivative <= 54.0 mW | 63.41 mW | 63.79 mW | 57.80 mW | 51.05 mW | 51.54 mW | 51.54 mW | 63.13 mW (<= 65.0) | sign-off `power`, `goals` |
+| SLVT share | <= 35% of cells | 4.3% | 5.0% | 5.4% | 3.9% | 3.1% | 3.1% | 11.3% | own `vt-share` |
+| Starting utilization, outline | 53%, 2:1 | 53.10%, 2.000 | same die and core | 53.03%, 2.000 | 52.93%, 2.000 | 53.15% with spares, 1.2.1's die | base's | 53.18% with spares, 1.3.1's die | own `check-floorplan` |
 | Die area (outline goal) | <= 36,160 um2, derivative <= 33,900 um2 | 36,159 um2 | 36,159 um2 | 36,159 um2 | 33,452 um2 | 33,452 um2 | 33,452 um2 | 33,452 um2 | sign-off `goals` |
 | Signal layers M1 to M7, power M8 and M9 | as stated | as stated | as stated | as stated | as stated | as stated | as stated | as stated | sign-off `routing` |
 | DRC, LVS, router markers | none | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 | sign-off `drc`, `lvs`, `routing` |
-| Full scan, clock gating | all flops on chains | 16 chains, 57 gates | 16 chains, 57 gates | 16 chains, 315 gates | 16 chains, 307 gates | 16 chains, 307 gates | 16 chains, 307 gates | 16 chains, 303 gates | own `scan-shift` |
-| Coverage, lines and branches | 90% | 99.8%, 99.7% | 99.8%, 99.7% | 99.8%, 99.7% | 99.8%, 99.7% | 99.8%, 99.7% | 99.8%, 99.7% | 99.8%, 99.7% | sign-off `coverage` |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | sign-off `mutants` |
+| Full scan, clock gating | all flops on chains | 16 chains, 57 gates, 43 flops off | 16 chains, 57 gates, 43 flops off | 16 chains, 303 gates, 43 flops off | 16 chains, 295 gates, 43 flops off | 16 chains, 295 gates, 43 flops off | 16 chains, 295 gates, 43 flops off | 16 chains, 291 gates, 43 flops off | own `scan-shift` |
+| Coverage, lines and branches | 90% | not counted (open) | not counted (open) | not counted (open) | not counted (open) | not counted (open) | not counted (open) | not counted (open) | sign-off `coverage` |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | not drawn (open) | not drawn (open) | not drawn (open) | not drawn (open) | not drawn (open) | not drawn (open) | sign-off `mutants` |
 | Ports and pin order kept | as 1.0 / 1.1 / 1.2 | -- | as frozen | unchanged | unchanged | unchanged, pins too | unchanged | unchanged, pins too | sign-off `frozen` |
-| Outline, pins, macros, cells unchanged | as start | -- | unchanged, cells but 140 | -- | -- | outline and pins as 1.2 | all, cell layers too | outline and pins as 1.3 | sign-off `frozen`, own `check-floorplan` |
+| Outline, pins, macros, cells unchanged | as start | -- | unchanged, cells but 133 | -- | -- | outline and pins as 1.2.1 | all, cell layers too | outline and pins as 1.3.1 | sign-off `frozen`, own `check-floorplan` |
 | Spare cells, 25 um reach | about 1% of instances | -- | -- | -- | -- | 688 in 43 clusters, 22.5 um worst | 16 used | 688 in 43 clusters | own `t256-spare-check-floorplan` |
-| Changed standard-cell instances | <= 3% | -- | 2.03% (1,093 of 53,876) | -- | -- | -- | 0.032% (17 of 53,053), 0 cells moved | -- | own `t256-metal-check`, sign-off `goals` |
-| Cells (synthesized) | about 48,000 | 53,876 (37,690) | 54,689 (37,924) | 55,290 (37,467) | 52,309 (35,382) | 53,053 (35,382) | 53,053 (35,341) | 53,493 (35,197) | sign-off `size` |
+| Changed standard-cell instances | <= 3% | -- | 2.29% of 54,527 | -- | -- | -- | 0.032% (17 of 53,866), 0 cells moved | -- | own `t256-metal-check`, sign-off `goals` |
+| Cells (synthesized) | about 48,000 | 54,527 (37,643) | 55,507 (38,393) | 55,465 (37,674) | 51,842 (35,440) | 53,866 (35,440) | 53,866 (35,225) | 53,342 (35,303) | sign-off `size` |
 
 The frozen, ECO and revision layouts share a die of 134.46 x 268.92 um; the
-derivative's, kept by the spare base and releases 1.3 and 1.4, is
+derivative's, kept by the spare base and the metal ECO and speed grade, is
 129.33 x 258.66 um.
 The specification's about 48,000 cells was an estimate, and the design is
 neither padded nor cut to meet it (block plan, section 1.2).
@@ -73,33 +77,41 @@ neither padded nor cut to meet it (block plan, section 1.2).
 
 Closed:
 
-- the interface specification, the plan and the design review (cases R1 to R10, C1 to C6, E1 to E12, L1 to L9, D1 to D13, M1 to M17), and the Murphi models;
+- the interface specification, the plan and the design review (cases R1 to R10, C1 to C6, E1 to E12, L1 to L9, D1 to D14, M1 to M17), and the Murphi models;
 - the RTL of every unit, frozen at commit e49ca40, and the self-checking testbench with its reference model, mutants and coverage;
 - the constraints of both modes and the flow to GDS, with a power report at every stage (`make power-report`);
 - releases 1.0 to 1.4 with their hand-off views (release notes, sections 1 to 6), and release 1.3's 688 spare cells, its `ID` by a metal-only change and the spare base's two margins (block plan, section 10);
 - release 1.4, the 1.2 GHz speed grade, with every target of its locked limits met at sign-off (run r25; block plan, section 11), release 1.3's failing endpoints at 0.833 ns by rank (run r23), its hold buffers by class against the spare base's (runs r24 and r25), its spare flops on shared clock leaves (design review, M13), and hand-off views that rebuild byte for byte (run r22);
 - E7 and E12 stated in the interface specification (sections 5.1, 7.2 and 7.3) and tested at every level by a directed bench with three refused mutants;
-- `SIGNOFF PASS` at all seven levels with the own scripts passing, in one uninterrupted `make signoff` from a clean checkout (run r26).
+- `SIGNOFF PASS` at all seven levels of releases 1.0 to 1.4 with the own scripts passing, in one uninterrupted `make signoff` from a clean checkout of commit 2a9daa7 (run r26);
+- the control and register-port outputs cleared as soon as their reset asserts, at every level (design review, D13 and D14; block plan, section 4.2), with two directed benches that fail on the releases' RTL and pass on every level (*Firewall testbench*, section 12), every level laid out again and run through the whole sign-off with its own scripts passing (run r27);
+- the edges of the queue, the register port, the log, the commits, leaving core reset and the latencies stated in the interface specification, each read off the RTL and seen in simulation.
 
 Open and listed:
 
 - A second commit to a table waits for a gap in the traffic, which peer requests can hold off indefinitely (interface specification, section 8.2; design review, section 3).
-- Releases 1.0 and 1.1 clear their control outputs at the edge after the core reset asserts, so they can stay high one cycle (interface specification, section 9.1; design review, D13).
-- Release 1.2's port registers spread 42.8 ps at SS (`i7_valid`), within the sign-off 50 ps but over the plan's 30 ps, and its worst hold is +9.0 ps at FF, under the flow's 12 ps; release 1.2's layout is not redone, and the spare base meets both (15.4 ps, +14.6 ps) (plan, sections 9.6 and 10.4).
+- Requirement 1 asks that every denied request or writeback be answered with an error completion. The block answers up to one denial per cycle against a saturated fabric; above that rate completions are lost and counted in `CPL_LOST` (block plan, section 2.3; interface specification, section 6.3).
+- No level is signed off at the present commit: the sign-off command gives `SIGNOFF OPEN` at all seven, because the locked bench expects `reg_irq` to hold until the first `clk_reg` edge of a register reset, and its runs `reset_reg` and `reset_core` fail where that reset asserts between a rising and a falling edge, with the coverage and mutant checks that need every run (`tb/pending`; release notes, section 6.2). Candidates 1.0.1 to 1.4.1 are therefore not released, and each level's four-state check leaves out the locked run that stops there (*Firewall testbench*, section 12).
+- The 39 output flops with an asynchronous clear have no scan twin and stay off the scan chains, with the four reset synchroniser flops (block plan, section 4.3).
+- The plan's own margins are missed at some candidates of run r27, within the sign-off limits: the worst hold at FF is under the flow's 12 ps at the frozen design (+1.5 ps, a scan path), candidate 1.0.1 (+2.0 ps), 1.1.1 (+11.2 ps) and 1.2.1 (+9.8 ps), and candidate 1.0.1's port registers spread 32.8 ps at SS against the plan's 30 ps (plan, sections 9.6 and 10.4). Release 1.2 missed both as well (42.8 ps, +9.0 ps).
 - Releases 1.0 to 1.2 read one `ID`, so the die's software must know which of them it drives; release 1.3 reads its own (design review, D3 and M4).
-- Release 1.3's spare flops hang partly on small clock leaves of their own (design review, M13), which release 1.4 no longer has; the flat timing of the derivative and of releases 1.3 and 1.4 in the die was not run.
-- Release 1.4's hold from the ungated I1 rank into the I2 flops reads 7 ps below the flow at sign-off (+13.1 ps against the plan's 12 ps), and its directed benches run `clk_reg` at five core periods rather than 5.0 ns (design review, S8 and S9).
-- Release 1.4's locked power goal of 65.0 mW is 0.2 mW above its own derivation, 39.7 mW of macros and 1.2 times 20.9 mW (design review, S12); the block draws 62.73 mW.
+- The spare flops of release 1.3 and of candidates 1.3.1 and 1.4.1 hang partly on small clock leaves of their own (design review, M13), because no shared leaf lies within 40 um of them (block plan, section 11.5); the flat timing of the derivative and of releases 1.3 and 1.4 in the die was not run.
+- Release 1.4's hold from the ungated I1 rank into the I2 flops read 7 ps below the flow at sign-off (+13.1 ps against the plan's 12 ps; candidate 1.4.1's worst is +14.5 ps, an east input), and the directed benches run `clk_reg` at five core periods rather than 5.0 ns (design review, S8 and S9).
+- The speed grade's locked power goal of 65.0 mW is 0.2 mW above its own derivation, 39.7 mW of macros and 1.2 times 20.9 mW (design review, S12); candidate 1.4.1 draws 63.13 mW.
 - An event at the edge of a counter clear keeps its `IRQ_STATUS` bit but is cleared from the count (interface specification, section 7.3).
 - The DRC check runs the kit's deck on a part of the die's windows per draw (76 of 378 in run r17, 68 of 338 for the metal ECO in run r19), and windows that no draw reached were not checked.
-- Mutant survivors are argued unobservable (*Firewall testbench*, sections 6, 7.5, 8.3); the derivative's `cfw_home_table.sv:37` is caught only by the extra table commit bench (section 10), and at a release the locked bench alone stands (release notes, section 6.1).
+- Mutant survivors are argued unobservable (*Firewall testbench*, sections 6, 7.5, 8.3); the derivative's `cfw_home_table.sv:37` is caught only by the extra table commit bench (section 10), and at a release the locked bench alone stands (release notes, section 7.1).
 - The locked size limit plans 96,000 cells, twice the specification's estimate.
 
-`tb/pending`, the sign-off command's one list of open items, holds no row.
+`tb/pending`, the sign-off command's one list of open items, holds the rows of the locked bench's register-reset runs named above.
 
 ## Releases
 
 Each release is named by its commit, and the release notes describe it.
+Candidates 1.0.1 to 1.4.1, the same levels with the reset outputs mended,
+are not released while their sign-off is open (release notes, section 6);
+`runs/release_1.0.1_layouts.txt` to `runs/release_1.4.1_layouts.txt` hold
+their layouts' content hashes.
 
 | Release | Level | Commit | Run |
 |---|---|---|---|
@@ -120,7 +132,8 @@ mutants and coverage of each level, the flow through global placement of the
 frozen design, the revision, the derivative, the spare base and the speed
 grade with their floorplan checks, the placed netlist's equivalence with the
 RTL, the early sign-off run of all seven levels (the ECO design and the metal ECO on their
-synthesized netlists), and the scan shift and SLVT share scripts; each own
+synthesized netlists), the scan shift and SLVT share scripts, and the
+register-reset bench in four states with the reset benches' mutants; each own
 check also runs on a bad input, which must fail. Steps run in groups side by
 side (`CI_GROUPS` in the `Makefile`), logs in `build/ci/`. In a clean clone
 of commit 2a9daa7, with a bare environment and an empty `HOME`, CI passed
@@ -135,7 +148,7 @@ all 35 steps in 746 s.
 `make signoff-LEVEL` (`cfw`, `eco`, `lp`, `t256`, `t256-spare`, `t256-metal`,
 `t256-fast`) signs off one level, and `make power-report` gives a stage's power at the
 workload. The release notes give the steps and memory of `make signoff`
-(section 6).
+(section 7).
 
 The project needs the machine's `signoff` command, which is its sign-off. A
 level is signed off only when that command reports `SIGNOFF PASS`. The
