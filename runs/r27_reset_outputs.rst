@@ -56,8 +56,11 @@ frozen DEF, so the flow repeats and the new figures come from the change.
 * The metal ECO used 16 spare gates and changed 17 instances and 38 nets of
   the new spare base (0.032% of its 53,866 cells), with no cell moved.
 
-``runs/release_1.0.1_layouts.txt`` to ``runs/release_1.4.1_layouts.txt``
-hold the content hashes of the final DEF and GDS.
+The speed grade was laid out three times, for the spare flops' clock slew
+(section 3); its third layout is candidate 1.4.1, with the inputs of commit
+195c908. ``runs/release_1.0.1_layouts.txt`` to
+``runs/release_1.4.1_layouts.txt`` hold the content hashes of the final DEF
+and GDS.
 
 3. Sign-off
 ===========
@@ -87,7 +90,7 @@ Level               Verdict                                     Wall time  Peak 
 ``cfw_t256``        ``SIGNOFF OPEN``, 26 passed                 25.9 min   24.0 GB  alone
 ``cfw_t256_spare``  ``SIGNOFF OPEN``, 26 passed                 28.9 min   32.8 GB  beside the frozen design
 ``cfw_t256_metal``  ``SIGNOFF OPEN``, 26 passed                 24.6 min   33.9 GB  beside the speed grade
-``cfw_t256_fast``   ``SIGNOFF OPEN``, 26 passed                 20.1 min   24.4 GB  alone, second layout
+``cfw_t256_fast``   ``SIGNOFF OPEN``, 26 passed                 20.1 min   24.4 GB  alone, third layout
 ==================  ==========================================  =========  =======  =============================================
 
 At every level but the frozen design the open checks are ``bench``,
