@@ -749,8 +749,10 @@ given below with their fix, which every level carries (run r27).
        clears asynchronously, so they fall as the reset asserts whatever the
        order (block plan, section 4.2).
      - Directed bench ``cfw_core_reset_edge_tb`` at every level, which fails
-       on the frozen, ECO and low-power RTL without the fix, and sign-off
-       ``coverage`` of the derivative (run r27).
+       on the frozen, ECO and low-power RTL without the fix (run r27). The
+       locked bench's ``reset_core`` run, which asserts the reset on an edge
+       at 256 tags, is open at the derivative's levels for the reason of
+       D14.
    * - D14
      - Register reset while an access is acknowledged. A read of ``ID`` is
        acknowledged and the requester holds ``reg_req`` high, with
