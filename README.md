@@ -136,8 +136,9 @@ synthesized netlists), the scan shift and SLVT share scripts, and the
 register-reset bench in four states with the reset benches' mutants; each own
 check also runs on a bad input, which must fail. Steps run in groups side by
 side (`CI_GROUPS` in the `Makefile`), logs in `build/ci/`. In a clean clone
-of commit 2a9daa7, with a bare environment and an empty `HOME`, CI passed
-all 35 steps in 746 s.
+of commit a7c80f7, with a bare environment and an empty `HOME`, CI passed
+all 38 steps in 766 s; the function steps then give `SIGNOFF PARTIAL` with
+the open items of `tb/pending`.
 
     make signoff         # the seven levels from the sources, signed off, with views
     make release         # the release bars on the released levels
