@@ -4,7 +4,7 @@
 diff -ruN a/rtl/cfw.sv b/rtl/cfw.sv
 --- a/rtl/cfw.sv
 +++ b/rtl/cfw.sv
-@@ -121,6 +121,7 @@
+@@ -124,6 +124,7 @@
    logic [15:0]                              access_addr;
    logic [31:0]                              access_wdata;
    logic [31:0]                              access_rdata;
@@ -12,7 +12,7 @@ diff -ruN a/rtl/cfw.sv b/rtl/cfw.sv
    logic                                     access_done;
    logic                                     home_commit_valid;
    logic                                     home_commit_load;
-@@ -513,6 +514,7 @@
+@@ -520,6 +521,7 @@
      .access_addr  (access_addr),
      .access_wdata (access_wdata),
      .access_rdata (access_rdata),
@@ -20,7 +20,7 @@ diff -ruN a/rtl/cfw.sv b/rtl/cfw.sv
      .access_done  (access_done),
      .irq_core     (irq_core)
    );
-@@ -525,6 +527,7 @@
+@@ -532,6 +534,7 @@
      .access_addr       (access_addr),
      .access_wdata      (access_wdata),
      .access_rdata      (access_rdata),
@@ -51,7 +51,7 @@ diff -ruN a/rtl/cfw_pkg.sv b/rtl/cfw_pkg.sv
 diff -ruN a/rtl/cfw_reg_bridge.sv b/rtl/cfw_reg_bridge.sv
 --- a/rtl/cfw_reg_bridge.sv
 +++ b/rtl/cfw_reg_bridge.sv
-@@ -19,6 +19,7 @@
+@@ -20,6 +20,7 @@
    output logic [15:0] access_addr,
    output logic [31:0] access_wdata,
    input  logic [31:0] access_rdata,
@@ -59,15 +59,15 @@ diff -ruN a/rtl/cfw_reg_bridge.sv b/rtl/cfw_reg_bridge.sv
    input  logic        access_done,
    input  logic        irq_core
  );
-@@ -88,7 +89,7 @@
-       reg_rdata <= 32'd0;
+@@ -85,7 +86,7 @@
      end else if (finish) begin
-       reg_ack   <= 1'b1;
--      reg_rdata <= access_rdata;
-+      reg_rdata <= access_rdata | late_rdata;
-     end else if (reg_ack && !req_in) begin
-       reg_ack   <= 1'b0;
-       reg_rdata <= 32'd0;
+       request <= 1'b0;
+       ack_q   <= 1'b1;
+-      rdata_q <= access_rdata;
++      rdata_q <= access_rdata | late_rdata;
+     end else if (ack_q && !req_in) begin
+       ack_q   <= 1'b0;
+       rdata_q <= 32'd0;
 diff -ruN a/rtl/cfw_regs.sv b/rtl/cfw_regs.sv
 --- a/rtl/cfw_regs.sv
 +++ b/rtl/cfw_regs.sv

@@ -42,9 +42,12 @@ module cfw #(
   // Resets
   logic                                     rst_n;
   logic                                     reg_rst_n;
+  logic                                     port_rst_n;
+  logic                                     reg_port_rst_n;
 
   // Inbound ranks
   logic                                     rx_ready;
+  logic                                     rx_credit;
   logic                                     i1_valid;
   logic [BEAT_BITS-1:0]                     i1_data;
   logic [SLOTS-1:0][SLOT_BITS-1:0]          i1_slots;
@@ -154,14 +157,16 @@ module cfw #(
     .clk         (clk_core),
     .rst_async_n (rst_core_n),
     .test_mode   (test_mode),
-    .rst_sync_n  (rst_n)
+    .rst_sync_n  (rst_n),
+    .rst_port_n  (port_rst_n)
   );
 
   cfw_reset_sync u_reg_reset_sync (
     .clk         (clk_reg),
     .rst_async_n (rst_reg_n),
     .test_mode   (test_mode),
-    .rst_sync_n  (reg_rst_n)
+    .rst_sync_n  (reg_rst_n),
+    .rst_port_n  (reg_port_rst_n)
   );
 
   // Scan chains are stitched in the layout
@@ -171,29 +176,21 @@ module cfw #(
   // West port flops (I1)
   // ==========================================================================
 
-  // The control outputs clear as soon as the core reset asserts. A
-  // synchronous clear could miss an assertion that falls on a clock edge and
-  // leave the output high after that edge.
-  always_ff @(posedge clk_core or negedge rst_n) begin
-    if (!rst_n)
-      rx_ready <= 1'b0;
-    else
-      rx_ready <= init_done;
-  end
-
   always_ff @(posedge clk_core) begin
-    if (!rst_n)
+    if (!rst_n) begin
+      rx_ready <= 1'b0;
       i1_valid <= 1'b0;
-    else
+    end else begin
+      rx_ready <= init_done;
       i1_valid <= fdi_rx_valid && rx_ready;
+    end
   end
 
   always_ff @(posedge clk_core) begin
     i1_data <= fdi_rx_data;
   end
 
-  assign fdi_rx_ready = rx_ready;
-  assign i1_slots     = i1_data;
+  assign i1_slots = i1_data;
 
   // ==========================================================================
   // Inbound framing
@@ -368,21 +365,16 @@ module cfw #(
   end
 
   always_ff @(posedge clk_core) begin
-    if (!rst_n)
+    if (!rst_n) begin
       i6_valid <= 1'b0;
-    else
-      i6_valid <= i5_valid;
-  end
-
-  always_ff @(posedge clk_core or negedge rst_n) begin
-    if (!rst_n)
       i7_valid <= 1'b0;
-    else
+    end else begin
+      i6_valid <= i5_valid;
       i7_valid <= i6_valid;
+    end
   end
 
-  assign fab_tx_valid = i7_valid;
-  assign fab_tx_data  = i7_data;
+  assign fab_tx_data = i7_data;
 
   // ==========================================================================
   // East port flops (O1)
@@ -410,7 +402,7 @@ module cfw #(
     .port_valid      (fab_rx_valid),
     .o1_valid        (o1_valid),
     .o1_data         (o1_data),
-    .credit          (fab_rx_credit),
+    .credit          (rx_credit),
     .o3_valid        (o3_valid),
     .o3_data         (o3_data),
     .snoop_valid     (snoop_valid),
@@ -441,15 +433,29 @@ module cfw #(
     o4_data <= o3_data;
   end
 
-  always_ff @(posedge clk_core or negedge rst_n) begin
+  always_ff @(posedge clk_core) begin
     if (!rst_n)
       o4_valid <= 1'b0;
     else
       o4_valid <= o3_valid;
   end
 
-  assign fdi_tx_valid = o4_valid;
-  assign fdi_tx_data  = o4_data;
+  assign fdi_tx_data = o4_data;
+
+  // ==========================================================================
+  // Control outputs
+  // ==========================================================================
+
+  // The four control outputs are low from the instant the core reset asserts,
+  // whatever their flops hold. The flops clear at the clk_core edges of the
+  // reset and stay on the scan chains.
+  cfw_port_clear #(
+    .WIDTH (4)
+  ) u_core_port_clear (
+    .d     ({rx_credit, o4_valid, i7_valid, rx_ready}),
+    .rst_n (port_rst_n),
+    .q     ({fab_rx_credit, fdi_tx_valid, fab_tx_valid, fdi_rx_ready})
+  );
 
   // ==========================================================================
   // Completion queue
@@ -501,6 +507,7 @@ module cfw #(
     .rst_reg_n    (reg_rst_n),
     .clk_core     (clk_core),
     .rst_core_n   (rst_n),
+    .rst_port_n   (reg_port_rst_n),
     .reg_req      (reg_req),
     .reg_write    (reg_write),
     .reg_addr     (reg_addr),

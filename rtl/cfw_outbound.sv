@@ -280,22 +280,15 @@ module cfw_outbound
   assign release_one = !port_valid && withheld != 3'd0;
   assign due         = owed + 3'(port_valid && !withhold) + 3'(release_one);
 
-  // The credit output clears as soon as the core reset asserts, as the
-  // block's other control outputs do.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      credit <= 1'b0;
-    else
-      credit <= due != 3'd0;
-  end
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      credit     <= 1'b0;
       owed       <= INITIAL_CREDITS;
       withheld   <= 3'd0;
       beat_phase <= 2'd0;
       idle_seen  <= 1'b0;
     end else begin
+      credit <= due != 3'd0;
       if (due != 3'd0)
         owed <= due - 3'd1;
       else

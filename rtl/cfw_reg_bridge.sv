@@ -7,6 +7,7 @@ module cfw_reg_bridge (
   input  logic        rst_reg_n,
   input  logic        clk_core,
   input  logic        rst_core_n,
+  input  logic        rst_port_n,
   input  logic        reg_req,
   input  logic        reg_write,
   input  logic [15:0] reg_addr,
@@ -40,6 +41,9 @@ module cfw_reg_bridge (
   logic [15:0] hold_addr;
   logic [31:0] hold_wdata;
   logic        request;
+  logic        ack_q;
+  logic [31:0] rdata_q;
+  logic        irq_q;
   logic [1:0]  core_state_seen;
   logic        start;
   logic        finish;
@@ -68,30 +72,23 @@ module cfw_reg_bridge (
 
   // The core registers hold access_rdata until the next access, which cannot
   // start before this side has seen IDLE, so it is taken here directly.
-  assign start  = req_in && !request && !reg_ack && core_state_seen == CORE_IDLE;
+  assign start  = req_in && !request && !ack_q && core_state_seen == CORE_IDLE;
   assign finish = request && core_state_seen == CORE_DONE;
 
   always_ff @(posedge clk_reg) begin
-    if (!rst_reg_n)
-      request <= 1'b0;
-    else if (start)
-      request <= 1'b1;
-    else if (finish)
-      request <= 1'b0;
-  end
-
-  // The port outputs clear as soon as the register reset asserts, so that a
-  // requester never sees an acknowledge from logic that is in reset.
-  always_ff @(posedge clk_reg or negedge rst_reg_n) begin
     if (!rst_reg_n) begin
-      reg_ack   <= 1'b0;
-      reg_rdata <= 32'd0;
+      request <= 1'b0;
+      ack_q   <= 1'b0;
+      rdata_q <= 32'd0;
+    end else if (start) begin
+      request <= 1'b1;
     end else if (finish) begin
-      reg_ack   <= 1'b1;
-      reg_rdata <= access_rdata;
-    end else if (reg_ack && !req_in) begin
-      reg_ack   <= 1'b0;
-      reg_rdata <= 32'd0;
+      request <= 1'b0;
+      ack_q   <= 1'b1;
+      rdata_q <= access_rdata;
+    end else if (ack_q && !req_in) begin
+      ack_q   <= 1'b0;
+      rdata_q <= 32'd0;
     end
   end
 
@@ -113,13 +110,23 @@ module cfw_reg_bridge (
     .q     (core_state_seen)
   );
 
-  cfw_sync #(
-    .ASYNC_CLEAR (1'b1)
-  ) u_irq_sync (
+  cfw_sync u_irq_sync (
     .clk   (clk_reg),
     .rst_n (rst_reg_n),
     .d     (irq_core),
-    .q     (reg_irq)
+    .q     (irq_q)
+  );
+
+  // The port outputs are low from the instant the register reset asserts,
+  // whatever their flops hold: rst_port_n is the register reset's
+  // synchroniser output for the port gates. The flops clear at the clk_reg
+  // edges of the reset and stay on the scan chains.
+  cfw_port_clear #(
+    .WIDTH (34)
+  ) u_port_clear (
+    .d     ({irq_q, rdata_q, ack_q}),
+    .rst_n (rst_port_n),
+    .q     ({reg_irq, reg_rdata, reg_ack})
   );
 
   // ==========================================================================

@@ -6,7 +6,8 @@ module cfw_reset_sync (
   input  logic clk,
   input  logic rst_async_n,
   input  logic test_mode,
-  output logic rst_sync_n
+  output logic rst_sync_n,
+  output logic rst_port_n
 );
 
   logic stage;
@@ -39,6 +40,17 @@ module cfw_reset_sync (
     .B1 (functional),
     .B2 (release_n),
     .Y  (rst_sync_n)
+  );
+
+  // The same reset for the gates that hold the port outputs low, on a net of
+  // its own, so that their paths to the ports do not run through the buffer
+  // tree of the synchronous resets.
+  AO22x1_ASAP7_75t_R u_port_bypass (
+    .A1 (test_mode),
+    .A2 (rst_async_n),
+    .B1 (functional),
+    .B2 (release_n),
+    .Y  (rst_port_n)
   );
 
 endmodule

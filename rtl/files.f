@@ -6,6 +6,7 @@ rtl/cfw_pkg.sv
 rtl/cfw_clock_gate.sv
 rtl/cfw_sync.sv
 rtl/cfw_reset_sync.sv
+rtl/cfw_port_clear.sv
 rtl/cfw_sram_256x64.sv
 rtl/cfw_sram_256x128.sv
 rtl/cfw_rf_128x64.sv
