@@ -283,11 +283,15 @@ module cfw_tb;
       reg_monitor();
   end
 
+  // reg_ack, reg_rdata and reg_irq fall as soon as rst_reg_n asserts; a
+  // sample at that very instant may see them either way, so it is skipped
   function automatic void reg_monitor();
     bit in_rst;
-    in_rst = reg_rst_active && (reg_pos_time > reg_rst_fall_time);
     if ($isunknown(reg_ack) || $isunknown(reg_irq))
       err("reg_ack or reg_irq unknown");
+    if (reg_rst_active && $realtime == reg_rst_fall_time)
+      return;
+    in_rst = reg_rst_active;
     if (in_rst) begin
       if (reg_ack !== 1'b0 || reg_rdata !== 32'h0 || reg_irq !== 1'b0)
         err($sformatf("register port active during register reset: ack %b rdata %h irq %b",
