@@ -93,7 +93,8 @@ CI_GROUPS ?= frozen lp t256 fast eco metal function-t256 function-t256-metal fun
              function-eco function reset
 
 CI_STEPS_frozen        := place place-report check-floorplan check-floorplan-bad equivalence \
-                          scan-shift scan-shift-broken vt-share vt-share-over early
+                          scan-shift scan-shift-broken scan-membership scan-membership-bad \
+                          vt-share vt-share-over early
 CI_STEPS_lp            := lp-stage-place early-lp
 CI_STEPS_t256          := t256-stage-place t256-stage-check-floorplan t256-stage-check-floorplan-bad early-t256 \
                           t256-spare-stage-place t256-spare-check-floorplan t256-spare-check-floorplan-bad \
@@ -187,6 +188,25 @@ model:
 # Own sign-off scripts
 # =============================================================================
 
+# Every flop on a chain but those of the two reset synchronisers
+.PHONY: scan-membership scan-membership-bad
+
+scan-membership:
+	python3 checks/scan_membership.py $(SCAN_NETLIST) $(SCAN_REPORT)
+
+# The check must refuse a netlist with one scan flop turned into a plain one
+scan-membership-bad:
+	@mkdir -p $(CHECK_DIR)
+	@python3 -c "import re,sys; t=open(sys.argv[1]).read(); \
+	u=re.sub(r'^(\s*)SDFHx([0-9])_ASAP7_75t_', r'\1DFFHQNx\2_ASAP7_75t_', t, count=1, flags=re.M); \
+	sys.exit('no scan flop found') if u == t else open(sys.argv[2],'w').write(u)" \
+		$(SCAN_NETLIST) $(CHECK_DIR)/unchained.v
+	@if python3 checks/scan_membership.py $(CHECK_DIR)/unchained.v $(SCAN_REPORT); then \
+		echo "scan-membership-bad: a flop off the chains passed"; exit 1; \
+	else \
+		echo "scan-membership-bad: the flop off the chains was found, as it must be"; \
+	fi
+
 VT_NETLIST ?= $(SCAN_NETLIST)
 
 .PHONY: vt-share vt-share-over
@@ -242,10 +262,6 @@ ECO_NETLIST   := $(ECO_FLOW)/6_final.v
 
 .PHONY: signoff own-checks eco-own-checks lp-own-checks check-floorplan-eco check-floorplan-eco-bad release
 
-# A locked bench run that stops in four states on the bench's reg_irq
-# expectation in register reset (tb/pending) is left out of a level's
-# four-state check, which would judge nothing after that point; the directed
-# reset benches cover both resets in four states at every level.
 # The directed reset benches, their four-state power-up case and their
 # mutants, on one level's RTL: $(call reset_benches,FILES.f,SIM_BUILD,VARIABLES)
 reset_benches = $(MAKE) --no-print-directory bench-reg-reset bench-reg-reset-four-state bench-reg-reset-bad \
@@ -253,17 +269,16 @@ reset_benches = $(MAKE) --no-print-directory bench-reg-reset bench-reg-reset-fou
 
 # The project's own scripts on the final layout
 own-checks: finish macro-views
-	$(MAKE) --no-print-directory scan-shift scan-shift-broken SCAN_NETLIST=$(FINAL_NETLIST) CHECK_DIR=build/checks/final
+	$(MAKE) --no-print-directory scan-shift scan-shift-broken scan-membership scan-membership-bad SCAN_NETLIST=$(FINAL_NETLIST) CHECK_DIR=build/checks/final
 	$(MAKE) --no-print-directory vt-share vt-share-over VT_NETLIST=$(FINAL_NETLIST)
-	$(MAKE) --no-print-directory check-floorplan check-floorplan-bad bench-four-state \
-		POPPY_RUNS="$(filter-out reset_reg,$(BENCH_RUNS))"
+	$(MAKE) --no-print-directory check-floorplan check-floorplan-bad bench-four-state
 	$(call reset_benches,rtl/files.f,$(SIM_BUILD))
 
 # The same on the ECO layout, which must also keep the frozen layout's die,
 # macros and pins, and whose sign-off may except from the frozen placement
 # only the instances that the ECO removes
 eco-own-checks: eco macro-views
-	$(MAKE) --no-print-directory scan-shift scan-shift-broken SCAN_NETLIST=$(ECO_NETLIST) \
+	$(MAKE) --no-print-directory scan-shift scan-shift-broken scan-membership scan-membership-bad SCAN_NETLIST=$(ECO_NETLIST) \
 		SCAN_REPORT=$(ECO_FLOW)/reports/scan_chains.rpt CHECK_DIR=build/checks/eco
 	$(MAKE) --no-print-directory vt-share vt-share-over VT_NETLIST=$(ECO_NETLIST)
 	$(MAKE) --no-print-directory check-floorplan-eco check-floorplan-eco-bad eco-bench-four-state

@@ -206,7 +206,7 @@ $(ECO_FLOW)/6_final.gds: $(ECO_FLOW)/gds.sha256
 
 eco-bench-four-state: eco-src
 	$(MAKE) --no-print-directory -C $(ECO_SRC) -f $(CURDIR)/tools/sim.mk bench-four-state SIM_BUILD=$(ECO_SIM) \
-		POPPY_RUNS="$(filter-out reset_core,$(BENCH_RUNS) $(ECO_RUNS))" ARGS_erratum=+test=erratum
+		POPPY_RUNS="$(BENCH_RUNS) $(ECO_RUNS)" ARGS_erratum=+test=erratum
 
 # =============================================================================
 # Picture and report of the ECO layout

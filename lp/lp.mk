@@ -81,12 +81,12 @@ LP_NETLIST := $(LP_FLOW)/6_final.v
 
 lp-bench-four-state: lp-src
 	$(MAKE) --no-print-directory -C $(LP_SRC) -f $(CURDIR)/tools/sim.mk bench-four-state SIM_BUILD=$(LP_SIM) \
-		POPPY_RUNS="$(filter-out reset_core,$(BENCH_RUNS) $(ECO_RUNS))" ARGS_erratum=+test=erratum
+		POPPY_RUNS="$(BENCH_RUNS) $(ECO_RUNS)" ARGS_erratum=+test=erratum
 
 # Scan shift through every chain, the SLVT share, the floorplan and the
 # four-state bench, as on the frozen layout
 lp-own-checks: lp macro-views
-	$(MAKE) --no-print-directory scan-shift scan-shift-broken SCAN_NETLIST=$(LP_NETLIST) \
+	$(MAKE) --no-print-directory scan-shift scan-shift-broken scan-membership scan-membership-bad SCAN_NETLIST=$(LP_NETLIST) \
 		SCAN_REPORT=$(LP_FLOW)/reports/scan_chains.rpt CHECK_DIR=build/checks/lp
 	$(MAKE) --no-print-directory vt-share vt-share-over VT_NETLIST=$(LP_NETLIST)
 	$(MAKE) --no-print-directory check-floorplan check-floorplan-bad $(LP_VARS)

@@ -88,13 +88,13 @@ T256_NETLIST := $(T256_FLOW)/6_final.v
 
 t256-bench-four-state: t256-src
 	$(MAKE) --no-print-directory -C $(T256_SRC) -f $(CURDIR)/tools/sim.mk bench-four-state $(T256_SIM_VARS) \
-		POPPY_RUNS="$(filter-out reset_reg,$(BENCH_RUNS) $(ECO_RUNS))"
+		POPPY_RUNS="$(BENCH_RUNS) $(ECO_RUNS)"
 
 # Scan shift through every chain, the SLVT share, the floorplan and the
 # four-state bench, as on the released layouts, and the snoop bank and table
 # commit benches with their mutants
 t256-own-checks: t256 macro-views
-	$(MAKE) --no-print-directory scan-shift scan-shift-broken SCAN_NETLIST=$(T256_NETLIST) \
+	$(MAKE) --no-print-directory scan-shift scan-shift-broken scan-membership scan-membership-bad SCAN_NETLIST=$(T256_NETLIST) \
 		SCAN_REPORT=$(T256_FLOW)/reports/scan_chains.rpt CHECK_DIR=build/checks/t256
 	$(MAKE) --no-print-directory vt-share vt-share-over VT_NETLIST=$(T256_NETLIST)
 	$(MAKE) --no-print-directory check-floorplan check-floorplan-bad $(T256_VARS)

@@ -213,7 +213,7 @@ T256_FAST_NETLIST := $(T256_FAST_FLOW)/6_final.v
 # failing endpoints by rank, the new bench against release 1.3's ID, and the
 # four-state bench of the level's sources
 t256-fast-own-checks: t256-fast macro-views
-	$(MAKE) --no-print-directory scan-shift scan-shift-broken SCAN_NETLIST=$(T256_FAST_NETLIST) \
+	$(MAKE) --no-print-directory scan-shift scan-shift-broken scan-membership scan-membership-bad SCAN_NETLIST=$(T256_FAST_NETLIST) \
 		SCAN_REPORT=$(T256_FAST_FLOW)/reports/scan_chains.rpt CHECK_DIR=build/checks/t256_fast
 	$(MAKE) --no-print-directory vt-share vt-share-over VT_NETLIST=$(T256_FAST_NETLIST)
 	$(MAKE) --no-print-directory t256-fast-check-floorplan t256-fast-check-floorplan-bad t256-fast-check-floorplan-final

@@ -242,7 +242,7 @@ t256-metal-eco-bad: $(T256_METAL_FLOW)/5_route.odb
 # sources
 t256-metal-own-checks: t256-metal macro-views
 	$(MAKE) --no-print-directory t256-metal-check t256-metal-check-bad t256-metal-eco-bad CPUS=$(T256_METAL_CPUS)
-	$(MAKE) --no-print-directory scan-shift scan-shift-broken SCAN_NETLIST=$(T256_METAL_NETLIST) \
+	$(MAKE) --no-print-directory scan-shift scan-shift-broken scan-membership scan-membership-bad SCAN_NETLIST=$(T256_METAL_NETLIST) \
 		SCAN_REPORT=$(T256_METAL_REPORTS)/scan_chains.rpt CHECK_DIR=build/checks/t256_metal \
 		CHECK_CPUS=$(T256_METAL_CPUS)
 	$(MAKE) --no-print-directory vt-share vt-share-over VT_NETLIST=$(T256_METAL_NETLIST)
@@ -252,7 +252,7 @@ t256-metal-own-checks: t256-metal macro-views
 
 t256-metal-bench-four-state: t256-metal-src
 	$(MAKE) --no-print-directory -C $(T256_METAL_SRC) -f $(CURDIR)/tools/sim.mk bench-four-state $(T256_METAL_SIM_VARS) \
-		SIM_BUILD=$(T256_METAL_SIM) POPPY_RUNS="$(filter-out reset_reg,$(BENCH_RUNS) $(ECO_RUNS))"
+		SIM_BUILD=$(T256_METAL_SIM) POPPY_RUNS="$(BENCH_RUNS) $(ECO_RUNS)"
 
 # Release 1.3's routed picture with the spare clusters drawn in, the source
 # of doc/images/routed_t256_metal.png

@@ -76,7 +76,7 @@ T256_SPARE_NETLIST := $(T256_SPARE_FLOW)/6_final.v
 # floorplan with its spare rules, the port registers' skew at SS from the
 # flow's clock report, and the four-state bench of the derivative's sources
 t256-spare-own-checks: t256-spare macro-views
-	$(MAKE) --no-print-directory scan-shift scan-shift-broken SCAN_NETLIST=$(T256_SPARE_NETLIST) \
+	$(MAKE) --no-print-directory scan-shift scan-shift-broken scan-membership scan-membership-bad SCAN_NETLIST=$(T256_SPARE_NETLIST) \
 		SCAN_REPORT=$(T256_SPARE_FLOW)/reports/scan_chains.rpt CHECK_DIR=build/checks/t256_spare
 	$(MAKE) --no-print-directory vt-share vt-share-over VT_NETLIST=$(T256_SPARE_NETLIST)
 	$(MAKE) --no-print-directory t256-spare-check-floorplan t256-spare-check-floorplan-bad t256-spare-check-floorplan-final
