@@ -629,9 +629,12 @@ late):
 The log is a ring of 256 rows of 64 bits. Violations enter an 8-entry log queue
 in the order inbound slot 0 to 3, then outbound; the queue writes one row per
 cycle at ``WRITE_PTR`` and advances it. An entry that finds the queue full is
-dropped and counted in ``LOG_DROP`` of its cause. A ``LOG_INDEX`` write with
-write edge X reads its row at edge X+1, and the queue writes no row at that
-edge. The row written at an edge frees its entry for the entries of that
+dropped and counted in ``LOG_DROP`` of its cause. The violations of a header
+sampled on ``fdi_rx`` at edge n enter the queue at edge n+4, and those of a
+snoop sampled on ``fab_rx`` at edge m at edge m+2, one edge before they act on
+the counters; an entry's row is written at the next edge at the earliest. A
+``LOG_INDEX`` write with write edge X reads its row at edge X+1, and the queue
+writes no row at that edge. The row written at an edge frees its entry for the entries of that
 edge, as in the completion queue. The row format is given below.
 
 =======  ==========  ================================================
@@ -774,7 +777,10 @@ synchroniser. It clears only the register port: ``reg_ack``, ``reg_rdata`` and
 low during it, at power-up too. The core keeps forwarding traffic and keeps its
 registers. A register access in flight is abandoned: a write may or may not
 have taken effect. After release, the first request is served once the core
-side has seen the abandoned request end.
+side has seen the abandoned request end. After ``rst_reg_n`` rises, the block
+first samples ``reg_req`` at the fourth ``clk_reg`` edge, or one edge later
+where a synchroniser resolves late, so the rule of section 7.1 counts R from
+that edge at the earliest.
 
 10. Latency and rate
 ====================
