@@ -42,8 +42,7 @@ proc behind_gate {inst} {
 }
 
 # The register behind a west or east port, through port buffers, inverters
-# and delay cells, of any flop type, or "". The port flops with an
-# asynchronous clear have no scan twin and count as well.
+# and delay cells, of any flop type, or "".
 proc port_register {bterm} {
     set net [$bterm getNet]
     set forward [expr {[$bterm getIoType] eq "INPUT"}]

@@ -2,11 +2,9 @@
 # port_balance.tcl : port registers brought near the mean arrival
 # ==============================================================================
 
-# The tree builder put the port flops with an asynchronous clear on deep
-# branches, which reached i7_valid 42.8 ps after the mean arrival in run
-# r17. After the tree, a leaf whose port registers lie too far from the mean
-# is hung from another net of the ungated tree, and a port register left
-# too far moves alone, each to the net nearby whose arrival brings it
+# After the tree, a leaf whose port registers lie too far from the mean
+# arrival is hung from another net of the ungated tree, and a port register
+# left too far moves alone, each to the net nearby whose arrival brings it
 # nearest the mean.
 
 source $flow_dir/clock_report.tcl
