@@ -24,7 +24,9 @@ set_wire_values
 # ==============================================================================
 
 # The core is sized from the synthesized cell area and the macros for the
-# starting utilization, at twice its width in height.
+# starting utilization, at twice its width in height, and its width is rounded
+# down to whole rows, so that the starting utilization is never under the
+# target and the die never larger than the cells need.
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set cell_area 0.0
 set macro_area 0.0
@@ -40,7 +42,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 set core_area   [expr {($cell_area + $macro_area) / $target_utilization}]
-set core_width  [expr {round(sqrt($core_area / $aspect_ratio) / $row_height) * $row_height}]
+set core_width  [expr {floor(sqrt($core_area / $aspect_ratio) / $row_height) * $row_height}]
 set core_height [expr {$aspect_ratio * $core_width}]
 
 # A level that must keep an earlier level's outline gives its core width in
