@@ -17,53 +17,51 @@ gds   = "build/eco/flow/6_final.gds"
 # The erratum goes in on the frozen final layout: ports, pins, their order,
 # the outline and every macro, register, clock buffer and tap stay where they
 # are. Only the frozen instances that the ECO removes are excepted from the
-# placement check, each by its exact name: the 132 synthesized gates and
+# placement check, each by its exact name: the 142 synthesized gates and
 # repair buffers of the netlist difference (build/eco/removed.txt, in its
-# order), and the hold buffer hold17187, which fed only the scan input of
-# u_violation_log.count[103] behind u_violation_log.count[37]; the added
-# counter registers of cause 11 are stitched in after count[37] and take over
-# that scan input, and the ECO stage sweeps the buffer as left without loads.
+# order); the ECO stage sweeps no other cell.
 # make check-frozen-except holds this list to the build.
 [frozen]
 start  = "build/flow/6_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement"]
 except = [
-  "_40558_", "_41539_", "_41902_", "_41912_", "_41922_", "_41980_",
-  "_42096_", "_42514_", "_42517_", "_42519_", "_42521_", "_42523_",
-  "_42525_", "_42527_", "_42529_", "_42530_", "_42531_", "_42532_",
-  "_42533_", "_42534_", "_42535_", "_42536_", "_42537_", "_42538_",
-  "_42539_", "_42541_", "_42542_", "_42543_", "_42545_", "_42547_",
-  "_42549_", "_42551_", "_42553_", "_42555_", "_42557_", "_42559_",
-  "_42560_", "_42561_", "_42563_", "_42565_", "_42567_", "_42569_",
-  "_42571_", "_42573_", "_42575_", "_42577_", "_42858_", "_42859_",
-  "_42872_", "_48876_", "_49079_", "_49086_", "_49087_", "_49654_",
-  "_49656_", "_49660_", "_49661_", "_50040_", "_50041_", "_50045_",
-  "_50046_", "_50052_", "_50430_", "_50432_", "_50433_", "_50439_",
-  "_50591_", "_50614_", "_53783_", "_53925_", "_54067_", "_54209_",
-  "_63353_", "_63354_", "_63355_", "_63356_", "_63357_", "_63358_",
-  "_64366_", "_64367_", "_64368_", "_64369_", "_64370_", "_64371_",
-  "_64372_", "_64373_", "_64440_", "_64441_", "hold13092", "hold15730",
-  "hold15998", "hold18953", "hold19059", "hold19424", "hold19575", "hold19613",
-  "hold19691", "hold21066", "load_slew10917", "rebuffer2347", "rebuffer2580", "rebuffer2584",
-  "rebuffer2663", "rebuffer2664", "rebuffer2879", "rebuffer2893", "rebuffer2974", "rebuffer3799",
-  "rebuffer3800", "rebuffer3826", "rebuffer3827", "rebuffer4211", "rebuffer5920", "rebuffer5978",
-  "rebuffer5979", "rebuffer5980", "rebuffer6723", "rebuffer6728", "rebuffer6729", "rebuffer6734",
-  "rebuffer6741", "rebuffer7083", "rebuffer7086", "rebuffer7112", "rebuffer7113", "rebuffer7434",
-  "rebuffer7701", "rebuffer900", "rebuffer908", "rebuffer910", "remap12334", "remap12335",
-  "hold17187",
+  "_41112_", "_41142_", "_41629_", "_41787_", "_41803_", "_41881_",
+  "_41889_", "_42627_", "_42746_", "_43419_", "_43561_", "_43703_",
+  "_43845_", "_44940_", "_51240_", "_52146_", "_52264_", "_55333_",
+  "_55334_", "_55337_", "_55341_", "_55345_", "_55346_", "_55349_",
+  "_55351_", "_55354_", "_55357_", "_55358_", "_55359_", "_55360_",
+  "_55361_", "_55362_", "_55365_", "_55369_", "_55370_", "_55371_",
+  "_55372_", "_55373_", "_55378_", "_60836_", "_60838_", "_60840_",
+  "_60842_", "_60844_", "_60846_", "_60848_", "_60850_", "_60852_",
+  "_60854_", "_60856_", "_60858_", "_60860_", "_60862_", "_60864_",
+  "_60865_", "_60866_", "_60868_", "_60870_", "_60872_", "_60874_",
+  "_60876_", "_60878_", "_60880_", "_60882_", "_60883_", "_60884_",
+  "_60885_", "_60886_", "_60888_", "_60890_", "_60892_", "_60894_",
+  "_60896_", "_60898_", "_61146_", "_61147_", "_61148_", "_61149_",
+  "_61150_", "_61151_", "_61157_", "_61158_", "_61159_", "_61160_",
+  "_63257_", "_63259_", "_63260_", "_63262_", "_63263_", "_63265_",
+  "_63266_", "_64254_", "_64255_", "_64256_", "_64257_", "_64258_",
+  "_64270_", "_64271_", "_64272_", "_64347_", "_64348_", "_64349_",
+  "_64350_", "_64351_", "hold15758", "hold16118", "hold17712", "rebuffer1806",
+  "rebuffer1929", "rebuffer1930", "rebuffer2381", "rebuffer2523", "rebuffer2551", "rebuffer2614",
+  "rebuffer2626", "rebuffer2722", "rebuffer3170", "rebuffer3211", "rebuffer3212", "rebuffer3376",
+  "rebuffer3377", "rebuffer3638", "rebuffer6790", "rebuffer7064", "rebuffer7068", "rebuffer7071",
+  "rebuffer7072", "rebuffer7073", "rebuffer7074", "rebuffer7075", "rebuffer7076", "rebuffer7077",
+  "rebuffer7082", "rebuffer7085", "rebuffer7087", "rebuffer7090", "rebuffer7095", "rebuffer7096",
+  "rebuffer7098", "rebuffer7250", "rebuffer7331", "rebuffer7731",
 ]
-reason = "the erratum is a late change on the signed-off layout, whose outline, pins and macro placement the die has fixed; the excepted names are the 133 frozen instances that the ECO removes: the 132 synthesized gates and repair buffers that the patch replaces, and one hold buffer on a scan input that the added registers take over"
+reason = "the erratum is a late change on the signed-off layout, whose outline, pins and macro placement the die has fixed; the excepted names are the 142 frozen instances that the ECO removes, the synthesized gates and repair buffers that the patch replaces"
 
 # =============================================================================
 # Changed instances
 # =============================================================================
 
-# Cells added, removed, resized and moved, against the frozen layout's 54,527
+# Cells added, removed, resized and moved, against the frozen layout's 53,603
 # standard-cell instances without taps and fillers (the ECO stage's report,
 # build/eco/flow/reports/eco_changed_instances.rpt), in percent.
 [[goal]]
 figure = "changed_instances_pct"
-value  = "(cells_added + cells_removed + cells_resized + cells_moved) * 100.0 / 54527"
+value  = "(cells_added + cells_removed + cells_resized + cells_moved) * 100.0 / 53603"
 max    = 3
 
 # =============================================================================
