@@ -30,13 +30,13 @@ reason = "release 1.3 is a metal-only change of the spare base, whose cell layer
 # Changed instances
 # =============================================================================
 
-# Cells added, removed, resized and moved, against the spare base's 53,866
+# Cells added, removed, resized and moved, against the spare base's 54,055
 # standard cells without taps and fillers (build/t256_metal/flow/reports/
 # metal_eco.rpt), in percent. A metal-only ECO must change none. The
 # instances whose connections change are a figure of the ECO's own report.
 [[goal]]
 figure = "cells_changed_pct"
-value  = "(cells_added + cells_removed + cells_resized + cells_moved) * 100.0 / 53866"
+value  = "(cells_added + cells_removed + cells_resized + cells_moved) * 100.0 / 54055"
 max    = 0
 
 # =============================================================================
