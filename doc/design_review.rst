@@ -720,7 +720,7 @@ broken (build/checks/t256), and in the flow the shift mode meets setup with
 Cases D13 and D14 were found after the review, D13 by the sign-off
 ``coverage`` check of the derivative (runs r12 to r16) and D14 by driving the
 register port of releases 1.0 and 1.4 through a register reset. Both are
-given below with their fix, which every level carries (run r27).
+given below with their fix, which every level carries (run r28).
 
 .. list-table::
    :header-rows: 1
@@ -745,14 +745,13 @@ given below with their fix, which every level carries (run r27).
        the directed bench (run r27).
      - medium
      - ``fdi_rx_ready``, ``fab_tx_valid``, ``fdi_tx_valid`` and
-       ``fab_rx_credit`` are driven by flops that the synchronised reset
-       clears asynchronously, so they fall as the reset asserts whatever the
-       order (block plan, section 4.2).
+       ``fab_rx_credit`` leave the block through AND gates that the core
+       reset synchroniser's output holds low, so they fall as the reset
+       asserts whatever the order, and their flops stay on the scan chains
+       (block plan, section 4.2).
      - Directed bench ``cfw_core_reset_edge_tb`` at every level, which fails
-       on the frozen, ECO and low-power RTL without the fix (run r27). The
-       locked bench's ``reset_core`` run, which asserts the reset on an edge
-       at 256 tags, is open at the derivative's levels for the reason of
-       D14.
+       on the frozen, ECO and low-power RTL of commit 047241e, and the
+       locked bench's ``reset_core`` run (run r28).
    * - D14
      - Register reset while an access is acknowledged. A read of ``ID`` is
        acknowledged and the requester holds ``reg_req`` high, with
@@ -763,15 +762,15 @@ given below with their fix, which every level carries (run r27).
        separate from ``rst_reg_n`` takes such an acknowledge as the
        completion of a request that it raises at that moment.
      - serious
-     - The ``reg_ack`` and ``reg_rdata`` flops and both stages of the
-       ``reg_irq`` synchroniser take the synchronised register reset as an
-       asynchronous clear (block plan, section 4.2).
+     - ``reg_ack``, ``reg_rdata`` and ``reg_irq`` leave the block through
+       AND gates that the register reset synchroniser's output holds low, so
+       they fall as the reset asserts, at power-up too, and their flops stay
+       on the scan chains (block plan, section 4.2).
      - Directed bench ``cfw_reg_reset_tb`` at every level, in two states and
-       in four for the power-up case, which fails at every level without the
-       fix (run r27). The locked bench still expects ``reg_irq`` unchanged
-       until the first ``clk_reg`` edge of a register reset, so its runs
-       ``reset_reg`` and ``reset_core`` are open where that reset asserts
-       between a rising and a falling edge (``tb/pending``).
+       in four for the power-up case, which fails at every level on the RTL
+       of commit 047241e, and the locked bench, whose register-port monitor
+       checks the three outputs low from the instant of assertion (run
+       r28).
 
 7. Review of the spare base and the metal-only change
 =====================================================

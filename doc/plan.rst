@@ -416,16 +416,22 @@ Clock         Sinks    Buffers  Leaf     Latency      Skew   Largest slew    Wir
 their own reset synchronisers (``cfw_reset_sync``, two flops). The scan flops of
 ASAP7 have no asynchronous reset, so functional flops reset synchronously from
 the synchronised reset, and the first clock edge after assertion clears them.
-The flops that drive a control or register-port output are the exception,
-because the interface specification makes those outputs low as soon as their
-reset asserts (sections 9.1 and 9.2). They take the synchronised reset as an
-asynchronous clear. These are the flops of ``fdi_rx_ready``, ``fdi_tx_valid``,
-``fab_tx_valid`` and ``fab_rx_credit`` on the core reset, and those of
-``reg_ack``, ``reg_rdata`` and both stages of the ``reg_irq`` synchroniser on
-the register reset, 39 flops in all. In test mode a synchroniser output
-follows its port, so the tester controls reset. The synchronisers and the 39
-flops need an asynchronous reset, which the scan flops lack, so they stay off
-the scan chains.
+The interface specification makes the control and register-port outputs low
+as soon as their reset asserts (sections 9.1 and 9.2), which a synchronous
+clear leaves to the next clock edge. Each of these outputs therefore leaves
+the block through a kit AND gate that synthesis keeps (``cfw_port_clear``),
+whose other input is its reset synchroniser's output: ``fdi_rx_ready``,
+``fdi_tx_valid``, ``fab_tx_valid`` and ``fab_rx_credit`` on the core reset,
+``reg_ack``, ``reg_rdata`` and ``reg_irq`` on the register reset, 38 gates in
+all. Each synchroniser drives its gates from a second bypass cell on a net of
+their own, so that their paths to the ports stay out of the buffer tree of
+the synchronous resets. The synchroniser output falls as soon as its port
+asserts, so the outputs fall within the cycle, and rises two clock edges
+after release, when the flops behind the gates have been cleared. Those flops
+are scan flops like every other. In test mode a synchroniser output follows
+its port, so the tester controls reset, the gates included. Only the four
+synchroniser flops keep an asynchronous clear, and only they stay off the
+scan chains.
 
 What each reset does at the ports is given in the interface specification
 (section 9). After core reset the block clears every row of all four copies of
@@ -453,15 +459,16 @@ pipeline ranks alone hold
 11 x 513 = 5,643 flops, so the ``clk_core`` chains are several hundred flops
 long. The macros are not on the chains.
 
-The floorplan stage swaps every flop that has a scan twin for it (11,412
-flops in this build), and the 43 flops with an asynchronous clear
-(``DFFASRHQNx1``, which has no twin), four in the two reset synchronisers and
-the 39 output flops of section 4.2, stay plain and off the chains
-(``build/flow/floorplan.log``). ``flow/scan.tcl`` stitches the chains
-after the first global placement and again after the clock tree, with the
-flops of each clock leaf together. The chains of this build are listed in
-``build/flow/reports/scan_chains.rpt``: chains 0 to 14 on ``clk_core`` hold
-754 or 755 flops each, and chain 15 on ``clk_reg`` holds 100.
+The floorplan stage swaps every flop that has a scan twin for it (11,451
+flops in this build). The four flops of the two reset synchronisers, which
+have an asynchronous clear (``DFFASRHQNx1``, with no twin), stay plain and off
+the chains (``build/flow/floorplan.log``), and ``make scan-membership``
+refuses a netlist in which any other flop is off them. ``flow/scan.tcl``
+stitches the chains after the first global placement and again after the
+clock tree, with the flops of each clock leaf together. The chains of this
+build are listed in ``build/flow/reports/scan_chains.rpt``: chains 0 to 14 on
+``clk_core`` hold 754 or 755 flops each, and chain 15 on ``clk_reg`` holds
+135.
 
 4.4 Register-port crossing
 --------------------------
@@ -589,8 +596,9 @@ to spare at SS in its first layout (run r10), so the copies were not kept.
 The core is sized for a starting utilisation of 53% (cells and macros over the
 core) in a rectangle twice as tall as wide. The floorplan stage
 (``flow/floorplan.tcl``) sizes it from the cell area of the synthesized
-netlist, with the settings of ``flow/settings.tcl``, and rounds the width to a
-multiple of the 0.27 um row height. The derivation of this build is given
+netlist, with the settings of ``flow/settings.tcl``, and rounds the width down
+to a multiple of the 0.27 um row height, so that the starting utilisation is
+never under 53%. The derivation of this build is given
 below, with the figures that the stage prints (``build/flow/floorplan.log``,
 line ``outline:``) and records (``build/flow/floorplan.json``).
 
@@ -598,13 +606,13 @@ line ``outline:``) and records (``build/flow/floorplan.json``).
 Quantity                    Derivation
 ==========================  ====================================================
 Macro area                  12,499.9 um2 (section 3.2)
-Cell area                   5,934.9 um2 of 37,690 synthesized cells
-Core area                   (5,934.9 + 12,499.9) / 0.53 = 34,783 um2
-Core width                  sqrt(34,783 / 2) = 131.88, rounded to 488 x 0.27
-                            = 131.76 um
+Cell area                   5,941.7 um2 of 37,604 synthesized cells
+Core area                   (5,941.7 + 12,499.9) / 0.53 = 34,795 um2
+Core width                  sqrt(34,795 / 2) = 131.90, rounded down to
+                            488 x 0.27 = 131.76 um
 Core height                 2 x 131.76 = 263.52 um
 Core                        131.76 x 263.52 um = 34,721.4 um2, utilisation
-                            (5,934.9 + 12,499.9) / 34,721.4 = 53.09%
+                            (5,941.7 + 12,499.9) / 34,721.4 = 53.11%
 Die                         core with 1.35 um margins east and west and 2.70 um
                             north and south: 134.46 x 268.92 um = 36,159.0 um2
 ==========================  ====================================================
@@ -1105,8 +1113,8 @@ functional mode only. The grid stays sized for the full-rate estimate of
 section 7.1, at which P1 saves nothing, because every cycle then carries a
 valid beat, and the drop at the workload is measured by the sign-off check
 (section 7.5). The revision's outline comes from 53%
-of its own synthesized cells and macros, 5,904.0 and 12,499.9 um2, which
-rounds to the core of 1.0 (131.76 x 263.52 um), so the grid, the bumps and
+of its own synthesized cells and macros, 5,941.0 and 12,499.9 um2, which
+rounds down to the core of 1.0 (131.76 x 263.52 um), so the grid, the bumps and
 the pins stand where they stood.
 
 7.5 Measured savings
@@ -1279,13 +1287,13 @@ Quantity                    Derivation
 ==========================  ====================================================
 Macro area                  4 x 702.24 (home) + 4 x 1,404.48 (permission) +
                             702.24 (log) + 8 x 280.90 (tracker) = 11,376.3 um2
-Cell area                   5,597.2 um2 of 35,329 synthesized cells
-Core area                   (5,597.2 + 11,376.3) / 0.53 = 32,025 um2
-Core width                  sqrt(32,025 / 2) = 126.54, rounded to 469 x 0.27
-                            = 126.63 um
+Cell area                   5,636.5 um2 of 35,651 synthesized cells
+Core area                   (5,636.5 + 11,376.3) / 0.53 = 32,100 um2
+Core width                  sqrt(32,100 / 2) = 126.69, rounded down to
+                            469 x 0.27 = 126.63 um
 Core height                 2 x 126.63 = 253.26 um
 Core                        126.63 x 253.26 um = 32,070.3 um2, utilisation
-                            16,973.5 / 32,070.3 = 52.93%
+                            17,012.8 / 32,070.3 = 53.05%
 Die                         129.33 x 258.66 um = 33,452.5 um2, 447.5 um2 (1.3%)
                             under the goal of 33,900 um2
 ==========================  ====================================================
@@ -1293,13 +1301,14 @@ Die                         129.33 x 258.66 um = 33,452.5 um2, 447.5 um2 (1.3%)
 The alternating table columns of section 6.3 need 2 x 84 + 2 x 42 um of
 macros and, under the fit rule of ``column_gap`` in ``flow/macros.tcl``,
 0.24 um of gap for each, 252.96 um, and the core holds them with 0.30 um to
-spare (section 9.3). Under 5,585 um2 of cells, only 12 um2 less than this
-netlist, the width would round to 468 rows (252.72 um high, 0.24 um
+spare (section 9.3). Under 5,621 um2 of cells, 15 um2 less than this
+netlist, the width would round down to 468 rows (252.72 um high, 0.24 um
 short). The stage then widens the core by whole rows while the
 start stays within half a point of 53%, so 5,560 um2 gives the same 469 rows
 and die at 52.8%. Only under 5,461 um2 would it take the short arrangement,
 with west bands of about 38.7 um, which the floorplan check refuses. The
-die-area goal holds up to 472 rows (33,872.8 um2), or 5,876 um2 of cells.
+die-area goal holds up to 472 rows (33,872.8 um2), or just under 5,912 um2
+of cells.
 
 9.3 Macro field
 ---------------
