@@ -12,7 +12,8 @@ import re
 import sys
 
 # Ranks by endpoint, first match wins. A rule's third field, where given,
-# must match the startpoint as well.
+# must match the startpoint as well. A clock gate that synthesis added has no
+# unit in its name, so its enable takes the rank of its startpoint.
 RULES = [
     ("I1", r"^i1_(data|valid)", None),
     ("I1", r"^g_i1\[", None),
@@ -33,6 +34,7 @@ RULES = [
     ("O3", r"^u_outbound\.(g_o3\[|o3_|log_valid|g_rank\[)", None),
     ("O4", r"^(o4_|fdi_tx_|fdi_rx_ready|rx_ready)", None),
     ("register port", r"^(u_regs\.|u_reg_bridge\.|reg_)", None),
+    ("register port", r"^clockgate\$_\d+/ENA$", r"^(u_regs\.|u_reg_bridge\.)"),
 ]
 
 ORDER = ["I1", "I2", "I3", "I4", "I5", "I6", "I7", "O1", "O2", "O3", "O4", "register port"]
