@@ -74,6 +74,13 @@ r27    101e0cb (z4)  256       sign-off   +34.5    0         +9.8        0      
 r27    101e0cb (z5)  256       sign-off   +35.3    0         +14.9       0       0            32,070 (126.6x253.3)
 r27    101e0cb (z6)  256       sign-off   +36.6    0         +14.2       0       0            32,070 (126.6x253.3)
 r27    195c908 (z7)  256       sign-off   +13.2    0         +14.5       0       0            32,070 (126.6x253.3)
+r28    7d362cd (A1)  384       sign-off   +44.2    0         +10.2       0       0            34,721 (131.8x263.5)
+r28    7d362cd (A2)  384       sign-off   +42.2    0         +10.0       0       0            34,721 (131.8x263.5)
+r28    7d362cd (A3)  384       sign-off   +29.2    0         +8.0        0       0            34,721 (131.8x263.5)
+r28    7d362cd (A4)  256       sign-off   +18.0    0         +9.7        0       0            32,070 (126.6x253.3)
+r28    7d362cd (A5)  256       sign-off   +31.3    0         +14.5       0       0            32,070 (126.6x253.3)
+r28    7d362cd (A6)  256       sign-off   +30.7    0         +14.5       0       0            32,070 (126.6x253.3)
+r28    7d362cd (A7)  256       sign-off   +15.5    0         +14.1       0       0            32,070 (126.6x253.3)
 =====  ============  ========  =========  =======  ========  ==========  ======  ===========  ==================
 
 (a) less one later change of the register bridge, see the record.
@@ -141,6 +148,9 @@ r27    195c908 (z7)  256       sign-off   +13.2    0         +14.5       0      
     mended, each signed off whole in the work area with its own checks;
     ``SIGNOFF OPEN`` on the locked bench's register-reset runs
     (``tb/pending``).
+(A) rows A1 to A7: the same seven levels with the port outputs gated after
+    scan flops and the core width rounded down, each signed off whole in the
+    work area with its own checks; ``SIGNOFF PASS``.
 
 From r04 on, the slack is that of the sign-off command on the routed layout
 with extracted parasitics: setup at SS and hold as the worst of all corners
@@ -174,4 +184,6 @@ and signed it off in the work area; its rows in ``runs/signoff.csv`` are
 those of that run. Run r26 is the first uninterrupted ``make signoff`` of
 all seven levels, with run r21's and run r25's figures. Run r27 laid out all seven levels again with the control and
 register-port outputs cleared as their reset asserts and signed each off in
-the work area; the rows of ``runs/signoff.csv`` are now those of that run.
+the work area. Run r28 laid them out again with those outputs gated after
+scan flops and signed each off in the work area with ``SIGNOFF PASS``; the
+rows of ``runs/signoff.csv`` are now those of that run.
