@@ -809,25 +809,28 @@ the ports is the following.
   fabric need not ignore them for a cycle after a core reset.
 * The outputs that fall at a reset change between clock edges at that
   moment, so the die must take them as asynchronous then.
+* Each of these outputs leaves the block through an AND gate after its flop,
+  and the flops stay on the scan chains. In test mode the gates follow the
+  reset ports, so the tester holds ``rst_core_n`` and ``rst_reg_n`` high to
+  observe the outputs.
 
-The candidates are not yet released (*Ambertide-CFW release notes*,
-section 6.2). The candidates' figures are listed below, from the sign-off
-run r27. A clock's figure is its mean arrival at the port
-registers, in ps, as the sign-off ``clocks`` check gives it.
+The candidates are signed off and not yet released (*Ambertide-CFW release
+notes*, section 6.2). Their figures are listed below, from the sign-off run
+r28. A clock's figure is its mean arrival at the port registers, in ps, as
+the sign-off ``clocks`` check gives it.
 
 ====================================  =============  =============  =============  =============  =============
 Figure                                1.0.1          1.1.1          1.2.1          1.3.1          1.4.1
 ====================================  =============  =============  =============  =============  =============
-Power at the workload, mW             63.79          57.80          51.05          51.54          63.13
-clk_core at port registers, SS / FF   363.4 / 222.4  349.8 / 210.6  372.8 / 231.1  377.9 / 229.6  335.9 / 198.7
-clk_reg at port registers, SS / FF    66.0 / 40.1    66.9 / 41.0    66.5 / 40.5    67.2 / 41.1    87.0 / 52.3
-Setup slack at SS, ps                 +13.9          +19.3          +34.5          +36.6          +13.2
-Hold slack at FF, ps                  +2.0           +11.2          +9.8           +14.2          +14.5
-Port registers from the mean, SS, ps  32.8           23.9           20.2           18.3           16.8
-Static drop, VDD / VSS, %             0.78 / 0.75    0.68 / 0.66    0.91 / 0.70    0.90 / 0.71    1.48 / 0.85
+Power at the workload, mW             63.91          57.65          51.09          51.26          63.13
+clk_core at port registers, SS / FF   351.7 / 211.8  358.9 / 220.9  367.3 / 228.4  370.2 / 224.0  400.9 / 246.1
+clk_reg at port registers, SS / FF    71.5 / 43.0    121.7 / 71.9   119.3 / 71.2   118.6 / 69.4   144.3 / 84.4
+Setup slack at SS, ps                 +42.2          +29.2          +18.0          +30.7          +15.5
+Hold slack at FF, ps                  +10.0          +8.0           +9.7           +14.5          +14.1
+Port registers from the mean, SS, ps  25.5           18.2           23.2           28.6           16.5
+Static drop, VDD / VSS, %             0.77 / 0.73    0.68 / 0.66    0.95 / 0.72    0.95 / 0.70    1.38 / 0.83
 ====================================  =============  =============  =============  =============  =============
 
 The timing models time ``reg_ack``, ``reg_rdata``, ``reg_irq`` and the four
 control outputs from their clocks alone; the fall at a reset has no arc in
 them, so the die times no path from a reset port to these outputs.
-

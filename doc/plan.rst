@@ -1911,8 +1911,8 @@ nearest pin, and the buffers left without a load are removed
 (``flow/spare_leaves.tcl``). A spare flop with no such leaf within 40 um
 keeps its own leaf, because spare flops hung 84 to 90 um away reached 61 to
 68 ps of clock slew at TT, over the 60 ps limit (run r27). In candidate
-1.4.1 all nine spare flops on leaves of their own keep them, as in the
-spare base (design review, M13). The scan chains are stitched again by leaf
+1.4.1 of run r28 the step moved two spare flops to shared leaves, and twelve
+keep leaves of their own, as in the spare base (design review, M13). The scan chains are stitched again by leaf
 after that step.
 
 11.6 Bench

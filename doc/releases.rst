@@ -11,7 +11,8 @@ and the coherent fabric of a compute die, one flat block in ASAP7 at
 1.0 GHz, and at 1.2 GHz in its speed grade. Five releases of it have been
 made. Each is named by its commit, and the repository holds no tags. The
 releases are listed below. Their layouts with the reset outputs mended
-(section 6) are candidates 1.0.1 to 1.4.1, not yet released.
+(section 6) are candidates 1.0.1 to 1.4.1, signed off and not yet
+released.
 
 =======  =======  =================================================  =====
 Release  Commit   Level                                              Run
@@ -197,8 +198,10 @@ the four control outputs (``fdi_rx_ready``, ``fdi_tx_valid``,
 because the locked bench asserts that reset on a clock edge at 256 tags.
 Releases 1.0 and 1.1 clear these outputs at the next edge and can leave them
 high for one cycle (*Ambertide-CFW design review*, case D13). Releases 1.2
-to 1.4 carry the clear; the candidates of section 6 carry it at every level
-in the RTL itself.
+to 1.4 carry the clear; the candidates of section 6 hold these outputs low
+at every level by gates after their flops, in the RTL itself. The patch
+stays in the tree outside the build, and is part of the build up to commit
+047241e.
 
 3.3 Against release 1.1
 -----------------------
@@ -379,55 +382,55 @@ Every release kept ``reg_ack``, ``reg_rdata`` and ``reg_irq`` at their
 values from a register reset's assertion to the next ``clk_reg`` edge, up to
 5 ns, and releases 1.0 and 1.1 kept the four control outputs high for one
 cycle after a core reset asserted on a ``clk_core`` edge (*Ambertide-CFW
-design review*, cases D13 and D14). In the candidates the 39 flops that drive
-these outputs take the synchronised reset as an asynchronous clear, in the
-RTL of every level (*Ambertide-CFW block plan*, section 4.2), so the outputs
-fall as soon as their reset asserts (*Ambertide-CFW interface
-specification*, sections 9.1 and 9.2). Nothing else changes, and each
-candidate reads the ``ID`` of its release.
+design review*, cases D13 and D14). In the candidates these outputs leave
+the block through AND gates that their reset synchroniser's output holds
+low, in the RTL of every level (*Ambertide-CFW block plan*, section 4.2), so
+they fall as soon as their reset asserts (*Ambertide-CFW interface
+specification*, sections 9.1 and 9.2), and the flops behind them stay on the
+scan chains, where every flop but the four of the reset synchronisers
+stands, as in the releases. Nothing else changes, and each candidate reads
+the ``ID`` of its release.
 
-Every level was laid out again by its own scripts in run r27: the frozen
+Every level was laid out again by its own scripts in run r28: the frozen
 design, the revision, the derivative, the spare base and the speed grade
 from their RTL, the ECO design by the erratum's ECO on the new frozen layout
-(2.29% of its 54,527 cells changed), and the metal ECO by the same
-metal-only change on the new spare base (17 instances, 0.032% of its 53,866
-cells). Two directed benches test both resets at every level, and fail on
-the RTL of the releases (*Firewall testbench*, section 12).
+(2.01% of its 53,603 cells changed), and the metal ECO by the same
+metal-only change on the new spare base (17 instances, 0.031% of its 54,055
+cells). The dies, bumps and pins are those of the releases. Two directed
+benches test both resets at every level and fail on the RTL of the releases
+(*Firewall testbench*, section 12), and the locked bench judges the register
+port in reset by the same rule.
 
-6.2 Why they are not released
------------------------------
+6.2 Sign-off
+------------
 
-A release needs every check closed (section 7.1). The locked bench's
-register-port monitor takes ``reg_irq`` as unchanged until the first
-``clk_reg`` edge of a register reset, and its reference model then expects
-it high while an enabled status bit is set. Wherever a register reset
-asserts between a rising and a falling ``clk_reg`` edge, its runs
-``reset_reg`` and ``reset_core`` therefore fail, and with them the coverage
-and mutant checks, which need every run to pass. ``tb/pending`` lists these
-items, and the sign-off command gives ``SIGNOFF OPEN`` at every level. Once
-the locked bench follows section 9.2 of the interface specification, the
-candidates can take the release bars with their layouts unchanged, whose
-content hashes ``runs/release_1.0.1_layouts.txt`` to
-``runs/release_1.4.1_layouts.txt`` hold.
+Every candidate, with the frozen design and the spare base, passed the whole
+sign-off command with ``SIGNOFF PASS`` and its own scripts in run r28, in the
+work area, and ``tb/pending`` holds no row. A release needs the release bars
+as well (section 7.1), after an uninterrupted ``make signoff`` from a clean
+checkout, and neither was run for the candidates, so they are not released.
+``runs/release_1.0.1_layouts.txt`` to ``runs/release_1.4.1_layouts.txt``
+hold their layouts' content hashes, and ``make check-release-layouts``
+compares a build with them.
 
 6.3 Against the releases
 ------------------------
 
 The figures below come from the sign-off runs of r21 (releases 1.0 to 1.3)
-and r25 (1.4), and of r27 (the candidates).
+and r25 (1.4), and of r28 (the candidates).
 
 Each cell gives the release's figure, then the candidate's.
 
 =============  ===============  ==============  ==================  =============  ===============
 Level          Setup at SS, ps  Hold at FF, ps  Port registers, ps  Power, mW      Placed cells
 =============  ===============  ==============  ==================  =============  ===============
-frozen design  +42.6 / +21.9    +10.6 / +1.5    21.7 / 27.9         63.50 / 63.41  53,876 / 54,527
-1.0 / 1.0.1    +39.7 / +13.9    +11.3 / +2.0    20.8 / 32.8         63.80 / 63.79  54,689 / 55,507
-1.1 / 1.1.1    +20.4 / +19.3    +11.3 / +11.2   24.7 / 23.9         57.90 / 57.80  55,290 / 55,465
-1.2 / 1.2.1    +23.1 / +34.5    +9.0 / +9.8     42.8 / 20.2         51.15 / 51.05  52,309 / 51,842
-spare base     +19.9 / +35.3    +14.6 / +14.9   15.4 / 18.3         51.25 / 51.54  53,053 / 53,866
-1.3 / 1.3.1    +18.7 / +36.6    +14.6 / +14.2   15.4 / 18.3         51.25 / 51.54  53,053 / 53,866
-1.4 / 1.4.1    +23.5 / +13.2    +13.1 / +14.5   16.7 / 16.8         62.73 / 63.13  53,493 / 53,342
+frozen design  +42.6 / +44.2    +10.6 / +10.2   21.7 / 25.9         63.50 / 63.64  53,876 / 53,603
+1.0 / 1.0.1    +39.7 / +42.2    +11.3 / +10.0   20.8 / 25.5         63.80 / 63.91  54,689 / 54,396
+1.1 / 1.1.1    +20.4 / +29.2    +11.3 / +8.0    24.7 / 18.2         57.90 / 57.65  55,290 / 55,011
+1.2 / 1.2.1    +23.1 / +18.0    +9.0 / +9.7     42.8 / 23.2         51.15 / 51.09  52,309 / 53,896
+spare base     +19.9 / +31.3    +14.6 / +14.5   15.4 / 28.6         51.25 / 51.26  53,053 / 54,055
+1.3 / 1.3.1    +18.7 / +30.7    +14.6 / +14.5   15.4 / 28.6         51.25 / 51.26  53,053 / 54,055
+1.4 / 1.4.1    +23.5 / +15.5    +13.1 / +14.1   16.7 / 16.5         62.73 / 63.13  53,493 / 53,419
 =============  ===============  ==============  ==================  =============  ===============
 
 7. Making and checking a release
@@ -536,7 +539,7 @@ Released layouts must rebuild as the runs of their releases wrote them.
 Releases 1.0 to 1.4 rebuild from their own commits, which hold their lists
 of content hashes. At the present commit ``make check-release-layouts``
 compares the final DEF and GDS of all seven levels with the content hashes
-of candidates 1.0.1 to 1.4.1 of run r27 (``runs/release_1.0.1_layouts.txt``
+of candidates 1.0.1 to 1.4.1 of run r28 (``runs/release_1.0.1_layouts.txt``
 to ``runs/release_1.4.1_layouts.txt``), and ``make
 check-release-layouts-bad`` must see it refuse a frozen DEF with one
 coordinate changed.

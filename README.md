@@ -7,9 +7,10 @@ and a snoop tracker, removes what the policy denies with fixed latency, and
 answers denied requests with error completions merged into free outbound
 header slots. It is one flat block in ASAP7 at 1.0 GHz, and at 1.2 GHz in
 its speed grade. The block exists at the seven levels below. Every level
-now clears its control and register-port outputs as soon as their reset
-asserts; these layouts are candidates 1.0.1 to 1.4.1 of the five releases,
-not yet released.
+now holds its control and register-port outputs low as soon as their reset
+asserts, with every functional flop on the scan chains; these layouts are
+candidates 1.0.1 to 1.4.1 of the five releases, each signed off, not yet
+released.
 
 | Level | Name | What it is |
 |---|---|---|
@@ -26,46 +27,44 @@ not yet released.
 ## Targets and results
 
 The table gives each target of the specification against the measured
-figure of each level, from run r27
-([runs/r27_reset_outputs.rst](runs/r27_reset_outputs.rst)): every level laid
-out again with its control and register-port outputs cleared as their reset
-asserts, and run through the whole sign-off command with its own scripts in
-the work area. No level is signed off. The command gives `SIGNOFF OPEN` at
-all seven, on the locked bench's register-reset runs and the checks that
-need them (`tb/pending`), and every other check passed; the own scripts
-passed. The figures of releases 1.0 to 1.4 (runs r21 and r25, and the
-uninterrupted `make signoff` of run r26 with `SIGNOFF PASS` at every level)
-stand beside the candidates' in the release notes (section 6.3). The speed
+figure of each level, from run r28
+([runs/r28_scan_outputs.rst](runs/r28_scan_outputs.rst)): every level laid
+out again from the inputs of commit 7d362cd, with its port outputs gated
+after scan flops, and run through the whole sign-off command with its own
+scripts in the work area. The command gave `SIGNOFF PASS` at all seven
+levels and every own script passed. The figures of releases 1.0 to 1.4
+(runs r21 and r25, and the uninterrupted `make signoff` of run r26) stand
+beside the candidates' in the release notes (section 6.3). The speed
 grade's limits are those of its own locked file where they differ. The block
 is flat, so sign-off timing is the whole block's.
 
 | Target | Limit | Frozen design | 1.0.1: ECO design | 1.1.1: low-power revision | 1.2.1: 256-tag derivative | Spare base | 1.3.1: metal ECO | 1.4.1: speed grade | Check |
 |---|---|---|---|---|---|---|---|---|---|
-| Run, commit |  | r27, 101e0cb | r27, 101e0cb | r27, 101e0cb | r27, 101e0cb | r27, 101e0cb | r27, 101e0cb | r27, 195c908 |  |
-| Sign-off verdict | `SIGNOFF PASS` | `SIGNOFF OPEN`, coverage | `SIGNOFF OPEN`, 4 checks | `SIGNOFF OPEN`, 4 checks | `SIGNOFF OPEN`, 4 checks | `SIGNOFF OPEN`, 4 checks | `SIGNOFF OPEN`, 4 checks | `SIGNOFF OPEN`, 4 checks | `tb/pending` |
+| Run, layout inputs |  | r28, 7d362cd | r28, 7d362cd | r28, 7d362cd | r28, 7d362cd | r28, 7d362cd | r28, 7d362cd | r28, 7d362cd |  |
+| Sign-off verdict | `SIGNOFF PASS` | `SIGNOFF PASS` | `SIGNOFF PASS` | `SIGNOFF PASS` | `SIGNOFF PASS` | `SIGNOFF PASS` | `SIGNOFF PASS` | `SIGNOFF PASS` | sign-off, all checks |
 | Inbound throughput | 512 Gb/s | 512 Gb/s | 512 Gb/s | 512 Gb/s | 512 Gb/s | 512 Gb/s | 512 Gb/s | 614.65 Gb/s (>= 614.6) | sign-off `bench`, `goals` |
 | Outbound throughput | 512 Gb/s | 512 Gb/s | 512 Gb/s | 512 Gb/s | 512 Gb/s | 512 Gb/s | 512 Gb/s | 614.65 Gb/s (>= 614.6) | sign-off `bench`, `goals` |
 | Headers checked per cycle | 4 | 4.000 | 4.000 | 4.000 | 4.000 | 4.000 | 4.000 | 4.000 | sign-off `bench`, `goals` |
 | Inbound / outbound latency | 7 / 4 cycles | 7 / 4 | 7 / 4 | 7 / 4 | 7 / 4 | 7 / 4 | 7 / 4 | 7 / 4 | bench, every run |
 | Error completion for each denied request or writeback | every one (requirement 1) | 1 denial per cycle against a saturated fabric; more are lost and counted (missed) | same | same | same | same | same | same | plan, section 2.3; bench `review3` |
-| Setup, func, SS 0.63 V 100 C, 5% OCV | >= 0 | +21.9 ps | +13.9 ps | +19.3 ps | +34.5 ps | +35.3 ps | +36.6 ps | +13.2 ps at 0.833 ns | sign-off `slack` |
-| Hold, both modes, all corners | >= 0, flow margin 12 ps | +1.5 ps (FF) | +2.0 ps (FF) | +11.2 ps (FF) | +9.8 ps (FF) | +14.9 ps (FF) | +14.2 ps (FF) | +14.5 ps (FF) | sign-off `slack` |
-| Port registers' clock skew, func, SS | sign-off 50 ps, plan 30 ps | 27.9 ps | 32.8 ps (plan missed) | 23.9 ps | 20.2 ps | 18.3 ps | 18.3 ps | 16.8 ps | sign-off `clocks`, own `check-port-skew` |
-| Static IR drop per rail | <= 3% | VDD 0.78%, VSS 0.75% | VDD 0.78%, VSS 0.75% | VDD 0.68%, VSS 0.66% | VDD 0.91%, VSS 0.70% | VDD 0.90%, VSS 0.71% | VDD 0.90%, VSS 0.71% | VDD 1.48%, VSS 0.85% | sign-off `ir` |
-| Power at the workload | 1.1 <= 60.0 mW, derivative <= 54.0 mW | 63.41 mW | 63.79 mW | 57.80 mW | 51.05 mW | 51.54 mW | 51.54 mW | 63.13 mW (<= 65.0) | sign-off `power`, `goals` |
-| SLVT share | <= 35% of cells | 4.3% | 5.0% | 5.4% | 3.9% | 3.1% | 3.1% | 11.3% | own `vt-share` |
-| Starting utilization, outline | 53%, 2:1 | 53.10%, 2.000 | same die and core | 53.03%, 2.000 | 52.93%, 2.000 | 53.15% with spares, 1.2.1's die | base's | 53.18% with spares, 1.3.1's die | own `check-floorplan` |
+| Setup, func, SS 0.63 V 100 C, 5% OCV | >= 0 | +44.2 ps | +42.2 ps | +29.2 ps | +18.0 ps | +31.3 ps | +30.7 ps | +15.5 ps at 0.833 ns | sign-off `slack` |
+| Hold, both modes, all corners | >= 0, flow margin 12 ps | +10.2 ps (FF) | +10.0 ps (FF) | +8.0 ps (FF) | +9.7 ps (FF) | +14.5 ps (FF) | +14.5 ps (FF) | +14.1 ps (FF) | sign-off `slack` |
+| Port registers' clock skew, func, SS | sign-off 50 ps, plan 30 ps | 25.9 ps | 25.5 ps | 18.2 ps | 23.2 ps | 28.6 ps | 28.6 ps | 16.5 ps | sign-off `clocks`, own `check-port-skew` |
+| Static IR drop per rail | <= 3% | VDD 0.77%, VSS 0.73% | VDD 0.77%, VSS 0.73% | VDD 0.68%, VSS 0.66% | VDD 0.95%, VSS 0.72% | VDD 0.95%, VSS 0.70% | VDD 0.95%, VSS 0.70% | VDD 1.38%, VSS 0.83% | sign-off `ir` |
+| Power at the workload | 1.1 <= 60.0 mW, derivative <= 54.0 mW | 63.64 mW | 63.91 mW | 57.65 mW | 51.09 mW | 51.26 mW | 51.26 mW | 63.13 mW (<= 65.0) | sign-off `power`, `goals` |
+| SLVT share | <= 35% of cells | 5.0% | 5.4% | 2.2% | 2.0% | 2.5% | 2.5% | 9.7% | own `vt-share` |
+| Starting utilization, outline | 53%, 2:1 | 53.11%, 2.000 | same die and core | 53.11%, 2.000 | 53.05%, 2.000 | 53.27% with spares, 1.2.1's die | base's | 53.22% with spares, 1.3.1's die | own `check-floorplan` |
 | Die area (outline goal) | <= 36,160 um2, derivative <= 33,900 um2 | 36,159 um2 | 36,159 um2 | 36,159 um2 | 33,452 um2 | 33,452 um2 | 33,452 um2 | 33,452 um2 | sign-off `goals` |
 | Signal layers M1 to M7, power M8 and M9 | as stated | as stated | as stated | as stated | as stated | as stated | as stated | as stated | sign-off `routing` |
 | DRC, LVS, router markers | none | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 | sign-off `drc`, `lvs`, `routing` |
-| Full scan, clock gating | all flops on chains | 16 chains, 57 gates, 43 flops off | 16 chains, 57 gates, 43 flops off | 16 chains, 303 gates, 43 flops off | 16 chains, 295 gates, 43 flops off | 16 chains, 295 gates, 43 flops off | 16 chains, 295 gates, 43 flops off | 16 chains, 291 gates, 43 flops off | own `scan-shift` |
-| Coverage, lines and branches | 90% | not counted (open) | not counted (open) | not counted (open) | not counted (open) | not counted (open) | not counted (open) | not counted (open) | sign-off `coverage` |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | not drawn (open) | not drawn (open) | not drawn (open) | not drawn (open) | not drawn (open) | not drawn (open) | sign-off `mutants` |
+| Full scan, clock gating | all flops on chains | 16 chains, 57 gates; all flops but the 4 of the reset synchronisers | same, 57 gates | same, 315 gates | same, 307 gates | same, 307 gates | same, 307 gates | same, 303 gates | own `scan-shift`, `scan-membership` |
+| Coverage, lines and branches | 90% | 99.8%, 99.7% | 99.8%, 99.7% | 99.8%, 99.7% | 99.8%, 99.7% | 99.8%, 99.7% | 99.8%, 99.7% | 99.8%, 99.7% | sign-off `coverage` |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 18 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | sign-off `mutants` |
 | Ports and pin order kept | as 1.0 / 1.1 / 1.2 | -- | as frozen | unchanged | unchanged | unchanged, pins too | unchanged | unchanged, pins too | sign-off `frozen` |
-| Outline, pins, macros, cells unchanged | as start | -- | unchanged, cells but 133 | -- | -- | outline and pins as 1.2.1 | all, cell layers too | outline and pins as 1.3.1 | sign-off `frozen`, own `check-floorplan` |
+| Outline, pins, macros, cells unchanged | as start | -- | unchanged, cells but 142 | -- | -- | outline and pins as 1.2.1 | all, cell layers too | outline and pins as 1.3.1 | sign-off `frozen`, own `check-floorplan` |
 | Spare cells, 25 um reach | about 1% of instances | -- | -- | -- | -- | 688 in 43 clusters, 22.5 um worst | 16 used | 688 in 43 clusters | own `t256-spare-check-floorplan` |
-| Changed standard-cell instances | <= 3% | -- | 2.29% of 54,527 | -- | -- | -- | 0.032% (17 of 53,866), 0 cells moved | -- | own `t256-metal-check`, sign-off `goals` |
-| Cells (synthesized) | about 48,000 | 54,527 (37,643) | 55,507 (38,393) | 55,465 (37,674) | 51,842 (35,440) | 53,866 (35,440) | 53,866 (35,225) | 53,342 (35,303) | sign-off `size` |
+| Changed standard-cell instances | <= 3% | -- | 2.01% of 53,603 | -- | -- | -- | 0.031% (17 of 54,055), 0 cells moved | -- | own `t256-metal-check`, sign-off `goals` |
+| Cells (synthesized) | about 48,000 | 53,603 (37,604) | 54,396 (38,085) | 55,011 (37,366) | 53,896 (35,651) | 54,055 (35,651) | 54,055 (35,637) | 53,419 (35,268) | sign-off `size` |
 
 The frozen, ECO and revision layouts share a die of 134.46 x 268.92 um; the
 derivative's, kept by the spare base and the metal ECO and speed grade, is
@@ -84,34 +83,36 @@ Closed:
 - release 1.4, the 1.2 GHz speed grade, with every target of its locked limits met at sign-off (run r25; block plan, section 11), release 1.3's failing endpoints at 0.833 ns by rank (run r23), its hold buffers by class against the spare base's (runs r24 and r25), its spare flops on shared clock leaves (design review, M13), and hand-off views that rebuild byte for byte (run r22);
 - E7 and E12 stated in the interface specification (sections 5.1, 7.2 and 7.3) and tested at every level by a directed bench with three refused mutants;
 - `SIGNOFF PASS` at all seven levels of releases 1.0 to 1.4 with the own scripts passing, in one uninterrupted `make signoff` from a clean checkout of commit 2a9daa7 (run r26);
-- the control and register-port outputs cleared as soon as their reset asserts, at every level (design review, D13 and D14; block plan, section 4.2), with two directed benches that fail on the releases' RTL and pass on every level (*Firewall testbench*, section 12), every level laid out again and run through the whole sign-off with its own scripts passing (run r27);
-- the edges of the queue, the register port, the log, the commits, leaving core reset and the latencies stated in the interface specification, each read off the RTL and seen in simulation.
+- the control and register-port outputs held low as soon as their reset asserts, at every level, by gates after their flops, which stay on the scan chains (design review, D13 and D14; block plan, sections 4.2 and 4.3), with two directed benches that fail on the releases' RTL and pass on every level (*Firewall testbench*, section 12), the locked bench's register-port monitor judging the same rule, an own check that refuses any flop but the reset synchronisers' off the chains (`make scan-membership`), and every level laid out again and signed off with `SIGNOFF PASS` and its own scripts passing (run r28);
+- the edges of the queue, the register port, the log, the commits, leaving core reset and the latencies stated in the interface specification, each read off the RTL and seen in simulation, with the edge at which a violation enters the log queue and the first `clk_reg` edge that samples `reg_req` after a register reset (sections 7.4 and 9.2).
 
 Open and listed:
 
 - A second commit to a table waits for a gap in the traffic, which peer requests can hold off indefinitely (interface specification, section 8.2; design review, section 3).
 - Requirement 1 asks that every denied request or writeback be answered with an error completion. The block answers up to one denial per cycle against a saturated fabric; above that rate completions are lost and counted in `CPL_LOST` (block plan, section 2.3; interface specification, section 6.3).
-- No level is signed off at the present commit: the sign-off command gives `SIGNOFF OPEN` at all seven, because the locked bench expects `reg_irq` to hold until the first `clk_reg` edge of a register reset, and its runs `reset_reg` and `reset_core` fail where that reset asserts between a rising and a falling edge, with the coverage and mutant checks that need every run (`tb/pending`; release notes, section 6.2). Candidates 1.0.1 to 1.4.1 are therefore not released, and each level's four-state check leaves out the locked run that stops there (*Firewall testbench*, section 12).
-- The 39 output flops with an asynchronous clear have no scan twin and stay off the scan chains, with the four reset synchroniser flops (block plan, section 4.3).
-- The plan's own margins are missed at some candidates of run r27, within the sign-off limits: the worst hold at FF is under the flow's 12 ps at the frozen design (+1.5 ps, a scan path), candidate 1.0.1 (+2.0 ps), 1.1.1 (+11.2 ps) and 1.2.1 (+9.8 ps), and candidate 1.0.1's port registers spread 32.8 ps at SS against the plan's 30 ps (plan, sections 9.6 and 10.4). Release 1.2 missed both as well (42.8 ps, +9.0 ps).
+- Candidates 1.0.1 to 1.4.1 are signed off in the work area (run r28) but not released: neither the release bars nor an uninterrupted `make signoff` from a clean checkout was run for them (release notes, section 6.2).
+- The plan's hold margin is missed at some levels of run r28, within the sign-off limit: the worst hold at FF is under the flow's 12 ps at the frozen design (+10.2 ps), candidate 1.0.1 (+10.0 ps), 1.1.1 (+8.0 ps) and 1.2.1 (+9.7 ps), each on a scan or tracker path (plan, section 9.6). Release 1.2 missed it as well (+9.0 ps).
 - Releases 1.0 to 1.2 read one `ID`, so the die's software must know which of them it drives; release 1.3 reads its own (design review, D3 and M4).
 - The spare flops of release 1.3 and of candidates 1.3.1 and 1.4.1 hang partly on small clock leaves of their own (design review, M13), because no shared leaf lies within 40 um of them (block plan, section 11.5); the flat timing of the derivative and of releases 1.3 and 1.4 in the die was not run.
-- Release 1.4's hold from the ungated I1 rank into the I2 flops read 7 ps below the flow at sign-off (+13.1 ps against the plan's 12 ps; candidate 1.4.1's worst is +14.5 ps, an east input), and the directed benches run `clk_reg` at five core periods rather than 5.0 ns (design review, S8 and S9).
+- Release 1.4's hold from the ungated I1 rank into the I2 flops read 7 ps below the flow at sign-off (+13.1 ps against the plan's 12 ps; candidate 1.4.1's worst is +14.1 ps), and the directed benches run `clk_reg` at five core periods rather than 5.0 ns (design review, S8 and S9).
 - The speed grade's locked power goal of 65.0 mW is 0.2 mW above its own derivation, 39.7 mW of macros and 1.2 times 20.9 mW (design review, S12); candidate 1.4.1 draws 63.13 mW.
 - An event at the edge of a counter clear keeps its `IRQ_STATUS` bit but is cleared from the count (interface specification, section 7.3).
 - The DRC check runs the kit's deck on a part of the die's windows per draw (76 of 378 in run r17, 68 of 338 for the metal ECO in run r19), and windows that no draw reached were not checked.
-- Mutant survivors are argued unobservable (*Firewall testbench*, sections 6, 7.5, 8.3); the derivative's `cfw_home_table.sv:37` is caught only by the extra table commit bench (section 10), and at a release the locked bench alone stands (release notes, section 7.1).
+- Mutant survivors are argued unobservable (*Firewall testbench*, sections 6, 7.5, 8.3), among them the derivative's `cfw_snoop_tracker.sv:178` of run r28, a clock-gate enable whose change alters only power; the derivative's `cfw_home_table.sv:37` is caught only by the extra table commit bench (section 10), and at a release the locked bench alone stands (release notes, section 7.1).
 - The locked size limit plans 96,000 cells, twice the specification's estimate.
 
-`tb/pending`, the sign-off command's one list of open items, holds the rows of the locked bench's register-reset runs named above.
+`tb/pending`, the sign-off command's one list of open items, holds no row.
 
 ## Releases
 
 Each release is named by its commit, and the release notes describe it.
 Candidates 1.0.1 to 1.4.1, the same levels with the reset outputs mended,
-are not released while their sign-off is open (release notes, section 6);
+are signed off in the work area and not released (release notes, section 6);
 `runs/release_1.0.1_layouts.txt` to `runs/release_1.4.1_layouts.txt` hold
-their layouts' content hashes.
+their layouts' content hashes. `t256/reset_outputs.patch`, the derivative's
+earlier clear of its four control outputs, stays in the tree outside the
+build and CI; it is part of the build of releases 1.2 to 1.4 and of every
+commit up to 047241e.
 
 | Release | Level | Commit | Run |
 |---|---|---|---|
@@ -132,13 +133,11 @@ mutants and coverage of each level, the flow through global placement of the
 frozen design, the revision, the derivative, the spare base and the speed
 grade with their floorplan checks, the placed netlist's equivalence with the
 RTL, the early sign-off run of all seven levels (the ECO design and the metal ECO on their
-synthesized netlists), the scan shift and SLVT share scripts, and the
-register-reset bench in four states with the reset benches' mutants; each own
-check also runs on a bad input, which must fail. Steps run in groups side by
-side (`CI_GROUPS` in the `Makefile`), logs in `build/ci/`. In a clean clone
-of commit a7c80f7, with a bare environment and an empty `HOME`, CI passed
-all 38 steps in 766 s; the function steps then give `SIGNOFF PARTIAL` with
-the open items of `tb/pending`.
+synthesized netlists), the scan shift, scan membership and SLVT share
+scripts, and the register-reset bench in four states with the reset benches'
+mutants; each own check also runs on a bad input, which must fail. Steps run
+in groups side by side (`CI_GROUPS` in the `Makefile`), logs in `build/ci/`.
+CI_RESULT_PLACEHOLDER
 
     make signoff         # the seven levels from the sources, signed off, with views
     make release         # the release bars on the released levels
@@ -166,12 +165,12 @@ package folder. `build/` holds every generated file.
 | `doc/` | interface specification, plan, integration notes, design review, release notes |
 | `rtl/` | RTL of the frozen design, one module per file (`files.f` gives the order) |
 | `eco/`, `lp/`, `t256/`, `t256_spare/`, `t256_metal/`, `t256_fast/` | RTL and bench patches, make includes and own checks of the later levels |
-| `sim/` | simulation models of the macros and the clock-gate cell |
+| `sim/` | simulation models of the macros and of the kit cells that the RTL instantiates |
 | `tb/`, `tests/` | testbench, reference model, case tables, directed benches and their mutants |
 | `model/` | Murphi models of the snoop protocol and the tracker pipeline |
 | `constraints/` | SDC of the functional and shift modes, and of the speed grade's functional mode |
 | `flow/` | layout scripts, spare and port steps, ECO stages, power report and hand-off views |
-| `checks/` | own scripts for scan shift, SLVT share, port register skew and macro views |
+| `checks/` | own scripts for scan shift, scan membership, SLVT share, port register skew and macro views |
 | `tools/` | tool calls, synthesis script and tool notes |
 | `signoff/` | sign-off configurations of the seven levels and the locked limits |
 | `runs/` | run table, run records, sign-off figures and released layouts' hashes |
