@@ -1672,9 +1672,9 @@ within 30 ps of the mean arrival (section 4.1; 42.8 ps at SS) and the flow's
 hold margin (+9.0 ps at FF against 12 ps). The causes and the steps that the
 spare base takes against them are given below (run r18 has the reports).
 
-The late port registers were the four flops of design review case D13, which
-have an asynchronous clear and no scan twin. The tree builder put them on
-deep branches of the ungated tree, ten buffers from the root, where
+The late port registers were release 1.2's four flops of design review case
+D13, which had an asynchronous clear there and no scan twin. The tree builder
+put them on deep branches of the ungated tree, ten buffers from the root, where
 ``i7_valid`` arrived 42.8 ps after the mean at SS. The flow's clock report
 counted scan flops behind port buffers alone as port registers and did not
 show them. It now counts every flop that a west or east input reaches or

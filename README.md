@@ -137,7 +137,10 @@ synthesized netlists), the scan shift, scan membership and SLVT share
 scripts, and the register-reset bench in four states with the reset benches'
 mutants; each own check also runs on a bad input, which must fail. Steps run
 in groups side by side (`CI_GROUPS` in the `Makefile`), logs in `build/ci/`.
-CI_RESULT_PLACEHOLDER
+In a clean clone of commit 0fc0491, with a bare environment and an empty
+`HOME`, CI passed all 40 steps in 1110 s; the function steps give `SIGNOFF
+PARTIAL`, as their checks are a part of the command's, with no open item.
+The commits after it change only documents.
 
     make signoff         # the seven levels from the sources, signed off, with views
     make release         # the release bars on the released levels
